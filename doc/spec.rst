@@ -1,0 +1,656 @@
+==========================
+Nene-DAU Specification
+==========================
+
+Nene-DAU is the distinct-count aggregation tile of a data-analytics accelerator. It
+computes COUNT(DISTINCT value) for each of 256 local group IDs. In the partition phase a
+256-bit AXI4-Stream of (group, value) pairs is scattered into 16 hash partitions, which are
+spilled to memory over a 256-bit AXI4 master. In the aggregate phase each partition is
+read back over the same master and inserted into four cuckoo-hash lanes, and every new key
+increments its group's count. A write-back then sums the counts of the lanes and writes
+1 KB of results. A 512-bit pass-through bus of the neighbouring tiles crosses the block
+from west to east through two pipeline stations.
+
+The block is one flat level in ASAP7, timed at 850 MHz at the SS corner (0.63 V, 100 C),
+with about 50,000 placed cells and 20 SRAM macros. What is seen at the ports and
+registers is specified in the interface specification. The integration notes cover what
+a chip integrator must provide.
+
+
+1. Function
+===========
+
+1.1 Pairs and keys
+------------------
+
+A pair is 64 bits wide. The value is in bits 47:0, the group in bits 55:48, and bits
+63:56 are reserved (ignored on input and written as zero). The key of a pair is bits
+55:0, so a key is one distinct (group, value) combination.
+
+Every pair is hashed with a 32-bit software seed into 22 bits, which give its partition
+(4 bits), its lane (2 bits) and its bucket in each of the two cuckoo tables (8 bits each).
+The hash is a linear (H3) function of the key plus the seed, so a new seed changes which
+keys collide. The function and its masks are given in the interface specification,
+section 3.
+
+1.2 Partition phase
+-------------------
+
+A beat carries up to four pairs. Each pair goes to its partition ``p``. Partitions 0 to 7
+use bank group 0 (banks 0 to 3), partitions 8 to 15 use bank group 1 (banks 4 to 7).
+Each partition has two 32-entry pages in its group. Entry ``i`` of a page lies in bank
+``i mod 4`` of the group, so one row across the four banks holds four consecutive entries,
+which is one 256-bit beat of the spill burst.
+
+Slots are handed out consecutively per partition in beat order. Pairs of one partition in
+one beat therefore never meet in one bank, while pairs of different partitions can, and
+a 4-entry queue in front of each bank absorbs that. The input stalls when a bank queue
+has fewer free entries than the pairs that the beat sends to it, or when a partition has
+fewer free slots than the pairs that the beat brings to it. A partition's free slots are
+the rest of its open page plus its other page, if that page is free.
+
+A full page is queued for spill and the partition continues in its other page. The spill
+engine reads one row of the four banks a cycle and sends the page as one 8-beat burst of
+256 bytes. Partition ``p`` writes its pages one after another into its own region of
+``SPILL_STRIDE`` bytes. A page that would not fit in the region is dropped and flagged.
+After the last beat of the stream every partial page is flushed with the write strobes of
+its empty entries cleared. The flush starts only when the crossbar and every bank queue
+are empty, because a bank write and the flush read of the same row must not meet. The
+phase ends when every spill burst has its write response, and the number of pairs
+written for each partition is then held in a register.
+
+1.3 Aggregate phase
+-------------------
+
+Software runs one pass per partition and gives the base address and pair count of the
+partition in memory. The read feeder issues read bursts of up to 8 beats with up to 8
+outstanding. Every read beat passes the hash units, and the lane dealer sends each pair
+to the lane selected by its lane bits. A key always goes to the same lane, so the counts
+of the four lanes add without double counting.
+
+Each lane holds two tables, T0 and T1, of 256 buckets with two 64-bit slots each. A slot
+holds a 56-bit key and an 8-bit epoch. A slot is empty when its epoch differs from the
+current epoch. Epoch 0 is reserved for cleared slots and passes use epochs 1 to 255, so
+each new pass empties the tables without a clear. When the epoch steps from 255 back to
+1, both tables are cleared first (256 cycles).
+
+A key that is found in either bucket, in the stash or in flight is a hit and changes
+nothing. A new key is written to a free slot (T0 first) and increments its group's count.
+When all four candidate slots are full, the key replaces a victim, and the eviction walker
+moves the victim to its other bucket, possibly displacing another key. After 32 steps the
+last victim goes to the 8-entry stash. A full stash drops the key and flags the partition,
+and software must then treat the counts of that pass as invalid.
+
+Each lane has a count table of 256 32-bit counts, two per 64-bit row. An increment reads
+the row, adds one and writes the row back.
+
+1.4 Write-back
+--------------
+
+The write-back runs while no pass is running. It reads row ``r`` of the four count tables
+in one cycle, adds the four counts of each of the two groups, and writes zero to row ``r``
+one cycle later, so the next job starts from zero. The 256 sums form 32 beats, which are
+written as four 256-byte bursts to ``RESULT_BASE``. Software may run a write-back after each
+pass, so that each 1 KB result belongs to one partition and a flagged partition can be
+discarded and run again, or once after all passes.
+
+1.5 Control
+-----------
+
+The block is controlled through a request/acknowledge register port on its own clock.
+Commands start the partition phase, a pass or the write-back. Only one of them runs at a
+time, and a command given while the block is busy is ignored and flagged. Every phase
+reports busy and done in the status register and on the status outputs.
+
+
+2. Units and Pipeline
+=====================
+
+The RTL is one module per file. The following table lists the units in the order of the
+data flow, with the cell estimates that the floorplan is sized from.
+
+================ ======================================================= ====== ==========
+Unit             Function                                                Macros Est. cells
+================ ======================================================= ====== ==========
+stream_in        Stream skid buffer, keep rule, four pairs per beat             1,000
+hash_unit x4     Key hash, one register stage, serves both phases               1,500
+part_alloc       Fill pointers of 16 x 2 pages, slot allocation, stalls         2,000
+part_xbar        4-to-8 crossbar and a 4-entry queue per bank                   7,000
+part_bank x8     Partition buffer bank with write and read clock gates   8      1,000
+spill_engine     Spill queue, bank reads, AW and W, flush, pair counts          3,000
+axi_master       Channel slices, client arbitration, outstanding limits         2,500
+read_feeder      Read bursts over one partition                                 1,000
+lane_dealer      Pairs to lanes by lane hash, 8-entry queue per lane            3,500
+cuckoo_lane x4   Lookup, insert, eviction walker, stash, count table     12     28,000
+writeback        Sums of the lanes' counts, 1 KB result, count clear            1,500
+reg_if           Register-port front end and clock crossing                     600
+csr              Registers, commands, epoch, status                             3,000
+pass_station x2  513-bit pass-through stations                                  1,100
+================ ======================================================= ====== ==========
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_bit``). The lane count is the
+parameter ``LANES`` of the top, 4 by default and 3 accepted. The 20 macros hold only with
+four lanes.
+
+2.1 Beat path
+-------------
+
+The stream input and the read feeder both deliver pair beats (four pairs with present
+bits and a last flag). A multiplexer selects the stream in the partition phase and the
+read feeder in a pass. The hash stage holds four hash units behind one register stage
+with valid/ready handshake. Its hashed beats go to the slot allocator in the partition
+phase and to the lane dealer in a pass.
+
+2.2 Partition pipeline
+----------------------
+
+The partition path takes one beat a cycle when no stall rule applies. The allocator
+gives each present pair its bank and row, the crossbar places it in the queue of its
+bank, and each bank takes one write a cycle from its queue.
+
+A page that becomes full may be read for spill only when all its entries have been
+written to the banks. Each bank queue drains one entry a cycle, so a fixed delay of the
+queue depth plus the pipeline stages between the allocator and the bank write port is
+enough. The delay is set in the spill engine to **[planned: queue depth 4 + pipeline
+stages, to be confirmed from the partition RTL]** cycles. A page is free again only after
+its eight rows have been read.
+
+2.3 Lane pipeline
+-----------------
+
+The lane pipeline has three stages, listed in the following table.
+
+===== ======================================================================================
+Stage Work
+===== ======================================================================================
+L0    Pop a pair from the lane queue, drive the addresses of both tables
+L1    Compare the key with the four slots read, the stash, the in-flight insert and the
+      victim that L2 is evicting; register hit, empty slot and victim
+L2    On a hit nothing is written. A new key is written to a free slot and its count
+      increment is issued. With all four slots full the key replaces the victim, which
+      passes to the eviction walker
+===== ======================================================================================
+
+The macros have no write mask in this design, so every table write replaces a whole
+bucket. A bucket read can therefore be stale by the time it is used. L1 compares the
+table and row of its read with every write issued since that read (the L2 insert and the
+walker's writes) and uses the newer bucket. The walker's own read is compared the same
+way before the walker decides and writes. L1 also compares its key with the victim that
+L2 evicts in the same cycle, so a key that is being moved is never missed.
+
+Each lane keeps one bucket-full bit per bucket of each table (512 flops), cleared at the
+start of a pass and set when a write fills the second slot of a bucket. The victim is
+chosen among the candidate slots whose other bucket is not full, and at random when
+there is none. Each lane has its own hash logic for the victims' other buckets. An
+eviction step reads the victim's other bucket, decides in the cycle that the data
+returns and writes in the next, so a step takes two cycles, within the required four.
+The walker has priority for the table cycles that it needs, and lookups use the others.
+
+The count table takes an increment as a read of the row, an add, and a write two cycles
+later. Increments of one row one or two cycles apart are bypassed. A read and a write of
+one row in one cycle are never issued, because the macro does not define the result.
+
+
+3. Memories
+===========
+
+The 20 macros are the abstract SRAMs of the ASAP7 PDK. Their Liberty views are typical
+only, so timing through them carries a 10% derate, and every figure that depends on them
+is an estimate. The following table lists them.
+
+================================ ==================== ===== ============== ==============
+Use                              Macro                Count Size (um)      Ports
+================================ ==================== ===== ============== ==============
+Partition buffer banks           fakeregfile_128x64   8     8.36 x 33.6    1R1W
+Cuckoo tables T0 and T1          fakeram_256x128      8     16.72 x 84.0   1RW
+Lane count tables                fakeregfile_128x64   4     8.36 x 33.6    1R1W
+================================ ==================== ===== ============== ==============
+
+The macro area is 14,607 um2. All pins are on one edge in M4, and the macros block M1 to
+M4. Clock-to-output is 218 ps typical, 240 ps with the derate, and setup and hold are
+50 ps each. The register files are written with full words (write mask all ones).
+
+The PDK's behavioural models of these macros do not match their pins or combine writes
+with an OR, so the project has its own models for simulation. They return unknown data
+after a write or idle cycle of a 1RW port, and for a read and a write of one row in one
+cycle of a 1R1W macro. The design never relies on either.
+
+
+4. Clocks
+=========
+
+4.1 Clock domains
+-----------------
+
+The block has two clocks and two modes, listed in the following table.
+
+======== ============ ============== =================================================
+Clock    Mode func    Mode shift     Drives
+======== ============ ============== =================================================
+clk      1.176 ns     10 ns          Every core flop, the 20 macros, the stations
+clk_reg  10 ns        10 ns          The register-port front end and the status outputs
+======== ============ ============== =================================================
+
+In mode ``func`` the clocks are asynchronous. In mode ``shift`` both come from the tester at
+10 ns and in phase. Setup uncertainty is 35 ps and hold uncertainty is 8 ps in both modes.
+
+4.2 Clock tree
+--------------
+
+``clk`` enters at the centre of the south edge. One tree reaches all core flops and the
+clock pins of the 20 macros, with an insertion delay of at most 350 ps and a skew of at
+most 80 ps over all of them at SS with OCV.
+
+The macro clock pins are scheduled up to 20 ps ahead of the mean flop arrival at SS,
+which gives the read-to-decision path some room, and every flop stays within 30 ps of
+the mean. With 5% OCV on about 300 ps of insertion and the common trunk removed, the
+window stays under 80 ps. At FF the lead shrinks to about 10 ps, so most of the about
+2,840 macro input pins still need one or two hold buffers against the 50 ps macro hold.
+About 6% of the standard-cell area is reserved for them, inside the 10% budget for hold
+buffers.
+
+4.3 Clock gating
+----------------
+
+Every lane and every bank has its own clock gate, and each station gates its data
+flops. The following table lists the gates. Every gate is the PDK's integrated clock gate
+with its test enable on ``scan_en``.
+
+================== ===== ======================================= ========================================
+Gate               Count Clocks                                  Enable
+================== ===== ======================================= ========================================
+Lane               4     Lane flops, T0, T1, count table         Reset, clear, pass start, input valid,
+                                                                 lane busy, write-back
+Bank write         8     Write port of the bank                  Reset, a queued entry for the bank
+Bank read          8     Read port of the bank                   Reset, a spill read of the bank
+Station            2     512 data flops of the station           Incoming valid
+================== ===== ======================================= ========================================
+
+The synchronized core reset is part of every lane and bank gate enable, so a reset always
+reaches the gated flops. The station gates have no reset term because the stations have
+no reset.
+
+4.4 Crossings
+-------------
+
+The only crossings are those of the register port and the two reset synchronizers. A
+request from ``clk_reg`` crosses into the core through a two-flop synchronizer, with the
+address, write flag and write data held stable by the handshake. The acknowledge returns
+the same way, and the read data is held by the core until the request falls. The status
+outputs are driven by ``clk_reg`` flops fed through synchronizers. Every path between the
+two clocks is bounded to one core period (1.176 ns), and the reason is given in section
+9.4.
+
+
+5. Resets
+=========
+
+5.1 Reset behaviour
+-------------------
+
+Both resets are active low and synchronous. Each passes a two-flop synchronizer in its
+own domain, and both clocks must run during reset. No port accepts or offers a transfer
+while the logic behind it is in reset.
+
+A core reset (``rst_n``) alone returns every core register to its reset value and abandons
+any phase. The stream and AXI valids and readys fall two clock cycles after ``rst_n``
+falls, when the synchronized reset becomes active, and stay low until it ends. The
+register port holds any request unacknowledged while the core is in reset. An access that
+was acknowledged before the reset is never executed again. After the reset the lanes
+clear both tables and the count table by themselves, which takes about 260 cycles and is
+shown as busy. The pass-through stations have no reset, so ``pt_out_valid`` follows
+``pt_in_valid`` two cycles later through any reset.
+
+A register-port reset (``rst_reg_n``) alone clears only the front end and its handshake
+state, including ``reg_ack`` and the status output flops. The core keeps running its phase.
+An access in flight is completed or abandoned by the core without effect on the next
+access.
+
+5.2 Minimum reset lengths
+-------------------------
+
+Each reset must be held long enough for every clock, pipeline and handshake that it
+clears. The following table gives the minimum lengths.
+
+========== ======================= ======================================================
+Reset      Minimum length          Reason
+========== ======================= ======================================================
+rst_n      8 clk cycles            **[planned reasoning, to be confirmed from the
+                                   register-port RTL]** Two synchronizer stages and the
+                                   fanout register reach the core. The clock-gate latch
+                                   passes the reset to the gated flops one cycle later,
+                                   and they need one reset edge. The core side of the
+                                   register port must see a settled request level through
+                                   its own two synchronizer stages. One cycle is added for
+                                   the uncertainty of the first synchronizer stage
+rst_reg_n  4 clk_reg cycles        **[planned reasoning, to be confirmed from the
+                                   register-port RTL]** Two synchronizer stages reach the
+                                   front end, which needs one reset edge. One cycle is
+                                   added for the uncertainty of the first synchronizer
+                                   stage
+========== ======================= ======================================================
+
+
+6. Scan
+=======
+
+The block has full scan in 16 balanced chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+with one ``scan_en``. The chains are balanced within one flop. The pass-through stations
+are in the chains. The ``clk_reg`` flops form the end of one chain behind a lockup latch,
+because they are clocked from a separate tree. No chain ends on the first stage of a
+synchronizer.
+
+In mode ``shift`` both clocks run at 10 ns (100 MHz) from the tester and ``scan_en`` opens
+every clock gate through its test enable. The ASAP7 scan flops have no asynchronous reset,
+which the synchronous design does not need. The RTL ties ``scan_out`` to zero, and the
+chains are stitched in the flow after placement.
+
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.4:1 width to height, set by the tile row pitch of the
+accelerator. Its first size is derived from the cell estimate at a starting utilization
+of 52%, counting cells and macros over the core, as the following table shows.
+
+======================================= ================
+Item                                    Value
+======================================= ================
+Standard cells after scan (est.)        6,800 um2
+Macros                                  14,607 um2
+Cells and macros                        21,407 um2
+Core area at 52%                        41,170 um2
+Height at 1.4:1                         171.5 um
+Width at 1.4:1                          240.1 um
+First outline                           240 x 172 um
+======================================= ================
+
+The cell area assumes about 11,000 scan flops and 39,000 other cells. The final size
+follows from the first synthesis.
+
+7.2 Bands
+---------
+
+The floor is split into a south band and a north band, following the data flow.
+
+The south band (y from 0 to 84 um) holds the four lanes side by side. Each lane is T0
+mirrored (pins on its east edge), a channel of about 21 um with the lane logic, and T1
+unmirrored (pins on its west edge), so both tables face their logic. A lane is then
+16.72 + 21 + 16.72 = 54.4 um wide, and four lanes take 218 um of the 240 um. The tables
+sit flush with the south core edge.
+
+The north band (y from about 88 to 172 um) holds the partition path in the west, with the
+eight banks in a row along the north edge in facing pairs (a mirrored bank and an
+unmirrored bank share a channel). The AXI master, read feeder, dealer and write-back
+stand in the centre under the AXI pins. Each lane's count table stands at the north
+mouth of its lane channel, between the lane and the write-back.
+
+Station columns about 5 um wide run the full height at the west and east edges. Bit ``i``
+of the pass-through crosses the block on one M6 track at the height of its pins.
+
+Every macro has a halo that keeps standard cells off its edges.
+
+7.3 Pins
+--------
+
+The pins follow the edges set by the accelerator. The following table lists them.
+
+====== ================================================ ===== =======
+Edge   Signals                                          Pins  Layers
+====== ================================================ ===== =======
+West   s_axis_*, pt_in_*                                804   M4, M6
+North  m_axi_*                                          656   M5, M7
+East   pt_out_*                                         513   M4, M6
+South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n,  123   M5, M7
+       scan_*
+====== ================================================ ===== =======
+
+``pt_in`` and ``pt_out`` bit ``i`` are placed at matching heights, spread over the full height,
+and only in the gaps between the M8 strap bands. Each M8 strap sits above a via stack
+whose pads on M6 and M7 would block about 110 of the 513 straight tracks. Signals route
+on M1 to M7. M8 and M9 carry power only.
+
+
+8. Power Grid
+=============
+
+8.1 Structure
+-------------
+
+The grid has M1 and M2 rails along the cell rows, vertical M5 straps, horizontal M8
+straps and vertical M9 straps. The M5 straps also reach the M4 power pins of the macros.
+The supply pins of the block (VDD, VSS) are on M9.
+
+8.2 IR-drop budget
+------------------
+
+Static IR drop must stay within 3% of the supply on each rail, 21 mV at the nominal
+0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro and 2.5 mW for
+each 128x64 macro. The following table gives the load.
+
+===================================== ========== ============
+Load                                  Power      Current
+===================================== ========== ============
+8 x fakeram_256x128 at 4.0 mW         32.0 mW    45.7 mA
+12 x fakeregfile_128x64 at 2.5 mW     30.0 mW    42.9 mA
+Standard cells (est.)                 15 mW      21 mA
+Total                                 77 mW      110 mA
+===================================== ========== ============
+
+The standard-cell figure is dominated by the clock of the 11,000 flops and the
+pass-through, and is replaced by the power analysis of the sustained workload.
+
+The cell rails carry little current. A row draws about 0.22 uA per um of its length
+(15 mW over about 26,000 um2 of cell area, rows of 0.27 um). The M1 and M2 rails in
+parallel have about 28 ohm per um, so a rail fed from both ends by M5 straps 5.4 um apart
+drops about 22 uV. The drop is taken in the M5 straps above the macros and in the M8 and
+M9 mesh, and the budget is split as in the following table.
+
+===================================== ==========
+Part of the grid                      Budget
+===================================== ==========
+M1 and M2 rails                       1 mV
+M5 straps and their vias              6 mV
+M8 and M9 mesh and their vias         8 mV
+Margin                                6 mV
+Total per rail                        21 mV
+===================================== ==========
+
+The densest load is a lane table, 5.7 mA on 1,404 um2. Its current is taken from the M5
+straps above it and fed down from M8 straps at most about 10 um apart.
+
+
+9. Timing Budgets
+=================
+
+All figures are at SS with 5% OCV and the 35 ps setup uncertainty, for the 1,176 ps
+period of ``clk``.
+
+9.1 Read to decision
+--------------------
+
+The critical path runs from the read data of a lane table to the registered hit,
+empty-slot and victim decision in the same cycle. The following table derives the time
+left for its logic.
+
+============================================= ==========
+Item                                          Time
+============================================= ==========
+Clock period                                  1,176 ps
+Setup uncertainty                             -35 ps
+OCV on the launch and capture clocks          -30 ps
+Macro clock-to-output, derated                -240 ps
+Wire from the macro pins to the logic         -30 ps
+Setup of the decision flops                   -30 ps
+Early macro clock                             +20 ps
+Left for the logic                            831 ps
+============================================= ==========
+
+The logic is the four 56-bit slot compares with their epoch checks, the bypass
+multiplexers, the stash and in-flight compares, the decision and the victim multiplexer,
+about 25 levels of simple gates. Everything else in the lane is registered.
+
+9.2 Pass-through
+----------------
+
+The pass-through takes exactly two cycles from port to port. The following table gives
+the budget of each of its three segments.
+
+============================== =================================== ================= ============
+Segment                        Derivation                          Left              Wire
+============================== =================================== ================= ============
+pt_in to west station          1,176 - 590 - 35 - 30 setup         521 ps            short
+West station to east station   1,176 - 35 - 30 OCV - 50 clk-to-q   1,031 ps          about 230 um
+                               - 30 setup                                            of repeated M6
+East station to pt_out         1,176 - 590 - 35 - 50 clk-to-q      501 ps            short
+============================== =================================== ================= ============
+
+9.3 Port budgets
+----------------
+
+The following table lists the port budgets in mode ``func``. Input and output minimum
+delays are 0, and all delays count from the mean clock arrival at the registers. Every
+port has one register next to it inside the block.
+
+========================= ======== =========== ============ ======================
+Interface                 Clock    Input delay Output delay Left inside (setup)
+========================= ======== =========== ============ ======================
+s_axis_*                  clk      470 ps      470 ps       671 ps
+m_axi_*                   clk      530 ps      530 ps       611 ps
+pt_in_*, pt_out_*         clk      590 ps      590 ps       551 ps
+reg_*, status_*           clk_reg  4 ns        4 ns         5,965 ps
+========================= ======== =========== ============ ======================
+
+Every port is driven by a BUFx2 cell. Outputs carry 5 fF, and the pass-through outputs
+10 fF.
+
+9.4 Register-port crossing
+--------------------------
+
+Every path between ``clk_reg`` and ``clk`` is bounded by a maximum delay of one core period
+(1.176 ns), without clock latency, and has no hold check. The address, write flag and
+write data are launched before the request and held until the acknowledge, and the core
+uses them only once the request has passed its two synchronizer flops. The bound makes
+them settle at least one core cycle before that. The read data is held by the core until
+the request falls, and the front end captures it only after the acknowledge has passed
+two ``clk_reg`` flops, so the same bound covers it with a wide margin.
+
+
+10. Throughput Budgets
+======================
+
+10.1 Figures
+------------
+
+The testbench measures three throughput figures in its sustained workload run. The
+following table lists them with their targets.
+
+================================ ============================================================ ==========
+Figure                           Workload and measure                                         Target
+================================ ============================================================ ==========
+partition_pairs_per_cycle        Uniform random keys, accepted pairs over the cycles from the  >= 3.0
+                                 first to the last accepted beat. The AXI slave takes one W
+                                 beat a cycle and answers 20 cycles after the last W beat
+lane_repeat_pairs_per_cycle      Keys already resident. Pairs retired by lane 0 over the      >= 1.0
+                                 cycles in which lane 0 holds a pair
+lane_mixed_pairs_per_cycle       Half the pairs repeats, measured while the load of lane 0     >= 0.4
+                                 rises from 72% to 78% of its 1,024 slots, counted as above
+================================ ============================================================ ==========
+
+10.2 Partition phase
+--------------------
+
+Each bank takes one write a cycle. Four pairs a cycle over eight banks average 0.5 writes
+per bank per cycle. A queueing model of the bank queues gave about one stall in 10,000
+beats with four entries per queue, so the bank conflicts cost little and the spill sets
+the limit.
+
+A page is 32 pairs and 8 W beats. With ``g`` idle W cycles between bursts the phase gives
+32 / (8 + g) pairs a cycle, as the following table shows.
+
+===================== =================
+Idle W cycles (g)     Pairs per cycle
+===================== =================
+0                     4.00
+1                     3.56
+2                     3.20
+3                     2.91
+===================== =================
+
+The target of 3.0 therefore allows at most two idle W cycles per burst, and the bank read
+is pipelined ahead of the W beat. At 3.0 pairs a cycle a burst starts every 10.7 cycles
+and is outstanding for its 8 W beats plus the write-response latency ``L``, so
+3 (8 + L) / 32 bursts must be outstanding. For the testbench's ``L`` of 20 cycles that is
+2.6 bursts. The limit of 8 outstanding writes covers a latency of up to 77 cycles.
+
+10.3 Aggregate phase
+--------------------
+
+On hits a lane makes no table write and takes one pair a cycle. The mixed figure is set
+by the two 1RW tables. A lookup needs both tables in one cycle, an insert needs one table
+cycle, and a two-cycle eviction step takes the table cycles of one lookup. A simulation of
+one lane filled from 70% to 80% load gave the following eviction rates.
+
+=================================== ================ ======================= =================
+Victim choice (32-step limit)       Inserts evicting Steps per insert        Stash keys per fill
+=================================== ================ ======================= =================
+Random                              38%              2.25                    0.42
+Other bucket not full               37%              0.93                    0.03
+=================================== ================ ======================= =================
+
+Two pairs, one repeat and one new, then take about 1 + 1 + 1 + 0.93 = 3.9 cycles, or
+0.51 pairs a cycle with guided victims, against about 0.38 with random victims. Blocking
+four-cycle steps would give about 0.2.
+
+The cycle model of one lane, with the pipeline as built, gives the figures in the
+following table.
+
+=================================== ==================================== ==========
+Figure                              Cycle model                          Target
+=================================== ==================================== ==========
+lane_repeat_pairs_per_cycle         **[figure to be filled]**            >= 1.0
+lane_mixed_pairs_per_cycle          **[figure to be filled]**            >= 0.4
+=================================== ==================================== ==========
+
+
+11. Verification
+================
+
+The specification and the reference model come before the RTL. The reference model is
+exact at the level of the function. It gives the spilled memory image, the pair counts,
+the distinct count of every group and the write-back image for each test case, and it
+writes the case files of the testbench. Stash overflow is certain when more than 12
+distinct keys of one lane share both buckets. Otherwise the model's sequential cuckoo
+insertion only estimates when the stash fills, because the hardware overlaps its
+eviction steps.
+
+The self-checking top-level testbench is written from this specification and the
+interface specification, and uses only the ports. Its runs cover the workload, the
+channel back-pressure and error responses, the stash and epoch cases, the registers in
+every phase, each reset alone and at its minimum length, the pass-through, and a directed
+case for each finding of the design review that a bench case covers. The sustained
+workload run prints the throughput figures of section 10 and gives the activity for the
+power analysis.
+
+The project's own checks measure what the sign-off command does not: utilization,
+insertion delay and skew by clock group, hold-buffer area, the SLVT share (at most 28% of
+cells), the scan chains by a shift simulation, and a four-state simulation in which no
+control output is unknown after reset.
+
+
+12. Risks
+=========
+
+The main risks of the design are listed below.
+
+- The 20 macro clock pins and the flops around them cannot be skewed far apart, because
+  the read-to-decision path needs the macros early and the port registers need the mean.
+- The 512-bit pass-through crosses the macro field along the long axis, and the stations
+  must match the clock arrival of the neighbours.
+- The 4-to-8 crossbar reaches eight banks spread along about 100 um of the north edge.
+- The mixed throughput of a lane rests on guided victim choice and overlapped eviction
+  steps, with about 25% of margin in the first estimate.
