@@ -1,0 +1,33 @@
+// ============================================================================
+// pass_station.sv : pipeline station of the pass-through bus
+// ============================================================================
+
+module pass_station (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [511:0] in_data,
+  output logic         out_valid,
+  output logic [511:0] out_data
+);
+
+  logic data_clk;
+
+  // Data flops clocked only for valid beats
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+  // The station has no reset, so the neighbours' traffic passes through a core reset.
+  always_ff @(posedge clk) begin
+    out_valid <= in_valid;
+  end
+
+endmodule
