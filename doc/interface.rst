@@ -343,19 +343,17 @@ A beat offered while ``s_axis_tready`` is low must be held, as AXI4-Stream requi
 Attributes that are constant are not ports. The following table gives their values,
 which the integrator ties at the interconnect.
 
-============== ========== ===============================================
-Signal         Value      Meaning
-============== ========== ===============================================
-AWID, ARID     0          One transaction ID
-AWSIZE, ARSIZE 3'b101     32-byte beats
-AWBURST,       2'b01      INCR
-ARBURST
-AWCACHE,       4'b0011    Normal non-cacheable bufferable
-ARCACHE
-AWPROT, ARPROT 3'b000     Unprivileged, secure, data
-AWLOCK, ARLOCK 0          Normal access
-AWQOS, ARQOS   0          No priority
-============== ========== ===============================================
+================ ========== ========================================
+Signal           Value      Meaning
+================ ========== ========================================
+AWID, ARID       0          One transaction ID
+AWSIZE, ARSIZE   3'b101     32-byte beats
+AWBURST, ARBURST 2'b01      INCR
+AWCACHE, ARCACHE 4'b0011    Normal non-cacheable bufferable
+AWPROT, ARPROT   3'b000     Unprivileged, secure, data
+AWLOCK, ARLOCK   0          Normal access
+AWQOS, ARQOS     0          No priority
+================ ========== ========================================
 
 5.2 Writes
 ----------
@@ -560,44 +558,39 @@ any command while busy.
 Where requests can meet on one address or resource the outcome is fixed, or the order is
 free, as the following table gives.
 
-======================================== ==============================================================
-Case                                     Outcome
-======================================== ==============================================================
-Register access during the partition     Served. Reads return the present value, so counters and
-phase, a pass, the write-back or the     flags may still change. Writes to ERROR and the flag
-table clear                              registers clear bits at once. Other writes follow the
-                                         rows below
-Command while BUSY                       Ignored. ``ERROR.COMMAND_BUSY`` is set, and the running phase
-                                         and ``STATUS.DONE`` are unchanged
-Write to ``HASH_SEED`` while BUSY        Takes effect at once. Pairs hashed after it use the new
-                                         seed, so the result of the running phase is undefined.
-                                         Software must not do this
-Write to a base, stride, count or        **[planned: the running phase keeps the values that it took
-partition register while BUSY            at its start, so the write applies to the next command. To
-                                         be confirmed from the unit RTL]**
-RW1C write and a hardware set of the     The bit is set (the event is not lost)
-same bit in one cycle
-Two pairs of one key in one beat,        Both are written to memory, in beat order, and both are
-partition phase                          counted in ``PART_COUNT``
-Two pairs of one key in one beat, pass   The key is counted once. Pair 0 is dealt first, and the
-                                         later pair is a hit
-A key in flight and its repeat           The key is counted once. A lookup compares its key with the
-                                         insert in flight, the victim that is being evicted in the
-                                         same cycle, the walker's victim and the stash
-Write-back and a late count increment    Cannot meet. A pass ends only when every count write is done,
-                                         and START_WRITEBACK is accepted only while BUSY is low
-Pass start and the epoch wrap clear      The pass waits for the clear to end (``PASS_BUSY`` and
-                                         ``CLEAR_BUSY`` high), then reads
-Spill bursts of two partitions           Written in the order in which their pages filled. Responses
-                                         return in order, as AXI4 requires for one ID
-Overlapping regions or result area       Not checked. The memory holds whichever write the slave
-                                         completed last
-Core reset during a register access      An access not yet acknowledged is held and executed once
-                                         after the reset. An access already acknowledged is not
-                                         executed again
-Register-port reset during an access     ``reg_ack`` falls. A write that reached the core is executed
-                                         exactly once, one that did not is never executed. The host
-                                         must read back to know which
-Both resets together                     Each interface behaves as under its own reset. The order in
-                                         which they end is free
-======================================== ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+ * - Case
+   - Outcome
+ * - Register access during the partition phase, a pass, the write-back or the table clear
+   - Served. Reads return the present value, so counters and flags may still change. Writes to ERROR and the flag registers clear bits at once. Other writes follow the rows below.
+ * - Command while BUSY
+   - Ignored. ``ERROR.COMMAND_BUSY`` is set, and the running phase and ``STATUS.DONE`` are unchanged.
+ * - Write to ``HASH_SEED`` while BUSY
+   - Takes effect at once. Pairs hashed after it use the new seed, so the result of the running phase is undefined. Software must not do this.
+ * - Write to a base, stride, count or partition register while BUSY
+   - **[planned: the running phase keeps the values that it took at its start, so the write applies to the next command. To be confirmed from the unit RTL]**
+ * - RW1C write and a hardware set of the same bit in one cycle
+   - The bit is set, so the event is not lost.
+ * - Two pairs of one key in one beat, partition phase
+   - Both are written to memory, in beat order, and both are counted in ``PART_COUNT``.
+ * - Two pairs of one key in one beat, pass
+   - The key is counted once. Pair 0 is dealt first, and the later pair is a hit.
+ * - A key in flight and its repeat
+   - The key is counted once. A lookup compares its key with the insert in flight, the victim that is being evicted in the same cycle, the walker's victim and the stash.
+ * - Write-back and a late count increment
+   - Cannot meet. A pass ends only when every count write is done, and START_WRITEBACK is accepted only while BUSY is low.
+ * - Pass start and the epoch wrap clear
+   - The pass waits for the clear to end (``PASS_BUSY`` and ``CLEAR_BUSY`` high), then reads.
+ * - Spill bursts of two partitions
+   - Written in the order in which their pages filled. Responses return in order, as AXI4 requires for one ID.
+ * - Overlapping regions or result area
+   - Not checked. The memory holds whichever write the slave completed last.
+ * - Core reset during a register access
+   - An access not yet acknowledged is held and executed once after the reset. An access already acknowledged is not executed again.
+ * - Register-port reset during an access
+   - ``reg_ack`` falls. A write that reached the core is executed exactly once, and one that did not is never executed. The host must read back to know which.
+ * - Both resets together
+   - Each interface behaves as under its own reset. The order in which they end is free.
