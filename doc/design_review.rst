@@ -1,0 +1,161 @@
+========================
+Nene-DAU Design Review
+========================
+
+The plan was reviewed before any design work, from the requirements and the plan alone,
+in three independent passes. The first pass worked ordinary operation through the plan,
+the second its limits, errors and mode changes, and the third recomputed its budgets, with
+small Python models of the lane tables and the partition queues for the budget figures.
+Only faults that could be shown with a concrete failing case were kept. A second review
+of the fixed plan added four cases (C1 to C4). Every finding was accepted, and the plan
+and the specification were fixed as stated below.
+
+
+1. Severity
+===========
+
+The findings are graded as in the following table.
+
+========= ===============================================================================
+Severity  Meaning
+========= ===============================================================================
+High      A wrong count, a lost or repeated pair or access, or a protocol violation
+Medium    A wrong or unusable result in a rarer case, or a sign-off target missed
+Low       A gap in the plan or a small shortfall of a budget, with no wrong result
+========= ===============================================================================
+
+
+2. Findings
+===========
+
+The following table lists each finding with its failing case, its fix and the test or
+run that covers it. Runs named ``+test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - R1
+   - Two new keys of one empty T0 bucket reach a lane in consecutive cycles. The second
+     reads the bucket before the first is written and writes over it, so the first key is
+     counted again later.
+   - High
+   - L1 compares the table and row of its read with every write issued since and uses
+     the newer bucket.
+   - ``+test=review`` (two and three keys of one bucket, walker write to the bucket in
+     L1), exact counts in ``+test=workload``
+ * - R2
+   - The end-of-stream flush reads a row while its last pair still waits in a bank queue,
+     and the burst carries the old slot with its strobe set.
+   - High
+   - The flush starts only when the crossbar and all bank queues are empty.
+   - ``+test=review`` (stream ending behind full bank queues)
+ * - R3
+   - A beat sends two pairs to a bank queue with one free entry, or three pairs to a
+     partition with two free slots, and a pair is lost or overwrites a waiting page.
+   - High
+   - The input stalls when a bank queue or a partition lacks room for the beat.
+   - ``+test=review``, ``+test=axi_stalls`` (W back-pressure holding pages),
+     ``+test=workload``
+ * - R4
+   - All 256 epochs are used between clears, so no value means empty, and key (group 0,
+     value 0) is a false hit or every slot looks full.
+   - Medium
+   - Epoch 0 is reserved for cleared slots, passes use 1 to 255, and the tables are
+     cleared when the epoch steps from 255 to 1.
+   - ``+test=epoch_wrap`` (260 passes with the key present and absent)
+ * - R5
+   - The eviction walker needs the victim's other bucket, but the hash units are busy
+     with the read stream.
+   - Low
+   - Each lane has its own hash logic for victims.
+   - ``+test=stash``, exact counts in ``+test=workload``
+ * - R6
+   - A reset while the lanes are idle does not reach their flops because their clock
+     gates are off, and a stale stash key is a false hit in the next pass.
+   - High
+   - The synchronized reset is part of every lane and bank clock-gate enable.
+   - ``+test=reset_core`` (reset after a pass that left stash entries), the four-state
+     simulation after reset
+ * - R7
+   - At 70% to 80% load random-walk eviction with blocking four-cycle steps gives about
+     0.2 pairs a cycle against the target of 0.4.
+   - High
+   - Guided victim choice by bucket-full bits, two-cycle steps that share the tables with
+     lookups, a 32-step limit, and a cycle model before the RTL.
+   - FIGURE ``lane_mixed_pairs_per_cycle`` of ``+test=workload``, the lane cycle model
+ * - R8
+   - A core reset after three of eight W beats leaves the slave expecting five more, and
+     read data of old bursts is taken as the next pass's pairs.
+   - High
+   - ``rst_n`` is the interface reset of the stream and the AXI master, so the source and
+     the slave are reset with the block, and every valid is low during reset.
+   - ``+test=reset_core`` (reset in each phase, register access in the first cycle
+     after)
+ * - R9
+   - The count tables are cleared only by the write-back, so the first job after a reset
+     reports old plus new counts. The clear and the increment bypass rely on a same-row
+     read and write.
+   - High
+   - The reset clear zeroes every count row, the write-back writes zero one cycle after
+     its read, increments bypass at distances one and two, and the macro model returns
+     unknown data for a same-row read and write.
+   - ``+test=reset_core`` (reset in mid-pass, then a full job), gate-level runs from
+     random and all-ones starts
+ * - R10
+   - A core reset of N cycles drops N + 2 beats of the neighbours' pass-through traffic.
+   - Medium
+   - The stations have no reset.
+   - ``+test=reset_core`` (pass-through checked beat by beat), the four-state simulation
+ * - R11
+   - Macros 40 ps early and a port flop 30 ps late give 89.5 ps of skew with OCV, and the
+     lead helps hold at FF only half as much.
+   - Medium
+   - The macro lead is at most 20 ps at SS, every flop stays within 30 ps of the mean,
+     and 6% of the cell area is kept for macro-input hold buffers.
+   - Clock report by group at SS and FF, the hold-buffer area check
+ * - R12
+   - The M8 via stacks block about 110 of the 513 straight M6 tracks of the
+     pass-through.
+   - Low
+   - The pass-through pins lie only in the gaps between M8 strap bands.
+   - The floorplan check, routed length of the pass-through nets
+ * - R13
+   - Three idle W cycles per spill burst give 2.9 pairs a cycle, below the target of 3.0.
+   - Low
+   - At most two idle W cycles per burst, the bank read ahead of the W beat, and enough
+     writes outstanding for the write-response latency.
+   - FIGURE ``partition_pairs_per_cycle`` of ``+test=workload``
+ * - C1
+   - The eviction walker reads a bucket, a new key is inserted into it, and the walker's
+     write then overwrites that key.
+   - High
+   - The walker's own read is compared with every later write, and the walker uses the
+     newer bucket before it decides and writes.
+   - ``+test=review``
+ * - C2
+   - A repeat of a key arrives while L2 evicts that key, finds it in no slot, and counts
+     it again.
+   - High
+   - The L1 lookup also compares its key with the victim that L2 evicts in the same
+     cycle.
+   - ``+test=review``
+ * - C3
+   - A core reset between ``reg_ack`` rising and ``reg_req`` falling lets the core see the
+     still-high request and execute the write again.
+   - High
+   - An acknowledged flag in the ``clk_reg`` front end holds ``reg_ack`` and blocks the
+     request until ``reg_req`` falls. The core reset does not clear it.
+   - ``+test=review``, ``+test=reset_min`` (reset swept across the handshake)
+ * - C4
+   - A stash overflow invalidates a partition's counts, but with one write-back per job
+     they cannot be separated from the other partitions.
+   - Medium
+   - A write-back may follow every pass, so each 1 KB result belongs to one partition
+     and a flagged partition can be discarded and run again.
+   - ``+test=stash`` (write-back after the overflowing pass)
