@@ -1,0 +1,197 @@
+# ============================================================================
+# test_model.py : hand-worked checks of the reference model
+# ============================================================================
+
+import os
+import random
+import shutil
+import subprocess
+import sys
+
+# Each check was seen to fail on a wrong model in a scratch copy: the last
+# mask with its low bit flipped, next_epoch giving 0 after 255, the page row
+# taken as entry mod 8, and one edited line of a case file.
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.cases import check as cases_up_to_date, CASE_FOLDER
+from model.keysearch import distinct_random_keys
+from model.nene_model import (
+    ERROR_REGION_FULL, ERROR_STREAM_KEEP, Tile, entry_location, hash_fields,
+    hash_key, make_pair, next_epoch, pack_beat, partition_phase, register_map,
+    result_beats, seed_addend,
+)
+
+
+# ----------------------------------------------------------------------------
+# Hash
+# ----------------------------------------------------------------------------
+
+def test_hash_of_key_one():
+    # Key 1 with seed 0 selects bit 0 of every mask
+    expected_bits = [1, 0, 1, 0, 1, 1, 1, 0, 1, 1, 0, 1, 1, 1, 0, 0, 1, 1, 1, 0, 1, 1]
+    expected = sum(bit << index for index, bit in enumerate(expected_bits))
+    assert hash_key(1, 0) == expected
+    assert hash_key(0, 0) == 0
+
+
+def test_seed_is_added_with_its_low_bytes_repeated():
+    assert seed_addend(0x01000001) == 0x000001_01000001
+    assert seed_addend(0xFFFFFFFF) == 0xFFFFFF_FFFFFFFF
+    assert hash_key(0xFFFFDFFFFFFFF0, 0x20) == hash_key(0x10, 0)
+
+
+def test_hash_fields_split():
+    value = hash_key(0x0123456789ABCD, 0xDEADBEEF)
+    assert hash_fields(0x0123456789ABCD, 0xDEADBEEF) == (
+        value & 0xF, (value >> 4) & 0x3, (value >> 6) & 0xFF, (value >> 14) & 0xFF)
+
+
+def test_hash_matches_the_rtl_package():
+    """Compare 200 random hashes with nene_pkg::hash_key run by Verilator."""
+    assert shutil.which("verilator"), "verilator is needed for the package comparison"
+    work = os.path.join(ROOT, "build", "model", "hash_check")
+    os.makedirs(work, exist_ok=True)
+    generator = random.Random(11)
+    keys = [0, (1 << 56) - 1] + [generator.getrandbits(56) for _ in range(198)]
+    seeds = [0, 0xFFFFFFFF] + [generator.getrandbits(32) for _ in range(198)]
+    with open(os.path.join(work, "keys.hex"), "w") as handle:
+        handle.write("".join("%014x\n" % key for key in keys))
+    with open(os.path.join(work, "seeds.hex"), "w") as handle:
+        handle.write("".join("%08x\n" % seed for seed in seeds))
+    with open(os.path.join(work, "hash_check.sv"), "w") as handle:
+        handle.write(
+            "module hash_check;\n"
+            "  logic [55:0] keys [0:199];\n"
+            "  logic [31:0] seeds [0:199];\n"
+            "  initial begin\n"
+            "    $readmemh(\"keys.hex\", keys);\n"
+            "    $readmemh(\"seeds.hex\", seeds);\n"
+            "    for (int i = 0; i < 200; i++) $display(\"HASH %06x\", nene_pkg::hash_key(keys[i], seeds[i]));\n"
+            "    $finish;\n"
+            "  end\n"
+            "endmodule\n")
+    subprocess.run(
+        ["verilator", "--binary", "-j", "4", os.path.join(ROOT, "rtl", "nene_pkg.sv"),
+         "hash_check.sv", "--top-module", "hash_check", "-Mdir", "obj"],
+        cwd=work, check=True, capture_output=True)
+    run = subprocess.run([os.path.join(work, "obj", "Vhash_check")], cwd=work, check=True,
+                         capture_output=True, text=True)
+    printed = [int(line.split()[1], 16) for line in run.stdout.splitlines()
+               if line.startswith("HASH ")]
+    assert printed == [hash_key(key, seed) for key, seed in zip(keys, seeds)]
+
+
+# ----------------------------------------------------------------------------
+# Partition phase
+# ----------------------------------------------------------------------------
+
+def test_page_layout():
+    assert entry_location(0, 0, 0) == (0, 0)
+    assert entry_location(0, 0, 5) == (1, 1)
+    assert entry_location(9, 1, 6) == (6, 25)
+    assert entry_location(7, 1, 31) == (3, 127)
+    assert entry_location(15, 0, 30) == (6, 119)
+
+
+def test_spill_pages_partial_flush_and_region_full():
+    seed = 0x1234
+    keys = distinct_random_keys(random.Random(3), seed, 33, partition=3)
+    pairs = [make_pair(key >> 48, key, reserved=0xA5) for key in keys]
+    pairs += [0] * 3
+    beats = [(pack_beat(pairs[index:index + 4]), 0xFFFFFFFF) for index in range(0, 32, 4)]
+    beats.append((pack_beat(pairs[32:36]), 0x000000FF))
+
+    # Stride of two pages: both written
+    result = partition_phase(beats, seed, 0x10000, 0x200)
+    assert result.part_count[3] == 33
+    assert result.region_flags == 0
+    pages = result.pages[3]
+    assert [len(page.pairs) for page in pages] == [32, 1]
+    assert pages[1].address == 0x10000 + 3 * 0x200 + 0x100
+    first_data, first_strobe = pages[0].beats()[0]
+    assert first_data == pack_beat(keys[0:4])
+    assert first_strobe == 0xFFFFFFFF
+    assert pages[1].beats()[0] == (keys[32], 0x000000FF)
+    assert pages[1].beats()[7] == (0, 0)
+
+    # Stride of one page: the flushed page is dropped
+    result = partition_phase(beats, seed, 0x10000, 0x100)
+    assert result.part_count[3] == 32
+    assert result.region_flags == 1 << 3
+    assert result.error == ERROR_REGION_FULL
+
+
+def test_mixed_keep_drops_the_pair():
+    beats = [(pack_beat([1, 2, 3, 4]), 0xFF0F00FF)]
+    result = partition_phase(beats, 0, 0, 0x1000)
+    assert result.accepted_pairs == 2
+    assert result.error == ERROR_STREAM_KEEP
+
+
+# ----------------------------------------------------------------------------
+# Aggregate phase, write-back and registers
+# ----------------------------------------------------------------------------
+
+def test_write_back_beat():
+    counts = [0] * 256
+    counts[9] = 5
+    counts[15] = 0x12345678
+    counts[255] = 1
+    beats = result_beats(counts)
+    assert len(beats) == 32
+    assert beats[0] == 0
+    assert beats[1] == (0x12345678 << 224) | (5 << 32)
+    assert beats[31] == 1 << 224
+
+
+def test_epoch_sequence():
+    assert next_epoch(0) == (1, False)
+    assert next_epoch(254) == (255, False)
+    assert next_epoch(255) == (1, True)
+
+
+def wrap_schedule_counts(tile, set_a, set_b):
+    for pass_index in range(260):
+        tile.run_pass(set_a if pass_index == 0 or pass_index >= 255 else set_b)
+    return tile.group_counts()
+
+
+def test_epoch_wrap_needs_the_clear():
+    seed = 0x77
+    set_a = [0] + distinct_random_keys(random.Random(5), seed, 7, lane=1)
+    set_b = distinct_random_keys(random.Random(6), seed, 8, lane=2)
+    tile = Tile(seed)
+    counts = wrap_schedule_counts(tile, set_a, set_b)
+    assert tile.epoch == 5
+    assert counts[0] >= 6
+
+    # Without the clear, pass 255 hits on the entries of pass 0
+    broken = Tile(seed)
+    for lane in broken.lanes:
+        lane.clear_tables = lambda: None
+    assert wrap_schedule_counts(broken, set_a, set_b) != counts
+
+
+def test_stash_limit():
+    seed = 0xC0DE
+    keys = distinct_random_keys(random.Random(7), seed, 13, lane=3, bucket0=17, bucket1=200)
+    tile = Tile(seed)
+    assert not tile.run_pass(keys[:12] + keys[:12], partition=2)
+    assert sum(tile.group_counts()) == 12
+    assert tile.stash_flags == 0
+    tile = Tile(seed)
+    assert tile.run_pass(keys, partition=2)
+    assert tile.stash_flags == 1 << 2
+
+
+def test_register_reset_values():
+    registers = {address: (name, reset) for address, name, _, reset, _ in register_map()}
+    assert registers[0x0000] == ("ID", 0x4E454E45)
+    assert registers[0x00C4][0] == "LANE_BUSY0"
+    assert all(reset == 0 for address, (_, reset) in registers.items() if address)
+
+
+def test_case_files_are_up_to_date():
+    assert cases_up_to_date(CASE_FOLDER)
