@@ -10,9 +10,8 @@ import sys
 import tempfile
 
 from model.nene_model import (
-    GROUPS, KEY_MASK, LANE_SLOTS, PAGE_BYTES, PAIRS_PER_BEAT, PARTITIONS, RESULT_BEATS,
-    Tile, distinct_counts, hash_fields, make_pair, pack_beat, partition_phase,
-    register_map, result_beats,
+    GROUPS, PAGE_BYTES, PAIRS_PER_BEAT, PARTITIONS, Tile, distinct_counts, hash_fields,
+    make_pair, pack_beat, partition_phase, register_map,
 )
 from model.keysearch import distinct_random_keys, random_key
 
@@ -246,7 +245,7 @@ def stream_tail_beats(rng, seed):
 # ----------------------------------------------------------------------------
 
 def write_pass_case(folder, name, seed, rng, keys, partition=0, marks=(0, 0),
-                    overflow=False, tile=None):
+                    overflow=False):
     """Write the files of one aggregate pass.
 
     <name>_pairs.hex (64 digits): memory image at AGG_BASE, line i at
@@ -263,8 +262,7 @@ def write_pass_case(folder, name, seed, rng, keys, partition=0, marks=(0, 0),
     pairs = [random_reserved_pair(rng, key) for key in keys]
     beats = pass_beats(rng, pairs)
 
-    if tile is None:
-        tile = Tile(seed)
+    tile = Tile(seed)
     model_overflow = tile.run_pass(keys, partition)
     if model_overflow != overflow:
         raise AssertionError("%s: model stash overflow %s, case expects %s"
