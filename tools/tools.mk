@@ -1,0 +1,16 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis and layout
+# ============================================================================
+
+SYNTHESIS_TOOL ?= gatesyn
+LAYOUT_TOOL    ?= laypnr
+PICTURE_TOOL   ?= openroad
+
+# synthesis reads its inputs from the environment
+SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# layout runs one stage script and exits
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# pictures come from the open tool, which reads DEF
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
