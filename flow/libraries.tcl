@@ -1,0 +1,19 @@
+# ============================================================================
+# libraries.tcl : SS timing views and parasitic estimates
+# ============================================================================
+
+set lib_dir $platform_dir/lib/NLDM
+
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# M8 and M9 carry only power here, and the platform gives them no values.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set_thread_count $thread_count

@@ -1,0 +1,58 @@
+# ============================================================================
+# place.tcl : global placement, scan chains, pins and first repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir
+
+read_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/libraries.tcl
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
+
+# ----------------------------------------------------------------------------
+# First placement, then chains and pins by the cells' places
+# ----------------------------------------------------------------------------
+global_placement -skip_io -density $place_density
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+set_io_pin_constraint -pin_names [get_ports $west_pins]  -region left:*
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -incremental -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports at SS, ideal clocks
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_cell_usage > $out_dir/cells.rpt
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_db  $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v

@@ -1,0 +1,82 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+set design_top    nene_dau
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set thread_count  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cells, taps and macros over the core, at the start of placement
+set target_utilization  0.52
+set aspect_ratio        1.4
+set site_name           asap7sc7p5t
+set site_width          0.054
+set row_height          0.270
+set core_margin         2.16
+set tap_distance        25
+
+# Keep-out around every macro, in um; rows are cut inside it
+set macro_halo          2.0
+
+# South band: lanes from west to east, T0 | channel | T1
+set station_column      5.0
+set lane_channel        21.0
+
+# North band: banks in facing pairs along the north edge, from the west
+set bank_pair_channel   10.0
+set bank_pair_gap       4.32
+set count_table_rise    2.16
+
+# Macros by instance name: each pattern captures the lane or bank index
+set lane_table0_pattern {lane[^\[]*\[(\d+)\].*table0}
+set lane_table1_pattern {lane[^\[]*\[(\d+)\].*table1}
+set lane_count_pattern  {lane[^\[]*\[(\d+)\].*count}
+set bank_pattern        {bank[^\[]*\[(\d+)\]}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set west_pins         {s_axis_* pt_in_*}
+set north_pins        {m_axi_*}
+set east_pins         {pt_out_*}
+set south_pins        {reg_* status_* clk clk_reg rst_n rst_reg_n scan_*}
+set horizontal_layers {M4 M6}
+set vertical_layers   {M5 M7}
+set pass_layer        M6
+set pass_pin_tracks   2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.018
+set m5_width          0.12
+set m5_pitch          2.16
+set m5_offset         1.08
+set m8_width          1.6
+set m8_pitch          10.8
+set m8_offset         5.4
+set m9_width          1.6
+set m9_pitch          21.6
+set m9_offset         10.8
+
+# Clear M6 tracks kept from the edge of each M8 strap, for the via stacks
+# that join M5 to M8 below it.
+set strap_clearance   0.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.62
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# Scan chains, balanced within one flop
+set scan_chains       16
+set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+                       DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                       DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set lockup_latch      DLLx1_ASAP7_75t_L
+set synchronizer_first_stage {first_stage}
