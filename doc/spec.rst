@@ -90,7 +90,8 @@ the row, adds one and writes the row back.
 The write-back runs while no pass is running. It reads row ``r`` of the four count tables
 in one cycle, adds the four counts of each of the two groups, and writes zero to row ``r``
 one cycle later, so the next job starts from zero. The 256 sums form 32 beats, which are
-written as four 256-byte bursts to ``RESULT_BASE``. Software may run a write-back after each
+written as four 256-byte bursts to ``RESULT_BASE``. One row is read a cycle and a beat
+holds four rows, so the write-back takes about 140 cycles. Software may run a write-back after each
 pass, so that each 1 KB result belongs to one partition and a flagged partition can be
 discarded and run again, or once after all passes.
 
@@ -131,7 +132,8 @@ pass_station x2  513-bit pass-through stations                                  
 SRAMs, clock gates and synchronizers are used only through their wrappers
 (``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_bit``). The lane count is the
 parameter ``LANES`` of the top, 4 by default and 3 accepted. The 20 macros hold only with
-four lanes.
+four lanes. With three lanes the pairs of hash lane 3 are spread over the other three by
+their bucket bits.
 
 2.1 Beat path
 -------------
@@ -150,11 +152,15 @@ gives each present pair its bank and row, the crossbar places it in the queue of
 bank, and each bank takes one write a cycle from its queue.
 
 A page that becomes full may be read for spill only when all its entries have been
-written to the banks. Each bank queue drains one entry a cycle, so a fixed delay of the
-queue depth plus the pipeline stages between the allocator and the bank write port is
-enough. The delay is set in the spill engine to **[planned: queue depth 4 + pipeline
-stages, to be confirmed from the partition RTL]** cycles. A page is free again only after
-its eight rows have been read.
+written to the banks. Each bank queue drains one entry a cycle, so a fixed delay is
+enough. A bank queue writes a pair at most five cycles after the allocator has assigned
+its slot. A full page waits two cycles before the spill engine can select it, and with
+the two selection stages and the read register that follow, its first row is read at
+least six cycles after its last pair was assigned. A page is free again only after its
+eight rows have been read.
+
+The spill engine selects among the partitions that have a full page waiting in round
+robin, and the pages of one partition in the order in which they filled.
 
 2.3 Lane pipeline
 -----------------
@@ -311,25 +317,36 @@ access.
 -------------------------
 
 Each reset must be held long enough for every clock, pipeline and handshake that it
-clears. The following table gives the minimum lengths.
+clears. Every flop that needs a reset has a synchronous one and takes it at one clock
+edge, and the clock gates pass that edge because the reset is part of their enables. The
+length is therefore set by the synchronizers and by the register-port crossing, as the
+following two tables show.
 
-========== ======================= ======================================================
-Reset      Minimum length          Reason
-========== ======================= ======================================================
-rst_n      8 clk cycles            **[planned reasoning, to be confirmed from the
-                                   register-port RTL]** Two synchronizer stages and the
-                                   fanout register reach the core. The clock-gate latch
-                                   passes the reset to the gated flops one cycle later,
-                                   and they need one reset edge. The core side of the
-                                   register port must see a settled request level through
-                                   its own two synchronizer stages. One cycle is added for
-                                   the uncertainty of the first synchronizer stage
-rst_reg_n  4 clk_reg cycles        **[planned reasoning, to be confirmed from the
-                                   register-port RTL]** Two synchronizer stages reach the
-                                   front end, which needs one reset edge. One cycle is
-                                   added for the uncertainty of the first synchronizer
-                                   stage
-========== ======================= ======================================================
+========================================================== ==================
+Step of the core reset                                     clk cycles
+========================================================== ==================
+Two synchronizer stages on ``clk``                         2
+Late resolution of the first stage                         1
+One reset edge at every flop, gated or not                 1
+Core side of the register crossing settles to the request  2
+Margin                                                     2
+Minimum length of ``rst_n``                                8
+========================================================== ==================
+
+========================================================== ==================
+Step of the register-port reset                            clk_reg cycles
+========================================================== ==================
+Two synchronizer stages on ``clk_reg``                     2
+Late resolution of the first stage                         1
+One reset edge at the front end                            1
+Minimum length of ``rst_reg_n``                            4
+========================================================== ==================
+
+The core follows the front end of the register port only through a synchronizer. When
+both resets are applied together, as at power-up, the front end can hold an unknown
+request until the register-port reset reaches it, up to three ``clk_reg`` cycles later.
+``rst_n`` must therefore not rise before ``rst_reg_n`` in that case, so the core never
+takes an unknown request for an access.
 
 
 6. Scan
@@ -498,16 +515,17 @@ about 25 levels of simple gates. Everything else in the lane is registered.
 ----------------
 
 The pass-through takes exactly two cycles from port to port. The following table gives
-the budget of each of its three segments.
+the budget of each of its three segments, with about 50 ps of clock-to-output and 30 ps
+of setup for a station flop.
 
-============================== =================================== ================= ============
-Segment                        Derivation                          Left              Wire
-============================== =================================== ================= ============
-pt_in to west station          1,176 - 590 - 35 - 30 setup         521 ps            short
-West station to east station   1,176 - 35 - 30 OCV - 50 clk-to-q   1,031 ps          about 230 um
-                               - 30 setup                                            of repeated M6
-East station to pt_out         1,176 - 590 - 35 - 50 clk-to-q      501 ps            short
-============================== =================================== ================= ============
+============================== ============================================== ========= ===============
+Segment                        Derivation (ps)                                Left      Wire
+============================== ============================================== ========= ===============
+pt_in to west station          1,176 - 590 input - 35 uncertainty - 30 setup  521 ps    Short
+West station to east station   1,176 - 35 uncertainty - 30 OCV - 50 - 30      1,031 ps  About 230 um of
+                                                                                        repeated M6
+East station to pt_out         1,176 - 590 output - 35 uncertainty - 50       501 ps    Short
+============================== ============================================== ========= ===============
 
 9.3 Port budgets
 ----------------
@@ -606,15 +624,19 @@ Two pairs, one repeat and one new, then take about 1 + 1 + 1 + 0.93 = 3.9 cycles
 0.51 pairs a cycle with guided victims, against about 0.38 with random victims. Blocking
 four-cycle steps would give about 0.2.
 
-The cycle model of one lane, with the pipeline as built, gives the figures in the
-following table.
+The cycle model of one lane (``model/lane_cycle.py``, run with its defaults of 200 fills,
+20,000 repeat pairs and seed 1) has the table arbitration, walker priority, two-cycle
+steps, bypasses, guided victims, step limit and stash of the planned lane. It checks the
+exact distinct counts of every run and gives the figures in the following table.
 
-=================================== ==================================== ==========
-Figure                              Cycle model                          Target
-=================================== ==================================== ==========
-lane_repeat_pairs_per_cycle         **[figure to be filled]**            >= 1.0
-lane_mixed_pairs_per_cycle          **[figure to be filled]**            >= 0.4
-=================================== ==================================== ==========
+=================================== ============ ==========
+Figure                              Cycle model  Target
+=================================== ============ ==========
+lane_repeat_pairs_per_cycle         1.00         >= 1.0
+lane_mixed_pairs_per_cycle          0.50         >= 0.4
+=================================== ============ ==========
+
+The mixed run made 0.78 eviction steps per insert and sent no key to the stash.
 
 
 11. Verification
