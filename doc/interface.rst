@@ -199,8 +199,8 @@ Bits   Field            Access Reset Description
 ====== ================ ====== ===== ===================================================
 
 A command is accepted only while ``STATUS.BUSY`` is low. A command given while it is high
-is ignored and sets ``ERROR.COMMAND_BUSY``. **[planned: a write with more than one start
-bit set gives one command, to be confirmed from the register RTL]**
+is ignored and sets ``ERROR.COMMAND_BUSY``. A write with more than one start bit set gives
+only the command of the lowest bit. A write with no start bit set does nothing.
 
 3.4 STATUS (0x0008)
 -------------------
@@ -216,9 +216,10 @@ Bits   Field            Access Reset Description
 2      PASS_BUSY        RO     0     Pass running, including its table clear
 3      WRITEBACK_BUSY   RO     0     Write-back running
 4      CLEAR_BUSY       RO     0     Lane table clear running
-8      DONE             RO     0     The last command has finished. Cleared by the next
-                                     accepted command
-23:16  EPOCH            RO     0     Epoch of the current or last pass
+8      DONE             RO     0     The last accepted command has finished. Cleared
+                                     by the next accepted command
+23:16  EPOCH            RO     0     Epoch of the current or last pass, stepped when
+                                     START_PASS is accepted
 ====== ================ ====== ===== ===================================================
 
 3.5 ERROR (0x000C)
@@ -298,7 +299,10 @@ The counters are read-only. The following table gives their fields.
 Register        Bits   Field  Access Reset Description
 =============== ====== ====== ====== ===== ==================================================
 PART_COUNT[p]   31:0   PAIRS  RO     0     Pairs of partition p written to memory in the
-                                           last partition phase. Cleared by START_PARTITION
+                                           last partition phase. Cleared by START_PARTITION.
+                                           During the phase it counts the full pages taken
+                                           for spill, and the partial page is added at the
+                                           flush
 LANE_PAIRS[l]   31:0   PAIRS  RO     0     Pairs retired by lane l (hits and new keys) since
                                            the last START_PASS. Cleared by START_PASS
 LANE_BUSY[l]    31:0   CYCLES RO     0     Cycles since the last START_PASS in which lane l
@@ -460,13 +464,12 @@ affects the pass-through.
 -------------
 
 The register port is a four-phase handshake timed by ``clk_reg``. One access runs at a
-time. An access runs in four steps.
+time, in four steps.
 
 1. The host drives ``reg_addr``, ``reg_we`` and, for a write, ``reg_wdata``, and raises
-   ``reg_req``. The three must be stable from the ``clk_reg`` edge at which ``reg_req`` is
-   first sampled high until ``reg_ack`` is sampled high.
+   ``reg_req``. It holds all four until it samples ``reg_ack`` high.
 2. The block executes the access in the core and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is high.
+   ``reg_rdata`` holds the data from the rise of ``reg_ack``.
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The host starts the next access only once it has
    sampled ``reg_ack`` low.
@@ -474,15 +477,25 @@ time. An access runs in four steps.
 8.2 Timing
 ----------
 
-The following table gives the latencies of the handshake.
+The block samples ``reg_req`` at each rising edge of ``clk_reg``. Counting from the edge
+at which ``reg_req`` is first sampled high (edge 0), the access proceeds as the following
+table gives, while the core is not in reset.
 
-============================================ ======================================
-Step                                         Latency
-============================================ ======================================
-``reg_req`` sampled high to ``reg_ack`` high **[planned: about 4 clk_reg cycles, to
-                                             be confirmed from the register RTL]**
-``reg_req`` sampled low to ``reg_ack`` low   **[planned: about 4 clk_reg cycles]**
-============================================ ======================================
+========== ==================================================================
+Edge       Event
+========== ==================================================================
+0          ``reg_req`` is sampled high
+1          ``reg_addr``, ``reg_we`` and ``reg_wdata`` are captured and the request
+           is passed to the core, which executes it within about 6 ns
+2 and 3    The acknowledge of the core passes the synchronizer
+4          ``reg_ack`` rises, and ``reg_rdata`` is loaded with the read data
+========== ==================================================================
+
+``reg_ack`` falls at the first edge after the one at which ``reg_req`` is sampled low.
+``reg_rdata`` keeps its value until the next access is acknowledged, and it reads 0 after
+a write. A request raised at once after ``reg_ack`` has fallen is held until the core has
+dropped the acknowledge of the previous access, which the four-phase sequence above
+normally covers.
 
 While the core is in reset the request is held unacknowledged, so ``reg_ack`` rises only
 after the core has left reset. The host may use a time-out of its own.
@@ -492,15 +505,17 @@ after the core has left reset. The host may use a time-out of its own.
 
 Once ``reg_ack`` has risen, the front end records the access as acknowledged. The record
 is cleared only when ``reg_req`` falls or by a register-port reset, and while it is set no
-request is passed to the core. A core reset therefore never executes an acknowledged
-write again.
+request is passed to the core. The core keeps its own acknowledge through a core reset
+until the request falls. A core reset therefore never executes an acknowledged access
+again.
 
 
 9. Status Outputs
 =================
 
-The status outputs are driven from ``clk_reg`` flops fed through synchronizers from the
-core, so they follow the core with a delay of two to three ``clk_reg`` cycles. The
+The status outputs are driven from ``clk_reg`` flops fed through synchronizers from
+registers in the core, so they follow the core with a delay of three to four ``clk_reg``
+cycles. The
 following table lists them.
 
 ============== ==================================================================
@@ -520,7 +535,8 @@ core. A pulse of a core status bit shorter than two ``clk_reg`` cycles may not b
 
 Both resets are active low and synchronous to their own clock, and both clocks must run
 while a reset is active. ``rst_n`` must be low for at least 8 ``clk`` cycles and
-``rst_reg_n`` for at least 4 ``clk_reg`` cycles. The reasons are given in the
+``rst_reg_n`` for at least 4 ``clk_reg`` cycles. When both are applied together, as at
+power-up, ``rst_n`` must not rise before ``rst_reg_n``. The reasons are given in the
 specification, section 5.2.
 
 The synchronized core reset becomes active two ``clk`` cycles after ``rst_n`` falls and
@@ -538,9 +554,10 @@ m_axi           Every valid and ready output low.   No effect
                 The slave must be reset with
                 ``rst_n``
 pt_in, pt_out   No effect                           No effect
-reg_*           Requests held unacknowledged.       ``reg_ack`` low. An access in flight is
-                An acknowledged access is not       completed or abandoned by the core
-                executed again                      without effect on the next access
+reg_*           Requests held unacknowledged.       ``reg_ack`` and ``reg_rdata`` low. An
+                An acknowledged access is not       access in flight is completed or
+                executed again                      abandoned by the core without effect
+                                                    on the next access
 status_*        Follow the core: busy during the    Low until refreshed from the core
                 table clear after the reset
 Registers       All at reset values                 Unchanged
@@ -564,14 +581,28 @@ free, as the following table gives.
 
  * - Case
    - Outcome
- * - Register access during the partition phase, a pass, the write-back or the table clear
-   - Served. Reads return the present value, so counters and flags may still change. Writes to ERROR and the flag registers clear bits at once. Other writes follow the rows below.
+ * - Register access during the partition phase, a pass, the write-back or a table clear
+   - Served. Reads return the present value, so counters and flags may still change.
+     Writes to ERROR and the flag registers clear bits at once. Writes to the other
+     registers follow the rows below.
  * - Command while BUSY
-   - Ignored. ``ERROR.COMMAND_BUSY`` is set, and the running phase and ``STATUS.DONE`` are unchanged.
+   - Ignored. ``ERROR.COMMAND_BUSY`` is set, and the running phase and ``STATUS.DONE``
+     are unchanged.
  * - Write to ``HASH_SEED`` while BUSY
-   - Takes effect at once. Pairs hashed after it use the new seed, so the result of the running phase is undefined. Software must not do this.
- * - Write to a base, stride, count or partition register while BUSY
-   - **[planned: the running phase keeps the values that it took at its start, so the write applies to the next command. To be confirmed from the unit RTL]**
+   - Takes effect at once. Pairs hashed after it use the new seed, so the result of the
+     running phase is undefined. Software must not do this.
+ * - Write to ``SPILL_BASE`` or ``SPILL_STRIDE`` in the partition phase
+   - Takes effect at once for the pages spilled after it, so the layout of the running
+     phase is undefined. Software must not do this.
+ * - Write to ``AGG_BASE`` or ``AGG_COUNT`` in a pass
+   - The pass takes both when its reads start, which is after the table clear at an epoch
+     wrap. A write after that applies to the next pass.
+ * - Write to ``AGG_PARTITION`` in a pass
+   - Takes effect at once. A stash overflow sets the bit of the partition number held at
+     that time.
+ * - Write to ``RESULT_BASE`` in the write-back
+   - The write-back keeps the base that it took at its start. The write applies to the
+     next write-back.
  * - RW1C write and a hardware set of the same bit in one cycle
    - The bit is set, so the event is not lost.
  * - Two pairs of one key in one beat, partition phase
@@ -579,18 +610,29 @@ free, as the following table gives.
  * - Two pairs of one key in one beat, pass
    - The key is counted once. Pair 0 is dealt first, and the later pair is a hit.
  * - A key in flight and its repeat
-   - The key is counted once. A lookup compares its key with the insert in flight, the victim that is being evicted in the same cycle, the walker's victim and the stash.
+   - The key is counted once. A lookup compares its key with the insert in flight, the
+     victim that is being evicted in the same cycle, the walker's victim and the stash.
  * - Write-back and a late count increment
-   - Cannot meet. A pass ends only when every count write is done, and START_WRITEBACK is accepted only while BUSY is low.
+   - Cannot meet. A pass ends only when every count write is done, and START_WRITEBACK is
+     accepted only while BUSY is low.
  * - Pass start and the epoch wrap clear
-   - The pass waits for the clear to end (``PASS_BUSY`` and ``CLEAR_BUSY`` high), then reads.
- * - Spill bursts of two partitions
-   - Written in the order in which their pages filled. Responses return in order, as AXI4 requires for one ID.
+   - The pass waits for the clear to end, with ``PASS_BUSY`` and ``CLEAR_BUSY`` high, and
+     then reads.
+ * - Spill bursts of several partitions
+   - The order between partitions is free (round robin among the partitions with a full
+     page waiting). The pages of one partition are written in the order in which they
+     filled. Responses return in order, as AXI4 requires for one ID.
  * - Overlapping regions or result area
    - Not checked. The memory holds whichever write the slave completed last.
  * - Core reset during a register access
-   - An access not yet acknowledged is held and executed once after the reset. An access already acknowledged is not executed again.
+   - An access that the core has not yet executed is held and executed once after the
+     reset. An access that the core executed before the reset is acknowledged and not
+     executed again, and its effect is cleared by the reset like every register.
  * - Register-port reset during an access
-   - ``reg_ack`` falls. A write that reached the core is executed exactly once, and one that did not is never executed. The host must read back to know which.
+   - ``reg_ack`` falls. A write that reached the core is executed exactly once, and one
+     that did not is never executed. The host must read back to know which. The host must
+     lower ``reg_req`` during the reset, because a request still high after it is taken
+     as a new access.
  * - Both resets together
-   - Each interface behaves as under its own reset. The order in which they end is free.
+   - Each interface behaves as under its own reset, provided that ``rst_n`` does not rise
+     before ``rst_reg_n`` (section 10).
