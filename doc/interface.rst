@@ -344,20 +344,9 @@ A beat offered while ``s_axis_tready`` is low must be held, as AXI4-Stream requi
 5.1 Constant attributes
 -----------------------
 
-Attributes that are constant are not ports. The following table gives their values,
-which the integrator ties at the interconnect.
+The master uses one transaction ID, INCR bursts and 32-byte beats. Attributes that are
+constant are not ports, and their values are given in the integration notes, section 3.
 
-================ ========== ========================================
-Signal           Value      Meaning
-================ ========== ========================================
-AWID, ARID       0          One transaction ID
-AWSIZE, ARSIZE   3'b101     32-byte beats
-AWBURST, ARBURST 2'b01      INCR
-AWCACHE, ARCACHE 4'b0011    Normal non-cacheable bufferable
-AWPROT, ARPROT   3'b000     Unprivileged, secure, data
-AWLOCK, ARLOCK   0          Normal access
-AWQOS, ARQOS     0          No priority
-================ ========== ========================================
 
 5.2 Writes
 ----------

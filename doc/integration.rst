@@ -1,0 +1,211 @@
+==============================
+Nene-DAU Integration Notes
+==============================
+
+Nene-DAU is delivered as one flat hard block in ASAP7, timed at 850 MHz at the SS corner.
+The accelerator places 16 of them in its tile rows. Each block takes a pair stream from
+its decoder on the west edge, works over one AXI4 master port to the network on the north
+edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
+notes give what the chip must provide around the block. The ports and registers are
+specified in the interface specification, and the design in the specification.
+
+
+1. Clocks
+=========
+
+The block takes two clocks, listed in the following table.
+
+======== ============ ============ ======== ==============================================
+Clock    Mode func    Mode shift   Pin edge Notes
+======== ============ ============ ======== ==============================================
+clk      1.176 ns     10 ns        South    Centre of the south edge. Internal insertion
+                                            delay at most 350 ps
+clk_reg  10 ns        10 ns        South    Asynchronous to ``clk`` in mode ``func``
+======== ============ ============ ======== ==============================================
+
+In mode ``shift`` both clocks come from the tester at 10 ns and in phase. The port budgets
+of the block count from the mean clock arrival at its port registers, so the chip clock
+tree must deliver ``clk`` to the block and to its neighbours with the same mean arrival.
+The clock report of the block gives its insertion delay by group (each macro type, lane
+flops, bank queues and stations), which the chip tree is balanced against.
+
+
+2. Resets
+=========
+
+Both resets are active low and are synchronized inside the block, and both clocks must
+run while a reset is active. The following table gives what each reset clears and its
+minimum length.
+
+========== ========= ============================================= ====================
+Reset      Clock     Clears                                        Minimum length
+========== ========= ============================================= ====================
+rst_n      clk       The whole core, the stream input and the      8 clk cycles
+                     AXI4 master
+rst_reg_n  clk_reg   The register-port front end and the status    4 clk_reg cycles
+                     outputs
+========== ========= ============================================= ====================
+
+``rst_n`` is also the interface reset of the pair stream and of the AXI4 master. The
+stream source and the network port must therefore be reset together with the block, as
+AXI requires of both ends of an interface. A burst that is in flight when ``rst_n`` falls
+is abandoned by the block, and the network port must drop it as well. The block lowers
+every valid and ready of both interfaces while its synchronized reset is active. That
+begins two ``clk`` cycles after ``rst_n`` falls and ends two ``clk`` cycles after it rises.
+A transfer in the two cycles after ``rst_n`` falls is lost with the reset.
+
+The pass-through is not reset, so the neighbours' traffic passes through a core reset
+unchanged.
+
+At power-up both resets are applied together, and ``rst_n`` must not rise before
+``rst_reg_n``. After a core reset the block clears its tables for about 260 ``clk``
+cycles, shown as busy, and software waits for ``STATUS.BUSY`` to fall before its first
+command.
+
+
+3. AXI4 Attributes
+==================
+
+The AXI4 master has one transaction ID, INCR bursts of 32-byte beats and a 40-bit
+address. Its constant attributes are not ports and are tied at the network interface to
+the values in the following table.
+
+================ ========== ===============================================
+Signal           Value      Meaning
+================ ========== ===============================================
+AWID, ARID       0          One transaction ID
+AWSIZE, ARSIZE   3'b101     32-byte beats
+AWBURST, ARBURST 2'b01      INCR
+AWCACHE, ARCACHE 4'b0011    Normal non-cacheable bufferable
+AWPROT, ARPROT   3'b000     Unprivileged, secure, data
+AWLOCK, ARLOCK   0          Normal access
+AWQOS, ARQOS     0          No priority
+================ ========== ===============================================
+
+Every burst is 256-byte aligned and at most 8 beats long, so no burst crosses a 4 KB
+boundary. Up to 8 writes and 8 reads are outstanding. The block takes B responses at
+every cycle outside reset. For the partition phase to reach 3.0 pairs a cycle, the
+network must take one W beat a cycle and return a write response within about 77
+cycles of the last W beat.
+
+
+4. Pins and Layers
+==================
+
+The pins follow the edges that the tile row sets. The following table lists them.
+
+====== ================================================ ===== ==============
+Edge   Signals                                          Pins  Layers
+====== ================================================ ===== ==============
+West   s_axis_*, pt_in_*                                804   M4, M6
+North  m_axi_*                                          656   M5, M7
+East   pt_out_*                                         513   M4, M6
+South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n, 123   M5, M7
+       scan_*
+====== ================================================ ===== ==============
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry its power grid, and the
+supply pins (VDD, VSS) are M9 straps, which the chip grid joins from above. ``pt_in[i]``
+and ``pt_out[i]`` stand at the same height, in the gaps between the block's M8 strap
+bands. The LEF abstract gives every pin with its layer and position, in the pin order
+that the neighbours use for their own pins.
+
+
+5. Neighbour Budgets
+====================
+
+The block's port budgets are input and output delays against the mean arrival of its
+clock. The following table splits the 1,176 ps period, less the 35 ps setup uncertainty,
+between the neighbour and the block on each interface.
+
+========================= ============= ========== ========== ==================
+Interface                 Direction     Neighbour  Block      Neighbour unit
+========================= ============= ========== ========== ==================
+s_axis_*                  Into block    470 ps     671 ps     Decoder
+s_axis_tready             Out of block  470 ps     671 ps     Decoder
+m_axi_*                   Both          530 ps     611 ps     NoC router
+pt_in_*                   Into block    590 ps     551 ps     Filter tile
+pt_out_*                  Out of block  590 ps     551 ps     Network interface
+reg_*, status_*           Both          4 ns       5,965 ps   Controller
+========================= ============= ========== ========== ==================
+
+For an input the neighbour's share runs from its clock edge to the pin, and the block's
+from the pin to its register. For an output the block's share runs from its clock edge
+to the pin, and the neighbour's from the pin to its register, setup included. The
+register-port shares are counted against the 10 ns period of ``clk_reg``.
+
+The minimum input and output delays are 0, so every input must hold for the block's
+hold time after the clock edge and every output may change at the block's minimum
+clock-to-output. The Liberty model gives both.
+
+The pass-through takes exactly two ``clk`` cycles from ``pt_in`` to ``pt_out``. Its two
+stations are clocked from the block's own tree, so the filter tile and the network
+interface must see ``clk`` at the same mean arrival as the block, within the skew that
+their own hold margins allow. The stations are in the scan chains of the block.
+
+
+6. Scan
+=======
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
+``scan_en``, on the south edge. The chains are balanced within one flop, at about 700
+flops each. ``scan_en`` high shifts the chains and opens every clock gate of the block. In
+functional operation ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase.
+The ``clk_reg`` flops end one chain behind a lockup latch. The chain order is given with
+the netlist.
+
+
+7. Hand-off Views
+=================
+
+The views that the block is delivered with are listed in the following table.
+
+=================== =============================================================
+View                Content
+=================== =============================================================
+GDS                 Layout of the block, with the SRAM macros merged
+LEF                 Abstract with pins, pin order, blockages and supply pins
+Liberty             Timing model at the SS and FF corners, both modes
+Netlist             Verilog of the final layout, with scan
+SPEF                Parasitics of the final layout at each corner
+SDC                 Constraints of modes ``func`` and ``shift``
+Clock report        Insertion delay by group and hold between macros, stations and
+                    their neighbours
+=================== =============================================================
+
+
+8. Software Sequence
+====================
+
+A job counts the distinct values of each group in one stream. Software runs it as
+follows.
+
+1. After a core reset, wait for ``STATUS.BUSY`` to fall.
+2. Write ``HASH_SEED``, ``SPILL_BASE``, ``SPILL_STRIDE`` and ``RESULT_BASE``. Each
+   partition region of ``SPILL_STRIDE`` bytes must hold its pairs, in pages of 32 pairs
+   and 256 bytes, with the last page partial.
+3. Write START_PARTITION and send the stream, with ``s_axis_tlast`` on its last beat.
+   Wait for ``STATUS.DONE``.
+4. Read ``ERROR``, ``REGION_FLAGS`` and the 16 ``PART_COUNT`` registers.
+5. For each partition ``p`` with pairs, write ``AGG_BASE`` = ``SPILL_BASE`` +
+   ``p * SPILL_STRIDE``, ``AGG_COUNT`` = ``PART_COUNT[p]`` and ``AGG_PARTITION`` = ``p``,
+   write START_PASS, and wait for ``STATUS.DONE``.
+6. Write START_WRITEBACK and wait for ``STATUS.DONE``. The 1 KB at ``RESULT_BASE`` then
+   holds the 256 counts.
+7. Read ``ERROR`` and ``STASH_FLAGS``.
+
+The write-back may run after every pass instead of once at the end. Each 1 KB result then
+belongs to one partition, and software adds the 16 results. A partition whose stash
+overflowed (its ``STASH_FLAGS`` bit) then gives an invalid result of its own, which is
+discarded. The pass is run again with another ``HASH_SEED``, followed by its own
+write-back. A pass uses only the lane and bucket bits of the hash, so the new seed is
+correct for pairs that were partitioned with the old one. With one write-back at the end,
+a stash overflow makes the whole job invalid.
+
+A pass holds at most 4,096 keys in its tables. The lane throughput is specified up to 78%
+load, so a partition should hold at most about 3,200 distinct keys. The epoch steps with
+every pass. When it steps from 255 back to 1, once in 255 passes, the pass starts with a
+table clear of about 256 cycles.
+
+A phase that sets ``ERROR.WRITE_RESP``, ``ERROR.READ_RESP``, ``ERROR.REGION_FULL`` or
+``ERROR.STREAM_KEEP`` has lost pairs, and the job is run again after the cause is removed.
