@@ -284,10 +284,10 @@ The two flag registers hold one sticky bit per partition.
 ============= ====== ========== ====== ===== ===============================================
 Register      Bits   Field      Access Reset Description
 ============= ====== ========== ====== ===== ===============================================
-REGION_FLAGS  15:0   PARTITION  RW1C   0     Bit p: a page of partition p did not fit in
-                                             its region and was dropped
-STASH_FLAGS   15:0   PARTITION  RW1C   0     Bit p: a pass with AGG_PARTITION = p
-                                             overflowed a stash
+REGION_FLAGS  15:0   PARTITION  RW1C   0     Bit p is set when a page of partition p did
+                                             not fit in its region and was dropped
+STASH_FLAGS   15:0   PARTITION  RW1C   0     Bit p is set when a pass with
+                                             AGG_PARTITION = p overflowed a stash
 ============= ====== ========== ====== ===== ===============================================
 
 3.9 Counters
@@ -547,7 +547,7 @@ reg_*           Requests held unacknowledged.       ``reg_ack`` and ``reg_rdata`
                 An acknowledged access is not       access in flight is completed or
                 executed again                      abandoned by the core without effect
                                                     on the next access
-status_*        Follow the core: busy during the    Low until refreshed from the core
+status_*        Follow the core, busy during the     Low until refreshed from the core
                 table clear after the reset
 Registers       All at reset values                 Unchanged
 =============== =================================== ========================================

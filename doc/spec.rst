@@ -172,7 +172,7 @@ Stage Work
 ===== ======================================================================================
 L0    Pop a pair from the lane queue, drive the addresses of both tables
 L1    Compare the key with the four slots read, the stash, the in-flight insert and the
-      victim that L2 is evicting; register hit, empty slot and victim
+      victim that L2 is evicting. Hit, empty slot and victim are registered
 L2    On a hit nothing is written. A new key is written to a free slot and its count
       increment is issued. With all four slots full the key replaces the victim, which
       passes to the eviction walker
@@ -658,7 +658,7 @@ case for each finding of the design review that a bench case covers. The sustain
 workload run prints the throughput figures of section 10 and gives the activity for the
 power analysis.
 
-The project's own checks measure what the sign-off command does not: utilization,
+The project's own checks measure what the sign-off command does not, namely utilization,
 insertion delay and skew by clock group, hold-buffer area, the SLVT share (at most 28% of
 cells), the scan chains by a shift simulation, and a four-state simulation in which no
 control output is unknown after reset.
