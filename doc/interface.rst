@@ -328,12 +328,16 @@ in the order of the beats, pair 0 first.
 The beat with ``s_axis_tlast`` high ends the stream. ``s_axis_tready`` is low in the
 following cases:
 
-- outside the partition phase, which begins with the START_PARTITION command,
-- from the acceptance of the ``s_axis_tlast`` beat until the next START_PARTITION,
+- outside the partition phase, and from the acceptance of the ``s_axis_tlast`` beat until
+  the next START_PARTITION (it rises in the cycle after the command is accepted),
 - while the core reset is active,
-- when a bank queue of the partition buffer has fewer free entries than the pairs that
-  the beat sends to that bank,
-- when a partition has fewer free slots than the pairs that the beat brings to it.
+- while the partition path is stalled and the input buffers of the block are full.
+
+The partition path stalls a beat when a bank queue of the partition buffer has fewer free
+entries than the pairs that the beat sends to that bank, or when a partition has fewer
+free slots than the pairs that the beat brings to it. A partition's free slots are the
+rest of its open page, plus 32 when its other page is free. A page is free again once
+its spill has read it, which does not wait for the write response.
 
 A beat offered while ``s_axis_tready`` is low must be held, as AXI4-Stream requires.
 
