@@ -438,16 +438,27 @@ on M1 to M7. M8 and M9 carry power only.
 8.1 Structure
 -------------
 
-The grid has M1 and M2 rails along the cell rows, vertical M5 straps, horizontal M8
-straps and vertical M9 straps. The M5 straps also reach the M4 power pins of the macros.
-The supply pins of the block (VDD, VSS) are on M9.
+The grid runs from M1 and M2 rails along the cell rows through vertical M5 straps and
+horizontal M8 straps to vertical M9 straps. The M5 straps also cross the macros and
+reach their M4 power pins. The supply pins of the block (VDD, VSS) are its M9 straps. The
+following table gives the straps of each net.
+
+====== =========== ========= ========= ====================================
+Layer  Direction   Width     Pitch     Connects
+====== =========== ========= ========= ====================================
+M1     Horizontal  0.018 um  Row       Cell rails
+M2     Horizontal  0.018 um  Row       Cell rails, doubled over M1
+M5     Vertical    0.12 um   2.16 um   Rails, macro M4 pins
+M8     Horizontal  1.6 um    10.8 um   M5 straps
+M9     Vertical    1.6 um    21.6 um   M8 straps, supply pins
+====== =========== ========= ========= ====================================
 
 8.2 IR-drop budget
 ------------------
 
-Static IR drop must stay within 3% of the supply on each rail, 21 mV at the nominal
-0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro and 2.5 mW for
-each 128x64 macro. The following table gives the load.
+Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at the
+nominal 0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro and
+2.5 mW for each 128x64 macro. The following table gives the load.
 
 ===================================== ========== ============
 Load                                  Power      Current
@@ -461,24 +472,28 @@ Total                                 77 mW      110 mA
 The standard-cell figure is dominated by the clock of the 11,000 flops and the
 pass-through, and is replaced by the power analysis of the sustained workload.
 
-The cell rails carry little current. A row draws about 0.22 uA per um of its length
-(15 mW over about 26,000 um2 of cell area, rows of 0.27 um). The M1 and M2 rails in
-parallel have about 28 ohm per um, so a rail fed from both ends by M5 straps 5.4 um apart
-drops about 22 uV. The drop is taken in the M5 straps above the macros and in the M8 and
-M9 mesh, and the budget is split as in the following table.
+The drop of each level is estimated below with the current spread evenly over the block,
+sheet resistances of about 0.46 ohm/sq on M5 and 0.4 ohm/sq on M8 and M9, and the M9
+straps fed from above at points 50 um apart. A strap segment of length L fed from both
+ends, carrying a current I drawn evenly along it, drops I R L / 8, where R is its
+resistance per um.
 
-===================================== ==========
-Part of the grid                      Budget
-===================================== ==========
-M1 and M2 rails                       1 mV
-M5 straps and their vias              6 mV
-M8 and M9 mesh and their vias         8 mV
-Margin                                6 mV
-Total per rail                        21 mV
-===================================== ==========
+===================================== ================================================ ==========
+Level                                 Segment                                          Drop
+===================================== ================================================ ==========
+M1 and M2 rails                       0.22 uA/um over 2.16 um at 28 ohm/um             < 0.01 mV
+M5 straps over a lane table           95 uA over 10.8 um at 3.9 ohm/um                 0.5 mV
+M8 straps                             0.62 mA over 21.6 um at 0.25 ohm/um              0.4 mV
+M9 straps                             2.9 mA over 50 um at 0.25 ohm/um                 4.5 mV
+Vias and margin                                                                        15.6 mV
+Total per rail                                                                         21 mV
+===================================== ================================================ ==========
 
-The densest load is a lane table, 5.7 mA on 1,404 um2. Its current is taken from the M5
-straps above it and fed down from M8 straps at most about 10 um apart.
+A cell row draws about 0.22 uA per um (15 mW over about 26,000 um2 of cells, rows
+0.27 um tall). A lane table draws 5.7 mA through about eight M5 straps per net, each fed
+by an M8 strap every 10.8 um. The estimate leaves most of the budget to the via stacks
+and to the uneven load (the eight lane tables alone draw 42% of the current, all of it in
+the south half of the block). The analysis with the real supply points replaces it.
 
 
 9. Timing Budgets
