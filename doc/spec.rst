@@ -268,8 +268,8 @@ Gate               Count Clocks                                  Enable
 ================== ===== ======================================= ========================================
 Lane               4     Lane flops, T0, T1, count table         Reset, clear, pass start, input valid,
                                                                  lane busy, write-back
-Bank write         8     Write port of the bank                  Reset, a queued entry for the bank
-Bank read          8     Read port of the bank                   Reset, a spill read of the bank
+Bank write         8     Write port of the bank                  Reset, a bank write in the cycle
+Bank read          8     Read port of the bank                   Reset, a spill read in the cycle
 Station            2     512 data flops of the station           Incoming valid
 ================== ===== ======================================= ========================================
 
@@ -566,11 +566,13 @@ Every port is driven by a BUFx2 cell. Outputs carry 5 fF, and the pass-through o
 
 Every path between ``clk_reg`` and ``clk`` is bounded by a maximum delay of one core period
 (1.176 ns), without clock latency, and has no hold check. The address, write flag and
-write data are launched before the request and held until the acknowledge, and the core
-uses them only once the request has passed its two synchronizer flops. The bound makes
-them settle at least one core cycle before that. The read data is held by the core until
-the request falls, and the front end captures it only after the acknowledge has passed
-two ``clk_reg`` flops, so the same bound covers it with a wide margin.
+write data are launched at the same ``clk_reg`` edge as the request and held until the
+acknowledge. The core captures them two core cycles after its first synchronizer stage
+has taken the request, so the bound leaves them at least one core cycle to settle. The
+read data is held in the core from one cycle before the acknowledge until the request
+falls, and the front end captures it only after the acknowledge has passed two
+``clk_reg`` flops, so the same bound covers it with a wide margin. The reset inputs are
+bounded the same way to their synchronizers.
 
 
 10. Throughput Budgets
