@@ -1,0 +1,289 @@
+// ============================================================================
+// writeback.sv : sums lane counts per group and writes the result
+// ============================================================================
+
+module writeback #(
+  parameter int LANES        = 4,
+  parameter int READ_LATENCY = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // Command
+  input  logic                   start,
+  input  logic [39:8]            base,
+  output logic                   busy,
+  output logic                   done,
+  output logic                   write_error,
+
+  // Count table port of every lane
+  output logic                   wb_active,
+  output logic                   wb_read,
+  output logic [6:0]             wb_read_row,
+  output logic                   wb_write,
+  output logic [6:0]             wb_write_row,
+  input  logic [LANES-1:0][63:0] lane_read_data,
+
+  // AXI write client
+  output logic                   aw_valid,
+  input  logic                   aw_ready,
+  output logic [39:0]            aw_addr,
+  output logic [7:0]             aw_len,
+  output logic                   w_valid,
+  input  logic                   w_ready,
+  output logic [255:0]           w_data,
+  output logic [31:0]            w_strb,
+  output logic                   w_last,
+  input  logic                   b_valid,
+  input  logic                   b_error
+);
+
+  localparam int BURSTS       = 4;
+  localparam int ROW_CREDITS  = 8;
+
+  logic                     launch;
+  logic                     reading;
+  logic [6:0]               next_row;
+  logic [3:0]               rows_held;
+  logic                     issue;
+  logic [READ_LATENCY-1:0]  arrive_pipe;
+  logic                     w_fire;
+
+  assign launch = start & ~busy;
+  assign w_fire = w_valid & w_ready;
+
+  // ==========================================================================
+  // Row reads and zero writes
+  // ==========================================================================
+
+  // A row is read only when the assembly and W registers can hold it, because
+  // the table row is zeroed right after the read and the data cannot be read again.
+  assign issue = reading & (rows_held != 4'(ROW_CREDITS));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading  <= 1'b0;
+      next_row <= '0;
+    end else if (launch) begin
+      reading  <= 1'b1;
+      next_row <= '0;
+    end else if (issue) begin
+      reading  <= next_row != 7'd127;
+      next_row <= next_row + 7'd1;
+    end
+  end
+
+  // Rows read and not yet sent in a W beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_held <= '0;
+    end else begin
+      rows_held <= rows_held + 4'(issue) - (w_fire ? 4'd4 : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_read  <= 1'b0;
+      wb_write <= 1'b0;
+    end else begin
+      wb_read  <= issue;
+      wb_write <= wb_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_read_row  <= next_row;
+    wb_write_row <= wb_read_row;
+  end
+
+  // Read data arrives READ_LATENCY cycles after wb_read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_pipe <= '0;
+    end else begin
+      arrive_pipe <= READ_LATENCY'({arrive_pipe, wb_read});
+    end
+  end
+
+  // Lane clocks stay enabled through the last zero write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_active <= 1'b0;
+    end else if (launch) begin
+      wb_active <= 1'b1;
+    end else if (!reading && !wb_read && !wb_write && arrive_pipe == '0) begin
+      wb_active <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Adder tree
+  // ==========================================================================
+
+  logic                 capture_valid;
+  logic [3:0][63:0]     capture;
+  logic                 partial_valid;
+  logic [1:0][63:0]     partial;
+  logic [1:0]           slot;
+  logic [3:0][63:0]     assembly;
+  logic                 assembly_full;
+  logic                 assembly_move;
+
+  // Read data is registered first, because the count tables sit at the far
+  // ends of the lane channels.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= arrive_pipe[READ_LATENCY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_pipe[READ_LATENCY-1]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        capture[lane] <= (lane < LANES) ? lane_read_data[lane % LANES] : 64'd0;
+      end
+    end
+  end
+
+  // Lane pairs, then the row sum; each half of a row is one 32-bit group count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      for (int half = 0; half < 2; half++) begin
+        partial[0][32*half +: 32] <= capture[0][32*half +: 32] + capture[1][32*half +: 32];
+        partial[1][32*half +: 32] <= capture[2][32*half +: 32] + capture[3][32*half +: 32];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Beat assembly
+  // ==========================================================================
+
+  // Row 4b+j of beat b lands in bits 64j+63:64j
+  assign assembly_move = assembly_full & (~w_valid | w_ready);
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      for (int half = 0; half < 2; half++) begin
+        assembly[slot][32*half +: 32] <= partial[0][32*half +: 32] + partial[1][32*half +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || launch) begin
+      slot          <= '0;
+      assembly_full <= 1'b0;
+    end else begin
+      if (partial_valid) begin
+        slot <= slot + 2'd1;
+      end
+      if (partial_valid && slot == 2'd3) begin
+        assembly_full <= 1'b1;
+      end else if (assembly_move) begin
+        assembly_full <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI write
+  // ==========================================================================
+
+  logic [31:0] base_page;
+  logic [2:0]  bursts_issued;
+  logic [4:0]  beat_number;
+  logic [2:0]  bursts_answered;
+
+  assign aw_len = 8'd7;
+  assign w_strb = '1;
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      base_page <= base;
+    end
+  end
+
+  // All four bursts are requested at once, and their data follows at the row rate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_valid      <= 1'b0;
+      bursts_issued <= '0;
+    end else if (launch) begin
+      aw_valid      <= 1'b0;
+      bursts_issued <= '0;
+    end else if (!aw_valid || aw_ready) begin
+      aw_valid <= busy & (bursts_issued != 3'(BURSTS));
+      if (busy && bursts_issued != 3'(BURSTS)) begin
+        bursts_issued <= bursts_issued + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((!aw_valid || aw_ready) && busy && bursts_issued != 3'(BURSTS)) begin
+      aw_addr <= {base_page + 32'(bursts_issued), 8'h00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_valid <= 1'b0;
+    end else if (!w_valid || w_ready) begin
+      w_valid <= assembly_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || launch) begin
+      beat_number <= '0;
+    end else if (assembly_move) begin
+      beat_number <= beat_number + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assembly_move) begin
+      w_data <= assembly;
+      w_last <= beat_number[2:0] == 3'd7;
+    end
+  end
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy            <= 1'b0;
+      done            <= 1'b0;
+      write_error     <= 1'b0;
+      bursts_answered <= '0;
+    end else begin
+      done        <= 1'b0;
+      write_error <= b_valid & b_error;
+      if (launch) begin
+        busy            <= 1'b1;
+        bursts_answered <= '0;
+      end else if (b_valid && busy) begin
+        bursts_answered <= bursts_answered + 3'd1;
+        if (bursts_answered == 3'(BURSTS - 1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
