@@ -73,7 +73,9 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - The eviction walker needs the victim's other bucket, but the hash units are busy
      with the read stream.
    - Low
-   - Each lane has its own hash logic for victims.
+   - Each slot holds a stored form of its key that contains both bucket indices, so
+     the walker reads the victim's other bucket from the slot. Each lane forms the
+     stored key of its incoming pairs with its own hash logic.
    - ``+test=stash``, exact counts in ``+test=workload``
  * - R6
    - A reset while the lanes are idle does not reach their flops because their clock

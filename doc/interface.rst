@@ -603,8 +603,9 @@ free, as the following table gives.
  * - Two pairs of one key in one beat, pass
    - The key is counted once. Pair 0 is dealt first, and the later pair is a hit.
  * - A key in flight and its repeat
-   - The key is counted once. A lookup compares its key with the insert in flight, the
-     victim that is being evicted in the same cycle, the walker's victim and the stash.
+   - The key is counted once. A lookup compares its key with the new key ahead of it, the
+     victim that is displaced in the same cycle, the keys waiting for the walker and the
+     stash.
  * - Write-back and a late count increment
    - Cannot meet. A pass ends only when every count write is done, and START_WRITEBACK is
      accepted only while BUSY is low.

@@ -170,32 +170,43 @@ The lane pipeline has three stages, listed in the following table.
 ===== ======================================================================================
 Stage Work
 ===== ======================================================================================
-L0    Pop a pair from the lane queue, drive the addresses of both tables
-L1    Compare the key with the four slots read, the stash, the in-flight insert and the
-      victim that L2 is evicting. Hit, empty slot and victim are registered
-L2    On a hit nothing is written. A new key is written to a free slot and its count
-      increment is issued. With all four slots full the key replaces the victim, which
-      passes to the eviction walker
+L0    Take a pair from the lane queue in a cycle with no table write and no walker read,
+      and drive the addresses of both tables
+L1    Compare the key with the four slots read, the stash, the eviction queue, the
+      victim displaced in this cycle and the new key in L2. Register a hit, the first
+      empty slot (T0 first) or the victim
+L2    On a hit nothing is written. A new key is written to its slot and its count
+      increment is issued. With all four slots full the key replaces the victim, and the
+      walker reads the victim's other bucket in the same cycle
 ===== ======================================================================================
 
 The macros have no write mask in this design, so every table write replaces a whole
-bucket. A bucket read can therefore be stale by the time it is used. L1 compares the
-table and row of its read with every write issued since that read (the L2 insert and the
-walker's writes) and uses the newer bucket. The walker's own read is compared the same
-way before the walker decides and writes. L1 also compares its key with the victim that
-L2 evicts in the same cycle, so a key that is being moved is never missed.
+bucket. A read in L0 returns in L1, and the only write that can come between is the L2
+write of the L1 cycle itself, because a table is never read and written in one cycle. L1
+therefore takes that write's bucket in place of the read data when the table and row
+match. The walker's own read is bypassed the same way before it decides and writes.
+
+A slot holds the key in a stored form, which is the seeded sum of the key with its bits
+21:6 replaced by the two bucket indices (hash bits 21:6). The bucket masks restricted to
+sum bits 21:6 are invertible, so the stored form is unique to the key and a compare of
+stored forms is a compare of keys.
+The walker reads a victim's other bucket straight from its slot and needs no hash of its
+own. The lane forms the stored key of each incoming pair from the seed.
 
 Each lane keeps one bucket-full bit per bucket of each table (512 flops), cleared at the
 start of a pass and set when a write fills the second slot of a bucket. The victim is
-chosen among the candidate slots whose other bucket is not full, and at random when
-there is none. Each lane has its own hash logic for the victims' other buckets. An
-eviction step reads the victim's other bucket, decides in the cycle that the data
-returns and writes in the next, so a step takes two cycles, within the required four.
-The walker has priority for the table cycles that it needs, and lookups use the others.
+chosen among the candidate slots whose other bucket is not full, and at random when there
+is none. An eviction step reads the victim's other bucket, decides in the cycle that the
+data returns and writes in the next, together with the read of the next victim in the
+other table, so a step takes two cycles, within the required four. A new key that finds
+its four slots full while the walker is busy waits in a two-entry eviction queue. The
+walker has priority for the table cycles that it needs, and lookups use the others. After
+32 steps the last victim goes to the 8-entry stash.
 
 The count table takes an increment as a read of the row, an add, and a write two cycles
-later. Increments of one row one or two cycles apart are bypassed. A read and a write of
-one row in one cycle are never issued, because the macro does not define the result.
+later. A read of the row that is being written in the same cycle is never issued,
+because the macro does not define the result, and the add stage takes the written value
+instead. Increments of one row one or two cycles apart are bypassed the same way.
 
 
 3. Memories
