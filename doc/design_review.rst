@@ -47,14 +47,14 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - High
    - L1 compares the table and row of its read with every write issued since and uses
      the newer bucket.
-   - ``+test=review`` (two and three keys of one bucket, walker write to the bucket in
-     L1), exact counts in ``+test=workload``
+   - ``+test=review`` (two and three new keys of one T0 bucket back to back, the
+     model's same-bucket sequence), exact counts in ``+test=workload``
  * - R2
    - The end-of-stream flush reads a row while its last pair still waits in a bank queue,
      and the burst carries the old slot with its strobe set.
    - High
    - The flush starts only when the crossbar and all bank queues are empty.
-   - ``+test=review`` (stream ending behind full bank queues)
+   - ``+test=review`` (flush behind full bank queues, pages held by W back-pressure)
  * - R3
    - A beat sends two pairs to a bank queue with one free entry, or three pairs to a
      partition with two free slots, and a pair is lost or overwrites a waiting page.
@@ -82,8 +82,8 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      gates are off, and a stale stash key is a false hit in the next pass.
    - High
    - The synchronized reset is part of every lane and bank clock-gate enable.
-   - ``+test=reset_core`` (reset after a pass that left stash entries), the four-state
-     simulation after reset
+   - ``+test=stash`` (core reset after a pass that left stash entries),
+     ``+test=reset_core``, the four-state simulation after reset
  * - R7
    - At 70% to 80% load random-walk eviction with blocking four-cycle steps gives about
      0.2 pairs a cycle against the target of 0.4.
@@ -107,13 +107,14 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - The reset clear zeroes every count row, the write-back writes zero one cycle after
      its read, increments bypass at distances one and two, and the macro model returns
      unknown data for a same-row read and write.
-   - ``+test=reset_core`` (reset in mid-pass, then a full job), gate-level runs from
-     random and all-ones starts
+   - ``+test=reset_core`` (reset in each phase and in the table clear, then a full
+     job), gate-level runs from random and all-ones starts
  * - R10
    - A core reset of N cycles drops N + 2 beats of the neighbours' pass-through traffic.
    - Medium
    - The stations have no reset.
-   - ``+test=reset_core`` (pass-through checked beat by beat), the four-state simulation
+   - The pass-through checker of every run, beat by beat, also across the resets of
+     ``+test=reset_core`` and ``+test=reset_min``, and the four-state simulation
  * - R11
    - Macros 40 ps early and a port flop 30 ps late give 89.5 ps of skew with OCV, and the
      lead helps hold at FF only half as much.
@@ -153,7 +154,8 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - High
    - An acknowledged flag in the ``clk_reg`` front end holds ``reg_ack`` and blocks the
      request until ``reg_req`` falls. The core reset does not clear it.
-   - ``+test=review``, ``+test=reset_min`` (reset swept across the handshake)
+   - ``+test=reset_min`` (core reset between ``reg_ack`` rising and ``reg_req``
+     falling, and swept over every cycle of a write)
  * - C4
    - A stash overflow invalidates a partition's counts, but with one write-back per job
      they cannot be separated from the other partitions.
