@@ -31,13 +31,13 @@ Every pair is hashed with a 32-bit software seed into 22 bits, which give its pa
 (4 bits), its lane (2 bits) and its bucket in each of the two cuckoo tables (8 bits each).
 The hash is a linear (H3) function of the key plus the seed, so a new seed changes which
 keys collide. The function and its masks are given in the interface specification,
-section 3.
+section 2.2.
 
 1.2 Partition phase
 -------------------
 
 A beat carries up to four pairs. Each pair goes to its partition ``p``. Partitions 0 to 7
-use bank group 0 (banks 0 to 3), partitions 8 to 15 use bank group 1 (banks 4 to 7).
+use bank group 0 (banks 0 to 3), and partitions 8 to 15 use bank group 1 (banks 4 to 7).
 Each partition has two 32-entry pages in its group. Entry ``i`` of a page lies in bank
 ``i mod 4`` of the group, so one row across the four banks holds four consecutive entries,
 which is one 256-bit beat of the spill burst.
@@ -91,9 +91,9 @@ The write-back runs while no pass is running. It reads row ``r`` of the four cou
 in one cycle, adds the four counts of each of the two groups, and writes zero to row ``r``
 one cycle later, so the next job starts from zero. The 256 sums form 32 beats, which are
 written as four 256-byte bursts to ``RESULT_BASE``. One row is read a cycle and a beat
-holds four rows, so the write-back takes about 140 cycles. Software may run a write-back after each
-pass, so that each 1 KB result belongs to one partition and a flagged partition can be
-discarded and run again, or once after all passes.
+holds four rows, so the write-back takes about 140 cycles. Software may run a write-back
+after each pass, so that each 1 KB result belongs to one partition and a flagged
+partition can be discarded and run again, or once after all passes.
 
 1.5 Control
 -----------
@@ -189,9 +189,9 @@ match. The walker's own read is bypassed the same way before it decides and writ
 A slot holds the key in a stored form, which is the seeded sum of the key with its bits
 21:6 replaced by the two bucket indices (hash bits 21:6). The bucket masks restricted to
 sum bits 21:6 are invertible, so the stored form is unique to the key and a compare of
-stored forms is a compare of keys.
-The walker reads a victim's other bucket straight from its slot and needs no hash of its
-own. The lane forms the stored key of each incoming pair from the seed.
+stored forms is a compare of keys. The walker reads a victim's other bucket straight from
+its slot and needs no hash of its own. The lane forms the stored key of each incoming
+pair from the seed.
 
 Each lane keeps one bucket-full bit per bucket of each table (512 flops), cleared at the
 start of a pass and set when a write fills the second slot of a bucket. The victim is
