@@ -93,15 +93,36 @@ module lane_dealer #(
     logic                  pop;
     logic [ENTRY_BITS-1:0] head_entry;
 
+    logic [3:0][1:0]            bank_rank;
+    logic [3:0]                 bank_row;
+    logic [3:0]                 bank_write;
+    logic [3:0][ENTRY_BITS-1:0] bank_entry;
+
     assign fits[lane] = {1'b0, needed[lane]} <= free;
     assign pop        = (fill != '0) & (~lane_valid[lane] | lane_ready[lane]);
     assign head_entry = queue[head];
 
-    // Up to four writes a cycle, each pair at tail plus its rank
+    // Pair of rank r goes to entry tail + r. The entries form four banks by
+    // the low index bits, so each bank takes at most one pair a beat and
+    // its rank and row follow from tail alone.
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_rank[bank]  = 2'(bank) - tail[1:0];
+        bank_row[bank]   = tail[2] ^ (2'(bank) < tail[1:0]);
+        bank_write[bank] = accept & ({1'b0, bank_rank[bank]} < needed[lane]);
+        bank_entry[bank] = pair_entry[0];
+        for (int pair = 1; pair < 4; pair++) begin
+          if (sends[lane][pair] && rank[lane][pair][1:0] == bank_rank[bank]) begin
+            bank_entry[bank] = pair_entry[pair];
+          end
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      for (int pair = 0; pair < 4; pair++) begin
-        if (accept && sends[lane][pair]) begin
-          queue[tail + rank[lane][pair]] <= pair_entry[pair];
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_write[bank]) begin
+          queue[{bank_row[bank], 2'(bank)}] <= bank_entry[bank];
         end
       end
     end

@@ -170,13 +170,14 @@ module writeback #(
   // Beat assembly
   // ==========================================================================
 
-  // Row 4b+j of beat b lands in bits 64j+63:64j
+  // Rows shift in from the top, so row 4b+j of beat b ends in bits 64j+63:64j
   assign assembly_move = assembly_full & (~w_valid | w_ready);
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
+      assembly[2:0] <= assembly[3:1];
       for (int half = 0; half < 2; half++) begin
-        assembly[slot][32*half +: 32] <= partial[0][32*half +: 32] + partial[1][32*half +: 32];
+        assembly[3][32*half +: 32] <= partial[0][32*half +: 32] + partial[1][32*half +: 32];
       end
     end
   end
