@@ -28,9 +28,9 @@ module csr #(
   output logic [31:0]            hash_seed,
   output logic [39:0]            spill_base,
   output logic [31:0]            spill_stride,
-  output logic [39:0]            agg_base,
+  output logic [39:8]            agg_base,
   output logic [23:0]            agg_count,
-  output logic [39:0]            result_base,
+  output logic [39:8]            result_base,
   output logic [7:0]             epoch,
 
   // Commands
@@ -94,12 +94,18 @@ module csr #(
   // Configuration registers
   // ==========================================================================
 
-  logic [3:0] agg_partition;
+  logic [3:0]  agg_partition;
+  logic [39:8] spill_base_q;
+  logic [31:8] spill_stride_q;
+
+  // Bases and the stride are multiples of 256 bytes
+  assign spill_base   = {spill_base_q, 8'd0};
+  assign spill_stride = {spill_stride_q, 8'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      spill_base    <= '0;
-      spill_stride  <= '0;
+      spill_base_q   <= '0;
+      spill_stride_q <= '0;
       agg_base      <= '0;
       agg_count     <= '0;
       agg_partition <= '0;
@@ -107,9 +113,9 @@ module csr #(
       hash_seed     <= '0;
     end else if (write_access) begin
       case (word)
-        ADDR_SPILL_BASE_LO:  spill_base[31:8]   <= acc_write_data[31:8];
-        ADDR_SPILL_BASE_HI:  spill_base[39:32]  <= acc_write_data[7:0];
-        ADDR_SPILL_STRIDE:   spill_stride[31:8] <= acc_write_data[31:8];
+        ADDR_SPILL_BASE_LO:  spill_base_q[31:8]   <= acc_write_data[31:8];
+        ADDR_SPILL_BASE_HI:  spill_base_q[39:32]  <= acc_write_data[7:0];
+        ADDR_SPILL_STRIDE:   spill_stride_q[31:8] <= acc_write_data[31:8];
         ADDR_AGG_BASE_LO:    agg_base[31:8]     <= acc_write_data[31:8];
         ADDR_AGG_BASE_HI:    agg_base[39:32]    <= acc_write_data[7:0];
         ADDR_AGG_COUNT:      agg_count          <= acc_write_data[23:0];
@@ -334,9 +340,9 @@ module csr #(
         ADDR_ID:             read_value = ID_VALUE;
         ADDR_STATUS:         read_value = status_value;
         ADDR_ERROR:          read_value = {26'd0, error_q};
-        ADDR_SPILL_BASE_LO:  read_value = {spill_base[31:8], 8'd0};
-        ADDR_SPILL_BASE_HI:  read_value = {24'd0, spill_base[39:32]};
-        ADDR_SPILL_STRIDE:   read_value = {spill_stride[31:8], 8'd0};
+        ADDR_SPILL_BASE_LO:  read_value = {spill_base_q[31:8], 8'd0};
+        ADDR_SPILL_BASE_HI:  read_value = {24'd0, spill_base_q[39:32]};
+        ADDR_SPILL_STRIDE:   read_value = {spill_stride_q, 8'd0};
         ADDR_AGG_BASE_LO:    read_value = {agg_base[31:8], 8'd0};
         ADDR_AGG_BASE_HI:    read_value = {24'd0, agg_base[39:32]};
         ADDR_AGG_COUNT:      read_value = {8'd0, agg_count};
