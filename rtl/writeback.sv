@@ -202,19 +202,13 @@ module writeback #(
   // AXI write
   // ==========================================================================
 
-  logic [31:0] base_page;
+  logic [31:0] next_page;
   logic [2:0]  bursts_issued;
   logic [4:0]  beat_number;
   logic [2:0]  bursts_answered;
 
   assign aw_len = 8'd7;
   assign w_strb = '1;
-
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      base_page <= base;
-    end
-  end
 
   // All four bursts are requested at once, and their data follows at the row rate.
   always_ff @(posedge clk) begin
@@ -234,7 +228,10 @@ module writeback #(
 
   always_ff @(posedge clk) begin
     if ((!aw_valid || aw_ready) && busy && bursts_issued != 3'(BURSTS)) begin
-      aw_addr <= {base_page + 32'(bursts_issued), 8'h00};
+      aw_addr   <= {next_page, 8'h00};
+      next_page <= next_page + 32'd1;
+    end else if (launch) begin
+      next_page <= base;
     end
   end
 
