@@ -111,6 +111,7 @@ module nene_dau #(
   reg_if u_reg_if (
     .clk_reg        (clk_reg),
     .rst_reg        (rst_reg),
+    .rst_reg_n      (rst_reg_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

@@ -6,6 +6,7 @@ module reg_if (
   // Register port domain
   input  logic        clk_reg,
   input  logic        rst_reg,
+  input  logic        rst_reg_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -95,6 +96,7 @@ module reg_if (
   // ==========================================================================
 
   logic request_sync;
+  logic port_running;
   logic core_active_q;
   logic core_ack_q;
   logic core_start;
@@ -105,7 +107,16 @@ module reg_if (
     .data_out (request_sync)
   );
 
-  assign core_start = request_sync & ~core_ack_q & ~core_active_q & ~rst;
+  // The reset pin itself is watched, because at power-up the front end holds a
+  // random request until its own synchronized reset arrives, and the core may
+  // already have left reset by then.
+  sync_bit u_port_reset_sync (
+    .clk      (clk),
+    .data_in  (rst_reg_n),
+    .data_out (port_running)
+  );
+
+  assign core_start = request_sync & port_running & ~core_ack_q & ~core_active_q & ~rst;
 
   // A core reset keeps an acknowledge that the front end may already have seen
   // until the request falls. Dropping it early would let the core run the same
