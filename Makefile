@@ -8,7 +8,7 @@ BUILD      ?= build/flow
 THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
 
-RTL_FILES  ?= rtl/nene_pkg.sv $(filter-out rtl/nene_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PARAMETERS ?=
 SDC_FUNC   := constraints/$(DESIGN).func.sdc
 SDC_SHIFT  := constraints/$(DESIGN).shift.sdc
@@ -33,7 +33,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(@D)
-	SYNTH_TOP=$(DESIGN) SYNTH_DIR=$(CURDIR)/$(@D) SYNTH_SDC=$(CURDIR)/$(SDC_FUNC) \
+	SYNTH_TOP=$(DESIGN) SYNTH_DIR=$(abspath $(@D)) SYNTH_SDC=$(CURDIR)/$(SDC_FUNC) \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_PARAMETERS="$(PARAMETERS)" \
 	$(SYNTHESIS) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -45,14 +45,14 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(SDC_FUNC) $(SETTINGS) \
                                   flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(CURDIR)/$(@D) NETLIST=$(CURDIR)/$< SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	STAGE_DIR=$(abspath $(@D)) NETLIST=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	$(LAYOUT) -log $(@D)/floorplan.log flow/floorplan.tcl
 
 grid: $(BUILD)/grid/$(DESIGN).odb
 
 $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) flow/grid.tcl flow/pins.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(CURDIR)/$(@D) INPUT_DB=$(CURDIR)/$< SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	$(LAYOUT) -log $(@D)/grid.log flow/grid.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb
@@ -60,7 +60,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/grid/$(DESIGN).odb $(SDC_FUNC) $(SETTINGS) \
                               flow/place.tcl flow/scan_stitch.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(CURDIR)/$(@D) INPUT_DB=$(CURDIR)/$< SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	$(LAYOUT) -log $(@D)/place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------

@@ -41,8 +41,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_area   [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-  set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-  set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
+  set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
   set rows        [expr {round($core_height / $row_height)}]
   set tap_area    [expr {$rows * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
 }

@@ -52,11 +52,12 @@ set file_height  [expr {[$file_master getHeight] / 1000.0}]
 # ----------------------------------------------------------------------------
 # South band: lanes side by side, tables facing their channel
 # ----------------------------------------------------------------------------
-# A narrow core gives up channel width first, down to 16 um.
+# The channel takes what the lane pitch leaves beside the keep-outs, and
+# never less than the planned width.
 set lane_pitch [expr {($core_x1 - $core_x0 - 2 * $station_column) / 4.0}]
-set channel    [expr {min($lane_channel, $lane_pitch - 2 * $table_width - $macro_halo)}]
-set side_gap   [expr {($lane_pitch - 2 * $table_width - $channel) / 2.0}]
-if {$channel < 16.0} {
+set channel    [expr {$lane_pitch - 2 * $table_width - 2 * $macro_halo}]
+set side_gap   $macro_halo
+if {$channel < $lane_channel} {
   error "core too narrow for four lanes: channel $channel um"
 }
 puts [format "lanes: pitch %.2f um, channel %.2f um" $lane_pitch $channel]

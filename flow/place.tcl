@@ -49,6 +49,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_cell_usage > $out_dir/cells.rpt
+check_setup -verbose > $out_dir/check_setup.rpt
 
 # ----------------------------------------------------------------------------
 # Checkpoint

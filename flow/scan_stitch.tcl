@@ -123,10 +123,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # A synchronizer's first stage never ends a chain, because scan_out would
   # then read a flop that may be metastable.
-  set last [lindex $order end 0]
-  if {[string match *${synchronizer_first_stage}* [$last getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set entry [lindex $order $index]
+    if {$entry ne "lockup" && ![string match *${synchronizer_first_stage}* [[lindex $entry 0] getName]]} break
   }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {

@@ -21,9 +21,9 @@ set tap_distance        25
 # Keep-out around every macro, in um; rows are cut inside it
 set macro_halo          2.0
 
-# South band: lanes from west to east, T0 | channel | T1
+# South band: lanes from west to east, T0 | channel | T1, least channel width
 set station_column      5.0
-set lane_channel        21.0
+set lane_channel        18.0
 
 # North band: banks in facing pairs along the north edge, from the west
 set bank_pair_channel   10.0
@@ -31,8 +31,8 @@ set bank_pair_gap       4.32
 set count_table_rise    2.16
 
 # Macros by instance name: each pattern captures the lane or bank index
-set lane_table0_pattern {lane[^\[]*\[(\d+)\].*table0}
-set lane_table1_pattern {lane[^\[]*\[(\d+)\].*table1}
+set lane_table0_pattern {lane[^\[]*\[(\d+)\].*port\[0\]\.u_table}
+set lane_table1_pattern {lane[^\[]*\[(\d+)\].*port\[1\]\.u_table}
 set lane_count_pattern  {lane[^\[]*\[(\d+)\].*count}
 set bank_pattern        {bank[^\[]*\[(\d+)\]}
 
