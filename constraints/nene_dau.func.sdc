@@ -98,7 +98,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Scan data moves only in the shift mode, which times these ports. In this
-# mode scan_in is not selected at any scan flop and scan_out is unused.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan data moves only in the shift mode, and scan_en holds every scan flop
+# on its functional input here. The ports have no functional budget, so one
+# core period bounds their wires to the first and last flop of each chain.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]

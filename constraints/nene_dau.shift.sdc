@@ -37,40 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # ----------------------------------------------------------------------------
-# Port budgets, counted from the mean register clock arrival
+# Ports
 # ----------------------------------------------------------------------------
-source /opt/signoff/sdc.tcl
-set core_clock     [at_mean_arrival clk]
-set register_clock [at_mean_arrival clk_reg]
-
-# scan chains, south
-set_input_delay  {*}$core_clock -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0    [get_ports scan_out*]
-
-# functional core-clock ports keep their functional delays
-set core_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid
-                            m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid
-                            m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
-                            pt_in_*}]
-set core_outputs [get_ports {s_axis_tready
-                             m_axi_awaddr* m_axi_awlen* m_axi_awvalid
-                             m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_wvalid m_axi_bready
-                             m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready
-                             pt_out_*}]
-set_input_delay  {*}$core_clock -max 590 $core_inputs
-set_input_delay  {*}$core_clock -min 0   $core_inputs
-set_output_delay {*}$core_clock -max 590 $core_outputs
-set_output_delay {*}$core_clock -min 0   $core_outputs
-
-# register port and status
-set register_inputs  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set register_outputs [get_ports {reg_ack reg_rdata* status_*}]
-set_input_delay  {*}$register_clock -max 4000 $register_inputs
-set_input_delay  {*}$register_clock -min 0    $register_inputs
-set_output_delay {*}$register_clock -max 4000 $register_outputs
-set_output_delay {*}$register_clock -min 0    $register_outputs
+# The specification gives no port budgets for the tester, which strobes the
+# ports at 100 MHz. Every port is bounded to 40% of the shift period from
+# the pin to its first or last register, which leaves the tester the rest.
+set shift_inputs  [get_ports {scan_in* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid
+                              m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid
+                              m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
+                              pt_in_* reg_req reg_we reg_addr* reg_wdata*}]
+set shift_outputs [get_ports {scan_out* s_axis_tready
+                              m_axi_awaddr* m_axi_awlen* m_axi_awvalid
+                              m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_wvalid m_axi_bready
+                              m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready
+                              pt_out_* reg_ack reg_rdata* status_*}]
+set_max_delay 4000 -ignore_clock_latency -from $shift_inputs
+set_max_delay 4000 -ignore_clock_latency -to $shift_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
