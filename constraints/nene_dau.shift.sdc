@@ -40,8 +40,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Ports
 # ----------------------------------------------------------------------------
 # The specification gives no port budgets for the tester, which strobes the
-# ports at 100 MHz. Every port is bounded to 40% of the shift period from
-# the pin to its first or last register, which leaves the tester the rest.
+# ports at 100 MHz. Every port is bounded from the pin to its first or last
+# register by one core period, the longest delay limit allowed, which
+# leaves the tester most of the shift period.
 set shift_inputs  [get_ports {scan_in* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid
                               m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid
                               m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
@@ -51,8 +52,8 @@ set shift_outputs [get_ports {scan_out* s_axis_tready
                               m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_wvalid m_axi_bready
                               m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready
                               pt_out_* reg_ack reg_rdata* status_*}]
-set_max_delay 4000 -ignore_clock_latency -from $shift_inputs
-set_max_delay 4000 -ignore_clock_latency -to $shift_outputs
+set_max_delay 1176 -ignore_clock_latency -from $shift_inputs
+set_max_delay 1176 -ignore_clock_latency -to $shift_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
