@@ -32,68 +32,95 @@ module part_alloc (
   // Input buffer
   // ---------------------------------------------------------------------------
 
-  // Two entries, so beat_ready is a register and the stall decision below
-  // does not reach back into the hash stage.
+  // Two entries written by pointer, so beat_ready is a register and the stall
+  // decision below moves only the pointers, not the stored beats.
 
-  logic         head_valid_q;
-  logic [223:0] head_keys_q;
-  logic [3:0]   head_present_q;
-  logic         head_last_q;
-  logic [15:0]  head_partition_q;
-
-  logic         spare_valid_q;
-  logic [223:0] spare_keys_q;
-  logic [3:0]   spare_present_q;
-  logic         spare_last_q;
-  logic [15:0]  spare_partition_q;
+  logic [223:0] entry_keys_q      [2];
+  logic [3:0]   entry_present_q   [2];
+  logic         entry_last_q      [2];
+  logic [15:0]  entry_partition_q [2];
+  logic [7:0]   entry_rank_q      [2];
+  logic         write_slot_q;
+  logic         read_slot_q;
+  logic [1:0]   entries_q;
 
   logic [223:0] incoming_keys;
+  logic [7:0]   incoming_rank;
   logic         take;
   logic         advance;
-  logic         head_free;
+  logic [1:0]   entries_next;
 
+  // Rank of each pair among earlier pairs of its partition in the beat
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
+      logic [1:0] rank;
       incoming_keys[56*pair +: 56] = beat_pairs[64*pair +: 56];
+      rank = 2'd0;
+      for (int earlier = 0; earlier < pair; earlier++) begin
+        if (beat_present[earlier] && hashed_partition[4*earlier +: 4] == hashed_partition[4*pair +: 4]) begin
+          rank = rank + 2'd1;
+        end
+      end
+      incoming_rank[2*pair +: 2] = rank;
     end
   end
 
-  assign take      = beat_valid & beat_ready;
-  assign head_free = ~head_valid_q | advance;
+  assign take         = beat_valid & beat_ready;
+  assign entries_next = entries_q + {1'b0, take} - {1'b0, advance};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid_q  <= 1'b0;
-      spare_valid_q <= 1'b0;
-      beat_ready    <= 1'b0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
+      entries_q    <= 2'd0;
+      beat_ready   <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid_q <= spare_valid_q | take;
-      end
-      spare_valid_q <= ~head_free & (spare_valid_q | take);
-      beat_ready    <= ~(~head_free & (spare_valid_q | take));
+      write_slot_q <= write_slot_q ^ take;
+      read_slot_q  <= read_slot_q ^ advance;
+      entries_q    <= entries_next;
+      beat_ready   <= entries_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take & ~head_free) begin
-      spare_keys_q      <= incoming_keys;
-      spare_present_q   <= beat_present;
-      spare_last_q      <= beat_last;
-      spare_partition_q <= hashed_partition;
+    if (take) begin
+      entry_keys_q[write_slot_q]      <= incoming_keys;
+      entry_present_q[write_slot_q]   <= beat_present;
+      entry_last_q[write_slot_q]      <= beat_last;
+      entry_partition_q[write_slot_q] <= hashed_partition;
+      entry_rank_q[write_slot_q]      <= incoming_rank;
     end
+  end
 
-    if (head_free) begin
-      if (spare_valid_q) begin
-        head_keys_q      <= spare_keys_q;
-        head_present_q   <= spare_present_q;
-        head_last_q      <= spare_last_q;
-        head_partition_q <= spare_partition_q;
+  // The control fields of the head beat have their own register, which keeps
+  // the slot multiplexer out of the stall decision.
+
+  logic         head_valid;
+  logic [223:0] head_keys;
+  logic [3:0]   head_present;
+  logic         head_last;
+  logic [15:0]  head_partition;
+  logic [7:0]   head_rank;
+  logic         head_load;
+  logic         head_from_slot;
+
+  assign head_valid     = entries_q != 2'd0;
+  assign head_keys      = entry_keys_q[read_slot_q];
+  assign head_load      = (entries_q == 2'd0) | advance;
+  assign head_from_slot = entries_q == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (head_from_slot) begin
+        head_present   <= entry_present_q[~read_slot_q];
+        head_last      <= entry_last_q[~read_slot_q];
+        head_partition <= entry_partition_q[~read_slot_q];
+        head_rank      <= entry_rank_q[~read_slot_q];
       end else begin
-        head_keys_q      <= incoming_keys;
-        head_present_q   <= beat_present;
-        head_last_q      <= beat_last;
-        head_partition_q <= hashed_partition;
+        head_present   <= beat_present;
+        head_last      <= beat_last;
+        head_partition <= hashed_partition;
+        head_rank      <= incoming_rank;
       end
     end
   end
@@ -126,13 +153,8 @@ module part_alloc (
       logic        open_page;
       logic        open_busy;
       logic        other_busy;
-      pair_partition[pair] = head_partition_q[4*pair +: 4];
-      pair_rank[pair]      = 2'd0;
-      for (int earlier = 0; earlier < pair; earlier++) begin
-        if (head_present_q[earlier] && pair_partition[earlier] == pair_partition[pair]) begin
-          pair_rank[pair] = pair_rank[pair] + 2'd1;
-        end
-      end
+      pair_partition[pair] = head_partition[4*pair +: 4];
+      pair_rank[pair]      = head_rank[2*pair +: 2];
 
       open_page  = open_page_q[pair_partition[pair]];
       open_busy  = page_busy_q[{pair_partition[pair], open_page}];
@@ -143,8 +165,8 @@ module part_alloc (
       pair_bank[pair] = {pair_partition[pair][3], pair_sum[pair][1:0]};
       pair_row[pair]  = {pair_partition[pair][2:0], pair_page[pair], pair_sum[pair][4:2]};
 
-      pair_fits[pair]       = ~head_present_q[pair] | (~open_busy & (~pair_sum[pair][5] | ~other_busy));
-      pair_fills_page[pair] = head_present_q[pair] & (pair_sum[pair][4:0] == 5'd31);
+      pair_fits[pair]       = ~head_present[pair] | (~open_busy & (~pair_sum[pair][5] | ~other_busy));
+      pair_fills_page[pair] = head_present[pair] & (pair_sum[pair][4:0] == 5'd31);
     end
   end
 
@@ -159,7 +181,7 @@ module part_alloc (
     for (int bank = 0; bank < 8; bank++) begin
       bank_need[bank] = 3'd0;
       for (int pair = 0; pair < 4; pair++) begin
-        if (head_present_q[pair] && pair_bank[pair] == 3'(bank)) begin
+        if (head_present[pair] && pair_bank[pair] == 3'(bank)) begin
           bank_need[bank] = bank_need[bank] + 3'd1;
         end
       end
@@ -167,7 +189,7 @@ module part_alloc (
     end
   end
 
-  assign advance = head_valid_q & (&pair_fits) & (&bank_fits);
+  assign advance = head_valid & (&pair_fits) & (&bank_fits);
 
   // ---------------------------------------------------------------------------
   // Fill pointers
@@ -181,7 +203,7 @@ module part_alloc (
     for (int partition = 0; partition < 16; partition++) begin
       partition_count[partition] = 3'd0;
       for (int pair = 0; pair < 4; pair++) begin
-        if (head_present_q[pair] && pair_partition[pair] == 4'(partition)) begin
+        if (head_present[pair] && pair_partition[pair] == 4'(partition)) begin
           partition_count[partition] = partition_count[partition] + 3'd1;
         end
       end
@@ -212,7 +234,7 @@ module part_alloc (
         end
       end
       page_busy_q  <= (page_busy_q | (advance ? filled_pages : 32'd0)) & ~page_free;
-      stream_end_q <= stream_end_q | (advance & head_last_q);
+      stream_end_q <= stream_end_q | (advance & head_last);
       page_full    <= advance ? filled_pages : 32'd0;
     end
   end
@@ -220,6 +242,14 @@ module part_alloc (
   // ---------------------------------------------------------------------------
   // Queue credits
   // ---------------------------------------------------------------------------
+
+  logic [2:0] credit_returned [8];
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      credit_returned[bank] = credit_q[bank] + {2'd0, bank_write_enable[bank]};
+    end
+  end
 
   // A credit is an entry of a bank queue, taken when a pair is assigned and
   // returned when the crossbar writes the entry to its bank.
@@ -230,7 +260,11 @@ module part_alloc (
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        credit_q[bank] <= credit_q[bank] - (advance ? bank_need[bank] : 3'd0) + {2'd0, bank_write_enable[bank]};
+        if (advance) begin
+          credit_q[bank] <= credit_returned[bank] - bank_need[bank];
+        end else begin
+          credit_q[bank] <= credit_returned[bank];
+        end
       end
     end
   end
@@ -243,7 +277,7 @@ module part_alloc (
     if (rst) begin
       slot_valid <= 4'd0;
     end else begin
-      slot_valid <= advance ? head_present_q : 4'd0;
+      slot_valid <= advance ? head_present : 4'd0;
     end
   end
 
@@ -252,7 +286,7 @@ module part_alloc (
       slot_bank[3*pair +: 3] <= pair_bank[pair];
       slot_row[7*pair +: 7]  <= pair_row[pair];
     end
-    slot_key <= head_keys_q;
+    slot_key <= head_keys;
   end
 
   always_comb begin

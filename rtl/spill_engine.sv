@@ -3,7 +3,7 @@
 // ============================================================================
 
 module spill_engine #(
-  parameter int SETTLE_CYCLES = 2
+  parameter int SETTLE_CYCLES = 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -50,10 +50,12 @@ module spill_engine #(
   // Page queue
   // ===========================================================================
 
-  // A filled page waits SETTLE_CYCLES before it can be chosen. With the two
-  // selection stages and the read register that follow, its first row is read
-  // at least six cycles after its last pair was assigned, and a bank queue
-  // writes that pair at most five cycles after assignment.
+  // A page must not be read before its last pair is in the bank. A pair
+  // assigned in cycle t is written at the latest by the edge that ends cycle
+  // t+5 (one crossbar stage, then at most three entries ahead of it in a
+  // four-entry queue). Its page then waits SETTLE_CYCLES, and the choice,
+  // selection, job queue and read register stages follow, so the first row is
+  // read at the edge that ends cycle t+6+SETTLE_CYCLES or later.
 
   logic [31:0] pending_q;
   logic [1:0]  settle_q [32];
@@ -135,19 +137,38 @@ module spill_engine #(
     end
   end
 
+  logic        choice_valid_q;
+  logic [3:0]  choice_partition_q;
+
   assign room = ~s2_valid_q
+              & ~choice_valid_q
               & (write_jobs_q < 2'(JOB_DEPTH))
               & (address_jobs_q < 2'(JOB_DEPTH))
               & (outstanding_q < 4'(MAX_BURSTS));
 
   assign flush_fill   = fill_count[5*flush_index_q +: 5];
-  assign select_full  = room & any_eligible & ~flush_active_q;
+  assign select_full  = choice_valid_q;
   assign select_flush = room & flush_active_q & (flush_fill != 5'd0);
+
+  // A choice is registered and taken in the next cycle, which keeps the round
+  // robin apart from the page state. The chosen page stays eligible meanwhile
+  // because only a selection clears a pending page.
+  always_ff @(posedge clk) begin
+    if (rst || partition_start) begin
+      choice_valid_q <= 1'b0;
+    end else begin
+      choice_valid_q <= room & any_eligible & ~flush_active_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_partition_q <= chosen_partition;
+  end
 
   always_comb begin
     page_selected = 32'd0;
     if (select_full) begin
-      page_selected[{chosen_partition, next_page_q[chosen_partition]}] = 1'b1;
+      page_selected[{choice_partition_q, next_page_q[choice_partition_q]}] = 1'b1;
     end
   end
 
@@ -155,7 +176,7 @@ module spill_engine #(
   logic flush_start;
 
   assign flush_start = phase_busy & flush_armed_q & stream_end & crossbar_empty
-                     & (pending_q == 32'd0) & ~s2_valid_q;
+                     & (pending_q == 32'd0) & ~choice_valid_q & ~s2_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst || partition_start) begin
@@ -177,7 +198,7 @@ module spill_engine #(
         end
       end
       if (select_full) begin
-        round_robin_q <= chosen_partition + 4'd1;
+        round_robin_q <= choice_partition_q + 4'd1;
       end
     end
   end
@@ -197,8 +218,8 @@ module spill_engine #(
       s2_fill_q      <= flush_fill;
       s2_flush_q     <= 1'b1;
     end else begin
-      s2_partition_q <= chosen_partition;
-      s2_page_q      <= next_page_q[chosen_partition];
+      s2_partition_q <= choice_partition_q;
+      s2_page_q      <= next_page_q[choice_partition_q];
       s2_fill_q      <= 5'd0;
       s2_flush_q     <= 1'b0;
     end
@@ -427,13 +448,15 @@ module spill_engine #(
   logic [31:0] address_sum_q;
   logic [31:0] address_addend_q;
   logic [3:0]  address_partition_q;
+  logic        address_adding_q;
 
   assign address_job_pop = (address_step_q == 3'd0) & (address_jobs_q != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      address_step_q <= 3'd0;
-      aw_valid       <= 1'b0;
+      address_step_q   <= 3'd0;
+      address_adding_q <= 1'b0;
+      aw_valid         <= 1'b0;
     end else begin
       if (address_job_pop) begin
         address_step_q <= 3'd1;
@@ -442,6 +465,7 @@ module spill_engine #(
       end else if (aw_valid && aw_ready) begin
         address_step_q <= 3'd0;
       end
+      address_adding_q <= address_job_pop | (address_adding_q & address_step_q != 3'd4);
       if (address_step_q == 3'd4) begin
         aw_valid <= 1'b1;
       end else if (aw_ready) begin
@@ -455,7 +479,7 @@ module spill_engine #(
       address_sum_q       <= spill_base[39:8] + {8'd0, address_job_q[0][23:0]};
       address_addend_q    <= {8'd0, spill_stride[31:8]};
       address_partition_q <= address_job_q[0][27:24];
-    end else if (address_step_q != 3'd0 && address_step_q != 3'd5) begin
+    end else if (address_adding_q) begin
       if (address_partition_q[0]) begin
         address_sum_q <= address_sum_q + address_addend_q;
       end
