@@ -107,8 +107,7 @@ module spill_engine #(
   logic [3:0]  flush_index_q;
 
   logic [15:0] eligible;
-  logic [31:0] eligible_doubled;
-  logic [31:0] eligible_masked;
+  logic [31:0] eligible_rotated;
   logic        any_eligible;
   logic [3:0]  chosen_partition;
   logic        room;
@@ -126,12 +125,11 @@ module spill_engine #(
 
   // Round robin from round_robin_q upward
   always_comb begin
-    eligible_doubled = {eligible, eligible} >> round_robin_q;
-    eligible_masked  = eligible_doubled;
+    eligible_rotated = {eligible, eligible} >> round_robin_q;
     any_eligible     = |eligible;
     chosen_partition = 4'd0;
     for (int offset = 15; offset >= 0; offset--) begin
-      if (eligible_masked[offset]) begin
+      if (eligible_rotated[offset]) begin
         chosen_partition = round_robin_q + 4'(offset);
       end
     end
@@ -179,8 +177,14 @@ module spill_engine #(
                      & (pending_q == 32'd0) & ~choice_valid_q & ~s2_valid_q;
 
   always_ff @(posedge clk) begin
-    if (rst || partition_start) begin
-      flush_armed_q    <= ~rst;
+    if (rst) begin
+      flush_armed_q    <= 1'b0;
+      flush_active_q   <= 1'b0;
+      flush_finished_q <= 1'b0;
+      flush_index_q    <= 4'd0;
+      round_robin_q    <= 4'd0;
+    end else if (partition_start) begin
+      flush_armed_q    <= 1'b1;
       flush_active_q   <= 1'b0;
       flush_finished_q <= 1'b0;
       flush_index_q    <= 4'd0;
@@ -427,7 +431,7 @@ module spill_engine #(
   end
 
   assign w_valid = beats_q != 3'd0;
-  assign w_last  = beat_last_q[beat_read_q];
+  assign w_last  = w_valid & beat_last_q[beat_read_q];
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
