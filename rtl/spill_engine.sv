@@ -444,15 +444,17 @@ module spill_engine #(
   // Burst addresses
   // ===========================================================================
 
-  // The address is base + partition * stride + page * 256, summed in units of
-  // 256 bytes over five cycles with one adder. A burst takes eight W cycles,
-  // so the address of the next burst is ready before its data.
+  // The address is base + page * 256 + partition * stride, summed in units
+  // of 256 bytes over five cycles with one adder whose second operand is a
+  // register. A burst takes eight W cycles, so the address of the next burst
+  // is ready before its data.
 
   logic [2:0]  address_step_q;
-  logic [31:0] address_sum_q;
-  logic [31:0] address_addend_q;
-  logic [3:0]  address_partition_q;
   logic        address_adding_q;
+  logic [31:0] address_sum_q;
+  logic [31:0] address_operand_q;
+  logic [31:0] address_stride_q;
+  logic [3:0]  address_partition_q;
 
   assign address_job_pop = (address_step_q == 3'd0) & (address_jobs_q != 2'd0);
 
@@ -464,13 +466,13 @@ module spill_engine #(
     end else begin
       if (address_job_pop) begin
         address_step_q <= 3'd1;
-      end else if (address_step_q != 3'd0 && address_step_q != 3'd5) begin
+      end else if (address_step_q != 3'd0 && address_step_q != 3'd6) begin
         address_step_q <= address_step_q + 3'd1;
       end else if (aw_valid && aw_ready) begin
         address_step_q <= 3'd0;
       end
-      address_adding_q <= address_job_pop | (address_adding_q & address_step_q != 3'd4);
-      if (address_step_q == 3'd4) begin
+      address_adding_q <= address_job_pop | (address_adding_q & address_step_q != 3'd5);
+      if (address_step_q == 3'd5) begin
         aw_valid <= 1'b1;
       end else if (aw_ready) begin
         aw_valid <= 1'b0;
@@ -480,14 +482,14 @@ module spill_engine #(
 
   always_ff @(posedge clk) begin
     if (address_job_pop) begin
-      address_sum_q       <= spill_base[39:8] + {8'd0, address_job_q[0][23:0]};
-      address_addend_q    <= {8'd0, spill_stride[31:8]};
+      address_sum_q       <= spill_base[39:8];
+      address_operand_q   <= {8'd0, address_job_q[0][23:0]};
+      address_stride_q    <= {8'd0, spill_stride[31:8]};
       address_partition_q <= address_job_q[0][27:24];
     end else if (address_adding_q) begin
-      if (address_partition_q[0]) begin
-        address_sum_q <= address_sum_q + address_addend_q;
-      end
-      address_addend_q    <= {address_addend_q[30:0], 1'b0};
+      address_sum_q       <= address_sum_q + address_operand_q;
+      address_operand_q   <= address_partition_q[0] ? address_stride_q : 32'd0;
+      address_stride_q    <= {address_stride_q[30:0], 1'b0};
       address_partition_q <= {1'b0, address_partition_q[3:1]};
     end
   end
