@@ -31,3 +31,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
+
+# Port budgets in scan shift: the tester drives and samples every port on the
+# 10 ns shift clock, with 40% of the period outside the block
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
