@@ -379,8 +379,10 @@ Reads are issued only in a pass. A pass of ``AGG_COUNT`` pairs reads
 ``ceil(AGG_COUNT / 4)`` beats from ``AGG_BASE`` in INCR bursts of 8 beats, at
 ``AGG_BASE + 256 m`` for burst ``m``. The last burst is shorter when the beat count is not a
 multiple of 8 (``m_axi_arlen`` = beats - 1). A pass with ``AGG_COUNT`` = 0 reads nothing. At
-most 8 read bursts are outstanding. ``m_axi_rready`` may be low when the block cannot take
-a beat.
+most 8 read bursts are outstanding, and the block reserves no buffer space for them.
+``m_axi_rready`` is low only while the beat path of the block is stalled, and the memory
+must then hold the beat, as AXI4 requires. While the beat path is ready, every read beat
+is taken in the cycle it is offered.
 
 5.4 Responses
 -------------

@@ -64,9 +64,10 @@ written for each partition is then held in a register.
 
 Software runs one pass per partition and gives the base address and pair count of the
 partition in memory. The read feeder issues read bursts of up to 8 beats with up to 8
-outstanding. Every read beat passes the hash units, and the lane dealer sends each pair
-to the lane selected by its lane bits. A key always goes to the same lane, so the counts
-of the four lanes add without double counting.
+outstanding, and reserves no buffer space for them. While the beat path is stalled, the
+read data channel is held and the memory keeps the beat. Every read beat passes the hash
+units, and the lane dealer sends each pair to the lane selected by its lane bits. A key
+always goes to the same lane, so the counts of the four lanes add without double counting.
 
 Each lane holds two tables, T0 and T1, of 256 buckets with two 64-bit slots each. A slot
 holds a 56-bit key and an 8-bit epoch. A slot is empty when its epoch differs from the
@@ -143,6 +144,12 @@ bits and a last flag). A multiplexer selects the stream in the partition phase a
 read feeder in a pass. The hash stage holds four hash units behind one register stage
 with valid/ready handshake. Its hashed beats go to the slot allocator in the partition
 phase and to the lane dealer in a pass.
+
+The read feeder passes read beats through a two-entry skid buffer, whose second entry
+catches the beat that arrives in the cycle the output stalls. Its ``rready`` is the empty
+second entry, so it comes from a register. While the beat path is ready the feeder takes
+one beat a cycle, and 8 outstanding bursts of 8 beats keep the channel full for a read
+latency of up to about 50 cycles.
 
 2.2 Partition pipeline
 ----------------------

@@ -1,10 +1,8 @@
 // ============================================================================
-// read_feeder.sv : pass read bursts and pair beat buffer
+// read_feeder.sv : pass read bursts and pair beat skid buffer
 // ============================================================================
 
-module read_feeder #(
-  parameter int BUFFER_BEATS = 16
-) (
+module read_feeder (
   input  logic         clk,
   input  logic         rst,
 
@@ -34,62 +32,64 @@ module read_feeder #(
   output logic         beat_last
 );
 
-  localparam int POINTER_BITS = $clog2(BUFFER_BEATS);
-  localparam int CREDIT_BITS  = $clog2(BUFFER_BEATS + 1);
-  localparam int ENTRY_BITS   = 4 * 56 + 5;
-  localparam int MAX_BURSTS   = 8;
+  localparam int MAX_BURSTS = 8;
 
   // ==========================================================================
   // Pass state
   // ==========================================================================
 
-  logic [22:0]            request_beats;
-  logic [22:0]            receive_beats;
-  logic [1:0]             tail_pairs;
-  logic [31:0]            next_page;
-  logic [3:0]             outstanding;
-  logic [CREDIT_BITS-1:0] credits;
+  logic [19:0]  request_bursts;
+  logic [2:0]   tail_beats;
+  logic [1:0]   tail_pairs;
+  logic [39:8]  ar_page;
+  logic [3:0]   outstanding;
+  logic [3:0]   ar_beats;
 
-  logic                   ar_slot_free;
-  logic                   request_whole;
-  logic [3:0]             burst_beats;
-  logic                   issue;
-  logic                   r_fire;
-  logic                   discard;
-  logic                   push;
-  logic                   pop;
-  logic                   final_beat;
-  logic [3:0]             final_present;
+  logic         accept;
+  logic         ar_slot_free;
+  logic         final_burst;
+  logic [3:0]   burst_beats;
+  logic         requests_done;
+  logic         issue;
+  logic         r_fire;
+  logic         discard;
+  logic         push;
+  logic         output_load;
+  logic         final_beat;
+  logic [3:0]   final_present;
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [CREDIT_BITS-1:0]  fill;
-  logic [ENTRY_BITS-1:0]   buffer [BUFFER_BEATS];
-  logic [ENTRY_BITS-1:0]   push_entry;
-  logic [ENTRY_BITS-1:0]   head_entry;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [223:0] skid_keys;
+  logic [223:0] beat_keys;
+  logic [223:0] r_keys;
+
+  assign accept = start & ~busy;
 
   // Next burst
   assign ar_slot_free  = ~ar_valid | ar_ready;
-  assign request_whole = |request_beats[22:3];
-  assign burst_beats   = request_whole ? 4'd8 : {1'b0, request_beats[2:0]};
+  assign final_burst   = request_bursts == 20'd1;
+  assign burst_beats   = (final_burst && tail_beats != '0) ? {1'b0, tail_beats} : 4'd8;
+  assign requests_done = request_bursts == '0;
 
-  // A burst is requested only when the buffer has room for all its beats, so
-  // every R beat can be taken at once and the read channel never stalls.
+  // Bursts are requested without reserving room for their beats. The R channel
+  // is held instead while the pair output stalls, and the slave keeps the beat.
   assign issue = ar_slot_free
-               & (request_beats != '0)
-               & (credits >= CREDIT_BITS'(burst_beats))
+               & ~requests_done
                & (outstanding != 4'(MAX_BURSTS));
 
   // R channel
-  assign r_ready = ~rst & (fill != CREDIT_BITS'(BUFFER_BEATS));
-  assign r_fire  = r_valid & r_ready;
-  assign discard = r_fire & r_error;
-  assign push    = r_fire & ~r_error;
-  assign pop     = (fill != '0) & (~beat_valid | beat_ready);
+  assign r_ready     = ~rst & ~skid_valid;
+  assign r_fire      = r_valid & r_ready;
+  assign discard     = r_fire & r_error;
+  assign push        = r_fire & ~r_error;
+  assign output_load = ~beat_valid | beat_ready;
+
+  // Bursts return in order, so the pass ends with the last beat of the only
+  // burst still in flight once every burst has been requested.
+  assign final_beat = requests_done & (outstanding == 4'd1) & r_last;
 
   // Pairs past the count in the final beat are absent
-  assign final_beat = receive_beats == 23'd1;
-
   always_comb begin
     case (tail_pairs)
       2'd1:    final_present = 4'b0001;
@@ -105,11 +105,18 @@ module read_feeder #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_beats <= '0;
-    end else if (start && !busy) begin
-      request_beats <= 23'((25'(count) + 25'd3) >> 2);
+      request_bursts <= '0;
+    end else if (accept) begin
+      request_bursts <= 20'((25'(count) + 25'd31) >> 5);
     end else if (issue) begin
-      request_beats <= request_beats - 23'(burst_beats);
+      request_bursts <= request_bursts - 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      tail_beats <= 3'((6'(count[4:0]) + 6'd3) >> 2);
+      tail_pairs <= count[1:0];
     end
   end
 
@@ -121,20 +128,23 @@ module read_feeder #(
     end
   end
 
+  // The page steps once its request is taken
   always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      next_page <= base;
-    end else if (issue) begin
-      next_page <= next_page + 32'd1;
+    if (accept) begin
+      ar_page <= base;
+    end else if (ar_valid && ar_ready) begin
+      ar_page <= ar_page + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ar_addr <= {next_page, 8'h00};
-      ar_len  <= {4'h0, burst_beats - 4'd1};
+      ar_beats <= burst_beats - 4'd1;
     end
   end
+
+  assign ar_addr = {ar_page, 8'h00};
+  assign ar_len  = {4'h0, ar_beats};
 
   // Bursts in flight
   always_ff @(posedge clk) begin
@@ -145,37 +155,9 @@ module read_feeder #(
     end
   end
 
-  // Free buffer beats not yet promised to a burst
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credits <= CREDIT_BITS'(BUFFER_BEATS);
-    end else begin
-      credits <= credits
-               - (issue ? CREDIT_BITS'(burst_beats) : '0)
-               + CREDIT_BITS'(pop)
-               + CREDIT_BITS'(discard);
-    end
-  end
-
   // ==========================================================================
   // Read data
   // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      receive_beats <= '0;
-    end else if (start && !busy) begin
-      receive_beats <= 23'((25'(count) + 25'd3) >> 2);
-    end else if (r_fire && receive_beats != '0) begin
-      receive_beats <= receive_beats - 23'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      tail_pairs <= count[1:0];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,54 +167,54 @@ module read_feeder #(
     end
   end
 
-  // Buffer entry: last flag, present bits and the four 56-bit keys
+  // Keys of the four pairs
   always_comb begin
-    push_entry[ENTRY_BITS-1]          = final_beat;
-    push_entry[ENTRY_BITS-2 -: 4]     = final_beat ? final_present : 4'b1111;
     for (int pair = 0; pair < 4; pair++) begin
-      push_entry[56*pair +: 56] = r_data[64*pair +: 56];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[write_pointer] <= push_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
-    end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer  <= read_pointer + POINTER_BITS'(pop);
-      fill          <= fill + CREDIT_BITS'(push) - CREDIT_BITS'(pop);
+      r_keys[56*pair +: 56] = r_data[64*pair +: 56];
     end
   end
 
   // ==========================================================================
-  // Beat output
+  // Skid buffer and beat output
   // ==========================================================================
 
-  assign head_entry = buffer[read_pointer];
-
+  // r_ready is the empty skid entry, so a beat taken while the output stalls
+  // always has a place, and the channel runs at full rate while it does not.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
-    end else if (!beat_valid || beat_ready) begin
-      beat_valid <= fill != '0;
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      beat_valid <= skid_valid | push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      beat_last    <= head_entry[ENTRY_BITS-1];
-      beat_present <= head_entry[ENTRY_BITS-2 -: 4];
-      for (int pair = 0; pair < 4; pair++) begin
-        beat_pairs[64*pair +: 64] <= {8'h00, head_entry[56*pair +: 56]};
-      end
+    if (!output_load && !skid_valid) begin
+      skid_keys <= r_keys;
+      skid_last <= final_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load && skid_valid) begin
+      beat_keys    <= skid_keys;
+      beat_last    <= skid_last;
+      beat_present <= skid_last ? final_present : 4'b1111;
+    end else if (output_load) begin
+      beat_keys    <= r_keys;
+      beat_last    <= final_beat;
+      beat_present <= final_beat ? final_present : 4'b1111;
+    end
+  end
+
+  // Key byte 7 is driven 0
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      beat_pairs[64*pair +: 64] = {8'h00, beat_keys[56*pair +: 56]};
     end
   end
 
@@ -240,9 +222,9 @@ module read_feeder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-    end else if (start && !busy) begin
+    end else if (accept) begin
       busy <= 1'b1;
-    end else if (receive_beats == '0 && fill == '0 && !beat_valid) begin
+    end else if (requests_done && outstanding == '0 && !skid_valid && !beat_valid) begin
       busy <= 1'b0;
     end
   end
