@@ -35,11 +35,14 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": true}],
   "bench": {
     "top": "nene_dau_tb",
-    "files": ["tb/nene_tb_pkg.sv", "tb/nene_dau_tb.sv"],
-    "inc": ["tb"],
+    "files": ["tb/nene_tb_pkg.sv", "tb/axi_memory_slave.sv", "tb/stream_source.sv",
+              "tb/passthrough_checker.sv", "tb/register_master.sv", "tb/nene_dau_tb.sv"],
+    "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": ["+test=workload", "+test=axi_stalls +seed=1", "+test=axi_stalls +seed=2", "+test=errors",
+                 "+test=stash", "+test=epoch_wrap", "+test=registers", "+test=reset_core", "+test=reset_reg",
+                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=review"]
   },
   "spec": "doc/spec.rst",
   "model": "model/nene_model.py",

@@ -1,0 +1,1953 @@
+// ============================================================================
+// nene_dau_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module nene_dau_tb;
+
+  import nene_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and design
+  // ==========================================================================
+
+  real  period_ns;
+  logic clk;
+  logic clk_reg;
+  logic rst_n;
+  logic rst_reg_n;
+  int   cycle;
+
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic [511:0] pt_in_data;
+  logic         pt_in_valid;
+  logic [511:0] pt_out_data;
+  logic         pt_out_valid;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         status_busy;
+  logic         status_done;
+  logic         status_error;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The register clock starts off the core clock's edges
+  initial begin
+    clk_reg = 1'b0;
+    #3.3;
+    forever begin
+      #5.0;
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  initial begin
+    cycle     = 0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  nene_dau dut (
+    .clk           (clk),
+    .clk_reg       (clk_reg),
+    .rst_n         (rst_n),
+    .rst_reg_n     (rst_reg_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .pt_in_data    (pt_in_data),
+    .pt_in_valid   (pt_in_valid),
+    .pt_out_data   (pt_out_data),
+    .pt_out_valid  (pt_out_valid),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .status_busy   (status_busy),
+    .status_done   (status_done),
+    .status_error  (status_error),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  stream_source u_stream (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  axi_memory_slave u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  passthrough_checker u_passthrough (
+    .clk       (clk),
+    .in_data   (pt_in_data),
+    .in_valid  (pt_in_valid),
+    .out_data  (pt_out_data),
+    .out_valid (pt_out_valid)
+  );
+
+  register_master u_register (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Failure and watchdog
+  // ==========================================================================
+
+  string test_name;
+  int    watchdog_cycles;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    $error("%s", message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // ==========================================================================
+  // Reference state
+  // ==========================================================================
+
+  logic [31:0] seed;
+  logic [39:0] spill_base;
+  logic [31:0] spill_stride;
+  logic [39:0] result_base;
+  int unsigned expected_counts [GROUPS];
+  bit          counts_valid;
+  int          expected_epoch;
+  logic [31:0] expected_error;
+  logic [31:0] expected_region_flags;
+  logic [31:0] expected_stash_flags;
+  int          expected_part_count [PARTITIONS];
+  int          pass_lane_pairs [LANES];
+  bit          pass_overflow;
+
+  function automatic void model_reset();
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      expected_part_count[partition] = 0;
+    end
+    counts_valid          = 1'b1;
+    expected_epoch        = 0;
+    expected_error        = '0;
+    expected_region_flags = '0;
+    expected_stash_flags  = '0;
+    seed                  = '0;
+    spill_stride          = '0;
+    spill_base            = '0;
+    result_base           = '0;
+  endfunction
+
+  function automatic logic [63:0] random_pair(input int group);
+    logic [63:0] pair;
+    pair[63:56] = 8'($urandom);
+    pair[55:48] = group < 0 ? 8'($urandom) : 8'(group);
+    pair[47:32] = 16'($urandom);
+    pair[31:0]  = $urandom;
+    return pair;
+  endfunction
+
+  function automatic int min_int(input int left, input int right);
+    return left < right ? left : right;
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    u_register.request_write   = write;
+    u_register.request_address = address;
+    u_register.request_data    = data;
+    u_register.request_pending = 1'b1;
+    wait (!u_register.request_pending);
+    read_data = u_register.response_data;
+    completed = u_register.response_completed;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          completed;
+    reg_access(1'b1, address, data, unused, completed);
+    check(completed, $sformatf("write to %h abandoned", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, 32'h0, data, completed);
+    check(completed, $sformatf("read of %h abandoned", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(data === expected, $sformatf("%s read %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic wait_idle(output logic [31:0] status, input int limit_cycles);
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_BUSY]) begin
+        break;
+      end
+      check(cycle - start < limit_cycles, $sformatf("still busy after %0d cycles, STATUS %h", cycle - start, status));
+    end
+  endtask
+
+  task automatic do_wait_done(input string what);
+    logic [31:0] status;
+    wait_idle(status, 400000);
+    check(status[STATUS_DONE], $sformatf("%s ended without DONE, STATUS %h", what, status));
+    check(status[23:16] == 8'(expected_epoch), $sformatf("EPOCH %0d, expected %0d", status[23:16], expected_epoch));
+  endtask
+
+  task automatic do_wait_clear();
+    logic [31:0] status;
+    wait_idle(status, 20000);
+    check(status[STATUS_DONE] == 1'b0 && status[23:16] == 8'(expected_epoch),
+          $sformatf("STATUS %h after the reset clear", status));
+  endtask
+
+  task automatic do_configure();
+    reg_write(REG_HASH_SEED, seed);
+    reg_write(REG_SPILL_BASE_LO, spill_base[31:0]);
+    reg_write(REG_SPILL_BASE_HI, {24'h0, spill_base[39:32]});
+    reg_write(REG_SPILL_STRIDE, spill_stride);
+    reg_write(REG_RESULT_BASE_LO, result_base[31:0]);
+    reg_write(REG_RESULT_BASE_HI, {24'h0, result_base[39:32]});
+  endtask
+
+  task automatic do_check_error_registers(input string what);
+    reg_expect(REG_ERROR, expected_error, {what, " ERROR"});
+    reg_expect(REG_REGION_FLAGS, expected_region_flags, {what, " REGION_FLAGS"});
+    reg_expect(REG_STASH_FLAGS, expected_stash_flags, {what, " STASH_FLAGS"});
+  endtask
+
+  // Status pins follow the core through two synchronizers
+  task automatic do_check_status_pins(input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    repeat (6) @(posedge clk_reg);
+    check(status_busy === status[STATUS_BUSY], $sformatf("%s: status_busy %b, STATUS %h", what, status_busy, status));
+    check(status_done === status[STATUS_DONE], $sformatf("%s: status_done %b, STATUS %h", what, status_done, status));
+    check(status_error === (expected_error != 0), $sformatf("%s: status_error %b, ERROR %h", what, status_error, expected_error));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    model_reset();
+  endtask
+
+  task automatic port_reset(input int cycles);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic start_up(input int core_cycles, input int port_cycles);
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        repeat (core_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (port_cycles) @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+    join
+    model_reset();
+  endtask
+
+  // ==========================================================================
+  // Partition phase
+  // ==========================================================================
+
+  logic [63:0] history [$];
+
+  function automatic void push_random_beats(input int beats, input int repeat_percent,
+                                            input int absent_percent, input bit last);
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < beats; beat++) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      /*verilator unroll_disable*/
+      for (int pair = 0; pair < 4; pair++) begin
+        logic [63:0] value;
+        if (history.size() > 0 && int'($urandom_range(99)) < repeat_percent) begin
+          value = history[$urandom_range(history.size() - 1)];
+          value[63:56] = 8'($urandom);
+        end else begin
+          value = random_pair(-1);
+          history.push_back(value);
+        end
+        data[64*pair +: 64] = value;
+        keep[8*pair +: 8]   = int'($urandom_range(99)) < absent_percent ? 8'h00 : 8'hFF;
+      end
+      u_stream.push_beat(data, keep, last && beat == beats - 1);
+    end
+  endfunction
+
+  int inject_write_error;
+  int inject_read_error;
+
+  // An injected response error is armed before the start command
+  task automatic start_partition();
+    u_memory.clear_records();
+    u_stream.clear_records();
+    if (inject_write_error >= 0) begin
+      u_memory.b_error_at[inject_write_error] = 1'b1;
+      inject_write_error = -1;
+    end
+    reg_write(REG_CTRL, START_PARTITION);
+  endtask
+
+  // Spilled image, PART_COUNT and flags from the beats that were accepted
+  task automatic do_check_partition(input string what);
+    logic [63:0] lists [PARTITIONS][$];
+    int          capacity;
+    int          written_total;
+    int          pages_total;
+    bit          keep_error;
+
+    keep_error = 1'b0;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < u_stream.accepted_data.size(); beat++) begin
+      /*verilator unroll_disable*/
+      for (int pair = 0; pair < 4; pair++) begin
+        logic [7:0]  keep;
+        logic [63:0] value;
+        keep  = u_stream.accepted_keep[beat][8*pair +: 8];
+        value = u_stream.accepted_data[beat][64*pair +: 64];
+        if (keep == 8'hFF) begin
+          lists[key_partition(value[55:0], seed)].push_back({8'h00, value[55:0]});
+        end else if (keep != 8'h00) begin
+          keep_error = 1'b1;
+        end
+      end
+    end
+    if (keep_error) begin
+      expected_error |= ERROR_STREAM_KEEP;
+    end
+
+    capacity      = int'(spill_stride >> 8) * PAGE_PAIRS;
+    written_total = 0;
+    pages_total   = 0;
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      int written;
+      written = min_int(lists[partition].size(), capacity);
+      if (lists[partition].size() > capacity) begin
+        expected_region_flags[partition] = 1'b1;
+        expected_error |= ERROR_REGION_FULL;
+      end
+      expected_part_count[partition] = written;
+      written_total += written;
+      pages_total   += (written + PAGE_PAIRS - 1) / PAGE_PAIRS;
+      /*verilator unroll_disable*/
+      for (int entry = 0; entry < written; entry++) begin
+        logic [39:0] address;
+        logic [36:0] index;
+        address = spill_base + 40'(partition) * 40'(spill_stride) + 40'(8 * entry);
+        index   = address[39:3];
+        if (!u_memory.write_count.exists(index)) begin
+          fail($sformatf("%s: partition %0d pair %0d never written (address %h)", what, partition, entry, address));
+        end else begin
+          check(u_memory.write_count[index] == 1 && u_memory.write_bytes[index] == 8'hFF,
+                $sformatf("%s: partition %0d pair %0d written %0d times, strobes %h", what, partition, entry,
+                          u_memory.write_count[index], u_memory.write_bytes[index]));
+          check(u_memory.memory[index] === lists[partition][entry],
+                $sformatf("%s: partition %0d pair %0d is %h, expected %h", what, partition, entry,
+                          u_memory.memory[index], lists[partition][entry]));
+        end
+      end
+    end
+
+    // Nothing else written
+    check(u_memory.write_count.num() == written_total,
+          $sformatf("%s: %0d pairs written, expected %0d", what, u_memory.write_count.num(), written_total));
+    check(u_memory.aw_log_addr.size() == pages_total,
+          $sformatf("%s: %0d bursts, expected %0d", what, u_memory.aw_log_addr.size(), pages_total));
+    /*verilator unroll_disable*/
+    for (int burst = 0; burst < u_memory.aw_log_addr.size(); burst++) begin
+      check(u_memory.aw_log_len[burst] == 8'd7 && u_memory.aw_log_addr[burst][7:0] == 8'h00,
+            $sformatf("%s: burst at %h with AWLEN %0d", what, u_memory.aw_log_addr[burst], u_memory.aw_log_len[burst]));
+    end
+    check(u_memory.ar_log_addr.size() == 0, $sformatf("%s: reads in the partition phase", what));
+
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      reg_expect(REG_PART_COUNT + 16'(4 * partition), 32'(expected_part_count[partition]),
+                 $sformatf("%s PART_COUNT[%0d]", what, partition));
+    end
+    do_check_error_registers(what);
+  endtask
+
+  task automatic partition_phase(input string what);
+    start_partition();
+    wait_done(what);
+    check(u_stream.send_data.size() == 0, $sformatf("%s: DONE with %0d beats unsent", what, u_stream.send_data.size()));
+    check_partition(what);
+  endtask
+
+  // ==========================================================================
+  // Aggregate pass
+  // ==========================================================================
+
+  task automatic start_pass(input logic [39:0] base, input int count, input int partition);
+    u_memory.clear_records();
+    if (inject_read_error >= 0) begin
+      u_memory.r_error_at[inject_read_error] = 1'b1;
+      inject_read_error = -1;
+    end
+    reg_write(REG_AGG_BASE_LO, base[31:0]);
+    reg_write(REG_AGG_BASE_HI, {24'h0, base[39:32]});
+    reg_write(REG_AGG_COUNT, 32'(count));
+    reg_write(REG_AGG_PARTITION, 32'(partition));
+    reg_write(REG_CTRL, START_PASS);
+    expected_epoch = expected_epoch == 255 ? 1 : expected_epoch + 1;
+  endtask
+
+  // Reads, lane pair counts, overflow flags and the count update.
+  // Overflow: 0 must not happen, 1 must happen, 2 either.
+  task automatic do_check_pass(input string what, input logic [39:0] base, input int count,
+                            input int partition, input int overflow);
+    bit          seen [logic [55:0]];
+    bit          error_beat [logic [39:0]];
+    int unsigned new_keys [GROUPS];
+    int          beats;
+    int          remaining;
+    logic [31:0] stash_flags;
+    logic [31:0] value;
+
+    base  = {base[39:8], 8'h00};
+    beats = (count + 3) / 4;
+    remaining = beats;
+    /*verilator unroll_disable*/
+    for (int burst = 0; burst < u_memory.ar_log_addr.size(); burst++) begin
+      int length;
+      length = min_int(remaining, 8);
+      check(u_memory.ar_log_addr[burst] == base + 40'(256 * burst) && int'(u_memory.ar_log_len[burst]) == length - 1,
+            $sformatf("%s: read burst %0d at %h len %0d, expected %h len %0d", what, burst,
+                      u_memory.ar_log_addr[burst], u_memory.ar_log_len[burst], base + 40'(256 * burst), length - 1));
+      remaining -= length;
+    end
+    check(remaining == 0, $sformatf("%s: %0d beats not read", what, remaining));
+    check(u_memory.aw_log_addr.size() == 0,
+          $sformatf("%s: %0d write bursts in a pass, the first at %h", what, u_memory.aw_log_addr.size(),
+                    u_memory.aw_log_addr.size() > 0 ? u_memory.aw_log_addr[0] : 40'h0));
+
+    foreach (u_memory.r_error_addr[index]) begin
+      error_beat[u_memory.r_error_addr[index]] = 1'b1;
+    end
+    if (u_memory.r_error_addr.size() > 0) begin
+      expected_error |= ERROR_READ_RESP;
+    end
+
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      new_keys[group] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      pass_lane_pairs[lane] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < count; entry++) begin
+      logic [39:0] address;
+      logic [63:0] pair;
+      address = base + 40'(8 * entry);
+      if (!error_beat.exists({address[39:5], 5'b0})) begin
+        pair = u_memory.read_qword(address);
+        pass_lane_pairs[key_lane(pair[55:0], seed)]++;
+        if (!seen.exists(pair[55:0])) begin
+          seen[pair[55:0]] = 1'b1;
+          new_keys[pair[55:48]]++;
+        end
+      end
+    end
+
+    reg_read(REG_STASH_FLAGS, stash_flags);
+    pass_overflow = stash_flags[partition] && !expected_stash_flags[partition];
+    if (overflow == 1) begin
+      check(stash_flags[partition], $sformatf("%s: no stash overflow flagged", what));
+    end else if (overflow == 0) begin
+      check(stash_flags == expected_stash_flags, $sformatf("%s: STASH_FLAGS %h, expected %h", what, stash_flags, expected_stash_flags));
+    end
+    if (stash_flags[partition]) begin
+      expected_stash_flags[partition] = 1'b1;
+      expected_error |= ERROR_STASH_FULL;
+      counts_valid = 1'b0;
+    end
+    do_check_error_registers(what);
+
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] busy;
+      reg_read(REG_LANE_PAIRS + 16'(8 * lane), value);
+      reg_read(REG_LANE_BUSY + 16'(8 * lane), busy);
+      if (!stash_flags[partition]) begin
+        check(value == 32'(pass_lane_pairs[lane]),
+              $sformatf("%s: LANE_PAIRS[%0d] %0d, expected %0d", what, lane, value, pass_lane_pairs[lane]));
+      end
+      check(busy >= value && (value == 0 || busy > 0),
+            $sformatf("%s: LANE_BUSY[%0d] %0d with LANE_PAIRS %0d", what, lane, busy, value));
+    end
+
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] += new_keys[group];
+    end
+  endtask
+
+  task automatic aggregate_pass(input string what, input logic [39:0] base, input int count,
+                                input int partition, input int overflow);
+    start_pass(base, count, partition);
+    wait_done(what);
+    check_pass(what, base, count, partition, overflow);
+  endtask
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+
+  task automatic do_writeback(input string what);
+    logic [39:0] base;
+    u_memory.clear_records();
+    reg_write(REG_CTRL, START_WRITEBACK);
+    do_wait_done(what);
+
+    base = {result_base[39:8], 8'h00};
+    check(u_memory.aw_log_addr.size() == 4, $sformatf("%s: %0d bursts, expected 4", what, u_memory.aw_log_addr.size()));
+    /*verilator unroll_disable*/
+    for (int burst = 0; burst < u_memory.aw_log_addr.size(); burst++) begin
+      check(u_memory.aw_log_addr[burst] == base + 40'(256 * burst) && u_memory.aw_log_len[burst] == 8'd7,
+            $sformatf("%s: burst %0d at %h len %0d", what, burst, u_memory.aw_log_addr[burst], u_memory.aw_log_len[burst]));
+    end
+    check(u_memory.write_count.num() == 128, $sformatf("%s: %0d words written, expected 128", what, u_memory.write_count.num()));
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) begin
+      logic [36:0] index;
+      logic [63:0] expected;
+      index    = base[39:3] + 37'(row);
+      expected = {32'(expected_counts[2 * row + 1]), 32'(expected_counts[2 * row])};
+      if (!u_memory.write_count.exists(index)) begin
+        fail($sformatf("%s: result row %0d not written", what, row));
+      end else begin
+        check(u_memory.write_count[index] == 1 && u_memory.write_bytes[index] == 8'hFF,
+              $sformatf("%s: result row %0d written %0d times, strobes %h", what, row, u_memory.write_count[index],
+                        u_memory.write_bytes[index]));
+        if (counts_valid) begin
+          check(u_memory.memory[index] === expected,
+                $sformatf("%s: groups %0d and %0d counted %0d and %0d, expected %0d and %0d", what, 2 * row, 2 * row + 1,
+                          u_memory.memory[index][31:0], u_memory.memory[index][63:32], expected[31:0], expected[63:32]));
+        end
+      end
+    end
+    check(u_memory.ar_log_addr.size() == 0, $sformatf("%s: reads in a write-back", what));
+
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] = 0;
+    end
+    counts_valid = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  localparam int MAX_STREAM_BEATS = 4096;
+  localparam int MAX_SPILL_BEATS  = 16384;
+  localparam int MAX_PASS_BEATS   = 2048;
+
+  logic [31:0]  case_params       [16];
+  logic [255:0] case_stream_data  [MAX_STREAM_BEATS];
+  logic [31:0]  case_stream_keep  [MAX_STREAM_BEATS];
+  logic [255:0] case_spill_data   [MAX_SPILL_BEATS];
+  logic [31:0]  case_spill_strobe [MAX_SPILL_BEATS];
+  logic [7:0]   case_spill_pages  [MAX_SPILL_BEATS / 8];
+  logic [31:0]  case_part_count   [16];
+  logic [31:0]  case_lane_pairs   [64];
+  logic [255:0] case_result_part  [512];
+  logic [255:0] case_result       [32];
+  logic [255:0] case_pairs        [MAX_PASS_BEATS];
+
+  function automatic string case_file(input string name, input string suffix);
+    return {"tests/cases/", name, suffix, ".hex"};
+  endfunction
+
+  task automatic load_stream_case(input string name);
+    $readmemh(case_file(name, "_params"), case_params);
+    $readmemh(case_file(name, "_stream_data"), case_stream_data);
+    $readmemh(case_file(name, "_stream_keep"), case_stream_keep);
+    $readmemh(case_file(name, "_spill_data"), case_spill_data);
+    $readmemh(case_file(name, "_spill_strobe"), case_spill_strobe);
+    $readmemh(case_file(name, "_spill_pages"), case_spill_pages);
+    $readmemh(case_file(name, "_part_count"), case_part_count);
+    $readmemh(case_file(name, "_lane_pairs"), case_lane_pairs);
+    $readmemh(case_file(name, "_result_part"), case_result_part);
+    check(int'(case_params[1]) > 0 && int'(case_params[1]) <= MAX_STREAM_BEATS,
+          $sformatf("case %s: %0d beats", name, case_params[1]));
+    check(int'(case_params[6]) * 16 * 8 <= MAX_SPILL_BEATS, $sformatf("case %s: %0d pages per region", name, case_params[6]));
+    seed         = case_params[0];
+    spill_base   = {case_params[4][7:0], case_params[3]};
+    spill_stride = case_params[5];
+    result_base  = {case_params[10][7:0], case_params[9]};
+  endtask
+
+  function automatic void push_case_stream();
+    int beats;
+    beats = int'(case_params[1]);
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < beats; beat++) begin
+      u_stream.push_beat(case_stream_data[beat], case_stream_keep[beat], beat == beats - 1);
+    end
+  endfunction
+
+  // Spilled pages against the reference model's image
+  task automatic do_check_case_spill(input string what);
+    int pages;
+    pages = int'(case_params[6]);
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      check(case_part_count[partition] == 32'(expected_part_count[partition]),
+            $sformatf("%s: bench PART_COUNT[%0d] %0d, case %0d", what, partition, expected_part_count[partition],
+                      case_part_count[partition]));
+      /*verilator unroll_disable*/
+      for (int page = 0; page < pages; page++) begin
+        int slot;
+        slot = partition * pages + page;
+        /*verilator unroll_disable*/
+        for (int row = 0; row < 8; row++) begin
+          /*verilator unroll_disable*/
+          for (int pair = 0; pair < 4; pair++) begin
+            logic [39:0] address;
+            logic [36:0] index;
+            logic [7:0]  strobe;
+            address = spill_base + 40'(partition) * 40'(spill_stride) + 40'(256 * page + 32 * row + 8 * pair);
+            index   = address[39:3];
+            strobe  = case_spill_pages[slot] == 0 ? 8'h00 : case_spill_strobe[8 * slot + row][8*pair +: 8];
+            if (strobe == 8'h00) begin
+              check(!u_memory.write_count.exists(index),
+                    $sformatf("%s: partition %0d page %0d entry %0d written, case has it empty", what, partition, page,
+                              4 * row + pair));
+            end else begin
+              check(u_memory.write_count.exists(index)
+                    && u_memory.memory[index] === case_spill_data[8 * slot + row][64*pair +: 64],
+                    $sformatf("%s: partition %0d page %0d entry %0d differs from the case", what, partition, page,
+                              4 * row + pair));
+            end
+          end
+        end
+      end
+    end
+    check(u_stream.accepted_pairs == int'(case_params[2]),
+          $sformatf("%s: %0d pairs accepted, case has %0d", what, u_stream.accepted_pairs, case_params[2]));
+  endtask
+
+  task automatic do_check_case_result(input string what, input int first_line);
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < 32; beat++) begin
+      logic [255:0] data;
+      data = u_memory.read_beat({result_base[39:8], 8'h00} + 40'(32 * beat));
+      check(data === case_result_part[first_line + beat],
+            $sformatf("%s: result beat %0d differs from the case", what, beat));
+    end
+  endtask
+
+  task automatic load_pass_case(input string name, input logic [39:0] base_override,
+                                output logic [39:0] base, output int count);
+    int beats;
+    $readmemh(case_file(name, "_params"), case_params);
+    $readmemh(case_file(name, "_pairs"), case_pairs);
+    $readmemh(case_file(name, "_result"), case_result);
+    beats = int'(case_params[1]);
+    count = int'(case_params[2]);
+    check(beats > 0 && beats <= MAX_PASS_BEATS && beats == (count + 3) / 4,
+          $sformatf("case %s: %0d beats for %0d pairs", name, beats, count));
+    base = base_override != 0 ? base_override : {case_params[13][7:0], case_params[12][31:8], 8'h00};
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < beats; beat++) begin
+      u_memory.write_beat(base + 40'(32 * beat), case_pairs[beat]);
+    end
+  endtask
+
+  task automatic do_check_pass_case_result(input string what);
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < 32; beat++) begin
+      logic [255:0] data;
+      data = u_memory.read_beat({result_base[39:8], 8'h00} + 40'(32 * beat));
+      check(data === case_result[beat], $sformatf("%s: result beat %0d differs from the case", what, beat));
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane counters at a pause in the read data
+  // ==========================================================================
+
+  task automatic pause_reads_at(input int beats);
+    u_memory.r_beat_limit = beats;
+  endtask
+
+  task automatic read_lane_at_pause(input int beats, output logic [31:0] pairs, output logic [31:0] busy);
+    logic [31:0] busy_before;
+    int          start;
+    start = cycle;
+    while (u_memory.read_beats < beats || m_axi_rvalid) begin
+      @(posedge clk);
+      check(cycle - start < 200000, $sformatf("read data never reached beat %0d", beats));
+    end
+    busy_before = 32'hFFFF_FFFF;
+    forever begin
+      reg_read(REG_LANE_BUSY, busy);
+      if (busy == busy_before) begin
+        break;
+      end
+      busy_before = busy;
+    end
+    reg_read(REG_LANE_PAIRS, pairs);
+  endtask
+
+  task automatic lane_figure_pass(input string name, input string figure_name);
+    logic [39:0] base;
+    int          count;
+    int          mark_one;
+    int          mark_two;
+    logic [31:0] pairs_one;
+    logic [31:0] busy_one;
+    logic [31:0] pairs_two;
+    logic [31:0] busy_two;
+    real         figure;
+
+    load_pass_case(name, 40'h0, base, count);
+    mark_one = int'(case_params[5]);
+    mark_two = int'(case_params[6]);
+    seed     = case_params[0];
+    reg_write(REG_HASH_SEED, seed);
+    check(mark_one > 0, $sformatf("case %s has no mark", name));
+
+    pause_reads_at(mark_one);
+    start_pass(base, count, int'(case_params[3]));
+    read_lane_at_pause(mark_one, pairs_one, busy_one);
+    if (mark_two > 0) begin
+      pause_reads_at(mark_two);
+      read_lane_at_pause(mark_two, pairs_two, busy_two);
+    end
+    pause_reads_at(-1);
+    wait_done(name);
+    if (mark_two == 0) begin
+      reg_read(REG_LANE_PAIRS, pairs_two);
+      reg_read(REG_LANE_BUSY, busy_two);
+    end
+    check_pass(name, base, count, int'(case_params[3]), 0);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(pass_lane_pairs[lane] == int'(case_params[8 + lane]),
+            $sformatf("%s: bench expects %0d pairs in lane %0d, case %0d", name, pass_lane_pairs[lane], lane,
+                      case_params[8 + lane]));
+    end
+    check(busy_two > busy_one, $sformatf("%s: lane 0 not busy between the marks", name));
+    figure = real'(pairs_two - pairs_one) / real'(busy_two - busy_one);
+    $display("%s: lane 0 retired %0d pairs in %0d busy cycles", name, pairs_two - pairs_one, busy_two - busy_one);
+    $display("FIGURE %s %0.2f", figure_name, figure);
+    if (case_params[7] != 0) begin
+      writeback(name);
+      check_pass_case_result(name);
+    end
+  endtask
+
+  // ==========================================================================
+  // Step runner
+  // ==========================================================================
+
+  // The long checks run in one process and callers post a request, so each
+  // check is compiled once instead of at every call site. Loops carry a
+  // directive against unrolling for the same reason.
+  typedef enum int {
+    STEP_CHECK_PARTITION,
+    STEP_CHECK_PASS,
+    STEP_WRITEBACK,
+    STEP_CASE_SPILL,
+    STEP_CASE_RESULT,
+    STEP_PASS_CASE_RESULT,
+    STEP_WAIT_DONE,
+    STEP_ERROR_REGISTERS,
+    STEP_STATUS_PINS,
+    STEP_CONFIGURE,
+    STEP_WAIT_CLEAR
+  } step_t;
+
+  bit          step_pending;
+  step_t       step_kind;
+  string       step_what;
+  logic [39:0] step_base;
+  int          step_count;
+  int          step_partition;
+  int          step_overflow;
+
+  task automatic run_step(input step_t kind, input string what, input logic [39:0] base, input int count,
+                          input int partition, input int overflow);
+    step_kind      = kind;
+    step_what      = what;
+    step_base      = base;
+    step_count     = count;
+    step_partition = partition;
+    step_overflow  = overflow;
+    step_pending   = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  initial begin
+    step_pending = 1'b0;
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_CHECK_PARTITION:  do_check_partition(step_what);
+        STEP_CHECK_PASS:       do_check_pass(step_what, step_base, step_count, step_partition, step_overflow);
+        STEP_WRITEBACK:        do_writeback(step_what);
+        STEP_CASE_SPILL:       do_check_case_spill(step_what);
+        STEP_CASE_RESULT:      do_check_case_result(step_what, step_count);
+        STEP_PASS_CASE_RESULT: do_check_pass_case_result(step_what);
+        STEP_WAIT_DONE:        do_wait_done(step_what);
+        STEP_ERROR_REGISTERS:  do_check_error_registers(step_what);
+        STEP_STATUS_PINS:      do_check_status_pins(step_what);
+        STEP_CONFIGURE:        do_configure();
+        default:               do_wait_clear();
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic check_partition(input string what);
+    run_step(STEP_CHECK_PARTITION, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic check_pass(input string what, input logic [39:0] base, input int count,
+                            input int partition, input int overflow);
+    run_step(STEP_CHECK_PASS, what, base, count, partition, overflow);
+  endtask
+
+  task automatic writeback(input string what);
+    run_step(STEP_WRITEBACK, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic check_case_spill(input string what);
+    run_step(STEP_CASE_SPILL, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic check_case_result(input string what, input int first_line);
+    run_step(STEP_CASE_RESULT, what, 40'h0, first_line, 0, 0);
+  endtask
+
+  task automatic check_pass_case_result(input string what);
+    run_step(STEP_PASS_CASE_RESULT, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic wait_done(input string what);
+    run_step(STEP_WAIT_DONE, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic check_error_registers(input string what);
+    run_step(STEP_ERROR_REGISTERS, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic check_status_pins(input string what);
+    run_step(STEP_STATUS_PINS, what, 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic configure();
+    run_step(STEP_CONFIGURE, "", 40'h0, 0, 0, 0);
+  endtask
+
+  task automatic wait_clear();
+    run_step(STEP_WAIT_CLEAR, "", 40'h0, 0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Shared steps of the runs
+  // ==========================================================================
+
+  task automatic random_configuration(input logic [31:0] stride);
+    seed         = $urandom;
+    spill_base   = {8'h10 + 8'($urandom_range(15)), 12'($urandom), 20'h0};
+    spill_stride = stride;
+    result_base  = {8'h30 + 8'($urandom_range(15)), 16'($urandom), 16'h0};
+    configure();
+  endtask
+
+  // One pass per partition from the last partition phase, with a
+  // write-back after every step passes
+  task automatic passes_over_partitions(input string what, input int step, input int overflow);
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      logic [39:0] base;
+      base = spill_base + 40'(partition) * 40'(spill_stride);
+      aggregate_pass($sformatf("%s pass %0d", what, partition), base, expected_part_count[partition], partition, overflow);
+      if ((partition + 1) % step == 0) begin
+        writeback($sformatf("%s write-back %0d", what, partition));
+      end
+    end
+  endtask
+
+  task automatic small_job(input string what, input int beats);
+    push_random_beats(beats, 20, 3, 1'b1);
+    partition_phase({what, " partition"});
+    passes_over_partitions(what, 8, 0);
+  endtask
+
+  task automatic wait_write_beat(input int bursts, input int beat);
+    int start;
+    start = cycle;
+    while (!(u_memory.write_bursts >= bursts && u_memory.w_beat_index == beat)) begin
+      @(posedge clk);
+      check(cycle - start < 100000, "write traffic never reached the reset point");
+    end
+  endtask
+
+  task automatic wait_read_beats(input int beats);
+    int start;
+    start = cycle;
+    while (u_memory.read_beats < beats) begin
+      @(posedge clk);
+      check(cycle - start < 100000, "read traffic never reached the reset point");
+    end
+  endtask
+
+  // Builds pass input in memory from keys and returns the pair count
+  function automatic int store_pairs(input logic [39:0] base, input logic [55:0] keys [$]);
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < keys.size(); entry++) begin
+      u_memory.write_qword(base + 40'(8 * entry), {8'($urandom), keys[entry]});
+    end
+    return keys.size();
+  endfunction
+
+  // ==========================================================================
+  // workload: sustained traffic, throughput figures, power activity
+  // ==========================================================================
+
+  task automatic run_workload();
+    real figure;
+    watchdog_cycles = 600000;
+    start_up(16, 4);
+    wait_clear();
+    check_status_pins("after reset");
+
+    load_stream_case("workload");
+    configure();
+    u_memory.b_latency = 20;
+    push_case_stream();
+    partition_phase("workload partition");
+    check_case_spill("workload partition");
+    figure = real'(u_stream.accepted_pairs) / real'(u_stream.last_accept_cycle - u_stream.first_accept_cycle + 1);
+    $display("workload: %0d pairs accepted in %0d cycles", u_stream.accepted_pairs,
+             u_stream.last_accept_cycle - u_stream.first_accept_cycle + 1);
+    $display("FIGURE partition_pairs_per_cycle %0.2f", figure);
+
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      logic [39:0] base;
+      string       what;
+      what = $sformatf("workload pass %0d", partition);
+      base = spill_base + 40'(partition) * 40'(spill_stride);
+      aggregate_pass(what, base, expected_part_count[partition], partition, 0);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(case_lane_pairs[4 * partition + lane] == 32'(pass_lane_pairs[lane]),
+              $sformatf("%s: bench expects %0d pairs in lane %0d, case %0d", what, pass_lane_pairs[lane], lane,
+                        case_lane_pairs[4 * partition + lane]));
+      end
+      writeback(what);
+      check_case_result(what, 32 * partition);
+    end
+
+    lane_figure_pass("lane_repeat", "lane_repeat_pairs_per_cycle");
+    lane_figure_pass("lane_mixed", "lane_mixed_pairs_per_cycle");
+    check_status_pins("workload end");
+  endtask
+
+  // ==========================================================================
+  // axi_stalls: back-pressure and latency on every channel and the stream
+  // ==========================================================================
+
+  task automatic run_axi_stalls();
+    watchdog_cycles = 600000;
+    start_up(16, 4);
+    wait_clear();
+    random_configuration(32'h1000);
+
+    u_memory.aw_ready_percent = 30 + $urandom_range(40);
+    u_memory.w_ready_percent  = 30 + $urandom_range(50);
+    u_memory.ar_ready_percent = 30 + $urandom_range(40);
+    u_memory.r_valid_percent  = 40 + $urandom_range(50);
+    u_memory.b_latency        = 2;
+    u_memory.b_latency_spread = 60;
+    u_memory.r_latency        = 1;
+    u_memory.r_latency_spread = 40;
+    u_stream.valid_percent    = 50 + $urandom_range(40);
+    $display("axi_stalls: ready AW %0d W %0d AR %0d, R valid %0d, stream valid %0d percent",
+             u_memory.aw_ready_percent, u_memory.w_ready_percent, u_memory.ar_ready_percent,
+             u_memory.r_valid_percent, u_stream.valid_percent);
+
+    push_random_beats(500, 20, 5, 1'b1);
+    partition_phase("stalls partition");
+    passes_over_partitions("stalls", 4, 0);
+
+    // Long W stalls hold pages and fill the bank queues
+    u_memory.w_ready_percent = 5;
+    push_random_beats(300, 10, 0, 1'b1);
+    partition_phase("stalled W partition");
+    u_memory.w_ready_percent = 100;
+    passes_over_partitions("stalled W", 16, 0);
+  endtask
+
+  // ==========================================================================
+  // errors: response errors, region overflow, mixed keep, start while busy
+  // ==========================================================================
+
+  task automatic run_errors();
+    logic [39:0] base;
+    watchdog_cycles = 400000;
+    start_up(16, 4);
+    wait_clear();
+
+    // Region overflow and a mixed tkeep
+    load_stream_case("region_full");
+    configure();
+    push_case_stream();
+    partition_phase("region_full partition");
+    check_case_spill("region_full partition");
+    check(expected_region_flags == case_params[7], $sformatf("bench REGION_FLAGS %h, case %h", expected_region_flags, case_params[7]));
+    check(expected_error == case_params[8], $sformatf("bench ERROR %h, case %h", expected_error, case_params[8]));
+    check_status_pins("region full");
+    passes_over_partitions("region_full", 16, 0);
+
+    // Write-one-to-clear, one bit at a time
+    reg_write(REG_ERROR, ERROR_REGION_FULL);
+    expected_error &= ~ERROR_REGION_FULL;
+    check_error_registers("ERROR bit 2 cleared");
+    begin
+      int flagged;
+      flagged = -1;
+      /*verilator unroll_disable*/
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (flagged < 0 && expected_region_flags[partition]) begin
+          flagged = partition;
+        end
+      end
+      check(flagged >= 0, "region_full case flags no partition");
+      reg_write(REG_REGION_FLAGS, 32'h1 << flagged);
+      expected_region_flags[flagged] = 1'b0;
+      check_error_registers("REGION_FLAGS bit cleared");
+    end
+    reg_write(REG_REGION_FLAGS, 32'hFFFF_FFFF);
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    expected_region_flags = '0;
+    expected_error        = '0;
+    check_error_registers("flags cleared");
+    check_status_pins("flags cleared");
+
+    // Write response error in the partition phase
+    random_configuration(32'h2000);
+    inject_write_error = 2;
+    start_partition();
+    push_random_beats(200, 10, 0, 1'b1);
+    expected_error |= ERROR_WRITE_RESP;
+    wait_done("BRESP partition");
+    check_partition("BRESP partition");
+    check_status_pins("write response error");
+    reg_write(REG_ERROR, ERROR_WRITE_RESP);
+    expected_error &= ~ERROR_WRITE_RESP;
+
+    // Read response error: the beat's pairs are dropped
+    base = spill_base;
+    inject_read_error = 1;
+    start_pass(base, expected_part_count[0], 0);
+    wait_done("RRESP pass");
+    check(u_memory.r_error_addr.size() == 1, "RRESP error not given");
+    check_pass("RRESP pass", base, expected_part_count[0], 0, 0);
+    writeback("RRESP write-back");
+    reg_write(REG_ERROR, ERROR_READ_RESP);
+    expected_error &= ~ERROR_READ_RESP;
+    check_error_registers("READ_RESP cleared");
+
+    // Write response error in the write-back
+    aggregate_pass("pass 1", spill_base + 40'(spill_stride), expected_part_count[1], 1, 0);
+    u_memory.clear_records();
+    u_memory.b_error_at[3] = 1'b1;
+    reg_write(REG_CTRL, START_WRITEBACK);
+    expected_error |= ERROR_WRITE_RESP;
+    wait_done("BRESP write-back");
+    check_error_registers("BRESP write-back");
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] = 0;
+    end
+
+    // A start while busy is ignored
+    u_stream.valid_percent = 20;
+    start_partition();
+    push_random_beats(150, 10, 0, 1'b1);
+    reg_write(REG_CTRL, START_PASS);
+    reg_write(REG_CTRL, START_WRITEBACK);
+    reg_write(REG_CTRL, START_PARTITION);
+    expected_error |= ERROR_COMMAND_BUSY;
+    reg_expect(REG_ERROR, expected_error, "ERROR after starts while busy");
+    wait_done("busy partition");
+    check_partition("busy partition");
+    u_stream.valid_percent = 100;
+    aggregate_pass("after busy", spill_base, expected_part_count[0], 0, 0);
+    writeback("after busy");
+    check_status_pins("errors end");
+  endtask
+
+  // ==========================================================================
+  // stash: overflow at 13 keys of one bucket pair, none at 12
+  // ==========================================================================
+
+  task automatic run_stash();
+    logic [39:0] base;
+    int          count;
+    int          partition;
+    watchdog_cycles = 300000;
+    start_up(16, 4);
+    wait_clear();
+
+    load_pass_case("stash_13", 40'h0, base, count);
+    seed      = case_params[0];
+    partition = int'(case_params[3]);
+    check(case_params[4] == 1, "stash_13 case expects no overflow");
+    reg_write(REG_HASH_SEED, seed);
+    aggregate_pass("stash_13", base, count, partition, 1);
+    check_status_pins("stash overflow");
+    writeback("stash_13");
+    reg_write(REG_STASH_FLAGS, 32'h1 << partition);
+    expected_stash_flags[partition] = 1'b0;
+    reg_write(REG_ERROR, ERROR_STASH_FULL);
+    expected_error &= ~ERROR_STASH_FULL;
+    check_error_registers("stash flags cleared");
+
+    load_pass_case("stash_12", 40'h0, base, count);
+    seed      = case_params[0];
+    partition = int'(case_params[3]);
+    reg_write(REG_HASH_SEED, seed);
+    aggregate_pass("stash_12", base, count, partition, 0);
+    writeback("stash_12");
+    check_pass_case_result("stash_12");
+
+    // Stash entries left behind must not survive a core reset
+    aggregate_pass("stash_12 again", base, count, partition, 0);
+    core_reset(16);
+    reg_expect(REG_ID, ID_VALUE, "ID after reset");
+    wait_clear();
+    seed = case_params[0];
+    reg_write(REG_HASH_SEED, seed);
+    reg_write(REG_RESULT_BASE_LO, 32'h0);
+    aggregate_pass("stash_12 after reset", base, count, partition, 0);
+    writeback("stash_12 after reset");
+    check_pass_case_result("stash_12 after reset");
+  endtask
+
+  // ==========================================================================
+  // epoch_wrap: 260 passes across the wrap, key (group 0, value 0)
+  // ==========================================================================
+
+  task automatic run_epoch_wrap();
+    logic [39:0]  base;
+    logic [39:0]  base_b;
+    int           count_a;
+    int           count_b;
+    logic [255:0] result_a [32];
+    logic [255:0] result_b [32];
+    logic [255:0] pairs_a [$];
+    logic [255:0] pairs_b [$];
+    logic [31:0]  status;
+    watchdog_cycles = 900000;
+    start_up(16, 4);
+    wait_clear();
+
+    load_pass_case("epoch_wrap_b", 40'h0, base_b, count_b);
+    result_b = case_result;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < (count_b + 3) / 4; beat++) begin
+      pairs_b.push_back(case_pairs[beat]);
+    end
+    load_pass_case("epoch_wrap_a", 40'h0, base, count_a);
+    result_a = case_result;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < (count_a + 3) / 4; beat++) begin
+      pairs_a.push_back(case_pairs[beat]);
+    end
+    seed = case_params[0];
+    reg_write(REG_HASH_SEED, seed);
+    reg_write(REG_AGG_BASE_LO, base[31:0]);
+    reg_write(REG_AGG_BASE_HI, {24'h0, base[39:32]});
+    reg_write(REG_AGG_PARTITION, 32'h0);
+
+    // Set b takes set a's place in memory when its turn comes
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 260; pass++) begin
+      bit use_b;
+      int count;
+      use_b = pass % 4 == 1;
+      count = use_b ? count_b : count_a;
+      /*verilator unroll_disable*/
+      for (int beat = 0; beat < (count + 3) / 4; beat++) begin
+        u_memory.write_beat(base + 40'(32 * beat), use_b ? pairs_b[beat] : pairs_a[beat]);
+      end
+      if (pass == 0 || pass % 4 == 1 || pass % 4 == 2) begin
+        reg_write(REG_AGG_COUNT, 32'(count));
+      end
+      u_memory.clear_records();
+      reg_write(REG_CTRL, START_PASS);
+      expected_epoch = expected_epoch == 255 ? 1 : expected_epoch + 1;
+      if (expected_epoch == 1 && pass > 0) begin
+        reg_read(REG_STATUS, status);
+        check(status[STATUS_CLEAR_BUSY] || !status[STATUS_BUSY], $sformatf("STATUS %h at the epoch wrap", status));
+        $display("epoch_wrap: pass %0d wraps to epoch 1, STATUS %h", pass, status);
+      end
+      wait_done($sformatf("epoch pass %0d", pass));
+      if (pass < 4 || pass >= 250) begin
+        check_pass($sformatf("epoch pass %0d", pass), base, count, 0, 0);
+      end else begin
+        // Light check: counts only
+        bit seen [logic [55:0]];
+        /*verilator unroll_disable*/
+        for (int entry = 0; entry < count; entry++) begin
+          logic [63:0] pair;
+          pair = u_memory.read_qword(base + 40'(8 * entry));
+          if (!seen.exists(pair[55:0])) begin
+            seen[pair[55:0]] = 1'b1;
+            expected_counts[pair[55:48]]++;
+          end
+        end
+      end
+      if (pass < 4 || pass >= 249) begin
+        writeback($sformatf("epoch write-back %0d", pass));
+        if (pass != 249) begin
+          /*verilator unroll_disable*/
+          for (int beat = 0; beat < 32; beat++) begin
+            check(u_memory.read_beat({result_base[39:8], 8'h00} + 40'(32 * beat)) === (use_b ? result_b[beat] : result_a[beat]),
+                  $sformatf("epoch pass %0d: result beat %0d differs from the case", pass, beat));
+          end
+        end
+      end
+    end
+    check(expected_epoch == 5, $sformatf("epoch %0d after 260 passes", expected_epoch));
+  endtask
+
+  // ==========================================================================
+  // registers: reset values, access types, accesses in every phase
+  // ==========================================================================
+
+  localparam int REGISTER_WORDS = 4 * 48;
+
+  task automatic run_registers();
+    logic [31:0] table_words [REGISTER_WORDS];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [15:0] unmapped [8] = '{16'h001C, 16'h003C, 16'h0048, 16'h007C, 16'h00E0, 16'h0100, 16'h8000, 16'hFFFC};
+    int          entries;
+    watchdog_cycles = 400000;
+    start_up(16, 4);
+
+    // During the reset clear
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_BUSY] && status[STATUS_CLEAR_BUSY], $sformatf("STATUS %h during the reset clear", status));
+    reg_write(REG_CTRL, START_PASS);
+    expected_error |= ERROR_COMMAND_BUSY;
+    reg_expect(REG_ERROR, expected_error, "ERROR after a start in the clear");
+    reg_expect(REG_ID, ID_VALUE, "ID in the clear");
+    wait_clear();
+    reg_write(REG_ERROR, ERROR_COMMAND_BUSY);
+    expected_error = '0;
+
+    // Reset values and access types
+    /*verilator unroll_disable*/
+    for (int word = 0; word < REGISTER_WORDS; word++) begin
+      table_words[word] = 32'hFFFF_FFFF;
+    end
+    $readmemh("tests/cases/registers_reset.hex", table_words);
+    entries = 0;
+    while (entries < REGISTER_WORDS / 4 && table_words[4 * entries] != 32'hFFFF_FFFF) begin
+      entries++;
+    end
+    check(entries >= 20, $sformatf("register table has %0d entries", entries));
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < entries; entry++) begin
+      logic [15:0] address;
+      logic [31:0] reset_value;
+      logic [31:0] mask;
+      logic [31:0] access;
+      string       name;
+      address     = table_words[4 * entry][15:0];
+      reset_value = table_words[4 * entry + 1];
+      mask        = table_words[4 * entry + 2];
+      access      = table_words[4 * entry + 3];
+      name        = $sformatf("register %h", address);
+      reg_expect(address, reset_value, {name, " reset value"});
+      case (access)
+        0: begin
+          reg_write(address, ~reset_value);
+          reg_expect(address, reset_value, {name, " after a write"});
+        end
+        1: begin
+          reg_write(address, 32'hFFFF_FFFF);
+          reg_expect(address, mask, {name, " all ones"});
+          reg_write(address, 32'h5A5A_A5A5);
+          reg_expect(address, 32'h5A5A_A5A5 & mask, {name, " pattern"});
+          reg_write(address, reset_value);
+          reg_expect(address, reset_value, {name, " restored"});
+        end
+        2: begin
+          reg_write(address, 32'hFFFF_FFFF);
+          reg_expect(address, reset_value, {name, " after clearing"});
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // Unmapped addresses, ignored low address bits
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_expect(unmapped[index], 32'h0, $sformatf("unmapped %h", unmapped[index]));
+    end
+    reg_expect(REG_ID | 16'h0003, ID_VALUE, "ID at offset 3");
+    reg_write(REG_HASH_SEED | 16'h0002, 32'h1234_5678);
+    reg_expect(REG_HASH_SEED, 32'h1234_5678, "HASH_SEED written at offset 2");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after the map walk");
+
+    // Partition phase
+    random_configuration(32'h2000);
+    u_stream.valid_percent = 15;
+    start_partition();
+    push_random_beats(200, 10, 0, 1'b1);
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_BUSY] && status[STATUS_PARTITION_BUSY] && !status[STATUS_DONE] && status[3:2] == 2'b00,
+          $sformatf("STATUS %h in the partition phase", status));
+    reg_write(REG_AGG_COUNT, 32'h00AB_CDEF);
+    reg_expect(REG_AGG_COUNT, 32'h00AB_CDEF, "AGG_COUNT in the partition phase");
+    reg_expect(REG_SPILL_STRIDE, spill_stride, "SPILL_STRIDE in the partition phase");
+    reg_expect(REG_ID, ID_VALUE, "ID in the partition phase");
+    reg_write(REG_CTRL, START_PASS);
+    expected_error |= ERROR_COMMAND_BUSY;
+    reg_expect(REG_ERROR, expected_error, "ERROR after a start in the partition phase");
+    wait_done("registers partition");
+    check_partition("registers partition");
+    u_stream.valid_percent = 100;
+
+    // Pass, held at its first read beat
+    pause_reads_at(1);
+    start_pass(spill_base, expected_part_count[0], 0);
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_BUSY] && status[STATUS_PASS_BUSY] && !status[STATUS_DONE] && status[3] == 1'b0 && status[1] == 1'b0,
+          $sformatf("STATUS %h in a pass", status));
+    reg_write(REG_CTRL, START_WRITEBACK);
+    reg_expect(REG_ERROR, expected_error, "ERROR after a start in a pass");
+    reg_expect(REG_AGG_PARTITION, 32'h0, "AGG_PARTITION in a pass");
+    reg_expect(REG_PART_COUNT, 32'(expected_part_count[0]), "PART_COUNT in a pass");
+    pause_reads_at(-1);
+    wait_done("registers pass");
+    check_pass("registers pass", spill_base, expected_part_count[0], 0, 0);
+
+    // Write-back, held at its first beat
+    u_memory.clear_records();
+    u_memory.w_hold = 1'b1;
+    reg_write(REG_CTRL, START_WRITEBACK);
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_BUSY] && status[STATUS_WRITEBACK_BUSY] && !status[STATUS_DONE] && status[2:1] == 2'b00,
+          $sformatf("STATUS %h in a write-back", status));
+    reg_write(REG_CTRL, START_PARTITION);
+    reg_expect(REG_ERROR, expected_error, "ERROR after a start in a write-back");
+    reg_write(REG_RESULT_BASE_LO, 32'h0000_1234);
+    reg_expect(REG_RESULT_BASE_LO, 32'h0000_1200, "RESULT_BASE_LO in a write-back");
+    reg_write(REG_RESULT_BASE_LO, result_base[31:0]);
+    u_memory.w_hold = 1'b0;
+    wait_done("registers write-back");
+    check(u_memory.aw_log_addr.size() == 4, $sformatf("%0d bursts in the write-back", u_memory.aw_log_addr.size()));
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) begin
+      logic [63:0] data;
+      data = u_memory.read_qword({result_base[39:8], 8'h00} + 40'(8 * row));
+      check(data === {32'(expected_counts[2 * row + 1]), 32'(expected_counts[2 * row])},
+            $sformatf("write-back row %0d is %h", row, data));
+    end
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] = 0;
+    end
+
+    // Clear at the epoch wrap is a phase of its own, seen in epoch_wrap
+    reg_write(REG_ERROR, ERROR_COMMAND_BUSY);
+    expected_error = '0;
+    check_error_registers("registers end");
+    check_status_pins("registers end");
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset alone in every phase
+  // ==========================================================================
+
+  task automatic reset_and_access(input string what);
+    logic [31:0] value;
+    fork
+      core_reset(16);
+      begin
+        // Held unacknowledged until the core leaves reset
+        repeat (2) @(posedge clk_reg);
+        reg_read(REG_ID, value);
+      end
+    join
+    check(value === ID_VALUE, $sformatf("%s: ID read across the reset gave %h", what, value));
+    reg_expect(REG_ID, ID_VALUE, {what, ": ID in the first cycle after reset"});
+    reg_expect(REG_HASH_SEED, 32'h0, {what, ": HASH_SEED after reset"});
+    wait_clear();
+    check_error_registers({what, " after reset"});
+    /*verilator unroll_disable*/
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      reg_expect(REG_PART_COUNT + 16'(4 * partition), 32'h0, $sformatf("%s: PART_COUNT[%0d] after reset", what, partition));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [39:0] base;
+    watchdog_cycles = 600000;
+    start_up(16, 4);
+    wait_clear();
+    random_configuration(32'h1000);
+
+    // Partition phase, in the middle of a burst
+    start_partition();
+    push_random_beats(400, 20, 0, 1'b1);
+    wait_write_beat(3, 3);
+    reset_and_access("partition phase");
+    random_configuration(32'h1000);
+    small_job("after partition reset", 150);
+
+    // Pass, with reads outstanding
+    base = spill_base + 40'(3) * 40'(spill_stride);
+    start_pass(base, expected_part_count[3], 3);
+    wait_read_beats(5);
+    reset_and_access("pass");
+    configure();
+    aggregate_pass("pass after reset", base, expected_part_count[3], 3, 0);
+    writeback("write-back after pass reset");
+
+    // Write-back, in the middle of a burst
+    aggregate_pass("pass before write-back reset", base, expected_part_count[3], 3, 0);
+    u_memory.clear_records();
+    reg_write(REG_CTRL, START_WRITEBACK);
+    wait_write_beat(1, 4);
+    reset_and_access("write-back");
+    configure();
+    aggregate_pass("pass after write-back reset", base, expected_part_count[3], 3, 0);
+    writeback("write-back after write-back reset");
+
+    // Reset clear
+    core_reset(16);
+    repeat (100) @(posedge clk);
+    reset_and_access("reset clear");
+    configure();
+    small_job("after clear reset", 100);
+    check_status_pins("reset_core end");
+  endtask
+
+  // ==========================================================================
+  // reset_reg: register-port reset alone with the core working
+  // ==========================================================================
+
+  task automatic port_reset_in_transfer(input string what, input bit write, input logic [15:0] address,
+                                        input logic [31:0] data, input int delay, input int length);
+    logic [31:0] unused;
+    bit          completed;
+    fork
+      reg_access(write, address, data, unused, completed);
+      begin
+        while (u_register.phase == 0) begin
+          @(posedge clk_reg);
+        end
+        repeat (delay) @(posedge clk_reg);
+        port_reset(length);
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, {what, ": ID in the first cycle after the port reset"});
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    watchdog_cycles = 500000;
+    start_up(16, 4);
+    wait_clear();
+    random_configuration(32'h1000);
+
+    // Partition phase
+    u_stream.valid_percent = 40;
+    start_partition();
+    push_random_beats(300, 10, 0, 1'b1);
+    port_reset_in_transfer("partition phase", 1'b1, REG_AGG_COUNT, 32'h77, 2, 6);
+    reg_read(REG_AGG_COUNT, value);
+    check(value == 32'h0 || value == 32'h77, $sformatf("AGG_COUNT %h after an abandoned write", value));
+    wait_done("port reset partition");
+    check_partition("port reset partition");
+    u_stream.valid_percent = 100;
+
+    // Pass
+    u_memory.r_valid_percent = 30;
+    start_pass(spill_base, expected_part_count[0], 0);
+    port_reset_in_transfer("pass", 1'b0, REG_STATUS, 32'h0, 3, 5);
+    wait_done("port reset pass");
+    check_pass("port reset pass", spill_base, expected_part_count[0], 0, 0);
+    u_memory.r_valid_percent = 100;
+
+    // Write-back
+    u_memory.clear_records();
+    u_memory.w_ready_percent = 20;
+    reg_write(REG_CTRL, START_WRITEBACK);
+    port_reset_in_transfer("write-back", 1'b1, REG_RESULT_BASE_HI, 32'h0, 1, 4);
+    wait_done("port reset write-back");
+    u_memory.w_ready_percent = 100;
+    check(u_memory.write_count.num() == 128, "write-back under a port reset did not write 1 KB");
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) begin
+      logic [63:0] data;
+      data = u_memory.read_qword({result_base[39:8], 8'h00} + 40'(8 * row));
+      check(data === {32'(expected_counts[2 * row + 1]), 32'(expected_counts[2 * row])},
+            $sformatf("write-back under a port reset: row %0d is %h", row, data));
+    end
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      expected_counts[group] = 0;
+    end
+
+    configure();
+    aggregate_pass("after port resets", spill_base + 40'(spill_stride), expected_part_count[1], 1, 0);
+    writeback("after port resets");
+    check_status_pins("reset_reg end");
+  endtask
+
+  // ==========================================================================
+  // reset_min: minimum reset lengths, random start, sweep over a transfer
+  // ==========================================================================
+
+  localparam int CORE_RESET_MIN = 8;
+  localparam int PORT_RESET_MIN = 4;
+
+  task automatic run_reset_min();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          completed;
+    int          handshake_cycles;
+    watchdog_cycles = 900000;
+
+    // Both at minimum length from the random start state
+    start_up(CORE_RESET_MIN, PORT_RESET_MIN);
+    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after reset");
+    wait_clear();
+    check_error_registers("after start-up");
+    random_configuration(32'h1000);
+    small_job("first", 60);
+
+    // Core alone, in the partition phase
+    start_partition();
+    push_random_beats(200, 10, 0, 1'b1);
+    wait_write_beat(2, 5);
+    core_reset(CORE_RESET_MIN);
+    reg_expect(REG_ID, ID_VALUE, "ID after a minimum core reset");
+    wait_clear();
+    check_error_registers("after a minimum core reset");
+    random_configuration(32'h1000);
+    small_job("after a minimum core reset", 60);
+
+    // Port alone, with the core working
+    start_pass(spill_base, expected_part_count[0], 0);
+    port_reset_in_transfer("minimum port reset", 1'b0, REG_STATUS, 32'h0, 1, PORT_RESET_MIN);
+    wait_done("pass under a minimum port reset");
+    check_pass("pass under a minimum port reset", spill_base, expected_part_count[0], 0, 0);
+
+    // Both together, in a pass
+    start_pass(spill_base, expected_part_count[1], 1);
+    wait_read_beats(2);
+    fork
+      core_reset(CORE_RESET_MIN);
+      port_reset(PORT_RESET_MIN);
+    join
+    reg_expect(REG_ID, ID_VALUE, "ID after both minimum resets");
+    wait_clear();
+    random_configuration(32'h1000);
+    small_job("after both minimum resets", 60);
+
+    // Length of one undisturbed write transfer
+    begin
+      int start;
+      start = cycle;
+      reg_write(REG_AGG_COUNT, 32'h1);
+      handshake_cycles = cycle - start;
+      $display("reset_min: a write transfer takes %0d core cycles", handshake_cycles);
+    end
+
+    // Port reset in each register-port cycle of a write
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay <= handshake_cycles / 8 + 2; delay++) begin
+      logic [31:0] written;
+      written = 32'h100 + 32'(delay);
+      reg_write(REG_AGG_COUNT, 32'h5);
+      port_reset_in_transfer($sformatf("port reset sweep %0d", delay), 1'b1, REG_AGG_COUNT, written, delay, PORT_RESET_MIN);
+      reg_read(REG_AGG_COUNT, value);
+      check(value == 32'h5 || value == written, $sformatf("port reset sweep %0d: AGG_COUNT %h", delay, value));
+      reg_write(REG_AGG_COUNT, 32'h9);
+      reg_expect(REG_AGG_COUNT, 32'h9, $sformatf("port reset sweep %0d: next access", delay));
+    end
+
+    // Core reset in each core cycle of a write
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay <= handshake_cycles + 8; delay++) begin
+      logic [31:0] written;
+      written = 32'hC0DE_0000 + 32'(delay);
+      fork
+        reg_access(1'b1, REG_HASH_SEED, written, unused, completed);
+        begin
+          while (u_register.phase == 0) begin
+            @(posedge clk);
+          end
+          repeat (delay) @(posedge clk);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      check(completed, $sformatf("core reset sweep %0d: transfer abandoned", delay));
+      reg_read(REG_HASH_SEED, value);
+      check(value == 32'h0 || value == written, $sformatf("core reset sweep %0d: HASH_SEED %h", delay, value));
+      reg_write(REG_HASH_SEED, 32'h3);
+      reg_expect(REG_HASH_SEED, 32'h3, $sformatf("core reset sweep %0d: next access", delay));
+    end
+
+    // Core reset between reg_ack rising and reg_req falling: the
+    // acknowledged write must not run again
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay < 4; delay++) begin
+      wait_clear();
+      reg_write(REG_HASH_SEED, 32'h0);
+      u_register.hold_after_ack = 1'b1;
+      fork
+        reg_access(1'b1, REG_HASH_SEED, 32'hACED_0000 + 32'(delay), unused, completed);
+        begin
+          while (u_register.phase != 2) begin
+            @(posedge clk_reg);
+          end
+          repeat (delay) @(posedge clk_reg);
+          core_reset(CORE_RESET_MIN);
+          repeat (12) @(posedge clk_reg);
+          check(reg_ack === 1'b1, "reg_ack dropped while the request was held");
+          u_register.hold_after_ack = 1'b0;
+        end
+      join
+      check(completed, "held transfer not completed");
+      reg_expect(REG_HASH_SEED, 32'h0, $sformatf("acknowledged write repeated after a core reset (hold %0d)", delay));
+    end
+
+    wait_clear();
+    random_configuration(32'h1000);
+    small_job("after the sweeps", 60);
+  endtask
+
+  // ==========================================================================
+  // review: directed cases for the review findings
+  // ==========================================================================
+
+  // Keys of lane 0 whose buckets come from small sets
+  function automatic void crafted_keys(input int keys, input logic [7:0] bucket0 [$], input logic [7:0] bucket1 [$],
+                                       output logic [55:0] result [$]);
+    bit used [logic [55:0]];
+    result.delete();
+    while (result.size() < keys) begin
+      logic [21:0] target;
+      logic [55:0] key;
+      logic [55:0] fill;
+      target        = '0;
+      target[13:6]  = bucket0[$urandom_range(bucket0.size() - 1)];
+      target[21:14] = bucket1[$urandom_range(bucket1.size() - 1)];
+      fill          = {24'($urandom), $urandom};
+      key           = solve_key(target, 22'h3FFFF0, fill, seed);
+      if (reference_hash(key, seed)[21:4] != target[21:4]) begin
+        fail($sformatf("key solver gave %h for hash %h", key, target));
+      end
+      if (!used.exists(key)) begin
+        used[key] = 1'b1;
+        result.push_back(key);
+      end
+    end
+  endfunction
+
+  task automatic run_review();
+    logic [39:0] base;
+    int          count;
+    int          stall_cycles;
+    logic [55:0] keys [$];
+    logic [55:0] sequence_keys [$];
+    logic [7:0]  bucket0 [$];
+    logic [7:0]  bucket1 [$];
+    watchdog_cycles = 500000;
+    start_up(16, 4);
+    wait_clear();
+
+    // R2, R3: full pages held by W back-pressure, flush behind full bank queues
+    load_stream_case("stream_tail");
+    configure();
+    u_memory.w_hold = 1'b1;
+    start_partition();
+    push_case_stream();
+    stall_cycles = 0;
+    while (stall_cycles < 200) begin
+      @(posedge clk);
+      stall_cycles = (s_axis_tvalid && !s_axis_tready) ? stall_cycles + 1 : 0;
+      check(u_stream.accepted_beats < int'(case_params[1]), "stream_tail: every beat accepted while W was held");
+    end
+    $display("review: input stalled at beat %0d with W held", u_stream.accepted_beats);
+    u_memory.w_hold = 1'b0;
+    wait_done("stream_tail partition");
+    check_partition("stream_tail partition");
+    check_case_spill("stream_tail partition");
+    aggregate_pass("stream_tail pass 0", spill_base, expected_part_count[0], 0, 0);
+    writeback("stream_tail write-back");
+
+    // R1, 7(a), 7(b): the model's same-bucket sequence
+    load_pass_case("same_bucket", 40'h0, base, count);
+    seed = case_params[0];
+    reg_write(REG_HASH_SEED, seed);
+    aggregate_pass("same_bucket", base, count, int'(case_params[3]), 0);
+    writeback("same_bucket");
+    check_pass_case_result("same_bucket");
+
+    // R1: two and three new keys of one empty T0 bucket back to back
+    seed = $urandom;
+    reg_write(REG_HASH_SEED, seed);
+    sequence_keys.delete();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      bucket1 = '{};
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 32; index++) begin
+        bucket1.push_back(8'($urandom));
+      end
+      bucket0 = '{8'(2 * round)};
+      crafted_keys(2, bucket0, bucket1, keys);
+      sequence_keys.push_back(keys[0]);
+      sequence_keys.push_back(keys[1]);
+      sequence_keys.push_back(keys[0]);
+      sequence_keys.push_back(keys[1]);
+      bucket0 = '{8'(2 * round + 1)};
+      crafted_keys(3, bucket0, bucket1, keys);
+      sequence_keys.push_back(keys[0]);
+      sequence_keys.push_back(keys[1]);
+      sequence_keys.push_back(keys[2]);
+      sequence_keys.push_back(keys[1]);
+    end
+    base  = 40'h50_0000_0000;
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass("same T0 bucket", base, count, 5, 0);
+    writeback("same T0 bucket");
+
+    // 7(a), 7(b): evictions among three T0 and three T1 buckets, with
+    // repeats of keys that are in flight
+    bucket0 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+    bucket1 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+    crafted_keys(14, bucket0, bucket1, keys);
+    sequence_keys.delete();
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 14; index++) begin
+      sequence_keys.push_back(keys[index]);
+      /*verilator unroll_disable*/
+      for (int again = 0; again < 5; again++) begin
+        sequence_keys.push_back(keys[$urandom_range(index)]);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 100; index++) begin
+      sequence_keys.push_back(keys[$urandom_range(13)]);
+    end
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass("eviction collisions", base, count, 6, 0);
+    writeback("eviction collisions");
+  endtask
+
+
+  initial begin
+    int run_seed;
+    rst_n           = 1'b0;
+    rst_reg_n       = 1'b0;
+    watchdog_cycles    = 0;
+    inject_write_error = -1;
+    inject_read_error  = -1;
+    model_reset();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", run_seed)) begin
+      void'($urandom(run_seed));
+    end
+
+    case (test_name)
+      "workload":   run_workload();
+      "axi_stalls": run_axi_stalls();
+      "errors":     run_errors();
+      "stash":      run_stash();
+      "epoch_wrap": run_epoch_wrap();
+      "registers":  run_registers();
+      "reset_core": run_reset_core();
+      "reset_reg":  run_reset_reg();
+      "reset_min":  run_reset_min();
+      "review":     run_review();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check(u_passthrough.checked_beats > 0, "no pass-through beat checked");
+    $display("pass-through beats checked: %0d, cycles: %0d", u_passthrough.checked_beats, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
