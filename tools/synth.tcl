@@ -31,9 +31,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Fractional drive cells are barred as in the platform. DFFHQx4 has no scan
-# twin, and scan flops, clock gates and asynchronous flops are placed only
-# by the flow or by hand.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
+# twin, and scan flops and asynchronous flops are placed only by the flow.
+# Of the clock gates only ICGx2 stays free, for the gates inferred below.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+              DFFHQx4* DFFASR*}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -42,6 +43,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_tie_cells -per_port
 set_keep_registers
+
+# Enables of 64 bits or more become clock gates. Smaller groups keep their
+# multiplexers, because each gate adds a branch that the 80 ps skew target
+# must absorb.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 64
 
 set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
@@ -62,6 +68,9 @@ synthesize -effort medium -stages $out_dir/stages
 # ----------------------------------------------------------------------------
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/$top.registers.txt
+
+# the equivalence check reads the inferred gates as enables from these
+write_hints $out_dir/hints
 
 report_results
 report_results > $out_dir/$top.synth.rpt

@@ -14,3 +14,9 @@ LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # pictures come from the open tool, which reads DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
+
+# GDS merge by the open layout viewer in batch mode
+STREAM = klayout -zz -r
+
+# equivalence of a layout netlist against the RTL
+EQUIVALENCE = python3 tools/equivalence.py
