@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : nene_dau flow from RTL to placement
+# Makefile : nene_dau flow from RTL to GDS
 # ============================================================================
 
 SHELL      := /bin/bash
@@ -9,29 +9,43 @@ THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PARAMETERS ?=
+PARAMETERS ?= LANES=3
 SDC_FUNC   := constraints/$(DESIGN).func.sdc
 SDC_SHIFT  := constraints/$(DESIGN).shift.sdc
 
 SETTINGS   := flow/settings.tcl flow/libraries.tcl
+CORNERS    := flow/corners.tcl
+STAMPS     := $(BUILD)/stamps
+STAMP      := python3 scripts/stamp.py
 
 include tools/tools.mk
 
 export FLOW_HOME THREADS
-export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export FLOW_DIR     := $(CURDIR)/flow
+export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
 
-.PHONY: all synth floorplan grid place check clean_floorplan clean_grid clean_place
+.PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
+        check equivalence early ci clean_flow FORCE
+.DELETE_ON_ERROR:
 
-all: place check
+all: image check
+
+# Each stage depends on a stamp that holds a hash of its inputs. The stamp
+# is rewritten only when that hash changes, so a stage reruns when the
+# content of a script, setting, netlist or checkpoint changes, and never for
+# a new file date alone.
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) design.json $(SDC_FUNC) tools/synth.tcl --value "parameters $(PARAMETERS)"
+
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN) SYNTH_DIR=$(abspath $(@D)) SYNTH_SDC=$(CURDIR)/$(SDC_FUNC) \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_PARAMETERS="$(PARAMETERS)" \
@@ -40,39 +54,111 @@ $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout stages, each from the checkpoint of the one before
 # ----------------------------------------------------------------------------
-floorplan: $(BUILD)/floorplan/$(DESIGN).odb
-
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(SDC_FUNC) $(SETTINGS) \
-                                  flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl
+# run_stage NAME INPUT: one stage script in its own folder
+define run_stage
 	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) NETLIST=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
-	$(LAYOUT) -log $(@D)/floorplan.log flow/floorplan.tcl
+	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $(2)) NETLIST=$(abspath $(2)) \
+	SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	$(LAYOUT) -log $(@D)/$(1).log flow/$(1).tcl
+endef
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+$(STAMPS)/floorplan.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl
+$(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,floorplan,$(BUILD)/synth/$(DESIGN).v)
 
 grid: $(BUILD)/grid/$(DESIGN).odb
-
-$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) flow/grid.tcl flow/pins.tcl
-	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
-	$(LAYOUT) -log $(@D)/grid.log flow/grid.tcl
+$(STAMPS)/grid.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/grid.tcl flow/pins.tcl
+$(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
+	$(call run_stage,grid,$(BUILD)/floorplan/$(DESIGN).odb)
 
 place: $(BUILD)/place/$(DESIGN).odb
+$(STAMPS)/place.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl
+$(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
+	$(call run_stage,place,$(BUILD)/grid/$(DESIGN).odb)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/grid/$(DESIGN).odb $(SDC_FUNC) $(SETTINGS) \
-                              flow/place.tcl flow/scan_stitch.tcl
-	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
-	$(LAYOUT) -log $(@D)/place.log flow/place.tcl
+cts: $(BUILD)/cts/$(DESIGN).odb
+$(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/cts.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
+
+groute: $(BUILD)/groute/$(DESIGN).odb
+$(STAMPS)/groute.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/groute.tcl
+$(BUILD)/groute/$(DESIGN).odb: $(STAMPS)/groute.sha
+	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb)
+
+droute: $(BUILD)/droute/$(DESIGN).odb
+$(STAMPS)/droute.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/droute.tcl
+$(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
+	$(call run_stage,droute,$(BUILD)/groute/$(DESIGN).odb)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+$(STAMPS)/eco.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/eco.tcl
+$(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(BUILD)/droute/$(DESIGN).odb)
+
+final: $(BUILD)/final/$(DESIGN).odb
+$(STAMPS)/final.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/final.tcl
+$(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final.sha
+	$(call run_stage,final,$(BUILD)/eco/$(DESIGN).odb)
+
+# ----------------------------------------------------------------------------
+# Stream out and picture
+# ----------------------------------------------------------------------------
+gds: $(BUILD)/final/$(DESIGN).gds
+$(STAMPS)/gds.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD)/final/$(DESIGN).def scripts/def2gds.py
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.sha
+	$(STREAM) scripts/def2gds.py -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	  -rd platform=$(PLATFORM_DIR) -rd out_file=$@ 2>&1 | tee $(BUILD)/final/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+image: doc/layout.png
+doc/layout.png: $(BUILD)/final/$(DESIGN).gds flow/image.tcl
+	INPUT_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE=$(abspath $@) $(PICTURE) flow/image.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# Placed design against the constraints: unconstrained endpoints, SDC
+# objects that match nothing, illegal macros and open supply pins
+place_checks: $(BUILD)/place/$(DESIGN).odb
+	mkdir -p $(BUILD)/checks
+	STAGE_DIR=$(abspath $(BUILD)/checks) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	$(LAYOUT) -log $(BUILD)/checks/place_checks.log flow/place_checks.tcl
+	python3 scripts/check_messages.py $(BUILD)/checks/place_checks.log
+
 check: $(BUILD)/place/$(DESIGN).odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
-clean_floorplan:
-	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place
-clean_grid:
-	rm -rf $(BUILD)/grid $(BUILD)/place
-clean_place:
-	rm -rf $(BUILD)/place
+# placed netlist against the RTL, scan held off
+EQUIVALENCE_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(EQUIVALENCE) --netlist $(EQUIVALENCE_NETLIST) --synth-dir $(BUILD)/synth \
+	  --work $(BUILD)/equivalence --top $(DESIGN) --parameters "$(PARAMETERS)" \
+	  --platform $(PLATFORM_DIR) --threads $(THREADS) $(RTL_FILES)
+
+early: $(BUILD)/place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/ci_early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The sign-off checks that CI runs on the sources; mutants join this list.
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) DESIGN=$(DESIGN) bash scripts/ci.sh
+
+clean_flow:
+	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
+	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(STAMPS)

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [dict size $table0]
+if {$lanes < 3 || $lanes > 4} {
+  error "found $lanes lanes, the design has 3 or 4"
+}
 if {[dict size $table1] != $lanes || [dict size $counts] != $lanes || [dict size $banks] != 8} {
   error "expected T0, T1 and a count table per lane and 8 banks, found [dict size $table0] [dict size $table1] [dict size $counts] [dict size $banks]"
 }
@@ -54,11 +57,11 @@ set file_height  [expr {[$file_master getHeight] / 1000.0}]
 # ----------------------------------------------------------------------------
 # The channel takes what the lane pitch leaves beside the keep-outs, and
 # never less than the planned width.
-set lane_pitch [expr {($core_x1 - $core_x0 - 2 * $station_column) / 4.0}]
+set lane_pitch [expr {($core_x1 - $core_x0 - 2 * $station_column) / double($lanes)}]
 set channel    [expr {$lane_pitch - 2 * $table_width - 2 * $macro_halo}]
 set side_gap   $macro_halo
 if {$channel < $lane_channel} {
-  error "core too narrow for four lanes: channel $channel um"
+  error "core too narrow for $lanes lanes: channel $channel um"
 }
 puts [format "lanes: pitch %.2f um, channel %.2f um" $lane_pitch $channel]
 

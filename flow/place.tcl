@@ -20,6 +20,9 @@ global_placement -skip_io -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# the lockup latches came after the grid and need their supplies
+global_connect
+
 set_io_pin_constraint -pin_names [get_ports $west_pins]  -region left:*
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*

@@ -77,13 +77,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
 }
 
-# The clk_reg flops end the chain whose strip lies over them.
-set die_width [[$block getDieArea] dx]
-set mean_x 0
-foreach entry $register_flops {
-  set mean_x [expr {$mean_x + [lindex $entry 1]}]
-}
-set register_chain [expr {min($scan_chains - 1, int($mean_x / max(1, [llength $register_flops]) * $scan_chains / $die_width))}]
+# The clk_reg flops end the last chain, whose scan_out the shift
+# constraints time on clk_reg.
+set register_chain [expr {$scan_chains - 1}]
 if {[llength $register_flops] >= [lindex $chain_sizes $register_chain]} {
   error "too many clk_reg flops ([llength $register_flops]) for one chain"
 }

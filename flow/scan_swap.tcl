@@ -29,4 +29,22 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops replaced by scan flops"
+# Synthesis ties the test enable of the clock gates that it infers low.
+# Every gate must open in shift, so each takes scan_en as the RTL's do.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set tie_net  [$test_pin getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+puts "scan swap: $swapped flops replaced by scan flops, $gates clock gates opened by scan_en"

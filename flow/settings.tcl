@@ -80,3 +80,22 @@ set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                        DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set lockup_latch      DLLx1_ASAP7_75t_L
 set synchronizer_first_stage {first_stage}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set tree_max_skew      40
+set setup_margin       10
+set hold_margin        10
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Share of standard-cell area that hold buffers may take
+set hold_buffer_share  0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_iterations  64

@@ -283,8 +283,12 @@ def check(arguments):
             failures.append(f"table {name} not flush with the south core edge")
         if kind == "bank" and core[3] - (component["y"] + height * units) > 2.16 * units:
             failures.append(f"bank {name} more than 2.16 um below the north core edge")
-    if len(macros) != 20:
-        failures.append(f"{len(macros)} macros found, expected 20")
+    lanes = len([kind for kind, _ in macros.values() if kind == "table0"])
+    if lanes not in (3, 4):
+        failures.append(f"{lanes} lanes found, the design has 3 or 4")
+    if len(macros) != 3 * lanes + 8:
+        failures.append(f"{len(macros)} macros found, expected {3 * lanes + 8} for {lanes} lanes")
+    notes.append(f"{lanes} lanes, {len(macros)} macros")
     tables = {}
     for name, (kind, index) in macros.items():
         tables.setdefault(index, {})[kind] = components[name]["x"]

@@ -1,0 +1,107 @@
+# ============================================================================
+# clock_report.tcl : clock insertion and skew by sink group
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir
+
+read_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[[ord::get_db_block] getGCellGrid] ne "NULL" && [catch {estimate_parasitics -global_routing}] == 0} {
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by group
+# ----------------------------------------------------------------------------
+# A sink is a register or latch clock pin, or a macro clock pin. Clock gate
+# pins are the tree's own nodes and are left out.
+proc sink_group {inst_name master} {
+  set name [string map {\\ {}} $inst_name]
+  if {[string match fakeram* $master]} {
+    return "lane tables"
+  }
+  if {[string match fakeregfile* $master]} {
+    if {[string match *lane* $name]} {
+      return "lane count tables"
+    }
+    return "bank macros"
+  }
+  if {[regexp {^g_lane\[(\d+)\]} $name -> lane]} {
+    return "lane $lane flops"
+  }
+  if {[string match u_part_xbar* $name]} {
+    return "bank queues"
+  }
+  if {[string match u_pass_* $name]} {
+    return "stations"
+  }
+  return "other core flops"
+}
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */*] {
+  if {![get_property $pin is_register_clock]} continue
+  set inst   [get_property $pin instance]
+  set master [get_property [get_property $inst liberty_cell] name]
+  if {[string match ICG* $master]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set clock [get_property $clocks name]
+  set group [expr {$clock eq "clk" ? [sink_group [get_full_name $inst] $master] : "clk_reg flops"}]
+  dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# ----------------------------------------------------------------------------
+# Figures at this corner, with the derates of the constraints
+# ----------------------------------------------------------------------------
+proc column {entries index} {
+  return [lmap entry $entries {lindex $entry $index}]
+}
+
+set flops {}
+set core_sinks {}
+dict for {group entries} $arrivals {
+  if {$group eq "clk_reg flops"} continue
+  set core_sinks [concat $core_sinks $entries]
+  if {[string match *flops $group] || $group in {"bank queues" "stations"}} {
+    set flops [concat $flops $entries]
+  }
+}
+set late   [column $core_sinks 0]
+set early  [column $core_sinks 1]
+set mean   [expr {[tcl::mathop::+ {*}[column $flops 0]] / [llength $flops]}]
+set report [open $out_dir/clock_groups.rpt w]
+puts $report [format "%-20s %6s %9s %9s %9s %9s" group sinks early_min late_mean late_max vs_mean]
+foreach group [lsort [dict keys $arrivals]] {
+  set entries [dict get $arrivals $group]
+  set group_late [column $entries 0]
+  set group_mean [expr {[tcl::mathop::+ {*}$group_late] / [llength $group_late]}]
+  puts $report [format "%-20s %6d %9.1f %9.1f %9.1f %+9.1f" $group [llength $entries] \
+    [tcl::mathfunc::min {*}[column $entries 1]] $group_mean [tcl::mathfunc::max {*}$group_late] \
+    [expr {$group_mean - $mean}]]
+}
+
+set flop_late [column $flops 0]
+puts $report ""
+puts $report [format "insertion (latest core sink)      %7.1f ps" [tcl::mathfunc::max {*}$late]]
+puts $report [format "skew (latest late - earliest early) %7.1f ps" [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+puts $report [format "mean flop arrival                  %7.1f ps" $mean]
+puts $report [format "flops from the mean                %+7.1f to %+.1f ps" \
+  [expr {[tcl::mathfunc::min {*}$flop_late] - $mean}] [expr {[tcl::mathfunc::max {*}$flop_late] - $mean}]]
+foreach group {"lane tables" "lane count tables" "bank macros"} {
+  if {![dict exists $arrivals $group]} continue
+  set group_late [column [dict get $arrivals $group] 0]
+  puts $report [format "%-18s lead on the mean %+7.1f to %+.1f ps" $group \
+    [expr {$mean - [tcl::mathfunc::max {*}$group_late]}] [expr {$mean - [tcl::mathfunc::min {*}$group_late]}]]
+}
+close $report
+puts [exec cat $out_dir/clock_groups.rpt]
