@@ -15,6 +15,7 @@ SDC_SHIFT  := constraints/$(DESIGN).shift.sdc
 
 SETTINGS   := flow/settings.tcl flow/libraries.tcl
 CORNERS    := flow/corners.tcl
+CLOSURE    := flow/settings_closure.tcl
 STAMPS     := $(BUILD)/stamps
 STAMP      := python3 scripts/stamp.py
 
@@ -26,7 +27,7 @@ export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
 
 .PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
-        check equivalence early ci clean_flow FORCE
+        check equivalence early clock_report ci clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: image check
@@ -82,31 +83,31 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/cts.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/cts.tcl
 $(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
 
 groute: $(BUILD)/groute/$(DESIGN).odb
 $(STAMPS)/groute.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/groute.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/groute.tcl
 $(BUILD)/groute/$(DESIGN).odb: $(STAMPS)/groute.sha
 	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb)
 
 droute: $(BUILD)/droute/$(DESIGN).odb
 $(STAMPS)/droute.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/droute.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/droute.tcl
 $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
 	$(call run_stage,droute,$(BUILD)/groute/$(DESIGN).odb)
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 $(STAMPS)/eco.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CORNERS) flow/eco.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/eco.tcl
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(BUILD)/droute/$(DESIGN).odb)
 
 final: $(BUILD)/final/$(DESIGN).odb
 $(STAMPS)/final.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/final.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/final.tcl
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final.sha
 	$(call run_stage,final,$(BUILD)/eco/$(DESIGN).odb)
 
@@ -162,3 +163,12 @@ ci:
 clean_flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
 	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(STAMPS)
+
+# clock insertion and skew by sink group, at SS and FF
+clock_report: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/reports
+	for corner in ss ff; do \
+	  CORNER=$$corner PARASITICS=extracted STAGE_DIR=$(abspath $(BUILD)/reports) \
+	  INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	  $(LAYOUT) -log $(BUILD)/reports/clock_$$corner.log flow/clock_report.tcl || exit 1; \
+	done

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 
@@ -11,9 +12,9 @@ source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} elseif {[[ord::get_db_block] getGCellGrid] ne "NULL" && [catch {estimate_parasitics -global_routing}] == 0} {
+if {$::env(PARASITICS) eq "extracted"} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
@@ -49,9 +50,11 @@ proc sink_group {inst_name master} {
 
 set arrivals {}
 foreach pin [get_pins -hierarchical */*] {
-  if {![get_property $pin is_register_clock]} continue
+  set macro_pin [expr {[string match */clk [get_full_name $pin]] || [string match */?clk [get_full_name $pin]]}]
+  if {!$macro_pin && ![get_property $pin is_register_clock]} continue
   set inst   [get_property $pin instance]
   set master [get_property [get_property $inst liberty_cell] name]
+  if {$macro_pin && ![string match fake* $master]} continue
   if {[string match ICG* $master]} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} continue
@@ -79,7 +82,8 @@ dict for {group entries} $arrivals {
 set late   [column $core_sinks 0]
 set early  [column $core_sinks 1]
 set mean   [expr {[tcl::mathop::+ {*}[column $flops 0]] / [llength $flops]}]
-set report [open $out_dir/clock_groups.rpt w]
+set report [open $out_dir/clock_groups_$lib_corner.rpt w]
+puts $report "corner $lib_corner, [llength $core_sinks] clk sinks, $::env(PARASITICS) parasitics, derates of the constraints"
 puts $report [format "%-20s %6s %9s %9s %9s %9s" group sinks early_min late_mean late_max vs_mean]
 foreach group [lsort [dict keys $arrivals]] {
   set entries [dict get $arrivals $group]
@@ -104,4 +108,4 @@ foreach group {"lane tables" "lane count tables" "bank macros"} {
     [expr {$mean - [tcl::mathfunc::max {*}$group_late]}] [expr {$mean - [tcl::mathfunc::min {*}$group_late]}]]
 }
 close $report
-puts [exec cat $out_dir/clock_groups.rpt]
+puts [exec cat $out_dir/clock_groups_$lib_corner.rpt]

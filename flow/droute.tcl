@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 

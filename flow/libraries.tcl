@@ -1,13 +1,14 @@
 # ============================================================================
-# libraries.tcl : SS timing views and parasitic estimates
+# libraries.tcl : one corner's timing views and parasitic estimates
 # ============================================================================
 
-set lib_dir $platform_dir/lib/NLDM
+set lib_dir    $platform_dir/lib/NLDM
+set lib_corner [expr {[info exists ::env(CORNER)] ? [string toupper $::env(CORNER)] : "SS"}]
 
 foreach group {AO INVBUF OA SIMPLE} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${lib_corner}_nldm_2*.lib.gz]
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${lib_corner}_nldm_220123.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 

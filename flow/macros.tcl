@@ -14,6 +14,29 @@ proc snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
 }
 
+# The signal pins are 24 nm squares in one M4 column at the macro's edge.
+# A via dropped from an M5 track that crosses the column reaches past the
+# pins towards the macro's supply stripes and blockage, and breaks their
+# spacing. The origin is moved so that the column lies midway between two
+# M5 tracks, which leaves the vias on the track just outside the macro.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+
+proc on_pin_track {x master orientation} {
+  global m5_origin m5_step
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} break
+  }
+  set box    [$mterm getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$orientation eq "MY"} {
+    set centre [expr {[$master getWidth] - $centre}]
+  }
+  set column [expr {round($x * 1000) + $centre}]
+  set column [expr {round(double($column - $m5_origin) / $m5_step - 0.5) * $m5_step + $m5_origin + $m5_step / 2}]
+  return [expr {($column - $centre) / 1000.0}]
+}
+
 # ----------------------------------------------------------------------------
 # Find the macros
 # ----------------------------------------------------------------------------
@@ -67,8 +90,8 @@ puts [format "lanes: pitch %.2f um, channel %.2f um" $lane_pitch $channel]
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_x0 [expr {$core_x0 + $station_column + $lane * $lane_pitch + $side_gap}]
-  set t0_x    [snap $lane_x0 $site_width]
-  set t1_x    [snap [expr {$lane_x0 + $table_width + $channel}] $site_width]
+  set t0_x    [on_pin_track $lane_x0 $table_master MY]
+  set t1_x    [on_pin_track [expr {$lane_x0 + $table_width + $channel}] $table_master R0]
   place_macro -macro_name [dict get $table0 $lane] -location [list $t0_x $core_y0] -orientation MY
   place_macro -macro_name [dict get $table1 $lane] -location [list $t1_x $core_y0] -orientation R0
 
@@ -76,7 +99,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set channel_x [expr {$t0_x + $table_width + ($t1_x - $t0_x - $table_width - $file_width) / 2.0}]
   set count_y   [snap [expr {$core_y0 + $table_height + $count_table_rise + 2.16 - 1e-3}] 2.16]
   place_macro -macro_name [dict get $counts $lane] \
-    -location [list [snap $channel_x $site_width] $count_y] -orientation R0
+    -location [list [on_pin_track $channel_x $file_master R0] $count_y] -orientation R0
 }
 
 # ----------------------------------------------------------------------------
@@ -89,9 +112,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set pair_x [expr {$core_x0 + $station_column + $bank_pair_gap + $pair * $pair_pitch}]
   set east_x [expr {$pair_x + $file_width + $bank_pair_channel}]
   place_macro -macro_name [dict get $banks [expr {2 * $pair}]] \
-    -location [list [snap $pair_x $site_width] $bank_y] -orientation MY
+    -location [list [on_pin_track $pair_x $file_master MY] $bank_y] -orientation MY
   place_macro -macro_name [dict get $banks [expr {2 * $pair + 1}]] \
-    -location [list [snap $east_x $site_width] $bank_y] -orientation R0
+    -location [list [on_pin_track $east_x $file_master R0] $bank_y] -orientation R0
 }
 
 foreach inst [$block getInsts] {

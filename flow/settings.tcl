@@ -26,8 +26,8 @@ set station_column      5.0
 set lane_channel        18.0
 
 # North band: banks in facing pairs along the north edge, from the west
-set bank_pair_channel   10.0
-set bank_pair_gap       4.32
+set bank_pair_channel   14.0
+set bank_pair_gap       8.64
 set count_table_rise    2.16
 
 # Macros by instance name: each pattern captures the lane or bank index
@@ -80,22 +80,3 @@ set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                        DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set lockup_latch      DLLx1_ASAP7_75t_L
 set synchronizer_first_stage {first_stage}
-
-# ----------------------------------------------------------------------------
-# Clock tree and repair
-# ----------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_wire_layer   M5
-set tree_max_skew      40
-set setup_margin       10
-set hold_margin        10
-set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-# Share of standard-cell area that hold buffers may take
-set hold_buffer_share  0.10
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-set route_iterations  64

@@ -1,0 +1,55 @@
+# ============================================================================
+# final.tcl : filler, checks and the hand-off database
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/settings_closure.tcl
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir
+
+read_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Plain fillers only: decap cells placed after routing can break the
+# spacing to wires that pass over them.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set wiring_faults [check_wiring]
+puts "final: $wiring_faults wiring faults"
+detailed_route -check_only -output_drc $out_dir/drc.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Reports at SS and FF, on extracted parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew > $out_dir/skew.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $out_dir/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_cell_usage > $out_dir/cells.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off database
+# ----------------------------------------------------------------------------
+write_db      $out_dir/$design_top.odb
+write_def     $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v

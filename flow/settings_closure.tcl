@@ -1,0 +1,29 @@
+# ============================================================================
+# settings_closure.tcl : clock tree, routing and repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set tree_max_skew      40
+set setup_margin       10
+set hold_margin        10
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Share of standard-cell area that hold buffers may take
+set hold_buffer_share  0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_iterations  64
+
+# ----------------------------------------------------------------------------
+# Routed repair and filler
+# ----------------------------------------------------------------------------
+set eco_setup_margin  5
+set eco_hold_margin   5
+set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
