@@ -13,7 +13,7 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
 EDGE_TOLERANCE = 0.5
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-FOLLOW_THROUGH = ("BUF", "INV", "HB", "DLL")
+FOLLOW_THROUGH = ("BUF", "INV", "CKINV", "HB", "DLL")
 
 
 class CheckError(Exception):
