@@ -133,8 +133,8 @@ pass_station x2  513-bit pass-through stations                                  
 SRAMs, clock gates and synchronizers are used only through their wrappers
 (``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_bit``). The lane count is the
 parameter ``LANES`` of the top, 4 by default and 3 accepted. The 20 macros hold only with
-four lanes. With three lanes the pairs of hash lane 3 are spread over the other three by
-their bucket bits.
+four lanes. With three lanes the lanes 0 to 2 are used as given, and a pair of hash lane 3
+goes to lane (bucket0 XOR bucket1) mod 3.
 
 2.1 Beat path
 -------------

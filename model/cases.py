@@ -11,7 +11,7 @@ import tempfile
 
 from model.nene_model import (
     GROUPS, PAGE_BYTES, PAIRS_PER_BEAT, PARTITIONS, Tile, distinct_counts, hash_fields,
-    make_pair, pack_beat, partition_phase, register_map,
+    key_lane, make_pair, pack_beat, partition_phase, register_map,
 )
 from model.keysearch import distinct_random_keys, random_key
 
@@ -245,7 +245,7 @@ def stream_tail_beats(rng, seed):
 # ----------------------------------------------------------------------------
 
 def write_pass_case(folder, name, seed, rng, keys, partition=0, marks=(0, 0),
-                    overflow=False):
+                    overflow=False, lane_zero_only=True):
     """Write the files of one aggregate pass.
 
     <name>_pairs.hex (64 digits): memory image at AGG_BASE, line i at
@@ -271,8 +271,11 @@ def write_pass_case(folder, name, seed, rng, keys, partition=0, marks=(0, 0),
     if not overflow and counts != distinct_counts(keys):
         raise AssertionError("%s: lane counts differ from distinct counts" % name)
     lane_pairs = list(tile.lane_pairs)
+    if lane_zero_only and lane_pairs[0] != len(keys):
+        raise AssertionError("%s: %d of %d pairs go to lane 0"
+                             % (name, lane_pairs[0], len(keys)))
     lane_zero = tile.lanes[0]
-    lane_zero_keys = len(set(key for key in keys if hash_fields(key, seed)[1] == 0))
+    lane_zero_keys = len(set(key for key in keys if key_lane(key, seed) == 0))
     stash_used = lane_zero.stash_writes
     result = tile.write_back()
 
@@ -404,13 +407,15 @@ def epoch_wrap_sets(rng, seed):
     set_a = [0] + [random_nonzero_group() for _ in range(7)]
     taken = set()
     for key in set_a:
-        _, lane, bucket0, bucket1 = hash_fields(key, seed)
+        _, _, bucket0, bucket1 = hash_fields(key, seed)
+        lane = key_lane(key, seed)
         taken.add((lane, 0, bucket0))
         taken.add((lane, 1, bucket1))
     set_b = []
     while len(set_b) < 8:
         key = random_nonzero_group()
-        _, lane, bucket0, bucket1 = hash_fields(key, seed)
+        _, _, bucket0, bucket1 = hash_fields(key, seed)
+        lane = key_lane(key, seed)
         if (lane, 0, bucket0) in taken or (lane, 1, bucket1) in taken or key in set_b:
             continue
         set_b.append(key)
@@ -477,9 +482,9 @@ def generate(folder):
     rng = random.Random(2005)
     set_a, set_b = epoch_wrap_sets(rng, EPOCH_WRAP_SEED)
     summary["epoch_wrap_a"] = write_pass_case(
-        folder, "epoch_wrap_a", EPOCH_WRAP_SEED, rng, set_a, partition=7)
+        folder, "epoch_wrap_a", EPOCH_WRAP_SEED, rng, set_a, partition=7, lane_zero_only=False)
     summary["epoch_wrap_b"] = write_pass_case(
-        folder, "epoch_wrap_b", EPOCH_WRAP_SEED, rng, set_b, partition=7)
+        folder, "epoch_wrap_b", EPOCH_WRAP_SEED, rng, set_b, partition=7, lane_zero_only=False)
     tile = Tile(EPOCH_WRAP_SEED)
     expected = [0] * GROUPS
     for pass_index in range(EPOCH_WRAP_PASSES):

@@ -68,7 +68,11 @@ def solve(constraints):
 
 
 def random_key(rng, seed, partition=None, lane=None, bucket0=None, bucket1=None):
-    """Draw a uniformly random key whose hash has the chosen fields."""
+    """Draw a uniformly random key whose hash has the chosen fields.
+
+    `lane` is the hash lane field. Fields 0 to 2 name the same lane with
+    three or four lanes, while field 3 is folded with three lanes.
+    """
     particular, basis = solve(field_constraints(partition, lane, bucket0, bucket1))
     mixed = particular
     for vector in basis:

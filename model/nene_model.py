@@ -13,7 +13,8 @@ KEY_BITS = 56
 KEY_MASK = (1 << KEY_BITS) - 1
 PAIRS_PER_BEAT = 4
 PARTITIONS = 16
-LANES = 4
+LANES = 3
+LANE_REGISTERS = 4
 GROUPS = 256
 PAGE_ENTRIES = 32
 PAGE_BYTES = 256
@@ -77,6 +78,23 @@ def hash_fields(key, seed):
     bucket0 = (value >> HASH_BUCKET0_LSB) & 0xFF
     bucket1 = (value >> HASH_BUCKET1_LSB) & 0xFF
     return partition, lane, bucket0, bucket1
+
+
+def fold_lane(lane, bucket0, bucket1, lanes=LANES):
+    """Return the lane that takes a pair of hash lane `lane`.
+
+    With three lanes the dealer sends hash lane 3 to lane
+    (bucket0 XOR bucket1) mod 3 and keeps lanes 0 to 2 as they are.
+    """
+    if lanes == 4 or lane != 3:
+        return lane
+    return (bucket0 ^ bucket1) % 3
+
+
+def key_lane(key, seed, lanes=LANES):
+    """Return the lane that holds a 56-bit key."""
+    _, lane, bucket0, bucket1 = hash_fields(key, seed)
+    return fold_lane(lane, bucket0, bucket1, lanes)
 
 
 # ----------------------------------------------------------------------------
@@ -375,12 +393,15 @@ class Tile:
     """Aggregate-phase state of the tile from a core reset on."""
 
     def __init__(self, seed, lanes=LANES):
+        if lanes not in (3, 4):
+            raise ValueError("the tile has 3 or 4 lanes, not %d" % lanes)
         self.seed = seed
+        self.lane_count = lanes
         self.lanes = [CuckooLane(seed, victim_seed=lane + 1) for lane in range(lanes)]
         self.epoch = 0
         self.stash_flags = 0
         self.error = 0
-        self.lane_pairs = [0] * lanes
+        self.lane_pairs = [0] * LANE_REGISTERS
         self.table_clears = 0
 
     def run_pass(self, keys, partition=0):
@@ -394,10 +415,12 @@ class Tile:
             lane.start_pass(self.epoch)
 
         for key in keys:
-            lane_index = hash_fields(key, self.seed)[1]
+            lane_index = key_lane(key & KEY_MASK, self.seed, self.lane_count)
             self.lanes[lane_index].process(key & KEY_MASK)
 
+        # Registers of an absent lane read 0
         self.lane_pairs = [lane.pairs for lane in self.lanes]
+        self.lane_pairs += [0] * (LANE_REGISTERS - len(self.lane_pairs))
         overflow = any(lane.stash_overflow for lane in self.lanes)
         if overflow:
             self.stash_flags |= 1 << partition
@@ -448,8 +471,11 @@ ACCESS_WO = 3
 ID_VALUE = 0x4E454E45
 
 
-def register_map(lanes=LANES):
-    """Return (address, name, access, reset value, read-back mask) in address order."""
+def register_map():
+    """Return (address, name, access, reset value, read-back mask) in address order.
+
+    Every lane register is listed, since those of an absent lane read 0.
+    """
     registers = [
         (0x0000, "ID", ACCESS_RO, ID_VALUE, 0),
         (0x0004, "CTRL", ACCESS_WO, 0, 0),
@@ -470,7 +496,7 @@ def register_map(lanes=LANES):
     ]
     for partition in range(PARTITIONS):
         registers.append((0x0080 + 4 * partition, "PART_COUNT%d" % partition, ACCESS_RO, 0, 0))
-    for lane in range(lanes):
+    for lane in range(LANE_REGISTERS):
         registers.append((0x00C0 + 8 * lane, "LANE_PAIRS%d" % lane, ACCESS_RO, 0, 0))
         registers.append((0x00C4 + 8 * lane, "LANE_BUSY%d" % lane, ACCESS_RO, 0, 0))
     return registers

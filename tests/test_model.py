@@ -10,7 +10,8 @@ import sys
 
 # Each check was seen to fail on a wrong model in a scratch copy: the last
 # mask with its low bit flipped, next_epoch giving 0 after 255, the page row
-# taken as entry mod 8, and one edited line of a case file.
+# taken as entry mod 8, hash lane 3 folded by (bucket0 + bucket1) mod 3, and
+# one edited line of a case file.
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
@@ -18,9 +19,9 @@ sys.path.insert(0, ROOT)
 from model.cases import check as cases_up_to_date, CASE_FOLDER
 from model.keysearch import distinct_random_keys
 from model.nene_model import (
-    ERROR_REGION_FULL, ERROR_STREAM_KEEP, Tile, entry_location, hash_fields,
-    hash_key, make_pair, next_epoch, pack_beat, partition_phase, register_map,
-    result_beats, seed_addend,
+    ERROR_REGION_FULL, ERROR_STREAM_KEEP, LANES, Tile, entry_location, fold_lane,
+    hash_fields, hash_key, key_lane, make_pair, next_epoch, pack_beat, partition_phase,
+    register_map, result_beats, seed_addend,
 )
 
 
@@ -81,6 +82,117 @@ def test_hash_matches_the_rtl_package():
     printed = [int(line.split()[1], 16) for line in run.stdout.splitlines()
                if line.startswith("HASH ")]
     assert printed == [hash_key(key, seed) for key, seed in zip(keys, seeds)]
+
+
+# ----------------------------------------------------------------------------
+# Lane mapping
+# ----------------------------------------------------------------------------
+
+def test_three_lanes_fold_hash_lane_three():
+    assert LANES == 3
+    assert [fold_lane(lane, 0x12, 0x34) for lane in range(4)] == [0, 1, 2, 2]
+    assert fold_lane(3, 17, 200) == 1
+    assert fold_lane(3, 0xA5, 0xA5) == 0
+    assert fold_lane(3, 0xFF, 0x00) == 0
+    assert fold_lane(3, 0x12, 0x34, lanes=4) == 3
+
+
+def test_lane_pairs_with_three_and_four_lanes():
+    seed = 0x5EED
+    keys = distinct_random_keys(random.Random(8), seed, 60, lane=3)
+    keys += distinct_random_keys(random.Random(9), seed, 10, lane=1)
+    folded = [0, 0, 0]
+    for key in keys:
+        folded[key_lane(key, seed)] += 1
+    assert sum(folded) == 70 and min(folded) > 0
+    tile = Tile(seed)
+    tile.run_pass(keys)
+    assert tile.lane_pairs == folded + [0]
+    assert sum(tile.group_counts()) == 70
+    tile = Tile(seed, lanes=4)
+    tile.run_pass(keys)
+    assert tile.lane_pairs == [0, 10, 0, 60]
+
+
+def test_lane_fold_matches_the_rtl_dealer():
+    """Deal 1024 pairs through lane_dealer with three lanes in Verilator."""
+    assert shutil.which("verilator"), "verilator is needed for the dealer comparison"
+    work = os.path.join(ROOT, "build", "model", "lane_fold")
+    os.makedirs(work, exist_ok=True)
+    generator = random.Random(12)
+    vectors = []
+    for index in range(1024):
+        lane = 3 if index < 768 else generator.randrange(3)
+        bucket0 = index % 256 if index < 256 else generator.randrange(256)
+        bucket1 = index % 256 if 256 <= index < 512 else generator.randrange(256)
+        key = (index << 40) | generator.getrandbits(40)
+        vectors.append((key, lane, bucket0, bucket1))
+    with open(os.path.join(work, "vectors.hex"), "w") as handle:
+        handle.write("".join("%014x%02x%02x%02x\n" % vector for vector in vectors))
+    with open(os.path.join(work, "lane_fold_check.sv"), "w") as handle:
+        handle.write(
+            "`timescale 1ns/100ps\n"
+            "module lane_fold_check;\n"
+            "  logic clk = 1'b0;\n"
+            "  logic rst = 1'b1;\n"
+            "  logic beat_valid = 1'b0;\n"
+            "  logic beat_ready;\n"
+            "  logic [255:0] beat_pairs;\n"
+            "  logic [7:0] hashed_lane;\n"
+            "  logic [31:0] bucket0;\n"
+            "  logic [31:0] bucket1;\n"
+            "  logic [2:0] lane_valid;\n"
+            "  logic [2:0][55:0] lane_key;\n"
+            "  logic [2:0][7:0] lane_bucket0;\n"
+            "  logic [2:0][7:0] lane_bucket1;\n"
+            "  logic [2:0] lane_queued;\n"
+            "  logic idle;\n"
+            "  logic [79:0] vectors [0:1023];\n"
+            "  lane_dealer #(.LANES(3)) dut (.clk(clk), .rst(rst), .beat_valid(beat_valid),\n"
+            "    .beat_ready(beat_ready), .beat_pairs(beat_pairs), .beat_present(4'hF),\n"
+            "    .hashed_lane(hashed_lane), .hashed_bucket0(bucket0), .hashed_bucket1(bucket1),\n"
+            "    .lane_valid(lane_valid), .lane_ready(3'b111), .lane_key(lane_key),\n"
+            "    .lane_bucket0(lane_bucket0), .lane_bucket1(lane_bucket1),\n"
+            "    .lane_queued(lane_queued), .idle(idle));\n"
+            "  always #1 clk = ~clk;\n"
+            "  always @(negedge clk) for (int lane = 0; lane < 3; lane++)\n"
+            "    if (!rst && lane_valid[lane]) $display(\"DEALT %014x %0d\", lane_key[lane], lane);\n"
+            "  initial begin\n"
+            "    logic taken;\n"
+            "    $readmemh(\"vectors.hex\", vectors);\n"
+            "    repeat (4) @(negedge clk);\n"
+            "    rst = 1'b0;\n"
+            "    for (int beat = 0; beat < 256; beat++) begin\n"
+            "      for (int pair = 0; pair < 4; pair++) begin\n"
+            "        beat_pairs[64*pair +: 64] = {8'h00, vectors[4*beat+pair][79:24]};\n"
+            "        hashed_lane[2*pair +: 2] = vectors[4*beat+pair][17:16];\n"
+            "        bucket0[8*pair +: 8] = vectors[4*beat+pair][15:8];\n"
+            "        bucket1[8*pair +: 8] = vectors[4*beat+pair][7:0];\n"
+            "      end\n"
+            "      beat_valid = 1'b1;\n"
+            "      do begin\n"
+            "        #0.5 taken = beat_ready;\n"
+            "        @(negedge clk);\n"
+            "      end while (!taken);\n"
+            "    end\n"
+            "    beat_valid = 1'b0;\n"
+            "    repeat (40) @(negedge clk);\n"
+            "    $display(\"IDLE %0d\", idle);\n"
+            "    $finish;\n"
+            "  end\n"
+            "endmodule\n")
+    subprocess.run(
+        ["verilator", "--binary", "-j", "4", "-Wno-fatal", os.path.join(ROOT, "rtl", "lane_dealer.sv"),
+         "lane_fold_check.sv", "--top-module", "lane_fold_check", "-Mdir", "obj"],
+        cwd=work, check=True, capture_output=True)
+    run = subprocess.run([os.path.join(work, "obj", "Vlane_fold_check")], cwd=work, check=True,
+                         capture_output=True, text=True)
+    dealt = sorted((int(line.split()[1], 16), int(line.split()[2]))
+                   for line in run.stdout.splitlines() if line.startswith("DEALT "))
+    expected = sorted((key, fold_lane(lane, bucket0, bucket1, lanes=3))
+                      for key, lane, bucket0, bucket1 in vectors)
+    assert "IDLE 1" in run.stdout
+    assert dealt == expected
 
 
 # ----------------------------------------------------------------------------
