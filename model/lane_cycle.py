@@ -125,6 +125,7 @@ class Lane:
                 execute = dict(self.decided, evict=True, steps=1)
             else:
                 push = (self.decided["key"], self.decided["table"])
+                assert self.lookup is None
         elif self.walk_execute is not None:
             execute = self.walk_execute
         assert not (self.walk_execute is not None and self.decided is not None)
@@ -184,8 +185,6 @@ class Lane:
             hit = hit or any(entry[0] == key for entry in self.queue)
             hit = hit or (self.walk is not None and self.walk["key"] == key)
             hit = hit or victim == key
-            hit = hit or (self.decided is not None and self.decided["kind"] != "hit"
-                          and self.decided["key"] == key)
             if hit:
                 next_decided = dict(kind="hit")
             else:

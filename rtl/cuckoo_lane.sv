@@ -272,15 +272,13 @@ module cuckoo_lane
   // Keys held outside the tables
   logic [QUEUE_DEPTH-1:0] queue_match;
   logic                   victim_match;
-  logic                   decided_match;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_match
     assign queue_match[entry] = queue_valid[entry] & (queue_key[entry] == lookup_key);
   end
 
   assign victim_match  = displace & (victim_key == lookup_key);
-  assign decided_match = execute_valid & execute_lookup & ~execute_hit & (execute_key == lookup_key);
-  assign side_match    = stash_match | (|queue_match) | victim_match | decided_match;
+  assign side_match    = stash_match | (|queue_match) | victim_match;
   assign lookup_hit    = (|slot_match) | side_match;
 
   // Lookup decision: T0 first, then T1, then a victim whose other bucket has room
@@ -513,12 +511,15 @@ module cuckoo_lane
   // Assertions
   // ==========================================================================
 
-  // Lookup and walker decisions never share a cycle, and the queue never overflows
+  // Lookup and walker decisions never share a cycle, the queue never overflows,
+  // and the buckets from the hash units agree with the lane's own seed
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
       assert (!(lookup_valid && walk_valid));
       assert (!(push && queue_valid[QUEUE_DEPTH-1]));
       assert (!(push && queue_start));
+      assert (!(push && lookup_valid));
+      assert (!issue || in_stored_key[15:0] == {in_bucket1, in_bucket0});
     end
   end
 

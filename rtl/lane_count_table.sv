@@ -103,4 +103,11 @@ module lane_count_table (
   assign wb_read_data = read_data;
   assign busy         = add_valid | write_valid;
 
+  // No read and write of one row in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_enable && memory_write && read_address == memory_write_row));
+    end
+  end
+
 endmodule
