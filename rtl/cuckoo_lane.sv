@@ -33,17 +33,16 @@ module cuckoo_lane
   localparam int STEP_LIMIT  = 32;
   localparam int QUEUE_DEPTH = 2;
 
-  // A slot holds the key in stored form: both bucket indices in bits 15:0 and
-  // the seeded sum without its bits 21:6 above them. The bucket masks restricted
-  // to sum bits 21:6 are invertible, so the stored form is unique to the key, and
-  // a victim's other bucket is read straight from its slot.
+  // A slot holds the key in stored form: both bucket indices from the hash
+  // units in bits 15:0 and the seeded sum without its bits 21:6 above them. The
+  // bucket masks restricted to sum bits 21:6 are invertible, so the stored form
+  // is unique to the key, and a victim's other bucket is read from its slot.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [55:0] stored_form(input logic [55:0] key, input logic [31:0] key_seed);
+  function automatic logic [55:0] stored_form(input logic [55:0] key, input logic [31:0] key_seed,
+                                              input logic [15:0] buckets);
     logic [55:0] mixed;
-    logic [21:0] hash;
     mixed = key + {key_seed[23:0], key_seed};
-    hash  = hash_key(key, key_seed);
-    return {mixed[55:22], mixed[5:0], hash[21:6]};
+    return {mixed[55:22], mixed[5:0], buckets};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -363,7 +362,7 @@ module cuckoo_lane
 
   logic [55:0] in_stored_key;
 
-  assign in_stored_key = stored_form(in_key, seed);
+  assign in_stored_key = stored_form(in_key, seed, {in_bucket1, in_bucket0});
 
   // Control
   always_ff @(posedge gated_clk) begin
@@ -512,14 +511,14 @@ module cuckoo_lane
   // ==========================================================================
 
   // Lookup and walker decisions never share a cycle, the queue never overflows,
-  // and the buckets from the hash units agree with the lane's own seed
+  // and the buckets from the hash units agree with the lane's seed
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
       assert (!(lookup_valid && walk_valid));
       assert (!(push && queue_valid[QUEUE_DEPTH-1]));
       assert (!(push && queue_start));
       assert (!(push && lookup_valid));
-      assert (!issue || in_stored_key[15:0] == {in_bucket1, in_bucket0});
+      assert (!issue || hash_key(in_key, seed)[21:6] == {in_bucket1, in_bucket0});
     end
   end
 
