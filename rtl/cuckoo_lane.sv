@@ -438,7 +438,7 @@ module cuckoo_lane
     end
   end
 
-  // Eviction queue; the chosen victim's table is read first when the key starts
+  // Eviction queue, which keeps the chosen victim's table to read it first
   always_ff @(posedge gated_clk) begin
     if (push) begin
       queue_key[queue_valid[0]]   <= execute_key;
