@@ -246,6 +246,26 @@ module nene_dau_tb;
   logic [31:0] expected_stash_flags;
   int          expected_part_count [PARTITIONS];
   int          pass_lane_pairs [LANES];
+  int          pass_pairs_four [LANES];
+  int          pass_pairs_three [LANES];
+  int          design_lanes;
+
+  // Lane counts of a case, made for four lanes or for three
+  function automatic bit case_lanes_match(input logic [31:0] lane0, input logic [31:0] lane1,
+                                          input logic [31:0] lane2, input logic [31:0] lane3);
+    logic [31:0] counts [LANES];
+    bit          four;
+    bit          three;
+    counts = '{lane0, lane1, lane2, lane3};
+    four  = 1'b1;
+    three = 1'b1;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      four  &= counts[lane] == 32'(pass_pairs_four[lane]);
+      three &= counts[lane] == 32'(pass_pairs_three[lane]);
+    end
+    return four || three;
+  endfunction
   bit          pass_overflow;
 
   function automatic void model_reset();
@@ -560,7 +580,9 @@ module nene_dau_tb;
     int          beats;
     int          remaining;
     logic [31:0] stash_flags;
-    logic [31:0] value;
+    logic [31:0] lane_pairs [LANES];
+    int          pairs_four [LANES];
+    int          pairs_three [LANES];
 
     base  = {base[39:8], 8'h00};
     beats = (count + 3) / 4;
@@ -592,7 +614,8 @@ module nene_dau_tb;
     end
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
-      pass_lane_pairs[lane] = 0;
+      pairs_four[lane]  = 0;
+      pairs_three[lane] = 0;
     end
     /*verilator unroll_disable*/
     for (int entry = 0; entry < count; entry++) begin
@@ -601,7 +624,8 @@ module nene_dau_tb;
       address = base + 40'(8 * entry);
       if (!error_beat.exists({address[39:5], 5'b0})) begin
         pair = u_memory.read_qword(address);
-        pass_lane_pairs[key_lane(pair[55:0], seed)]++;
+        pairs_four[key_lane(pair[55:0], seed, 4)]++;
+        pairs_three[key_lane(pair[55:0], seed, 3)]++;
         if (!seen.exists(pair[55:0])) begin
           seen[pair[55:0]] = 1'b1;
           new_keys[pair[55:48]]++;
@@ -626,14 +650,33 @@ module nene_dau_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       logic [31:0] busy;
-      reg_read(REG_LANE_PAIRS + 16'(8 * lane), value);
+      reg_read(REG_LANE_PAIRS + 16'(8 * lane), lane_pairs[lane]);
       reg_read(REG_LANE_BUSY + 16'(8 * lane), busy);
-      if (!stash_flags[partition]) begin
-        check(value == 32'(pass_lane_pairs[lane]),
-              $sformatf("%s: LANE_PAIRS[%0d] %0d, expected %0d", what, lane, value, pass_lane_pairs[lane]));
+      check(busy >= lane_pairs[lane] && (lane_pairs[lane] == 0 || busy > 0),
+            $sformatf("%s: LANE_BUSY[%0d] %0d with LANE_PAIRS %0d", what, lane, busy, lane_pairs[lane]));
+    end
+
+    // The first pass that gives hash lane 3 any pairs shows whether the
+    // design was built with four lanes or three
+    if (design_lanes == 0 && pairs_four[3] > 0 && !stash_flags[partition]) begin
+      bit three;
+      three = 1'b1;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        three &= lane_pairs[lane] == 32'(pairs_three[lane]);
       end
-      check(busy >= value && (value == 0 || busy > 0),
-            $sformatf("%s: LANE_BUSY[%0d] %0d with LANE_PAIRS %0d", what, lane, busy, value));
+      design_lanes = three ? 3 : 4;
+      $display("%s: the design has %0d lanes", what, design_lanes);
+    end
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      pass_pairs_four[lane]  = pairs_four[lane];
+      pass_pairs_three[lane] = pairs_three[lane];
+      pass_lane_pairs[lane]  = design_lanes == 3 ? pairs_three[lane] : pairs_four[lane];
+      if (!stash_flags[partition]) begin
+        check(lane_pairs[lane] == 32'(pass_lane_pairs[lane]),
+              $sformatf("%s: LANE_PAIRS[%0d] %0d, expected %0d", what, lane, lane_pairs[lane], pass_lane_pairs[lane]));
+      end
     end
 
     /*verilator unroll_disable*/
@@ -883,12 +926,9 @@ module nene_dau_tb;
       reg_read(REG_LANE_BUSY, busy_two);
     end
     check_pass(name, base, count, int'(case_params[3]), 0);
-    /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) begin
-      check(pass_lane_pairs[lane] == int'(case_params[8 + lane]),
-            $sformatf("%s: bench expects %0d pairs in lane %0d, case %0d", name, pass_lane_pairs[lane], lane,
-                      case_params[8 + lane]));
-    end
+    check(case_lanes_match(case_params[8], case_params[9], case_params[10], case_params[11]),
+          $sformatf("%s: lane counts of the case %0d %0d %0d %0d differ from the bench's", name, case_params[8],
+                    case_params[9], case_params[10], case_params[11]));
     check(busy_two > busy_one, $sformatf("%s: lane 0 not busy between the marks", name));
     figure = real'(pairs_two - pairs_one) / real'(busy_two - busy_one);
     $display("%s: lane 0 retired %0d pairs in %0d busy cycles", name, pairs_two - pairs_one, busy_two - busy_one);
@@ -1094,12 +1134,9 @@ module nene_dau_tb;
       what = $sformatf("workload pass %0d", partition);
       base = spill_base + 40'(partition) * 40'(spill_stride);
       aggregate_pass(what, base, expected_part_count[partition], partition, 0);
-      /*verilator unroll_disable*/
-      for (int lane = 0; lane < LANES; lane++) begin
-        check(case_lane_pairs[4 * partition + lane] == 32'(pass_lane_pairs[lane]),
-              $sformatf("%s: bench expects %0d pairs in lane %0d, case %0d", what, pass_lane_pairs[lane], lane,
-                        case_lane_pairs[4 * partition + lane]));
-      end
+      check(case_lanes_match(case_lane_pairs[4 * partition], case_lane_pairs[4 * partition + 1],
+                             case_lane_pairs[4 * partition + 2], case_lane_pairs[4 * partition + 3]),
+            $sformatf("%s: lane counts of the case differ from the bench's", what));
       writeback(what);
       check_case_result(what, 32 * partition);
     end
@@ -1821,6 +1858,28 @@ module nene_dau_tb;
     end
   endfunction
 
+  // Each beat sends its four pairs to four partitions at the same fill
+  // count, so all four land in one bank, and the next beat adds four more for
+  // that bank while its queue is still full
+  function automatic void push_hot_bank_beats(input int rounds);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      /*verilator unroll_disable*/
+      for (int beat = 0; beat < 4; beat++) begin
+        logic [255:0] data;
+        /*verilator unroll_disable*/
+        for (int pair = 0; pair < 4; pair++) begin
+          int          partition;
+          logic [55:0] key;
+          partition = 4 * beat + pair;
+          key       = solve_key(22'(partition), 22'hF, {24'($urandom), $urandom}, seed);
+          data[64*pair +: 64] = {8'($urandom), key};
+        end
+        u_stream.push_beat(data, 32'hFFFF_FFFF, round == rounds - 1 && beat == 3);
+      end
+    end
+  endfunction
+
   task automatic run_review();
     logic [39:0] base;
     int          count;
@@ -1852,6 +1911,17 @@ module nene_dau_tb;
     check_case_spill("stream_tail partition");
     aggregate_pass("stream_tail pass 0", spill_base, expected_part_count[0], 0, 0);
     writeback("stream_tail write-back");
+
+    // R3: beats that bring more pairs than a bank queue has room for
+    random_configuration(32'h1000);
+    start_partition();
+    push_hot_bank_beats(40);
+    wait_done("hot bank partition");
+    $display("review: hot bank stream of %0d beats accepted in %0d cycles", u_stream.accepted_beats,
+             u_stream.last_accept_cycle - u_stream.first_accept_cycle + 1);
+    check_partition("hot bank partition");
+    aggregate_pass("hot bank pass 9", spill_base + 40'(9) * 40'(spill_stride), expected_part_count[9], 9, 0);
+    writeback("hot bank write-back");
 
     // R1, 7(a), 7(b): the model's same-bucket sequence
     load_pass_case("same_bucket", 40'h0, base, count);
@@ -1919,6 +1989,7 @@ module nene_dau_tb;
     rst_n           = 1'b0;
     rst_reg_n       = 1'b0;
     watchdog_cycles    = 0;
+    design_lanes       = 0;
     inject_write_error = -1;
     inject_read_error  = -1;
     model_reset();

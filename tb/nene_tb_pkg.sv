@@ -97,9 +97,13 @@ package nene_tb_pkg;
     return int'(hash[3:0]);
   endfunction
 
-  function automatic int key_lane(input logic [55:0] key, input logic [31:0] seed);
+  // A three-lane tile spreads hash lane 3 over the others by its bucket bits
+  function automatic int key_lane(input logic [55:0] key, input logic [31:0] seed, input int lanes);
     logic [21:0] hash;
     hash = reference_hash(key, seed);
+    if (lanes == 3 && hash[5:4] == 2'd3) begin
+      return int'(hash[13:6] ^ hash[21:14]) % 3;
+    end
     return int'(hash[5:4]);
   endfunction
 
