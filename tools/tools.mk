@@ -20,3 +20,6 @@ STREAM = klayout -zz -r
 
 # equivalence of a layout netlist against the RTL
 EQUIVALENCE = python3 tools/equivalence.py
+
+# four-state simulation of one testbench: top, log, pass line, then sources
+FOURSTATE_SIM = bash tools/fourstate_sim.sh
