@@ -357,10 +357,13 @@ module spill_engine #(
       if (read_issue) begin
         read_row_q <= read_row_q + 3'd1;
       end
-      bank_read_enable <= 8'd0;
-      if (read_issue) begin
-        bank_read_enable[4*job_partition[3] +: 4] <= 4'hf;
-      end
+
+      // Each bank group is enabled by its own assignment. A variable
+      // part-select here was written by Yosys as a select with a negative
+      // base, which the simulator evaluates to zero, so group 1 was never read.
+      bank_read_enable[3:0] <= {4{read_issue & ~job_partition[3]}};
+      bank_read_enable[7:4] <= {4{read_issue & job_partition[3]}};
+
       tag1_valid_q <= read_issue;
       tag2_valid_q <= tag1_valid_q;
 
