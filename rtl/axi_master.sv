@@ -109,8 +109,12 @@ module axi_master (
   assign m_axi_awaddr = aw_slice_out[39:0];
   assign m_axi_awlen  = aw_slice_out[47:40];
 
+  // The owner table is reset so that the idle W slice never loads an unknown
+  // last flag, which would show at m_axi_wlast
   always_ff @(posedge clk) begin
-    if (aw_fire) begin
+    if (rst) begin
+      owner <= '0;
+    end else if (aw_fire) begin
       owner[aw_pointer[2:0]] <= aw_grant;
     end
   end
