@@ -266,7 +266,6 @@ module nene_dau_tb;
     end
     return four || three;
   endfunction
-  bit          pass_overflow;
 
   function automatic void model_reset();
     /*verilator unroll_disable*/
@@ -634,7 +633,6 @@ module nene_dau_tb;
     end
 
     reg_read(REG_STASH_FLAGS, stash_flags);
-    pass_overflow = stash_flags[partition] && !expected_stash_flags[partition];
     if (overflow == 1) begin
       check(stash_flags[partition], $sformatf("%s: no stash overflow flagged", what));
     end else if (overflow == 0) begin
@@ -1425,7 +1423,6 @@ module nene_dau_tb;
   task automatic run_registers();
     logic [31:0] table_words [REGISTER_WORDS];
     logic [31:0] status;
-    logic [31:0] value;
     logic [15:0] unmapped [8] = '{16'h001C, 16'h003C, 16'h0048, 16'h007C, 16'h00E0, 16'h0100, 16'h8000, 16'hFFFC};
     int          entries;
     watchdog_cycles = 400000;

@@ -59,10 +59,6 @@ package nene_tb_pkg;
   localparam int PARTITIONS  = 16;
   localparam int GROUPS      = 256;
   localparam int PAGE_PAIRS  = 32;
-  localparam int PAGE_BYTES  = 256;
-  localparam int BEAT_BYTES  = 32;
-
-  localparam logic [55:0] KEY_MASK = {56{1'b1}};
 
   // ==========================================================================
   // Key hash
@@ -102,7 +98,7 @@ package nene_tb_pkg;
     logic [21:0] hash;
     hash = reference_hash(key, seed);
     if (lanes == 3 && hash[5:4] == 2'd3) begin
-      return int'(hash[13:6] ^ hash[21:14]) % 3;
+      return int'(8'(hash[13:6] ^ hash[21:14])) % 3;
     end
     return int'(hash[5:4]);
   endfunction
