@@ -122,22 +122,24 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.sha
 	  -rd platform=$(PLATFORM_DIR) -rd out_file=$@ 2>&1 | tee $(BUILD)/final/gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-image: doc/layout.png
-doc/layout.png: $(BUILD)/final/$(DESIGN).gds flow/image.tcl
-	INPUT_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE=$(abspath $@) $(PICTURE) flow/image.tcl
+image: $(BUILD)/final/$(DESIGN).gds
+	INPUT_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE=$(abspath doc/layout.png) $(PICTURE) flow/image.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Placed design against the constraints: unconstrained endpoints, SDC
+# These read what a stage left and never start the flow themselves.
+
+# placed design against the constraints: unconstrained endpoints, SDC
 # objects that match nothing, illegal macros and open supply pins
-place_checks: $(BUILD)/place/$(DESIGN).odb
+place_checks: $(BUILD)/place/$(DESIGN).def
 	mkdir -p $(BUILD)/checks
-	STAGE_DIR=$(abspath $(BUILD)/checks) INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	STAGE_DIR=$(abspath $(BUILD)/checks) INPUT_DB=$(abspath $(BUILD)/place/$(DESIGN).odb) \
+	SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	$(LAYOUT) -log $(BUILD)/checks/place_checks.log flow/place_checks.tcl
 	python3 scripts/check_messages.py $(BUILD)/checks/place_checks.log
 
-check: $(BUILD)/place/$(DESIGN).odb scripts/check_floorplan.py
+check: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
@@ -165,10 +167,10 @@ clean_flow:
 	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(STAMPS)
 
 # clock insertion and skew by sink group, at SS and FF
-clock_report: $(BUILD)/final/$(DESIGN).odb
+clock_report: $(BUILD)/final/$(DESIGN).def
 	mkdir -p $(BUILD)/reports
 	for corner in ss ff; do \
 	  CORNER=$$corner PARASITICS=extracted STAGE_DIR=$(abspath $(BUILD)/reports) \
-	  INPUT_DB=$(abspath $<) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	  INPUT_DB=$(abspath $(BUILD)/final/$(DESIGN).odb) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	  $(LAYOUT) -log $(BUILD)/reports/clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done

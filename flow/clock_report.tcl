@@ -60,7 +60,7 @@ foreach pin [get_pins -hierarchical */*] {
   if {[llength $clocks] != 1} continue
   set clock [get_property $clocks name]
   set group [expr {$clock eq "clk" ? [sink_group [get_full_name $inst] $master] : "clk_reg flops"}]
-  dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,6 +68,37 @@ foreach pin [get_pins -hierarchical */*] {
 # ----------------------------------------------------------------------------
 proc column {entries index} {
   return [lmap entry $entries {lindex $entry $index}]
+}
+
+# driver outputs from a sink back to the clock port
+proc clock_path {pin_name} {
+  set path {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} break
+    set driver_name [get_full_name $driver]
+    set path [linsert $path 0 $driver_name]
+    set inst_name [string range $driver_name 0 [string last / $driver_name]-1]
+    set pin [get_pins -quiet $inst_name/CLK]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $inst_name/A]
+    }
+    if {$pin eq ""} break
+  }
+  return $path
+}
+
+# The common part of two sinks' clock paths is late in both checks or early
+# in both, so its derate spread is taken back, as the timer does.
+proc common_credit {late_pin early_pin} {
+  set credit 0.0
+  foreach node_late [clock_path $late_pin] node_early [clock_path $early_pin] {
+    if {$node_late ne $node_early} break
+    set node [get_pins $node_late]
+    set credit [expr {[get_property $node arrival_max_rise] - [get_property $node arrival_min_rise]}]
+  }
+  return $credit
 }
 
 set flops {}
@@ -97,7 +128,13 @@ foreach group [lsort [dict keys $arrivals]] {
 set flop_late [column $flops 0]
 puts $report ""
 puts $report [format "insertion (latest core sink)      %7.1f ps" [tcl::mathfunc::max {*}$late]]
-puts $report [format "skew (latest late - earliest early) %7.1f ps" [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+set latest   [lindex [lsort -real -decreasing -index 0 $core_sinks] 0]
+set earliest [lindex [lsort -real -increasing -index 1 $core_sinks] 0]
+set spread   [expr {[lindex $latest 0] - [lindex $earliest 1]}]
+set credit   [common_credit [lindex $latest 2] [lindex $earliest 2]]
+puts $report [format "skew (latest late - earliest early) %7.1f ps" $spread]
+puts $report [format "skew, common trunk taken back       %7.1f ps (%s to %s)" \
+  [expr {$spread - $credit}] [lindex $earliest 2] [lindex $latest 2]]
 puts $report [format "mean flop arrival                  %7.1f ps" $mean]
 puts $report [format "flops from the mean                %+7.1f to %+.1f ps" \
   [expr {[tcl::mathfunc::min {*}$flop_late] - $mean}] [expr {[tcl::mathfunc::max {*}$flop_late] - $mean}]]

@@ -52,6 +52,10 @@ report_clock_latency > $out_dir/latency_tree.rpt
 # buffers too, since shift has the same hold checks at any period.
 unset_case_analysis [get_ports scan_en]
 
+# Shift times scan_in from the mean clock arrival with no minimum delay, a
+# hold check on the chain heads that the functional constraints leave out.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+
 set area_before_hold [rsz::design_area]
 repair_timing -setup -setup_margin $setup_margin
 set area_after_setup [rsz::design_area]

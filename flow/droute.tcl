@@ -23,6 +23,11 @@ detailed_route -output_drc $out_dir/drc.rpt \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_iterations
 
+# The markers that the route leaves where it stops gaining are mended one
+# by one.
+set markers [finish_route]
+puts "droute: $markers markers left"
+
 check_placement
 
 # ----------------------------------------------------------------------------

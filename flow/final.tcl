@@ -47,6 +47,23 @@ report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_cell_usage > $out_dir/cells.rpt
 
+# hold cells against standard-cell area, fill and taps left out
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "final: %d hold cells, %.1f um2, %.1f%% of %.1f um2 standard-cell area (limit %.0f%%)" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area [expr {100.0 * $hold_buffer_share}]]
+
 # ----------------------------------------------------------------------------
 # Hand-off database
 # ----------------------------------------------------------------------------

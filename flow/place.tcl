@@ -13,6 +13,10 @@ read_sdc $::env(SDC_FUNC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
 
+# Every port keeps its own buffer through all later repairs, as sign-off
+# asks of each port that switches.
+set_opt_config -keep_port_buffers 1
+
 # ----------------------------------------------------------------------------
 # First placement, then chains and pins by the cells' places
 # ----------------------------------------------------------------------------
@@ -22,6 +26,15 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # the lockup latches came after the grid and need their supplies
 global_connect
+
+# The clock enters at the centre of the south edge, under the middle of the
+# tree.
+set die      [[ord::get_db_block] getDieArea]
+set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_layer [[ord::get_db_tech] findLayer [lindex $vertical_layers 0]]
+place_pin -pin_name clk -layer [$clock_layer getName] -force_to_die_boundary \
+  -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu)}]] \
+  -pin_size [list [expr {[$clock_layer getWidth] / double($dbu)}] 0.4]
 
 set_io_pin_constraint -pin_names [get_ports $west_pins]  -region left:*
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*

@@ -26,7 +26,7 @@ set station_column      5.0
 set lane_channel        18.0
 
 # North band: banks in facing pairs along the north edge, from the west
-set bank_pair_channel   14.0
+set bank_pair_channel   18.0
 set bank_pair_gap       8.64
 set count_table_rise    2.16
 
