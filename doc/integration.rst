@@ -158,20 +158,58 @@ the netlist.
 7. Hand-off Views
 =================
 
-The views that the block is delivered with are listed in the following table.
+The views are written from the final layout database, and every timing view is of mode
+``func``. The files that the block is delivered with are listed in the following table.
+``MANIFEST.sha256`` beside them holds their SHA-256 sums.
 
-=================== =============================================================
-View                Content
-=================== =============================================================
-GDS                 Layout of the block, with the SRAM macros merged
-LEF                 Abstract with pins, pin order, blockages and supply pins
-Liberty             Timing model at the SS and FF corners, both modes
-Netlist             Verilog of the final layout, with scan
-SPEF                Parasitics of the final layout at each corner
-SDC                 Constraints of modes ``func`` and ``shift``
-Clock report        Insertion delay by group and hold between macros, stations and
-                    their neighbours
-=================== =============================================================
+==================== ===========================================================
+File                 Content
+==================== ===========================================================
+nene_dau.gds         Layout of the block, with the SRAM macros as empty cells
+nene_dau.lef         Abstract with signal pins, supply pins and obstructions
+nene_dau.pins.csv    Signal pins by edge, with layer and offset
+nene_dau.ss.lib      Timing model at SS (0.63 V, 100 C)
+nene_dau.tt.lib      Timing model at TT (0.70 V, 25 C)
+nene_dau.ff.lib      Timing model at FF (0.77 V, 0 C)
+nene_dau.ss.spef     Parasitics of the final layout for SS
+nene_dau.tt.spef     Parasitics of the final layout for TT
+nene_dau.ff.spef     Parasitics of the final layout for FF
+nene_dau.sdc         Constraints of mode ``func`` as the views were timed
+nene_dau.v           Verilog of the final layout, with scan
+==================== ===========================================================
+
+The kit has no layout for its SRAM macros, so the GDS holds each of them as an empty
+cell of its own name (``fakeram_256x128``, ``fakeregfile_128x64``), for the chip
+integrator to replace with the memory's layout.
+
+The LEF abstract closes M1 to M8 over the core. Only the 2.16 um band between the core
+and the die edge keeps its shapes, which are the signal pins and the wires that reach
+them. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, which
+alternate every 10.8 um.
+
+The pin file gives the centre of each signal pin as an offset in um along its edge, from
+the south-west corner of the die. It is sorted by edge (west, north, east, south) and by
+offset, and is the pin order that the neighbours follow. Every ``pt_in_data[i]`` stands
+at the same offset as ``pt_out_data[i]``, and ``pt_in_valid`` as ``pt_out_valid``, which
+the build checks.
+
+Each timing model is written in a session that has only its own corner's cell library
+loaded, so the fast model carries the fast clock-to-output. The SRAM macros have a
+typical view only, which serves at every corner under the derates of the constraints.
+The constraints of the views leave out the driving cell of the inputs, so input arcs
+start from a sharp edge and the chip's own drivers are counted once. The models leave
+out exceptions given with ``-to`` or ``-through``, which here are the ``set_max_delay``
+bounds on ``scan_out`` and between the two clocks. Mode ``shift`` has no timing model,
+because shift runs at 10 ns and is timed in the block's own sign-off.
+
+The parasitics are extracted with the rules of the ASAP7 platform
+(``rcx_patterns.rules``), which hold one model. The three SPEF files therefore give the
+same wire values, and the corners differ only in their cells.
+
+The port delays in ``nene_dau.sdc`` count from the clock pin of the register nearest
+the mean clock arrival, so the file applies to the delivered netlist only. The clock
+report, with insertion delay by group and hold between macros, stations and their
+neighbours, is delivered as a document of its own.
 
 
 8. Software Sequence

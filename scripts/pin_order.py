@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pin_order.py : pin order by edge from the final DEF
+# ============================================================================
+
+import argparse
+import csv
+import re
+import sys
+from decimal import Decimal
+
+EDGES = ("west", "north", "east", "south")
+
+# Pin shape orientation, as (x, y) -> (a*x + b*y, c*x + d*y)
+ORIENTATIONS = {
+    "N":  (1, 0, 0, 1),
+    "S":  (-1, 0, 0, -1),
+    "E":  (0, 1, -1, 0),
+    "W":  (0, -1, 1, 0),
+    "FN": (-1, 0, 0, 1),
+    "FS": (1, 0, 0, -1),
+    "FE": (0, 1, 1, 0),
+    "FW": (0, -1, -1, 0),
+}
+
+PASS_INPUT  = re.compile(r"^pt_in_(data\[\d+\]|valid)$")
+PASS_OUTPUT = re.compile(r"^pt_out_(data\[\d+\]|valid)$")
+
+
+class DefError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# DEF reading
+# ----------------------------------------------------------------------------
+def tokens_of(line):
+    return line.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def read_statements(stream):
+    """Statements of the PINS section, each a token list without its ';'."""
+    statement = []
+    for line in stream:
+        if line.lstrip().startswith("#"):
+            continue
+        words = tokens_of(line)
+        if not statement and words[:2] == ["END", "PINS"]:
+            return
+        for word in words:
+            if word == ";":
+                yield statement
+                statement = []
+            else:
+                statement.append(word)
+    raise DefError("the PINS section has no END PINS")
+
+
+def point(words, index, line_text):
+    if words[index:index + 1] != ["("] or words[index + 3:index + 4] != [")"]:
+        raise DefError(f"expected a point in: {line_text}")
+    try:
+        return int(words[index + 1]), int(words[index + 2]), index + 4
+    except ValueError:
+        raise DefError(f"a point is not two integers in: {line_text}") from None
+
+
+def parse_pin(words):
+    """One PINS statement: name, supply flag and [(layer, shapes, placement)]."""
+    text = " ".join(words)
+    if len(words) < 2 or words[0] != "-":
+        raise DefError(f"a pin statement does not start with '- NAME': {text}")
+    name = words[1]
+    supply = False
+    ports = [{"shapes": [], "place": None}]
+    index = 2
+    while index < len(words):
+        if words[index] != "+":
+            raise DefError(f"unexpected '{words[index]}' in pin {name}")
+        keyword = words[index + 1] if index + 1 < len(words) else ""
+        index += 2
+        if keyword == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+        elif keyword == "SPECIAL":
+            supply = True
+        elif keyword == "USE":
+            supply = supply or words[index] in ("POWER", "GROUND")
+            index += 1
+        elif keyword in ("NET", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"):
+            index += 1
+        elif keyword == "LAYER":
+            layer = words[index]
+            index += 1
+            while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                index += 2
+            x1, y1, index = point(words, index, text)
+            x2, y2, index = point(words, index, text)
+            ports[-1]["shapes"].append((layer, (x1, y1, x2, y2)))
+        elif keyword in ("PLACED", "FIXED", "COVER"):
+            x, y, index = point(words, index, text)
+            orientation = words[index] if index < len(words) else ""
+            if orientation not in ORIENTATIONS:
+                raise DefError(f"pin {name} has no known orientation: {text}")
+            ports[-1]["place"] = (x, y, orientation)
+            index += 1
+        else:
+            raise DefError(f"pin {name} has a keyword that this script does not read: {keyword}")
+    return name, supply, ports
+
+
+def placed_shapes(name, ports):
+    shapes = []
+    for port in ports:
+        if not port["shapes"]:
+            continue
+        if port["place"] is None:
+            raise DefError(f"pin {name} has a shape but no placement")
+        x, y, orientation = port["place"]
+        a, b, c, d = ORIENTATIONS[orientation]
+        for layer, (x1, y1, x2, y2) in port["shapes"]:
+            corners = [(a * px + b * py, c * px + d * py) for px, py in ((x1, y1), (x2, y2))]
+            xs = [x + cx for cx, _ in corners]
+            ys = [y + cy for _, cy in corners]
+            shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    if not shapes:
+        raise DefError(f"pin {name} has no shape")
+    return shapes
+
+
+def read_def(path):
+    units = None
+    die = None
+    pins = []
+    declared = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}") from None
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = tokens_of(line)
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                corners = []
+                index = 1
+                while index < len(words) and words[index] == "(":
+                    x, y, index = point(words, index, line.strip())
+                    corners.append((x, y))
+                if len(corners) < 2:
+                    raise DefError(f"line {number}: DIEAREA has fewer than two points")
+                xs = [x for x, _ in corners]
+                ys = [y for _, y in corners]
+                die = (min(xs), min(ys), max(xs), max(ys))
+            elif words[:1] == ["PINS"]:
+                declared = int(words[1])
+                for statement in read_statements(stream):
+                    pins.append(parse_pin(statement))
+                break
+    if units is None:
+        raise DefError(f"{path} has no UNITS DISTANCE MICRONS line")
+    if die is None:
+        raise DefError(f"{path} has no DIEAREA")
+    if declared is None:
+        raise DefError(f"{path} has no PINS section")
+    if declared != len(pins):
+        raise DefError(f"{path} declares {declared} pins and lists {len(pins)}")
+    return units, die, pins
+
+
+# ----------------------------------------------------------------------------
+# Edges and offsets
+# ----------------------------------------------------------------------------
+def edge_of(name, box, die):
+    x1, y1, x2, y2 = box
+    touching = []
+    if x1 == die[0]:
+        touching.append("west")
+    if y2 == die[3]:
+        touching.append("north")
+    if x2 == die[2]:
+        touching.append("east")
+    if y1 == die[1]:
+        touching.append("south")
+    if len(touching) != 1:
+        where = " and ".join(touching) if touching else "no edge"
+        raise DefError(f"pin {name} touches {where} of the die")
+    return touching[0]
+
+
+def pin_rows(units, die, pins):
+    rows = []
+    supplies = 0
+    for name, supply, ports in pins:
+        if supply:
+            supplies += 1
+            continue
+        shapes = placed_shapes(name, ports)
+        layers = sorted({layer for layer, _ in shapes})
+        box = (min(s[1][0] for s in shapes), min(s[1][1] for s in shapes),
+               max(s[1][2] for s in shapes), max(s[1][3] for s in shapes))
+        edge = edge_of(name, box, die)
+
+        # Twice the centre, so that every offset stays a whole number of DEF units.
+        if edge in ("west", "east"):
+            doubled = box[1] + box[3] - 2 * die[1]
+        else:
+            doubled = box[0] + box[2] - 2 * die[0]
+        rows.append({"pin": name, "edge": edge, "layer": "/".join(layers), "doubled": doubled})
+    rows.sort(key=lambda row: (EDGES.index(row["edge"]), row["doubled"], row["pin"]))
+    for row in rows:
+        row["offset_um"] = Decimal(row["doubled"]) / Decimal(2 * units)
+    return rows, supplies
+
+
+# ----------------------------------------------------------------------------
+# Pass-through bits at matching heights
+# ----------------------------------------------------------------------------
+def pass_through_faults(rows):
+    inputs = {PASS_INPUT.match(r["pin"]).group(1): r for r in rows if PASS_INPUT.match(r["pin"])}
+    outputs = {PASS_OUTPUT.match(r["pin"]).group(1): r for r in rows if PASS_OUTPUT.match(r["pin"])}
+    faults = []
+    if not inputs:
+        faults.append("no pt_in pins found")
+    for bit in sorted(set(inputs) | set(outputs)):
+        if bit not in outputs:
+            faults.append(f"pt_in_{bit} has no pt_out_{bit}")
+            continue
+        if bit not in inputs:
+            faults.append(f"pt_out_{bit} has no pt_in_{bit}")
+            continue
+        entry, leave = inputs[bit], outputs[bit]
+        if entry["edge"] != "west" or leave["edge"] != "east":
+            faults.append(f"pt_in_{bit} is on the {entry['edge']} edge and pt_out_{bit} on the {leave['edge']} edge")
+        elif entry["doubled"] != leave["doubled"]:
+            faults.append(f"pt_in_{bit} at {entry['offset_um']} um and pt_out_{bit} at {leave['offset_um']} um")
+    return faults, len(inputs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the pins of a DEF by edge and offset, and check the pass-through heights.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        units, die, pins = read_def(arguments.def_file)
+        rows, supplies = pin_rows(units, die, pins)
+    except (DefError, ValueError, IndexError) as error:
+        print(f"pin_order: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    with open(arguments.out, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["pin", "edge", "layer", "offset_um"])
+        for row in rows:
+            writer.writerow([row["pin"], row["edge"], row["layer"], f"{row['offset_um']:.4f}"])
+
+    counts = ", ".join(f"{edge} {sum(r['edge'] == edge for r in rows)}" for edge in EDGES)
+    print(f"pin_order: {len(rows)} signal pins ({counts}), {supplies} supply pins left out")
+
+    faults, bits = pass_through_faults(rows)
+    for fault in faults[:20]:
+        print(f"pin_order: {fault}", file=sys.stderr)
+    if faults:
+        print(f"pin_order: FAIL: {len(faults)} pass-through bits out of line", file=sys.stderr)
+        return 1
+    print(f"pin_order: PASS: {bits} pass-through bits at matching heights")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
