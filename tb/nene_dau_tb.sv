@@ -1831,9 +1831,9 @@ module nene_dau_tb;
   // review: directed cases for the review findings
   // ==========================================================================
 
-  // Keys of lane 0 whose buckets come from small sets
-  function automatic void crafted_keys(input int keys, input logic [7:0] bucket0 [$], input logic [7:0] bucket1 [$],
-                                       output logic [55:0] result [$]);
+  // Keys of one hash lane whose buckets come from small sets
+  function automatic void crafted_keys(input int keys, input int lane, input logic [7:0] bucket0 [$],
+                                       input logic [7:0] bucket1 [$], output logic [55:0] result [$]);
     bit used [logic [55:0]];
     result.delete();
     while (result.size() < keys) begin
@@ -1841,6 +1841,7 @@ module nene_dau_tb;
       logic [55:0] key;
       logic [55:0] fill;
       target        = '0;
+      target[5:4]   = 2'(lane);
       target[13:6]  = bucket0[$urandom_range(bucket0.size() - 1)];
       target[21:14] = bucket1[$urandom_range(bucket1.size() - 1)];
       fill          = {24'($urandom), $urandom};
@@ -1851,6 +1852,28 @@ module nene_dau_tb;
       if (!used.exists(key)) begin
         used[key] = 1'b1;
         result.push_back(key);
+      end
+    end
+  endfunction
+
+  // One pair of every hash lane per beat, so every lane works at once
+  function automatic void interleave_lanes(input logic [55:0] lanes_keys [4][$], output logic [55:0] result [$]);
+    int longest;
+    result.delete();
+    longest = 0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes_keys[lane].size() > longest) begin
+        longest = lanes_keys[lane].size();
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < longest; index++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < 4; lane++) begin
+        if (index < lanes_keys[lane].size()) begin
+          result.push_back(lanes_keys[lane][index]);
+        end
       end
     end
   endfunction
@@ -1883,6 +1906,7 @@ module nene_dau_tb;
     int          stall_cycles;
     logic [55:0] keys [$];
     logic [55:0] sequence_keys [$];
+    logic [55:0] lanes_keys [4][$];
     logic [7:0]  bucket0 [$];
     logic [7:0]  bucket1 [$];
     watchdog_cycles = 500000;
@@ -1928,58 +1952,71 @@ module nene_dau_tb;
     writeback("same_bucket");
     check_pass_case_result("same_bucket");
 
-    // R1: two and three new keys of one empty T0 bucket back to back
+    // R1: two and three new keys of one empty T0 bucket back to back, in
+    // every lane
     seed = $urandom;
     reg_write(REG_HASH_SEED, seed);
-    sequence_keys.delete();
     /*verilator unroll_disable*/
-    for (int round = 0; round < 8; round++) begin
-      bucket1 = '{};
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes_keys[lane].delete();
       /*verilator unroll_disable*/
-      for (int index = 0; index < 32; index++) begin
-        bucket1.push_back(8'($urandom));
+      for (int round = 0; round < 8; round++) begin
+        bucket1 = '{};
+        /*verilator unroll_disable*/
+        for (int index = 0; index < 32; index++) begin
+          bucket1.push_back(8'($urandom));
+        end
+        bucket0 = '{8'(2 * round)};
+        crafted_keys(2, lane, bucket0, bucket1, keys);
+        lanes_keys[lane].push_back(keys[0]);
+        lanes_keys[lane].push_back(keys[1]);
+        lanes_keys[lane].push_back(keys[0]);
+        lanes_keys[lane].push_back(keys[1]);
+        bucket0 = '{8'(2 * round + 1)};
+        crafted_keys(3, lane, bucket0, bucket1, keys);
+        lanes_keys[lane].push_back(keys[0]);
+        lanes_keys[lane].push_back(keys[1]);
+        lanes_keys[lane].push_back(keys[2]);
+        lanes_keys[lane].push_back(keys[1]);
       end
-      bucket0 = '{8'(2 * round)};
-      crafted_keys(2, bucket0, bucket1, keys);
-      sequence_keys.push_back(keys[0]);
-      sequence_keys.push_back(keys[1]);
-      sequence_keys.push_back(keys[0]);
-      sequence_keys.push_back(keys[1]);
-      bucket0 = '{8'(2 * round + 1)};
-      crafted_keys(3, bucket0, bucket1, keys);
-      sequence_keys.push_back(keys[0]);
-      sequence_keys.push_back(keys[1]);
-      sequence_keys.push_back(keys[2]);
-      sequence_keys.push_back(keys[1]);
     end
+    interleave_lanes(lanes_keys, sequence_keys);
     base  = 40'h50_0000_0000;
     count = store_pairs(base, sequence_keys);
     aggregate_pass("same T0 bucket", base, count, 5, 0);
     writeback("same T0 bucket");
 
-    // 7(a), 7(b): evictions among three T0 and three T1 buckets, with
-    // repeats of keys that are in flight
-    bucket0 = '{8'($urandom), 8'($urandom), 8'($urandom)};
-    bucket1 = '{8'($urandom), 8'($urandom), 8'($urandom)};
-    crafted_keys(14, bucket0, bucket1, keys);
-    sequence_keys.delete();
+    // 7(a), 7(b): evictions among three T0 and three T1 buckets of every
+    // lane, with repeats of keys that are in flight
     /*verilator unroll_disable*/
-    for (int index = 0; index < 14; index++) begin
-      sequence_keys.push_back(keys[index]);
+    for (int lane = 0; lane < 4; lane++) begin
+      bucket0 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+      bucket1 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+      crafted_keys(14, lane, bucket0, bucket1, keys);
+      lanes_keys[lane].delete();
       /*verilator unroll_disable*/
-      for (int again = 0; again < 5; again++) begin
-        sequence_keys.push_back(keys[$urandom_range(index)]);
+      for (int index = 0; index < 14; index++) begin
+        lanes_keys[lane].push_back(keys[index]);
+        /*verilator unroll_disable*/
+        for (int again = 0; again < 5; again++) begin
+          lanes_keys[lane].push_back(keys[$urandom_range(index)]);
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 100; index++) begin
+        lanes_keys[lane].push_back(keys[$urandom_range(13)]);
       end
     end
-    /*verilator unroll_disable*/
-    for (int index = 0; index < 100; index++) begin
-      sequence_keys.push_back(keys[$urandom_range(13)]);
-    end
+    interleave_lanes(lanes_keys, sequence_keys);
     count = store_pairs(base, sequence_keys);
     aggregate_pass("eviction collisions", base, count, 6, 0);
     writeback("eviction collisions");
   endtask
 
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
 
   initial begin
     int run_seed;
