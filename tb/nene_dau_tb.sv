@@ -1648,6 +1648,7 @@ module nene_dau_tb;
         port_reset(length);
       end
     join
+    u_register.start_at_once = 1'b1;
     reg_expect(REG_ID, ID_VALUE, {what, ": ID in the first cycle after the port reset"});
   endtask
 
@@ -1719,6 +1720,7 @@ module nene_dau_tb;
 
     // Both at minimum length from the random start state
     start_up(CORE_RESET_MIN, PORT_RESET_MIN);
+    u_register.start_at_once = 1'b1;
     reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after reset");
     wait_clear();
     check_error_registers("after start-up");
@@ -1749,6 +1751,7 @@ module nene_dau_tb;
       core_reset(CORE_RESET_MIN);
       port_reset(PORT_RESET_MIN);
     join
+    u_register.start_at_once = 1'b1;
     reg_expect(REG_ID, ID_VALUE, "ID after both minimum resets");
     wait_clear();
     random_configuration(32'h1000);

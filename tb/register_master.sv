@@ -23,6 +23,7 @@ module register_master (
   int  phase;
   int  request_cycle;
   bit  hold_after_ack;
+  bit  start_at_once;
   int  timeout_cycles;
   int  transfers;
   int  errors;
@@ -45,6 +46,7 @@ module register_master (
     phase          = 0;
     request_cycle  = 0;
     hold_after_ack = 1'b0;
+    start_at_once  = 1'b0;
     timeout_cycles = 4000;
     transfers      = 0;
     errors         = 0;
@@ -84,7 +86,12 @@ module register_master (
     completed = 1'b0;
     read_data = '0;
 
-    @(negedge clk_reg);
+    // A caller that stands on a falling edge already may start there
+    if (start_at_once) begin
+      start_at_once = 1'b0;
+    end else begin
+      @(negedge clk_reg);
+    end
     reg_we        = write;
     reg_addr      = address;
     reg_wdata     = write ? data : $urandom;
