@@ -144,5 +144,34 @@ foreach group {"lane tables" "lane count tables" "bank macros"} {
   puts $report [format "%-18s lead on the mean %+7.1f to %+.1f ps" $group \
     [expr {$mean - [tcl::mathfunc::max {*}$group_late]}] [expr {$mean - [tcl::mathfunc::min {*}$group_late]}]]
 }
+
+# ----------------------------------------------------------------------------
+# Hold and setup across the macro and station boundaries
+# ----------------------------------------------------------------------------
+proc worst_slack {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {![llength $ends]} {
+    return "no path"
+  }
+  return [format "%7.1f ps" [get_property [lindex $ends 0] slack]]
+}
+
+set macros [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]]
+set west_station [get_cells u_pass_west.*]
+set east_station [get_cells u_pass_east.*]
+set boundaries [list \
+  "macros to their capture flops"   [list -from $macros] \
+  "flops to macro inputs"           [list -to $macros] \
+  "pt_in to the west station"       [list -from [get_ports pt_in_*]] \
+  "west station to east station"    [list -from $west_station -to $east_station] \
+  "east station to pt_out"          [list -to [get_ports pt_out_*]]]
+puts $report ""
+puts $report [format "%-32s %10s %10s" boundary hold setup]
+foreach {name selection} $boundaries {
+  puts $report [format "%-32s %10s %10s" $name [worst_slack min {*}$selection] [worst_slack max {*}$selection]]
+}
 close $report
 puts [exec cat $out_dir/clock_groups_$lib_corner.rpt]
