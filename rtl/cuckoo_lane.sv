@@ -511,9 +511,19 @@ module cuckoo_lane
   // ==========================================================================
 
   // Lookup and walker decisions never share a cycle, the queue never overflows,
-  // and the buckets from the hash units agree with the lane's seed
+  // and the buckets from the hash units agree with the lane's seed. The checks
+  // start after the first reset, since the state is arbitrary before it; the
+  // flag drives nothing else and synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && reset_seen) begin
       assert (!(lookup_valid && walk_valid));
       assert (!(push && queue_valid[QUEUE_DEPTH-1]));
       assert (!(push && queue_start));

@@ -103,9 +103,17 @@ module lane_count_table (
   assign wb_read_data = read_data;
   assign busy         = add_valid | write_valid;
 
-  // No read and write of one row in one cycle
+  // No read and write of one row in one cycle, checked after the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(read_enable && memory_write && read_address == memory_write_row));
     end
   end
