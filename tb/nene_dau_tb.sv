@@ -892,7 +892,14 @@ module nene_dau_tb;
     reg_read(REG_LANE_PAIRS, pairs);
   endtask
 
-  task automatic lane_figure_pass(input string name, input string figure_name);
+  // A figure is held to its target as printed, to two decimals
+  function automatic void check_figure(input string name, input real figure, input int target_hundredths);
+    check(int'(figure * 100.0 + 0.5) >= target_hundredths,
+          $sformatf("FIGURE %s %0.2f below the target %0d.%02d", name, figure, target_hundredths / 100,
+                    target_hundredths % 100));
+  endfunction
+
+  task automatic lane_figure_pass(input string name, input string figure_name, input int target_hundredths);
     logic [39:0] base;
     int          count;
     int          mark_one;
@@ -931,6 +938,7 @@ module nene_dau_tb;
     figure = real'(pairs_two - pairs_one) / real'(busy_two - busy_one);
     $display("%s: lane 0 retired %0d pairs in %0d busy cycles", name, pairs_two - pairs_one, busy_two - busy_one);
     $display("FIGURE %s %0.2f", figure_name, figure);
+    check_figure(figure_name, figure, target_hundredths);
     if (case_params[7] != 0) begin
       writeback(name);
       check_pass_case_result(name);
@@ -1124,6 +1132,7 @@ module nene_dau_tb;
     $display("workload: %0d pairs accepted in %0d cycles", u_stream.accepted_pairs,
              u_stream.last_accept_cycle - u_stream.first_accept_cycle + 1);
     $display("FIGURE partition_pairs_per_cycle %0.2f", figure);
+    check_figure("partition_pairs_per_cycle", figure, 300);
 
     /*verilator unroll_disable*/
     for (int partition = 0; partition < PARTITIONS; partition++) begin
@@ -1139,8 +1148,8 @@ module nene_dau_tb;
       check_case_result(what, 32 * partition);
     end
 
-    lane_figure_pass("lane_repeat", "lane_repeat_pairs_per_cycle");
-    lane_figure_pass("lane_mixed", "lane_mixed_pairs_per_cycle");
+    lane_figure_pass("lane_repeat", "lane_repeat_pairs_per_cycle", 100);
+    lane_figure_pass("lane_mixed", "lane_mixed_pairs_per_cycle", 40);
     check_status_pins("workload end");
   endtask
 
