@@ -41,6 +41,52 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+# The tree gives every macro clock pin a buffer of its own, balanced to the
+# flops. Each such buffer is resized so that its pin leads the mean flop
+# arrival by about the planned lead, which gives the read-to-decision path
+# its time, and is then kept out of later repair.
+proc mean_flop_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set mean [mean_flop_arrival]
+foreach pin [get_pins -hierarchical {*/clk */rclk */wclk}] {
+  if {![string match fake* [get_property [get_property $pin instance] ref_name]]} continue
+  set net    [get_nets -of_objects $pin]
+  set driver [get_property [get_pins -of_objects $net -filter "direction==output"] instance]
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] != 1
+      || ![string match BUF* [get_property $driver ref_name]]} {
+    puts "macro clock lead: [get_full_name $pin] has no buffer of its own, left as built"
+    continue
+  }
+  set best_cell ""
+  set best_miss 1e9
+  foreach cell $macro_clock_buffers {
+    replace_cell $driver $cell
+    set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+    if {abs($lead - $macro_clock_lead) < $best_miss} {
+      set best_miss [expr {abs($lead - $macro_clock_lead)}]
+      set best_cell $cell
+      set best_lead $lead
+    }
+  }
+  replace_cell $driver $best_cell
+  set_dont_touch $driver
+  puts [format "macro clock lead: %s %.1f ps by %s" [get_full_name $pin] $best_lead $best_cell]
+}
+
 report_clock_skew > $out_dir/skew_tree.rpt
 report_clock_latency > $out_dir/latency_tree.rpt
 

@@ -9,6 +9,12 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L B
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_wire_layer   M5
 set tree_max_skew      30
+
+# Macro clock pins ahead of the mean flop arrival at SS, in ps, and the
+# sizes that their own buffers may take to reach it
+set macro_clock_lead   10
+set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                         BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set setup_margin       10
 set hold_margin        10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
