@@ -2023,6 +2023,31 @@ module nene_dau_tb;
     count = store_pairs(base, sequence_keys);
     aggregate_pass("eviction collisions", base, count, 6, 0);
     writeback("eviction collisions");
+
+    // New keys back to back into buckets that are all full, so victims
+    // queue behind a walker that runs to its step limit, then repeats of all
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+      bucket0 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+      bucket1 = '{8'($urandom), 8'($urandom), 8'($urandom)};
+      crafted_keys(18, lane, bucket0, bucket1, keys);
+      lanes_keys[lane].delete();
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 18; index++) begin
+        lanes_keys[lane].push_back(keys[index]);
+      end
+      /*verilator unroll_disable*/
+      for (int again = 0; again < 2; again++) begin
+        /*verilator unroll_disable*/
+        for (int index = 17; index >= 0; index--) begin
+          lanes_keys[lane].push_back(keys[index]);
+        end
+      end
+    end
+    interleave_lanes(lanes_keys, sequence_keys);
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass("full buckets", base, count, 7, 0);
+    writeback("full buckets");
   endtask
 
 
