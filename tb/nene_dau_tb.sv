@@ -1956,6 +1956,14 @@ module nene_dau_tb;
     aggregate_pass("hot bank pass 9", spill_base + 40'(9) * 40'(spill_stride), expected_part_count[9], 9, 0);
     writeback("hot bank write-back");
 
+    // Short phases one after another, so stale queue and bank contents of
+    // the last phase sit next to the few new pairs
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 8; phase++) begin
+      push_random_beats(1 + $urandom_range(4), 0, 30, 1'b1);
+      partition_phase($sformatf("short partition %0d", phase));
+    end
+
     // R1, 7(a), 7(b): the model's same-bucket sequence
     load_pass_case("same_bucket", 40'h0, base, count);
     seed = case_params[0];
