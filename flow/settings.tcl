@@ -55,7 +55,7 @@ set rail_width        0.018
 set m5_width          0.12
 set m5_pitch          2.16
 set m5_offset         1.08
-set m8_width          1.6
+set m8_width          0.544
 set m8_pitch          10.8
 set m8_offset         5.4
 set m9_width          1.6
