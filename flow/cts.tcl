@@ -96,11 +96,7 @@ report_clock_latency > $out_dir/latency_tree.rpt
 # The functional constraints hold scan_en low, which leaves every scan step
 # (QN to SI) untimed. Repair frees it so that those steps get their hold
 # buffers too, since shift has the same hold checks at any period.
-unset_case_analysis [get_ports scan_en]
-
-# Shift times scan_in from the mean clock arrival with no minimum delay, a
-# hold check on the chain heads that the functional constraints leave out.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+source $::env(FLOW_DIR)/shift_holds.tcl
 
 set area_before_hold [rsz::design_area]
 repair_timing -setup -setup_margin $setup_margin

@@ -24,11 +24,7 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # Each round repairs setup, hold and electrical limits on extracted wires,
 # routes the touched nets again and keeps the round only if it gained. As
 # before, scan_en is free so that the scan steps keep their hold.
-unset_case_analysis [get_ports scan_en]
-
-# Shift times scan_in from the mean clock arrival with no minimum delay, a
-# hold check on the chain heads that the functional constraints leave out.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+source $::env(FLOW_DIR)/shift_holds.tcl
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -hold_args [list -max_buffer_percent 25] \
   -route_args [list -droute_end_iter $route_iterations]

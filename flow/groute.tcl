@@ -30,11 +30,7 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # As after the tree, scan_en is freed so that the scan steps keep their hold.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-
-# Shift times scan_in from the mean clock arrival with no minimum delay, a
-# hold check on the chain heads that the functional constraints leave out.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+source $::env(FLOW_DIR)/shift_holds.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
