@@ -8,7 +8,8 @@ the second its limits, errors and mode changes, and the third recomputed its bud
 small Python models of the lane tables and the partition queues for the budget figures.
 Only faults that could be shown with a concrete failing case were kept. A second review
 of the fixed plan added four cases (C1 to C4). Every finding was accepted, and the plan
-and the specification were fixed as stated below.
+and the specification were fixed as stated below. Decisions made since then that changed
+the architecture are listed as D1 to D5, each with the case that led to it.
 
 
 1. Severity
@@ -74,8 +75,9 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      with the read stream.
    - Low
    - Each slot holds a stored form of its key that contains both bucket indices, so
-     the walker reads the victim's other bucket from the slot. Each lane forms the
-     stored key of its incoming pairs with its own hash logic.
+     the walker reads the victim's other bucket from the slot and needs no victim hash.
+     The lane adds the seed to each incoming key and takes the bucket indices from the
+     hash units.
    - ``+test=stash``, exact counts in ``+test=workload``
  * - R6
    - A reset while the lanes are idle does not reach their flops because their clock
@@ -120,13 +122,15 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      lead helps hold at FF only half as much.
    - Medium
    - The macro lead is at most 20 ps at SS, every flop stays within 30 ps of the mean,
-     and 6% of the cell area is kept for macro-input hold buffers.
+     and 6% of the cell area is kept for macro-input hold buffers. As built, every macro
+     clock pin lies within about 10 ps of the mean flop arrival.
    - Clock report by group at SS and FF, the hold-buffer area check
  * - R12
    - The M8 via stacks block about 110 of the 513 straight M6 tracks of the
      pass-through.
    - Low
-   - The pass-through pins lie only in the gaps between M8 strap bands.
+   - The pass-through pins lie only in the gaps between M8 straps. The straps are
+     0.544 um wide, so that no M6 via pad is taller than the 640 nm the layer allows.
    - The floorplan check, routed length of the pass-through nets
  * - R13
    - Three idle W cycles per spill burst give 2.9 pairs a cycle, below the target of 3.0.
@@ -153,7 +157,8 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      still-high request and execute the write again.
    - High
    - An acknowledged flag in the ``clk_reg`` front end holds ``reg_ack`` and blocks the
-     request until ``reg_req`` falls. The core reset does not clear it.
+     request until ``reg_req`` falls. The core reset does not clear it, and the core keeps
+     its own acknowledge through the reset while the request is high.
    - ``+test=reset_min`` (core reset between ``reg_ack`` rising and ``reg_req``
      falling, and swept over every cycle of a write)
  * - C4
@@ -163,3 +168,48 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - A write-back may follow every pass, so each 1 KB result belongs to one partition
      and a flagged partition can be discarded and run again.
    - ``+test=stash`` (write-back after the overflowing pass)
+ * - D1
+   - Synthesis with four lanes gives about 70,000 cells, far above the planned 50,000
+     placed cells, while three lanes give 60,000 to 67,000.
+   - Medium
+   - ``LANES`` = 3 with 17 macros. A pair of hash lane 3 goes to lane
+     (bucket0 XOR bucket1) mod 3, and the registers of lane 3 read 0. Four lanes remain a
+     parameter setting.
+   - ``+test=workload`` (lane pair counts and ``LANE_PAIRS`` against the three-lane
+     model, the throughput figures), make figures
+ * - D2
+   - An ASAP7 flop has no enable, so every register with a load enable costs an
+     inverter and a multiplexer per bit. The netlist held about 92,000 cells.
+   - Medium
+   - Synthesis turns the enable of every register group of 64 bits or more into an
+     ``ICGx2`` clock gate (164 gates) with its test enable on ``scan_en``. Smaller groups
+     would add several hundred gated branches for the tree to balance.
+   - make scan-shift (gated flops shift with ``scan_en`` high), make clock-report,
+     make xcheck
+ * - D3
+   - A read buffer sized never to stall the R channel took 4,079 flops in the read
+     feeder against 1,000 planned cells. Without it, a beat that arrives in the cycle
+     the beat path stalls is lost.
+   - High
+   - Up to 8 bursts outstanding without reserved space. The R channel is held through a
+     two-entry skid buffer, whose ``rready`` is the empty second entry.
+   - ``+test=axi_stalls`` (R valid gaps and latency spread),
+     ``+test=workload``
+ * - D4
+   - At power-up with both resets at minimum length and released together, the front
+     end keeps a random request until its own reset arrives (up to about 30 ns), after
+     the core has left reset (about 12 ns). The core executes a random register access,
+     possibly a start command, in 81 of 300 random starts.
+   - High
+   - The core synchronizes the ``rst_reg_n`` pin itself and starts no access while it is
+     low. At power-up ``rst_reg_n`` must be low before ``rst_n`` rises.
+   - ``+test=reset_min`` (both resets together from a random start state), make xcheck
+     (either reset ending last)
+ * - D5
+   - The write-back zeroes each count row right after its read, so a row that the W
+     channel cannot take in time is lost. A beat holds four rows.
+   - Low
+   - W runs at one beat per four cycles, rows are read only while the assembly and W
+     registers can hold them, and the four AW transfers are issued at the start.
+   - ``+test=axi_stalls`` (write-backs under W back-pressure), ``+test=workload``
+     (result image)

@@ -2,8 +2,9 @@
 Nene-DAU Integration Notes
 ==============================
 
-Nene-DAU is delivered as one flat hard block in ASAP7, timed at 850 MHz at the SS corner.
-The accelerator places 16 of them in its tile rows. Each block takes a pair stream from
+Nene-DAU is delivered as one flat hard block in ASAP7, timed at 850 MHz at the SS corner,
+with three cuckoo lanes and 17 SRAM macros. The die is 255.31 x 183.60 um. The
+accelerator places 16 of them in its tile rows. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
@@ -19,7 +20,8 @@ The block takes two clocks, listed in the following table.
 Clock    Mode func    Mode shift   Pin edge Notes
 ======== ============ ============ ======== ==============================================
 clk      1.176 ns     10 ns        South    Centre of the south edge. Internal insertion
-                                            delay at most 350 ps
+                                            delay at most 350 ps (304 ps on the first
+                                            routed layout)
 clk_reg  10 ns        10 ns        South    Asynchronous to ``clk`` in mode ``func``
 ======== ============ ============ ======== ==============================================
 
@@ -57,10 +59,12 @@ A transfer in the two cycles after ``rst_n`` falls is lost with the reset.
 The pass-through is not reset, so the neighbours' traffic passes through a core reset
 unchanged.
 
-At power-up both resets are applied together, and ``rst_n`` must not rise before
-``rst_reg_n``. After a core reset the block clears its tables for about 260 ``clk``
-cycles, shown as busy, and software waits for ``STATUS.BUSY`` to fall before its first
-command.
+At power-up ``rst_reg_n`` must be low before ``rst_n`` rises. The register-port front end
+starts in an unknown state, and the core ignores it only while the ``rst_reg_n`` pin is
+low. Later resets of either domain need no order. A core reset never executes an
+acknowledged register write a second time. After a core reset the block clears its
+tables for about 260 ``clk`` cycles, shown as busy, and software waits for
+``STATUS.BUSY`` to fall before its first command.
 
 
 3. AXI4 Attributes
@@ -105,9 +109,12 @@ South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n, 123   M5, M7
 ====== ================================================ ===== ==============
 
 Signals route on M1 to M7 inside the block. M8 and M9 carry its power grid, and the
-supply pins (VDD, VSS) are M9 straps, which the chip grid joins from above. ``pt_in[i]``
-and ``pt_out[i]`` stand at the same height, in the gaps between the block's M8 strap
-bands. The LEF abstract gives every pin with its layer and position, in the pin order
+supply pins (VDD, VSS) are M9 straps, which the chip grid joins from above. On the first
+routed layout the block drew 78.1 mW on the sustained workload with a static drop of
+0.54% of the supply (the specification, section 12).
+
+``pt_in[i]`` and ``pt_out[i]`` stand at the same height, in the gaps between the block's
+M8 straps. The LEF abstract gives every pin with its layer and position, in the pin order
 that the neighbours use for their own pins.
 
 
@@ -148,11 +155,12 @@ their own hold margins allow. The stations are in the scan chains of the block.
 =======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
-``scan_en``, on the south edge. The chains are balanced within one flop, at about 700
-flops each. ``scan_en`` high shifts the chains and opens every clock gate of the block. In
-functional operation ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase.
-The ``clk_reg`` flops end one chain behind a lockup latch. The chain order is given with
-the netlist.
+``scan_en``, on the south edge. The 17,404 flops form chains of 1,087 or 1,088 flops.
+``scan_en`` high shifts the chains and opens every clock gate of the block, including the
+gates that synthesis infers for wide register enables. In functional operation
+``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
+flops end chain 15 behind a lockup latch, so ``scan_out[15]`` is launched by ``clk_reg``.
+The chain order is given with the netlist.
 
 
 7. Hand-off Views
@@ -240,10 +248,10 @@ write-back. A pass uses only the lane and bucket bits of the hash, so the new se
 correct for pairs that were partitioned with the old one. With one write-back at the end,
 a stash overflow makes the whole job invalid.
 
-A pass holds at most 4,096 keys in its tables. The lane throughput is specified up to 78%
-load, so a partition should hold at most about 3,200 distinct keys. The epoch steps with
-every pass. When it steps from 255 back to 1, once in 255 passes, the pass starts with a
-table clear of about 256 cycles.
+A pass holds at most 3,072 keys in the tables of its three lanes. The lane throughput is
+specified up to 78% load, so a partition should hold at most about 2,400 distinct keys.
+The epoch steps with every pass. When it steps from 255 back to 1, once in 255 passes,
+the pass starts with a table clear of about 256 cycles.
 
 A phase that sets ``ERROR.WRITE_RESP``, ``ERROR.READ_RESP``, ``ERROR.REGION_FULL`` or
 ``ERROR.STREAM_KEEP`` has lost pairs, and the job is run again after the cause is removed.

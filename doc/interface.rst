@@ -132,9 +132,10 @@ Key                Seed         Hash       Partition Lane bucket0 bucket1
 0x05000000001234   0x9e3779b9   0x0dfe34   4         3    248     55
 ================== ============ ========== ========= ==== ======= =======
 
-With ``LANES`` = 4 a pair goes to the lane given by its lane field. With ``LANES`` = 3 the
-lanes 0 to 2 are used as given, and a pair with lane field 3 goes to lane
-(bucket0 XOR bucket1) mod 3.
+The block is built with three lanes. A pair with lane field 0, 1 or 2 goes to that lane,
+and a pair with lane field 3 goes to lane (bucket0 XOR bucket1) mod 3, where the XOR is
+taken over the two 8-bit fields. With the lane count set to four, every pair goes to the
+lane given by its lane field.
 
 
 3. Registers
@@ -300,9 +301,9 @@ Register        Bits   Field  Access Reset Description
 =============== ====== ====== ====== ===== ==================================================
 PART_COUNT[p]   31:0   PAIRS  RO     0     Pairs of partition p written to memory in the
                                            last partition phase. Cleared by START_PARTITION.
-                                           During the phase it counts the full pages taken
-                                           for spill, and the partial page is added at the
-                                           flush
+                                           A page is counted when its burst is queued, and
+                                           the partial page at the flush, so the value is
+                                           exact once the phase is done
 LANE_PAIRS[l]   31:0   PAIRS  RO     0     Pairs retired by lane l (hits and new keys) since
                                            the last START_PASS. Cleared by START_PASS
 LANE_BUSY[l]    31:0   CYCLES RO     0     Cycles since the last START_PASS in which lane l
@@ -310,8 +311,9 @@ LANE_BUSY[l]    31:0   CYCLES RO     0     Cycles since the last START_PASS in w
                                            START_PASS
 =============== ====== ====== ====== ===== ==================================================
 
-With ``LANES`` = 3 the registers of lane 3 read 0. A lane's throughput over a stretch of
-a pass is the change of ``LANE_PAIRS`` divided by the change of ``LANE_BUSY``.
+The block has three lanes, so ``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. A lane's
+throughput over a stretch of a pass is the change of ``LANE_PAIRS`` divided by the change
+of ``LANE_BUSY``.
 
 
 4. Pair Stream
@@ -368,7 +370,10 @@ Result           Write-back                 Section 6.3     All ones
 ================ ========================== =============== ==============================
 
 W beats follow the order of the AW transfers. A W beat can be offered before the AW
-transfer of its burst is complete, as AXI4 permits. At most 8 write bursts are
+transfer of its burst is complete, as AXI4 permits. The W beats of a spill burst are
+offered back to back while ``m_axi_wready`` is high. The write-back issues the four AW
+transfers of the result at its start and offers one W beat every four cycles, because a
+beat holds four count-table rows and one row is read a cycle. At most 8 write bursts are
 outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high at all times
 outside the core reset.
 
@@ -530,9 +535,9 @@ core. A pulse of a core status bit shorter than two ``clk_reg`` cycles may not b
 
 Both resets are active low and synchronous to their own clock, and both clocks must run
 while a reset is active. ``rst_n`` must be low for at least 8 ``clk`` cycles and
-``rst_reg_n`` for at least 4 ``clk_reg`` cycles. When both are applied together, as at
-power-up, ``rst_n`` must not rise before ``rst_reg_n``. The reasons are given in the
-specification, section 5.2.
+``rst_reg_n`` for at least 4 ``clk_reg`` cycles. At power-up ``rst_reg_n`` must be low
+before ``rst_n`` rises. Later resets of either domain need no order. The reasons are given
+in the specification, section 5.2.
 
 The synchronized core reset becomes active two ``clk`` cycles after ``rst_n`` falls and
 ends two ``clk`` cycles after ``rst_n`` rises. The following table gives the behaviour of
@@ -549,10 +554,12 @@ m_axi           Every valid and ready output low.   No effect
                 The slave must be reset with
                 ``rst_n``
 pt_in, pt_out   No effect                           No effect
-reg_*           Requests held unacknowledged.       ``reg_ack`` and ``reg_rdata`` low. An
-                An acknowledged access is not       access in flight is completed or
-                executed again                      abandoned by the core without effect
-                                                    on the next access
+reg_*           Requests held unacknowledged.       ``reg_ack`` and ``reg_rdata`` low. The
+                An acknowledged access is not       core starts no access while
+                executed again                      ``rst_reg_n`` is low. An access in
+                                                    flight is completed or abandoned by
+                                                    the core without effect on the next
+                                                    access
 status_*        Follow the core, busy during the     Low until refreshed from the core
                 table clear after the reset
 Registers       All at reset values                 Unchanged
@@ -605,9 +612,9 @@ free, as the following table gives.
  * - Two pairs of one key in one beat, pass
    - The key is counted once. Pair 0 is dealt first, and the later pair is a hit.
  * - A key in flight and its repeat
-   - The key is counted once. A lookup compares its key with the new key ahead of it, the
-     victim that is displaced in the same cycle, the keys waiting for the walker and the
-     stash.
+   - The key is counted once. A lookup sees the write of the new key ahead of it through
+     a bypass, and compares its key with the victim that is displaced in the same cycle,
+     the keys waiting for the walker and the stash.
  * - Write-back and a late count increment
    - Cannot meet. A pass ends only when every count write is done, and START_WRITEBACK is
      accepted only while BUSY is low.
@@ -616,19 +623,20 @@ free, as the following table gives.
      then reads.
  * - Spill bursts of several partitions
    - The order between partitions is free (round robin among the partitions with a full
-     page waiting). The pages of one partition are written in the order in which they
-     filled. Responses return in order, as AXI4 requires for one ID.
+     page waiting). The two pages of one partition fill and are written alternately,
+     page 0 first. Responses return in order, as AXI4 requires for one ID.
  * - Overlapping regions or result area
    - Not checked. The memory holds whichever write the slave completed last.
  * - Core reset during a register access
    - An access that the core has not yet executed is held and executed once after the
-     reset. An access that the core executed before the reset is acknowledged and not
-     executed again, and its effect is cleared by the reset like every register.
+     reset. The core keeps its acknowledge of an access whose ``reg_req`` is still high
+     through the reset, so an access that it executed before the reset is acknowledged
+     and not executed again. Its effect is cleared by the reset like every register.
  * - Register-port reset during an access
    - ``reg_ack`` falls. A write that reached the core is executed exactly once, and one
      that did not is never executed. The host must read back to know which. The host must
      lower ``reg_req`` during the reset, because a request still high after it is taken
      as a new access.
  * - Both resets together
-   - Each interface behaves as under its own reset, provided that ``rst_n`` does not rise
-     before ``rst_reg_n`` (section 10).
+   - Each interface behaves as under its own reset. At power-up ``rst_reg_n`` must be low
+     before ``rst_n`` rises (section 10).

@@ -6,13 +6,14 @@ Nene-DAU is the distinct-count aggregation tile of a data-analytics accelerator.
 computes COUNT(DISTINCT value) for each of 256 local group IDs. In the partition phase a
 256-bit AXI4-Stream of (group, value) pairs is scattered into 16 hash partitions, which are
 spilled to memory over a 256-bit AXI4 master. In the aggregate phase each partition is
-read back over the same master and inserted into four cuckoo-hash lanes, and every new key
-increments its group's count. A write-back then sums the counts of the lanes and writes
+read back over the same master and inserted into three cuckoo-hash lanes, and every new
+key increments its group's count. A write-back then sums the counts of the lanes and writes
 1 KB of results. A 512-bit pass-through bus of the neighbouring tiles crosses the block
 from west to east through two pipeline stations.
 
-The block is one flat level in ASAP7, timed at 850 MHz at the SS corner (0.63 V, 100 C),
-with about 50,000 placed cells and 20 SRAM macros. What is seen at the ports and
+The block is one flat level in ASAP7, timed at 850 MHz at the SS corner (0.63 V, 100 C).
+The requirement plans about 50,000 placed cells and 20 SRAM macros with four lanes. The
+block is built with three lanes and 17 macros (section 2.4). What is seen at the ports and
 registers is specified in the interface specification. The integration notes cover what
 a chip integrator must provide.
 
@@ -67,7 +68,7 @@ partition in memory. The read feeder issues read bursts of up to 8 beats with up
 outstanding, and reserves no buffer space for them. While the beat path is stalled, the
 read data channel is held and the memory keeps the beat. Every read beat passes the hash
 units, and the lane dealer sends each pair to the lane selected by its lane bits. A key
-always goes to the same lane, so the counts of the four lanes add without double counting.
+always goes to the same lane, so the counts of the lanes add without double counting.
 
 Each lane holds two tables, T0 and T1, of 256 buckets with two 64-bit slots each. A slot
 holds a 56-bit key and an 8-bit epoch. A slot is empty when its epoch differs from the
@@ -88,13 +89,15 @@ the row, adds one and writes the row back.
 1.4 Write-back
 --------------
 
-The write-back runs while no pass is running. It reads row ``r`` of the four count tables
-in one cycle, adds the four counts of each of the two groups, and writes zero to row ``r``
-one cycle later, so the next job starts from zero. The 256 sums form 32 beats, which are
-written as four 256-byte bursts to ``RESULT_BASE``. One row is read a cycle and a beat
-holds four rows, so the write-back takes about 140 cycles. Software may run a write-back
-after each pass, so that each 1 KB result belongs to one partition and a flagged
-partition can be discarded and run again, or once after all passes.
+The write-back runs while no pass is running. It reads row ``r`` of every lane's count
+table in one cycle, adds the lanes' counts of each of the two groups, and writes zero to
+row ``r`` one cycle later, so the next job starts from zero. The 256 sums form 32 beats,
+which are written as four 256-byte bursts to ``RESULT_BASE``. One row is read a cycle and
+a beat holds four rows, so W runs at one beat per four cycles and the write-back takes
+about 140 cycles. A row is read only when the assembly and W registers can hold it,
+because the row is zeroed right after its read and cannot be read again. Software may run
+a write-back after each pass, so that each 1 KB result belongs to one partition and a
+flagged partition can be discarded and run again, or once after all passes.
 
 1.5 Control
 -----------
@@ -109,7 +112,8 @@ reports busy and done in the status register and on the status outputs.
 =====================
 
 The RTL is one module per file. The following table lists the units in the order of the
-data flow, with the cell estimates that the floorplan is sized from.
+data flow, with the first cell estimates, which were made for four lanes. The synthesized
+totals are given in section 2.4.
 
 ================ ======================================================= ====== ==========
 Unit             Function                                                Macros Est. cells
@@ -121,9 +125,9 @@ part_xbar        4-to-8 crossbar and a 4-entry queue per bank                   
 part_bank x8     Partition buffer bank with write and read clock gates   8      1,000
 spill_engine     Spill queue, bank reads, AW and W, flush, pair counts          3,000
 axi_master       Channel slices, client arbitration, outstanding limits         2,500
-read_feeder      Read bursts over one partition                                 1,000
+read_feeder      Read bursts over one partition, R-channel skid buffer          1,000
 lane_dealer      Pairs to lanes by lane hash, 8-entry queue per lane            3,500
-cuckoo_lane x4   Lookup, insert, eviction walker, stash, count table     12     28,000
+cuckoo_lane x3   Lookup, insert, eviction walker, stash, count table     9      28,000
 writeback        Sums of the lanes' counts, 1 KB result, count clear            1,500
 reg_if           Register-port front end and clock crossing                     600
 csr              Registers, commands, epoch, status                             3,000
@@ -132,9 +136,8 @@ pass_station x2  513-bit pass-through stations                                  
 
 SRAMs, clock gates and synchronizers are used only through their wrappers
 (``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_bit``). The lane count is the
-parameter ``LANES`` of the top, 4 by default and 3 accepted. The 20 macros hold only with
-four lanes. With three lanes the lanes 0 to 2 are used as given, and a pair of hash lane 3
-goes to lane (bucket0 XOR bucket1) mod 3.
+parameter ``LANES`` of the top, 3 or 4, and 3 by default. The lane estimate of 28,000
+cells is for four lanes.
 
 2.1 Beat path
 -------------
@@ -149,7 +152,8 @@ The read feeder passes read beats through a two-entry skid buffer, whose second 
 catches the beat that arrives in the cycle the output stalls. Its ``rready`` is the empty
 second entry, so it comes from a register. While the beat path is ready the feeder takes
 one beat a cycle, and 8 outstanding bursts of 8 beats keep the channel full for a read
-latency of up to about 50 cycles.
+latency of up to about 50 cycles. The feeder reserves no buffer space for the bursts it
+requests, which keeps it to about 2,100 cells.
 
 2.2 Partition pipeline
 ----------------------
@@ -160,14 +164,17 @@ bank, and each bank takes one write a cycle from its queue.
 
 A page that becomes full may be read for spill only when all its entries have been
 written to the banks. Each bank queue drains one entry a cycle, so a fixed delay is
-enough. A bank queue writes a pair at most five cycles after the allocator has assigned
-its slot. A full page waits two cycles before the spill engine can select it, and with
-the two selection stages and the read register that follow, its first row is read at
-least six cycles after its last pair was assigned. A page is free again only after its
-eight rows have been read.
+enough. A pair assigned in cycle ``t`` is written to its bank at the latest by the edge
+that ends cycle ``t+5`` (one crossbar stage and at most three entries ahead of it in a
+four-entry queue). The full page then waits one settle cycle, and the choice, selection,
+job queue and read register stages follow, so its first row is read at the edge that ends
+cycle ``t+7`` or later. A page is therefore read at least two edges after its last pair is
+written. A page is free again only after its eight rows have been read.
 
-The spill engine selects among the partitions that have a full page waiting in round
-robin, and the pages of one partition in the order in which they filled.
+The spill engine selects in round robin among the partitions that have a full page
+waiting. The two pages of a partition fill and spill alternately, in the order 0, 1, 0, 1
+and so on. ``PART_COUNT`` counts a page when its burst is queued, and the partial page at
+the flush, so it is exact once the phase is done.
 
 2.3 Lane pipeline
 -----------------
@@ -179,9 +186,9 @@ Stage Work
 ===== ======================================================================================
 L0    Take a pair from the lane queue in a cycle with no table write and no walker read,
       and drive the addresses of both tables
-L1    Compare the key with the four slots read, the stash, the eviction queue, the
-      victim displaced in this cycle and the new key in L2. Register a hit, the first
-      empty slot (T0 first) or the victim
+L1    Compare the key with the four slots read (with the bypass of the L2 write), the
+      stash, the eviction queue and the victim displaced in this cycle. Register a hit,
+      the first empty slot (T0 first) or the victim
 L2    On a hit nothing is written. A new key is written to its slot and its count
       increment is issued. With all four slots full the key replaces the victim, and the
       walker reads the victim's other bucket in the same cycle
@@ -191,14 +198,17 @@ The macros have no write mask in this design, so every table write replaces a wh
 bucket. A read in L0 returns in L1, and the only write that can come between is the L2
 write of the L1 cycle itself, because a table is never read and written in one cycle. L1
 therefore takes that write's bucket in place of the read data when the table and row
-match. The walker's own read is bypassed the same way before it decides and writes.
+match. A new key in L2 is found by a lookup behind it through this bypass, so it needs no
+compare of its own. The walker's own read is bypassed the same way before it decides and
+writes.
 
-A slot holds the key in a stored form, which is the seeded sum of the key with its bits
-21:6 replaced by the two bucket indices (hash bits 21:6). The bucket masks restricted to
-sum bits 21:6 are invertible, so the stored form is unique to the key and a compare of
-stored forms is a compare of keys. The walker reads a victim's other bucket straight from
-its slot and needs no hash of its own. The lane forms the stored key of each incoming
-pair from the seed.
+A slot holds the key in a stored form of 56 bits. Bits 15:0 hold the two bucket indices
+(bucket1 above bucket0), bits 21:16 hold bits 5:0 of the seeded sum of the key, and bits
+55:22 hold bits 55:22 of that sum. The bucket masks restricted to sum bits 21:6 are
+invertible, so the stored form is unique to the key and a compare of stored forms is a
+compare of keys. The walker reads a victim's other bucket straight from its slot and needs
+no victim hash. The lane adds the seed to each incoming key and takes the bucket indices
+from the hash units.
 
 Each lane keeps one bucket-full bit per bucket of each table (512 flops), cleared at the
 start of a pass and set when a write fills the second slot of a bucket. The victim is
@@ -215,11 +225,35 @@ later. A read of the row that is being written in the same cycle is never issued
 because the macro does not define the result, and the add stage takes the written value
 instead. Increments of one row one or two cycles apart are bypassed the same way.
 
+2.4 Lane count
+--------------
+
+``LANES`` takes the value whose cell count is nearest the 50,000 placed cells that the
+requirement plans. Synthesis with clock-gate inference (section 4.3) gave the totals in
+the following table.
+
+===== ====== ===================== =========== ======
+Lanes Macros Smallest gated group  Clock gates Cells
+===== ====== ===================== =========== ======
+4     20     16 bits               979         71,473
+3     17     16 bits               863         60,989
+3     17     64 bits               164         66,823
+===== ====== ===================== =========== ======
+
+The runs read the RTL of the time and compare settings. The design comes to about
+60,000 to 67,000 cells with three lanes and about 70,000 with four, so it is built with
+three lanes and 17 macros. Its synthesis with groups of 64 bits gives 66,806 cells.
+
+Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
+(bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
+``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. Four lanes remain a parameter setting with
+20 macros, which the floorplan scripts also place.
+
 
 3. Memories
 ===========
 
-The 20 macros are the abstract SRAMs of the ASAP7 PDK. Their Liberty views are typical
+The 17 macros are the abstract SRAMs of the ASAP7 PDK. Their Liberty views are typical
 only, so timing through them carries a 10% derate, and every figure that depends on them
 is an estimate. The following table lists them.
 
@@ -227,11 +261,11 @@ is an estimate. The following table lists them.
 Use                              Macro                Count Size (um)      Ports
 ================================ ==================== ===== ============== ==============
 Partition buffer banks           fakeregfile_128x64   8     8.36 x 33.6    1R1W
-Cuckoo tables T0 and T1          fakeram_256x128      8     16.72 x 84.0   1RW
-Lane count tables                fakeregfile_128x64   4     8.36 x 33.6    1R1W
+Cuckoo tables T0 and T1          fakeram_256x128      6     16.72 x 84.0   1RW
+Lane count tables                fakeregfile_128x64   3     8.36 x 33.6    1R1W
 ================================ ==================== ===== ============== ==============
 
-The macro area is 14,607 um2. All pins are on one edge in M4, and the macros block M1 to
+The macro area is 11,517 um2. All pins are on one edge in M4, and the macros block M1 to
 M4. Clock-to-output is 218 ps typical, 240 ps with the derate, and setup and hold are
 50 ps each. The register files are written with full words (write mask all ones).
 
@@ -252,7 +286,7 @@ The block has two clocks and two modes, listed in the following table.
 ======== ============ ============== =================================================
 Clock    Mode func    Mode shift     Drives
 ======== ============ ============== =================================================
-clk      1.176 ns     10 ns          Every core flop, the 20 macros, the stations
+clk      1.176 ns     10 ns          Every core flop, the 17 macros, the stations
 clk_reg  10 ns        10 ns          The register-port front end and the status outputs
 ======== ============ ============== =================================================
 
@@ -263,32 +297,39 @@ In mode ``func`` the clocks are asynchronous. In mode ``shift`` both come from t
 --------------
 
 ``clk`` enters at the centre of the south edge. One tree reaches all core flops and the
-clock pins of the 20 macros, with an insertion delay of at most 350 ps and a skew of at
-most 80 ps over all of them at SS with OCV.
+clock pins of the 17 macros, with an insertion delay of at most 350 ps and a skew of at
+most 80 ps over all of them at SS with OCV. ``clk_reg`` has a small tree of its own for
+the register-port front end.
 
-The macro clock pins are scheduled up to 20 ps ahead of the mean flop arrival at SS,
-which gives the read-to-decision path some room, and every flop stays within 30 ps of
-the mean. With 5% OCV on about 300 ps of insertion and the common trunk removed, the
-window stays under 80 ps. At FF the lead shrinks to about 10 ps, so most of the about
-2,840 macro input pins still need one or two hold buffers against the 50 ps macro hold.
-About 6% of the standard-cell area is reserved for them, inside the 10% budget for hold
-buffers.
+The first budget allowed the macro clock pins to lead the mean flop arrival by up to
+20 ps at SS, with every flop within 30 ps of the mean. In the built tree each macro clock
+pin has a buffer of its own, which is sized after the tree toward a lead of 10 ps and
+kept out of later repair. The lead is bounded by the delay of the fastest buffer, so every macro
+clock pin lies within about 10 ps of the mean flop arrival. The bank macros come out a
+few ps early, and the lane tables and count tables at about the mean or a few ps late.
+The clock report gives the arrival of every group. At FF the macros gain little, so most
+of the about 2,410 macro input pins need one or two hold buffers against the 50 ps macro
+hold. About 6% of the standard-cell area is reserved for them, inside the 10% budget for
+hold buffers.
 
 4.3 Clock gating
 ----------------
 
 Every lane and every bank has its own clock gate, and each station gates its data
-flops. The following table lists the gates. Every gate is the PDK's integrated clock gate
-with its test enable on ``scan_en``.
+flops. Synthesis also turns the load enable of every register group of 64 bits or more
+into a clock gate (``ICGx2``), because an ASAP7 flop has no enable and each enabled flop
+would otherwise cost a multiplexer. The following table lists the gates. Every gate is
+the PDK's integrated clock gate with its test enable on ``scan_en``.
 
 ================== ===== ======================================= ========================================
 Gate               Count Clocks                                  Enable
 ================== ===== ======================================= ========================================
-Lane               4     Lane flops, T0, T1, count table         Reset, clear, pass start, input valid,
+Lane               3     Lane flops, T0, T1, count table         Reset, clear, pass start, input valid,
                                                                  lane busy, write-back
 Bank write         8     Write port of the bank                  Reset, a bank write in the cycle
 Bank read          8     Read port of the bank                   Reset, a spill read in the cycle
 Station            2     512 data flops of the station           Incoming valid
+Register enable    164   Register groups of 64 bits or more      The load condition of the group
 ================== ===== ======================================= ========================================
 
 The synchronized core reset is part of every lane and bank gate enable, so a reset always
@@ -320,16 +361,19 @@ while the logic behind it is in reset.
 A core reset (``rst_n``) alone returns every core register to its reset value and abandons
 any phase. The stream and AXI valids and readys fall two clock cycles after ``rst_n``
 falls, when the synchronized reset becomes active, and stay low until it ends. The
-register port holds any request unacknowledged while the core is in reset. An access that
-was acknowledged before the reset is never executed again. After the reset the lanes
+register port holds any request unacknowledged while the core is in reset. The core keeps
+its acknowledge of an access whose request is still high through the reset, so an
+acknowledged write is never executed twice. Its effect is cleared by the reset like every
+register. After the reset the lanes
 clear both tables and the count table by themselves, which takes about 260 cycles and is
 shown as busy. The pass-through stations have no reset, so ``pt_out_valid`` follows
 ``pt_in_valid`` two cycles later through any reset.
 
 A register-port reset (``rst_reg_n``) alone clears only the front end and its handshake
-state, including ``reg_ack`` and the status output flops. The core keeps running its phase.
-An access in flight is completed or abandoned by the core without effect on the next
-access.
+state, including ``reg_ack`` and the status output flops. The core keeps running its phase
+but starts no register access while the ``rst_reg_n`` pin is low, which it watches through
+a synchronizer of its own on ``clk``. An access in flight is completed or abandoned by the
+core without effect on the next access.
 
 5.2 Minimum reset lengths
 -------------------------
@@ -360,21 +404,22 @@ One reset edge at the front end                            1
 Minimum length of ``rst_reg_n``                            4
 ========================================================== ==================
 
-The core follows the front end of the register port only through a synchronizer. When
-both resets are applied together, as at power-up, the front end can hold an unknown
-request until the register-port reset reaches it, up to three ``clk_reg`` cycles later.
-``rst_n`` must therefore not rise before ``rst_reg_n`` in that case, so the core never
-takes an unknown request for an access.
+At power-up the front end can hold an unknown request until its own synchronized reset
+reaches it, up to three ``clk_reg`` cycles (about 30 ns) after ``rst_reg_n`` falls, while
+a core reset of minimum length ends after about 12 ns. The core therefore starts no access
+while the ``rst_reg_n`` pin is low, and at power-up ``rst_reg_n`` must be low before
+``rst_n`` rises. Later resets of either domain need no order.
 
 
 6. Scan
 =======
 
-The block has full scan in 16 balanced chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with one ``scan_en``. The chains are balanced within one flop. The pass-through stations
-are in the chains. The ``clk_reg`` flops form the end of one chain behind a lockup latch,
-because they are clocked from a separate tree. No chain ends on the first stage of a
-synchronizer.
+The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
+one ``scan_en``. The 17,404 flops form chains of 1,087 or 1,088 flops, so the chains are
+balanced within one flop. The pass-through stations are in the chains. The ``clk_reg``
+flops form the end of chain 15 behind a lockup latch, because they are clocked from a
+separate tree, and ``scan_out[15]`` is timed on ``clk_reg``. No chain ends on the first
+stage of a synchronizer. ``scan_en`` is distributed through a buffer tree.
 
 In mode ``shift`` both clocks run at 10 ns (100 MHz) from the tester and ``scan_en`` opens
 every clock gate through its test enable. The ASAP7 scan flops have no asynchronous reset,
@@ -404,30 +449,50 @@ Width at 1.4:1                          240.1 um
 First outline                           240 x 172 um
 ======================================= ================
 
-The cell area assumes about 11,000 scan flops and 39,000 other cells. The final size
-follows from the first synthesis.
+The cell area assumes about 11,000 scan flops and 39,000 other cells. The built outline
+is derived the same way from the synthesized netlist with three lanes, whose 17,404 flops
+are larger than the estimate assumed. The taps are estimated from the row count, and the
+core height is a multiple of 2.16 um. The following table gives the derivation.
+
+======================================= ================
+Item                                    Value
+======================================= ================
+Standard cells after scan               11,495 um2
+Macros                                  11,517 um2
+Taps                                    233 um2
+Core area at 52%                        44,700 um2
+Core (width x height)                   250.99 x 179.28 um
+Die, with a 2.16 um margin              255.31 x 183.60 um
+======================================= ================
+
+Utilization is about 52% at the floorplan and 55.2% after the hold buffers and the tree
+of the routed layout.
 
 7.2 Bands
 ---------
 
 The floor is split into a south band and a north band, following the data flow.
 
-The south band (y from 0 to 84 um) holds the four lanes side by side. Each lane is T0
-mirrored (pins on its east edge), a channel of about 21 um with the lane logic, and T1
-unmirrored (pins on its west edge), so both tables face their logic. A lane is then
-16.72 + 21 + 16.72 = 54.4 um wide, and four lanes take 218 um of the 240 um. The tables
-sit flush with the south core edge.
+The south band (y from 0 to 84 um) holds the three lanes side by side. Each lane is T0
+mirrored (pins on its east edge), a channel with the lane logic, and T1 unmirrored (pins
+on its west edge), so both tables face their logic. The lanes share the core width less
+the two station columns, which gives a lane pitch of 80.33 um and a channel of 42.89 um
+between the keep-outs. The floorplan script refuses a channel narrower than 18 um, so
+four lanes (22.8 um) also fit. The tables sit flush with the south core edge.
 
-The north band (y from about 88 to 172 um) holds the partition path in the west, with the
+The north band (y from about 88 to 179 um) holds the partition path in the west, with the
 eight banks in a row along the north edge in facing pairs (a mirrored bank and an
-unmirrored bank share a channel). The AXI master, read feeder, dealer and write-back
-stand in the centre under the AXI pins. Each lane's count table stands at the north
-mouth of its lane channel, between the lane and the write-back.
+unmirrored bank share an 18 um channel, and the pairs stand 8.64 um apart). The AXI
+master, read feeder, dealer and write-back stand in the centre under the AXI pins. Each
+lane's count table stands at the north mouth of its lane channel, between the lane and
+the write-back.
 
 Station columns about 5 um wide run the full height at the west and east edges. Bit ``i``
 of the pass-through crosses the block on one M6 track at the height of its pins.
 
-Every macro has a halo that keeps standard cells off its edges.
+Every macro has a 2 um halo that keeps standard cells off its edges. Each macro is
+placed so that its M4 pin column lies midway between two M5 tracks, because a via
+dropped on a pin from a crossing track breaks the spacing to the macro's supply stripes.
 
 7.3 Pins
 --------
@@ -445,9 +510,10 @@ South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n,  123   M5, M7
 ====== ================================================ ===== =======
 
 ``pt_in`` and ``pt_out`` bit ``i`` are placed at matching heights, spread over the full height,
-and only in the gaps between the M8 strap bands. Each M8 strap sits above a via stack
-whose pads on M6 and M7 would block about 110 of the 513 straight tracks. Signals route
-on M1 to M7. M8 and M9 carry power only.
+and only in the gaps between the M8 straps, 0.5 um clear of each strap edge, because
+each M8 strap sits above via stacks whose pads block M6 under it. With the built straps
+1,007 free M6 tracks remain for the 513 pins. Signals route on M1 to M7. M8 and M9 carry
+power only.
 
 
 8. Power Grid
@@ -467,9 +533,13 @@ Layer  Direction   Width     Pitch     Connects
 M1     Horizontal  0.018 um  Row       Cell rails
 M2     Horizontal  0.018 um  Row       Cell rails, doubled over M1
 M5     Vertical    0.12 um   2.16 um   Rails, macro M4 pins
-M8     Horizontal  1.6 um    10.8 um   M5 straps
+M8     Horizontal  0.544 um  10.8 um   M5 straps
 M9     Vertical    1.6 um    21.6 um   M8 straps, supply pins
 ====== =========== ========= ========= ====================================
+
+The via stacks from M5 to M8 take the height of the M8 strap on M6, a horizontal layer
+whose shapes may be at most 640 nm tall. The M8 straps are therefore 0.544 um wide. The
+first routed layout had 1.6 um straps, and its 891 M6 pads broke that rule.
 
 8.2 IR-drop budget
 ------------------
@@ -481,37 +551,39 @@ nominal 0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro 
 ===================================== ========== ============
 Load                                  Power      Current
 ===================================== ========== ============
-8 x fakeram_256x128 at 4.0 mW         32.0 mW    45.7 mA
-12 x fakeregfile_128x64 at 2.5 mW     30.0 mW    42.9 mA
+6 x fakeram_256x128 at 4.0 mW         24.0 mW    34.3 mA
+11 x fakeregfile_128x64 at 2.5 mW     27.5 mW    39.3 mA
 Standard cells (est.)                 15 mW      21 mA
-Total                                 77 mW      110 mA
+Total                                 66.5 mW    95 mA
 ===================================== ========== ============
 
-The standard-cell figure is dominated by the clock of the 11,000 flops and the
-pass-through, and is replaced by the power analysis of the sustained workload.
+The standard-cell figure is dominated by the clock of the flops and the pass-through.
+The power analysis of the sustained workload on the first routed layout gave 17.7 mW for
+the standard cells (section 12).
 
 The drop of each level is estimated below with the current spread evenly over the block,
 sheet resistances of about 0.46 ohm/sq on M5 and 0.4 ohm/sq on M8 and M9, and the M9
 straps fed from above at points 50 um apart. A strap segment of length L fed from both
 ends, carrying a current I drawn evenly along it, drops I R L / 8, where R is its
-resistance per um.
+resistance per um. The current is spread over the 44,998 um2 of the core.
 
 ===================================== ================================================ ==========
 Level                                 Segment                                          Drop
 ===================================== ================================================ ==========
-M1 and M2 rails                       0.22 uA/um over 2.16 um at 28 ohm/um             < 0.01 mV
+M1 and M2 rails                       0.43 uA/um over 2.16 um at 28 ohm/um             < 0.01 mV
 M5 straps over a lane table           95 uA over 10.8 um at 3.9 ohm/um                 0.5 mV
-M8 straps                             0.62 mA over 21.6 um at 0.25 ohm/um              0.4 mV
-M9 straps                             2.9 mA over 50 um at 0.25 ohm/um                 4.5 mV
-Vias and margin                                                                        15.6 mV
+M8 straps                             0.49 mA over 21.6 um at 0.74 ohm/um              1.0 mV
+M9 straps                             2.3 mA over 50 um at 0.25 ohm/um                 3.6 mV
+Vias and margin                                                                        15.9 mV
 Total per rail                                                                         21 mV
 ===================================== ================================================ ==========
 
-A cell row draws about 0.22 uA per um (15 mW over about 26,000 um2 of cells, rows
+A cell row draws about 0.43 uA per um (15 mW over about 13,100 um2 of cells, rows
 0.27 um tall). A lane table draws 5.7 mA through about eight M5 straps per net, each fed
 by an M8 strap every 10.8 um. The estimate leaves most of the budget to the via stacks
-and to the uneven load (the eight lane tables alone draw 42% of the current, all of it in
-the south half of the block). The analysis with the real supply points replaces it.
+and to the uneven load (the six lane tables alone draw 36% of the current, all of it in
+the south half of the block). The static analysis of the first routed layout, with its
+1.6 um M8 straps, gave a drop of 0.54% of the supply (3.8 mV).
 
 
 9. Timing Budgets
@@ -536,13 +608,15 @@ OCV on the launch and capture clocks          -30 ps
 Macro clock-to-output, derated                -240 ps
 Wire from the macro pins to the logic         -30 ps
 Setup of the decision flops                   -30 ps
-Early macro clock                             +20 ps
-Left for the logic                            831 ps
+Early macro clock (lane tables, as built)     0 ps
+Left for the logic                            811 ps
 ============================================= ==========
 
 The logic is the four 56-bit slot compares with their epoch checks, the bypass
-multiplexers, the stash and in-flight compares, the decision and the victim multiplexer,
-about 25 levels of simple gates. Everything else in the lane is registered.
+multiplexers, the stash, eviction-queue and victim compares, the decision and the victim
+multiplexer, about 25 levels of simple gates. Everything else in the lane is registered.
+The first budget counted on a 20 ps lead of the macro clock, which the built tree does
+not give the lane tables (section 4.2), and the budget holds without it.
 
 9.2 Pass-through
 ----------------
@@ -662,16 +736,18 @@ four-cycle steps would give about 0.2.
 The cycle model of one lane (``model/lane_cycle.py``, run with its defaults of 200 fills,
 20,000 repeat pairs and seed 1) has the table arbitration, walker priority, two-cycle
 steps, bypasses, guided victims, step limit and stash of the planned lane. It checks the
-exact distinct counts of every run and gives the figures in the following table.
+exact distinct counts of every run. The following table gives its figures beside those
+that the testbench measures on the RTL with three lanes.
 
-=================================== ============ ==========
-Figure                              Cycle model  Target
-=================================== ============ ==========
-lane_repeat_pairs_per_cycle         1.00         >= 1.0
-lane_mixed_pairs_per_cycle          0.50         >= 0.4
-=================================== ============ ==========
+=================================== ============ ========== ==========
+Figure                              Cycle model  Testbench  Target
+=================================== ============ ========== ==========
+lane_repeat_pairs_per_cycle         1.00         1.00       >= 1.0
+lane_mixed_pairs_per_cycle          0.50         0.53       >= 0.4
+=================================== ============ ========== ==========
 
-The mixed run made 0.78 eviction steps per insert and sent no key to the stash.
+The mixed run of the model made 0.78 eviction steps per insert and sent no key to the
+stash.
 
 
 11. Verification
@@ -686,25 +762,75 @@ insertion only estimates when the stash fills, because the hardware overlaps its
 eviction steps.
 
 The self-checking top-level testbench is written from this specification and the
-interface specification, and uses only the ports. Its runs cover the workload, the
-channel back-pressure and error responses, the stash and epoch cases, the registers in
-every phase, each reset alone and at its minimum length, the pass-through, and a directed
-case for each finding of the design review that a bench case covers. The sustained
-workload run prints the throughput figures of section 10 and gives the activity for the
-power analysis.
+interface specification, and uses only the ports. It detects the lane count of the design
+and checks the lane pair counts of the cases for three lanes. The following table lists
+its runs.
 
-The project's own checks measure what the sign-off command does not, namely utilization,
-insertion delay and skew by clock group, hold-buffer area, the SLVT share (at most 28% of
-cells), the scan chains by a shift simulation, and a four-state simulation in which no
-control output is unknown after reset.
+============ ==============================================================================
+Run          Content
+============ ==============================================================================
+workload     Sustained partition phase, passes and write-back, the three throughput figures
+axi_stalls   Random AW, W, AR and R back-pressure and response latency (two seeds)
+errors       Response errors, region overflow, mixed ``tkeep``, commands while busy
+stash        Stash overflow, write-back after the overflowing pass, reset with stash entries
+epoch_wrap   260 passes across the epoch wrap, with the key (group 0, value 0)
+registers    Register map and access in every phase
+reset_core   Core reset alone in each phase and in the table clear
+reset_reg    Register-port reset alone, an access on the edge that ends it
+reset_min    Both resets at minimum length, alone and together, from a random start state
+review       Directed cases of the design review
+============ ==============================================================================
+
+Every run checks the pass-through beat by beat. The project's own checks measure what
+the sign-off command does not. They are run by make, as the following table gives.
+
+=============== =========================================================================
+Target          Check
+=============== =========================================================================
+figures         Utilization, hold-buffer area (under 10%), SLVT share (at most 28% of
+                cells), insertion delay and skew by clock group
+clock-report    The clock report by group, with hold across macros and stations
+scan-shift      A shift simulation of the layout netlist through all 16 chains
+xcheck          A four-state simulation in which no control output is unknown after reset
+=============== =========================================================================
 
 
-12. Risks
+12. First Routed Layout
+=======================
+
+The first full sign-off run on a routed layout gave the figures in the following table.
+Figures that rest on the macros' typical-only timing views are estimates. The figures of
+the final layout are given in the README.
+
+=================================== ========================== =====================
+Item                                Result                     Target
+=================================== ========================== =====================
+Synthesized cells                   66,806                     about 50,000 (estimate)
+Placed cells                        87,047
+Core                                250.99 x 179.28 um (1.4:1) 1.4:1
+Die                                 255.31 x 183.60 um
+Utilization                         55.2%                      52% at the start
+Setup slack, SS, mode func          +92 ps                     >= 0
+Hold slack, FF, mode func           +9.8 ps                    >= 0
+Clock latency, SS                   304 ps                     <= 350 ps
+Clock skew, SS                      35 ps                      <= 80 ps
+Power on the workload               78.1 mW
+Static IR drop                      0.54%                      <= 3%
+=================================== ========================== =====================
+
+The macros take 60.4 mW of the power, their full-load figures of section 8.2 (51.5 mW)
+and the pin power of their timing views. The
+same run failed shift-mode hold from ``scan_in`` to the chain heads (-45 ps) and the M6
+width rule at the via pads of the M8 straps (891 markers). The flow has been changed for
+both since (section 8.1 for the straps).
+
+
+13. Risks
 =========
 
 The main risks of the design are listed below.
 
-- The 20 macro clock pins and the flops around them cannot be skewed far apart, because
+- The 17 macro clock pins and the flops around them cannot be skewed far apart, because
   the read-to-decision path needs the macros early and the port registers need the mean.
 - The 512-bit pass-through crosses the macro field along the long axis, and the stations
   must match the clock arrival of the neighbours.
