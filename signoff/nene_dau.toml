@@ -2,10 +2,13 @@
 include = "signoff/nene_dau.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/nene_dau.v"
-def   = "build/flow/final/nene_dau.def"
-gds   = "build/flow/final/nene_dau.gds"
+synth = "$flow/synth/nene_dau.v"
+def   = "$flow/final/nene_dau.def"
+gds   = "$flow/final/nene_dau.gds"
 
 # Modes
 [[mode]]
