@@ -102,6 +102,6 @@ names  = [
   "m_axi_rdata[184]", "m_axi_rdata[185]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]",
   "m_axi_rdata[190]", "m_axi_rdata[191]", "m_axi_rdata[248]", "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]",
   "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]",
-  "m_axi_bresp[0]", "m_axi_rresp[0]",
+  "reg_addr[0]", "reg_addr[1]",
 ]
-reason = "bits 63:56 of every pair are reserved and ignored on input, and bit 1 of a response alone tells OKAY and EXOKAY from SLVERR and DECERR"
+reason = "bits 63:56 of every pair are reserved and ignored on input, and registers are word aligned, so the two lowest address bits are ignored"
