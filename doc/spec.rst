@@ -220,6 +220,11 @@ its four slots full while the walker is busy waits in a two-entry eviction queue
 walker has priority for the table cycles that it needs, and lookups use the others. After
 32 steps the last victim goes to the 8-entry stash.
 
+A new key whose four slots are full and whose only qualifying candidate is a T0 slot is
+therefore placed with one eviction step, and holds the lane at most two cycles longer than
+a new key with a free slot. A T1 candidate cannot qualify, because a key enters T1 only
+while its T0 bucket is full and a bucket does not empty within a pass.
+
 The count table takes an increment as a read of the row, an add, and a write two cycles
 later. A read of the row that is being written in the same cycle is never issued,
 because the macro does not define the result, and the add stage takes the written value

@@ -1912,6 +1912,148 @@ module nene_dau_tb;
     end
   endfunction
 
+  // Lane 0 keys for one guided victim choice. The new key's T0 and T1
+  // buckets are full, the T0 candidate in free_slot has room in its other
+  // bucket and the other T0 candidate has none. The T1 candidates never
+  // qualify, because a key reaches T1 only while its T0 bucket is full, and
+  // no bucket empties within a pass.
+  function automatic void victim_choice_keys(input logic [7:0] rows [4], input bit free_slot,
+                                             output logic [55:0] setup [$], output logic [55:0] new_key);
+    logic [55:0] full_side [$];
+    logic [55:0] free_side [$];
+    logic [55:0] new_side [$];
+    logic [7:0]  table0_row [$];
+    logic [7:0]  new_row [$];
+    logic [7:0]  full_row [$];
+    logic [7:0]  free_row [$];
+
+    table0_row = '{rows[0]};
+    new_row    = '{rows[1]};
+    full_row   = '{rows[2]};
+    free_row   = '{rows[3]};
+    crafted_keys(3, 0, table0_row, full_row, full_side);
+    crafted_keys(1, 0, table0_row, free_row, free_side);
+    crafted_keys(3, 0, table0_row, new_row, new_side);
+
+    // T0 slots, then one key each for the two T1 buckets, twice
+    setup.delete();
+    setup.push_back(free_slot ? full_side[0] : free_side[0]);
+    setup.push_back(free_slot ? free_side[0] : full_side[0]);
+    setup.push_back(full_side[1]);
+    setup.push_back(new_side[0]);
+    setup.push_back(full_side[2]);
+    setup.push_back(new_side[1]);
+    new_key = new_side[2];
+  endfunction
+
+  // A new key with a free slot gives the lane's cycles for a lookup and its
+  // pipeline. Each guided key may hold lane 0 for one eviction step more, and
+  // at least one cycle more, because its victim has to be written back.
+  localparam int EVICTION_STEP_CYCLES = 2;
+
+  task automatic run_victim_choice();
+    logic [7:0]  rows [10];
+    bit          used [logic [7:0]];
+    logic [7:0]  variant_rows [4];
+    logic [55:0] setup [$];
+    logic [55:0] new_keys [3];
+    logic [55:0] filler [$];
+    logic [55:0] sequence_keys [$];
+    logic [7:0]  filler_rows [$];
+    logic [7:0]  reference_row0 [$];
+    logic [7:0]  reference_row1 [$];
+    logic [39:0] base;
+    int          count;
+    logic [31:0] pairs_seen [8];
+    logic [31:0] busy_seen [8];
+    int          held [3];
+
+    // Distinct rows over both tables, so no bucket is shared by accident
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 10; index++) begin
+      logic [7:0] row;
+      do begin
+        row = 8'($urandom);
+      end while (used.exists(row));
+      used[row]   = 1'b1;
+      rows[index] = row;
+    end
+    reference_row0 = '{rows[8]};
+    reference_row1 = '{rows[9]};
+    crafted_keys(1, 0, reference_row0, reference_row1, setup);
+    new_keys[0] = setup[0];
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 32; index++) begin
+      filler_rows.push_back(8'($urandom));
+    end
+    crafted_keys(13, 1, filler_rows, filler_rows, filler);
+
+    // Two setup beats for a free candidate in T0 slot 1, two for slot 0. The
+    // T1 bucket behind the full candidate is filled by the first of two
+    // inserts issued back to back, so its full bit is set in a cycle with a
+    // table write right behind it, which a late update of the bit would lose.
+    sequence_keys.delete();
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 2; variant++) begin
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 4; index++) begin
+        variant_rows[index] = rows[4 * variant + index];
+      end
+      victim_choice_keys(variant_rows, variant == 0, setup, new_keys[variant + 1]);
+      /*verilator unroll_disable*/
+      foreach (setup[index]) begin
+        sequence_keys.push_back(setup[index]);
+      end
+      sequence_keys.push_back(filler.pop_front());
+      sequence_keys.push_back(filler.pop_front());
+    end
+
+    // Then one lane 0 key per beat, the reference first
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 3; key++) begin
+      sequence_keys.push_back(new_keys[key]);
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 3; index++) begin
+        sequence_keys.push_back(filler.pop_front());
+      end
+    end
+    base  = 40'h58_0000_0000;
+    count = store_pairs(base, sequence_keys);
+
+    // Lane 0 counters with the reads held after every beat
+    pause_reads_at(1);
+    start_pass(base, count, 8);
+    /*verilator unroll_disable*/
+    for (int beats = 1; beats < 7; beats++) begin
+      pause_reads_at(beats);
+      read_lane_at_pause(beats, pairs_seen[beats], busy_seen[beats]);
+    end
+    pause_reads_at(-1);
+    wait_done("victim choice");
+    reg_read(REG_LANE_PAIRS, pairs_seen[7]);
+    reg_read(REG_LANE_BUSY, busy_seen[7]);
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 3; key++) begin
+      check(pairs_seen[key + 5] - pairs_seen[key + 4] == 1,
+            $sformatf("victim choice: lane 0 retired %0d pairs for key %0d", pairs_seen[key + 5] - pairs_seen[key + 4],
+                      key));
+      held[key] = int'(busy_seen[key + 5] - busy_seen[key + 4]);
+    end
+    $display("review: lane 0 held a key with a free slot %0d cycles, guided victims %0d and %0d", held[0],
+             held[1], held[2]);
+
+    // Bounds of the guided keys
+    check(held[0] > 0, "victim choice: the key with a free slot never held lane 0");
+    /*verilator unroll_disable*/
+    for (int key = 1; key < 3; key++) begin
+      check(held[key] > held[0] && held[key] <= held[0] + EVICTION_STEP_CYCLES,
+            $sformatf("victim choice: key with room behind T0 slot %0d held lane 0 %0d cycles, allowed %0d to %0d",
+                      2 - key, held[key], held[0] + 1, held[0] + EVICTION_STEP_CYCLES));
+    end
+    check_pass("victim choice", base, count, 8, 0);
+    writeback("victim choice");
+  endtask
+
   task automatic run_review();
     logic [39:0] base;
     int          count;
@@ -2056,6 +2198,9 @@ module nene_dau_tb;
     count = store_pairs(base, sequence_keys);
     aggregate_pass("full buckets", base, count, 7, 0);
     writeback("full buckets");
+
+    // Guided victim choice in lane 0
+    run_victim_choice();
   endtask
 
 
