@@ -2175,22 +2175,26 @@ module nene_dau_tb;
     writeback("eviction collisions");
 
     // New keys back to back into buckets that are all full, so victims
-    // queue behind a walker that runs to its step limit, then repeats of all
+    // queue behind a walker that runs to its step limit, then repeats of all.
+    // Three distinct buckets in each table hold 12 keys and the stash 8, so
+    // 16 keys spread over the nine bucket pairs leave room for walks that
+    // stash a key before every slot is taken; random buckets could coincide
+    // and overflow the stash.
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
-      bucket0 = '{8'($urandom), 8'($urandom), 8'($urandom)};
-      bucket1 = '{8'($urandom), 8'($urandom), 8'($urandom)};
-      crafted_keys(18, lane, bucket0, bucket1, keys);
+      bucket0 = '{8'(16 * lane + 1), 8'(16 * lane + 2), 8'(16 * lane + 3)};
+      bucket1 = '{8'(16 * lane + 5), 8'(16 * lane + 6), 8'(16 * lane + 7)};
       lanes_keys[lane].delete();
       /*verilator unroll_disable*/
-      for (int index = 0; index < 18; index++) begin
-        lanes_keys[lane].push_back(keys[index]);
+      for (int index = 0; index < 16; index++) begin
+        crafted_keys(1, lane, '{bucket0[index % 3]}, '{bucket1[(index / 3) % 3]}, keys);
+        lanes_keys[lane].push_back(keys[0]);
       end
       /*verilator unroll_disable*/
       for (int again = 0; again < 2; again++) begin
         /*verilator unroll_disable*/
-        for (int index = 17; index >= 0; index--) begin
-          lanes_keys[lane].push_back(keys[index]);
+        for (int index = 15; index >= 0; index--) begin
+          lanes_keys[lane].push_back(lanes_keys[lane][index]);
         end
       end
     end
