@@ -27,7 +27,7 @@ export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
 
 .PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
-        check equivalence early clock_report ci clean_flow FORCE
+        check equivalence early clock_report ci clean_flow signoff FORCE
 .DELETE_ON_ERROR:
 
 all: image check
@@ -156,8 +156,9 @@ early: $(BUILD)/place/$(DESIGN).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The sign-off checks that CI runs on the sources; mutants join this list.
-CI_CHECKS ?= lock,design,bench
+# The sign-off checks that CI runs on the sources; coverage runs from the RTL
+# freeze on.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) DESIGN=$(DESIGN) bash scripts/ci.sh
@@ -174,3 +175,20 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 	  INPUT_DB=$(abspath $(BUILD)/final/$(DESIGN).odb) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	  $(LAYOUT) -log $(BUILD)/reports/clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Own checks, hand-off views and sign-off
+# ----------------------------------------------------------------------------
+include scripts/checks.mk
+include flow/views.mk
+
+# The flow to GDS, then the sign-off command and the project's own checks.
+# Each runs even when an earlier one fails, and any failure fails the target.
+signoff: gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) figures || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
