@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+Each record below is a run that decided something. The table gives the stage that
+each run reached and its main figures. Slack is the worst at the corner named, from
+extracted parasitics after routing and from placement estimates before it. Area is
+standard-cell area without fill and taps.
+
+===  =======  =========  ========  ========  ========  ========  ====  ==========
+Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
+===  =======  =========  ========  ========  ========  ========  ====  ==========
+01   57f1dd4  synthesis  n/a       n/a       n/a       n/a       n/a   14,754 um2
+02   c223f8b  synthesis  n/a       n/a       n/a       n/a       n/a   n/a
+03   a174a3e  placement  -55.1 ps  -228 ps   +16.4 ps  n/a       n/a   n/a
+04   3990530  route      +85 ps    0         +3.3 ps   0         0     n/a
+05   61438ea  sign-off   +92.4 ps  0         -44.8 ps  0         891   13,083 um2
+06   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+===  =======  =========  ========  ========  ========  ========  ====  ==========
+
+Setup is the worst at SS and hold the worst at any corner and mode (run 03: SS with
+ideal clocks). The records are ``01_first_synthesis.rst`` to
+``06_clock_lead_and_shift_hold.rst`` in this folder, one for each run.
+
+The last row is the layout that the README's figures come from (sign-off run with
+``--record``; its figures are in ``runs/signoff.csv``). Its standard-cell area is
+12,960 um2 with 85,493 placed cells; run 03 had 91,502 cells at four lanes and run
+05 13,083 um2.
