@@ -16,13 +16,14 @@ Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
 04   3990530  route      +85 ps    0         +3.3 ps   0         0     n/a
 05   61438ea  sign-off   +92.4 ps  0         -44.8 ps  0         891   13,083 um2
 06   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+07   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 ===  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (run 03: SS with
 ideal clocks). The records are ``01_first_synthesis.rst`` to
-``06_clock_lead_and_shift_hold.rst`` in this folder, one for each run.
+``07_final_signoff.rst`` in this folder, one for each run. Run 07 is the
+recorded sign-off run of the final layout (SIGNOFF PASS).
 
-The last row is the layout that the README's figures come from (sign-off run with
-``--record``; its figures are in ``runs/signoff.csv``). Its standard-cell area is
-12,960 um2 with 85,493 placed cells; run 03 had 91,502 cells at four lanes and run
-05 13,083 um2.
+The README's figures come from run 07, whose main figures are in
+``runs/signoff.csv``. Its layout has 85,476 placed cells; run 03 had 91,502
+synthesized cells at four lanes.
