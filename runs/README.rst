@@ -17,12 +17,14 @@ Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
 05   61438ea  sign-off   +92.4 ps  0         -44.8 ps  0         891   13,083 um2
 06   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 07   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+08   ca4674b  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 ===  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (run 03: SS with
 ideal clocks). The records are ``01_first_synthesis.rst`` to
-``07_final_signoff.rst`` in this folder, one for each run. Run 07 is the
-recorded sign-off run of the final layout (SIGNOFF PASS).
+``08_clean_signoff.rst`` in this folder, one for each run. Run 07 is the
+recorded sign-off run of the final layout, and run 08 ``make signoff`` from a clean
+checkout; both gave SIGNOFF PASS.
 
 The README's figures come from run 07, whose main figures are in
 ``runs/signoff.csv``. Its layout has 85,476 placed cells; run 03 had 91,502
