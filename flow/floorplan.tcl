@@ -47,14 +47,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_area    [expr {$rows * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
 }
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
+# The die is the outline that the tile row pitch fixes: exactly
+# aspect_ratio to 1, on the 2.16 um height grid, which puts its width on the
+# site grid. The core keeps core_margin to the south and north edges and
+# aspect_ratio times that to the west and east, so that it is aspect_ratio
+# to 1 as well.
 set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width  [expr {round($die_height * $aspect_ratio / $site_width) * $site_width}]
+set margin_x   [expr {($die_width - $core_width) / 2.0}]
+if {abs($die_width / $die_height - $aspect_ratio) > 1e-6} {
+  error [format "outline: die %.3f x %.3f um is not %.1f:1" $die_width $die_height $aspect_ratio]
+}
+if {abs(round($margin_x / $site_width) * $site_width - $margin_x) > 1e-6} {
+  error [format "outline: west margin %.4f um is off the site grid" $margin_x]
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, taps %.1f um2" $cell_area $macro_area $tap_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $margin_x $core_margin [expr {$margin_x + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------

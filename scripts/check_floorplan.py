@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fractions
 import glob
 import os
 import re
@@ -235,6 +236,21 @@ def check(arguments):
     aspect = setting(settings, "aspect_ratio", float)
     if abs(core_width / core_height - aspect) > ASPECT_TOLERANCE:
         failures.append(f"core aspect {core_width / core_height:.3f}, target {aspect}")
+
+    # The die is the block's outline, the DIEAREA and the abstract's SIZE, which
+    # the tile row pitch fixes: its width is exactly aspect_ratio times its
+    # height, in whole database units, and both lie on the placement grid.
+    die_width_dbu, die_height_dbu = die[2] - die[0], die[3] - die[1]
+    ratio = fractions.Fraction(aspect).limit_denominator(100)
+    notes.append(f"die {die_width_dbu / units:.3f} x {die_height_dbu / units:.3f} um, "
+                 f"{die_width_dbu / die_height_dbu:.4f}:1")
+    if die_width_dbu * ratio.denominator != die_height_dbu * ratio.numerator:
+        failures.append(f"die {die_width_dbu / units:.3f} x {die_height_dbu / units:.3f} um is "
+                        f"{die_width_dbu / die_height_dbu:.4f}:1, not exactly {aspect}:1")
+    site_dbu = round(setting(settings, "site_width", float) * units)
+    row_dbu = round(setting(settings, "row_height", float) * units)
+    if die[0] != 0 or die[1] != 0 or die_width_dbu % site_dbu or die_height_dbu % row_dbu:
+        failures.append(f"die {die} is off the {site_dbu} x {row_dbu} placement grid")
 
     used = 0.0
     for name, component in components.items():
