@@ -98,3 +98,9 @@ min = 1.0
 [[goal]]
 figure = "bench_lane_mixed_pairs_per_cycle"
 min = 0.4
+
+# Outline, at RTL freeze: a 1.4:1 die at the 52% starting utilization,
+# rounded up to the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 47200
