@@ -438,9 +438,11 @@ chains are stitched in the flow after placement.
 7.1 Outline
 -----------
 
-The outline is a rectangle of 1.4:1 width to height, set by the tile row pitch of the
-accelerator. Its first size is derived from the cell estimate at a starting utilization
-of 52%, counting cells and macros over the core, as the following table shows.
+The outline is the die, the boundary that the DEF gives as its die area and the LEF
+abstract as its size, and the neighbours place against it. The tile row pitch of the
+accelerator fixes it as a rectangle of exactly 1.4:1 width to height. Its first size is
+derived from the cell estimate at a starting utilization of 52%, counting cells and
+macros over the core, as the following table shows.
 
 ======================================= ================
 Item                                    Value
@@ -457,21 +459,29 @@ First outline                           240 x 172 um
 The cell area assumes about 11,000 scan flops and 39,000 other cells. The built outline
 is derived the same way from the synthesized netlist with three lanes, whose 17,404 flops
 are larger than the estimate assumed. The taps are estimated from the row count, and the
-core height is a multiple of 2.16 um. The following table gives the derivation.
+core height is a multiple of 2.16 um. The die adds a margin of 2.16 um to the south and
+north of the core, and its width is exactly 1.4 times its height. A die height on the
+2.16 um grid puts that width on the 0.054 um placement grid. The core, itself 1.4:1,
+stands in the middle with margins of 3.024 um to the west and east. The following table
+gives the derivation.
 
-======================================= ================
+======================================= ==========================
 Item                                    Value
-======================================= ================
+======================================= ==========================
 Standard cells after scan               11,495 um2
 Macros                                  11,517 um2
 Taps                                    233 um2
 Core area at 52%                        44,700 um2
-Core (width x height)                   250.99 x 179.28 um
-Die, with a 2.16 um margin              255.31 x 183.60 um
-======================================= ================
+Core (width x height)                   250.992 x 179.280 um
+Die height, core and 2 x 2.16 um        183.600 um (680 rows)
+Die width, 1.4 x height                 257.040 um (4,760 sites)
+Die area                                47,193 um2
+West and east margins                   3.024 um
+======================================= ==========================
 
-Utilization is about 52% at the floorplan and 55.2% after the hold buffers and the tree
-of the routed layout.
+The floorplan check holds the die to exactly 1.4:1 in database units and on the
+placement grid. Utilization is about 52% at the floorplan and about 55% after the hold
+buffers and the tree of the routed layout.
 
 7.2 Bands
 ---------
