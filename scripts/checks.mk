@@ -69,7 +69,15 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 # ----------------------------------------------------------------------------
 # Clock report of the requirements, written into doc/
 # ----------------------------------------------------------------------------
+# Macro clock window, offsets of the macro clock pin on its flops in ps
+MACRO_CAPTURE_LATE_PS  ?= 60
+MACRO_CAPTURE_EARLY_PS ?= 160
+MACRO_LAUNCH_EARLY_PS  ?= 210
+MACRO_LAUNCH_LATE_PS   ?= 25
+
 clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 	python3 scripts/clock_report.py --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
 	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
+	  --capture-late-ps $(MACRO_CAPTURE_LATE_PS) --capture-early-ps $(MACRO_CAPTURE_EARLY_PS) \
+	  --launch-early-ps $(MACRO_LAUNCH_EARLY_PS) --launch-late-ps $(MACRO_LAUNCH_LATE_PS) \
 	  --database $(FIGURES_DB) --out doc/clock_report.rst

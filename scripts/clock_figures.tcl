@@ -118,7 +118,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set macro_read_pins {}
 set seen {}
 foreach pin [concat $register_clock_pins $macro_clock_pins] {
   set name [get_full_name $pin]
@@ -139,9 +138,6 @@ foreach pin [concat $register_clock_pins $macro_clock_pins] {
     set group register_port_flops
   }
   puts $out "sink $group $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $name"
-  if {[string match fake* $master] && [regexp {/r?clk$} $name]} {
-    lappend macro_read_pins $pin
-  }
   if {$group in {west_station east_station}} {
     dict lappend station_pins $group $pin
   }
@@ -163,12 +159,104 @@ proc worst {out kind from to args} {
   }
 }
 
-# each macro to its capture flops, and the flops into each macro
-foreach pin $macro_read_pins {
-  set macro [get_full_name [get_property $pin instance]]
-  worst $out macro_read $macro flops -from $pin
-  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
-  worst $out macro_write flops $macro -to $inputs
+# ----------------------------------------------------------------------------
+# Capture and launch flops of each macro clock pin
+# ----------------------------------------------------------------------------
+# Capture flops take the read data of a clock pin in the same cycle, and
+# launch flops drive the inputs that the pin samples. Both are traced through
+# the logic of the netlist, and the arcs of the macro's timing view tell
+# which pins belong to which clock. Arrivals are under the late derate.
+proc register_clock_pin {pin} {
+  if {[catch {get_property $pin instance} inst] || $inst eq ""} {
+    return ""
+  }
+  set master [get_property $inst ref_name]
+  if {[string match fake* $master] || [string match ICG* $master]} {
+    return ""
+  }
+  set clock_pins [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    return ""
+  }
+  return $clock_pins
+}
+
+proc endpoint_class {pin macro} {
+  if {[catch {get_property $pin instance} inst] || $inst eq ""} {
+    return port
+  }
+  set master [get_property $inst ref_name]
+  if {[get_full_name $inst] eq $macro} {
+    return tied
+  }
+  if {[string match fake* $master]} {
+    return macro
+  }
+  if {[string match ICG* $master]} {
+    return clock_gate
+  }
+  return other
+}
+
+proc trace_flops {out macro clock_pin side pins} {
+  set arrivals {}
+  set seen {}
+  set others {}
+  foreach pin $pins {
+    set register [register_clock_pin $pin]
+    if {$register eq ""} {
+      dict lappend others [endpoint_class $pin $macro] [get_full_name $pin]
+      continue
+    }
+    set name [get_full_name $register]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set clocks [get_property $register clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks name] ne "clk"} {
+      dict lappend others other_clock $name
+      continue
+    }
+    lappend arrivals [get_property $register arrival_max_rise]
+  }
+  dict for {class names} $others {
+    puts $out "window_other $macro $clock_pin $side $class [llength $names] [lindex $names 0]"
+  }
+  if {![llength $arrivals]} {
+    puts $out "window $macro $clock_pin $side 0"
+    return
+  }
+  puts $out [format "window %s %s %s %d %.3f %.3f %.3f" $macro $clock_pin $side [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+foreach pin $macro_clock_pins {
+  set macro      [get_full_name [get_property $pin instance]]
+  set clock_pin  [get_property $pin lib_pin_name]
+  set targets {}
+  foreach edge [get_timing_edges -from $pin] {
+    set target [get_property $edge to_pin]
+    dict set targets [get_full_name $target] $target
+  }
+  set outputs {}
+  set inputs  {}
+  foreach target [dict values $targets] {
+    if {[get_property $target direction] eq "output"} {
+      lappend outputs $target
+    } else {
+      lappend inputs $target
+    }
+  }
+  puts $out "macro_pin $macro $clock_pin [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [llength $outputs] [llength $inputs]"
+
+  if {[llength $outputs]} {
+    trace_flops $out $macro $clock_pin capture [get_fanout -from $outputs -flat -endpoints_only]
+    worst $out capture $macro/$clock_pin flops -from $pin
+  }
+  if {[llength $inputs]} {
+    trace_flops $out $macro $clock_pin launch [get_fanin -to $inputs -flat -startpoints_only]
+    worst $out launch flops $macro/$clock_pin -to $inputs
+  }
 }
 
 # stations and both neighbours

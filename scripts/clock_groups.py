@@ -27,7 +27,7 @@ class FigureError(Exception):
 
 def load(path):
     """Read one corner's figures as written by clock_figures.tcl."""
-    figures = {"sinks": [], "paths": [], "unclocked": []}
+    figures = {"sinks": [], "paths": [], "unclocked": [], "macro_pins": {}, "windows": {}, "untraced": []}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -46,6 +46,23 @@ def load(path):
             elif words[0] == "sink":
                 group, clock, late, early, pin = words[1:6]
                 figures["sinks"].append((group, clock, float(late), float(early), pin))
+            elif words[0] == "macro_pin":
+                macro, pin, late, early, outputs, inputs = words[1:7]
+                figures["macro_pins"][(macro, pin)] = {
+                    "late": float(late), "early": float(early),
+                    "outputs": int(outputs), "inputs": int(inputs)}
+            elif words[0] == "window":
+                macro, pin, side, count = words[1:5]
+                if int(count) == 0:
+                    figures["windows"][(macro, pin, side)] = {"count": 0}
+                else:
+                    mean, earliest, latest = (float(word) for word in words[5:8])
+                    figures["windows"][(macro, pin, side)] = {
+                        "count": int(count), "mean": mean, "earliest": earliest, "latest": latest}
+            elif words[0] == "window_other":
+                macro, pin, side, kind, count, example = words[1:7]
+                figures["untraced"].append({"macro": macro, "pin": pin, "side": side, "kind": kind,
+                                            "count": int(count), "example": example})
             elif words[0] == "unclocked":
                 figures["unclocked"].append(words[1])
             elif words[0] == "path":
@@ -99,13 +116,13 @@ def summarize(figures):
     # all of them share given back.
     core = [sink for sink in figures["sinks"] if sink[0] in GROUPS]
     _, trunk_late, trunk_early = figures["trunk"]
-    window = max(sink[2] for sink in core) - min(sink[3] for sink in core)
+    spread = max(sink[2] for sink in core) - min(sink[3] for sink in core)
     flops = [sink[2] for sink in core if sink[0] not in MACRO_GROUPS]
     totals = {"sinks": len(core),
               "insertion": max(sink[2] for sink in core),
-              "window": window,
+              "spread": spread,
               "trunk_credit": trunk_late - trunk_early,
-              "skew": window - (trunk_late - trunk_early),
+              "skew": spread - (trunk_late - trunk_early),
               "flop_mean": sum(flops) / len(flops)}
     return groups, totals
 
@@ -129,7 +146,7 @@ def main():
             print(f"  {name:38s} {row['sinks']:6d} {row['early_min']:10.1f} {row['late_mean']:10.1f} {row['late_max']:10.1f}")
         print(f"  insertion {totals['insertion']:.1f} ps (limit {arguments.insertion_ps:g}), "
               f"skew {totals['skew']:.1f} ps (limit {arguments.skew_ps:g}) over {totals['sinks']} core sinks, "
-              f"from a window of {totals['window']:.1f} ps less {totals['trunk_credit']:.1f} ps on the common trunk")
+              f"from a spread of {totals['spread']:.1f} ps less {totals['trunk_credit']:.1f} ps on the common trunk")
         if totals["insertion"] > arguments.insertion_ps:
             failures.append(f"{figures['corner']} insertion {totals['insertion']:.1f} ps over {arguments.insertion_ps:g}")
         if totals["skew"] > arguments.skew_ps:
