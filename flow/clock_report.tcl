@@ -138,11 +138,13 @@ puts $report [format "skew, common trunk taken back       %7.1f ps (%s to %s)" \
 puts $report [format "mean flop arrival                  %7.1f ps" $mean]
 puts $report [format "flops from the mean                %+7.1f to %+.1f ps" \
   [expr {[tcl::mathfunc::min {*}$flop_late] - $mean}] [expr {[tcl::mathfunc::max {*}$flop_late] - $mean}]]
+# Positive when the macro clock is late. The window on each macro's own
+# capture and launch flops is checked by the clock report.
 foreach group {"lane tables" "lane count tables" "bank macros"} {
   if {![dict exists $arrivals $group]} continue
   set group_late [column [dict get $arrivals $group] 0]
-  puts $report [format "%-18s lead on the mean %+7.1f to %+.1f ps" $group \
-    [expr {$mean - [tcl::mathfunc::max {*}$group_late]}] [expr {$mean - [tcl::mathfunc::min {*}$group_late]}]]
+  puts $report [format "%-18s offset on the mean %+7.1f to %+.1f ps" $group \
+    [expr {[tcl::mathfunc::min {*}$group_late] - $mean}] [expr {[tcl::mathfunc::max {*}$group_late] - $mean}]]
 }
 
 # ----------------------------------------------------------------------------
