@@ -306,16 +306,102 @@ clock pins of the 17 macros, with an insertion delay of at most 350 ps and a ske
 most 80 ps over all of them at SS with OCV. ``clk_reg`` has a small tree of its own for
 the register-port front end.
 
-The first budget allowed the macro clock pins to lead the mean flop arrival by up to
-20 ps at SS, with every flop within 30 ps of the mean. In the built tree each macro clock
-pin has a buffer of its own, which is sized after the tree toward a lead of 10 ps and
-kept out of later repair. The lead is bounded by the delay of the fastest buffer, so every macro
-clock pin lies within about 10 ps of the mean flop arrival. The bank macros come out a
-few ps early, and the lane tables and count tables at about the mean or a few ps late.
-The clock report gives the arrival of every group. At FF the macros gain little, so most
-of the about 2,410 macro input pins need one or two hold buffers against the 50 ps macro
-hold. About 6% of the standard-cell area is reserved for them, inside the 10% budget for
-hold buffers.
+Each macro clock pin must also arrive within a window around the flops that it
+exchanges data with in one cycle. Its capture flops are the flops that its read data
+reaches in the same cycle, and its launch flops are those that drive the address, data
+and enable inputs that it samples. The read clock of a register file has both, and its
+write clock has launch flops only. The offset of a macro clock pin on a flop is the
+clock arrival at the macro pin less the arrival at the flop, both under the late derate,
+so a late macro clock has a positive offset. The following table gives the window.
+
+========================== ====== ===================== ===============
+Bound                      Corner Offset on             Limit
+========================== ====== ===================== ===============
+Read to decision, setup    SS     Earliest capture flop At most +60 ps
+Read data, hold            FF     Latest capture flop   At least -160 ps
+Macro inputs, setup        SS     Latest launch flop    At least -210 ps
+Macro inputs, hold         FF     Earliest launch flop  At most +25 ps
+========================== ====== ===================== ===============
+
+The macro timing views are typical only, so the macro clock-to-output of 218 ps carries
+the 10% derate (240 ps late, 196 ps early) and the bounds that rest on it are estimates.
+The macro setup and hold of 50 ps are checks, which the derate leaves as they are. The
+cell figures are those of the SDFHx1 scan flop and the HB4xp67 hold buffer in the LVT
+Liberty of each corner at 20 ps slew and 1.5 fF, under the 5% derate of the constraints.
+Every OCV row counts 5% of the whole latency on each of the two clock paths, with no
+credit for the common part of the tree.
+
+The read-to-decision path of section 9.1 leaves 811 ps after its fixed items. Its logic
+needs about 750 ps, and the rest bounds a late macro clock, as the following table
+shows.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Left after the fixed items of the path (section 9.1)          811 ps
+Logic, about 25 levels at about 30 ps (section 9.1)           -750 ps
+Latest macro clock on its earliest capture flop               61 ps
+============================================================= ==========
+
+Read data must not reach a capture flop within its hold time. No wire or logic delay is
+counted between the macro and the flop, as the following table shows.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Macro clock-to-output, early derate (218 ps x 0.90)           196 ps
+Wire and logic to the capture flop                            0 ps
+Hold of the capture flop at FF                                -6 ps
+Hold uncertainty                                              -8 ps
+OCV, 5% of about 190 ps on each clock path                    -19 ps
+Earliest macro clock on its latest capture flop               -163 ps
+============================================================= ==========
+
+The logic into the macro inputs is budgeted no longer than the read-to-decision logic
+and its wire. The following table gives the setup bound.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Clock period                                                  1,176 ps
+Setup uncertainty                                             -35 ps
+OCV, 5% of about 300 ps on each clock path                    -30 ps
+Launch flop clock-to-output at SS, late derate (64 x 1.05)    -67 ps
+Input logic and wire (750 ps and 30 ps, section 9.1)          -780 ps
+Macro setup                                                   -50 ps
+Earliest macro clock on its latest launch flop                -214 ps
+============================================================= ==========
+
+The macro inputs need 50 ps of hold at every corner. Repair lengthens the short paths
+into them with hold buffers, so the hold bound follows from the hold fix that is
+budgeted for the shortest path, two of the largest hold buffers (HB4xp67) and no logic.
+The following table gives the bound.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Launch flop clock-to-output at FF, early derate (33 x 0.95)   31 ps
+Two HB4xp67 at FF, early derate (2 x 38 x 0.95)               72 ps
+Macro hold                                                    -50 ps
+Hold uncertainty                                              -8 ps
+OCV, 5% of about 190 ps on each clock path                    -19 ps
+Latest macro clock on its earliest launch flop                26 ps
+============================================================= ==========
+
+The limits of the window are these bounds rounded toward zero. Of the 2,412 macro input
+pins, 768 are tied (the write masks of the register files and the reserved bits 63:56 of
+the bank data), and 1,644 are driven. Two HB4xp67 on each driven input would take
+336 um2, 2.9% of the standard-cell area after scan (section 7.1), inside the 6% of that
+area that is reserved for macro input hold buffers. The whole hold-buffer budget is 10%.
+
+The first budget scheduled the macro clock pins 0 to 20 ps ahead of the mean flop
+arrival at SS. Neither the read-to-decision path nor the macro input hold needs that
+lead, and the window replaces it. In the built tree each macro clock pin has a buffer
+of its own, which is sized after the tree toward a lead of 10 ps on the mean flop
+arrival and kept out of later repair. The clock report gives the offsets of every macro
+clock pin at SS and FF, and ``make clock-report`` fails when one lies outside the window
+or cannot be measured.
+
 
 4.3 Clock gating
 ----------------
@@ -613,15 +699,17 @@ OCV on the launch and capture clocks          -30 ps
 Macro clock-to-output, derated                -240 ps
 Wire from the macro pins to the logic         -30 ps
 Setup of the decision flops                   -30 ps
-Early macro clock (lane tables, as built)     0 ps
-Left for the logic                            811 ps
+Late macro clock, at most (section 4.2)       -60 ps
+Left for the logic                            751 ps
 ============================================= ==========
 
 The logic is the four 56-bit slot compares with their epoch checks, the bypass
 multiplexers, the stash, eviction-queue and victim compares, the decision and the victim
-multiplexer, about 25 levels of simple gates. Everything else in the lane is registered.
-The first budget counted on a 20 ps lead of the macro clock, which the built tree does
-not give the lane tables (section 4.2), and the budget holds without it.
+multiplexer, about 25 levels of simple gates. A level takes about 30 ps at SS (27 ps for
+an AND2x2, 41 ps for an AO32x1 and 21 ps for a NAND2x1 at 20 ps input slew and 1.5 fF),
+so the logic needs about 750 ps. Everything else in the lane is registered. The path
+needs no lead of the macro clock. The first budget counted on a lead of 20 ps, and the
+time that the logic leaves is now the late bound of the macro clock window instead.
 
 9.2 Pass-through
 ----------------
