@@ -73,3 +73,45 @@ clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 	python3 scripts/clock_report.py --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
 	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
 	  --database $(FIGURES_DB) --out doc/clock_report.rst
+
+# ----------------------------------------------------------------------------
+# Size of every unit, from the synthesized netlist and the placed layout
+# ----------------------------------------------------------------------------
+UNIT_SIZE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+UNIT_SIZE_DEF     ?= $(BUILD)/final/$(DESIGN).def
+UNIT_SIZE_DIR     := $(CHECKS_DIR)/unit_size
+UNIT_SIZE          = python3 scripts/unit_size.py --platform $(PLATFORM_DIR)
+
+.PHONY: unit-size unit-size-cases
+
+unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) scripts/unit_size.py
+	mkdir -p $(UNIT_SIZE_DIR)
+	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --def $(UNIT_SIZE_DEF) > $(UNIT_SIZE_DIR)/units.rst
+	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by module > $(UNIT_SIZE_DIR)/modules.rst
+	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by instance > $(UNIT_SIZE_DIR)/instances.rst
+	cat $(UNIT_SIZE_DIR)/units.rst
+
+# The good case passes, and each bad case must fail with its own message,
+# so that a crash does not count as a refusal.
+UNIT_SIZE_CASES := unknown_instance.v:'lies in no known unit' \
+                   unparsed_line.v:'cannot parse' \
+                   unknown_cell.def:'comes from no known step'
+
+unit-size-cases: scripts/unit_size.py
+	mkdir -p $(UNIT_SIZE_DIR)/cases
+	$(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def tests/cases/unit_size_good.def \
+	  > $(UNIT_SIZE_DIR)/cases/good.rst
+	status=0; \
+	for entry in $(UNIT_SIZE_CASES); do \
+	  file=$${entry%%:*}; message=$${entry#*:}; \
+	  case $$file in \
+	    *.def) inputs="--netlist tests/cases/unit_size_good.v --def tests/cases/unit_size_$$file" ;; \
+	    *)     inputs="--netlist tests/cases/unit_size_$$file" ;; \
+	  esac; \
+	  if $(UNIT_SIZE) $$inputs > $(UNIT_SIZE_DIR)/cases/$$file.out 2>&1; then \
+	    echo "unit-size-cases: $$file was not refused" >&2; status=1; \
+	  elif ! grep -q "unit size: FAIL: .*$$message" $(UNIT_SIZE_DIR)/cases/$$file.out; then \
+	    echo "unit-size-cases: $$file failed without the message '$$message'" >&2; status=1; \
+	  fi; \
+	done; \
+	exit $$status
