@@ -710,10 +710,7 @@ def rst_table(header, rows, aligns):
             cells.append(text.ljust(widths[column]) if aligns[column] == "l" else text.rjust(widths[column]))
         return "  ".join(cells).rstrip()
 
-    lines = [rule, line(header), rule]
-    lines += [line(row) for row in rows[:-1]]
-    lines += [rule, line(rows[-1]), rule]
-    return "\n".join(lines)
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
 
 
 def figures_by(netlist, units, liberty, lef, inverters, holds, key_of):
