@@ -254,6 +254,178 @@ Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes
 ``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. Four lanes remain a parameter setting with
 20 macros, which the floorplan scripts also place.
 
+2.4.1 Size by unit
+~~~~~~~~~~~~~~~~~~
+
+At three lanes the synthesized netlist of the frozen RTL (commit a22b9c8 onward) holds
+66,594 standard cells, of which 17,404 are flops and 185 clock gates, and 17 macros. The
+first estimates of section 2 add up to 49,700 cells for three lanes (56,700 for four). The
+figures below were made by ``make unit-size`` (``scripts/unit_size.py``) from the netlist
+synthesized at commit 2de36db, which is the same, byte for byte, as the netlist of the
+signed-off layout of runs 07 and 08.
+
+Registers, clock gates and macros keep the RTL path of their unit in their names. The
+script charges every other cell by its logic cone, with the following rules.
+
+- An inverter driven by a register output belongs to the unit of the register.
+- Any other cell belongs to the lowest unit that holds every register it feeds. If that is
+  the top, it belongs to the lowest unit that holds every register feeding it, and if that
+  is the top as well, to the top glue.
+- A cell that feeds only macros belongs with the registers feeding it, because the macro
+  wrappers hold no logic.
+- A clock gate inferred by synthesis belongs to the registers it clocks.
+
+The rules charge the combinational outputs of a module to the unit that registers them.
+The write ports of the banks are therefore counted in ``part_xbar``, and the stash compare
+and the full-bit read multiplexers in ``cuckoo_lane``. A cell that fits no rule, or a
+register of an unknown instance, fails the script.
+
+The following table gives every unit beside its estimate from section 2, where the lane
+estimate of 28,000 cells for four lanes is taken as 21,000 for three. Each row includes
+the units nested in it, which are the four channel slices in ``axi_master``, six
+synchronizers in ``reg_if`` and the stash, full bits and count table in each
+``cuckoo_lane``. A flop inverter is an inverter driven by a flop, and a hold multiplexer
+is a cell that feeds the D input of a flop with the flop's own output.
+
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+Unit             Flops   Clock  Flop       Hold           Cells  Area (um2)  Estimate  Ratio
+                         gates  inverters  multiplexers
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+stream_in           463      8        232             1     967       178.2     1,000   0.97
+hash_unit x4         88      0         85             0   2,158       306.5     1,500   1.44
+part_alloc          993      8        448           138   3,061       500.0     2,000   1.53
+part_xbar         2,072      0        970         1,082  11,018     1,628.1     7,000   1.57
+part_bank x8          0     16          0             0      32         5.8     1,000   0.03
+spill_engine      1,799     18        703           629   4,718       802.9     3,000   1.57
+axi_master        1,260     18      1,157           189   4,184       621.9     2,500   1.67
+read_feeder         524      8        279            48   1,340       225.3     1,000   1.34
+lane_dealer       1,989     54        120            12   5,166       981.2     3,500   1.48
+cuckoo_lane x3    5,286     33      3,756         2,819  26,127     3,699.8    21,000   1.24
+writeback         1,018     15        390            81   2,117       405.6     1,500   1.41
+reg_if              179      0        174           162     529        79.8       600   0.88
+sync_bit x2           4      0          4             0      24         5.6
+csr                 473      0        351           389   2,277       319.2     3,000   0.76
+pass_station x2   1,026      2      1,026             0   2,054       344.6     1,100   1.87
+top glue            230      5        230             0     822       121.2
+Total            17,404    185      9,925         5,550  66,594    10,225.8    49,700   1.34
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+
+The ``sync_bit x2`` row holds the two reset synchronizers of the top, with the buffers of
+the core reset. The top glue is the hash-stage register of the pairs (``hash_pairs``, 224
+bits) with the source multiplexer in front of it and the gating of the port valids.
+Neither has an estimate. Within the lanes the full bits take 7,399 cells (1,536 flops),
+the stash 4,246 (1,383 flops), the count tables 1,852 (459 flops) and the rest of the
+lanes 12,630 (1,908 flops), as ``--by module`` gives.
+
+2.4.2 Units over the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate assumed about 11,000 flops, and the netlist holds 17,404. An ASAP7 flop
+(``DFFHQNx1``) has only an inverted output and neither enable nor reset. A register whose
+value is read in true polarity therefore costs an inverter (9,925 in all), and a register
+with a load enable that is not behind a clock gate costs a hold multiplexer (at least 5,550).
+Clock-gate inference covers only groups of 64 bits or more (section 4.3), so the 63-bit
+queue entries of ``part_xbar`` and the 56-bit stash entries keep their multiplexers. The
+flops with these two kinds of cells make up 32,879 of the 66,594 cells (49%). Synthesis
+keeps every register under its own name (the tools note, section 3), and its register record
+lists all 17,404 flops as kept, so constant and duplicate register bits stay in the netlist.
+Scan adds no cells, because the scan flops replace the plain ones after synthesis, but each
+is 0.073 um2 larger (1,269 um2 in all).
+
+The following table gives the reason for every unit more than a quarter over its estimate.
+
+================  =====  =======================================================================
+Unit              Ratio  Reason
+================  =====  =======================================================================
+hash_unit x4      1.44   Each unit adds the seed to the 56-bit key before the XOR matrix (about
+                         80 full adders), and its 22 parity trees take about 210 XOR cells.
+part_alloc        1.53   672 of its 993 flops hold keys, in the two-entry input buffer and the
+                         slot register. The flops and their inverters are 1,441 of its cells.
+part_xbar         1.57   The 32 queue entries of 63 bits (2,016 flops) keep their hold
+                         multiplexers. Each entry bit also selects one of four slots, and each
+                         bank reads one of four entries. The write ports of the banks, which the
+                         estimate gave to ``part_bank``, are counted here.
+spill_engine      1.57   The four-beat key buffer holds 896 of its 1,799 flops. Each of the 384
+                         flops of the 16 page counters keeps an inverter and a hold multiplexer.
+axi_master        1.67   Each channel slice holds an output and a skid register of its channel
+                         (1,232 flops for AW, W, AR and R), and 1,157 inverters restore the
+                         polarity of the flops.
+read_feeder       1.34   Its two-entry skid buffer holds 448 key bits. The skid entry drives
+                         the output select through 224 inverters, and the select takes about
+                         240 cells.
+lane_dealer       1.48   The three queues of eight 72-bit entries hold 1,728 flops, behind a
+                         selection from four pairs for each entry and a read multiplexer over
+                         eight entries. The estimate was made for four lanes.
+writeback         1.41   The capture, partial-sum, assembly and W registers hold 896 bits. The
+                         64 capture bits of the absent fourth lane are constant zero.
+pass_station x2   1.87   Each of the 1,026 flops drives the next station or a port through an
+                         inverter. The estimate counted the flops alone.
+================  =====  =======================================================================
+
+The lanes come to 1.24 times their estimate. ``stream_in``, ``reg_if`` and ``csr`` stay
+within theirs, and ``part_bank`` holds only its two clock gates and their enables.
+
+2.4.3 Placed cells
+~~~~~~~~~~~~~~~~~~
+
+The signed-off final layout (runs 07 and 08) holds 85,476 placed cells. The figure counts every instance of
+the layout except the SRAM macros, the fill cells and the tap and row boundary cells, which
+are the masters of class BLOCK, CORE SPACER and CORE WELLTAP and the DECAP cells. The
+hold-buffer and SLVT-share figures count the same way. The following table splits the
+instances by the step that made them, from ``make unit-size`` on the same netlist and the
+final DEF of that layout. The target reads ``build/flow/synth`` and ``build/flow/final`` unless
+``UNIT_SIZE_NETLIST`` and ``UNIT_SIZE_DEF`` name other files.
+
+==================================  =======  ==========  =======
+Kind                                  Cells  Area (um2)  Counted
+==================================  =======  ==========  =======
+Synthesized cells                    66,322    11,505.3  yes
+Port buffers                          1,710       113.1  yes
+Clock tree buffers                    1,083       240.6  yes
+Hold buffers                          9,515       600.8  yes
+Setup repair buffers and inverters    5,820       448.7  yes
+Slew and load repair buffers            189        15.1  yes
+Tie cells added per load                836        36.6  yes
+Scan lockup latch                         1         0.2  yes
+Tap cells                             1,400        40.8  no
+Row boundary cells                    6,896       201.1  no
+Fill cells                          563,114    16,010.6  no
+SRAM macros                              17    11,516.7  no
+Placed cells                         85,476    12,960.5
+==================================  =======  ==========  =======
+
+Of the 66,594 synthesized cells 66,322 remain. The scan stitch removes the 16 tie cells of
+``scan_out``, and the repair steps remove 256 buffers and inverters. The scan flops and the
+sizing of the repair steps take the synthesized cells from 10,225.8 to 11,505.3 um2. The
+flow adds 19,154 cells, about half of them hold buffers.
+
+The script tells the kinds apart by the instance names that each step of the flow gives,
+which the following table lists as patterns. A placed cell whose name fits none of them
+fails the script.
+
+==================================  ==============================================  ===================
+Kind                                Step                                            Instance names
+==================================  ==============================================  ===================
+Synthesized cells                   Synthesis                                       As in the netlist
+Port buffers                        ``buffer_ports`` in ``flow/place.tcl``          ``input*``,
+                                                                                    ``output*``
+Clock tree buffers                  ``clock_tree_synthesis`` in ``flow/cts.tcl``    ``clkbuf_*``
+Hold buffers                        Hold repair in ``flow/cts.tcl``,                ``hold*``
+                                    ``flow/groute.tcl`` and ``flow/eco.tcl``
+Setup repair buffers and inverters  Setup repair in the same scripts                ``rebuffer*``
+Slew and load repair buffers        ``repair_design`` in ``flow/place.tcl``         ``load_slew*``
+Tie cells added per load            ``repair_design`` in ``flow/place.tcl``         The load's instance
+                                                                                    and a number
+Scan lockup latch                   ``flow/scan_stitch.tcl``                        ``scan_lockup_*``
+Tap cells                           ``tapcell`` in ``flow/floorplan.tcl``           ``TAP_*``
+Row boundary cells                  End caps of ``tapcell``                         ``PHY_EDGE_ROW_*``
+Fill cells                          ``filler_placement`` in ``flow/final.tcl``      ``FILLER_*``
+SRAM macros                         Synthesis                                       The RTL path
+==================================  ==============================================  ===================
+
+The tie cells, fill cells and macros are told by the class of their masters (tie, CORE
+SPACER and BLOCK), and the tap and boundary cells must be of class CORE WELLTAP.
+
 
 3. Memories
 ===========
