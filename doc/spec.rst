@@ -247,7 +247,8 @@ Lanes Macros Smallest gated group  Clock gates Cells
 
 The runs read the RTL of the time and compare settings. The design comes to about
 60,000 to 67,000 cells with three lanes and about 70,000 with four, so it is built with
-three lanes and 17 macros. Its synthesis with groups of 64 bits gives 66,806 cells.
+three lanes and 17 macros. With groups of 64 bits the first routed layout was synthesized
+to 66,806 cells (section 12), and the frozen RTL to 66,594 (section 2.4.1).
 
 Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
 (bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
@@ -368,13 +369,13 @@ within theirs, and ``part_bank`` holds only its two clock gates and their enable
 2.4.3 Placed cells
 ~~~~~~~~~~~~~~~~~~
 
-The signed-off final layout (runs 07 and 08) holds 85,476 placed cells. The figure counts every instance of
-the layout except the SRAM macros, the fill cells and the tap and row boundary cells, which
-are the masters of class BLOCK, CORE SPACER and CORE WELLTAP and the DECAP cells. The
-hold-buffer and SLVT-share figures count the same way. The following table splits the
-instances by the step that made them, from ``make unit-size`` on the same netlist and the
-final DEF of that layout. The target reads ``build/flow/synth`` and ``build/flow/final`` unless
-``UNIT_SIZE_NETLIST`` and ``UNIT_SIZE_DEF`` name other files.
+The signed-off final layout (runs 07 and 08) holds 85,476 placed cells. The figure counts
+every instance of the layout except the SRAM macros, the fill cells and the tap and row
+boundary cells, which are the masters of class BLOCK, CORE SPACER and CORE WELLTAP and the
+DECAP cells. The hold-buffer and SLVT-share figures count the same way. The following
+table splits the instances by the step that made them, from ``make unit-size`` on the same
+netlist and the final DEF of that layout. The target reads ``build/flow/synth`` and
+``build/flow/final`` unless ``UNIT_SIZE_NETLIST`` and ``UNIT_SIZE_DEF`` name other files.
 
 ==================================  =======  ==========  =======
 Kind                                  Cells  Area (um2)  Counted
