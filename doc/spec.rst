@@ -253,7 +253,12 @@ to 66,806 cells (section 12), and the frozen RTL to 66,594 (section 2.4.1).
 Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
 (bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
 ``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. Four lanes remain a parameter setting with
-20 macros, which the floorplan scripts also place.
+20 macros. Run 09 in ``runs/`` took it from commit 2de36db through synthesis (76,839
+cells), the testbench's runs, which all pass, and placement at the outline that the
+floorplan derives from its netlist (core 275.18 x 196.56 um, die 281.23 x 200.88 um). The
+floorplan scripts place all 20 macros, and the floorplan check passes. At placement the
+write-back's adders miss setup by up to 19.6 ps, and the stages from the clock tree on
+were not run with four lanes.
 
 2.4.1 Size by unit
 ~~~~~~~~~~~~~~~~~~
