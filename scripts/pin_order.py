@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# pin_order.py : pin order by edge from the final DEF
+# pin_order.py : pin order by edge from the abstract or the DEF
 # ============================================================================
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
-from decimal import Decimal
+from decimal import Decimal, InvalidOperation
 
 EDGES = ("west", "north", "east", "south")
 
@@ -170,6 +171,140 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------------
+# LEF reading
+# ----------------------------------------------------------------------------
+def lef_words(path):
+    try:
+        with open(path) as stream:
+            lines = stream.readlines()
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}") from None
+    for number, line in enumerate(lines, 1):
+        line = line.split("#", 1)[0]
+        for word in line.replace(";", " ; ").split():
+            yield number, word
+
+
+def lef_units(value, units, number):
+    try:
+        scaled = Decimal(value) * units
+    except InvalidOperation:
+        raise DefError(f"line {number}: '{value}' is not a number") from None
+    if scaled != scaled.to_integral_value():
+        raise DefError(f"line {number}: {value} um is off the {units} units a micron grid")
+    return int(scaled)
+
+
+def read_lef(path, macro_name):
+    """Pins of one MACRO in the same form as the DEF's: (name, supply, ports)."""
+    words = list(lef_words(path))
+    units = None
+    index = 0
+
+    def take(count=1):
+        nonlocal index
+        if index + count > len(words):
+            raise DefError(f"{path} ends inside a statement")
+        chunk = words[index:index + count]
+        index += count
+        return chunk
+
+    def until_semicolon():
+        statement = []
+        while True:
+            number, word = take()[0]
+            if word == ";":
+                return statement
+            statement.append((number, word))
+
+    macros = {}
+    while index < len(words):
+        number, word = take()[0]
+        if word == "DATABASE":
+            statement = until_semicolon()
+            units = int(statement[1][1]) if len(statement) == 2 and statement[0][1] == "MICRONS" else None
+        elif word == "MACRO":
+            name = take()[0][1]
+            size = None
+            pins = []
+            while True:
+                number, word = take()[0]
+                if word == "END":
+                    if take()[0][1] != name:
+                        raise DefError(f"line {number}: MACRO {name} ends with another name")
+                    break
+                if word == "SIZE":
+                    statement = until_semicolon()
+                    if len(statement) != 3 or statement[1][1] != "BY":
+                        raise DefError(f"line {number}: SIZE not understood")
+                    size = (statement[0][1], statement[2][1], number)
+                elif word == "PIN":
+                    pins.append(read_lef_pin(take, until_semicolon))
+                elif word == "OBS":
+                    while take()[0][1] != "END":
+                        pass
+                else:
+                    until_semicolon()
+            macros[name] = (size, pins)
+        elif word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS"):
+            if word != "UNITS":
+                until_semicolon()
+        elif word == "END":
+            take()
+        else:
+            until_semicolon()
+
+    if units is None:
+        raise DefError(f"{path} has no UNITS DATABASE MICRONS")
+    if macro_name is None and len(macros) == 1:
+        macro_name = next(iter(macros))
+    if macro_name not in macros:
+        raise DefError(f"{path} has no single MACRO to read ({', '.join(macros) or 'none'})")
+    size, raw_pins = macros[macro_name]
+    if size is None:
+        raise DefError(f"MACRO {macro_name} has no SIZE")
+    die = (0, 0, lef_units(size[0], units, size[2]), lef_units(size[1], units, size[2]))
+    pins = []
+    for name, supply, shapes in raw_pins:
+        boxes = [(layer, tuple(lef_units(value, units, number) for value in values))
+                 for layer, values, number in shapes]
+        pins.append((name, supply, [{"shapes": boxes, "place": (0, 0, "N")}]))
+    return units, die, pins
+
+
+def read_lef_pin(take, until_semicolon):
+    number, name = take()[0]
+    supply = False
+    shapes = []
+    while True:
+        number, word = take()[0]
+        if word == "END":
+            if take()[0][1] != name:
+                raise DefError(f"line {number}: PIN {name} ends with another name")
+            return name, supply, shapes
+        if word == "USE":
+            supply = until_semicolon()[0][1] in ("POWER", "GROUND")
+        elif word == "PORT":
+            layer = None
+            while True:
+                number, word = take()[0]
+                if word == "END":
+                    break
+                statement = until_semicolon()
+                if word == "LAYER":
+                    layer = statement[0][1]
+                elif word == "RECT":
+                    values = [value for _, value in statement if value not in ("MASK",)]
+                    if layer is None or len(values) != 4:
+                        raise DefError(f"line {number}: pin {name} has a RECT that is not understood")
+                    shapes.append((layer, values, number))
+                else:
+                    raise DefError(f"line {number}: pin {name} has a {word} shape, which this script does not read")
+        else:
+            until_semicolon()
+
+
+# ----------------------------------------------------------------------------
 # Edges and offsets
 # ----------------------------------------------------------------------------
 def edge_of(name, box, die):
@@ -235,18 +370,58 @@ def pass_through_faults(rows):
             faults.append(f"pt_in_{bit} is on the {entry['edge']} edge and pt_out_{bit} on the {leave['edge']} edge")
         elif entry["doubled"] != leave["doubled"]:
             faults.append(f"pt_in_{bit} at {entry['offset_um']} um and pt_out_{bit} at {leave['offset_um']} um")
+        elif entry["layer"] != leave["layer"]:
+            faults.append(f"pt_in_{bit} on {entry['layer']} and pt_out_{bit} on {leave['layer']}")
     return faults, len(inputs)
 
 
+# ----------------------------------------------------------------------------
+# Edges of the floorplan settings
+# ----------------------------------------------------------------------------
+def read_edge_patterns(path):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}") from None
+    patterns = {}
+    for edge in EDGES:
+        match = re.search(rf"^\s*set\s+{edge}_pins\s+\{{([^}}]*)\}}", text, re.M)
+        if not match:
+            raise DefError(f"{path} sets no {edge}_pins")
+        patterns[edge] = match.group(1).split()
+    return patterns
+
+
+def edge_faults(rows, patterns):
+    faults = []
+    for row in rows:
+        edges = [edge for edge in EDGES if any(fnmatch.fnmatchcase(row["pin"], p) for p in patterns[edge])]
+        if len(edges) != 1:
+            faults.append(f"{row['pin']} matches the pin lists of {len(edges)} edges")
+        elif edges[0] != row["edge"]:
+            faults.append(f"{row['pin']} is on the {row['edge']} edge, the floorplan puts it {edges[0]}")
+    return faults
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the pins of a DEF by edge and offset, and check the pass-through heights.")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser = argparse.ArgumentParser(description="Write the signal pins of an abstract or a DEF by edge and "
+                                                 "offset, and check the pass-through heights.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--lef", dest="lef_file")
+    source.add_argument("--def", dest="def_file")
+    parser.add_argument("--macro", help="MACRO of the LEF to read, when it holds several")
+    parser.add_argument("--settings", help="floorplan settings with the pin list of each edge")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
-        units, die, pins = read_def(arguments.def_file)
+        if arguments.lef_file:
+            units, die, pins = read_lef(arguments.lef_file, arguments.macro)
+        else:
+            units, die, pins = read_def(arguments.def_file)
         rows, supplies = pin_rows(units, die, pins)
+        patterns = read_edge_patterns(arguments.settings) if arguments.settings else None
     except (DefError, ValueError, IndexError) as error:
         print(f"pin_order: FAIL: {error}", file=sys.stderr)
         return 1
@@ -261,12 +436,15 @@ def main():
     print(f"pin_order: {len(rows)} signal pins ({counts}), {supplies} supply pins left out")
 
     faults, bits = pass_through_faults(rows)
+    if patterns:
+        faults += edge_faults(rows, patterns)
     for fault in faults[:20]:
         print(f"pin_order: {fault}", file=sys.stderr)
     if faults:
-        print(f"pin_order: FAIL: {len(faults)} pass-through bits out of line", file=sys.stderr)
+        print(f"pin_order: FAIL: {len(faults)} pins out of line", file=sys.stderr)
         return 1
-    print(f"pin_order: PASS: {bits} pass-through bits at matching heights")
+    edges = ", every pin on its floorplan edge" if patterns else ""
+    print(f"pin_order: PASS: {bits} pass-through bits at matching heights and layers{edges}")
     return 0
 
 

@@ -18,7 +18,7 @@ PINS 7 ;
         + LAYER M6 ( -40 -16 ) ( 40 16 )
         + PLACED ( 40 2192 ) N ;
     - pt_in_data[1] + NET pt_in_data[1] + DIRECTION INPUT + USE SIGNAL
-      + LAYER M4 ( -40 -12 ) ( 40 12 )
+      + LAYER M6 ( -40 -16 ) ( 40 16 )
       + PLACED ( 40 2320 ) N ;
     - pt_out_data[0] + NET pt_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
