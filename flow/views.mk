@@ -1,87 +1,101 @@
 # ============================================================================
-# views.mk : hand-off views and the release copy
+# views.mk : hand-off views, the release copy and their checks
 # ============================================================================
 
 # Included by the Makefile after its settings and the tool include, so that
-# BUILD, DESIGN, SDC_FUNC, SETTINGS and LAYOUT are known.
+# BUILD, DESIGN, SETTINGS, LAYOUT and STREAM are known.
 
 VIEWS_DIR    ?= build/views
 HANDOFF_DIR  ?= build/handoff
+FINAL_DIR    ?= $(BUILD)/final
 
-FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
-FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
-FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
-FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_DB      := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 
-VIEWS_SDC    := $(VIEWS_DIR)/$(DESIGN).views.sdc
 VIEW_CORNERS := ss tt ff
-VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).pins.csv \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
+VIEW_MODES   := func shift
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
+VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins.csv \
+                $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-.PHONY: views handoff pin_order_cases
+.PHONY: views handoff views-check views-budgets views-cases pin_order_cases
 
 views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
-# Constraints of the views
+# Constraints read by the view sessions
 # ----------------------------------------------------------------------------
 # The timing model counts the input driving cell into every arc, so the views
-# are written from the functional constraints without set_driving_cell. The
-# chip's own drivers then count once.
-$(VIEWS_SDC): $(SDC_FUNC)
+# are written from the constraints without set_driving_cell. The chip's own
+# drivers then count once.
+SESSION_SDC_DIR := $(VIEWS_DIR)/session
+
+$(SESSION_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
 # ----------------------------------------------------------------------------
-# Timing models, parasitics, abstract
+# Timing models, parasitics, abstract and constraints
 # ----------------------------------------------------------------------------
-# view_session CORNER: one layout session with one corner's Liberty. The run
-# fails if the final database is rewritten while it reads it.
+# view_session CORNER MODE SDC: one layout session with one corner's Liberty.
+# The run fails if the final database is rewritten while it reads it.
 define view_session
 	mkdir -p $(VIEWS_DIR)
 	before=$$(sha256sum < $(FINAL_DB)); \
-	CORNER=$(1) STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT_DB=$(abspath $(FINAL_DB)) \
-	SDC_VIEWS=$(abspath $(VIEWS_SDC)) \
-	$(LAYOUT) -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl || exit 1; \
+	CORNER=$(1) MODE=$(2) STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT_DB=$(abspath $(FINAL_DB)) \
+	SDC_VIEWS=$(abspath $(3)) \
+	$(LAYOUT) -log $(VIEWS_DIR)/views_$(1)_$(2).log flow/views.tcl || exit 1; \
 	if [ "$$before" != "$$(sha256sum < $(FINAL_DB))" ]; then \
-	  echo "views: $(FINAL_DB) changed during the $(1) session" >&2; exit 1; \
+	  echo "views: $(FINAL_DB) changed during the $(1) $(2) session" >&2; exit 1; \
 	fi
-	test -s $(VIEWS_DIR)/$(DESIGN).$(1).lib
-	test -s $(VIEWS_DIR)/$(DESIGN).$(1).spef
+	test -s $(VIEWS_DIR)/$(DESIGN).$(1).$(2).ports.tsv
 endef
 
-VIEW_INPUTS := $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl $(SETTINGS)
+VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/port_figures.tcl $(SETTINGS)
 
-# The SS session also writes the abstract and the constraints as read.
-$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef \
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc &: $(VIEW_INPUTS)
-	$(call view_session,ss)
+# The SS session extracts the parasitics and writes the abstract and the
+# functional constraints as read. The other sessions time from those
+# constraints, so that every view counts from one reference register.
+$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef $(VIEWS_DIR)/$(DESIGN).lef \
+$(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv &: \
+  $(VIEW_INPUTS) $(SESSION_SDC_DIR)/$(DESIGN).func.sdc
+	$(call view_session,ss,func,$(SESSION_SDC_DIR)/$(DESIGN).func.sdc)
+	test -s $(VIEWS_DIR)/$(DESIGN).ss.lib
+	test -s $(VIEWS_DIR)/$(DESIGN).ss.spef
 	test -s $(VIEWS_DIR)/$(DESIGN).lef
-	test -s $(VIEWS_DIR)/$(DESIGN).sdc
+	test -s $(VIEWS_DIR)/$(DESIGN).func.sdc
 
-$(VIEWS_DIR)/$(DESIGN).tt.lib $(VIEWS_DIR)/$(DESIGN).tt.spef &: $(VIEW_INPUTS)
-	$(call view_session,tt)
+$(VIEWS_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).ss.shift.ports.tsv &: \
+  $(VIEW_INPUTS) $(SESSION_SDC_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).ss.spef
+	$(call view_session,ss,shift,$(SESSION_SDC_DIR)/$(DESIGN).shift.sdc)
+	test -s $(VIEWS_DIR)/$(DESIGN).shift.sdc
 
-$(VIEWS_DIR)/$(DESIGN).ff.lib $(VIEWS_DIR)/$(DESIGN).ff.spef &: $(VIEW_INPUTS)
-	$(call view_session,ff)
+$(VIEWS_DIR)/$(DESIGN).%.lib $(VIEWS_DIR)/$(DESIGN).%.spef $(VIEWS_DIR)/$(DESIGN).%.func.ports.tsv &: \
+  $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN).func.sdc
+	$(call view_session,$*,func,$(VIEWS_DIR)/$(DESIGN).func.sdc)
+	test -s $(VIEWS_DIR)/$(DESIGN).$*.lib
+	test -s $(VIEWS_DIR)/$(DESIGN).$*.spef
 
 # ----------------------------------------------------------------------------
-# Pin order for the neighbours
+# Pin order for the neighbours, from the released abstract
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(DESIGN).pins.csv: $(FINAL_DB) scripts/pin_order.py
-	mkdir -p $(@D)
-	python3 scripts/pin_order.py --def $(FINAL_DEF) --out $@
+PIN_ORDER := python3 scripts/pin_order.py --settings flow/settings.tcl
 
-# The pin check passes the aligned case and refuses the other two.
+$(VIEWS_DIR)/$(DESIGN).pins.csv: $(VIEWS_DIR)/$(DESIGN).lef scripts/pin_order.py flow/settings.tcl
+	$(PIN_ORDER) --lef $< --out $@
+
+# The pin check passes the aligned cases and refuses the others.
 pin_order_cases: scripts/pin_order.py
 	mkdir -p $(VIEWS_DIR)/cases
-	python3 scripts/pin_order.py --def tests/cases/pin_order_aligned.def --out $(VIEWS_DIR)/cases/aligned.csv
-	for name in misaligned truncated; do \
-	  if python3 scripts/pin_order.py --def tests/cases/pin_order_$$name.def \
-	       --out $(VIEWS_DIR)/cases/$$name.csv; then \
-	    echo "pin_order_cases: the $$name case was not refused" >&2; exit 1; \
+	$(PIN_ORDER) --def tests/cases/pin_order_aligned.def --out $(VIEWS_DIR)/cases/aligned_def.csv
+	$(PIN_ORDER) --lef tests/cases/pin_order_aligned.lef --out $(VIEWS_DIR)/cases/aligned_lef.csv
+	for case in misaligned.def truncated.def misaligned.lef wrong_edge.lef; do \
+	  if $(PIN_ORDER) --$${case#*.} tests/cases/pin_order_$$case --out $(VIEWS_DIR)/cases/$$case.csv; then \
+	    echo "pin_order_cases: the $$case case was not refused" >&2; exit 1; \
 	  fi; \
 	done
 
@@ -90,10 +104,109 @@ pin_order_cases: scripts/pin_order.py
 # ----------------------------------------------------------------------------
 HANDOFF_FILES := $(VIEW_FILES) $(FINAL_GDS) $(FINAL_NETLIST)
 
-handoff: $(VIEW_FILES) $(FINAL_GDS) $(FINAL_DB)
+handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256
 	cd $(HANDOFF_DIR) && sha256sum --check --quiet MANIFEST.sha256
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Release copy read back
+# ----------------------------------------------------------------------------
+# Case analysis holds scan_en in both modes, so it alone may stay untimed.
+# Inputs that nothing reads are counted apart.
+VIEWS_UNTIMED   := scan_en
+CHECK_DIR       := $(VIEWS_DIR)/check
+VIEW_CHECK       = python3 scripts/check_views.py --untimed $(VIEWS_UNTIMED)
+
+# check_session CORNER MODE OUT SDC SPEF: the views in a fresh layout session
+check_session = mkdir -p $(3) && CORNER=$(1) MODE=$(2) STAGE_DIR=$(abspath $(3)) FLOW_DIR=$(CURDIR)/flow \
+  VIEW_LEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).lef) VIEW_LIB=$(abspath $(HANDOFF_DIR)/$(DESIGN).$(1).lib) \
+  VIEW_NETLIST=$(abspath $(HANDOFF_DIR)/$(DESIGN).v) VIEW_SDC=$(abspath $(4)) VIEW_SPEF=$(abspath $(5)) \
+  $(LAYOUT) -log $(3)/check_$(1)_$(2).log flow/views_check.tcl
+
+# check_args CORNER MODE DIR SDC SPEF: what the read-back of one session must show
+check_args = --written $(VIEWS_DIR)/$(DESIGN).$(1).$(2).ports.tsv --read $(3)/$(DESIGN).$(1).$(2).ports.tsv \
+  --log $(3)/check_$(1)_$(2).log --sdc $(4) \
+  --expect-read $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).$(1).lib $(HANDOFF_DIR)/$(DESIGN).v $(4) $(5)
+
+views-check: handoff scripts/check_views.py scripts/check_gds.py flow/views_check.tcl flow/port_figures.tcl
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  sdc=$(HANDOFF_DIR)/$(DESIGN).func.sdc; spef=$(HANDOFF_DIR)/$(DESIGN).$$corner.spef; \
+	  $(call check_session,$$corner,func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	  $(VIEW_CHECK) $(call check_args,$$corner,func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	done; \
+	sdc=$(HANDOFF_DIR)/$(DESIGN).shift.sdc; spef=$(HANDOFF_DIR)/$(DESIGN).ss.spef; \
+	$(call check_session,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	$(VIEW_CHECK) $(call check_args,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	python3 scripts/check_views.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv || status=1; \
+	$(PIN_ORDER) --lef $(HANDOFF_DIR)/$(DESIGN).lef --out $(CHECK_DIR)/$(DESIGN).pins.csv || status=1; \
+	cmp $(CHECK_DIR)/$(DESIGN).pins.csv $(HANDOFF_DIR)/$(DESIGN).pins.csv || status=1; \
+	$(STREAM) scripts/check_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds \
+	  -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing model against the neighbours' budgets
+# ----------------------------------------------------------------------------
+# Port budgets of the specification, section 9.3, as input or output delay
+# in ps against the mean register clock arrival.
+PORT_BUDGETS := s_axis_*=470 m_axi_*=530 pt_in_*=590 pt_out_*=590
+
+BUDGET_CHECK := python3 scripts/check_budgets.py $(foreach budget,$(PORT_BUDGETS),--budget '$(budget)')
+
+# The budgets bind at SS. TT and FF are checked too, for hold against the
+# minimum delay of 0.
+views-budgets: handoff scripts/check_budgets.py
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(BUDGET_CHECK) --liberty $(HANDOFF_DIR)/$(DESIGN).$$corner.lib --sdc $(HANDOFF_DIR)/$(DESIGN).func.sdc \
+	    --figures $(VIEWS_DIR)/$(DESIGN).$$corner.func.ports.tsv \
+	    --out $(VIEWS_DIR)/$(DESIGN).$$corner.budgets.tsv || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks seen to refuse bad views
+# ----------------------------------------------------------------------------
+# Each case spoils one view of the release copy, or is a small model from
+# tests/cases, and its check must fail.
+CASES_DIR := $(VIEWS_DIR)/cases
+
+views-cases: handoff pin_order_cases scripts/check_views.py scripts/check_budgets.py
+	mkdir -p $(CASES_DIR)
+	status=0; \
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/$(DESIGN).func.sdc; } > $(CASES_DIR)/sourcing.sdc; \
+	sdc=$(CASES_DIR)/sourcing.sdc; spef=$(HANDOFF_DIR)/$(DESIGN).ss.spef; \
+	$(call check_session,ss,func,$(CASES_DIR)/sourcing,$$sdc,$$spef); \
+	if $(VIEW_CHECK) $(call check_args,ss,func,$(CASES_DIR)/sourcing,$$sdc,$$spef); then \
+	  echo "views-cases: an SDC that sources a script was not refused" >&2; status=1; fi; \
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/$(DESIGN).ss.spef) * 3 / 4 )) $(HANDOFF_DIR)/$(DESIGN).ss.spef \
+	  > $(CASES_DIR)/short.spef; \
+	sdc=$(HANDOFF_DIR)/$(DESIGN).func.sdc; spef=$(CASES_DIR)/short.spef; \
+	$(call check_session,ss,func,$(CASES_DIR)/short,$$sdc,$$spef); \
+	if $(VIEW_CHECK) $(call check_args,ss,func,$(CASES_DIR)/short,$$sdc,$$spef); then \
+	  echo "views-cases: a SPEF cut short was not refused" >&2; status=1; fi; \
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER M8 / { drop = 1; next } drop && /LAYER|END/ { drop = 0 } !drop' \
+	  $(HANDOFF_DIR)/$(DESIGN).lef > $(CASES_DIR)/open.lef; \
+	if python3 scripts/check_views.py --lef $(CASES_DIR)/open.lef \
+	     --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv; then \
+	  echo "views-cases: an abstract with an open layer was not refused" >&2; status=1; fi; \
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell(sys.argv[3]).clear(); layout.write(sys.argv[2])' \
+	  $(HANDOFF_DIR)/$(DESIGN).gds $(CASES_DIR)/hollow.gds TAPCELL_ASAP7_75t_L; \
+	if $(STREAM) scripts/check_gds.py -rd gds_file=$(CASES_DIR)/hollow.gds \
+	     -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v; then \
+	  echo "views-cases: a GDS with a cell left empty was not refused" >&2; status=1; fi; \
+	$(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
+	  --figures tests/cases/budgets_figures.tsv --out $(CASES_DIR)/budgets_within.tsv || status=1; \
+	for case in over missing; do \
+	  if $(BUDGET_CHECK) --liberty tests/cases/budgets_$$case.lib --sdc tests/cases/budgets.sdc \
+	       --figures tests/cases/budgets_figures.tsv --out $(CASES_DIR)/budgets_$$case.tsv; then \
+	    echo "views-cases: the budget case $$case was not refused" >&2; status=1; fi; \
+	done; \
+	exit $$status

@@ -1,10 +1,12 @@
 # ============================================================================
-# views.tcl : hand-off views of the final layout, one corner
+# views.tcl : hand-off views of the final layout, one session a corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/port_figures.tcl
 set out_dir $::env(STAGE_DIR)
 set corner  [string tolower $::env(CORNER)]
+set mode    $::env(MODE)
 file mkdir $out_dir
 
 # Only one corner's Liberty is loaded per session. With several corners in
@@ -21,12 +23,16 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # The platform's rules file holds one model, so every corner gets the same
 # wire values and differs only in its cells. Extraction stops on a short or
-# an open, so no view is written from a layout that is not clean.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
-write_spef $out_dir/$design_top.$corner.spef
-read_spef $out_dir/$design_top.$corner.spef
+# an open, so no view is written from a layout that is not clean. The shift
+# session reads the SS parasitics back.
+set spef_file $out_dir/$design_top.$corner.spef
+if {$mode eq "func"} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+  extract_parasitics
+  write_spef $spef_file
+}
+read_spef $spef_file
 
 report_worst_slack -max
 report_worst_slack -min
@@ -34,15 +40,72 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-  $out_dir/$design_top.$corner.lib
+if {$mode eq "func"} {
+  write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
+    $out_dir/$design_top.$corner.lib
+}
 
 # ----------------------------------------------------------------------------
-# Abstract and constraints, once
+# Constraints as read, once a mode
 # ----------------------------------------------------------------------------
-# M1 to M8 are closed over the core and M9 keeps its supply straps. Only the
-# band between core and die keeps its shapes, the pins and their wires.
+set sdc_file $out_dir/$design_top.$mode.sdc
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_factor 10 -edge_detail $core_margin $out_dir/$design_top.lef
-  write_sdc -digits 3 $out_dir/$design_top.sdc
+  write_sdc -digits 3 $sdc_file
+  set stream [open $sdc_file]
+  set text [read $stream]
+  close $stream
+  set stream [open $sdc_file w]
+  puts $stream "# $design_top.$mode.sdc : mode $mode as the hand-off views were timed"
+  puts $stream "# Written from the block's own constraints of the mode, which give the"
+  puts $stream "# reason for every exception. Inputs have no driving cell."
+  puts -nonewline $stream $text
+  close $stream
 }
+
+# ----------------------------------------------------------------------------
+# Abstract, once
+# ----------------------------------------------------------------------------
+# M1 to M8 are closed over the core and M9 keeps its supply straps. The
+# abstract keeps detail only within one distance of every die edge, so the
+# narrowest margin between core and die is taken. A wider one would leave
+# rows of the core in detail along the other edges. Every signal pin must
+# lie inside that band.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
+                  [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
+set edge_detail [tcl::mathfunc::min {*}$margins]
+
+if {$corner eq "ss" && $mode eq "func"} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set depth [tcl::mathfunc::min [expr {[$box xMax] - [$die xMin]}] [expr {[$die xMax] - [$box xMin]}] \
+                                      [expr {[$box yMax] - [$die yMin]}] [expr {[$die yMax] - [$box yMin]}]]
+        if {$depth > $edge_detail} {
+          error "views: pin [$bterm getName] reaches [expr {$depth / double($dbu)}] um into the die,\
+                 beyond the [expr {$edge_detail / double($dbu)}] um margin"
+        }
+      }
+    }
+  }
+  puts [format "views: margins %s um, abstract detail within %.3f um of the edge" \
+    [lmap margin $margins {format %.3f [expr {$margin / double($dbu)}]}] [expr {$edge_detail / double($dbu)}]]
+  write_abstract_lef -bloat_factor 10 -edge_detail [expr {$edge_detail / double($dbu)}] \
+    $out_dir/$design_top.lef
+}
+
+# ----------------------------------------------------------------------------
+# Port figures for the checks of the views
+# ----------------------------------------------------------------------------
+report_port_paths $out_dir/$design_top.$corner.$mode.paths.rpt
+set figures $out_dir/$design_top.$corner.$mode.ports.tsv
+write_port_figures $figures $sdc_file
+set stream [open $figures a]
+puts $stream [join [list outline [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
+  $edge_detail $dbu] \t]
+puts $stream complete
+close $stream
