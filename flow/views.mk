@@ -21,7 +21,7 @@ VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins.csv \
                 $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-.PHONY: views handoff views-check views-budgets views-cases pin_order_cases
+.PHONY: views handoff views-check views-budgets views-cases pin_order_cases budget_cases
 
 views: $(VIEW_FILES)
 
@@ -170,14 +170,26 @@ views-budgets: handoff scripts/check_budgets.py
 	done; \
 	exit $$status
 
+# The small models of tests/cases: one within its budgets, one over, one
+# with a port missing
+budget_cases: scripts/check_budgets.py
+	mkdir -p $(VIEWS_DIR)/cases
+	$(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
+	  --figures tests/cases/budgets_figures.tsv --out $(VIEWS_DIR)/cases/budgets_within.tsv
+	for case in over missing; do \
+	  if $(BUDGET_CHECK) --liberty tests/cases/budgets_$$case.lib --sdc tests/cases/budgets.sdc \
+	       --figures tests/cases/budgets_figures.tsv --out $(VIEWS_DIR)/cases/budgets_$$case.tsv; then \
+	    echo "budget_cases: the $$case case was not refused" >&2; exit 1; \
+	  fi; \
+	done
+
 # ----------------------------------------------------------------------------
 # Checks seen to refuse bad views
 # ----------------------------------------------------------------------------
-# Each case spoils one view of the release copy, or is a small model from
-# tests/cases, and its check must fail.
+# Each case spoils one view of the release copy, and its check must fail.
 CASES_DIR := $(VIEWS_DIR)/cases
 
-views-cases: handoff pin_order_cases scripts/check_views.py scripts/check_budgets.py
+views-cases: handoff pin_order_cases budget_cases scripts/check_views.py scripts/check_gds.py
 	mkdir -p $(CASES_DIR)
 	status=0; \
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/$(DESIGN).func.sdc; } > $(CASES_DIR)/sourcing.sdc; \
@@ -202,11 +214,4 @@ views-cases: handoff pin_order_cases scripts/check_views.py scripts/check_budget
 	if $(STREAM) scripts/check_gds.py -rd gds_file=$(CASES_DIR)/hollow.gds \
 	     -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v; then \
 	  echo "views-cases: a GDS with a cell left empty was not refused" >&2; status=1; fi; \
-	$(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
-	  --figures tests/cases/budgets_figures.tsv --out $(CASES_DIR)/budgets_within.tsv || status=1; \
-	for case in over missing; do \
-	  if $(BUDGET_CHECK) --liberty tests/cases/budgets_$$case.lib --sdc tests/cases/budgets.sdc \
-	       --figures tests/cases/budgets_figures.tsv --out $(CASES_DIR)/budgets_$$case.tsv; then \
-	    echo "views-cases: the budget case $$case was not refused" >&2; status=1; fi; \
-	done; \
 	exit $$status
