@@ -84,5 +84,13 @@ foreach {view pins} [list abstract $abstract model $model] {
     }
   }
 }
+
+# The macros have a typical view only, so no port path may rest on them.
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]]
+set through_macros [llength [concat \
+  [find_timing_paths -from [all_inputs] -through $macro_pins -path_delay min_max] \
+  [find_timing_paths -through $macro_pins -to [all_outputs] -path_delay min_max]]]
+puts $out [join [list macro_paths [llength [get_cells -filter "ref_name =~ fake*"]] $through_macros] \t]
+
 puts $out complete
 close $out

@@ -56,6 +56,8 @@ def read_figures(path):
             figures[kind].append(" ".join(fields[1:]))
         elif kind == "model_cells" and len(fields) == 2:
             figures["model_cells"] = int(fields[1])
+        elif kind == "macro_paths" and len(fields) == 3:
+            figures["macro_paths"] = (int(fields[1]), int(fields[2]))
         elif kind == "complete" and len(fields) == 1:
             figures["complete"] = True
         else:
@@ -121,6 +123,9 @@ def compare_figures(written, read, untimed):
     for kind in ("missing", "direction", "extra"):
         for entry in read[kind]:
             faults.append(f"pin {kind}: {entry}")
+    macros, through = read.get("macro_paths", (0, -1))
+    if not macros or through:
+        faults.append(f"{through} port paths through the {macros} SRAM macros, whose view is typical only")
     if read.get("model_cells", 1) != 1:
         faults.append(f"{read['model_cells']} cells of the block's name in the Liberty")
     return faults
