@@ -19,6 +19,7 @@ Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
 07   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 08   ca4674b  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 09   2de36db  placement  -19.6 ps  -39.7 ps  +11.3 ps  n/a       n/a   13,900 um2
+11   04c3dd4  sign-off   +101 ps   0         +9.9 ps   0         0     12,949 um2
 ===  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03 and 09:
