@@ -44,6 +44,19 @@ xcheck: $(XCHECK_FILES)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Gated clock edges of every lane, bank and station against the stimulus
+# ----------------------------------------------------------------------------
+.PHONY: clock-gating
+
+CLOCK_GATING_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
+                      tb/cells/ICGx2_ASAP7_75t_L.sv tb/nene_tb_pkg.sv tb/axi_memory_slave.sv \
+                      tb/stream_source.sv tb/register_master.sv tb/clock_gating_tb.sv
+
+clock-gating: $(CLOCK_GATING_FILES)
+	$(FOURSTATE_SIM) clock_gating_tb $(CHECKS_DIR)/clock_gating/clock_gating.log "CLOCK GATING PASS" \
+	  $(CLOCK_GATING_FILES)
+
+# ----------------------------------------------------------------------------
 # Figures from the layout
 # ----------------------------------------------------------------------------
 # Clock arrivals and boundary slacks, one file per corner
