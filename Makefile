@@ -189,6 +189,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) clock-gating || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status
