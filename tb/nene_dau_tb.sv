@@ -1844,8 +1844,11 @@ module nene_dau_tb;
   // ==========================================================================
 
   // Keys of one hash lane whose buckets come from small sets
+  // With seed 0 a group can be given, because the solver leaves the key's
+  // top bits to the fill.
   function automatic void crafted_keys(input int keys, input int lane, input logic [7:0] bucket0 [$],
-                                       input logic [7:0] bucket1 [$], output logic [55:0] result [$]);
+                                       input logic [7:0] bucket1 [$], output logic [55:0] result [$],
+                                       input int group = -1);
     bit used [logic [55:0]];
     result.delete();
     while (result.size() < keys) begin
@@ -1857,9 +1860,15 @@ module nene_dau_tb;
       target[13:6]  = bucket0[$urandom_range(bucket0.size() - 1)];
       target[21:14] = bucket1[$urandom_range(bucket1.size() - 1)];
       fill          = {24'($urandom), $urandom};
+      if (group >= 0) begin
+        fill[55:48] = 8'(group);
+      end
       key           = solve_key(target, 22'h3FFFF0, fill, seed);
       if (reference_hash(key, seed)[21:4] != target[21:4]) begin
         fail($sformatf("key solver gave %h for hash %h", key, target));
+      end
+      if (group >= 0 && key[55:48] != 8'(group)) begin
+        fail($sformatf("key solver gave %h outside group %0d", key, group));
       end
       if (!used.exists(key)) begin
         used[key] = 1'b1;
@@ -2205,6 +2214,32 @@ module nene_dau_tb;
 
     // Guided victim choice in lane 0
     run_victim_choice();
+
+    // R9: increments of one count row two cycles apart. A new key that waits
+    // for the walker writes no table, so the next new key reaches the count
+    // table two cycles after it. Every key of a lane has the same group, so
+    // that increment finds its row in the write stage and takes the bypass.
+    seed = '0;
+    reg_write(REG_HASH_SEED, seed);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+      bucket0 = '{8'(16 * lane + 9), 8'(16 * lane + 10), 8'(16 * lane + 11)};
+      bucket1 = '{8'(16 * lane + 13), 8'(16 * lane + 14), 8'(16 * lane + 15)};
+      lanes_keys[lane].delete();
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 16; index++) begin
+        crafted_keys(1, lane, '{bucket0[index % 3]}, '{bucket1[(index / 3) % 3]}, keys, 2 * lane + 1);
+        lanes_keys[lane].push_back(keys[0]);
+      end
+      /*verilator unroll_disable*/
+      for (int index = 15; index >= 0; index--) begin
+        lanes_keys[lane].push_back(lanes_keys[lane][index]);
+      end
+    end
+    interleave_lanes(lanes_keys, sequence_keys);
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass("one count row", base, count, 8, 0);
+    writeback("one count row");
   endtask
 
 
