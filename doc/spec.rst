@@ -783,7 +783,8 @@ registers    Register map and access in every phase
 reset_core   Core reset alone in each phase and in the table clear
 reset_reg    Register-port reset alone, an access on the edge that ends it
 reset_min    Both resets at minimum length, alone and together, from a random start state
-review       Directed cases of the design review
+review       Directed cases of the design review, and increments of one count row two
+             cycles apart
 ============ ==============================================================================
 
 Every run checks the pass-through beat by beat. The project's own checks measure what
@@ -797,7 +798,95 @@ figures         Utilization, hold-buffer area (under 10%), SLVT share (at most 2
 clock-report    The clock report by group, with hold across macros and stations
 scan-shift      A shift simulation of the layout netlist through all 16 chains
 xcheck          A four-state simulation in which no control output is unknown after reset
+clock-gating    A four-state simulation that counts the edges of every lane, bank and
+                station gate against the stimulus (section 11.1)
 =============== =========================================================================
+
+11.1 Clock gating check
+-----------------------
+
+The clock gates of section 4.3 change no port, so the top-level testbench cannot see
+them. The clock-gating check is a testbench of its own that reaches into the design. It
+counts the edges of each gated clock, and the write and read accesses at each bank
+macro's pins, over stretches whose activity the stimulus predicts. A stretch passes when
+every count lies within the limits of the following table, and every gate enable is
+known after start-up.
+
+============================== =============== =============================================
+Stretch                        Gate            Edges
+============================== =============== =============================================
+Idle, 400 cycles               Every gate      0
+Partition phase, 160 beats     Bank write      Pairs allocated to the bank, each a macro
+                                               write
+Partition phase                Bank read       8 per page of the bank's group, each a macro
+                                               read
+Pass, one per partition        Lane            From its pairs + 1 to ``LANE_BUSY`` + 1 +
+                                               2 per new key
+Write-back                     Lane            From 129 to the cycles until the last write
+                                               response, equal in every lane
+Pass-through traffic           Station         One per valid beat
+Core reset of 12 cycles        Bank            12, with no macro access
+Core reset of 12 cycles        Lane            12 + 256 (table clear)
+``scan_en`` high, 50 cycles    Every gate      50
+============================== =============== =============================================
+
+The one edge above the pairs of a lane is the pass start. The count table adds up to two
+cycles (add and write) after a new key in which the lane holds no pair. An idle stretch
+follows start-up, the partition phase, the passes, the write-back and the core reset, and
+a gate that a stretch does not name must pass no edge in it. The register-enable gates of
+synthesis are not part of the RTL and are not counted.
+
+11.2 Mutant survivors
+---------------------
+
+The mutant check of the sign-off command runs the top-level testbench on mutants of the
+RTL with its assertions removed. Run alone on commit 0bc7784 (``signoff run --only
+mutants``), it caught 26 of the 30 mutants drawn over all modules and 20 of the 20 in
+control logic, against bars of 26 and 14. The four survivors are the same as in the
+sign-off run of the frozen RTL. None changes a port, for the reasons given below, and each
+is covered as the following table gives.
+
+====== ============================================= ============================================
+Mutant Change                                        Covered by
+====== ============================================= ============================================
+13     Bank 6 write-gate enable held at 1            Clock-gating check (bank 6 write edges in
+                                                     every idle stretch)
+22     Bank 4 macro write enable (``wen_in``) held   Clock-gating check (bank 4 macro writes in
+       at 1                                          the reset and ``scan_en`` stretches)
+15     Count-table read issued for the row in its    Review run, through the assertion of
+       write stage                                   ``lane_count_table.sv``
+30     Read feeder's last flag set on every beat     No test, as no port or used state differs
+       from the skid entry
+====== ============================================= ============================================
+
+Mutant 13 leaves the write clock of bank 6 running, while the macro write enable still
+selects every write, so only power changes. The top-level testbench may not look inside
+the design, so the clock-gating check alone catches it.
+
+Mutant 22 writes bank 4 at every edge of its write clock. That clock is gated by
+``write_enable | rst`` (``u_write_gate`` in ``part_bank.sv``), so the extra writes fall in
+reset and while ``scan_en`` is high. Each writes the head entry of the bank queue
+(``entry_row`` and ``entry_key`` at ``read_index`` in ``part_xbar.sv``) to its row. A
+reset ends the partition phase, and the next phase fills every page from entry 0. The
+spill engine reads only the eight rows of a page that this phase has written into, and
+sets the entries at and above the page's fill to zero with their strobes clear
+(``tag2_strobe_q`` and ``read_keys`` in ``spill_engine.sv``). A row that the mutant
+overwrites is therefore written again before it is read, and no port differs. The bank
+contents do differ, so the clock-gating check counts the macro writes.
+
+Mutant 15 reads the count-table row that the write stage holds. The add stage then finds
+the same row in its written stage and takes ``written_value`` (``base_value`` in
+``lane_count_table.sv``), so the read data is never used. The macro model returns unknown
+data both for that read and for a cycle without a read, so no port or state differs. The
+review run reaches the case, and the design's assertion against a read and a write of one
+row fails on it. The mutant check removes assertions and counts the mutant as a survivor.
+
+Mutant 30 changes the last flag of the read feeder, which reaches only ``hash_last`` in
+``nene_dau.sv`` and from there the slot allocator. In a pass the allocator takes no beat
+(``beat_valid`` is ``hash_valid & ~pass_active``), and while its buffer is empty it
+reloads ``head_last`` from the incoming flag in every cycle. The lane dealer and the pass
+completion read no last flag, because a pass ends on its pair count. The changed flag is
+therefore overwritten before any use, and no port differs.
 
 
 12. First Routed Layout
