@@ -8,23 +8,23 @@ module clock_gating_tb;
 
   import nene_tb_pkg::*;
 
-  localparam int DESIGN_LANES = 3;
-  localparam int BANKS        = 8;
-  localparam int STATIONS     = 2;
-  localparam int FIRST_WRITE  = DESIGN_LANES;
-  localparam int FIRST_READ   = DESIGN_LANES + BANKS;
+  localparam int DESIGN_LANES  = 3;
+  localparam int BANKS         = 8;
+  localparam int STATIONS      = 2;
+  localparam int FIRST_WRITE   = DESIGN_LANES;
+  localparam int FIRST_READ    = DESIGN_LANES + BANKS;
   localparam int FIRST_STATION = DESIGN_LANES + 2 * BANKS;
-  localparam int GATES        = DESIGN_LANES + 2 * BANKS + STATIONS;
+  localparam int GATES         = DESIGN_LANES + 2 * BANKS + STATIONS;
 
-  localparam int IDLE_CYCLES       = 400;
-  localparam int RESET_CYCLES      = 12;
-  localparam int CLEAR_CYCLES      = 256;
-  localparam int SETTLE_CYCLES     = 20;
-  localparam int STATION_CYCLES    = 300;
-  localparam int SCAN_CYCLES       = 50;
-  localparam int PARTITION_BEATS   = 160;
-  localparam int ROWS_PER_PAGE     = 8;
-  localparam int WATCHDOG_CYCLES   = 300000;
+  localparam int IDLE_CYCLES     = 400;
+  localparam int RESET_CYCLES    = 12;
+  localparam int CLEAR_CYCLES    = 256;
+  localparam int SETTLE_CYCLES   = 20;
+  localparam int STATION_CYCLES  = 300;
+  localparam int SCAN_CYCLES     = 50;
+  localparam int PARTITION_BEATS = 160;
+  localparam int ROWS_PER_PAGE   = 8;
+  localparam int WATCHDOG_CYCLES = 300000;
 
   // A lane may clock past its busy cycles for the pass start and for the
   // two count-table stages (add, write) that follow the last new key.
@@ -257,8 +257,8 @@ module clock_gating_tb;
   // Misses and watchdog
   // ==========================================================================
 
-  int  misses   = 0;
-  bit  armed    = 1'b0;
+  int misses = 0;
+  bit armed  = 1'b0;
 
   function automatic void miss(input string message);
     misses++;
