@@ -184,12 +184,18 @@ include flow/views.mk
 
 # The flow to GDS, then the sign-off command and the project's own checks.
 # Each runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--release applies the release bars of the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-gating || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) unit-size || status=1; \
+	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
 	exit $$status

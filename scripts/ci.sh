@@ -37,6 +37,8 @@ step() {
 step model_tests python3 -m pytest -q tests
 step model_cases python3 -m model.cases --check
 step function signoff run "signoff/$DESIGN.toml" -j "$THREADS" --only "$CI_CHECKS" --out build/signoff/ci_function
+step clock_gating make THREADS="$THREADS" clock-gating
+step check_cases make THREADS="$THREADS" unit-size-cases pin_order_cases budget_cases
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, from a clean build
