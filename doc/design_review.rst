@@ -9,7 +9,8 @@ small Python models of the lane tables and the partition queues for the budget f
 Only faults that could be shown with a concrete failing case were kept. A second review
 of the fixed plan added four cases (C1 to C4). Every finding was accepted, and the plan
 and the specification were fixed as stated below. Decisions made since then that changed
-the architecture are listed as D1 to D5, each with the case that led to it.
+the architecture are listed as D1 to D5, each with the case that led to it. Section 3
+gives the findings on the implementation.
 
 
 1. Severity
@@ -85,7 +86,8 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - High
    - The synchronized reset is part of every lane and bank clock-gate enable.
    - ``+test=stash`` (core reset after a pass that left stash entries),
-     ``+test=reset_core``, the four-state simulation after reset
+     ``+test=reset_core``, the four-state simulation after reset, ``make clock-gating``
+     (every gate passes each reset cycle)
  * - R7
    - At 70% to 80% load random-walk eviction with blocking four-cycle steps gives about
      0.2 pairs a cycle against the target of 0.4.
@@ -110,7 +112,8 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      its read, increments bypass at distances one and two, and the macro model returns
      unknown data for a same-row read and write.
    - ``+test=reset_core`` (reset in each phase and in the table clear, then a full
-     job), gate-level runs from random and all-ones starts
+     job), gate-level runs from random and all-ones starts, ``+test=review``
+     (increments of one count row two cycles apart)
  * - R10
    - A core reset of N cycles drops N + 2 beats of the neighbours' pass-through traffic.
    - Medium
@@ -121,10 +124,12 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - Macros 40 ps early and a port flop 30 ps late give 89.5 ps of skew with OCV, and the
      lead helps hold at FF only half as much.
    - Medium
-   - The macro lead is at most 20 ps at SS, every flop stays within 30 ps of the mean,
-     and 6% of the cell area is kept for macro-input hold buffers. As built, every macro
-     clock pin lies within about 10 ps of the mean flop arrival.
-   - Clock report by group at SS and FF, the hold-buffer area check
+   - The first budget's macro lead is replaced by the macro clock window of the
+     specification, section 4.2 (at most +60 ps on the earliest capture flop at SS and
+     +25 ps on the earliest launch flop at FF), the 80 ps skew limit stays, and 6% of the
+     cell area is kept for macro-input hold buffers.
+   - ``make clock-report`` (window of every macro clock pin, insertion and skew by group
+     at SS and FF), the hold-buffer area check
  * - R12
    - The M8 via stacks block about 110 of the 513 straight M6 tracks of the
      pass-through.
@@ -213,3 +218,96 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
      registers can hold them, and the four AW transfers are issued at the start.
    - ``+test=axi_stalls`` (write-backs under W back-pressure), ``+test=workload``
      (result image)
+
+
+3. Findings on the Implementation
+=================================
+
+A reading of the signed-off implementation (the README, the specification's sections
+2.4, 4.2 and 7.1, the clock report, the run records and the layout picture) gave the
+cases below, graded as in section 1. Rows M13 to M30 give the four mutants that the
+sign-off command's mutants check left as survivors, by their number in its table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - I1
+   - The outline that the neighbours place is the die, but only the core was 1.4:1. The
+     die of 255.312 x 183.600 um was 1.3906:1, so a row of tiles at the tile pitch would
+     not abut.
+   - Medium
+   - The die is exactly 1.4:1 (257.040 x 183.600 um, 47,193 um2), with the unchanged
+     core centred in it. The floorplan check holds the die's ratio and grid, and failed
+     on the old outline.
+   - ``make check``, the sign-off goal on the die area, runs 11 and 12
+ * - I2
+   - The README listed the first plan's macro clock lead as not met in a design that it
+     called signed off, with nothing pending.
+   - Low
+   - The specification, section 4.2, derives the window that the read-to-decision path
+     and the macro-input hold need from the macro clock arrival against its capture and
+     launch flops, which replaces the lead as the target (R11).
+   - ``make clock-report`` (every macro clock pin against its window at SS and FF)
+ * - I3
+   - Four mutants survived, and no test showed that a lane or bank clock gate is closed
+     while its unit is idle, which the specification requires.
+   - Medium
+   - An own clock-gating testbench counts the gated clock edges of every lane, bank and
+     station gate over idle stretches and the workload. Rows M13 to M30 give each
+     survivor. The design is unchanged.
+   - ``make clock-gating``, ``+test=review``, the specification, section 11.2
+ * - I4
+   - The layout held 85,476 placed cells against the plan's estimate of about 50,000,
+     with no account of where the cells go, and registers that serve no function were
+     kept by the register keep policy of synthesis.
+   - Low
+   - The specification, section 2.4, gives flops and cells of every unit beside its
+     estimate with the reason for each that is more than a quarter over, and the split
+     of the placed cells. The registers without function were removed from the RTL (run
+     10).
+   - ``make unit-size``, run 10
+ * - I5
+   - The specification claimed that four lanes build with 20 macros, which no run
+     showed.
+   - Low
+   - Run 09 took four lanes through synthesis, the testbench's runs and placement. The
+     write-back's adders miss setup by 19.6 ps at placement there, and the later stages
+     were not run.
+   - Run 09
+ * - M13
+   - Mutant 13 holds bank 6's write-gate enable at 1. The write clock runs every cycle,
+     while the macro write enable still selects each write, so only power changes and
+     no port differs.
+   - Low
+   - None in the design. The clock-gating check counts every gated clock edge.
+   - ``make clock-gating`` (no edge in idle stretches, write edges equal to the pairs
+     of each bank)
+ * - M15
+   - Mutant 15 lets the count table read the row that its write stage holds, a same-row
+     read and write that the PDK does not define. The add stage takes the written value,
+     so no port differs.
+   - Low
+   - None in the design. A directed case makes increments of one row two cycles apart,
+     which no run reached before.
+   - ``+test=review`` (one count row), through the assertion of the count table
+ * - M22
+   - Mutant 22 holds bank 4's macro write enable at 1. The stale queue-head entry is
+     written in reset and with ``scan_en`` high, to rows that the next partition phase
+     writes before any read, so the bank content differs but no port does.
+   - Low
+   - None in the design. No sequence reaches a port, and the argument is in the
+     specification, section 11.2.
+   - ``make clock-gating`` (no macro write in the reset and ``scan_en`` stretches)
+ * - M30
+   - Mutant 30 sets the read feeder's last flag on every beat from the skid entry. The
+     flag reaches only the slot allocator, which takes no beat in a pass and reloads it
+     before use, so no port differs.
+   - Low
+   - None. The argument is in the specification, section 11.2.
+   - None (no port or used state differs)
