@@ -388,12 +388,13 @@ module cuckoo_lane
   // Lookup return stage
   always_ff @(posedge gated_clk) begin
     if (issue) begin
-      lookup_key    <= in_stored_key;
-      lookup_group  <= in_key[55:48];
-      lookup_row[0] <= in_bucket0;
-      lookup_row[1] <= in_bucket1;
+      lookup_key   <= in_stored_key;
+      lookup_group <= in_key[55:48];
     end
   end
+
+  // The stored key holds both bucket indices in its low bits
+  assign lookup_row = lookup_key[15:0];
 
   // Walker return stage
   always_ff @(posedge gated_clk) begin
