@@ -126,27 +126,33 @@ module axi_master (
   logic         w_slice_valid;
   logic         w_slice_ready;
   logic         w_fire;
-  logic [288:0] w_slice_out;
+  logic [3:0]   w_pair_strobe;
+  logic [260:0] w_slice_out;
 
   assign w_slice_valid = w_pending & w_valid[w_owner];
   assign w_fire        = w_slice_valid & w_slice_ready;
   assign w_ready[0]    = w_pending & w_slice_ready & ~w_owner;
   assign w_ready[1]    = w_pending & w_slice_ready & w_owner;
 
-  axi_slice #(.WIDTH(289)) u_w_slice (
+  // Clients strobe whole pairs, so one strobe bit per pair passes the slice
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_strobe
+    assign w_pair_strobe[pair]      = w_strb[w_owner][8*pair];
+    assign m_axi_wstrb[8*pair +: 8] = {8{w_slice_out[256+pair]}};
+  end
+
+  axi_slice #(.WIDTH(261)) u_w_slice (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (w_slice_valid),
     .in_ready  (w_slice_ready),
-    .in_data   ({w_last[w_owner], w_strb[w_owner], w_data[w_owner]}),
+    .in_data   ({w_last[w_owner], w_pair_strobe, w_data[w_owner]}),
     .out_valid (m_axi_wvalid),
     .out_ready (m_axi_wready),
     .out_data  (w_slice_out)
   );
 
   assign m_axi_wdata = w_slice_out[255:0];
-  assign m_axi_wstrb = w_slice_out[287:256];
-  assign m_axi_wlast = w_slice_out[288];
+  assign m_axi_wlast = w_slice_out[260];
 
   // ==========================================================================
   // B channel
@@ -259,6 +265,31 @@ module axi_master (
       reads_outstanding <= reads_outstanding + 4'd1;
     end else if (r_done && !ar_fire) begin
       reads_outstanding <= reads_outstanding - 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The strobe fan-out holds only while every client strobes whole pairs. The
+  // checks start after the first reset; the flag drives nothing else and
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      for (int client = 0; client < 2; client++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          assert (!w_valid[client] || w_strb[client][8*pair +: 8] == {8{w_strb[client][8*pair]}});
+        end
+      end
     end
   end
 
