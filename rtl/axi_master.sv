@@ -86,7 +86,7 @@ module axi_master (
   logic        aw_slice_valid;
   logic        aw_slice_ready;
   logic        aw_fire;
-  logic [47:0] aw_slice_out;
+  logic [39:8] aw_slice_out;
 
   // Spill requests win, the two clients never run together in normal use
   assign aw_grant       = ~aw_valid[0];
@@ -95,19 +95,21 @@ module axi_master (
   assign aw_ready[0]    = write_room & aw_slice_ready;
   assign aw_ready[1]    = write_room & aw_slice_ready & ~aw_valid[0];
 
-  axi_slice #(.WIDTH(48)) u_aw_slice (
+  // Both clients write whole 256-byte pages as 8-beat bursts, so only the page
+  // address passes the slice and the low address byte and length are tied.
+  axi_slice #(.WIDTH(32)) u_aw_slice (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (aw_slice_valid),
     .in_ready  (aw_slice_ready),
-    .in_data   ({aw_len[aw_grant], aw_addr[aw_grant]}),
+    .in_data   (aw_addr[aw_grant][39:8]),
     .out_valid (m_axi_awvalid),
     .out_ready (m_axi_awready),
     .out_data  (aw_slice_out)
   );
 
-  assign m_axi_awaddr = aw_slice_out[39:0];
-  assign m_axi_awlen  = aw_slice_out[47:40];
+  assign m_axi_awaddr = {aw_slice_out, 8'h00};
+  assign m_axi_awlen  = 8'd7;
 
   // The owner table is reset so that the idle W slice never loads an unknown
   // last flag, which would show at m_axi_wlast
@@ -214,26 +216,28 @@ module axi_master (
   logic        ar_slice_ready;
   logic        ar_fire;
   logic        r_done;
-  logic [47:0] ar_slice_out;
+  logic [34:0] ar_slice_out;
 
   assign read_room      = reads_outstanding < 4'(OUTSTANDING);
   assign ar_slice_valid = ar_valid & read_room;
   assign ar_ready       = ar_slice_ready & read_room;
   assign ar_fire        = ar_slice_valid & ar_slice_ready;
 
-  axi_slice #(.WIDTH(48)) u_ar_slice (
+  // Reads start on a page and take at most 8 beats, so the slice holds the
+  // page address and the low three bits of the length
+  axi_slice #(.WIDTH(35)) u_ar_slice (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (ar_slice_valid),
     .in_ready  (ar_slice_ready),
-    .in_data   ({ar_len, ar_addr}),
+    .in_data   ({ar_len[2:0], ar_addr[39:8]}),
     .out_valid (m_axi_arvalid),
     .out_ready (m_axi_arready),
     .out_data  (ar_slice_out)
   );
 
-  assign m_axi_araddr = ar_slice_out[39:0];
-  assign m_axi_arlen  = ar_slice_out[47:40];
+  assign m_axi_araddr = {ar_slice_out[31:0], 8'h00};
+  assign m_axi_arlen  = {5'd0, ar_slice_out[34:32]};
 
   // ==========================================================================
   // R channel
@@ -272,9 +276,9 @@ module axi_master (
   // Assertions
   // ==========================================================================
 
-  // The strobe fan-out holds only while every client strobes whole pairs. The
-  // checks start after the first reset; the flag drives nothing else and
-  // synthesis removes it.
+  // The tied address, length and strobe bits hold only while every request is
+  // a page-aligned burst with whole pairs strobed. The checks start after the
+  // first reset; the flag drives nothing else and synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -286,10 +290,12 @@ module axi_master (
   always_ff @(posedge clk) begin
     if (!rst && reset_seen) begin
       for (int client = 0; client < 2; client++) begin
+        assert (!aw_valid[client] || (aw_addr[client][7:0] == 8'h00 && aw_len[client] == 8'd7));
         for (int pair = 0; pair < 4; pair++) begin
           assert (!w_valid[client] || w_strb[client][8*pair +: 8] == {8{w_strb[client][8*pair]}});
         end
       end
+      assert (!ar_valid || (ar_addr[7:0] == 8'h00 && ar_len[7:3] == 5'd0));
     end
   end
 
