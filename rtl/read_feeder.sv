@@ -43,7 +43,7 @@ module read_feeder (
   logic [1:0]   tail_pairs;
   logic [39:8]  ar_page;
   logic [3:0]   outstanding;
-  logic [3:0]   ar_beats;
+  logic [2:0]   ar_beats;
 
   logic         accept;
   logic         ar_slot_free;
@@ -56,8 +56,9 @@ module read_feeder (
   logic         push;
   logic         output_load;
   logic         final_beat;
-  logic [3:0]   final_present;
+  logic [3:1]   final_present;
 
+  logic [3:1]   later_present;
   logic         skid_valid;
   logic         skid_last;
   logic [223:0] skid_keys;
@@ -89,13 +90,14 @@ module read_feeder (
   // burst still in flight once every burst has been requested.
   assign final_beat = requests_done & (outstanding == 4'd1) & r_last;
 
-  // Pairs past the count in the final beat are absent
+  // Pairs past the count in the final beat are absent. The first pair of a
+  // beat is always present and has no bit here.
   always_comb begin
     case (tail_pairs)
-      2'd1:    final_present = 4'b0001;
-      2'd2:    final_present = 4'b0011;
-      2'd3:    final_present = 4'b0111;
-      default: final_present = 4'b1111;
+      2'd1:    final_present = 3'b000;
+      2'd2:    final_present = 3'b001;
+      2'd3:    final_present = 3'b011;
+      default: final_present = 3'b111;
     endcase
   end
 
@@ -139,12 +141,12 @@ module read_feeder (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ar_beats <= burst_beats - 4'd1;
+      ar_beats <= 3'(burst_beats - 4'd1);
     end
   end
 
   assign ar_addr = {ar_page, 8'h00};
-  assign ar_len  = {4'h0, ar_beats};
+  assign ar_len  = {5'd0, ar_beats};
 
   // Bursts in flight
   always_ff @(posedge clk) begin
@@ -201,15 +203,17 @@ module read_feeder (
 
   always_ff @(posedge clk) begin
     if (output_load && skid_valid) begin
-      beat_keys    <= skid_keys;
-      beat_last    <= skid_last;
-      beat_present <= skid_last ? final_present : 4'b1111;
+      beat_keys     <= skid_keys;
+      beat_last     <= skid_last;
+      later_present <= skid_last ? final_present : 3'b111;
     end else if (output_load) begin
-      beat_keys    <= r_keys;
-      beat_last    <= final_beat;
-      beat_present <= final_beat ? final_present : 4'b1111;
+      beat_keys     <= r_keys;
+      beat_last     <= final_beat;
+      later_present <= final_beat ? final_present : 3'b111;
     end
   end
+
+  assign beat_present = {later_present, 1'b1};
 
   // Key byte 7 is driven 0
   always_comb begin
