@@ -84,11 +84,9 @@ module writeback #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_read  <= 1'b0;
-      wb_write <= 1'b0;
+      wb_read <= 1'b0;
     end else begin
-      wb_read  <= issue;
-      wb_write <= wb_read;
+      wb_read <= issue;
     end
   end
 
@@ -97,7 +95,8 @@ module writeback #(
     wb_write_row <= wb_read_row;
   end
 
-  // Read data arrives READ_LATENCY cycles after wb_read
+  // Read data arrives READ_LATENCY cycles after wb_read. The row is zeroed one
+  // cycle after its read, whatever the latency.
   always_ff @(posedge clk) begin
     if (rst) begin
       arrive_pipe <= '0;
@@ -105,6 +104,8 @@ module writeback #(
       arrive_pipe <= READ_LATENCY'({arrive_pipe, wb_read});
     end
   end
+
+  assign wb_write = arrive_pipe[0];
 
   // Lane clocks stay enabled through the last zero write
   always_ff @(posedge clk) begin
@@ -121,14 +122,15 @@ module writeback #(
   // Adder tree
   // ==========================================================================
 
-  logic                 capture_valid;
-  logic [3:0][63:0]     capture;
-  logic                 partial_valid;
-  logic [1:0][63:0]     partial;
-  logic [1:0]           slot;
-  logic [3:0][63:0]     assembly;
-  logic                 assembly_full;
-  logic                 assembly_move;
+  logic                   capture_valid;
+  logic [LANES-1:0][63:0] capture;
+  logic [3:0][63:0]       addend;
+  logic                   partial_valid;
+  logic [1:0][63:0]       partial;
+  logic [1:0]             slot;
+  logic [3:0][63:0]       assembly;
+  logic                   assembly_full;
+  logic                   assembly_move;
 
   // Read data is registered first, because the count tables sit at the far
   // ends of the lane channels.
@@ -142,9 +144,15 @@ module writeback #(
 
   always_ff @(posedge clk) begin
     if (arrive_pipe[READ_LATENCY-1]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        capture[lane] <= (lane < LANES) ? lane_read_data[lane % LANES] : 64'd0;
-      end
+      capture <= lane_read_data;
+    end
+  end
+
+  // Lanes that are not built add zero
+  always_comb begin
+    addend = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      addend[lane] = capture[lane];
     end
   end
 
@@ -160,8 +168,8 @@ module writeback #(
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       for (int half = 0; half < 2; half++) begin
-        partial[0][32*half +: 32] <= capture[0][32*half +: 32] + capture[1][32*half +: 32];
-        partial[1][32*half +: 32] <= capture[2][32*half +: 32] + capture[3][32*half +: 32];
+        partial[0][32*half +: 32] <= addend[0][32*half +: 32] + addend[1][32*half +: 32];
+        partial[1][32*half +: 32] <= addend[2][32*half +: 32] + addend[3][32*half +: 32];
       end
     end
   end
@@ -203,6 +211,7 @@ module writeback #(
   // ==========================================================================
 
   logic [31:0] next_page;
+  logic [31:0] aw_page;
   logic [2:0]  bursts_issued;
   logic [4:0]  beat_number;
   logic [2:0]  bursts_answered;
@@ -228,12 +237,14 @@ module writeback #(
 
   always_ff @(posedge clk) begin
     if ((!aw_valid || aw_ready) && busy && bursts_issued != 3'(BURSTS)) begin
-      aw_addr   <= {next_page, 8'h00};
+      aw_page   <= next_page;
       next_page <= next_page + 32'd1;
     end else if (launch) begin
       next_page <= base;
     end
   end
+
+  assign aw_addr = {aw_page, 8'h00};
 
   always_ff @(posedge clk) begin
     if (rst) begin
