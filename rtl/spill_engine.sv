@@ -45,6 +45,7 @@ module spill_engine #(
   localparam int JOB_DEPTH     = 2;
   localparam int BEAT_DEPTH    = 4;
   localparam int MAX_BURSTS    = 8;
+  localparam int SETTLE_BITS   = (SETTLE_CYCLES > 1) ? $clog2(SETTLE_CYCLES + 1) : 1;
 
   // ===========================================================================
   // Page queue
@@ -57,25 +58,25 @@ module spill_engine #(
   // selection, job queue and read register stages follow, so the first row is
   // read at the edge that ends cycle t+6+SETTLE_CYCLES or later.
 
-  logic [31:0] pending_q;
-  logic [1:0]  settle_q [32];
-  logic [15:0] next_page_q;
-  logic [31:0] page_selected;
+  logic [31:0]            pending_q;
+  logic [SETTLE_BITS-1:0] settle_q [32];
+  logic [15:0]            next_page_q;
+  logic [31:0]            page_selected;
 
   always_ff @(posedge clk) begin
     if (rst || partition_start) begin
       pending_q   <= 32'd0;
       next_page_q <= 16'd0;
       for (int page = 0; page < 32; page++) begin
-        settle_q[page] <= 2'd0;
+        settle_q[page] <= '0;
       end
     end else begin
       pending_q <= (pending_q | page_full) & ~page_selected;
       for (int page = 0; page < 32; page++) begin
         if (page_full[page]) begin
-          settle_q[page] <= 2'(SETTLE_CYCLES);
-        end else if (settle_q[page] != 2'd0) begin
-          settle_q[page] <= settle_q[page] - 2'd1;
+          settle_q[page] <= SETTLE_BITS'(SETTLE_CYCLES);
+        end else if (settle_q[page] != '0) begin
+          settle_q[page] <= settle_q[page] - 1'b1;
         end
       end
       for (int partition = 0; partition < 16; partition++) begin
@@ -119,7 +120,7 @@ module spill_engine #(
     for (int partition = 0; partition < 16; partition++) begin
       logic [4:0] page;
       page = {4'(partition), next_page_q[partition]};
-      eligible[partition] = pending_q[page] & (settle_q[page] == 2'd0);
+      eligible[partition] = pending_q[page] & (settle_q[page] == '0);
     end
   end
 
@@ -318,6 +319,7 @@ module spill_engine #(
   // ===========================================================================
 
   logic [2:0]  read_row_q;
+  logic [1:0]  group_read_q;
   logic        tag1_valid_q;
   logic        tag1_group_q;
   logic [3:0]  tag1_strobe_q;
@@ -348,21 +350,21 @@ module spill_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_row_q       <= 3'd0;
-      bank_read_enable <= 8'd0;
-      tag1_valid_q     <= 1'b0;
-      tag2_valid_q     <= 1'b0;
-      page_free        <= 32'd0;
+      read_row_q   <= 3'd0;
+      group_read_q <= 2'd0;
+      tag1_valid_q <= 1'b0;
+      tag2_valid_q <= 1'b0;
+      page_free    <= 32'd0;
     end else begin
       if (read_issue) begin
         read_row_q <= read_row_q + 3'd1;
       end
 
-      // Each bank group is enabled by its own assignment. A variable
-      // part-select here was written by Yosys as a select with a negative
-      // base, which the simulator evaluates to zero, so group 1 was never read.
-      bank_read_enable[3:0] <= {4{read_issue & ~job_partition[3]}};
-      bank_read_enable[7:4] <= {4{read_issue & job_partition[3]}};
+      // Each bank group is enabled by its own bit. A variable part-select
+      // here was written by Yosys as a select with a negative base, which the
+      // simulator evaluates to zero, so group 1 was never read.
+      group_read_q[0] <= read_issue & ~job_partition[3];
+      group_read_q[1] <= read_issue & job_partition[3];
 
       tag1_valid_q <= read_issue;
       tag2_valid_q <= tag1_valid_q;
@@ -377,6 +379,9 @@ module spill_engine #(
       end
     end
   end
+
+  // The four banks of a group are read together
+  assign bank_read_enable = {{4{group_read_q[1]}}, {4{group_read_q[0]}}};
 
   always_ff @(posedge clk) begin
     bank_read_address <= {job_partition[2:0], job_page, read_row_q};
