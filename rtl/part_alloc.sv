@@ -39,19 +39,23 @@ module part_alloc (
   logic [3:0]   entry_present_q   [2];
   logic         entry_last_q      [2];
   logic [15:0]  entry_partition_q [2];
-  logic [7:0]   entry_rank_q      [2];
+  logic [4:0]   entry_rank_q      [2];
   logic         write_slot_q;
   logic         read_slot_q;
   logic [1:0]   entries_q;
 
   logic [223:0] incoming_keys;
-  logic [7:0]   incoming_rank;
+  logic [4:0]   incoming_rank;
   logic         take;
   logic         advance;
   logic [1:0]   entries_next;
 
-  // Rank of each pair among earlier pairs of its partition in the beat
+  // Rank of each pair among earlier pairs of its partition in the beat. Pair 0
+  // always ranks 0 and pair 1 at most 1, so five bits hold the four ranks.
   always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] ranks;
+    /* verilator lint_on UNUSEDSIGNAL */
     for (int pair = 0; pair < 4; pair++) begin
       logic [1:0] rank;
       incoming_keys[56*pair +: 56] = beat_pairs[64*pair +: 56];
@@ -61,8 +65,9 @@ module part_alloc (
           rank = rank + 2'd1;
         end
       end
-      incoming_rank[2*pair +: 2] = rank;
+      ranks[2*pair +: 2] = rank;
     end
+    incoming_rank = {ranks[7:4], ranks[2]};
   end
 
   assign take         = beat_valid & beat_ready;
@@ -100,7 +105,7 @@ module part_alloc (
   logic [3:0]   head_present;
   logic         head_last;
   logic [15:0]  head_partition;
-  logic [7:0]   head_rank;
+  logic [4:0]   head_rank;
   logic         head_load;
   logic         head_from_slot;
 
@@ -149,12 +154,14 @@ module part_alloc (
   logic [3:0] pair_fills_page;
 
   always_comb begin
+    logic [7:0] ranks;
+    ranks = {head_rank[4:1], 1'b0, head_rank[0], 2'd0};
     for (int pair = 0; pair < 4; pair++) begin
       logic        open_page;
       logic        open_busy;
       logic        other_busy;
       pair_partition[pair] = head_partition[4*pair +: 4];
-      pair_rank[pair]      = head_rank[2*pair +: 2];
+      pair_rank[pair]      = ranks[2*pair +: 2];
 
       open_page  = open_page_q[pair_partition[pair]];
       open_busy  = page_busy_q[{pair_partition[pair], open_page}];
