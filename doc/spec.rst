@@ -371,6 +371,14 @@ pass_station x2   1.87   Each of the 1,026 flops drives the next station or a po
 The lanes come to 1.24 times their estimate. ``stream_in``, ``reg_if`` and ``csr`` stay
 within theirs, and ``part_bank`` holds only its two clock gates and their enables.
 
+The figures above are those of the frozen RTL. Run 10 in ``runs/`` then removed 284
+register bits that were constant or equal to another register from reset on, among them
+the bucket indices of the lane lookup stage, the constant address, length and strobe bits
+of the AW, W and AR slices and the capture register of the absent fourth lane. Synthesis
+of commit 1b095ab gives 65,854 cells (17,120 flops) in 10,084.3 um2. The
+free-entry counts of the lane dealer equal 8 minus the fill and are kept, because they
+take a subtractor out of the path that decides whether a beat fits.
+
 2.4.3 Placed cells
 ~~~~~~~~~~~~~~~~~~
 

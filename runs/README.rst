@@ -19,12 +19,14 @@ Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
 07   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 08   ca4674b  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
 09   2de36db  placement  -19.6 ps  -39.7 ps  +11.3 ps  n/a       n/a   13,900 um2
+10   1b095ab  placement  +94.5 ps  0         +12.6 ps  n/a       n/a   11,921 um2
 ===  =======  =========  ========  ========  ========  ========  ====  ==========
 
-Setup is the worst at SS and hold the worst at any corner and mode (runs 03 and 09:
-SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
-``09_four_lanes.rst`` in this folder, one for each run. Run 09 is the design with
-four lanes, taken only as far as placement. Run 07 is the
+Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
+10: SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
+``10_register_trim.rst`` in this folder, one for each run. Run 09 is the design with
+four lanes, taken only as far as placement. Run 10 removes the registers that serve no
+function from the RTL, also taken only as far as placement. Run 07 is the
 recorded sign-off run of the final layout, and run 08 ``make signoff`` from a clean
 checkout; both gave SIGNOFF PASS.
 
