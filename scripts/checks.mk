@@ -107,7 +107,7 @@ UNIT_SIZE          = python3 scripts/unit_size.py --platform $(PLATFORM_DIR)
 
 unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) scripts/unit_size.py
 	mkdir -p $(UNIT_SIZE_DIR)
-	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --def $(UNIT_SIZE_DEF) > $(UNIT_SIZE_DIR)/units.rst
+	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) $(if $(UNIT_SIZE_DEF),--def $(UNIT_SIZE_DEF)) > $(UNIT_SIZE_DIR)/units.rst
 	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by module > $(UNIT_SIZE_DIR)/modules.rst
 	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by instance > $(UNIT_SIZE_DIR)/instances.rst
 	cat $(UNIT_SIZE_DIR)/units.rst

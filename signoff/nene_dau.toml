@@ -105,3 +105,13 @@ names  = [
   "reg_addr[0]", "reg_addr[1]",
 ]
 reason = "bits 63:56 of every pair are reserved and ignored on input, and registers are word aligned, so the two lowest address bits are ignored"
+
+# Constant AXI fields
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awlen",
+          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]",
+          "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "every burst starts on a 256-byte page, every write has 8 beats and no read more than 8, so the low address byte and these length bits are tied at the port"
