@@ -71,6 +71,7 @@ LAYOUT_KINDS = [
     ("tree",     re.compile(r"^clkbuf_"),              True),
     ("hold",     re.compile(r"^hold\d+$"),             True),
     ("setup",    re.compile(r"^rebuffer\d+$"),         True),
+    ("remap",    re.compile(r"^remap\d+$"),            True),
     ("electric", re.compile(r"^load_slew\d+$"),        True),
     ("lockup",   re.compile(r"^scan_lockup_\d+$"),     True),
 ]
@@ -80,6 +81,7 @@ LAYOUT_LABELS = {
     "tree":     "Clock tree buffers",
     "hold":     "Hold buffers",
     "setup":    "Setup repair buffers and inverters",
+    "remap":    "Gates rebuilt by setup repair",
     "electric": "Slew and load repair buffers",
     "tie":      "Tie cells added per load",
     "lockup":   "Scan lockup latch",
@@ -88,7 +90,7 @@ LAYOUT_LABELS = {
     "fill":     "Fill cells",
     "macro":    "SRAM macros",
 }
-LAYOUT_ORDER = ["logic", "port", "tree", "hold", "setup", "electric", "tie", "lockup",
+LAYOUT_ORDER = ["logic", "port", "tree", "hold", "setup", "remap", "electric", "tie", "lockup",
                 "tap", "boundary", "fill", "macro"]
 
 
