@@ -248,7 +248,8 @@ Lanes Macros Smallest gated group  Clock gates Cells
 The runs read the RTL of the time and compare settings. The design comes to about
 60,000 to 67,000 cells with three lanes and about 70,000 with four, so it is built with
 three lanes and 17 macros. With groups of 64 bits the first routed layout was synthesized
-to 66,806 cells (section 12), and the frozen RTL to 66,594 (section 2.4.1).
+to 66,806 cells (section 12), the frozen RTL to 66,594 and the released RTL to 65,854
+(section 2.4.1).
 
 Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
 (bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
@@ -263,12 +264,11 @@ were not run with four lanes.
 2.4.1 Size by unit
 ~~~~~~~~~~~~~~~~~~
 
-At three lanes the synthesized netlist of the frozen RTL (commit a22b9c8 onward) holds
-66,594 standard cells, of which 17,404 are flops and 185 clock gates, and 17 macros. The
-first estimates of section 2 add up to 49,700 cells for three lanes (56,700 for four). The
-figures below were made by ``make unit-size`` (``scripts/unit_size.py``) from the netlist
-synthesized at commit 2de36db, which is the same, byte for byte, as the netlist of the
-signed-off layout of runs 07 and 08.
+At three lanes the synthesized netlist of the released RTL (commit 1b095ab onward)
+holds 65,854 standard cells, of which 17,120 are flops and 181 clock gates, and 17
+macros. The first estimates of section 2 add up to 49,700 cells for three lanes (56,700
+for four). The figures below were made by ``make unit-size`` (``scripts/unit_size.py``)
+from the netlist of the released layout (run 12).
 
 Registers, clock gates and macros keep the RTL path of their unit in their names. The
 script charges every other cell by its logic cone, with the following rules.
@@ -297,121 +297,125 @@ is a cell that feeds the D input of a flop with the flop's own output.
 Unit             Flops   Clock  Flop       Hold           Cells  Area (um2)  Estimate  Ratio
                          gates  inverters  multiplexers
 ===============  ======  =====  =========  ============  ======  ==========  ========  =====
-stream_in           463      8        232             1     967       178.2     1,000   0.97
-hash_unit x4         88      0         85             0   2,158       306.5     1,500   1.44
-part_alloc          993      8        448           138   3,061       500.0     2,000   1.53
-part_xbar         2,072      0        970         1,082  11,018     1,628.1     7,000   1.57
-part_bank x8          0     16          0             0      32         5.8     1,000   0.03
-spill_engine      1,799     18        703           629   4,718       802.9     3,000   1.57
-axi_master        1,260     18      1,157           189   4,184       621.9     2,500   1.67
-read_feeder         524      8        279            48   1,340       225.3     1,000   1.34
-lane_dealer       1,989     54        120            12   5,166       981.2     3,500   1.48
-cuckoo_lane x3    5,286     33      3,756         2,819  26,127     3,699.8    21,000   1.24
-writeback         1,018     15        390            81   2,117       405.6     1,500   1.41
-reg_if              179      0        174           162     529        79.8       600   0.88
-sync_bit x2           4      0          4             0      24         5.6
-csr                 473      0        351           389   2,277       319.2     3,000   0.76
+stream_in           463      8        232             0     968       178.3     1,000   0.97
+hash_unit x4         88      0         85             0   1,998       294.0     1,500   1.33
+part_alloc          984      8        426           146   3,055       496.1     2,000   1.53
+part_xbar         2,072      0        768           875  10,820     1,616.3     7,000   1.55
+part_bank x8          0     16          0             0      26         5.3     1,000   0.03
+spill_engine      1,761     18        641           568   4,524       779.7     3,000   1.51
+axi_master        1,146     18      1,106           145   3,910       575.4     2,500   1.56
+read_feeder         522      8        278            41   1,336       224.8     1,000   1.34
+lane_dealer       1,989     54        120            12   5,165       982.6     3,500   1.48
+cuckoo_lane x3    5,238     30      3,778         2,892  26,315     3,691.0    21,000   1.25
+writeback           945     14        447            86   1,988       370.2     1,500   1.33
+reg_if              179      0        172           162     529        80.0       600   0.88
+sync_bit x2           4      0          4             0      18         4.8
+csr                 473      0        348           379   2,304       319.7     3,000   0.77
 pass_station x2   1,026      2      1,026             0   2,054       344.6     1,100   1.87
-top glue            230      5        230             0     822       121.2
-Total            17,404    185      9,925         5,550  66,594    10,225.8    49,700   1.34
+top glue            230      5        230             0     844       121.5
+Total            17,120    181      9,661         5,306  65,854    10,084.3    49,700   1.33
 ===============  ======  =====  =========  ============  ======  ==========  ========  =====
 
 The ``sync_bit x2`` row holds the two reset synchronizers of the top, with the buffers of
 the core reset. The top glue is the hash-stage register of the pairs (``hash_pairs``, 224
 bits) with the source multiplexer in front of it and the gating of the port valids.
-Neither has an estimate. Within the lanes the full bits take 7,399 cells (1,536 flops),
-the stash 4,246 (1,383 flops), the count tables 1,852 (459 flops) and the rest of the
-lanes 12,630 (1,908 flops), as ``--by module`` gives.
+Neither has an estimate. Within the lanes the full bits take 7,540 cells (1,536 flops),
+the stash 4,252 (1,383 flops), the count tables 1,895 (459 flops) and the rest of the
+lanes 12,628 (1,860 flops), as ``--by module`` gives.
 
 2.4.2 Units over the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate assumed about 11,000 flops, and the netlist holds 17,404. An ASAP7 flop
+The estimate assumed about 11,000 flops, and the netlist holds 17,120. An ASAP7 flop
 (``DFFHQNx1``) has only an inverted output and neither enable nor reset. A register whose
-value is read in true polarity therefore costs an inverter (9,925 in all), and a register
-with a load enable that is not behind a clock gate costs a hold multiplexer (at least 5,550).
+value is read in true polarity therefore costs an inverter (9,661 in all), and a register
+with a load enable that is not behind a clock gate costs a hold multiplexer (at least 5,306).
 Clock-gate inference covers only groups of 64 bits or more (section 4.3), so the 63-bit
 queue entries of ``part_xbar`` and the 56-bit stash entries keep their multiplexers. The
-flops with these two kinds of cells make up 32,879 of the 66,594 cells (49%). Synthesis
-keeps every register under its own name (the tools note, section 3), and its register record
-lists all 17,404 flops as kept, so constant and duplicate register bits stay in the netlist.
-Scan adds no cells, because the scan flops replace the plain ones after synthesis, but each
-is 0.073 um2 larger (1,269 um2 in all).
+flops with these two kinds of cells make up 32,087 of the 65,854 cells (49%). Synthesis
+keeps every register under its own name (the tools note, section 3), so a constant or
+duplicate register bit stays in the netlist unless the RTL drops it. Scan adds no cells,
+because the scan flops replace the plain ones after synthesis, but each is 0.073 um2
+larger (1,250 um2 in all).
 
 The following table gives the reason for every unit more than a quarter over its estimate.
 
 ================  =====  =======================================================================
 Unit              Ratio  Reason
 ================  =====  =======================================================================
-hash_unit x4      1.44   Each unit adds the seed to the 56-bit key before the XOR matrix (about
+hash_unit x4      1.33   Each unit adds the seed to the 56-bit key before the XOR matrix (about
                          80 full adders), and its 22 parity trees take about 210 XOR cells.
-part_alloc        1.53   672 of its 993 flops hold keys, in the two-entry input buffer and the
-                         slot register. The flops and their inverters are 1,441 of its cells.
-part_xbar         1.57   The 32 queue entries of 63 bits (2,016 flops) keep their hold
+part_alloc        1.53   672 of its 984 flops hold keys, in the two-entry input buffer and the
+                         slot register. The flops and their inverters are 1,410 of its cells.
+part_xbar         1.55   The 32 queue entries of 63 bits (2,016 flops) keep their hold
                          multiplexers. Each entry bit also selects one of four slots, and each
                          bank reads one of four entries. The write ports of the banks, which the
                          estimate gave to ``part_bank``, are counted here.
-spill_engine      1.57   The four-beat key buffer holds 896 of its 1,799 flops. Each of the 384
+spill_engine      1.51   The four-beat key buffer holds 896 of its 1,761 flops. Each of the 384
                          flops of the 16 page counters keeps an inverter and a hold multiplexer.
-axi_master        1.67   Each channel slice holds an output and a skid register of its channel
-                         (1,232 flops for AW, W, AR and R), and 1,157 inverters restore the
-                         polarity of the flops.
+axi_master        1.56   Each channel slice holds an output and a skid register of its channel
+                         (1,118 flops for AW, W, AR and R), and 1,089 inverters restore the
+                         polarity of the slice flops.
 read_feeder       1.34   Its two-entry skid buffer holds 448 key bits. The skid entry drives
                          the output select through 224 inverters, and the select takes about
                          240 cells.
 lane_dealer       1.48   The three queues of eight 72-bit entries hold 1,728 flops, behind a
                          selection from four pairs for each entry and a read multiplexer over
                          eight entries. The estimate was made for four lanes.
-writeback         1.41   The capture, partial-sum, assembly and W registers hold 896 bits. The
-                         64 capture bits of the absent fourth lane are constant zero.
+writeback         1.33   The capture, partial-sum, assembly and W registers hold 832 of its 945
+                         flops, and 447 inverters restore their polarity.
+cuckoo_lane x3    1.25   The 56-bit stash entries (1,383 flops) keep a hold multiplexer each,
+                         and the 1,536 full bits an inverter and a multiplexer each. The full
+                         bits take 7,540 cells with their read multiplexers.
 pass_station x2   1.87   Each of the 1,026 flops drives the next station or a port through an
                          inverter. The estimate counted the flops alone.
 ================  =====  =======================================================================
 
-The lanes come to 1.24 times their estimate. ``stream_in``, ``reg_if`` and ``csr`` stay
-within theirs, and ``part_bank`` holds only its two clock gates and their enables.
+``stream_in``, ``reg_if`` and ``csr`` stay within their estimates, and ``part_bank``
+holds only its two clock gates and their enables.
 
-The figures above are those of the frozen RTL. Run 10 in ``runs/`` then removed 284
-register bits that were constant or equal to another register from reset on, among them
-the bucket indices of the lane lookup stage, the constant address, length and strobe bits
-of the AW, W and AR slices and the capture register of the absent fourth lane. Synthesis
-of commit 1b095ab gives 65,854 cells (17,120 flops) in 10,084.3 um2. The
-free-entry counts of the lane dealer equal 8 minus the fill and are kept, because they
-take a subtractor out of the path that decides whether a beat fits.
+The RTL frozen at commit a22b9c8 gave 66,594 cells with 17,404 flops in 10,225.8 um2.
+Run 10 in ``runs/`` then removed 284 register bits that were constant or equal to another
+register from reset on, among them the bucket indices of the lane lookup stage, the
+constant address, length and strobe bits of the AW, W and AR slices and the capture
+register of the absent fourth lane, which gives the figures above. The free-entry counts
+of the lane dealer equal 8 minus the fill and are kept, because they take a subtractor
+out of the path that decides whether a beat fits.
 
 2.4.3 Placed cells
 ~~~~~~~~~~~~~~~~~~
 
-The signed-off final layout (runs 07 and 08) holds 85,476 placed cells. The figure counts
-every instance of the layout except the SRAM macros, the fill cells and the tap and row
+The released layout (run 12) holds 84,398 placed cells. The figure counts every
+instance of the layout except the SRAM macros, the fill cells and the tap and row
 boundary cells, which are the masters of class BLOCK, CORE SPACER and CORE WELLTAP and the
 DECAP cells. The hold-buffer and SLVT-share figures count the same way. The following
-table splits the instances by the step that made them, from ``make unit-size`` on the same
+table splits the instances by the step that made them, from ``make unit-size`` on the
 netlist and the final DEF of that layout. The target reads ``build/flow/synth`` and
 ``build/flow/final`` unless ``UNIT_SIZE_NETLIST`` and ``UNIT_SIZE_DEF`` name other files.
 
 ==================================  =======  ==========  =======
 Kind                                  Cells  Area (um2)  Counted
 ==================================  =======  ==========  =======
-Synthesized cells                    66,322    11,505.3  yes
-Port buffers                          1,710       113.1  yes
-Clock tree buffers                    1,083       240.6  yes
-Hold buffers                          9,515       600.8  yes
-Setup repair buffers and inverters    5,820       448.7  yes
-Slew and load repair buffers            189        15.1  yes
-Tie cells added per load                836        36.6  yes
+Synthesized cells                    65,512    11,329.4  yes
+Port buffers                          1,666       110.4  yes
+Clock tree buffers                      950       236.8  yes
+Hold buffers                          9,786       610.5  yes
+Setup repair buffers and inverters    5,512       423.6  yes
+Gates rebuilt by setup repair            82         8.3  yes
+Slew and load repair buffers            123         9.5  yes
+Tie cells added per load                766        33.5  yes
 Scan lockup latch                         1         0.2  yes
-Tap cells                             1,400        40.8  no
-Row boundary cells                    6,896       201.1  no
-Fill cells                          563,114    16,010.6  no
+Tap cells                             1,325        38.6  no
+Row boundary cells                    6,880       200.6  no
+Fill cells                          533,031    15,135.8  no
 SRAM macros                              17    11,516.7  no
-Placed cells                         85,476    12,960.5
+Placed cells                         84,398    12,762.3
 ==================================  =======  ==========  =======
 
-Of the 66,594 synthesized cells 66,322 remain. The scan stitch removes the 16 tie cells of
-``scan_out``, and the repair steps remove 256 buffers and inverters. The scan flops and the
-sizing of the repair steps take the synthesized cells from 10,225.8 to 11,505.3 um2. The
-flow adds 19,154 cells, about half of them hold buffers.
+Of the 65,854 synthesized cells 65,512 remain. The scan stitch removes the 16 tie cells of
+``scan_out``, and setup repair removes or rebuilds the rest. The scan flops and the sizing
+of the repair steps take the synthesized cells from 10,084.3 to 11,329.4 um2. The flow
+adds 18,886 cells, about half of them hold buffers.
 
 The script tells the kinds apart by the instance names that each step of the flow gives,
 which the following table lists as patterns. A placed cell whose name fits none of them
@@ -427,6 +431,7 @@ Clock tree buffers                  ``clock_tree_synthesis`` in ``flow/cts.tcl``
 Hold buffers                        Hold repair in ``flow/cts.tcl``,                ``hold*``
                                     ``flow/groute.tcl`` and ``flow/eco.tcl``
 Setup repair buffers and inverters  Setup repair in the same scripts                ``rebuffer*``
+Gates rebuilt by setup repair       Setup repair in the same scripts                ``remap*``
 Slew and load repair buffers        ``repair_design`` in ``flow/place.tcl``         ``load_slew*``
 Tie cells added per load            ``repair_design`` in ``flow/place.tcl``         The load's instance
                                                                                     and a number
@@ -692,7 +697,7 @@ while the ``rst_reg_n`` pin is low, and at power-up ``rst_reg_n`` must be low be
 =======
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
-one ``scan_en``. The 17,404 flops form chains of 1,087 or 1,088 flops, so the chains are
+one ``scan_en``. The 17,120 flops form chains of exactly 1,070 flops, so the chains are
 balanced within one flop. The pass-through stations are in the chains. The ``clk_reg``
 flops form the end of chain 15 behind a lockup latch, because they are clocked from a
 separate tree, and ``scan_out[15]`` is timed on ``clk_reg``. No chain ends on the first
@@ -729,7 +734,7 @@ First outline                           240 x 172 um
 ======================================= ================
 
 The cell area assumes about 11,000 scan flops and 39,000 other cells. The built outline
-is derived the same way from the synthesized netlist with three lanes, whose 17,404 flops
+is derived the same way from the synthesized netlist with three lanes, whose 17,120 flops
 are larger than the estimate assumed. The taps are estimated from the row count, and the
 core height is a multiple of 2.16 um. The die adds a margin of 2.16 um to the south and
 north of the core, and its width is exactly 1.4 times its height. A die height on the
@@ -740,14 +745,14 @@ gives the derivation.
 ======================================= ==========================
 Item                                    Value
 ======================================= ==========================
-Standard cells after scan               11,495 um2
+Standard cells after scan               11,332 um2
 Macros                                  11,517 um2
-Taps                                    233 um2
-Core area at 52%                        44,700 um2
-Core (width x height)                   250.992 x 179.280 um
-Die height, core and 2 x 2.16 um        183.600 um (680 rows)
-Die width, 1.4 x height                 257.040 um (4,760 sites)
-Die area                                47,193 um2
+Taps                                    228 um2
+Core area at 52%                        44,379 um2
+Core (width x height)                   247.968 x 177.120 um
+Die height, core and 2 x 2.16 um        181.440 um (672 rows)
+Die width, 1.4 x height                 254.016 um (4,704 sites)
+Die area                                46,089 um2
 West and east margins                   3.024 um
 ======================================= ==========================
 
@@ -763,7 +768,7 @@ The floor is split into a south band and a north band, following the data flow.
 The south band (y from 0 to 84 um) holds the three lanes side by side. Each lane is T0
 mirrored (pins on its east edge), a channel with the lane logic, and T1 unmirrored (pins
 on its west edge), so both tables face their logic. The lanes share the core width less
-the two station columns, which gives a lane pitch of 80.33 um and a channel of 42.89 um
+the two station columns, which gives a lane pitch of 79.32 um and a channel of 41.88 um
 between the keep-outs. The floorplan script refuses a channel narrower than 18 um. With
 four lanes the outline grows with the netlist, and the channel is 28.86 um at a lane
 pitch of 66.30 um (run 09). The tables sit flush with the south core edge.
@@ -853,7 +858,7 @@ The drop of each level is estimated below with the current spread evenly over th
 sheet resistances of about 0.46 ohm/sq on M5 and 0.4 ohm/sq on M8 and M9, and the M9
 straps fed from above at points 50 um apart. A strap segment of length L fed from both
 ends, carrying a current I drawn evenly along it, drops I R L / 8, where R is its
-resistance per um. The current is spread over the 44,998 um2 of the core.
+resistance per um. The current is spread over the 43,920 um2 of the core.
 
 ===================================== ================================================ ==========
 Level                                 Segment                                          Drop
