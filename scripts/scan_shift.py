@@ -87,7 +87,7 @@ def trace_chains(instances):
                     if output not in seen:
                         seen.add(output)
                         frontier.append((output, inversions))
-                elif cell.startswith("INV") and pin == "A" and "Y" in connections:
+                elif cell.startswith(("INV", "CKINV")) and pin == "A" and "Y" in connections:
                     output = connections["Y"]
                     if output not in seen:
                         seen.add(output)
