@@ -40,7 +40,7 @@ proc write_port_figures {path sdc_file} {
 
   set out [open $path w]
   puts $out "# port figures in ps: reference CLOCK PIN LATE EARLY, worst SETUP HOLD,"
-  puts $out "# unannotated DRIVERS PARTIAL, port NAME DIRECTION SETUP HOLD LOADS"
+  puts $out "# unannotated DRIVERS PARTIAL, port NAME DIRECTION SETUP HOLD LOADS TIED"
   dict for {key reference} $references {
     lassign $reference clock pin
     set object [get_pins $pin]
@@ -72,8 +72,18 @@ proc write_port_figures {path sdc_file} {
     set port [dict get $ports $name]
     set net [get_nets -quiet -of_objects $port]
     set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+
+    # An output that a tie cell drives is a constant and has no arc.
+    set tied 0
+    if {[llength $net]} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tied 1
+        }
+      }
+    }
     puts $out [join [list port $name [get_property $port direction] \
-      [figure [get_property $port slack_max]] [figure [get_property $port slack_min]] $loads] \t]
+      [figure [get_property $port slack_max]] [figure [get_property $port slack_min]] $loads $tied] \t]
   }
   close $out
 }

@@ -231,9 +231,14 @@ def read_references(path):
         fields = line.split("\t")
         if fields[0] == "reference" and len(fields) == 5:
             references[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
-        elif fields[0] == "port" and len(fields) == 6:
+        elif fields[0] == "port" and len(fields) in (6, 7):
             setup, hold = (None if math.isinf(float(value)) else float(value) for value in fields[3:5])
-            flat[fields[1]] = (setup, hold, int(fields[5]))
+            tied = len(fields) == 7 and fields[6] == "1"
+            if len(fields) == 7 and fields[6] not in ("0", "1"):
+                raise BudgetError(f"{path}:{number}: unreadable tie flag {fields[6]!r}")
+            flat[fields[1]] = (setup, hold, int(fields[5]), tied)
+        elif fields[0] == "port":
+            raise BudgetError(f"{path}:{number}: unreadable port record")
     if not references:
         raise BudgetError(f"{path} has no reference record")
     return references, flat
@@ -324,6 +329,7 @@ def main():
     faults = []
     rows = []
     unread = []
+    tied = []
     try:
         budgets = []
         for entry in arguments.budget:
@@ -351,8 +357,11 @@ def main():
                     continue
                 figures, port_faults = check_port(name, direction, pins[name], constraints, references,
                                                   templates, budget)
-                if figures is None and direction == "input" and flat.get(name, (None, None, 1))[2] == 0:
+                if figures is None and direction == "input" and flat.get(name, (None, None, 1, False))[2] == 0:
                     unread.append(name)
+                    continue
+                if figures is None and direction == "output" and flat.get(name, (None, None, 1, False))[3]:
+                    tied.append(name)
                     continue
                 faults += port_faults
                 if figures is None:
@@ -388,7 +397,8 @@ def main():
     if faults:
         print(f"check_budgets: FAIL: {len(faults)} faults", file=sys.stderr)
         return 1
-    print(f"check_budgets: PASS: {len(rows)} ports within their budgets, {len(unread)} inputs unread")
+    print(f"check_budgets: PASS: {len(rows)} ports within their budgets, {len(unread)} inputs unread, "
+          f"{len(tied)} outputs tied")
     return 0
 
 

@@ -34,7 +34,7 @@ def read_text(path, what):
 # Port figures
 # ----------------------------------------------------------------------------
 def read_figures(path):
-    figures = {"reference": {}, "port": {}, "missing": [], "direction": [], "extra": []}
+    figures = {"reference": {}, "port": {}, "missing": [], "direction": [], "extra": [], "tied": []}
     for number, line in enumerate(read_text(path, "port figures").splitlines(), 1):
         if not line or line.startswith("#"):
             continue
@@ -42,8 +42,10 @@ def read_figures(path):
         kind = fields[0]
         if kind == "reference" and len(fields) == 5:
             figures["reference"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
-        elif kind == "port" and len(fields) == 6:
+        elif kind == "port" and len(fields) == 7 and fields[6] in ("0", "1"):
             figures["port"][fields[1]] = (fields[2], slack(fields[3]), slack(fields[4]), int(fields[5]))
+            if fields[6] == "1":
+                figures["tied"].append(fields[1])
         elif kind == "worst" and len(fields) == 3:
             figures["worst"] = (float(fields[1]), float(fields[2]))
         elif kind == "unannotated" and len(fields) == 3:
@@ -102,6 +104,10 @@ def compare_figures(written, read, untimed):
             continue
         if setup is None and direction == "input" and loads == 0:
             continue
+        if setup is None and direction == "output" and name in read["tied"]:
+            if name not in written["tied"]:
+                faults.append(f"port {name} is tied in the read session only")
+            continue
         if setup is None:
             faults.append(f"port {name} ({direction}) has no setup timing")
             continue
@@ -134,15 +140,25 @@ def compare_figures(written, read, untimed):
 # ----------------------------------------------------------------------------
 # Session log
 # ----------------------------------------------------------------------------
-def log_faults(path, expected_reads):
+# The model has no arc at an output that a tie cell drives. The warning names
+# one such pin and counts the rest; the count must equal the tied outputs.
+UNTIMED_PIN = re.compile(r"\[WARNING STA-9716\] \S+\.lib line \d+, pin (\S+) of \w+ has no timing group, "
+                         r"so no path passes it\.(?: The same holds in (\d+) more place\(s\)\.)?$")
+
+
+def log_faults(path, expected_reads, tied=None):
     faults = []
     read_files = set()
     for line in read_text(path, "session log").splitlines():
         match = re.match(r"read (\S+) generated-by", line)
         if match:
             read_files.add(match.group(1))
+        untimed = UNTIMED_PIN.search(line.strip())
         if "[ERROR" in line or line.startswith("Error"):
             faults.append(f"log: {line.strip()}")
+        elif untimed and tied is not None and untimed.group(1) in tied \
+                and 1 + int(untimed.group(2) or 0) == len(tied):
+            continue
         elif "[WARNING" in line and not any(pattern.search(line) for pattern in KNOWN_WARNINGS):
             faults.append(f"log: {line.strip()}")
     for path_expected in expected_reads:
@@ -274,15 +290,19 @@ def main():
     try:
         if arguments.sdc:
             faults += sdc_faults(arguments.sdc)
-        if arguments.log:
-            faults += log_faults(arguments.log, arguments.expect_read)
+        tied = None
         if arguments.written or arguments.read:
             written = read_figures(arguments.written)
             read = read_figures(arguments.read)
+            tied = set(read["tied"])
+        if arguments.log:
+            faults += log_faults(arguments.log, arguments.expect_read, tied)
+        if arguments.written or arguments.read:
             faults += compare_figures(written, read, set(arguments.untimed))
             timed = sum(1 for _, setup, _, _ in read["port"].values() if setup is not None)
             unread = sum(1 for direction, _, _, loads in read["port"].values() if direction == "input" and not loads)
             print(f"check_views: {arguments.read}: {timed} of {len(read['port'])} ports timed, {unread} inputs unread, "
+                  f"{len(tied)} outputs tied, "
                   f"worst setup {read['worst'][0]} ps, hold {read['worst'][1]} ps")
         if arguments.lef:
             faults += abstract_faults(arguments.lef, arguments.outline)
