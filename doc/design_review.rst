@@ -225,8 +225,9 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
 
 A reading of the signed-off implementation (the README, the specification's sections
 2.4, 4.2 and 7.1, the clock report, the run records and the layout picture) gave the
-cases below, graded as in section 1. Rows M13 to M30 give the four mutants that the
-sign-off command's mutants check left as survivors, by their number in its table.
+cases below, graded as in section 1. Rows M14 to M30 give the four mutants that the
+sign-off command's mutants check left as survivors, by their number in the table of
+run 12.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +243,8 @@ sign-off command's mutants check left as survivors, by their number in its table
      die of 255.312 x 183.600 um was 1.3906:1, so a row of tiles at the tile pitch would
      not abut.
    - Medium
-   - The die is exactly 1.4:1 (257.040 x 183.600 um, 47,193 um2), with the unchanged
-     core centred in it. The floorplan check holds the die's ratio and grid, and failed
+   - The die is exactly 1.4:1, with the core centred in it (257.040 x 183.600 um in run
+     11, 254.016 x 181.440 um for the trimmed netlist of run 12). The floorplan check holds the die's ratio and grid, and failed
      on the old outline.
    - ``make check``, the sign-off goal on the die area, runs 11 and 12
  * - I2
@@ -259,7 +260,7 @@ sign-off command's mutants check left as survivors, by their number in its table
      while its unit is idle, which the specification requires.
    - Medium
    - An own clock-gating testbench counts the gated clock edges of every lane, bank and
-     station gate over idle stretches and the workload. Rows M13 to M30 give each
+     station gate over idle stretches and the workload. Rows M14 to M30 give each
      survivor. The design is unchanged.
    - ``make clock-gating``, ``+test=review``, the specification, section 11.2
  * - I4
@@ -280,8 +281,8 @@ sign-off command's mutants check left as survivors, by their number in its table
      write-back's adders miss setup by 19.6 ps at placement there, and the later stages
      were not run.
    - Run 09
- * - M13
-   - Mutant 13 holds bank 6's write-gate enable at 1. The write clock runs every cycle,
+ * - M14
+   - Mutant 14 holds bank 6's write-gate enable at 1. The write clock runs every cycle,
      while the macro write enable still selects each write, so only power changes and
      no port differs.
    - Low

@@ -3,7 +3,7 @@ Nene-DAU Integration Notes
 ==============================
 
 Nene-DAU is delivered as one flat hard block in ASAP7, timed at 850 MHz at the SS corner,
-with three cuckoo lanes and 17 SRAM macros. The die is 255.31 x 183.60 um. The
+with three cuckoo lanes and 17 SRAM macros. The die is 254.016 x 181.440 um (1.4:1). The
 accelerator places 16 of them in its tile rows. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
@@ -20,16 +20,27 @@ The block takes two clocks, listed in the following table.
 Clock    Mode func    Mode shift   Pin edge Notes
 ======== ============ ============ ======== ==============================================
 clk      1.176 ns     10 ns        South    Centre of the south edge. Internal insertion
-                                            delay at most 350 ps (304 ps on the first
-                                            routed layout)
+                                            delay at most 350 ps
 clk_reg  10 ns        10 ns        South    Asynchronous to ``clk`` in mode ``func``
 ======== ============ ============ ======== ==============================================
 
 In mode ``shift`` both clocks come from the tester at 10 ns and in phase. The port budgets
 of the block count from the mean clock arrival at its port registers, so the chip clock
 tree must deliver ``clk`` to the block and to its neighbours with the same mean arrival.
-The clock report of the block gives its insertion delay by group (each macro type, lane
-flops, bank queues and stations), which the chip tree is balanced against.
+The chip tree is balanced against the insertion delays in the following table, from the
+clock report of the released layout (``make clock-report``), with extracted parasitics.
+
+==================================== ========== ==========
+Sinks                                SS mean    FF mean
+==================================== ========== ==========
+All ``clk`` flops                    328.0 ps   202.7 ps
+Register-port flops (``clk_reg``)    122.5 ps    79.5 ps
+==================================== ========== ==========
+
+The latest ``clk`` sink is 347.6 ps at SS, and the skew over every flop and macro clock
+pin is 66.6 ps. The clock report gives the arrival of each group (each macro type, the
+lane flops, the bank queues and the stations), hold between every macro and its flops,
+and the slack of each pass-through step against the neighbours' budgets.
 
 
 2. Resets
@@ -67,7 +78,19 @@ tables for about 260 ``clk`` cycles, shown as busy, and software waits for
 ``STATUS.BUSY`` to fall before its first command.
 
 
-3. AXI4 Attributes
+3. Status Outputs
+=================
+
+``status_busy``, ``status_done`` and ``status_error`` are copies of ``STATUS.BUSY``,
+``STATUS.DONE`` and of any ``ERROR`` bit, driven from ``clk_reg`` flops behind
+synchronizers. They follow the core three to four ``clk_reg`` cycles late, and a pulse
+shorter than two ``clk_reg`` cycles may not be seen. A register-port reset drives them
+low until they are refreshed from the core. They are known after either reset, as the
+four-state check of the block shows, and may go straight to the chip's interrupt or
+status logic on ``clk_reg``.
+
+
+4. AXI4 Attributes
 ==================
 
 The AXI4 master has one transaction ID, INCR bursts of 32-byte beats and a 40-bit
@@ -93,8 +116,20 @@ network must take one W beat a cycle and return a write response within about 77
 cycles of the last W beat.
 
 
-4. Pins and Layers
-==================
+5. Outline, Pins and Power
+==========================
+
+5.1 Outline
+-----------
+
+The die is 254.016 x 181.440 um, exactly 1.4:1, which is the die area of the DEF and the
+size of the LEF abstract. Its origin is the south-west corner. The core of 247.968 x
+177.120 um starts at (3.024, 2.160) um, so the margins are 3.024 um to the west and east
+and 2.160 um to the south and north. The rows are 0.27 um tall and the placement sites
+0.054 um wide, on which grid the die edges lie.
+
+5.2 Pins
+--------
 
 The pins follow the edges that the tile row sets. The following table lists them.
 
@@ -108,17 +143,37 @@ South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n, 123   M5, M7
        scan_*
 ====== ================================================ ===== ==============
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry its power grid, and the
-supply pins (VDD, VSS) are M9 straps, which the chip grid joins from above. On the first
-routed layout the block drew 78.1 mW on the sustained workload with a static drop of
-0.54% of the supply (the specification, section 12).
+``pt_in[i]`` and ``pt_out[i]`` stand at the same height and on the same layer, in the gaps
+between the block's M8 straps, so two abutted tiles and the filter tile connect
+straight. The LEF abstract gives every pin with its layer and position, and the pin
+table of the hand-off (section 8) gives the same order and offsets, written from the
+abstract.
 
-``pt_in[i]`` and ``pt_out[i]`` stand at the same height, in the gaps between the block's
-M8 straps. The LEF abstract gives every pin with its layer and position, in the pin order
-that the neighbours use for their own pins.
+5.3 Power
+---------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, vertical, 1.6 um wide and
+21.6 um apart for each net, so the nets alternate every 10.8 um (11 ``VDD`` and 11
+``VSS`` shapes). The chip grid joins them from above, at points along each strap. Below them the block's own grid runs through M8 straps (0.544 um, 10.8 um pitch),
+M5 straps (0.12 um, 2.16 um pitch) that also cross the macros, and the M1 and M2 rails.
+
+Static IR drop must stay within 3% of the supply from the chip's bumps to every cell.
+With ideal supplies at its M9 pins, the block's own drop on the sustained workload is
+1.20% of the supply (estimate, run 12), so the chip grid down to the M9 straps may
+take the rest, about 1.8% of the supply. The block draws 77.9 mW on that workload, an
+estimate, since the macros' power is taken from their specified figures.
+
+5.4 Blockages
+-------------
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only its grid. The
+abstract closes M1 to M8 over the core and keeps the shapes of the margin band near the
+die edges, where the pins and the wires that reach them lie. Chip wiring may cross the
+block only on M9 between its supply straps, or above it. The SRAM macros block M1 to M4
+inside their outlines, within the closed core.
 
 
-5. Neighbour Budgets
+6. Neighbour Budgets
 ====================
 
 The block's port budgets are input and output delays against the mean arrival of its
@@ -151,11 +206,11 @@ interface must see ``clk`` at the same mean arrival as the block, within the ske
 their own hold margins allow. The stations are in the scan chains of the block.
 
 
-6. Scan
+7. Scan
 =======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
-``scan_en``, on the south edge. The 17,404 flops form chains of 1,087 or 1,088 flops.
+``scan_en``, on the south edge. The 17,120 flops form chains of 1,070 flops each.
 ``scan_en`` high shifts the chains and opens every clock gate of the block, including the
 gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
@@ -163,64 +218,113 @@ flops end chain 15 behind a lockup latch, so ``scan_out[15]`` is launched by ``c
 The chain order is given with the netlist.
 
 
-7. Hand-off Views
+8. Hand-off Views
 =================
 
-The views are written from the final layout database, and every timing view is of mode
-``func``. The files that the block is delivered with are listed in the following table.
-``MANIFEST.sha256`` beside them holds their SHA-256 sums.
+The views are written from the final layout database by ``make handoff``, which copies
+them into one folder with ``MANIFEST.sha256``, the SHA-256 sum of every file. The
+following table lists them.
 
 ==================== ===========================================================
 File                 Content
 ==================== ===========================================================
 nene_dau.gds         Layout of the block, with the SRAM macros as empty cells
 nene_dau.lef         Abstract with signal pins, supply pins and obstructions
-nene_dau.pins.csv    Signal pins by edge, with layer and offset
+nene_dau.pins.csv    Signal pins by edge, with layer and offset, from the abstract
 nene_dau.ss.lib      Timing model at SS (0.63 V, 100 C)
 nene_dau.tt.lib      Timing model at TT (0.70 V, 25 C)
 nene_dau.ff.lib      Timing model at FF (0.77 V, 0 C)
-nene_dau.ss.spef     Parasitics of the final layout for SS
-nene_dau.tt.spef     Parasitics of the final layout for TT
-nene_dau.ff.spef     Parasitics of the final layout for FF
-nene_dau.sdc         Constraints of mode ``func`` as the views were timed
-nene_dau.v           Verilog of the final layout, with scan
+nene_dau.ss.spef     Parasitics of the final layout, SS session
+nene_dau.tt.spef     Parasitics of the final layout, TT session
+nene_dau.ff.spef     Parasitics of the final layout, FF session
+nene_dau.func.sdc    Constraints of mode ``func`` as the views were timed
+nene_dau.shift.sdc   Constraints of mode ``shift``, written the same way
+nene_dau.v           Verilog of the final layout, with scan, fill and taps
 ==================== ===========================================================
 
-The kit has no layout for its SRAM macros, so the GDS holds each of them as an empty
-cell of its own name (``fakeram_256x128``, ``fakeregfile_128x64``), for the chip
-integrator to replace with the memory's layout.
+8.1 Layout and Abstract
+-----------------------
 
-The LEF abstract closes M1 to M8 over the core. Only the 2.16 um band between the core
-and the die edge keeps its shapes, which are the signal pins and the wires that reach
-them. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, which
-alternate every 10.8 um.
+The PDK has a LEF and a Liberty view of its SRAM macros but no layout, so the GDS holds
+each of the 17 macros as an empty cell of its own name (``fakeram_256x128``,
+``fakeregfile_128x64``), for the chip integrator to replace with the memory's layout.
+Every standard cell of the netlist has its layout in the GDS.
 
-The pin file gives the centre of each signal pin as an offset in um along its edge, from
-the south-west corner of the die. It is sorted by edge (west, north, east, south) and by
-offset, and is the pin order that the neighbours follow. Every ``pt_in_data[i]`` stands
-at the same offset as ``pt_out_data[i]``, and ``pt_in_valid`` as ``pt_out_valid``, which
-the build checks.
+The abstract closes M1 to M8 over the core and keeps shapes in detail only within
+2.16 um of each die edge, which is the south and north margin between core and die.
+The west and east margins are 3.024 um, so their inner 0.864 um is closed as well. Every
+signal pin lies inside that band. Each pin shape also lies inside an obstruction of its
+own layer, as the abstract writer gives it, and no chip route to such a pin has been
+tried. The supply pins are described in section 5.3.
+
+The pin table gives the centre of each signal pin as an offset in um along its edge,
+from the south-west corner of the die, sorted by edge (west, north, east, south) and by
+offset. It is written from the abstract and is the pin order that the neighbours
+follow. Every ``pt_in_data[i]`` stands at the same offset and on the same layer as
+``pt_out_data[i]``, and ``pt_in_valid`` as ``pt_out_valid``. The build checks this and
+checks each pin against the edge of its interface.
+
+8.2 Timing Models
+-----------------
 
 Each timing model is written in a session that has only its own corner's cell library
-loaded, so the fast model carries the fast clock-to-output. The SRAM macros have a
-typical view only, which serves at every corner under the derates of the constraints.
-The constraints of the views leave out the driving cell of the inputs, so input arcs
-start from a sharp edge and the chip's own drivers are counted once. The models leave
-out exceptions given with ``-to`` or ``-through``, which here are the ``set_max_delay``
-bounds on ``scan_out`` and between the two clocks. Mode ``shift`` has no timing model,
-because shift runs at 10 ns and is timed in the block's own sign-off.
+loaded, so the fast model carries the fast clock-to-output. The constraints of the
+views leave out the driving cell of the inputs, so input arcs start from a sharp edge
+and the chip's own drivers count once.
 
-The parasitics are extracted with the rules of the ASAP7 platform
-(``rcx_patterns.rules``), which hold one model. The three SPEF files therefore give the
-same wire values, and the corners differ only in their cells.
+The setup and hold arcs of the models already hold the block's derates. The
+clock-to-output and clock-tree arcs are written without derate, so the chip must apply
+its own late and early cell derate to them, as to any cell.
 
-The port delays in ``nene_dau.sdc`` count from the clock pin of the register nearest
-the mean clock arrival, so the file applies to the delivered netlist only. The clock
-report, with insertion delay by group and hold between macros, stations and their
-neighbours, is delivered as a document of its own.
+The SRAM macros have a typical view only, which serves at every corner under a 10%
+derate, so every arc or figure whose path runs through a macro is an estimate. No port
+path runs through or ends at a macro, because each port has its own register, and the
+build checks this. The port arcs therefore do not rest on the macros' view, but the
+model's minimum period can.
+
+The platform's extraction rules hold one model, so the three corners share one wire
+model. The SPEF files give the same wire values, and the corners differ only in their
+cells.
+
+The models leave out exceptions given with ``-to`` or ``-through``, which here are the
+``set_max_delay`` bounds on ``scan_out`` and between the two clocks. The register-port
+arcs therefore differ from the block's own timing by a few ps and are not held to the
+4 ns budget by the build. Mode ``shift`` has no timing model, because shift runs at
+10 ns and is timed in the block's own sign-off.
+
+8.3 Constraints
+---------------
+
+The port delays of both SDC files count from the clock pin of the register nearest
+the mean clock arrival at SS, so the files apply to the delivered netlist only. The TT
+and FF views count from the same register. The files read no script and name no path.
+They are written from the block's own constraints, which give the reason for every
+exception.
+
+8.4 Checks of the Views
+-----------------------
+
+The following table lists the checks that the build runs on the delivered files.
+
+=================== ==============================================================
+Target              Check
+=================== ==============================================================
+``views-check``     Each view read back into a fresh session at every corner, with
+                    the port slacks, reference arrivals and annotation equal to
+                    those of the writing session, every port timed, the pins of
+                    netlist, abstract and model equal, the core closed in the
+                    abstract and the GDS complete
+``views-budgets``   The pass-through, stream and AXI arcs of each model within the
+                    share of the period that the budgets of section 6 leave
+``views-cases``     Each check refusing a spoiled view
+=================== ==============================================================
+
+On the released layout (run 12) the closest port is ``pt_in_valid`` at SS, which uses
+441.7 ps of the 551 ps that its budget leaves, and the read-back sessions gave the same
+port slacks as the sessions that wrote them.
 
 
-8. Software Sequence
+9. Software Sequence
 ====================
 
 A job counts the distinct values of each group in one stream. Software runs it as

@@ -1130,16 +1130,17 @@ synthesis are not part of the RTL and are not counted.
 ---------------------
 
 The mutant check of the sign-off command runs the top-level testbench on mutants of the
-RTL with its assertions removed. Run alone on commit 0bc7784 (``signoff run --only
-mutants``), it caught 26 of the 30 mutants drawn over all modules and 20 of the 20 in
-control logic, against bars of 26 and 14. The four survivors are the same as in the
-sign-off run of the frozen RTL. None changes a port, for the reasons given below, and each
+RTL with its assertions removed. In the sign-off run of the released RTL (run 12) it
+caught 26 of the 30 mutants drawn over all modules and 20 of the 20 in control logic,
+against bars of 26 and 14. The four survivors are the same changes as in the sign-off run
+of the frozen RTL, where the first was numbered 13. The numbers below are those of run
+12. None changes a port, for the reasons given below, and each
 is covered as the following table gives.
 
 ====== ============================================= ============================================
 Mutant Change                                        Covered by
 ====== ============================================= ============================================
-13     Bank 6 write-gate enable held at 1            Clock-gating check (bank 6 write edges in
+14     Bank 6 write-gate enable held at 1            Clock-gating check (bank 6 write edges in
                                                      every idle stretch)
 22     Bank 4 macro write enable (``wen_in``) held   Clock-gating check (bank 4 macro writes in
        at 1                                          the reset and ``scan_en`` stretches)
@@ -1149,7 +1150,7 @@ Mutant Change                                        Covered by
        from the skid entry
 ====== ============================================= ============================================
 
-Mutant 13 leaves the write clock of bank 6 running, while the macro write enable still
+Mutant 14 leaves the write clock of bank 6 running, while the macro write enable still
 selects every write, so only power changes. The top-level testbench may not look inside
 the design, so the clock-gating check alone catches it.
 
