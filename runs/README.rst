@@ -22,11 +22,12 @@ Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
 10   1b095ab  placement  +94.5 ps  0         +12.6 ps  n/a       n/a   11,921 um2
 11   04c3dd4  sign-off   +101 ps   0         +9.9 ps   0         0     12,949 um2
 12   1b095ab  sign-off   +91.0 ps  0         +7.8 ps   0         0     12,762 um2
+13   c9e619d  release    +91.0 ps  0         +7.8 ps   0         0     12,762 um2
 ===  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
 10: SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
-``12_release_layout.rst`` in this folder, one for each run. Run 09 is the design with
+``13_release.rst`` in this folder, one for each run. Run 09 is the design with
 four lanes, taken only as far as placement. Run 10 removes the registers that serve no
 function from the RTL, also taken only as far as placement. Run 07 is the
 recorded sign-off run of the first signed-off layout, whose die was not yet 1.4:1, and
@@ -34,4 +35,6 @@ run 08 ``make signoff`` from a clean checkout of it; both gave SIGNOFF PASS. Run
 signed off the 1.4:1 die on the frozen RTL.
 
 Run 12 is the recorded sign-off run of the release layout, and its main figures are in
-``runs/signoff.csv``. The README's figures come from it.
+``runs/signoff.csv``. The README's figures come from it. Run 13 is ``make signoff`` with
+the release bars from a clean checkout of release 1.0 (commit c9e619d), which gave
+SIGNOFF PASS on the same layout.
