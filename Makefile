@@ -3,15 +3,31 @@
 # ============================================================================
 
 SHELL      := /bin/bash
-DESIGN     := nene_dau
-BUILD      ?= build/flow
 THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
 
-RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PARAMETERS ?= LANES=3
-SDC_FUNC   := constraints/$(DESIGN).func.sdc
-SDC_SHIFT  := constraints/$(DESIGN).shift.sdc
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+# nene_dau has three lanes and 17 macros, nene_dau4 four lanes and 20. Both
+# have the same ports and constraints, and each builds in its own folder.
+CONFIGS    := nene_dau nene_dau4
+CONFIG     ?= nene_dau
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG must be one of $(CONFIGS), not $(CONFIG))
+endif
+
+DESIGN      := $(CONFIG)
+DESIGN_JSON := designs/$(CONFIG).json
+CONFIG_DIR  := build/$(CONFIG)
+BUILD      ?= $(CONFIG_DIR)/flow
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PARAMETERS_nene_dau  := LANES=3
+PARAMETERS_nene_dau4 :=
+PARAMETERS ?= $(PARAMETERS_$(CONFIG))
+SDC_FUNC   := constraints/nene_dau.func.sdc
+SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
 SETTINGS   := flow/settings.tcl flow/libraries.tcl
 CORNERS    := flow/corners.tcl
@@ -22,6 +38,7 @@ STAMP      := python3 scripts/stamp.py
 include tools/tools.mk
 
 export FLOW_HOME THREADS
+export DESIGN_TOP    := $(DESIGN)
 export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
@@ -44,7 +61,7 @@ FORCE:
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) design.json $(SDC_FUNC) tools/synth.tcl --value "parameters $(PARAMETERS)"
+	@$(STAMP) $@ $(RTL_FILES) $(DESIGN_JSON) $(SDC_FUNC) tools/synth.tcl --value "parameters $(PARAMETERS)"
 
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
@@ -123,7 +140,7 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.sha
 	  test $${PIPESTATUS[0]} -eq 0
 
 image: $(BUILD)/final/$(DESIGN).gds
-	INPUT_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE=$(abspath doc/layout.png) $(PICTURE) flow/image.tcl
+	INPUT_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE=$(abspath doc/layout_$(DESIGN).png) $(PICTURE) flow/image.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -151,7 +168,7 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	  --platform $(PLATFORM_DIR) --threads $(THREADS) $(RTL_FILES)
 
 early: $(BUILD)/place/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/ci_early
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN)_early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -161,7 +178,7 @@ early: $(BUILD)/place/$(DESIGN).def
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
-	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) DESIGN=$(DESIGN) bash scripts/ci.sh
+	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
 
 clean_flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
@@ -182,12 +199,15 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 include scripts/checks.mk
 include flow/views.mk
 
-# The flow to GDS, then the sign-off command and the project's own checks.
-# Each runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars of the sign-off command.
+# The flow to GDS, then the sign-off command and the project's own checks,
+# for one configuration. Each runs even when an earlier one fails, and any
+# failure fails the target. SIGNOFF_FLAGS=--release applies the release bars
+# of the sign-off command.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+.PHONY: signoff-config $(addprefix signoff-,$(CONFIGS))
+
+signoff-config: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN) || status=1; \
@@ -199,3 +219,9 @@ signoff: gds
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
 	exit $$status
+
+# Both configurations; with make -j2 they run side by side.
+$(addprefix signoff-,$(CONFIGS)): signoff-%:
+	$(MAKE) CONFIG=$* signoff-config
+
+signoff: $(addprefix signoff-,$(CONFIGS))

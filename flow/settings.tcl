@@ -2,7 +2,7 @@
 # settings.tcl : layout settings by stage
 # ============================================================================
 
-set design_top    nene_dau
+set design_top    [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "nene_dau"}]
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set thread_count  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 

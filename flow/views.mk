@@ -5,8 +5,8 @@
 # Included by the Makefile after its settings and the tool include, so that
 # BUILD, DESIGN, SETTINGS, LAYOUT and STREAM are known.
 
-VIEWS_DIR    ?= build/views
-HANDOFF_DIR  ?= build/handoff
+VIEWS_DIR    ?= $(CONFIG_DIR)/views
+HANDOFF_DIR  ?= $(CONFIG_DIR)/handoff
 FINAL_DIR    ?= $(BUILD)/final
 
 FINAL_DB      := $(FINAL_DIR)/$(DESIGN).odb
@@ -33,7 +33,7 @@ views: $(VIEW_FILES)
 # drivers then count once.
 SESSION_SDC_DIR := $(VIEWS_DIR)/session
 
-$(SESSION_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+$(SESSION_SDC_DIR)/$(DESIGN).%.sdc: constraints/nene_dau.%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@
@@ -164,7 +164,7 @@ BUDGET_CHECK := python3 scripts/check_budgets.py $(foreach budget,$(PORT_BUDGETS
 views-budgets: handoff scripts/check_budgets.py
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(BUDGET_CHECK) --liberty $(HANDOFF_DIR)/$(DESIGN).$$corner.lib --sdc $(HANDOFF_DIR)/$(DESIGN).func.sdc \
+	  $(BUDGET_CHECK) --cell $(DESIGN) --liberty $(HANDOFF_DIR)/$(DESIGN).$$corner.lib --sdc $(HANDOFF_DIR)/$(DESIGN).func.sdc \
 	    --figures $(VIEWS_DIR)/$(DESIGN).$$corner.func.ports.tsv \
 	    --out $(VIEWS_DIR)/$(DESIGN).$$corner.budgets.tsv || status=1; \
 	done; \

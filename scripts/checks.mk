@@ -5,7 +5,7 @@
 # Included by the Makefile after its settings and the tool include, so that
 # BUILD, DESIGN, RTL_FILES, PLATFORM_DIR, LAYOUT and FOURSTATE_SIM are known.
 
-CHECKS_DIR    ?= build/checks
+CHECKS_DIR    ?= $(CONFIG_DIR)/checks
 SCAN_STAGE    ?= final
 FIGURES_STAGE ?= final
 
@@ -80,7 +80,7 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Clock report of the requirements, written into doc/
+# Clock report of the requirements
 # ----------------------------------------------------------------------------
 # Macro clock window, offsets of the macro clock pin on its flops in ps
 MACRO_CAPTURE_LATE_PS  ?= 60
@@ -93,7 +93,7 @@ clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
 	  --capture-late-ps $(MACRO_CAPTURE_LATE_PS) --capture-early-ps $(MACRO_CAPTURE_EARLY_PS) \
 	  --launch-early-ps $(MACRO_LAUNCH_EARLY_PS) --launch-late-ps $(MACRO_LAUNCH_LATE_PS) \
-	  --database $(FIGURES_DB) --out doc/clock_report.rst
+	  --database $(FIGURES_DB) --out $(CHECKS_DIR)/clock_report.rst
 
 # ----------------------------------------------------------------------------
 # Size of every unit, from the synthesized netlist and the placed layout

@@ -1,65 +1,112 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh : continuous-integration steps in order, with a count
+# ci.sh : continuous-integration steps for every configuration
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
 
-DESIGN=${DESIGN:-nene_dau}
+CONFIGS=${CONFIGS:-nene_dau nene_dau4}
 THREADS=${THREADS:-8}
 CI_CHECKS=${CI_CHECKS:-lock,design,bench}
-CI_BUILD=build/ci/flow
-LOGS=build/ci/logs
+CI_ROOT=build/ci
 
-passed=0
-failed=0
-mkdir -p "$LOGS"
+mkdir -p "$CI_ROOT"
 
-# step NAME COMMAND...: run one step, log it, count it
+# step LOGDIR NAME COMMAND...: run one step, log it, count it in LOGDIR/count
 step() {
-  local name=$1
-  shift
+  local logs=$1 name=$2
+  shift 2
   local start=$SECONDS
-  echo "=== $name"
-  if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "pass $name" >> "$logs/count"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$logs/summary"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 15 "$LOGS/$name.log"
+    echo "fail $name" >> "$logs/count"
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+      tail -n 15 "$logs/$name.log"
+    } | tee -a "$logs/summary"
   fi
 }
 
 # ----------------------------------------------------------------------------
-# Model and sources
+# Model and checks common to both configurations
 # ----------------------------------------------------------------------------
-step model_tests python3 -m pytest -q tests
-step model_cases python3 -m model.cases --check
-step function signoff run "signoff/$DESIGN.toml" -j "$THREADS" --only "$CI_CHECKS" --out build/signoff/ci_function
-step clock_gating make THREADS="$THREADS" clock-gating
-step check_cases make THREADS="$THREADS" unit-size-cases pin_order_cases budget_cases
+common() {
+  local logs=$CI_ROOT/common/logs
+  rm -rf "$CI_ROOT/common"
+  mkdir -p "$logs"
+  step "$logs" model_tests python3 -m pytest -q tests
+  step "$logs" model_cases python3 -m model.cases --check
+  step "$logs" check_cases make THREADS="$THREADS" unit-size-cases pin_order_cases budget_cases
+}
 
 # ----------------------------------------------------------------------------
-# Flow through global placement, from a clean build
+# One configuration: sources, then the flow through global placement
 # ----------------------------------------------------------------------------
-rm -rf "$CI_BUILD"
-step flow make BUILD="$CI_BUILD" THREADS="$THREADS" place place_checks
+configuration() {
+  local config=$1 threads=$2
+  local build=$CI_ROOT/$config/flow
+  local logs=$CI_ROOT/$config/logs
+  rm -rf "$CI_ROOT/$config"
+  mkdir -p "$logs"
 
-# The later steps read the placed design. Without it they fail here, and
-# make is not let loose to build the flow a second time.
-placed="$CI_BUILD/place/$DESIGN.def"
-for name in floorplan equivalence early; do
+  step "$logs" function signoff run "signoff/$config.toml" -j "$threads" --only "$CI_CHECKS" \
+    --out "build/signoff/ci_${config}_function"
+  step "$logs" clock_gating make CONFIG="$config" THREADS="$threads" CHECKS_DIR="$CI_ROOT/$config/checks" \
+    clock-gating
+  step "$logs" flow make CONFIG="$config" BUILD="$build" THREADS="$threads" place place_checks
+
+  # The later steps read the placed design. Without it they fail here, and
+  # make is not let loose to build the flow a second time.
+  local placed=$build/place/$config.def
   if [ ! -f "$placed" ]; then
-    failed=$((failed + 1))
-    echo "FAIL $name: $placed missing"
+    for name in floorplan equivalence early; do
+      echo "fail $name" >> "$logs/count"
+      echo "FAIL $name: $placed missing" | tee -a "$logs/summary"
+    done
+    return
   fi
-done
-if [ -f "$placed" ]; then
-  step floorplan make BUILD="$CI_BUILD" THREADS="$THREADS" check
-  step equivalence make BUILD="$CI_BUILD" THREADS="$THREADS" equivalence
-  step early signoff run "signoff/$DESIGN.toml" -j "$THREADS" --early "$placed" --out build/signoff/ci_early
+  step "$logs" floorplan make CONFIG="$config" BUILD="$build" THREADS="$threads" check
+  step "$logs" equivalence make CONFIG="$config" BUILD="$build" THREADS="$threads" equivalence
+  step "$logs" early signoff run "signoff/$config.toml" -j "$threads" --early "$placed" \
+    --out "build/signoff/ci_${config}_early"
+}
+
+# The configurations run side by side, each on its share of the threads.
+set -- $CONFIGS
+share=$(( THREADS / $# ))
+if [ "$share" -lt 1 ]; then
+  share=1
 fi
+
+common
+pids=()
+for config in $CONFIGS; do
+  configuration "$config" "$share" > "$CI_ROOT/$config.out" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+# ----------------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+for part in common $CONFIGS; do
+  echo "=== $part"
+  logs=$CI_ROOT/$part/logs
+  if [ ! -s "$logs/count" ]; then
+    echo "FAIL $part: no steps recorded"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "$logs/summary"
+  passed=$((passed + $(grep -c '^pass ' "$logs/count")))
+  failed=$((failed + $(grep -c '^fail ' "$logs/count")))
+done
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

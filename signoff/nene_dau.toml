@@ -1,9 +1,9 @@
 # Nene-DAU sign-off configuration
 include = "signoff/nene_dau.limits.toml"
-design = "design.json"
+design = "designs/nene_dau.json"
 
 [vars]
-flow = "build/flow"
+flow = "build/nene_dau/flow"
 
 [files]
 synth = "$flow/synth/nene_dau.v"
