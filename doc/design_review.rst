@@ -312,3 +312,103 @@ run 12.
    - Low
    - None. The argument is in the specification, section 11.2.
    - None (no port or used state differs)
+
+
+4. Review of the Four-Lane Derivative
+=====================================
+
+The plan for the four-lane derivative ``nene_dau4`` (20 macros) was reviewed once, from
+the requirements, the whole plan with its four-lane section, the sign-off limits and the
+as-built release 1.0. The review reported three serious faults (F1 to F3) and several
+smaller ones (F4 to F9), graded as in section 1. Every finding was accepted, and the plan
+and the specification were fixed as stated below. Rows G1 onwards are cases that the
+design work on the derivative found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - F1
+   - The ``clk`` pin sits at the centre of the south edge. At the four-lane pitch of
+     66.3 um it falls into the 4 um gap between the halos of lane 1's T1 and lane 2's
+     T0, where no rows stand for the 84 um height of the tables. The root buffer is
+     pushed about 21 um off centre, and the path to the far corner grows to about
+     378 um.
+   - High
+   - A clock spine of about 8 um with rows runs north from the centre of the south
+     band, taken from the lane channels, so that the pin and the root buffer sit at
+     the centre.
+   - ``make check`` (the floorplan check refuses a ``clk`` pin without a row within
+     reach), the clock-tree trial of F2
+ * - F2
+   - Runs 07, 11 and 12 gave 321.7, 333.2 and 347.6 ps of insertion delay late at SS on
+     nearly the same floor. On the four-lane die the path from the south-edge centre to
+     a north corner grows from 303 to 336 um, and at about 0.8 ps/um the tree as built
+     reaches 375 to 385 ps, over the 350 ps limit.
+   - High
+   - The tree is designed from its length, with a trunk of the largest clock buffers
+     on the upper layers, gates at their branch points and a delay table by stage. A
+     clock-tree trial on the placed four-lane database accepts or rejects the floorplan
+     against the plan budget of 330 ps.
+   - The stage tables and the trial of runs 14 and 15, the clock report at SS of both
+     configurations
+ * - F3
+   - A new tree and abstract for both configurations change the three-lane layout, its
+     timing views, hold repair and recorded figures, so the 1.0 views no longer come
+     from the checkout, while the plan said that release 1.0 stays as released.
+   - Medium
+   - Release 1.1 delivers both configurations, and the three-lane one is signed off
+     again with new views. Release 1.0 stays buildable from its tag.
+   - ``make signoff`` of both configurations from a clean checkout of release 1.1
+     (run 18), the tag ``v1.0`` unchanged
+ * - F4
+   - The outline figures counted the macros by their Liberty area, not by the LEF
+     footprint that they take on the floor.
+   - Low
+   - The outline counts the 20 macros at their LEF footprints (14,607 um2).
+   - The specification, section 14.2, and the floorplan script's derivation
+ * - F5
+   - Both configurations would deliver a cell named ``nene_dau`` at two sizes, which a
+     chip library cannot hold.
+   - Medium
+   - The four-lane top module and cell are ``nene_dau4``, which holds ``nene_dau``
+     with ``LANES = 4``. The testbench selects it by a define.
+   - ``signoff run`` of the ``nene_dau4`` configuration, the hand-off views of both
+     cells
+ * - F6
+   - The test case files hold three-lane figures, and the stash run never reaches
+     lane 3, so a fault in lane 3's stash passes.
+   - Medium
+   - The model writes the expected files at each lane count, the testbench reads the
+     set of its configuration, and every run that checks lanes fails unless it reaches
+     every lane.
+   - ``+test=stash`` at four lanes, ``python3 -m model.cases --check``
+ * - F7
+   - The lane channels would be about two thirds full with lane logic, against 43% in
+     release 1.0, and could overflow at global route.
+   - Low
+   - Congestion in the channels is read at global route before the floorplan is
+     accepted.
+   - Run 15
+ * - F8
+   - Two adder levels of the write-back sum fail setup at four lanes (-19.6 and
+     -7.1 ps at placement in run 09), not one.
+   - Medium
+   - The write-back sum is pipelined for four terms behind a generate on ``LANES``, so
+     that each level has a cycle of its own, and the three-lane netlist stays
+     equivalent to release 1.0.
+   - Setup at placement of the four-lane netlist, the equivalence of three lanes to
+     release 1.0, the testbench at both lane counts
+ * - F9
+   - The plan said that one cycle covers 240 um of repeated wire, while release 1.0
+     measured about 230 ps for 243 um, and the specification gave only the length of
+     the station-to-station wire.
+   - Low
+   - The plan's sentence was corrected, and the specification, section 9.2, gives the
+     measured delay against the 1,031 ps of the segment at both die widths.
+   - The pass-through timing of both configurations in the sign-off runs

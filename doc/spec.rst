@@ -924,10 +924,14 @@ of setup for a station flop.
 Segment                        Derivation (ps)                                Left      Wire
 ============================== ============================================== ========= ===============
 pt_in to west station          1,176 - 590 input - 35 uncertainty - 30 setup  521 ps    Short
-West station to east station   1,176 - 35 uncertainty - 30 OCV - 50 - 30      1,031 ps  About 230 um of
+West station to east station   1,176 - 35 uncertainty - 30 OCV - 50 - 30      1,031 ps  Die width of
                                                                                         repeated M6
 East station to pt_out         1,176 - 590 output - 35 uncertainty - 50       501 ps    Short
 ============================== ============================================== ========= ===============
+
+The repeated M6 wire between the stations spent about 230 ps on 243 um in release 1.0,
+so the 1,031 ps of the middle segment also hold the wider four-lane die, whose stations
+stand about 270 um apart.
 
 9.3 Port budgets
 ----------------
