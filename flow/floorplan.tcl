@@ -41,14 +41,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_area   [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_grid) * $height_grid}]
   set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
   set rows        [expr {round($core_height / $row_height)}]
   set tap_area    [expr {$rows * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
 }
 
 # The die is the outline that the tile row pitch fixes: exactly
-# aspect_ratio to 1, on the 2.16 um height grid, which puts its width on the
+# aspect_ratio to 1, on the height grid, which puts its width on the
 # site grid. The core keeps core_margin to the south and north edges and
 # aspect_ratio times that to the west and east, so that it is aspect_ratio
 # to 1 as well.

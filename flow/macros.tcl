@@ -79,17 +79,25 @@ set file_height  [expr {[$file_master getHeight] / 1000.0}]
 # South band: lanes side by side, tables facing their channel
 # ----------------------------------------------------------------------------
 # The channel takes what the lane pitch leaves beside the keep-outs, and
-# never less than the planned width.
-set lane_pitch [expr {($core_x1 - $core_x0 - 2 * $station_column) / double($lanes)}]
+# never less than the planned width. The clock spine, if any, comes out of
+# the lane pitch and stands between the two middle lanes, which puts it at
+# the centre of the core and of the die.
+if {$clock_spine > 0 && $lanes % 2} {
+  error "a clock spine needs an even lane count, found $lanes lanes"
+}
+set lane_pitch [expr {($core_x1 - $core_x0 - 2 * $station_column - $clock_spine) / double($lanes)}]
 set channel    [expr {$lane_pitch - 2 * $table_width - 2 * $macro_halo}]
 set side_gap   $macro_halo
 if {$channel < $lane_channel} {
   error "core too narrow for $lanes lanes: channel $channel um"
 }
-puts [format "lanes: pitch %.2f um, channel %.2f um" $lane_pitch $channel]
+puts [format "lanes: pitch %.2f um, channel %.2f um, clock spine %.2f um" $lane_pitch $channel $clock_spine]
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_x0 [expr {$core_x0 + $station_column + $lane * $lane_pitch + $side_gap}]
+  if {$lane >= $lanes / 2} {
+    set lane_x0 [expr {$lane_x0 + $clock_spine}]
+  }
   set t0_x    [on_pin_track $lane_x0 $table_master MY]
   set t1_x    [on_pin_track [expr {$lane_x0 + $table_width + $channel}] $table_master R0]
   place_macro -macro_name [dict get $table0 $lane] -location [list $t0_x $core_y0] -orientation MY

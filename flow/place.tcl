@@ -28,11 +28,11 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 
 # The clock enters at the centre of the south edge, under the middle of the
-# tree.
+# tree. With four lanes the clock spine keeps rows there.
 set die      [[ord::get_db_block] getDieArea]
 set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_layer [[ord::get_db_tech] findLayer [lindex $vertical_layers 0]]
-place_pin -pin_name clk -layer [$clock_layer getName] -force_to_die_boundary \
+place_pin -pin_name $clock_pin -layer [$clock_layer getName] -force_to_die_boundary \
   -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu)}]] \
   -pin_size [list [expr {[$clock_layer getWidth] / double($dbu)}] 0.4]
 

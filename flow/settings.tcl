@@ -15,15 +15,19 @@ set aspect_ratio        1.4
 set site_name           asap7sc7p5t
 set site_width          0.054
 set row_height          0.270
+set height_grid         2.16
 set core_margin         2.16
 set tap_distance        25
 
 # Keep-out around every macro, in um; rows are cut inside it
 set macro_halo          2.0
 
-# South band: lanes from west to east, T0 | channel | T1, least channel width
+# South band: lanes from west to east, T0 | channel | T1, least channel width.
+# A clock spine of rows, when wider than zero, stands between the two middle
+# lanes at the centre of the south edge, under the clock pin.
 set station_column      5.0
 set lane_channel        18.0
+set clock_spine         0.0
 
 # North band: banks in facing pairs along the north edge, from the west
 set bank_pair_channel   18.0
@@ -43,6 +47,7 @@ set west_pins         {s_axis_* pt_in_*}
 set north_pins        {m_axi_*}
 set east_pins         {pt_out_*}
 set south_pins        {reg_* status_* clk clk_reg rst_n rst_reg_n scan_*}
+set clock_pin         clk
 set horizontal_layers {M4 M6}
 set vertical_layers   {M5 M7}
 set pass_layer        M6
@@ -80,3 +85,11 @@ set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                        DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set lockup_latch      DLLx1_ASAP7_75t_L
 set synchronizer_first_stage {first_stage}
+
+# ----------------------------------------------------------------------------
+# Values of one configuration
+# ----------------------------------------------------------------------------
+set configuration_settings [file join [file dirname [info script]] $design_top.tcl]
+if {[file exists $configuration_settings]} {
+  source $configuration_settings
+}
