@@ -13,6 +13,8 @@ import sys
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
 EDGE_TOLERANCE = 0.5
+CLOCK_ROW_REACH = 5.0
+CLOCK_ROW_WIDTH = 2.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FOLLOW_THROUGH = ("BUF", "INV", "CKINV", "HB", "DLL")
 
@@ -53,6 +55,16 @@ def read_settings(path):
     return settings
 
 
+# A configuration's own values stand beside the settings in a file named
+# after its top module, which the settings source last.
+def read_all_settings(path, design):
+    settings = read_settings(path)
+    own = os.path.join(os.path.dirname(path), f"{design}.tcl")
+    if os.path.exists(own):
+        settings.update(read_settings(own))
+    return settings
+
+
 def setting(settings, name, kind=str):
     if name not in settings:
         raise CheckError(f"setting {name} missing from the flow settings")
@@ -87,9 +99,12 @@ def def_sections(path):
     lines = []
     units = None
     die = None
+    design = None
     for line in open(path):
         stripped = line.strip()
-        if stripped.startswith("UNITS DISTANCE MICRONS"):
+        if current is None and stripped.startswith("DESIGN "):
+            design = stripped.split()[1]
+        elif stripped.startswith("UNITS DISTANCE MICRONS"):
             units = int(stripped.split()[3])
         elif stripped.startswith("DIEAREA"):
             numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
@@ -107,12 +122,12 @@ def def_sections(path):
             lines.append(stripped)
         elif stripped.startswith("ROW "):
             sections.setdefault("ROWS", []).append(stripped)
-    if units is None or die is None:
-        raise CheckError("DEF has no UNITS or DIEAREA")
+    if units is None or die is None or design is None:
+        raise CheckError("DEF has no DESIGN, UNITS or DIEAREA")
     for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "ROWS"):
         if name not in sections:
             raise CheckError(f"DEF has no {name} section")
-    return units, die, sections
+    return design, units, die, sections
 
 
 def parse_components(text):
@@ -204,7 +219,8 @@ def check(arguments):
     failures = []
     notes = []
 
-    settings = read_settings(arguments.settings)
+    design, units, die, sections = def_sections(arguments.def_file)
+    settings = read_all_settings(arguments.settings, design)
     lef_paths = [os.path.join(arguments.platform, "lef", name) for name in
                  ("asap7sc7p5t_28_L_1x_220121a.lef", "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
     lef_paths += glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_SL_1x_*.lef"))
@@ -213,7 +229,6 @@ def check(arguments):
             raise CheckError(f"LEF {path} missing")
     sizes, classes = read_lef_sizes(lef_paths)
 
-    units, die, sections = def_sections(arguments.def_file)
     components = parse_components(sections["COMPONENTS"])
     pins = parse_pins(sections["PINS"])
     nets, routed_layers = parse_nets(sections["NETS"])
@@ -251,6 +266,9 @@ def check(arguments):
     row_dbu = round(setting(settings, "row_height", float) * units)
     if die[0] != 0 or die[1] != 0 or die_width_dbu % site_dbu or die_height_dbu % row_dbu:
         failures.append(f"die {die} is off the {site_dbu} x {row_dbu} placement grid")
+    height_grid = setting(settings, "height_grid", float)
+    if die_height_dbu % round(height_grid * units):
+        failures.append(f"die height {die_height_dbu / units:.3f} um is off the {height_grid} um height grid")
 
     used = 0.0
     for name, component in components.items():
@@ -334,6 +352,40 @@ def check(arguments):
                 break
     if intruders > 5:
         failures.append(f"{intruders} cells in all inside macro keep-outs")
+
+    # The clock pin needs a row beside it for the root of the tree. Each row
+    # counts only where it lies outside every macro keep-out.
+    clock_pin = setting(settings, "clock_pin")
+    if clock_pin not in pins or pins[clock_pin]["x"] is None:
+        failures.append(f"clock pin {clock_pin} missing or not placed")
+    else:
+        pin_x, pin_y = pins[clock_pin]["x"] / units, pins[clock_pin]["y"] / units
+        nearest = None
+        for row in rows:
+            left, bottom, right, top = (value / units for value in row)
+            free = [(left, right)]
+            for _, box_left, box_bottom, box_right, box_top in boxes:
+                if box_bottom >= top or box_top <= bottom:
+                    continue
+                free = [piece for start, end in free for piece in
+                        ((start, min(end, box_left)), (max(start, box_right), end)) if piece[1] > piece[0]]
+            for start, end in free:
+                if end - start < CLOCK_ROW_WIDTH:
+                    continue
+                distance = ((max(0.0, start - pin_x, pin_x - end)) ** 2 +
+                            (max(0.0, bottom - pin_y, pin_y - top)) ** 2) ** 0.5
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, start, end)
+        place = f"clock pin {clock_pin} at ({pin_x:.3f}, {pin_y:.3f})"
+        if nearest is None:
+            failures.append(f"{place}: no row of {CLOCK_ROW_WIDTH} um or more outside the keep-outs")
+        elif nearest[0] > CLOCK_ROW_REACH:
+            failures.append(f"{place}: no row of {CLOCK_ROW_WIDTH} um or more outside the keep-outs "
+                            f"within {CLOCK_ROW_REACH} um, the nearest is {nearest[0]:.2f} um away "
+                            f"({nearest[1]:.3f} to {nearest[2]:.3f} um)")
+        else:
+            notes.append(f"{place}, nearest free row {nearest[0]:.2f} um away, "
+                         f"from {nearest[1]:.3f} to {nearest[2]:.3f} um")
 
     # pins: sides and layers
     die_um = [value / units for value in die]

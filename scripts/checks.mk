@@ -136,3 +136,35 @@ unit-size-cases: scripts/unit_size.py
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Floorplan check on cut-down four-lane floorplans
+# ----------------------------------------------------------------------------
+# Each case holds the macros, the first two rows and the clock pin of a
+# four-lane floor, so every case fails somewhere. The spine case must find a
+# row beside the clock pin, and each bad case must fail with its own message.
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+FLOORPLAN_CASES := clock_gap:'FAIL: clock pin clk at .* no row' \
+                   die_wide:'FAIL: die .* not exactly 1.4:1' \
+                   die_off_grid:'FAIL: die height .* off the 2.16 um height grid'
+
+.PHONY: floorplan-cases
+
+floorplan-cases: scripts/check_floorplan.py flow/settings.tcl
+	mkdir -p $(CHECKS_DIR)/floorplan_cases
+	status=0; \
+	$(FLOORPLAN_CHECK) --def tests/cases/floorplan_clock_spine.def > $(CHECKS_DIR)/floorplan_cases/clock_spine.out; \
+	if [ $$? -ne 1 ] || ! grep -q 'note: clock pin clk at .* nearest free row' $(CHECKS_DIR)/floorplan_cases/clock_spine.out \
+	   || grep -q 'FAIL: clock pin' $(CHECKS_DIR)/floorplan_cases/clock_spine.out; then \
+	  echo "floorplan-cases: clock_spine found no row beside the clock pin" >&2; status=1; \
+	fi; \
+	for entry in $(FLOORPLAN_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  $(FLOORPLAN_CHECK) --def tests/cases/floorplan_$$name.def > $(CHECKS_DIR)/floorplan_cases/$$name.out; \
+	  if [ $$? -ne 1 ]; then \
+	    echo "floorplan-cases: $$name was not refused" >&2; status=1; \
+	  elif ! grep -q "$$message" $(CHECKS_DIR)/floorplan_cases/$$name.out; then \
+	    echo "floorplan-cases: $$name failed without the message '$$message'" >&2; status=1; \
+	  fi; \
+	done; \
+	exit $$status
