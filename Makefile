@@ -29,7 +29,7 @@ PARAMETERS ?= $(PARAMETERS_$(CONFIG))
 SDC_FUNC   := constraints/nene_dau.func.sdc
 SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
-SETTINGS   := flow/settings.tcl flow/libraries.tcl
+SETTINGS   := flow/settings.tcl flow/libraries.tcl $(wildcard flow/$(CONFIG).tcl)
 CORNERS    := flow/corners.tcl
 CLOSURE    := flow/settings_closure.tcl
 STAMPS     := $(BUILD)/stamps

@@ -79,6 +79,9 @@ puts $out "trunk_loads [llength [$trunk_net getITerms]]"
 # ----------------------------------------------------------------------------
 proc sink_group {name master} {
   global lane_count_pattern bank_pattern
+
+  # the four-lane top holds the tile as one instance
+  regsub {^u_dau\.} $name {} name
   if {[string match fakeram* $master]} {
     return lane_tables
   }

@@ -55,8 +55,14 @@ def slack(paths, kind, delay, source=None):
     raise FigureError(f"no {kind} {delay} figure for {source or 'the stations'}")
 
 
+def core_name(name):
+    """Instance name inside the tile, without the four-lane top's instance."""
+    return re.sub(r"^u_dau\.", "", name)
+
+
 def label(macro, pin):
     """Short name of a macro clock pin, by bank or lane."""
+    macro = core_name(macro)
     bank = re.match(r"g_bank\[(\d+)\]\.", macro)
     table_port = re.match(r"g_lane\[(\d+)\]\..*g_port\[(\d+)\]\.", macro)
     count = re.match(r"g_lane\[(\d+)\]\..*count", macro)
@@ -330,9 +336,9 @@ def main():
             if hold["slack"] < 0:
                 failures.append(f"{name} {kind} hold {hold['slack']:.1f} ps")
             for path in (setup, hold):
-                if kind == "port_in" and not path["endpoint"].startswith("u_pass_west."):
+                if kind == "port_in" and not core_name(path["endpoint"]).startswith("u_pass_west."):
                     raise FigureError(f"the worst pt_in path ends at {path['endpoint']}, not at the west station")
-                if kind == "port_out" and not path["startpoint"].startswith("u_pass_east."):
+                if kind == "port_out" and not core_name(path["startpoint"]).startswith("u_pass_east."):
                     raise FigureError(f"the worst pt_out path starts at {path['startpoint']}, not at the east station")
             row += [f"{setup['slack']:.1f}", f"{hold['slack']:.1f}"]
         rows.append(row)

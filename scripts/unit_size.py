@@ -103,7 +103,9 @@ def plain(name):
     name = name.strip()
     if name.startswith("\\"):
         name = name[1:]
-    return re.sub(r"\\(.)", r"\1", name)
+    name = re.sub(r"\\(.)", r"\1", name)
+    # the four-lane top holds the three-lane hierarchy as one instance
+    return re.sub(r"^u_dau\.", "", name)
 
 
 def unit_of_name(name):
