@@ -6,9 +6,9 @@ design = "designs/nene_dau4.json"
 flow = "build/nene_dau4/flow"
 
 [files]
-synth = "$flow/synth/nene_dau.v"
-def   = "$flow/final/nene_dau.def"
-gds   = "$flow/final/nene_dau.gds"
+synth = "$flow/synth/nene_dau4.v"
+def   = "$flow/final/nene_dau4.def"
+gds   = "$flow/final/nene_dau4.gds"
 
 # Modes
 [[mode]]
