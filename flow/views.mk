@@ -57,16 +57,15 @@ endef
 
 VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/port_figures.tcl $(SETTINGS)
 
-# The SS session extracts the parasitics and writes the abstract and the
-# functional constraints as read. The other sessions time from those
-# constraints, so that every view counts from one reference register.
-$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef $(VIEWS_DIR)/$(DESIGN).lef \
+# The SS session extracts the parasitics and writes the functional
+# constraints as read. The other sessions time from those constraints, so
+# that every view counts from one reference register.
+$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef \
 $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv &: \
   $(VIEW_INPUTS) $(SESSION_SDC_DIR)/$(DESIGN).func.sdc
 	$(call view_session,ss,func,$(SESSION_SDC_DIR)/$(DESIGN).func.sdc)
 	test -s $(VIEWS_DIR)/$(DESIGN).ss.lib
 	test -s $(VIEWS_DIR)/$(DESIGN).ss.spef
-	test -s $(VIEWS_DIR)/$(DESIGN).lef
 	test -s $(VIEWS_DIR)/$(DESIGN).func.sdc
 
 $(VIEWS_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).ss.shift.ports.tsv &: \
@@ -79,6 +78,24 @@ $(VIEWS_DIR)/$(DESIGN).%.lib $(VIEWS_DIR)/$(DESIGN).%.spef $(VIEWS_DIR)/$(DESIGN
 	$(call view_session,$*,func,$(VIEWS_DIR)/$(DESIGN).func.sdc)
 	test -s $(VIEWS_DIR)/$(DESIGN).$*.lib
 	test -s $(VIEWS_DIR)/$(DESIGN).$*.spef
+
+# ----------------------------------------------------------------------------
+# Abstract with a channel to every pin
+# ----------------------------------------------------------------------------
+# The session also leaves the closed abstract, as release 1.0 wrote it, and
+# the drawn metal of the edge band in $(VIEWS_DIR)/abstract.
+CLOSED_LEF   := $(VIEWS_DIR)/abstract/$(DESIGN).closed.lef
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl $(SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	before=$$(sha256sum < $(FINAL_DB)); \
+	STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT_DB=$(abspath $(FINAL_DB)) \
+	$(LAYOUT) -log $(VIEWS_DIR)/abstract.log flow/abstract.tcl || exit 1; \
+	if [ "$$before" != "$$(sha256sum < $(FINAL_DB))" ]; then \
+	  echo "views: $(FINAL_DB) changed during the abstract session" >&2; exit 1; \
+	fi
+	test -s $@
+	test -s $(CLOSED_LEF)
 
 # ----------------------------------------------------------------------------
 # Pin order for the neighbours, from the released abstract

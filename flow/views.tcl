@@ -63,40 +63,16 @@ if {$corner eq "ss"} {
 }
 
 # ----------------------------------------------------------------------------
-# Abstract, once
+# Outline for the check of the abstract
 # ----------------------------------------------------------------------------
-# M1 to M8 are closed over the core and M9 keeps its supply straps. The
-# abstract keeps detail only within one distance of every die edge, so the
-# narrowest margin between core and die is taken. A wider one would leave
-# rows of the core in detail along the other edges. Every signal pin must
-# lie inside that band.
+# The abstract keeps detail within the narrowest margin between core and
+# die (abstract.tcl), and the check of the closed core reads it from here.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
-                  [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
-set edge_detail [tcl::mathfunc::min {*}$margins]
-
-if {$corner eq "ss" && $mode eq "func"} {
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set depth [tcl::mathfunc::min [expr {[$box xMax] - [$die xMin]}] [expr {[$die xMax] - [$box xMin]}] \
-                                      [expr {[$box yMax] - [$die yMin]}] [expr {[$die yMax] - [$box yMin]}]]
-        if {$depth > $edge_detail} {
-          error "views: pin [$bterm getName] reaches [expr {$depth / double($dbu)}] um into the die,\
-                 beyond the [expr {$edge_detail / double($dbu)}] um margin"
-        }
-      }
-    }
-  }
-  puts [format "views: margins %s um, abstract detail within %.3f um of the edge" \
-    [lmap margin $margins {format %.3f [expr {$margin / double($dbu)}]}] [expr {$edge_detail / double($dbu)}]]
-  write_abstract_lef -bloat_factor 10 -edge_detail [expr {$edge_detail / double($dbu)}] \
-    $out_dir/$design_top.lef
-}
+set edge_detail [tcl::mathfunc::min [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
+                                    [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
 
 # ----------------------------------------------------------------------------
 # Port figures for the checks of the views
