@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Included by the Makefile after its settings and the tool include, so that
-# BUILD, DESIGN, SETTINGS, LAYOUT and STREAM are known.
+# BUILD, DESIGN, SETTINGS, PLATFORM_DIR, LAYOUT and STREAM are known.
 
 VIEWS_DIR    ?= $(CONFIG_DIR)/views
 HANDOFF_DIR  ?= $(CONFIG_DIR)/handoff
@@ -21,7 +21,7 @@ VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins.csv \
                 $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-.PHONY: views handoff views-check views-budgets views-cases pin_order_cases budget_cases
+.PHONY: views handoff views-check views-budgets views-cases pin_order_cases budget_cases abstract_cases
 
 views: $(VIEW_FILES)
 
@@ -84,6 +84,7 @@ $(VIEWS_DIR)/$(DESIGN).%.lib $(VIEWS_DIR)/$(DESIGN).%.spef $(VIEWS_DIR)/$(DESIGN
 # ----------------------------------------------------------------------------
 # The session also leaves the closed abstract, as release 1.0 wrote it, and
 # the drawn metal of the edge band in $(VIEWS_DIR)/abstract.
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CLOSED_LEF   := $(VIEWS_DIR)/abstract/$(DESIGN).closed.lef
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl $(SETTINGS)
@@ -96,6 +97,17 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl $(SETTINGS)
 	fi
 	test -s $@
 	test -s $(CLOSED_LEF)
+
+# The channel check passes the clear case and refuses a pin inside an
+# obstruction, an obstruction nearer than the spacing and a pin off the
+# edge.
+abstract_cases: scripts/check_views.py
+	python3 scripts/check_views.py --lef tests/cases/abstract_channels_clear.lef --tech $(TECH_LEF)
+	for case in covered narrow inland; do \
+	  if python3 scripts/check_views.py --lef tests/cases/abstract_channels_$$case.lef --tech $(TECH_LEF); then \
+	    echo "abstract_cases: the $$case case was not refused" >&2; exit 1; \
+	  fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Pin order for the neighbours, from the released abstract
@@ -160,7 +172,7 @@ views-check: handoff scripts/check_views.py scripts/check_gds.py flow/views_chec
 	$(call check_session,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	$(VIEW_CHECK) $(call check_args,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	python3 scripts/check_views.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv || status=1; \
+	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv --tech $(TECH_LEF) || status=1; \
 	$(PIN_ORDER) --lef $(HANDOFF_DIR)/$(DESIGN).lef --out $(CHECK_DIR)/$(DESIGN).pins.csv || status=1; \
 	cmp $(CHECK_DIR)/$(DESIGN).pins.csv $(HANDOFF_DIR)/$(DESIGN).pins.csv || status=1; \
 	$(STREAM) scripts/check_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds \
@@ -206,7 +218,7 @@ budget_cases: scripts/check_budgets.py
 # Each case spoils one view of the release copy, and its check must fail.
 CASES_DIR := $(VIEWS_DIR)/cases
 
-views-cases: handoff pin_order_cases budget_cases scripts/check_views.py scripts/check_gds.py
+views-cases: handoff pin_order_cases budget_cases abstract_cases scripts/check_views.py scripts/check_gds.py
 	mkdir -p $(CASES_DIR)
 	status=0; \
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/$(DESIGN).func.sdc; } > $(CASES_DIR)/sourcing.sdc; \

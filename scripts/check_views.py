@@ -274,6 +274,100 @@ def abstract_faults(lef_path, outline_path):
     return faults
 
 
+# ----------------------------------------------------------------------------
+# Pin channels of the abstract
+# ----------------------------------------------------------------------------
+# Every signal pin needs a lane free of obstruction on its own layer, from
+# the die edge to the pin's inner end and as wide as the pin plus the
+# layer's minimum spacing on either side.
+def read_spacings(path):
+    text = read_text(path, "technology LEF")
+    spacings = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        body = "\n".join(line.split("#", 1)[0] for line in body.splitlines())
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        spacings[name] = min(values) if values else None
+    if not spacings:
+        raise ViewError(f"{path} has no routing layers")
+    return spacings
+
+
+def read_lef_pins(path, units):
+    text = read_text(path, "abstract")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        raise ViewError(f"{path} has no SIZE")
+    die = tuple(round(float(value) * units) for value in size.groups())
+    headers = re.findall(r"^  PIN\s+(\S+)\s*$", text, re.M)
+    pins = []
+    supplies = 0
+    for match in re.finditer(r"^  PIN\s+(\S+)\s*$(.*?)^  END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        if re.search(r"^\s*USE\s+(?:POWER|GROUND)\s*;", body, re.M):
+            supplies += 1
+            continue
+        layer = None
+        shapes = 0
+        for line in body.splitlines():
+            words = line.replace(";", " ").split()
+            if not words or words[0] in ("DIRECTION", "USE", "SHAPE", "PORT", "END"):
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "RECT" and len(words) == 5 and layer:
+                x1, y1, x2, y2 = (round(float(word) * units) for word in words[1:])
+                pins.append((name, layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                shapes += 1
+            else:
+                raise ViewError(f"{path}: pin {name}: line not understood: {line.strip()}")
+        if not shapes:
+            raise ViewError(f"{path}: pin {name} has no shapes")
+    if len({pin[0] for pin in pins}) + supplies != len(headers):
+        raise ViewError(f"{path}: some pins were not understood")
+    return die, pins
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def channel_faults(lef_path, tech_path):
+    units, shapes = read_lef_shapes(lef_path)
+    spacings = read_spacings(tech_path)
+    (width, height), pins = read_lef_pins(lef_path, units)
+    faults = []
+    clear = 0
+    for name, layer, (x1, y1, x2, y2) in pins:
+        if spacings.get(layer) is None:
+            faults.append(f"pin {name} lies on {layer}, which has no minimum spacing in {tech_path}")
+            continue
+        space = round(spacings[layer] * units)
+        lanes = []
+        if x1 == 0:
+            lanes.append((0, y1 - space, x2, y2 + space))
+        if x2 == width:
+            lanes.append((x1, y1 - space, width, y2 + space))
+        if y1 == 0:
+            lanes.append((x1 - space, 0, x2 + space, y2))
+        if y2 == height:
+            lanes.append((x1 - space, y1, x2 + space, height))
+        if len(lanes) != 1:
+            faults.append(f"pin {name} touches {len(lanes)} die edges")
+            continue
+        blocked = [rect for rect in shapes.get(layer, []) if overlaps(rect, lanes[0])]
+        if blocked:
+            x1, y1, x2, y2 = blocked[0]
+            faults.append(f"pin {name}: the channel to the edge on {layer} meets {len(blocked)} obstruction "
+                          f"shapes, the first ({x1 / units}, {y1 / units}) ({x2 / units}, {y2 / units}) um")
+        else:
+            clear += 1
+    print(f"check_views: {lef_path}: {len(pins)} signal pin shapes, channel to the edge clear on {clear}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views as read back in a fresh session.")
     parser.add_argument("--written", help="port figures of the session that wrote the views")
@@ -282,8 +376,9 @@ def main():
     parser.add_argument("--sdc", help="shipped constraints")
     parser.add_argument("--expect-read", nargs="*", default=[], help="files the read-back must have read")
     parser.add_argument("--untimed", nargs="*", default=[], help="ports that may have no timing")
-    parser.add_argument("--lef", help="abstract to check for a closed core")
+    parser.add_argument("--lef", help="abstract to check for a closed core and clear pin channels")
     parser.add_argument("--outline", help="port figures of the SS session, with the outline record")
+    parser.add_argument("--tech", help="technology LEF, for the pin channels of the abstract")
     arguments = parser.parse_args()
 
     faults = []
@@ -304,8 +399,12 @@ def main():
             print(f"check_views: {arguments.read}: {timed} of {len(read['port'])} ports timed, {unread} inputs unread, "
                   f"{len(tied)} outputs tied, "
                   f"worst setup {read['worst'][0]} ps, hold {read['worst'][1]} ps")
-        if arguments.lef:
+        if arguments.lef and not (arguments.outline or arguments.tech):
+            raise ViewError("--lef needs --outline, --tech or both")
+        if arguments.lef and arguments.outline:
             faults += abstract_faults(arguments.lef, arguments.outline)
+        if arguments.lef and arguments.tech:
+            faults += channel_faults(arguments.lef, arguments.tech)
     except (ViewError, ValueError, IndexError) as error:
         print(f"check_views: FAIL: {error}", file=sys.stderr)
         return 1
