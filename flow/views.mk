@@ -244,3 +244,64 @@ views-cases: handoff pin_order_cases budget_cases abstract_cases scripts/check_v
 	     -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v; then \
 	  echo "views-cases: a GDS with a cell left empty was not refused" >&2; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Chip-level route to every pin of the abstract
+# ----------------------------------------------------------------------------
+# A top level a little larger than the block holds the block and faces each
+# of its signal pins with a top pin at the top's edge. The router must join
+# every pair with no violation in either of its reports, and the routed DEF
+# is read back for opens. The top has no timing views, which global route
+# warns of twice (GRT-0300, GRT-0301).
+TRIAL_DIR   ?= $(VIEWS_DIR)/trial
+TRIAL_CHECK := python3 scripts/check_route_trial.py --tech $(TECH_LEF) --allow-warning GRT-0300 GRT-0301
+TRIAL_FILES := scripts/trial_top.py scripts/check_route_trial.py flow/route_trial.tcl $(SETTINGS)
+
+# route_trial NAME LEF: the trial of one abstract in $(TRIAL_DIR)/NAME
+route_trial = mkdir -p $(TRIAL_DIR)/$(1) && \
+  python3 scripts/trial_top.py --lef $(2) --out $(TRIAL_DIR)/$(1)/top.def && \
+  STAGE_DIR=$(abspath $(TRIAL_DIR)/$(1)) TRIAL_LEF=$$(realpath -s $(2)) TRIAL_DEF=$(abspath $(TRIAL_DIR)/$(1)/top.def) \
+  $(LAYOUT) -log $(TRIAL_DIR)/$(1)/route_trial.log flow/route_trial.tcl && \
+  $(TRIAL_CHECK) --lef $(2) --def $(TRIAL_DIR)/$(1)/route_trial.def --log $(TRIAL_DIR)/$(1)/route_trial.log \
+    --drc $(TRIAL_DIR)/$(1)/route_drc.rpt $(TRIAL_DIR)/$(1)/check_drc.rpt
+
+# trial_check_case DEF: the check of the handoff trial on a spoiled DEF
+trial_check_case = $(TRIAL_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(1) \
+  --log $(TRIAL_DIR)/handoff/route_trial.log \
+  --drc $(TRIAL_DIR)/handoff/route_drc.rpt $(TRIAL_DIR)/handoff/check_drc.rpt
+
+.PHONY: route-trial route-trial-cases
+
+route-trial: handoff $(TRIAL_FILES)
+	$(call route_trial,handoff,$(HANDOFF_DIR)/$(DESIGN).lef)
+
+# The closed abstract, as release 1.0 wrote it, must fail the trial on
+# violations and the channel check. The check must also refuse the handoff
+# trial's DEF with one net cut short and with one net left unrouted.
+# TRIAL_LEFS names more abstracts that must fail the trial, such as a
+# released one.
+TRIAL_LEFS ?=
+
+route-trial-cases: route-trial $(CLOSED_LEF) scripts/check_views.py
+	mkdir -p $(TRIAL_DIR)/cases
+	status=0; \
+	index=0; \
+	for lef in $(CLOSED_LEF) $(TRIAL_LEFS); do \
+	  index=$$((index + 1)); \
+	  ( $(call route_trial,cases/lef$$index,$$lef) ) > $(TRIAL_DIR)/cases/lef$$index.out 2>&1; \
+	  if ! grep -q ': [1-9][0-9]* violations$$' $(TRIAL_DIR)/cases/lef$$index.out; then \
+	    echo "route-trial-cases: the trial on $$lef was not refused for violations" >&2; status=1; fi; \
+	  if python3 scripts/check_views.py --lef $$lef --tech $(TECH_LEF) > /dev/null 2>&1; then \
+	    echo "route-trial-cases: the channels of $$lef were not refused" >&2; status=1; fi; \
+	  tail -n 4 $(TRIAL_DIR)/cases/lef$$index.out; \
+	done; \
+	python3 -c 'import re, sys; head, nets = open(sys.argv[1]).read().split("\nNETS ", 1); \
+	  cut = re.sub(r"(\+ ROUTED \S+ \( (\S+) (\S+) \)) \( [^)]*\)", r"\1 ( \2 \3 )", nets, count=1); \
+	  bare = re.sub(r"\s*\+ ROUTED [^;]*;", " ;", nets, count=1); \
+	  open(sys.argv[2], "w").write(head + "\nNETS " + cut); open(sys.argv[3], "w").write(head + "\nNETS " + bare)' \
+	  $(TRIAL_DIR)/handoff/route_trial.def $(TRIAL_DIR)/cases/open.def $(TRIAL_DIR)/cases/unrouted.def; \
+	for case in open unrouted; do \
+	  if $(call trial_check_case,$(TRIAL_DIR)/cases/$$case.def); then \
+	    echo "route-trial-cases: the $$case case was not refused" >&2; status=1; fi; \
+	done; \
+	exit $$status
