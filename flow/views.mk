@@ -270,10 +270,26 @@ trial_check_case = $(TRIAL_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(1) 
   --log $(TRIAL_DIR)/handoff/route_trial.log \
   --drc $(TRIAL_DIR)/handoff/route_drc.rpt $(TRIAL_DIR)/handoff/check_drc.rpt
 
-.PHONY: route-trial route-trial-cases
+.PHONY: route-trial route-trial-cases trial_check_cases
 
 route-trial: handoff $(TRIAL_FILES)
 	$(call route_trial,handoff,$(HANDOFF_DIR)/$(DESIGN).lef)
+
+# The check passes a small routed top of tests/cases and refuses it with a
+# net stopped short, with a violation in the report and with a warning in
+# the log.
+TRIAL_CASE = $(TRIAL_CHECK) --lef tests/cases/abstract_channels_clear.lef
+
+trial_check_cases: scripts/check_route_trial.py
+	$(TRIAL_CASE) --def tests/cases/route_trial_routed.def --log tests/cases/route_trial.log \
+	  --drc tests/cases/route_trial_clean.rpt
+	for case in "open.def route_trial.log clean.rpt" "routed.def route_trial.log violation.rpt" \
+	            "routed.def route_trial_warning.log clean.rpt"; do \
+	  set -- $$case; \
+	  if $(TRIAL_CASE) --def tests/cases/route_trial_$$1 --log tests/cases/$$2 --drc tests/cases/route_trial_$$3; then \
+	    echo "trial_check_cases: the case $$case was not refused" >&2; exit 1; \
+	  fi; \
+	done
 
 # The closed abstract, as release 1.0 wrote it, must fail the trial on
 # violations and the channel check. The check must also refuse the handoff
@@ -282,7 +298,7 @@ route-trial: handoff $(TRIAL_FILES)
 # released one.
 TRIAL_LEFS ?=
 
-route-trial-cases: route-trial $(CLOSED_LEF) scripts/check_views.py
+route-trial-cases: route-trial trial_check_cases $(CLOSED_LEF) scripts/check_views.py
 	mkdir -p $(TRIAL_DIR)/cases
 	status=0; \
 	index=0; \

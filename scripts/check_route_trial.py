@@ -361,6 +361,8 @@ def drc_count(path):
 
 
 def log_faults(path, allowed, expected_reads):
+    """Faults of the session log, which must name each expected file by one of
+    its names."""
     faults = []
     text = read_text(path, "session log")
     for line in text.splitlines():
@@ -370,7 +372,8 @@ def log_faults(path, allowed, expected_reads):
         elif line.startswith("Error"):
             faults.append(f"log: {line.strip()}")
     for expected in expected_reads:
-        if expected not in text:
+        names = {expected, os.path.abspath(expected), os.path.realpath(expected)}
+        if not any(name in text for name in names):
             faults.append(f"log: {expected} is not named in the log")
     return faults
 
@@ -391,7 +394,7 @@ def main():
         widths, vias = read_technology(arguments.tech, units)
         routed = read_routed(arguments.routed, widths, vias, abstract)
         faults, pins = net_faults(abstract, routed)
-        faults += log_faults(arguments.log, set(arguments.allow_warning), [os.path.abspath(arguments.lef)])
+        faults += log_faults(arguments.log, set(arguments.allow_warning), [arguments.lef])
         counts = {path: drc_count(path) for path in arguments.drc}
     except TrialError as error:
         print(f"check_route_trial: FAIL: {error}", file=sys.stderr)
