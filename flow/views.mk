@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Included by the Makefile after its settings and the tool include, so that
-# BUILD, DESIGN, SETTINGS, LAYOUT and STREAM are known.
+# BUILD, DESIGN, SETTINGS, PLATFORM_DIR, LAYOUT and STREAM are known.
 
 VIEWS_DIR    ?= $(CONFIG_DIR)/views
 HANDOFF_DIR  ?= $(CONFIG_DIR)/handoff
@@ -21,7 +21,7 @@ VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins.csv \
                 $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-.PHONY: views handoff views-check views-budgets views-cases pin_order_cases budget_cases
+.PHONY: views handoff views-check views-budgets views-cases pin_order_cases budget_cases abstract_cases
 
 views: $(VIEW_FILES)
 
@@ -57,16 +57,15 @@ endef
 
 VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/port_figures.tcl $(SETTINGS)
 
-# The SS session extracts the parasitics and writes the abstract and the
-# functional constraints as read. The other sessions time from those
-# constraints, so that every view counts from one reference register.
-$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef $(VIEWS_DIR)/$(DESIGN).lef \
+# The SS session extracts the parasitics and writes the functional
+# constraints as read. The other sessions time from those constraints, so
+# that every view counts from one reference register.
+$(VIEWS_DIR)/$(DESIGN).ss.lib $(VIEWS_DIR)/$(DESIGN).ss.spef \
 $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv &: \
   $(VIEW_INPUTS) $(SESSION_SDC_DIR)/$(DESIGN).func.sdc
 	$(call view_session,ss,func,$(SESSION_SDC_DIR)/$(DESIGN).func.sdc)
 	test -s $(VIEWS_DIR)/$(DESIGN).ss.lib
 	test -s $(VIEWS_DIR)/$(DESIGN).ss.spef
-	test -s $(VIEWS_DIR)/$(DESIGN).lef
 	test -s $(VIEWS_DIR)/$(DESIGN).func.sdc
 
 $(VIEWS_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).ss.shift.ports.tsv &: \
@@ -79,6 +78,36 @@ $(VIEWS_DIR)/$(DESIGN).%.lib $(VIEWS_DIR)/$(DESIGN).%.spef $(VIEWS_DIR)/$(DESIGN
 	$(call view_session,$*,func,$(VIEWS_DIR)/$(DESIGN).func.sdc)
 	test -s $(VIEWS_DIR)/$(DESIGN).$*.lib
 	test -s $(VIEWS_DIR)/$(DESIGN).$*.spef
+
+# ----------------------------------------------------------------------------
+# Abstract with a channel to every pin
+# ----------------------------------------------------------------------------
+# The session also leaves the closed abstract, as release 1.0 wrote it, and
+# the drawn metal of the edge band in $(VIEWS_DIR)/abstract.
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CLOSED_LEF   := $(VIEWS_DIR)/abstract/$(DESIGN).closed.lef
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl $(SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	before=$$(sha256sum < $(FINAL_DB)); \
+	STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT_DB=$(abspath $(FINAL_DB)) \
+	$(LAYOUT) -log $(VIEWS_DIR)/abstract.log flow/abstract.tcl || exit 1; \
+	if [ "$$before" != "$$(sha256sum < $(FINAL_DB))" ]; then \
+	  echo "views: $(FINAL_DB) changed during the abstract session" >&2; exit 1; \
+	fi
+	test -s $@
+	test -s $(CLOSED_LEF)
+
+# The channel check passes the clear case and refuses a pin inside an
+# obstruction, an obstruction nearer than the spacing and a pin off the
+# edge.
+abstract_cases: scripts/check_views.py
+	python3 scripts/check_views.py --lef tests/cases/abstract_channels_clear.lef --tech $(TECH_LEF)
+	for case in covered narrow inland; do \
+	  if python3 scripts/check_views.py --lef tests/cases/abstract_channels_$$case.lef --tech $(TECH_LEF); then \
+	    echo "abstract_cases: the $$case case was not refused" >&2; exit 1; \
+	  fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Pin order for the neighbours, from the released abstract
@@ -143,7 +172,7 @@ views-check: handoff scripts/check_views.py scripts/check_gds.py flow/views_chec
 	$(call check_session,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	$(VIEW_CHECK) $(call check_args,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	python3 scripts/check_views.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv || status=1; \
+	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv --tech $(TECH_LEF) || status=1; \
 	$(PIN_ORDER) --lef $(HANDOFF_DIR)/$(DESIGN).lef --out $(CHECK_DIR)/$(DESIGN).pins.csv || status=1; \
 	cmp $(CHECK_DIR)/$(DESIGN).pins.csv $(HANDOFF_DIR)/$(DESIGN).pins.csv || status=1; \
 	$(STREAM) scripts/check_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds \
@@ -189,7 +218,7 @@ budget_cases: scripts/check_budgets.py
 # Each case spoils one view of the release copy, and its check must fail.
 CASES_DIR := $(VIEWS_DIR)/cases
 
-views-cases: handoff pin_order_cases budget_cases scripts/check_views.py scripts/check_gds.py
+views-cases: handoff pin_order_cases budget_cases abstract_cases scripts/check_views.py scripts/check_gds.py
 	mkdir -p $(CASES_DIR)
 	status=0; \
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/$(DESIGN).func.sdc; } > $(CASES_DIR)/sourcing.sdc; \
@@ -214,4 +243,81 @@ views-cases: handoff pin_order_cases budget_cases scripts/check_views.py scripts
 	if $(STREAM) scripts/check_gds.py -rd gds_file=$(CASES_DIR)/hollow.gds \
 	     -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v; then \
 	  echo "views-cases: a GDS with a cell left empty was not refused" >&2; status=1; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Chip-level route to every pin of the abstract
+# ----------------------------------------------------------------------------
+# A top level a little larger than the block holds the block and faces each
+# of its signal pins with a top pin at the top's edge. The router must join
+# every pair with no violation in either of its reports, and the routed DEF
+# is read back for opens. The top has no timing views, which global route
+# warns of twice (GRT-0300, GRT-0301).
+TRIAL_DIR   ?= $(VIEWS_DIR)/trial
+TRIAL_CHECK := python3 scripts/check_route_trial.py --tech $(TECH_LEF) --allow-warning GRT-0300 GRT-0301
+TRIAL_FILES := scripts/trial_top.py scripts/check_route_trial.py flow/route_trial.tcl $(SETTINGS)
+
+# route_trial NAME LEF: the trial of one abstract in $(TRIAL_DIR)/NAME
+route_trial = mkdir -p $(TRIAL_DIR)/$(1) && \
+  python3 scripts/trial_top.py --lef $(2) --out $(TRIAL_DIR)/$(1)/top.def && \
+  STAGE_DIR=$(abspath $(TRIAL_DIR)/$(1)) TRIAL_LEF=$$(realpath -s $(2)) TRIAL_DEF=$(abspath $(TRIAL_DIR)/$(1)/top.def) \
+  $(LAYOUT) -log $(TRIAL_DIR)/$(1)/route_trial.log flow/route_trial.tcl && \
+  $(TRIAL_CHECK) --lef $(2) --def $(TRIAL_DIR)/$(1)/route_trial.def --log $(TRIAL_DIR)/$(1)/route_trial.log \
+    --drc $(TRIAL_DIR)/$(1)/route_drc.rpt $(TRIAL_DIR)/$(1)/check_drc.rpt
+
+# trial_check_case DEF: the check of the handoff trial on a spoiled DEF
+trial_check_case = $(TRIAL_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(1) \
+  --log $(TRIAL_DIR)/handoff/route_trial.log \
+  --drc $(TRIAL_DIR)/handoff/route_drc.rpt $(TRIAL_DIR)/handoff/check_drc.rpt
+
+.PHONY: route-trial route-trial-cases trial_check_cases
+
+route-trial: handoff $(TRIAL_FILES)
+	$(call route_trial,handoff,$(HANDOFF_DIR)/$(DESIGN).lef)
+
+# The check passes a small routed top of tests/cases and refuses it with a
+# net stopped short, with a violation in the report and with a warning in
+# the log.
+TRIAL_CASE = $(TRIAL_CHECK) --lef tests/cases/abstract_channels_clear.lef
+
+trial_check_cases: scripts/check_route_trial.py
+	$(TRIAL_CASE) --def tests/cases/route_trial_routed.def --log tests/cases/route_trial.log \
+	  --drc tests/cases/route_trial_clean.rpt
+	for case in "open.def route_trial.log clean.rpt" "routed.def route_trial.log violation.rpt" \
+	            "routed.def route_trial_warning.log clean.rpt"; do \
+	  set -- $$case; \
+	  if $(TRIAL_CASE) --def tests/cases/route_trial_$$1 --log tests/cases/$$2 --drc tests/cases/route_trial_$$3; then \
+	    echo "trial_check_cases: the case $$case was not refused" >&2; exit 1; \
+	  fi; \
+	done
+
+# The closed abstract, as release 1.0 wrote it, must fail the trial on
+# violations and the channel check. The check must also refuse the handoff
+# trial's DEF with one net cut short and with one net left unrouted.
+# TRIAL_LEFS names more abstracts that must fail the trial, such as a
+# released one.
+TRIAL_LEFS ?=
+
+route-trial-cases: route-trial trial_check_cases $(CLOSED_LEF) scripts/check_views.py
+	mkdir -p $(TRIAL_DIR)/cases
+	status=0; \
+	index=0; \
+	for lef in $(CLOSED_LEF) $(TRIAL_LEFS); do \
+	  index=$$((index + 1)); \
+	  ( $(call route_trial,cases/lef$$index,$$lef) ) > $(TRIAL_DIR)/cases/lef$$index.out 2>&1; \
+	  if ! grep -q ': [1-9][0-9]* violations$$' $(TRIAL_DIR)/cases/lef$$index.out; then \
+	    echo "route-trial-cases: the trial on $$lef was not refused for violations" >&2; status=1; fi; \
+	  if python3 scripts/check_views.py --lef $$lef --tech $(TECH_LEF) > /dev/null 2>&1; then \
+	    echo "route-trial-cases: the channels of $$lef were not refused" >&2; status=1; fi; \
+	  tail -n 4 $(TRIAL_DIR)/cases/lef$$index.out; \
+	done; \
+	python3 -c 'import re, sys; head, nets = open(sys.argv[1]).read().split("\nNETS ", 1); \
+	  cut = re.sub(r"(\+ ROUTED \S+ \( (\S+) (\S+) \)) \( [^)]*\)", r"\1 ( \2 \3 )", nets, count=1); \
+	  bare = re.sub(r"\s*\+ ROUTED [^;]*;", " ;", nets, count=1); \
+	  open(sys.argv[2], "w").write(head + "\nNETS " + cut); open(sys.argv[3], "w").write(head + "\nNETS " + bare)' \
+	  $(TRIAL_DIR)/handoff/route_trial.def $(TRIAL_DIR)/cases/open.def $(TRIAL_DIR)/cases/unrouted.def; \
+	for case in open unrouted; do \
+	  if $(call trial_check_case,$(TRIAL_DIR)/cases/$$case.def); then \
+	    echo "route-trial-cases: the $$case case was not refused" >&2; status=1; fi; \
+	done; \
 	exit $$status
