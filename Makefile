@@ -218,6 +218,7 @@ signoff-config: gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
+	$(MAKE) route-trial route-trial-cases || status=1; \
 	exit $$status
 
 # Both configurations; with make -j2 they run side by side.
