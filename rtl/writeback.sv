@@ -122,11 +122,16 @@ module writeback #(
   // Adder tree
   // ==========================================================================
 
+  function automatic logic [31:0] majority(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
   logic                   capture_valid;
   logic [LANES-1:0][63:0] capture;
   logic [3:0][63:0]       addend;
   logic                   partial_valid;
   logic [1:0][63:0]       partial;
+  logic [63:0]            row_sum;
   logic [1:0]             slot;
   logic [3:0][63:0]       assembly;
   logic                   assembly_full;
@@ -156,7 +161,6 @@ module writeback #(
     end
   end
 
-  // Lane pairs, then the row sum; each half of a row is one 32-bit group count
   always_ff @(posedge clk) begin
     if (rst) begin
       partial_valid <= 1'b0;
@@ -165,13 +169,69 @@ module writeback #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
+  // Each half of a row is one 32-bit group count
+  if (LANES > 3) begin : g_carry_save
+
+    // Four counts are reduced to two words without carries, and the stage
+    // register cuts the carry chain at bit 16, so the latency stays that of
+    // three lanes. A full 32-bit chain in each of the two cycles missed setup
+    // at placement on the four-lane floor (run 09).
+    logic [3:0][1:0][31:0] count;
+    logic [1:0][31:0]      first_save;
+    logic [1:0][31:0]      first_carry;
+    logic [1:0][31:0]      save_word;
+    logic [1:0][31:0]      carry_word;
+    logic [1:0][16:0]      low_sum;
+    logic [1:0][15:0]      save_high;
+    logic [1:0][15:0]      carry_high;
+
+    assign count = addend;
+
+    always_comb begin
       for (int half = 0; half < 2; half++) begin
-        partial[0][32*half +: 32] <= addend[0][32*half +: 32] + addend[1][32*half +: 32];
-        partial[1][32*half +: 32] <= addend[2][32*half +: 32] + addend[3][32*half +: 32];
+        first_save[half]  = count[0][half] ^ count[1][half] ^ count[2][half];
+        first_carry[half] = majority(count[0][half], count[1][half], count[2][half]) << 1;
+        save_word[half]   = first_save[half] ^ first_carry[half] ^ count[3][half];
+        carry_word[half]  = majority(first_save[half], first_carry[half], count[3][half]) << 1;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (capture_valid) begin
+        for (int half = 0; half < 2; half++) begin
+          low_sum[half]    <= 17'(save_word[half][15:0]) + 17'(carry_word[half][15:0]);
+          save_high[half]  <= save_word[half][31:16];
+          carry_high[half] <= carry_word[half][31:16];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int half = 0; half < 2; half++) begin
+        row_sum[32*half +: 16]      = low_sum[half][15:0];
+        row_sum[32*half + 16 +: 16] = save_high[half] + carry_high[half] + 16'(low_sum[half][16]);
+      end
+    end
+
+  end else begin : g_lane_pairs
+
+    // Lane pairs, then the row sum. partial is declared outside this block,
+    // so that the three-lane netlist keeps its register names.
+    always_ff @(posedge clk) begin
+      if (capture_valid) begin
+        for (int half = 0; half < 2; half++) begin
+          partial[0][32*half +: 32] <= addend[0][32*half +: 32] + addend[1][32*half +: 32];
+          partial[1][32*half +: 32] <= addend[2][32*half +: 32] + addend[3][32*half +: 32];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int half = 0; half < 2; half++) begin
+        row_sum[32*half +: 32] = partial[0][32*half +: 32] + partial[1][32*half +: 32];
+      end
+    end
+
   end
 
   // ==========================================================================
@@ -184,9 +244,7 @@ module writeback #(
   always_ff @(posedge clk) begin
     if (partial_valid) begin
       assembly[2:0] <= assembly[3:1];
-      for (int half = 0; half < 2; half++) begin
-        assembly[3][32*half +: 32] <= partial[0][32*half +: 32] + partial[1][32*half +: 32];
-      end
+      assembly[3]   <= row_sum;
     end
   end
 
