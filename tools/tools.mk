@@ -23,3 +23,25 @@ EQUIVALENCE = python3 tools/equivalence.py
 
 # four-state simulation of one testbench: top, log, pass line, then sources
 FOURSTATE_SIM = bash tools/fourstate_sim.sh
+
+# ----------------------------------------------------------------------------
+# Three-lane netlist against the RTL of release 1.0
+# ----------------------------------------------------------------------------
+# The synthesized netlist of the working RTL is proved equal to the release
+# RTL, taken from git into the build folder. The release holds three lanes
+# only.
+RELEASE_COMMIT ?= c9e619d
+RELEASE_TREE   := $(BUILD)/release_rtl
+
+.PHONY: release-equivalence
+release-equivalence: $(BUILD)/synth/$(DESIGN).v
+	test "$(CONFIG)" = nene_dau || { echo "release-equivalence: release 1.0 has no $(CONFIG)"; exit 1; }
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_TREE)
+	$(EQUIVALENCE) --netlist $< --synth-dir $(BUILD)/synth --work $(BUILD)/release_equivalence \
+	  --top $(DESIGN) --parameters "$(PARAMETERS)" --platform $(PLATFORM_DIR) --threads $(THREADS) \
+	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(RELEASE_TREE))
+
+# The Makefile's own first target stays the default goal.
+.DEFAULT_GOAL :=
