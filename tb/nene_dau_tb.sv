@@ -97,7 +97,11 @@ module nene_dau_tb;
     cycle <= cycle + 1;
   end
 
+`ifdef NENE_DAU4
+  nene_dau4 dut (
+`else
   nene_dau dut (
+`endif
     .clk           (clk),
     .clk_reg       (clk_reg),
     .rst_n         (rst_n),
@@ -245,26 +249,40 @@ module nene_dau_tb;
   logic [31:0] expected_region_flags;
   logic [31:0] expected_stash_flags;
   int          expected_part_count [PARTITIONS];
-  int          pass_lane_pairs [LANES];
-  int          pass_pairs_four [LANES];
-  int          pass_pairs_three [LANES];
-  int          design_lanes;
+  int          pass_lane_pairs [LANE_REGISTERS];
 
-  // Lane counts of a case, made for four lanes or for three
+  // Lane counts of a case against those of the last pass
   function automatic bit case_lanes_match(input logic [31:0] lane0, input logic [31:0] lane1,
                                           input logic [31:0] lane2, input logic [31:0] lane3);
-    logic [31:0] counts [LANES];
-    bit          four;
-    bit          three;
+    logic [31:0] counts [LANE_REGISTERS];
+    bit          match;
     counts = '{lane0, lane1, lane2, lane3};
-    four  = 1'b1;
-    three = 1'b1;
+    match  = 1'b1;
     /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) begin
-      four  &= counts[lane] == 32'(pass_pairs_four[lane]);
-      three &= counts[lane] == 32'(pass_pairs_three[lane]);
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      match &= counts[lane] == 32'(pass_lane_pairs[lane]);
     end
-    return four || three;
+    return match;
+  endfunction
+
+  // Pairs that each lane retired over the passes whose lane counts were
+  // checked. The run fails when a lane of the design got none.
+  int run_lane_pairs [LANE_REGISTERS];
+  int lane_checked_passes;
+
+  function automatic void check_lanes_reached();
+    string counts;
+    counts = "";
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      counts = {counts, $sformatf(" %0d", run_lane_pairs[lane])};
+    end
+    $display("lanes reached: %0d passes checked, pairs per lane%s", lane_checked_passes, counts);
+    check(lane_checked_passes > 0, "no pass checked the lane counts");
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < DESIGN_LANES; lane++) begin
+      check(run_lane_pairs[lane] > 0, $sformatf("lane %0d of %0d retired no pair in the run", lane, DESIGN_LANES));
+    end
   endfunction
 
   function automatic void model_reset();
@@ -579,9 +597,8 @@ module nene_dau_tb;
     int          beats;
     int          remaining;
     logic [31:0] stash_flags;
-    logic [31:0] lane_pairs [LANES];
-    int          pairs_four [LANES];
-    int          pairs_three [LANES];
+    logic [31:0] lane_pairs [LANE_REGISTERS];
+    int          expected_lane_pairs [LANE_REGISTERS];
 
     base  = {base[39:8], 8'h00};
     beats = (count + 3) / 4;
@@ -612,9 +629,8 @@ module nene_dau_tb;
       new_keys[group] = 0;
     end
     /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) begin
-      pairs_four[lane]  = 0;
-      pairs_three[lane] = 0;
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      expected_lane_pairs[lane] = 0;
     end
     /*verilator unroll_disable*/
     for (int entry = 0; entry < count; entry++) begin
@@ -623,8 +639,7 @@ module nene_dau_tb;
       address = base + 40'(8 * entry);
       if (!error_beat.exists({address[39:5], 5'b0})) begin
         pair = u_memory.read_qword(address);
-        pairs_four[key_lane(pair[55:0], seed, 4)]++;
-        pairs_three[key_lane(pair[55:0], seed, 3)]++;
+        expected_lane_pairs[key_lane(pair[55:0], seed, DESIGN_LANES)]++;
         if (!seen.exists(pair[55:0])) begin
           seen[pair[55:0]] = 1'b1;
           new_keys[pair[55:48]]++;
@@ -645,36 +660,31 @@ module nene_dau_tb;
     end
     do_check_error_registers(what);
 
+    // The registers of an absent lane read 0
     /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
       logic [31:0] busy;
       reg_read(REG_LANE_PAIRS + 16'(8 * lane), lane_pairs[lane]);
       reg_read(REG_LANE_BUSY + 16'(8 * lane), busy);
       check(busy >= lane_pairs[lane] && (lane_pairs[lane] == 0 || busy > 0),
             $sformatf("%s: LANE_BUSY[%0d] %0d with LANE_PAIRS %0d", what, lane, busy, lane_pairs[lane]));
+      if (lane >= DESIGN_LANES) begin
+        check(busy == 0, $sformatf("%s: LANE_BUSY[%0d] %0d in a design of %0d lanes", what, lane, busy, DESIGN_LANES));
+      end
     end
 
-    // The first pass that gives hash lane 3 any pairs shows whether the
-    // design was built with four lanes or three
-    if (design_lanes == 0 && pairs_four[3] > 0 && !stash_flags[partition]) begin
-      bit three;
-      three = 1'b1;
-      /*verilator unroll_disable*/
-      for (int lane = 0; lane < LANES; lane++) begin
-        three &= lane_pairs[lane] == 32'(pairs_three[lane]);
-      end
-      design_lanes = three ? 3 : 4;
-      $display("%s: the design has %0d lanes", what, design_lanes);
-    end
+    // Lane counts are exact unless a stash overflowed
     /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) begin
-      pass_pairs_four[lane]  = pairs_four[lane];
-      pass_pairs_three[lane] = pairs_three[lane];
-      pass_lane_pairs[lane]  = design_lanes == 3 ? pairs_three[lane] : pairs_four[lane];
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      pass_lane_pairs[lane] = expected_lane_pairs[lane];
       if (!stash_flags[partition]) begin
         check(lane_pairs[lane] == 32'(pass_lane_pairs[lane]),
               $sformatf("%s: LANE_PAIRS[%0d] %0d, expected %0d", what, lane, lane_pairs[lane], pass_lane_pairs[lane]));
+        run_lane_pairs[lane] += int'(lane_pairs[lane]);
       end
+    end
+    if (!stash_flags[partition]) begin
+      lane_checked_passes++;
     end
 
     /*verilator unroll_disable*/
@@ -744,7 +754,7 @@ module nene_dau_tb;
   localparam int MAX_SPILL_BEATS  = 16384;
   localparam int MAX_PASS_BEATS   = 2048;
 
-  logic [31:0]  case_params       [16];
+  logic [31:0]  case_params       [17];
   logic [255:0] case_stream_data  [MAX_STREAM_BEATS];
   logic [31:0]  case_stream_keep  [MAX_STREAM_BEATS];
   logic [255:0] case_spill_data   [MAX_SPILL_BEATS];
@@ -756,20 +766,27 @@ module nene_dau_tb;
   logic [255:0] case_result       [32];
   logic [255:0] case_pairs        [MAX_PASS_BEATS];
 
+  // Stimulus is shared by both lane counts, and each has its own expected
+  // files
   function automatic string case_file(input string name, input string suffix);
     return {"tests/cases/", name, suffix, ".hex"};
   endfunction
 
+  function automatic string expected_file(input string name, input string suffix);
+    return $sformatf("tests/cases/lanes%0d/%s%s.hex", DESIGN_LANES, name, suffix);
+  endfunction
+
   task automatic load_stream_case(input string name);
-    $readmemh(case_file(name, "_params"), case_params);
+    $readmemh(expected_file(name, "_params"), case_params);
     $readmemh(case_file(name, "_stream_data"), case_stream_data);
     $readmemh(case_file(name, "_stream_keep"), case_stream_keep);
     $readmemh(case_file(name, "_spill_data"), case_spill_data);
     $readmemh(case_file(name, "_spill_strobe"), case_spill_strobe);
     $readmemh(case_file(name, "_spill_pages"), case_spill_pages);
     $readmemh(case_file(name, "_part_count"), case_part_count);
-    $readmemh(case_file(name, "_lane_pairs"), case_lane_pairs);
-    $readmemh(case_file(name, "_result_part"), case_result_part);
+    $readmemh(expected_file(name, "_lane_pairs"), case_lane_pairs);
+    $readmemh(expected_file(name, "_result_part"), case_result_part);
+    check(int'(case_params[13]) == DESIGN_LANES, $sformatf("case %s is made for %0d lanes", name, case_params[13]));
     check(int'(case_params[1]) > 0 && int'(case_params[1]) <= MAX_STREAM_BEATS,
           $sformatf("case %s: %0d beats", name, case_params[1]));
     check(int'(case_params[6]) * 16 * 8 <= MAX_SPILL_BEATS, $sformatf("case %s: %0d pages per region", name, case_params[6]));
@@ -842,11 +859,12 @@ module nene_dau_tb;
   task automatic load_pass_case(input string name, input logic [39:0] base_override,
                                 output logic [39:0] base, output int count);
     int beats;
-    $readmemh(case_file(name, "_params"), case_params);
-    $readmemh(case_file(name, "_pairs"), case_pairs);
-    $readmemh(case_file(name, "_result"), case_result);
+    $readmemh(expected_file(name, "_params"), case_params);
+    $readmemh(expected_file(name, "_pairs"), case_pairs);
+    $readmemh(expected_file(name, "_result"), case_result);
     beats = int'(case_params[1]);
     count = int'(case_params[2]);
+    check(int'(case_params[16]) == DESIGN_LANES, $sformatf("case %s is made for %0d lanes", name, case_params[16]));
     check(beats > 0 && beats <= MAX_PASS_BEATS && beats == (count + 3) / 4,
           $sformatf("case %s: %0d beats for %0d pairs", name, beats, count));
     base = base_override != 0 ? base_override : {case_params[13][7:0], case_params[12][31:8], 8'h00};
@@ -1289,7 +1307,7 @@ module nene_dau_tb;
   endtask
 
   // ==========================================================================
-  // stash: overflow at 13 keys of one bucket pair, none at 12
+  // stash: 12 keys of one bucket pair in every lane, overflow at 13
   // ==========================================================================
 
   task automatic run_stash();
@@ -2252,10 +2270,14 @@ module nene_dau_tb;
     rst_n           = 1'b0;
     rst_reg_n       = 1'b0;
     watchdog_cycles    = 0;
-    design_lanes       = 0;
     inject_write_error = -1;
     inject_read_error  = -1;
     model_reset();
+    lane_checked_passes = 0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      run_lane_pairs[lane] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2277,6 +2299,7 @@ module nene_dau_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
+    check_lanes_reached();
     check(u_passthrough.checked_beats > 0, "no pass-through beat checked");
     $display("pass-through beats checked: %0d, cycles: %0d", u_passthrough.checked_beats, cycle);
     $display("FIGURE cycles %0d", cycle);

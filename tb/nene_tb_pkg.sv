@@ -55,10 +55,17 @@ package nene_tb_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int LANES       = 4;
-  localparam int PARTITIONS  = 16;
-  localparam int GROUPS      = 256;
-  localparam int PAGE_PAIRS  = 32;
+  localparam int LANE_REGISTERS = 4;
+  localparam int PARTITIONS     = 16;
+  localparam int GROUPS         = 256;
+  localparam int PAGE_PAIRS     = 32;
+
+  // Lane count of the top under test
+`ifdef NENE_DAU4
+  localparam int DESIGN_LANES = 4;
+`else
+  localparam int DESIGN_LANES = 3;
+`endif
 
   // ==========================================================================
   // Key hash

@@ -8,15 +8,18 @@ import shutil
 import subprocess
 import sys
 
+import pytest
+
 # Each check was seen to fail on a wrong model in a scratch copy: the last
 # mask with its low bit flipped, next_epoch giving 0 after 255, the page row
-# taken as entry mod 8, hash lane 3 folded by (bucket0 + bucket1) mod 3, and
-# one edited line of a case file.
+# taken as entry mod 8, hash lane 3 folded by (bucket0 + bucket1) mod 3,
+# hash lane 3 folded with four lanes too, the stash case made for three
+# lanes in both folders, and one edited line of a case file.
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.cases import check as cases_up_to_date, CASE_FOLDER
+from model.cases import LANE_COUNTS, check as cases_up_to_date, CASE_FOLDER, lane_folder
 from model.keysearch import distinct_random_keys
 from model.nene_model import (
     ERROR_REGION_FULL, ERROR_STREAM_KEEP, LANES, Tile, entry_location, fold_lane,
@@ -114,10 +117,11 @@ def test_lane_pairs_with_three_and_four_lanes():
     assert tile.lane_pairs == [0, 10, 0, 60]
 
 
-def test_lane_fold_matches_the_rtl_dealer():
-    """Deal 1024 pairs through lane_dealer with three lanes in Verilator."""
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_lane_fold_matches_the_rtl_dealer(lanes):
+    """Deal 1024 pairs through lane_dealer in Verilator."""
     assert shutil.which("verilator"), "verilator is needed for the dealer comparison"
-    work = os.path.join(ROOT, "build", "model", "lane_fold")
+    work = os.path.join(ROOT, "build", "model", "lane_fold%d" % lanes)
     os.makedirs(work, exist_ok=True)
     generator = random.Random(12)
     vectors = []
@@ -129,6 +133,7 @@ def test_lane_fold_matches_the_rtl_dealer():
         vectors.append((key, lane, bucket0, bucket1))
     with open(os.path.join(work, "vectors.hex"), "w") as handle:
         handle.write("".join("%014x%02x%02x%02x\n" % vector for vector in vectors))
+    top = lanes - 1
     with open(os.path.join(work, "lane_fold_check.sv"), "w") as handle:
         handle.write(
             "`timescale 1ns/100ps\n"
@@ -141,21 +146,21 @@ def test_lane_fold_matches_the_rtl_dealer():
             "  logic [7:0] hashed_lane;\n"
             "  logic [31:0] bucket0;\n"
             "  logic [31:0] bucket1;\n"
-            "  logic [2:0] lane_valid;\n"
-            "  logic [2:0][55:0] lane_key;\n"
-            "  logic [2:0][7:0] lane_bucket0;\n"
-            "  logic [2:0][7:0] lane_bucket1;\n"
-            "  logic [2:0] lane_queued;\n"
+            f"  logic [{top}:0] lane_valid;\n"
+            f"  logic [{top}:0][55:0] lane_key;\n"
+            f"  logic [{top}:0][7:0] lane_bucket0;\n"
+            f"  logic [{top}:0][7:0] lane_bucket1;\n"
+            f"  logic [{top}:0] lane_queued;\n"
             "  logic idle;\n"
             "  logic [79:0] vectors [0:1023];\n"
-            "  lane_dealer #(.LANES(3)) dut (.clk(clk), .rst(rst), .beat_valid(beat_valid),\n"
+            f"  lane_dealer #(.LANES({lanes})) dut (.clk(clk), .rst(rst), .beat_valid(beat_valid),\n"
             "    .beat_ready(beat_ready), .beat_pairs(beat_pairs), .beat_present(4'hF),\n"
             "    .hashed_lane(hashed_lane), .hashed_bucket0(bucket0), .hashed_bucket1(bucket1),\n"
-            "    .lane_valid(lane_valid), .lane_ready(3'b111), .lane_key(lane_key),\n"
+            f"    .lane_valid(lane_valid), .lane_ready('1), .lane_key(lane_key),\n"
             "    .lane_bucket0(lane_bucket0), .lane_bucket1(lane_bucket1),\n"
             "    .lane_queued(lane_queued), .idle(idle));\n"
             "  always #1 clk = ~clk;\n"
-            "  always @(negedge clk) for (int lane = 0; lane < 3; lane++)\n"
+            f"  always @(negedge clk) for (int lane = 0; lane < {lanes}; lane++)\n"
             "    if (!rst && lane_valid[lane]) $display(\"DEALT %014x %0d\", lane_key[lane], lane);\n"
             "  initial begin\n"
             "    logic taken;\n"
@@ -189,7 +194,7 @@ def test_lane_fold_matches_the_rtl_dealer():
                          capture_output=True, text=True)
     dealt = sorted((int(line.split()[1], 16), int(line.split()[2]))
                    for line in run.stdout.splitlines() if line.startswith("DEALT "))
-    expected = sorted((key, fold_lane(lane, bucket0, bucket1, lanes=3))
+    expected = sorted((key, fold_lane(lane, bucket0, bucket1, lanes=lanes))
                       for key, lane, bucket0, bucket1 in vectors)
     assert "IDLE 1" in run.stdout
     assert dealt == expected
@@ -270,30 +275,34 @@ def wrap_schedule_counts(tile, set_a, set_b):
     return tile.group_counts()
 
 
-def test_epoch_wrap_needs_the_clear():
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_epoch_wrap_needs_the_clear(lanes):
     seed = 0x77
     set_a = [0] + distinct_random_keys(random.Random(5), seed, 7, lane=1)
     set_b = distinct_random_keys(random.Random(6), seed, 8, lane=2)
-    tile = Tile(seed)
+    tile = Tile(seed, lanes)
     counts = wrap_schedule_counts(tile, set_a, set_b)
     assert tile.epoch == 5
     assert counts[0] >= 6
 
     # Without the clear, pass 255 hits on the entries of pass 0
-    broken = Tile(seed)
+    broken = Tile(seed, lanes)
     for lane in broken.lanes:
         lane.clear_tables = lambda: None
     assert wrap_schedule_counts(broken, set_a, set_b) != counts
 
 
-def test_stash_limit():
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_stash_limit(lanes):
+    # Hash lane 3 keys of one bucket pair fold into one lane of three
     seed = 0xC0DE
     keys = distinct_random_keys(random.Random(7), seed, 13, lane=3, bucket0=17, bucket1=200)
-    tile = Tile(seed)
+    tile = Tile(seed, lanes)
     assert not tile.run_pass(keys[:12] + keys[:12], partition=2)
     assert sum(tile.group_counts()) == 12
     assert tile.stash_flags == 0
-    tile = Tile(seed)
+    assert tile.lane_pairs[(17 ^ 200) % 3 if lanes == 3 else 3] == 24
+    tile = Tile(seed, lanes)
     assert tile.run_pass(keys, partition=2)
     assert tile.stash_flags == 1 << 2
 
@@ -307,3 +316,47 @@ def test_register_reset_values():
 
 def test_case_files_are_up_to_date():
     assert cases_up_to_date(CASE_FOLDER)
+
+
+# ----------------------------------------------------------------------------
+# Case files of both lane counts
+# ----------------------------------------------------------------------------
+
+def read_case(lanes, name):
+    """Return the header and the words of a case file of one lane count."""
+    with open(os.path.join(lane_folder(CASE_FOLDER, lanes), name)) as handle:
+        lines = handle.read().splitlines()
+    return lines[0], [int(line, 16) for line in lines[1:]]
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_case_files_name_their_lane_count(lanes):
+    for name in os.listdir(lane_folder(CASE_FOLDER, lanes)):
+        header, _ = read_case(lanes, name)
+        assert header == "// generated by python3 -m model.cases for %d lanes, do not edit" % lanes
+    for case in ("workload", "region_full", "stream_tail"):
+        assert read_case(lanes, case + "_params.hex")[1][13] == lanes
+    for case in ("lane_repeat", "lane_mixed", "stash_12", "stash_13", "same_bucket",
+                 "epoch_wrap_a", "epoch_wrap_b"):
+        assert read_case(lanes, case + "_params.hex")[1][16] == lanes
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_stash_cases_reach_every_lane(lanes):
+    _, no_overflow = read_case(lanes, "stash_12_params.hex")
+    assert no_overflow[4] == 0
+    assert no_overflow[8:12] == [24] * lanes + [0] * (4 - lanes)
+    _, overflow = read_case(lanes, "stash_13_params.hex")
+    assert overflow[4] == 1
+    assert overflow[8:12] == [12] * (lanes - 1) + [13] + [0] * (4 - lanes)
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_workload_lane_pairs_add_up(lanes):
+    _, lane_pairs = read_case(lanes, "workload_lane_pairs.hex")
+    _, params = read_case(lanes, "workload_params.hex")
+    totals = [sum(lane_pairs[lane::4]) for lane in range(4)]
+    assert sum(totals) == params[12]
+    assert min(totals[:lanes]) > 0
+    assert totals[lanes:] == [0] * (4 - lanes)
+
