@@ -377,26 +377,42 @@ def lane_mixed_keys(rng, seed):
 
 
 def stash_keys(rng, seed, lanes, overflow):
-    """Distinct keys on one bucket pair in every lane, one lane after another.
+    """Distinct keys on one bucket pair in every lane, and the marks of the case.
 
-    Every lane gets 12 keys, which fill its four slots and its stash. With
-    `overflow` the last lane gets 13, so its stash overflows in any
-    implementation. Without it every key is repeated once in random order.
+    Every lane gets 12 keys on one bucket pair, which fill its four slots and
+    its stash. With `overflow` the last lane gets 13, so its stash overflows
+    in any implementation, and nothing follows. Otherwise every lane then gets
+    one key in each row next to its full buckets in one table, with the full
+    bucket of the other table (rows b0 ^ 2^k with b1, and b0 with b1 ^ 2^k),
+    which fits only while the two rows are apart. Mark 1 ends these new keys,
+    and every key is then repeated once in random order.
     """
     lanes_keys = []
+    neighbour_keys = []
     for lane in range(lanes):
         count = 13 if overflow and lane == lanes - 1 else 12
         bucket0 = rng.randrange(256)
         bucket1 = rng.randrange(256)
         lanes_keys.append(distinct_random_keys(rng, seed, count, lane=lane, bucket0=bucket0,
                                                bucket1=bucket1))
+        neighbours = []
+        for bit in range(8):
+            neighbours.append(random_key(rng, seed, lane=lane, bucket0=bucket0 ^ (1 << bit),
+                                         bucket1=bucket1))
+            neighbours.append(random_key(rng, seed, lane=lane, bucket0=bucket0,
+                                         bucket1=bucket1 ^ (1 << bit)))
+        neighbour_keys.append(neighbours)
     keys = [lane_keys[index] for index in range(13) for lane_keys in lanes_keys
             if index < len(lane_keys)]
-    if not overflow:
-        repeats = list(keys)
-        rng.shuffle(repeats)
-        keys = keys + repeats
-    return keys
+    if overflow:
+        return keys, (0, 0)
+    keys += [lane_keys[index] for index in range(16) for lane_keys in neighbour_keys]
+    if len(keys) % PAIRS_PER_BEAT or len(set(keys)) != len(keys):
+        raise AssertionError("stash keys: %d keys, not whole beats of distinct keys" % len(keys))
+    marks = (len(keys) // PAIRS_PER_BEAT, 0)
+    repeats = list(keys)
+    rng.shuffle(repeats)
+    return keys + repeats, marks
 
 
 def same_bucket_keys(rng, seed):
@@ -522,13 +538,15 @@ def generate_pass_cases(folder, lanes):
     # The stash run checks lanes in stash_12 alone, since the overflow of
     # stash_13 leaves its lane counts open
     rng = random.Random(2003)
+    keys, marks = stash_keys(rng, STASH_SEED, lanes, False)
     summary["stash_12"] = write_pass_case(
-        folder, "stash_12", STASH_SEED, rng, stash_keys(rng, STASH_SEED, lanes, False), lanes,
-        partition=4, lane_zero_only=False)
+        folder, "stash_12", STASH_SEED, rng, keys, lanes, partition=4, marks=marks,
+        lane_zero_only=False)
     check_lanes_reached("stash_12", lanes, summary["stash_12"]["lane_pairs"])
+    keys, marks = stash_keys(rng, STASH_SEED, lanes, True)
     summary["stash_13"] = write_pass_case(
-        folder, "stash_13", STASH_SEED, rng, stash_keys(rng, STASH_SEED, lanes, True), lanes,
-        partition=5, overflow=True, lane_zero_only=False)
+        folder, "stash_13", STASH_SEED, rng, keys, lanes, partition=5, overflow=True,
+        lane_zero_only=False)
 
     rng = random.Random(2004)
     summary["same_bucket"] = write_pass_case(

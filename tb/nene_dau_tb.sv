@@ -891,7 +891,8 @@ module nene_dau_tb;
     u_memory.r_beat_limit = beats;
   endtask
 
-  task automatic read_lane_at_pause(input int beats, output logic [31:0] pairs, output logic [31:0] busy);
+  task automatic read_lane_at_pause(input int lane, input int beats, output logic [31:0] pairs,
+                                    output logic [31:0] busy);
     logic [31:0] busy_before;
     int          start;
     start = cycle;
@@ -901,13 +902,46 @@ module nene_dau_tb;
     end
     busy_before = 32'hFFFF_FFFF;
     forever begin
-      reg_read(REG_LANE_BUSY, busy);
+      reg_read(REG_LANE_BUSY + 16'(8 * lane), busy);
       if (busy == busy_before) begin
         break;
       end
       busy_before = busy;
     end
-    reg_read(REG_LANE_PAIRS, pairs);
+    reg_read(REG_LANE_PAIRS + 16'(8 * lane), pairs);
+  endtask
+
+  // New keys up to the case's mark, then the rest once every lane has
+  // settled, so that each repeat finds its key where the walks left it
+  task automatic settled_pass(input string what, input logic [39:0] base, input int count, input int partition);
+    int          mark;
+    int          expected [LANE_REGISTERS];
+    logic [31:0] pairs;
+    logic [31:0] busy;
+    mark = int'(case_params[5]);
+    check(mark > 0, $sformatf("%s: the case has no mark", what));
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
+      expected[lane] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < 4 * mark; entry++) begin
+      logic [63:0] pair;
+      pair = u_memory.read_qword(base + 40'(8 * entry));
+      expected[key_lane(pair[55:0], seed, DESIGN_LANES)]++;
+    end
+
+    pause_reads_at(mark);
+    start_pass(base, count, partition);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < DESIGN_LANES; lane++) begin
+      read_lane_at_pause(lane, mark, pairs, busy);
+      check(pairs == 32'(expected[lane]), $sformatf("%s: lane %0d retired %0d pairs at the mark, expected %0d", what,
+                                                    lane, pairs, expected[lane]));
+    end
+    pause_reads_at(-1);
+    wait_done(what);
+    check_pass(what, base, count, partition, 0);
   endtask
 
   // A figure is held to its target as printed, to two decimals
@@ -937,10 +971,10 @@ module nene_dau_tb;
 
     pause_reads_at(mark_one);
     start_pass(base, count, int'(case_params[3]));
-    read_lane_at_pause(mark_one, pairs_one, busy_one);
+    read_lane_at_pause(0, mark_one, pairs_one, busy_one);
     if (mark_two > 0) begin
       pause_reads_at(mark_two);
-      read_lane_at_pause(mark_two, pairs_two, busy_two);
+      read_lane_at_pause(0, mark_two, pairs_two, busy_two);
     end
     pause_reads_at(-1);
     wait_done(name);
@@ -1336,19 +1370,19 @@ module nene_dau_tb;
     seed      = case_params[0];
     partition = int'(case_params[3]);
     reg_write(REG_HASH_SEED, seed);
-    aggregate_pass("stash_12", base, count, partition, 0);
+    settled_pass("stash_12", base, count, partition);
     writeback("stash_12");
     check_pass_case_result("stash_12");
 
     // Stash entries left behind must not survive a core reset
-    aggregate_pass("stash_12 again", base, count, partition, 0);
+    settled_pass("stash_12 again", base, count, partition);
     core_reset(16);
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
     wait_clear();
     seed = case_params[0];
     reg_write(REG_HASH_SEED, seed);
     reg_write(REG_RESULT_BASE_LO, 32'h0);
-    aggregate_pass("stash_12 after reset", base, count, partition, 0);
+    settled_pass("stash_12 after reset", base, count, partition);
     writeback("stash_12 after reset");
     check_pass_case_result("stash_12 after reset");
   endtask
@@ -1939,12 +1973,12 @@ module nene_dau_tb;
     end
   endfunction
 
-  // Lane 0 keys for one guided victim choice. The new key's T0 and T1
+  // Keys of one lane for one guided victim choice. The new key's T0 and T1
   // buckets are full, the T0 candidate in free_slot has room in its other
   // bucket and the other T0 candidate has none. The T1 candidates never
   // qualify, because a key reaches T1 only while its T0 bucket is full, and
   // no bucket empties within a pass.
-  function automatic void victim_choice_keys(input logic [7:0] rows [4], input bit free_slot,
+  function automatic void victim_choice_keys(input int lane, input logic [7:0] rows [4], input bit free_slot,
                                              output logic [55:0] setup [$], output logic [55:0] new_key);
     logic [55:0] full_side [$];
     logic [55:0] free_side [$];
@@ -1958,9 +1992,9 @@ module nene_dau_tb;
     new_row    = '{rows[1]};
     full_row   = '{rows[2]};
     free_row   = '{rows[3]};
-    crafted_keys(3, 0, table0_row, full_row, full_side);
-    crafted_keys(1, 0, table0_row, free_row, free_side);
-    crafted_keys(3, 0, table0_row, new_row, new_side);
+    crafted_keys(3, lane, table0_row, full_row, full_side);
+    crafted_keys(1, lane, table0_row, free_row, free_side);
+    crafted_keys(3, lane, table0_row, new_row, new_side);
 
     // T0 slots, then one key each for the two T1 buckets, twice
     setup.delete();
@@ -1974,11 +2008,11 @@ module nene_dau_tb;
   endfunction
 
   // A new key with a free slot gives the lane's cycles for a lookup and its
-  // pipeline. Each guided key may hold lane 0 for one eviction step more, and
-  // at least one cycle more, because its victim has to be written back.
+  // pipeline. Each guided key may hold the lane for one eviction step more,
+  // and at least one cycle more, because its victim has to be written back.
   localparam int EVICTION_STEP_CYCLES = 2;
 
-  task automatic run_victim_choice();
+  task automatic run_victim_choice(input int lane);
     logic [7:0]  rows [10];
     bit          used [logic [7:0]];
     logic [7:0]  variant_rows [4];
@@ -1994,6 +2028,11 @@ module nene_dau_tb;
     logic [31:0] pairs_seen [8];
     logic [31:0] busy_seen [8];
     int          held [3];
+    int          filler_lane;
+    string       what;
+
+    what        = $sformatf("victim choice in lane %0d", lane);
+    filler_lane = lane == 1 ? 0 : 1;
 
     // Distinct rows over both tables, so no bucket is shared by accident
     /*verilator unroll_disable*/
@@ -2007,13 +2046,13 @@ module nene_dau_tb;
     end
     reference_row0 = '{rows[8]};
     reference_row1 = '{rows[9]};
-    crafted_keys(1, 0, reference_row0, reference_row1, setup);
+    crafted_keys(1, lane, reference_row0, reference_row1, setup);
     new_keys[0] = setup[0];
     /*verilator unroll_disable*/
     for (int index = 0; index < 32; index++) begin
       filler_rows.push_back(8'($urandom));
     end
-    crafted_keys(13, 1, filler_rows, filler_rows, filler);
+    crafted_keys(13, filler_lane, filler_rows, filler_rows, filler);
 
     // Two setup beats for a free candidate in T0 slot 1, two for slot 0. The
     // T1 bucket behind the full candidate is filled by the first of two
@@ -2026,7 +2065,7 @@ module nene_dau_tb;
       for (int index = 0; index < 4; index++) begin
         variant_rows[index] = rows[4 * variant + index];
       end
-      victim_choice_keys(variant_rows, variant == 0, setup, new_keys[variant + 1]);
+      victim_choice_keys(lane, variant_rows, variant == 0, setup, new_keys[variant + 1]);
       /*verilator unroll_disable*/
       foreach (setup[index]) begin
         sequence_keys.push_back(setup[index]);
@@ -2035,7 +2074,7 @@ module nene_dau_tb;
       sequence_keys.push_back(filler.pop_front());
     end
 
-    // Then one lane 0 key per beat, the reference first
+    // Then one key of the lane per beat, the reference first
     /*verilator unroll_disable*/
     for (int key = 0; key < 3; key++) begin
       sequence_keys.push_back(new_keys[key]);
@@ -2047,38 +2086,38 @@ module nene_dau_tb;
     base  = 40'h58_0000_0000;
     count = store_pairs(base, sequence_keys);
 
-    // Lane 0 counters with the reads held after every beat
+    // Lane counters with the reads held after every beat
     pause_reads_at(1);
     start_pass(base, count, 8);
     /*verilator unroll_disable*/
     for (int beats = 1; beats < 7; beats++) begin
       pause_reads_at(beats);
-      read_lane_at_pause(beats, pairs_seen[beats], busy_seen[beats]);
+      read_lane_at_pause(lane, beats, pairs_seen[beats], busy_seen[beats]);
     end
     pause_reads_at(-1);
-    wait_done("victim choice");
-    reg_read(REG_LANE_PAIRS, pairs_seen[7]);
-    reg_read(REG_LANE_BUSY, busy_seen[7]);
+    wait_done(what);
+    reg_read(REG_LANE_PAIRS + 16'(8 * lane), pairs_seen[7]);
+    reg_read(REG_LANE_BUSY + 16'(8 * lane), busy_seen[7]);
     /*verilator unroll_disable*/
     for (int key = 0; key < 3; key++) begin
       check(pairs_seen[key + 5] - pairs_seen[key + 4] == 1,
-            $sformatf("victim choice: lane 0 retired %0d pairs for key %0d", pairs_seen[key + 5] - pairs_seen[key + 4],
+            $sformatf("%s: the lane retired %0d pairs for key %0d", what, pairs_seen[key + 5] - pairs_seen[key + 4],
                       key));
       held[key] = int'(busy_seen[key + 5] - busy_seen[key + 4]);
     end
-    $display("review: lane 0 held a key with a free slot %0d cycles, guided victims %0d and %0d", held[0],
+    $display("review: lane %0d held a key with a free slot %0d cycles, guided victims %0d and %0d", lane, held[0],
              held[1], held[2]);
 
     // Bounds of the guided keys
-    check(held[0] > 0, "victim choice: the key with a free slot never held lane 0");
+    check(held[0] > 0, $sformatf("%s: the key with a free slot never held the lane", what));
     /*verilator unroll_disable*/
     for (int key = 1; key < 3; key++) begin
       check(held[key] > held[0] && held[key] <= held[0] + EVICTION_STEP_CYCLES,
-            $sformatf("victim choice: key with room behind T0 slot %0d held lane 0 %0d cycles, allowed %0d to %0d",
+            $sformatf("%s: key with room behind T0 slot %0d held the lane %0d cycles, allowed %0d to %0d", what,
                       2 - key, held[key], held[0] + 1, held[0] + EVICTION_STEP_CYCLES));
     end
-    check_pass("victim choice", base, count, 8, 0);
-    writeback("victim choice");
+    check_pass(what, base, count, 8, 0);
+    writeback(what);
   endtask
 
   task automatic run_review();
@@ -2230,8 +2269,9 @@ module nene_dau_tb;
     aggregate_pass("full buckets", base, count, 7, 0);
     writeback("full buckets");
 
-    // Guided victim choice in lane 0
-    run_victim_choice();
+    // Guided victim choice in the first and the last lane
+    run_victim_choice(0);
+    run_victim_choice(DESIGN_LANES - 1);
 
     // R9: increments of one count row two cycles apart. A new key that waits
     // for the walker writes no table, so the next new key reaches the count

@@ -343,9 +343,12 @@ def test_case_files_name_their_lane_count(lanes):
 
 @pytest.mark.parametrize("lanes", LANE_COUNTS)
 def test_stash_cases_reach_every_lane(lanes):
+    # 12 keys of one bucket pair and 16 in the rows next to it, all repeated
     _, no_overflow = read_case(lanes, "stash_12_params.hex")
     assert no_overflow[4] == 0
-    assert no_overflow[8:12] == [24] * lanes + [0] * (4 - lanes)
+    assert no_overflow[5] == 28 * lanes // 4
+    assert no_overflow[8:12] == [56] * lanes + [0] * (4 - lanes)
+    assert no_overflow[15] == 8
     _, overflow = read_case(lanes, "stash_13_params.hex")
     assert overflow[4] == 1
     assert overflow[8:12] == [12] * (lanes - 1) + [13] + [0] * (4 - lanes)
