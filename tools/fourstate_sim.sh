@@ -3,11 +3,17 @@
 # fourstate_sim.sh : run one testbench in the four-state simulator
 # ============================================================================
 
-# Arguments: top module, log file, pass line, then sources and plusargs. The
-# run passes only when the simulator exits 0 and the log ends on the pass line.
+# Arguments: any number of --define NAME, then top module, log file, pass
+# line, sources and plusargs. The run passes only when the simulator exits 0
+# and the log ends on the pass line.
 set -u
+defines=()
+while [ $# -ge 2 ] && [ "$1" = "--define" ]; do
+  defines+=("+define+$2")
+  shift 2
+done
 if [ $# -lt 4 ]; then
-  echo "usage: $0 TOP LOG PASS_LINE FILE... [+PLUSARG...]"
+  echo "usage: $0 [--define NAME]... TOP LOG PASS_LINE FILE... [+PLUSARG...]"
   exit 2
 fi
 top=$1
@@ -16,7 +22,7 @@ pass_line=$3
 shift 3
 
 mkdir -p "$(dirname "$log")"
-poppy sim --top "$top" --seed 1 --threads 1 "$@" >"$log" 2>&1
+poppy sim --top "$top" --seed 1 --threads 1 ${defines[@]+"${defines[@]}"} "$@" >"$log" 2>&1
 status=$?
 
 grep -E '^(ERROR|XCHECK|FATAL)' "$log" | head -n 20
