@@ -3,11 +3,17 @@
 # ============================================================================
 
 # Included by the Makefile after its settings and the tool include, so that
-# BUILD, DESIGN, RTL_FILES, PLATFORM_DIR, LAYOUT and FOURSTATE_SIM are known.
+# BUILD, DESIGN, DESIGN_JSON, RTL_FILES, PLATFORM_DIR, LAYOUT and FOURSTATE_SIM
+# are known.
 
 CHECKS_DIR    ?= $(CONFIG_DIR)/checks
 SCAN_STAGE    ?= final
 FIGURES_STAGE ?= final
+
+# The benches select the top of the configuration by the defines of its
+# design description (NENE_DAU4 for the four-lane top)
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
+SIM_DEFINES   := $(foreach name,$(BENCH_DEFINES),--define $(name))
 
 # ----------------------------------------------------------------------------
 # Limits from the requirements
@@ -39,8 +45,9 @@ XCHECK_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_
 
 xcheck: $(XCHECK_FILES)
 	status=0; \
-	$(FOURSTATE_SIM) xcheck_tb $(CHECKS_DIR)/xcheck/inside.log "XCHECK PASS" $(XCHECK_FILES) || status=1; \
-	$(FOURSTATE_SIM) xcheck_tb $(CHECKS_DIR)/xcheck/core_last.log "XCHECK PASS" $(XCHECK_FILES) +core_last || status=1; \
+	$(FOURSTATE_SIM) $(SIM_DEFINES) xcheck_tb $(CHECKS_DIR)/xcheck/inside.log "XCHECK PASS" $(XCHECK_FILES) || status=1; \
+	$(FOURSTATE_SIM) $(SIM_DEFINES) xcheck_tb $(CHECKS_DIR)/xcheck/core_last.log "XCHECK PASS" $(XCHECK_FILES) \
+	  +core_last || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -53,8 +60,8 @@ CLOCK_GATING_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakere
                       tb/stream_source.sv tb/register_master.sv tb/clock_gating_tb.sv
 
 clock-gating: $(CLOCK_GATING_FILES)
-	$(FOURSTATE_SIM) clock_gating_tb $(CHECKS_DIR)/clock_gating/clock_gating.log "CLOCK GATING PASS" \
-	  $(CLOCK_GATING_FILES)
+	$(FOURSTATE_SIM) $(SIM_DEFINES) clock_gating_tb $(CHECKS_DIR)/clock_gating/clock_gating.log \
+	  "CLOCK GATING PASS" $(CLOCK_GATING_FILES)
 
 # ----------------------------------------------------------------------------
 # Figures from the layout

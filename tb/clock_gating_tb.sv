@@ -8,7 +8,6 @@ module clock_gating_tb;
 
   import nene_tb_pkg::*;
 
-  localparam int DESIGN_LANES  = 3;
   localparam int BANKS         = 8;
   localparam int STATIONS      = 2;
   localparam int FIRST_WRITE   = DESIGN_LANES;
@@ -92,7 +91,11 @@ module clock_gating_tb;
   logic [31:0]  reg_rdata;
   logic         scan_en     = 1'b0;
 
+`ifdef NENE_DAU4
+  nene_dau4 dut (
+`else
   nene_dau dut (
+`endif
     .clk           (clk),
     .clk_reg       (clk_reg),
     .rst_n         (rst_n),
@@ -194,7 +197,13 @@ module clock_gating_tb;
 
   // Edges of every gated clock, and the bank macro accesses, which are
   // counted at the macro pins because a write enable held high shows only
-  // there.
+  // there. The four-lane top holds the tile as u_dau.
+`ifdef NENE_DAU4
+  `define TILE dut.u_dau
+`else
+  `define TILE dut
+`endif
+
   string gate_names [GATES];
   int    gate_edges [GATES];
   int    macro_writes [BANKS];
@@ -202,37 +211,37 @@ module clock_gating_tb;
   logic  gate_enables [GATES];
 
   for (genvar lane = 0; lane < DESIGN_LANES; lane++) begin : g_lane_probe
-    always @(posedge dut.g_lane[lane].u_cuckoo_lane.gated_clk) begin
+    always @(posedge `TILE.g_lane[lane].u_cuckoo_lane.gated_clk) begin
       gate_edges[lane]++;
     end
-    assign gate_enables[lane] = dut.g_lane[lane].u_cuckoo_lane.u_clock_gate.enable;
+    assign gate_enables[lane] = `TILE.g_lane[lane].u_cuckoo_lane.u_clock_gate.enable;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_probe
-    always @(posedge dut.g_bank[bank].u_part_bank.write_clk) begin
+    always @(posedge `TILE.g_bank[bank].u_part_bank.write_clk) begin
       gate_edges[FIRST_WRITE + bank]++;
-      if (dut.g_bank[bank].u_part_bank.u_sram.u_macro.wen_in !== 1'b0) begin
+      if (`TILE.g_bank[bank].u_part_bank.u_sram.u_macro.wen_in !== 1'b0) begin
         macro_writes[bank]++;
       end
     end
-    always @(posedge dut.g_bank[bank].u_part_bank.read_clk) begin
+    always @(posedge `TILE.g_bank[bank].u_part_bank.read_clk) begin
       gate_edges[FIRST_READ + bank]++;
-      if (dut.g_bank[bank].u_part_bank.u_sram.u_macro.ren_in !== 1'b0) begin
+      if (`TILE.g_bank[bank].u_part_bank.u_sram.u_macro.ren_in !== 1'b0) begin
         macro_reads[bank]++;
       end
     end
-    assign gate_enables[FIRST_WRITE + bank] = dut.g_bank[bank].u_part_bank.u_write_gate.enable;
-    assign gate_enables[FIRST_READ + bank]  = dut.g_bank[bank].u_part_bank.u_read_gate.enable;
+    assign gate_enables[FIRST_WRITE + bank] = `TILE.g_bank[bank].u_part_bank.u_write_gate.enable;
+    assign gate_enables[FIRST_READ + bank]  = `TILE.g_bank[bank].u_part_bank.u_read_gate.enable;
   end
 
-  always @(posedge dut.u_pass_west.data_clk) begin
+  always @(posedge `TILE.u_pass_west.data_clk) begin
     gate_edges[FIRST_STATION]++;
   end
-  always @(posedge dut.u_pass_east.data_clk) begin
+  always @(posedge `TILE.u_pass_east.data_clk) begin
     gate_edges[FIRST_STATION + 1]++;
   end
-  assign gate_enables[FIRST_STATION]     = dut.u_pass_west.u_data_gate.enable;
-  assign gate_enables[FIRST_STATION + 1] = dut.u_pass_east.u_data_gate.enable;
+  assign gate_enables[FIRST_STATION]     = `TILE.u_pass_west.u_data_gate.enable;
+  assign gate_enables[FIRST_STATION + 1] = `TILE.u_pass_east.u_data_gate.enable;
 
   initial begin
     for (int lane = 0; lane < DESIGN_LANES; lane++) begin
@@ -469,6 +478,9 @@ module clock_gating_tb;
       want_reads[bank] = ROWS_PER_PAGE * pages[bank / 4];
       expect_edges(FIRST_WRITE + bank, want_writes[bank], want_writes[bank]);
       expect_edges(FIRST_READ + bank, want_reads[bank], want_reads[bank]);
+      if (want_writes[bank] == 0 || want_reads[bank] == 0) begin
+        miss($sformatf("partition phase: the stimulus leaves bank %0d idle", bank));
+      end
     end
 
     reg_write(REG_CTRL, START_PARTITION);
@@ -486,6 +498,8 @@ module clock_gating_tb;
   // A lane takes an edge for the pass start and for every pair it pops, and
   // takes none beyond the cycles in which it holds a pair (LANE_BUSY) and
   // the count-table stages after its new keys.
+  int lane_total_pairs [DESIGN_LANES];
+
   task automatic pass_window(input int partition);
     logic [39:0] base;
     int          pairs [DESIGN_LANES];
@@ -530,6 +544,7 @@ module clock_gating_tb;
         miss($sformatf("pass %0d: LANE_PAIRS[%0d] %0d, expected %0d", partition, lane, lane_pairs, pairs[lane]));
       end
       expect_edges(lane, pairs[lane] + 1, int'(lane_busy) + 1 + COUNT_TAIL_CYCLES * distinct[lane]);
+      lane_total_pairs[lane] += pairs[lane];
       limits = {limits, $sformatf(" %0d..%0d", low_edges[lane], high_edges[lane])};
     end
     $display("pass %0d: lane edges allowed%s", partition, limits);
@@ -663,8 +678,16 @@ module clock_gating_tb;
     partition_window();
     idle_stretch("idle after partition phase");
 
+    for (int lane = 0; lane < DESIGN_LANES; lane++) begin
+      lane_total_pairs[lane] = 0;
+    end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       pass_window(partition);
+    end
+    for (int lane = 0; lane < DESIGN_LANES; lane++) begin
+      if (lane_total_pairs[lane] == 0) begin
+        miss($sformatf("passes: the stimulus gives lane %0d of %0d no pair", lane, DESIGN_LANES));
+      end
     end
     idle_stretch("idle after passes");
 
@@ -685,3 +708,5 @@ module clock_gating_tb;
   end
 
 endmodule
+
+`undef TILE

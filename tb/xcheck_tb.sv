@@ -46,7 +46,11 @@ module xcheck_tb;
   logic        status_done;
   logic        status_error;
 
+`ifdef NENE_DAU4
+  nene_dau4 dut (
+`else
   nene_dau dut (
+`endif
     .clk           (clk),
     .clk_reg       (clk_reg),
     .rst_n         (rst_n),
