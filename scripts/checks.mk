@@ -34,7 +34,7 @@ CHECK_LAYOUT  = FLOW_DIR=$(CURDIR)/flow SDC_FUNC=$(CURDIR)/$(SDC_FUNC) $(LAYOUT)
 # Scan shift through every chain of the stitched netlist
 # ----------------------------------------------------------------------------
 scan-shift: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb scripts/scan_shift.py tb/scan_shift_tb.sv
-	python3 scripts/scan_shift.py --netlist $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v \
+	python3 scripts/scan_shift.py --netlist $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v --top $(DESIGN) \
 	  --platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
 
 # ----------------------------------------------------------------------------

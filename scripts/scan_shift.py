@@ -25,13 +25,13 @@ class ScanError(Exception):
     pass
 
 
-def parse_netlist(path):
-    """Return {instance: (cell, {pin: net})} for single-bit connections."""
+def parse_netlist(path, top):
+    """Return {instance: (cell, {pin: net})} for single-bit connections of the top."""
     with open(path) as handle:
         text = handle.read()
-    body = re.search(r"\bmodule\b.*?;(.*)\bendmodule\b", text, re.S)
+    body = re.search(r"\bmodule\s+" + re.escape(top) + r"\b.*?;(.*?)\bendmodule\b", text, re.S)
     if body is None:
-        raise ScanError(f"{path}: no module found")
+        raise ScanError(f"{path}: no module {top}")
 
     instances = {}
     for statement in body.group(1).split(";"):
@@ -153,6 +153,7 @@ def run(command, log_path, cwd=None):
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of a stitched netlist")
     parser.add_argument("--netlist", required=True, help="stitched netlist of a layout stage")
+    parser.add_argument("--top", required=True, help="top module of the netlist")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--threads", type=int, default=4)
@@ -163,7 +164,7 @@ def main():
         raise ScanError(f"missing netlist {arguments.netlist}")
 
     # chains from the netlist
-    text, instances = parse_netlist(arguments.netlist)
+    text, instances = parse_netlist(arguments.netlist, arguments.top)
     chains = trace_chains(instances)
     lengths = [length for length, _ in chains]
     print(f"{len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
@@ -192,8 +193,9 @@ def main():
         if not os.path.isfile(path):
             raise ScanError(f"missing {path}")
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--top-module", "scan_shift_tb", "--Mdir", binary_dir, "-j", str(arguments.threads),
-         "--build-jobs", str(arguments.threads), "-CFLAGS", "-O1", "-o", "scan_shift_tb"] + sources,
+         "--top-module", "scan_shift_tb", f"-DSCAN_TOP={arguments.top}", "--Mdir", binary_dir,
+         "-j", str(arguments.threads), "--build-jobs", str(arguments.threads), "-CFLAGS", "-O1",
+         "-o", "scan_shift_tb"] + sources,
         os.path.join(arguments.work, "build.log"))
 
     plusargs = []

@@ -18,8 +18,12 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
-  // Both clocks are the tester's 100 MHz shift clock, in phase
-  nene_dau dut (
+  // Both clocks are the tester's 100 MHz shift clock, in phase. The netlist's
+  // top module is given by SCAN_TOP.
+`ifndef SCAN_TOP
+  `define SCAN_TOP nene_dau
+`endif
+  `SCAN_TOP dut (
     .clk           (shift_clock),
     .clk_reg       (shift_clock),
     .rst_n         (1'b1),
