@@ -1862,6 +1862,43 @@ module nene_dau_tb;
       reg_expect(REG_HASH_SEED, 32'h3, $sformatf("core reset sweep %0d: next access", delay));
     end
 
+    // Core reset in each core cycle of a write-back command. A command runs
+    // once, so once its first burst has gone out ahead of the reset the core
+    // must not take it again, which it would refuse in the table clear with
+    // COMMAND_BUSY.
+    begin
+      int started_runs;
+      started_runs = 0;
+      /*verilator unroll_disable*/
+      for (int delay = 0; delay <= handshake_cycles + 8; delay++) begin
+        bit started;
+        wait_clear();
+        u_memory.clear_records();
+        fork
+          reg_access(1'b1, REG_CTRL, START_WRITEBACK, unused, completed);
+          begin
+            while (u_register.phase == 0) begin
+              @(posedge clk);
+            end
+            repeat (delay) @(posedge clk);
+            started = u_memory.aw_log_addr.size() > 0;
+            core_reset(CORE_RESET_MIN);
+          end
+        join
+        check(completed, $sformatf("write-back reset sweep %0d: transfer abandoned", delay));
+        wait_clear();
+        if (started) begin
+          started_runs++;
+          reg_expect(REG_ERROR, 32'h0, $sformatf("write-back reset sweep %0d: ERROR after a command that had started",
+                                                 delay));
+        end
+        reg_write(REG_ERROR, 32'hFFFF_FFFF);
+      end
+      check(started_runs > 0, "write-back reset sweep: no command started ahead of its reset");
+      $display("reset_min: %0d of %0d write-back commands started ahead of the reset", started_runs,
+               handshake_cycles + 9);
+    end
+
     // Core reset between reg_ack rising and reg_req falling: the
     // acknowledged write must not run again
     /*verilator unroll_disable*/
