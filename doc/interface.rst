@@ -132,10 +132,10 @@ Key                Seed         Hash       Partition Lane bucket0 bucket1
 0x05000000001234   0x9e3779b9   0x0dfe34   4         3    248     55
 ================== ============ ========== ========= ==== ======= =======
 
-The block is built with three lanes. A pair with lane field 0, 1 or 2 goes to that lane,
-and a pair with lane field 3 goes to lane (bucket0 XOR bucket1) mod 3, where the XOR is
-taken over the two 8-bit fields. With the lane count set to four, every pair goes to the
-lane given by its lane field.
+The cell ``nene_dau`` has three lanes. A pair with lane field 0, 1 or 2 goes to that
+lane, and a pair with lane field 3 goes to lane (bucket0 XOR bucket1) mod 3, where the XOR
+is taken over the two 8-bit fields. In the four-lane cell ``nene_dau4`` every pair goes
+to the lane given by its lane field.
 
 
 3. Registers
@@ -311,7 +311,8 @@ LANE_BUSY[l]    31:0   CYCLES RO     0     Cycles since the last START_PASS in w
                                            START_PASS
 =============== ====== ====== ====== ===== ==================================================
 
-The block has three lanes, so ``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. A lane's
+In ``nene_dau``, which has three lanes, ``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0.
+``nene_dau4`` counts all four. A lane's
 throughput over a stretch of a pass is the change of ``LANE_PAIRS`` divided by the change
 of ``LANE_BUSY``.
 

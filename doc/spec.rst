@@ -13,7 +13,9 @@ from west to east through two pipeline stations.
 
 The block is one flat level in ASAP7, timed at 850 MHz at the SS corner (0.63 V, 100 C).
 The requirement plans about 50,000 placed cells and 20 SRAM macros with four lanes. The
-block is built with three lanes and 17 macros (section 2.4). What is seen at the ports and
+block is delivered in two configurations of the same RTL, ``nene_dau`` with three lanes
+and 17 macros (section 2.4) and ``nene_dau4`` with four lanes and 20 macros (section 14).
+What is seen at the ports and
 registers is specified in the interface specification. The integration notes cover what
 a chip integrator must provide.
 
@@ -253,13 +255,9 @@ to 66,806 cells (section 12), the frozen RTL to 66,594 and the released RTL to 6
 
 Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
 (bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
-``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0. Four lanes remain a parameter setting with
-20 macros. Run 09 in ``runs/`` took it from commit 2de36db through synthesis (76,839
-cells), the testbench's runs, which all pass, and placement at the outline that the
-floorplan derives from its netlist (core 275.18 x 196.56 um, die 281.23 x 200.88 um). The
-floorplan scripts place all 20 macros, and the floorplan check passes. At placement the
-write-back's adders miss setup by up to 19.6 ps, and the stages from the clock tree on
-were not run with four lanes.
+``LANE_PAIRS[3]`` and ``LANE_BUSY[3]`` read 0 in this configuration. The four-lane
+configuration ``nene_dau4``, with 20 macros, is delivered beside it, and section 14
+describes it.
 
 2.4.1 Size by unit
 ~~~~~~~~~~~~~~~~~~
@@ -1036,14 +1034,14 @@ The cycle model of one lane (``model/lane_cycle.py``, run with its defaults of 2
 20,000 repeat pairs and seed 1) has the table arbitration, walker priority, two-cycle
 steps, bypasses, guided victims, step limit and stash of the planned lane. It checks the
 exact distinct counts of every run. The following table gives its figures beside those
-that the testbench measures on the RTL with three lanes.
+that the testbench measures on the RTL with three and four lanes.
 
-=================================== ============ ========== ==========
-Figure                              Cycle model  Testbench  Target
-=================================== ============ ========== ==========
-lane_repeat_pairs_per_cycle         1.00         1.00       >= 1.0
-lane_mixed_pairs_per_cycle          0.50         0.53       >= 0.4
-=================================== ============ ========== ==========
+=================================== ============ ============ ============ ==========
+Figure                              Cycle model  Three lanes  Four lanes   Target
+=================================== ============ ============ ============ ==========
+lane_repeat_pairs_per_cycle         1.00         1.00         1.00         >= 1.0
+lane_mixed_pairs_per_cycle          0.50         0.53         0.56         >= 0.4
+=================================== ============ ============ ============ ==========
 
 The mixed run of the model made 0.78 eviction steps per insert and sent no key to the
 stash.
@@ -1061,9 +1059,11 @@ insertion only estimates when the stash fills, because the hardware overlaps its
 eviction steps.
 
 The self-checking top-level testbench is written from this specification and the
-interface specification, and uses only the ports. It detects the lane count of the design
-and checks the lane pair counts of the cases for three lanes. The following table lists
-its runs.
+interface specification, and uses only the ports. It takes the lane count from its
+configuration (the define ``NENE_DAU4`` selects ``nene_dau4``), reads the expected files
+that the model writes for that lane count, checks every lane's pair count exactly and an
+absent lane's counters at 0, and fails any run that checks lanes in which a lane of the
+design retires no pair. The following table lists its runs.
 
 ============ ==============================================================================
 Run          Content
@@ -1071,12 +1071,14 @@ Run          Content
 workload     Sustained partition phase, passes and write-back, the three throughput figures
 axi_stalls   Random AW, W, AR and R back-pressure and response latency (two seeds)
 errors       Response errors, region overflow, mixed ``tkeep``, commands while busy
-stash        Stash overflow, write-back after the overflowing pass, reset with stash entries
+stash        Stash overflow in every lane (12 keys on one bucket pair of each lane, a 13th in
+             the last), every stash entry looked up, reset with stash entries
 epoch_wrap   260 passes across the epoch wrap, with the key (group 0, value 0)
 registers    Register map and access in every phase
 reset_core   Core reset alone in each phase and in the table clear
 reset_reg    Register-port reset alone, an access on the edge that ends it
-reset_min    Both resets at minimum length, alone and together, from a random start state
+reset_min    Both resets at minimum length, alone and together, from a random start state,
+             and a core reset in each cycle of a write-back command
 review       Directed cases of the design review, and increments of one count row two
              cycles apart
 ============ ==============================================================================
@@ -1226,3 +1228,107 @@ The main risks of the design are listed below.
 - The 4-to-8 crossbar reaches eight banks spread along about 100 um of the north edge.
 - The mixed throughput of a lane rests on guided victim choice and overlapped eviction
   steps, with about 25% of margin in the first estimate.
+
+
+14. Four-Lane Configuration
+===========================
+
+14.1 Names
+----------
+
+The four-lane configuration is the planned size of the tile, with four lanes and 20
+macros. It is built from the same RTL and signed off at the same targets as the
+three-lane design, and both are delivered as cells of their own. The following table
+gives the names.
+
+=============================== ==================================================
+Item                            Four-lane configuration
+=============================== ==================================================
+Top module and cell             ``nene_dau4``, which holds ``nene_dau`` with
+                                ``LANES = 4`` as instance ``u_dau``
+Ports, clocks, modes, resets    As ``nene_dau`` (sections 1, 4 and 5)
+Testbench selection             The define ``NENE_DAU4``
+Build folder                    ``build/nene_dau4``
+Outline goal                    Die area at most 57,800 um2
+=============================== ==================================================
+
+Every make target takes ``CONFIG=nene_dau`` or ``CONFIG=nene_dau4``. The flat instance
+names of the four-lane netlist start with ``u_dau.``, and the sign-off configuration of
+``nene_dau4`` names its crossings so. The cell ceiling stays 100,000 synthesized cells.
+
+14.2 Size and outline
+---------------------
+
+The outline is derived as in section 7.1, from the synthesized four-lane netlist at the
+52% starting utilization, with the macros counted at their LEF footprints (8 x 1,404.5
+um2 and 12 x 280.9 um2). The following table gives the derivation.
+
+======================================= ==========================
+Item                                    Value
+======================================= ==========================
+Synthesized cells                       76,388
+Standard cells after scan               13,113.9 um2
+Macros, LEF footprints                  14,606.6 um2
+Taps                                    276.1 um2
+Core (width x height)                   275.184 x 196.560 um
+Die height, core and 2 x 2.16 um        200.880 um (744 rows)
+Die width, 1.4 x height                 281.232 um (5,208 sites)
+Die area                                56,494 um2
+West and east margins                   3.024 um
+======================================= ==========================
+
+The die is exactly 1.4:1 and lies within the goal of 57,800 um2, which allows one more
+2.16 um step of height.
+
+14.3 Floorplan
+--------------
+
+The bands are those of section 7.2. The south band holds the four lanes side by side,
+each a mirrored T0, a logic channel and an unmirrored T1. With an even lane count the
+centre of the south edge falls between lanes 1 and 2, where the halos of two tables
+would meet and leave no rows for the ``clk`` pin and the root of the tree. A clock spine
+of 8 um with rows therefore stands between lane 1's T1 and lane 2's T0, at the centre of
+the core, and is taken out of the lane pitch. The following table gives the widths.
+
+======================================= ==========================
+Item                                    Value
+======================================= ==========================
+Lane pitch                              64.30 um
+Channel between the keep-outs           26.86 um
+Clock spine, rows                       136.674 to 144.612 um
+``clk`` pin                             x = 140.604 um, south edge
+Nearest free row to the ``clk`` pin     1.96 um
+======================================= ==========================
+
+The floorplan check refuses a ``clk`` pin with no row of 2 um or more outside the
+keep-outs within 5 um, and a die that is not exactly 1.4:1 on the 2.16 um height grid.
+The four count tables stand at the north mouths of the channels, and the eight banks in
+facing pairs along the north edge under the AXI pins. The pins, their layers and the
+pass-through heights follow section 7.3. The lane channels' rows are 41% to 57% full
+with lane logic, against 41% to 49% with three lanes, and global route of the placed
+design ended with no overflow (run 15).
+
+14.5 Write-back at four lanes
+-----------------------------
+
+With four lanes the row sum of section 2 adds four 32-bit counts. Built as two levels of
+32-bit adders, one level in each of the two cycles of the adder tree, each level held a
+whole ripple chain of about 1,000 ps at SS, and run 09 missed setup at placement by
+19.6 ps and 7.1 ps. The four-lane build therefore reduces the four counts to two words
+in carry-save form in the first cycle and adds their low 16 bits there, and adds the high
+16 bits with the carry from bit 15 in the second cycle. The latency, the W beats, their
+order and the count-table clear one cycle after its read are those of three lanes. The
+three-lane build keeps the adders of release 1.0, and its synthesized netlist is proved
+equal to the release 1.0 RTL (``make release-equivalence``). The following table gives
+setup at SS at placement with ideal clocks on the floorplan of section 14.3.
+
+======================================= ============= ============
+Path                                    Two adder     Carry-save
+                                        levels        sum
+======================================= ============= ============
+First adder level                       +44.9 ps      +167.1 ps
+Second adder level                      +60.2 ps      +248.0 ps
+Count table, ``add_row`` to the write   +128.6 ps     +115.1 ps
+Worst path of the design                +44.9 ps      +65.1 ps
+======================================= ============= ============
+
