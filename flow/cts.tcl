@@ -24,13 +24,117 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The tree is balanced to its deepest branch, the lane flops behind a lane
+# gate and a synthesis gate (about 175 ps below the lane gate). The builder
+# hangs the lane gates two or three levels down an H-tree that starts at the
+# die centre, although they stand within about 100 um of the clk pin, so the
+# whole tree waited for them. Here each lane gate is placed at the centre of
+# what it clocks and fed from the root through one buffer, and everything
+# else hangs on a tap that the builder grows its tree from. These nets are
+# kept out of the builder.
+set block    [ord::get_db_block]
+set site     [[lindex [$block getRows] 0] getSite]
+set core     [$block getCoreArea]
+
+# site-aligned place inside the core, in um
+proc site_location {x y} {
+  global site core
+  set width  [$site getWidth]
+  set height [$site getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - 4 * $width, round($x * 1000.0))) - [$core xMin]}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, round($y * 1000.0))) - [$core yMin]}]
+  return [list [expr {[$core xMin] + round($x / double($width)) * $width}] \
+               [expr {[$core yMin] + round($y / double($height)) * $height}]]
+}
+
+# centre of the cells on a pin's net, in um
+proc load_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_property $pin instance]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc net_loads {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+}
+
+proc place_held {inst xy} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  $db_inst setLocation {*}[site_location {*}$xy]
+  $db_inst setPlacementStatus LOCKED
+}
+
+# lane gates at their loads
+set lane_gates [get_cells -quiet -hierarchical $lane_gate_pattern]
+if {![llength $lane_gates]} {
+  error "trunk: no lane clock gate matches $lane_gate_pattern"
+}
+set lane_clocks {}
+foreach gate $lane_gates {
+  place_held $gate [load_centre [net_loads [get_pins [get_full_name $gate]/GCLK]]]
+  lappend lane_clocks [get_pins [get_full_name $gate]/CLK]
+}
+
+# root at the pin, the lane feed halfway to the lane gates
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+set root [insert_buffer -buffer_cell $trunk_buffer -net clk -buffer_name clk_root -net_name clk_root]
+place_held $root [list $pin_x $pin_y]
+set root_net [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
+
+lassign [load_centre $lane_clocks] lane_x lane_y
+set feed [insert_buffer -buffer_cell $trunk_buffer -load_pins $lane_clocks \
+  -buffer_name clk_lane_feed -net_name clk_lane_feed]
+place_held $feed [list $lane_x [expr {($lane_y + $pin_y) / 2.0}]]
+
+set tap_loads [lmap pin [net_loads [get_pins [get_full_name $root]/Y]] {
+  if {[get_full_name [get_property $pin instance]] eq [get_full_name $feed]} continue
+  set pin
+}]
+set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads \
+  -buffer_name clk_tap -net_name clk_tap]
+# The tap stands at the die centre, where the builder's own tree would
+# start, one stage up the spine from the root.
+set die [$block getDieArea]
+place_held $tap [list $pin_x [expr {([$die yMin] + [$die yMax]) / 2000.0}]]
+
+set trunk_cells [list $root $feed $tap]
+set trunk_nets  [list [get_nets clk] $root_net [get_nets -of_objects [get_pins [get_full_name $feed]/Y]]]
+set_dont_touch $trunk_cells
+set_cts_config -skip_nets $trunk_nets
+set_net_routing -layers $trunk_layers [lrange $trunk_nets 1 end]
+foreach cell $trunk_cells {
+  puts [format "trunk: %s %s at %s" [get_full_name $cell] [get_property $cell ref_name] \
+    [[sta::sta_to_db_inst $cell] getLocation]]
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # One tree for clk feeds the core flops, the lane and bank gates and, behind
 # them, the macro clock pins, and one small tree serves clk_reg. The skew
 # bound keeps the builder from spending skew on data paths.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $tree_max_skew
+  -tree_buf $clock_tree_buffer -max_skew $tree_max_skew
+
+# The builder cannot delay the trunk nets, so it balances inside the
+# branches, and coarsely. A few rounds of evening out take about 6 ps off
+# both the latest sink and the spread. The aim is set below what they reach,
+# so that every round goes by skew.
+repair_clock_tree -max_skew $tree_repair_skew -judge_by skew -rounds 4 -more_rounds
+
+# Held cells go back to the legalizer for the repair below.
+foreach cell [concat $trunk_cells $lane_gates] {
+  [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Constraints again, on the built tree

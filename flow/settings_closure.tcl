@@ -5,10 +5,18 @@
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers      {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_tree_buffer  BUFx24_ASAP7_75t_L
 set clock_wire_layer   M5
 set tree_max_skew      30
+set tree_repair_skew   20
+
+# Own trunk: the root at the clk pin, a feed for the lane gates and a tap for
+# the rest, routed on the upper signal layers
+set trunk_buffer       BUFx24_ASAP7_75t_L
+set trunk_layers       M6-M7
+set lane_gate_pattern  *g_lane*u_clock_gate.u_icg
 
 # Macro clock pins ahead of the mean flop arrival at SS, in ps, and the
 # sizes that their own buffers may take to reach it
