@@ -166,8 +166,20 @@ proc stages {path} {
 # ----------------------------------------------------------------------------
 # Sinks by group
 # ----------------------------------------------------------------------------
+# The four-lane top holds the design as one instance, whose name prefixes
+# every cell. It is read off the first lane gate.
+set lane_gate [lindex [get_cells -quiet -hierarchical $lane_gate_pattern] 0]
+if {$lane_gate eq ""} {
+  error "clock stages: no lane clock gate matches $lane_gate_pattern"
+}
+set prefix [regsub {g_lane.*$} [string map {\\ {}} [get_full_name $lane_gate]] {}]
+
 proc sink_group {name master} {
-  global lane_count_pattern bank_pattern
+  global lane_count_pattern bank_pattern prefix
+  set name [string map {\\ {}} $name]
+  if {[string first $prefix $name] == 0} {
+    set name [string range $name [string length $prefix] end]
+  }
   if {[string match fakeram* $master]} {
     return lane_tables
   }
