@@ -144,6 +144,35 @@ The insertion meets the budget of 330 ps with 43 ps to spare. The tree-stage fig
 the stage table on the clock-tree database, estimated from the extraction rules. On
 release 1.0 it read 7.9 ps under the routed figure, and here 0.5 ps over it.
 
+Four lanes
+==========
+
+The four-lane configuration was built with ``make CONFIG=nene_dau4 THREADS=4 final`` at
+commit 71ea65d, through synthesis, the floorplan with the clock spine, placement and
+the new tree to the final stage. The clock-tree stage of release 1.0 then ran on the same
+placed database, with the stages after it, for comparison. The root stays at the pin in
+the spine, the lane feed stands 3.3 um east of it, and the tap at the die centre. The
+table below compares the two trees.
+
+====================================  ===================  ===================
+Figure                                Tree of release 1.0  Tree of this run
+====================================  ===================  ===================
+Insertion, SS (own clock report)      373.4 ps             303.6 ps
+Skew, SS (own clock report)           64.6 ps              65.7 ps
+Insertion and skew, FF                230.9 and 43.4 ps    196.6 and 49.5 ps
+Insertion at the tree stage, SS       n/a                  312.9 ps
+Lane gates 0 to 3, clock pin arrival  160 to 197 ps        96 to 101 ps
+Setup slack, SS (final stage)         +74.4 ps             +125.3 ps
+Hold slack, FF (final stage)          +10.4 ps             +5.6 ps
+Hold cells, share of cell area        4.85%                4.69%
+Macro clock window                    not run              every pin inside
+====================================  ===================  ===================
+
+The tree of release 1.0 hangs lanes 2 and 3 four levels down its H-tree here, and misses
+the 350 ps limit. The new tree meets the 330 ps budget with 26 ps to spare, and the
+clock report passed (``clock report: PASS: every macro clock pin inside its window,
+hold closed at every macro and station step``).
+
 Not checked
 ===========
 
@@ -151,6 +180,5 @@ The skew rose by 2 ps, because the lanes leave the rest of the tree at the root 
 the common trunk is only the root buffer. The hold cells grew by 0.43 points of cell
 area. The port registers came 7.8 ps nearer their 30 ps bound. Only the timing and
 clock checks of the sign-off command ran on this layout; the whole sign-off, the scan
-shift, the four-state check and the hand-off views were not run. The same tree on
-the placed four-lane database is the trial of the design review's finding F2 and is not
-part of this run.
+shift, the four-state check and the hand-off views were not run. At four lanes no
+check of the sign-off command ran, and the trial used the placed database built here.
