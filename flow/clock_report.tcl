@@ -27,6 +27,9 @@ if {$::env(PARASITICS) eq "extracted"} {
 # pins are the tree's own nodes and are left out.
 proc sink_group {inst_name master} {
   set name [string map {\\ {}} $inst_name]
+
+  # the four-lane top holds the tile as one instance
+  regsub {^u_dau\.} $name {} name
   if {[string match fakeram* $master]} {
     return "lane tables"
   }
@@ -162,8 +165,8 @@ set macros [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   $inst getName
 }]]
-set west_station [get_cells u_pass_west.*]
-set east_station [get_cells u_pass_east.*]
+set west_station [get_cells -hierarchical *u_pass_west.*]
+set east_station [get_cells -hierarchical *u_pass_east.*]
 set boundaries [list \
   "macros to their capture flops"   [list -from $macros] \
   "flops to macro inputs"           [list -to $macros] \
