@@ -12,6 +12,10 @@ SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
 # layout runs one stage script and exits
 LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# steps of the layout tool that OpenROAD has no command for
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS_FILE := $(CURDIR)/$(LAYOUT_HOOKS)
+
 # pictures come from the open tool, which reads DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
 
