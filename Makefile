@@ -29,7 +29,7 @@ PARAMETERS ?= $(PARAMETERS_$(CONFIG))
 SDC_FUNC   := constraints/nene_dau.func.sdc
 SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
-SETTINGS   := flow/settings.tcl flow/libraries.tcl $(wildcard flow/$(CONFIG).tcl)
+SETTINGS    = flow/settings.tcl flow/libraries.tcl $(wildcard flow/$(CONFIG).tcl) $(LAYOUT_HOOKS)
 CORNERS    := flow/corners.tcl
 CLOSURE    := flow/settings_closure.tcl
 STAMPS     := $(BUILD)/stamps
@@ -215,7 +215,7 @@ signoff-config: gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-gating || status=1; \
 	$(MAKE) figures || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report clock-stages || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
 	$(MAKE) route-trial route-trial-cases || status=1; \

@@ -355,8 +355,8 @@ design work on the derivative found.
      on the upper layers, gates at their branch points and a delay table by stage. A
      clock-tree trial on the placed four-lane database accepts or rejects the floorplan
      against the plan budget of 330 ps.
-   - The stage tables and the trial of runs 14 and 15, the clock report at SS of both
-     configurations
+   - The stage tables of runs 14 and 16, the tree trial on the placed four-lane
+     database (run 16), the clock report at SS of both configurations
  * - F3
    - A new tree and abstract for both configurations change the three-lane layout, its
      timing views, hold repair and recorded figures, so the 1.0 views no longer come
@@ -365,7 +365,7 @@ design work on the derivative found.
    - Release 1.1 delivers both configurations, and the three-lane one is signed off
      again with new views. Release 1.0 stays buildable from its tag.
    - ``make signoff`` of both configurations from a clean checkout of release 1.1
-     (run 18), the tag ``v1.0`` unchanged
+     (run 17), the tag ``v1.0`` unchanged
  * - F4
    - The outline figures counted the macros by their Liberty area, not by the LEF
      footprint that they take on the floor.

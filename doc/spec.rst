@@ -591,6 +591,57 @@ arrival and kept out of later repair. The clock report gives the offsets of ever
 clock pin at SS and FF, and ``make clock-report`` fails when one lies outside the window
 or cannot be measured.
 
+4.2.1 Tree structure
+~~~~~~~~~~~~~~~~~~~~
+
+The deepest branch of the tree is the lane flops, which sit behind a lane gate, two
+buffer levels, a gate that synthesis infers and one or two leaf buffers, about 175 ps
+below the lane gate's clock pin. Left to the tree builder, the lane gates hang two or
+three levels down a balanced tree that starts at the die centre, although they stand
+within about 100 um of the ``clk`` pin, and every other branch is padded to meet them.
+Small changes of placement then moved the insertion delay of the three-lane layouts from
+321.7 to 347.6 ps (run 14).
+
+The tree is therefore built from its length. The top of the tree is placed by the flow
+and the builder grows only the branches below it, as the following table gives.
+
+=================== ============================ ==========================================
+Stage               Cell                         Place
+=================== ============================ ==========================================
+Root                BUFx24                       At the ``clk`` pin
+Lane feed           BUFx24                       Halfway from the root to the lane gates
+Lane gates          ICGx2                        At the centre of the cells that each clocks
+Tap                 BUFx24                       At the die centre, above the pin
+Branches            BUFx16f and BUFx24           Grown by the builder from the tap and from
+                                                 each lane gate
+=================== ============================ ==========================================
+
+The root and lane-feed nets are kept out of the builder and routed on M6 and M7, and a
+few rounds of skew repair follow the builder. Every place comes from the die, the pin and
+the sinks, so the same script serves both configurations. The budget of the tree is
+330 ps late at SS, which keeps 20 ps of the 350 ps limit in hand, and the skew budget
+is 80 ps.
+
+The following table gives the late arrival at SS of the latest sink of each group in
+the three-lane layout, split by stage, with extracted parasitics (run 14). The trunk
+holds the cells and wire above the first clock gate, and the leaf those below it.
+
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+Group           Root   Trunk  Trunk  Gates  Leaf   Leaf   Total  Mean
+                       cells  wire          cells  wire
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+Bank macros     37.3   148.8  37.0   21.9   30.2   4.6    279.8  265.6
+Bank queues     37.3   115.9  24.8   0.0    76.4   15.9   270.2  265.9
+Count tables    37.3   31.9   16.2   33.5   118.7  27.1   264.7  258.7
+Lane flops      37.3   31.9   22.4   52.9   124.1  14.7   283.4  261.7
+Lane tables     37.3   31.9   22.4   29.1   127.8  15.3   263.9  261.1
+Other flops     37.3   118.1  33.3   26.4   61.7   10.3   287.1  268.3
+Stations        37.3   37.1   12.6   25.6   140.2  33.2   286.1  266.0
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+
+The same layout gave 347.6 ps with the builder's own tree (run 12). Section 14.4 gives
+the four-lane table.
+
 
 4.3 Clock gating
 ----------------
@@ -1307,6 +1358,34 @@ facing pairs along the north edge under the AXI pins. The pins, their layers and
 pass-through heights follow section 7.3. The lane channels' rows are 41% to 57% full
 with lane logic, against 41% to 49% with three lanes, and global route of the placed
 design ended with no overflow (run 15).
+
+14.4 Clock tree
+---------------
+
+The tree of section 4.2.1 serves four lanes unchanged. On the four-lane die the path
+from the ``clk`` pin to the far north corner grows from about 303 to 336 um, and a tree
+scaled from the builder's own would reach 375 to 385 ps. A clock-tree trial on the
+placed four-lane database decided the floorplan: the tree stage estimated 312.9 ps late
+at SS from the extraction rules, within the 330 ps budget, so the floorplan of section
+14.3 was accepted. The following table gives the routed layout by stage at SS, with
+extracted parasitics (run 16).
+
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+Group           Root   Trunk  Trunk  Gates  Leaf   Leaf   Total  Mean
+                       cells  wire          cells  wire
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+Bank macros     37.4   142.8  49.1   29.0   29.9   5.8    294.1  288.3
+Bank queues     37.4   137.9  26.1   0.0    78.6   20.8   300.8  289.7
+Count tables    37.4   32.7   26.1   38.1   133.5  15.6   283.4  281.2
+Lane flops      37.4   32.7   31.2   56.8   124.3  14.7   297.2  283.2
+Lane tables     37.4   32.7   30.6   35.1   130.1  18.0   283.9  282.6
+Other flops     37.4   141.0  37.6   24.3   57.2   6.0    303.6  289.0
+Stations        37.4   69.5   29.6   27.3   108.3  29.8   301.8  285.2
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+
+The insertion delay is 303.6 ps and the skew 65.7 ps at SS, and every macro clock pin
+lies inside the window of section 4.2. Without the clock spine of section 14.3 the
+builder's own tree reached 374.2 ps on this die, and with the spine 337.1 ps (run 15).
 
 14.5 Write-back at four lanes
 -----------------------------

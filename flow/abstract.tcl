@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 set out_dir $::env(STAGE_DIR)
 set work_dir $out_dir/abstract
 file mkdir $work_dir
@@ -61,8 +62,8 @@ foreach bterm [$block getBTerms] {
 # one holds the shapes as drawn, from which the channels are filled again.
 puts [format "abstract: margins %s um, detail within %.3f um of the edge" \
   [lmap margin $margins {format %.3f [expr {$margin / double($dbu)}]}] $edge_um]
-write_abstract_lef -bloat_factor 10 -edge_detail $edge_um $work_dir/$design_top.closed.lef
-write_abstract_lef -bloat_factor 0  -edge_detail $edge_um $work_dir/$design_top.drawn.lef
+abstract_lef 10 $edge_um $work_dir/$design_top.closed.lef
+abstract_lef 0 $edge_um $work_dir/$design_top.drawn.lef
 
 # read_obstructions PATH: {head layers shapes tail}, shapes by layer in
 # database units

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -13,8 +14,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "extracted"} {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing
+  rc_rules $platform_dir/rcx_patterns.rules
+  extract_for_timing
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -110,7 +111,7 @@ set trunk_cells [list $root $feed $tap]
 set trunk_nets  [list [get_nets clk] $root_net [get_nets -of_objects [get_pins [get_full_name $feed]/Y]]]
 set_dont_touch $trunk_cells
 set_cts_config -skip_nets $trunk_nets
-set_net_routing -layers $trunk_layers [lrange $trunk_nets 1 end]
+net_layers $trunk_layers [lrange $trunk_nets 1 end]
 foreach cell $trunk_cells {
   puts [format "trunk: %s %s at %s" [get_full_name $cell] [get_property $cell ref_name] \
     [[sta::sta_to_db_inst $cell] getLocation]]
@@ -122,14 +123,13 @@ foreach cell $trunk_cells {
 # One tree for clk feeds the core flops, the lane and bank gates and, behind
 # them, the macro clock pins, and one small tree serves clk_reg. The skew
 # bound keeps the builder from spending skew on data paths.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -tree_buf $clock_tree_buffer -max_skew $tree_max_skew
+tree_build $clock_buffers $clock_root_buffer $clock_tree_buffer $tree_max_skew
 
 # The builder cannot delay the trunk nets, so it balances inside the
 # branches, and coarsely. A few rounds of evening out take about 6 ps off
 # both the latest sink and the spread. The aim is set below what they reach,
 # so that every round goes by skew.
-repair_clock_tree -max_skew $tree_repair_skew -judge_by skew -rounds 4 -more_rounds
+tree_even_out $tree_repair_skew 4
 
 # Held cells go back to the legalizer for the repair below.
 foreach cell [concat $trunk_cells $lane_gates] {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -25,7 +26,7 @@ detailed_route -output_drc $out_dir/drc.rpt \
 
 # The markers that the route leaves where it stops gaining are mended one
 # by one.
-set markers [finish_route]
+set markers [route_finish]
 puts "droute: $markers markers left"
 
 check_placement
@@ -33,8 +34,8 @@ check_placement
 # ----------------------------------------------------------------------------
 # Reports at SS and FF, on extracted parasitics
 # ----------------------------------------------------------------------------
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+rc_rules $platform_dir/rcx_patterns.rules
+extract_for_timing
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

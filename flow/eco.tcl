@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -16,7 +17,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
 unset_dont_use $hold_cells
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+rc_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Rounds of repair, route and extraction
@@ -25,17 +26,16 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # routes the touched nets again and keeps the round only if it gained. As
 # before, scan_en is free so that the scan steps keep their hold.
 source $::env(FLOW_DIR)/shift_holds.tcl
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -hold_args [list -max_buffer_percent 25] \
-  -route_args [list -droute_end_iter $route_iterations]
+routed_repair $eco_setup_margin $eco_hold_margin [list -max_buffer_percent 25] \
+  [list -droute_end_iter $route_iterations]
 set_case_analysis 0 [get_ports scan_en]
-set markers [finish_route]
+set markers [route_finish]
 puts "eco: $markers markers left"
 
 # ----------------------------------------------------------------------------
 # Reports at SS and FF, on extracted parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing
+extract_for_timing
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
@@ -44,7 +44,7 @@ report_tns -min
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $out_dir/setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
-detailed_route -check_only -output_drc $out_dir/drc.rpt
+route_drc $out_dir/drc.rpt
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -12,7 +13,7 @@ source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+rc_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -26,16 +27,16 @@ check_placement
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "final: $wiring_faults wiring faults"
-detailed_route -check_only -output_drc $out_dir/drc.rpt
+route_drc $out_dir/drc.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ----------------------------------------------------------------------------
 # Reports at SS and FF, on extracted parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing
+extract_for_timing
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/port_figures.tcl
 set out_dir $::env(STAGE_DIR)
 set corner  [string tolower $::env(CORNER)]
@@ -27,7 +28,7 @@ set_propagated_clock [all_clocks]
 # session reads the SS parasitics back.
 set spef_file $out_dir/$design_top.$corner.spef
 if {$mode eq "func"} {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  rc_rules $platform_dir/rcx_patterns.rules
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics
   write_spef $spef_file

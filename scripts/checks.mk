@@ -87,6 +87,18 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Insertion delay by stage of the tree
+# ----------------------------------------------------------------------------
+CLOCK_STAGES_STAGE ?= final
+
+.PHONY: clock-stages
+clock-stages: $(BUILD)/$(CLOCK_STAGES_STAGE)/$(DESIGN).odb scripts/clock_stages.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	INPUT_DB=$(abspath $<) OUT_FILE=$(abspath $(CHECKS_DIR)/clock/stages_$(CLOCK_STAGES_STAGE).txt) \
+	  $(CHECK_LAYOUT) -log $(CHECKS_DIR)/clock/stages_$(CLOCK_STAGES_STAGE).log scripts/clock_stages.tcl
+	cat $(CHECKS_DIR)/clock/stages_$(CLOCK_STAGES_STAGE).txt
+
+# ----------------------------------------------------------------------------
 # Clock report of the requirements
 # ----------------------------------------------------------------------------
 # Macro clock window, offsets of the macro clock pin on its flops in ps

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS_FILE)
 source $::env(FLOW_DIR)/settings_closure.tcl
 
 read_db $::env(INPUT_DB)
@@ -36,7 +37,7 @@ if {$routed} {
   read_spef $spef_file
   set parasitics extracted
 } else {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  rc_rules $platform_dir/rcx_patterns.rules
   estimate_parasitics -placement
   set parasitics estimated
 }
