@@ -205,12 +205,18 @@ include flow/views.mk
 # of the sign-off command.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-config $(addprefix signoff-,$(CONFIGS))
+.PHONY: signoff-config own-checks $(addprefix signoff-,$(CONFIGS))
 
 signoff-config: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the layout of one configuration
+own-checks: gds
+	status=0; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-gating || status=1; \
