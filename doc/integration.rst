@@ -2,9 +2,19 @@
 Nene-DAU Integration Notes
 ==============================
 
-Nene-DAU is delivered as one flat hard block in ASAP7, timed at 850 MHz at the SS corner,
-with three cuckoo lanes and 17 SRAM macros. The die is 254.016 x 181.440 um (1.4:1). The
-accelerator places 16 of them in its tile rows. Each block takes a pair stream from
+Nene-DAU is delivered as flat hard blocks in ASAP7, timed at 850 MHz at the SS corner,
+in two cells of the same ports and function, which the following table lists. The
+accelerator places 16 of them in its tile rows.
+
+=========== ====== ====== ========================= ============
+Cell        Lanes  Macros Die                       Die area
+=========== ====== ====== ========================= ============
+nene_dau    3      17     254.016 x 181.440 um      46,089 um2
+nene_dau4   4      20     281.232 x 200.880 um      56,494 um2
+=========== ====== ====== ========================= ============
+
+Both dies are exactly 1.4:1. What these notes say holds for both cells unless a cell is
+named. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
@@ -122,11 +132,19 @@ cycles of the last W beat.
 5.1 Outline
 -----------
 
-The die is 254.016 x 181.440 um, exactly 1.4:1, which is the die area of the DEF and the
-size of the LEF abstract. Its origin is the south-west corner. The core of 247.968 x
-177.120 um starts at (3.024, 2.160) um, so the margins are 3.024 um to the west and east
-and 2.160 um to the south and north. The rows are 0.27 um tall and the placement sites
-0.054 um wide, on which grid the die edges lie.
+The die is the die area of the DEF and the size of the LEF abstract, exactly 1.4:1, with
+its origin at the south-west corner. The core stands in it with margins of 3.024 um to
+the west and east and 2.160 um to the south and north, as the following table gives.
+
+=========== ========================= ========================= ==================
+Cell        Die                       Core                      Core origin
+=========== ========================= ========================= ==================
+nene_dau    254.016 x 181.440 um      247.968 x 177.120 um      (3.024, 2.160) um
+nene_dau4   281.232 x 200.880 um      275.184 x 196.560 um      (3.024, 2.160) um
+=========== ========================= ========================= ==================
+
+The rows are 0.27 um tall and the placement sites 0.054 um wide, on which grid the die
+edges lie. The ``clk`` pin stands at the centre of the south edge in both cells.
 
 5.2 Pins
 --------
@@ -153,8 +171,8 @@ abstract.
 ---------
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, vertical, 1.6 um wide and
-21.6 um apart for each net, so the nets alternate every 10.8 um (11 ``VDD`` and 11
-``VSS`` shapes). The chip grid joins them from above, at points along each strap. Below them the block's own grid runs through M8 straps (0.544 um, 10.8 um pitch),
+21.6 um apart for each net, so the nets alternate every 10.8 um (22 shapes on
+``nene_dau`` and 25 on ``nene_dau4``). The chip grid joins them from above, at points along each strap. Below them the block's own grid runs through M8 straps (0.544 um, 10.8 um pitch),
 M5 straps (0.12 um, 2.16 um pitch) that also cross the macros, and the M1 and M2 rails.
 
 Static IR drop must stay within 3% of the supply from the chip's bumps to every cell.
@@ -210,7 +228,8 @@ their own hold margins allow. The stations are in the scan chains of the block.
 =======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
-``scan_en``, on the south edge. The 17,120 flops form chains of 1,070 flops each.
+``scan_en``, on the south edge. The 17,120 flops of ``nene_dau`` form chains of 1,070
+flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227.
 ``scan_en`` high shifts the chains and opens every clock gate of the block, including the
 gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
@@ -221,9 +240,10 @@ The chain order is given with the netlist.
 8. Hand-off Views
 =================
 
-The views are written from the final layout database by ``make handoff``, which copies
-them into one folder with ``MANIFEST.sha256``, the SHA-256 sum of every file. The
-following table lists them.
+The views are written from the final layout database by ``make handoff CONFIG=CELL``,
+which copies them into ``build/CELL/handoff`` with ``MANIFEST.sha256``, the SHA-256 sum
+of every file. The following table lists them for ``nene_dau``, and ``nene_dau4`` has the
+same files under its own name.
 
 ==================== ===========================================================
 File                 Content
@@ -246,16 +266,35 @@ nene_dau.v           Verilog of the final layout, with scan, fill and taps
 -----------------------
 
 The PDK has a LEF and a Liberty view of its SRAM macros but no layout, so the GDS holds
-each of the 17 macros as an empty cell of its own name (``fakeram_256x128``,
+each of the 17 or 20 macros as an empty cell of its own name (``fakeram_256x128``,
 ``fakeregfile_128x64``), for the chip integrator to replace with the memory's layout.
 Every standard cell of the netlist has its layout in the GDS.
 
 The abstract closes M1 to M8 over the core and keeps shapes in detail only within
 2.16 um of each die edge, which is the south and north margin between core and die.
 The west and east margins are 3.024 um, so their inner 0.864 um is closed as well. Every
-signal pin lies inside that band. Each pin shape also lies inside an obstruction of its
-own layer, as the abstract writer gives it, and no chip route to such a pin has been
-tried. The supply pins are described in section 5.3.
+signal pin lies inside that band. The supply pins are described in section 5.3.
+
+Each signal pin is reached from outside the die edge along its own track. Around the
+pin the obstruction of the pin's layer is cut back to a channel that runs from the die
+edge to 0.048 um beyond the pin's inner end and 0.072 um to each side of the pin. Inside
+the channel the abstract shows the metal of the other nets as drawn, and the pin's own
+wire is left open. All other obstructions are those of the closed abstract, so chip
+wiring reaches the block nowhere else. The following table gives the channel widths and
+their reasons.
+
+=========================== ======== ==============================================
+Channel                     Width    Reason
+=========================== ======== ==============================================
+To each side of the pin     0.072 um Wide-metal spacing of M4 to M7, because the
+                                     technology measures an obstruction at its
+                                     drawn width
+Beyond the pin's inner end  0.048 um End-of-line keepout of a wire that stops on
+                                     the pin
+=========================== ======== ==============================================
+
+The build checks that no obstruction lies within the pin's width plus the minimum
+spacing of its layer on either side, from the die edge to the pin's inner end.
 
 The pin table gives the centre of each signal pin as an offset in um along its edge,
 from the south-west corner of the die, sorted by edge (west, north, east, south) and by
@@ -313,10 +352,16 @@ Target              Check
                     the port slacks, reference arrivals and annotation equal to
                     those of the writing session, every port timed, the pins of
                     netlist, abstract and model equal, the core closed in the
-                    abstract and the GDS complete
+                    abstract, a clear channel from the die edge to every signal
+                    pin, and the GDS complete
 ``views-budgets``   The pass-through, stream and AXI arcs of each model within the
                     share of the period that the budgets of section 6 leave
-``views-cases``     Each check refusing a spoiled view
+``views-cases``     Each check refusing a spoiled view, and the channel check
+                    refusing closed abstracts
+``route-trial``     A chip-level route from outside the die edge to every signal
+                    pin of the abstract, with no violation and no open net
+``route-trial-      The trial refusing the closed abstract, and its check
+cases``             refusing a net cut short or unrouted
 =================== ==============================================================
 
 On the released layout (run 12) the closest port is ``pt_in_valid`` at SS, which uses
@@ -352,8 +397,10 @@ write-back. A pass uses only the lane and bucket bits of the hash, so the new se
 correct for pairs that were partitioned with the old one. With one write-back at the end,
 a stash overflow makes the whole job invalid.
 
-A pass holds at most 3,072 keys in the tables of its three lanes. The lane throughput is
-specified up to 78% load, so a partition should hold at most about 2,400 distinct keys.
+A pass holds at most 1,024 keys in the tables of each lane, 3,072 in ``nene_dau`` and
+4,096 in ``nene_dau4``. The lane throughput is specified up to 78% load, so a partition
+should hold at most about 2,400 distinct keys in ``nene_dau`` and 3,200 in
+``nene_dau4``.
 The epoch steps with every pass. When it steps from 255 back to 1, once in 255 passes,
 the pass starts with a table clear of about 256 cycles.
 

@@ -818,9 +818,8 @@ The south band (y from 0 to 84 um) holds the three lanes side by side. Each lane
 mirrored (pins on its east edge), a channel with the lane logic, and T1 unmirrored (pins
 on its west edge), so both tables face their logic. The lanes share the core width less
 the two station columns, which gives a lane pitch of 79.32 um and a channel of 41.88 um
-between the keep-outs. The floorplan script refuses a channel narrower than 18 um. With
-four lanes the outline grows with the netlist, and the channel is 28.86 um at a lane
-pitch of 66.30 um (run 09). The tables sit flush with the south core edge.
+between the keep-outs. The floorplan script refuses a channel narrower than 18 um. Section
+14.3 gives the four-lane floor. The tables sit flush with the south core edge.
 
 The north band (y from about 88 to 179 um) holds the partition path in the west, with the
 eight banks in a row along the north edge in facing pairs (a mirrored bank and an
