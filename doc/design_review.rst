@@ -412,3 +412,36 @@ design work on the derivative found.
    - The plan's sentence was corrected, and the specification, section 9.2, gives the
      measured delay against the 1,031 ps of the segment at both die widths.
    - The pass-through timing of both configurations in the sign-off runs
+ * - G1
+   - The abstract of release 1.0 puts every signal pin inside an obstruction of its own
+     layer. A chip-level route to every pin of the closed abstract leaves 16 violations
+     after detailed route and 82 in the router's final check on the three-lane layout
+     (6 and 58 on four lanes), at the pins' sides and inner ends.
+   - Medium
+   - The abstract cuts a channel from the die edge to each signal pin on its layer, and
+     a route trial in a small top level must reach every pin with no violation.
+   - ``make route-trial`` and ``route-trial-cases`` (run 16)
+ * - G2
+   - The write-back of four lanes missed setup because each of its two cycles held a
+     full 32-bit ripple chain, so one more pipeline stage alone would not have cured
+     either level.
+   - Medium
+   - The four counts are reduced in carry-save form and the carry chain is cut at bit
+     16 by the stage register, with the latency of three lanes (F8).
+   - Setup at placement of the four-lane netlist, the testbench at four lanes
+ * - G3
+   - A core reset in a cycle of a write-back command could let the command run twice
+     unseen, because a repeated register write gives the same value and no run reset
+     the core during the command.
+   - Low
+   - None in the design. The reset run now resets the core in each cycle of a
+     write-back command and checks that it runs once.
+   - ``+test=reset_min``
+ * - G4
+   - The project's own clock figures, clock report and unit size table named the
+     instances of the three-lane top, so they failed on the four-lane netlist, whose
+     names start with ``u_dau.``.
+   - Low
+   - The checks read names past the instance that holds the design, and the unit size
+     table knows the buffers of the tree's own trunk.
+   - ``make own-checks CONFIG=nene_dau4`` (run 16)

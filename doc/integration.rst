@@ -30,7 +30,7 @@ The block takes two clocks, listed in the following table.
 Clock    Mode func    Mode shift   Pin edge Notes
 ======== ============ ============ ======== ==============================================
 clk      1.176 ns     10 ns        South    Centre of the south edge. Internal insertion
-                                            delay at most 350 ps
+                                            delay at most 330 ps
 clk_reg  10 ns        10 ns        South    Asynchronous to ``clk`` in mode ``func``
 ======== ============ ============ ======== ==============================================
 
@@ -38,17 +38,20 @@ In mode ``shift`` both clocks come from the tester at 10 ns and in phase. The po
 of the block count from the mean clock arrival at its port registers, so the chip clock
 tree must deliver ``clk`` to the block and to its neighbours with the same mean arrival.
 The chip tree is balanced against the insertion delays in the following table, from the
-clock report of the released layout (``make clock-report``), with extracted parasitics.
+clock report of each released layout (``make clock-report``, run 16), with extracted
+parasitics.
 
-==================================== ========== ==========
-Sinks                                SS mean    FF mean
-==================================== ========== ==========
-All ``clk`` flops                    328.0 ps   202.7 ps
-Register-port flops (``clk_reg``)    122.5 ps    79.5 ps
-==================================== ========== ==========
+==================================== ========== ========== ========== ==========
+Sinks                                nene_dau              nene_dau4
+------------------------------------ --------------------- ---------------------
+\                                    SS mean    FF mean    SS mean    FF mean
+==================================== ========== ========== ========== ==========
+All ``clk`` flops                    265.8 ps   169.1 ps   286.8 ps   183.7 ps
+Register-port flops (``clk_reg``)    126.1 ps    82.6 ps   151.2 ps    97.1 ps
+==================================== ========== ========== ========== ==========
 
-The latest ``clk`` sink is 347.6 ps at SS, and the skew over every flop and macro clock
-pin is 66.6 ps. The clock report gives the arrival of each group (each macro type, the
+The latest ``clk`` sink is 287.1 ps at SS in ``nene_dau`` and 303.6 ps in ``nene_dau4``,
+and the skew over every flop and macro clock pin is 68.6 and 65.7 ps. The clock report gives the arrival of each group (each macro type, the
 lane flops, the bank queues and the stations), hold between every macro and its flops,
 and the slack of each pass-through step against the neighbours' budgets.
 
@@ -177,9 +180,10 @@ M5 straps (0.12 um, 2.16 um pitch) that also cross the macros, and the M1 and M2
 
 Static IR drop must stay within 3% of the supply from the chip's bumps to every cell.
 With ideal supplies at its M9 pins, the block's own drop on the sustained workload is
-1.20% of the supply (estimate, run 12), so the chip grid down to the M9 straps may
-take the rest, about 1.8% of the supply. The block draws 77.9 mW on that workload, an
-estimate, since the macros' power is taken from their specified figures.
+1.20% of the supply in ``nene_dau`` and 1.06% in ``nene_dau4`` (estimates, run 16), so
+the chip grid down to the M9 straps may take the rest, about 1.8% of the supply. The
+blocks draw 78.3 mW and 90.6 mW on that workload, estimates, since the macros' power is
+taken from their specified figures.
 
 5.4 Blockages
 -------------
@@ -345,28 +349,56 @@ exception.
 
 The following table lists the checks that the build runs on the delivered files.
 
-=================== ==============================================================
-Target              Check
-=================== ==============================================================
-``views-check``     Each view read back into a fresh session at every corner, with
-                    the port slacks, reference arrivals and annotation equal to
-                    those of the writing session, every port timed, the pins of
-                    netlist, abstract and model equal, the core closed in the
-                    abstract, a clear channel from the die edge to every signal
-                    pin, and the GDS complete
-``views-budgets``   The pass-through, stream and AXI arcs of each model within the
-                    share of the period that the budgets of section 6 leave
-``views-cases``     Each check refusing a spoiled view, and the channel check
-                    refusing closed abstracts
-``route-trial``     A chip-level route from outside the die edge to every signal
-                    pin of the abstract, with no violation and no open net
-``route-trial-      The trial refusing the closed abstract, and its check
-cases``             refusing a net cut short or unrouted
-=================== ==============================================================
+======================= ==========================================================
+Target                  Check
+======================= ==========================================================
+``views-check``         Each view read back into a fresh session at every corner, with
+                        the port slacks, reference arrivals and annotation equal to
+                        those of the writing session, every port timed, the pins of
+                        netlist, abstract and model equal, the core closed in the
+                        abstract, a clear channel from the die edge to every signal
+                        pin, and the GDS complete
+``views-budgets``       The pass-through, stream and AXI arcs of each model within the
+                        share of the period that the budgets of section 6 leave
+``views-cases``         Each check refusing a spoiled view, and the channel check
+                        refusing closed abstracts
+``route-trial``         A chip-level route from outside the die edge to every signal
+                        pin of the abstract, with no violation and no open net
+``route-trial-cases``   The trial refusing the closed abstract, and its check
+                        refusing a net cut short or unrouted
+======================= ==========================================================
 
-On the released layout (run 12) the closest port is ``pt_in_valid`` at SS, which uses
-441.7 ps of the 551 ps that its budget leaves, and the read-back sessions gave the same
-port slacks as the sessions that wrote them.
+On the released layouts (run 16) the closest port is ``pt_in_valid`` at SS, which uses
+421.6 ps in ``nene_dau`` and 412.2 ps in ``nene_dau4`` of the 551 ps that its budget
+leaves, and the read-back sessions gave the same port slacks as the sessions that wrote
+them.
+
+8.5 Route Trial
+---------------
+
+The trial places the abstract as a macro in a top level that is 5.76 um larger than the
+block on every side. Each signal pin is faced at the top's edge by a top pin on the same
+layer and track, and one net joins the two. Global and detailed route run on M2 to M7,
+and the router then checks the finished route. The trial passes when both DRC reports
+are empty, the log holds no warning beyond the two that a top without timing views
+gives, and every net of the routed DEF joins its top pin to its block pin through its
+wires and vias. The following table gives the trial of both released abstracts and of
+the closed abstract, written as release 1.0 wrote it, on the same layouts (run 16).
+
+================================= ============== ============== ============== ==============
+Figure                            nene_dau                      nene_dau4
+--------------------------------- ----------------------------- -----------------------------
+\                                 Released       Closed         Released       Closed
+================================= ============== ============== ============== ==============
+Signal pins and nets              2,096          2,096          2,096          2,096
+Open nets                         0              0              0              0
+Violations after detailed route   0              16             0              6
+Violations in the final check     0              82             0              58
+================================= ============== ============== ============== ==============
+
+The router joins every net of the closed abstract as well, because it counts
+obstruction metal that covers a pin as part of that pin. Its violations lie where the
+grown obstruction stands beside a pin or beyond its inner end.
 
 
 9. Software Sequence

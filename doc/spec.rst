@@ -1186,11 +1186,11 @@ synthesis are not part of the RTL and are not counted.
 ---------------------
 
 The mutant check of the sign-off command runs the top-level testbench on mutants of the
-RTL with its assertions removed. In the sign-off run of the released RTL (run 12) it
-caught 26 of the 30 mutants drawn over all modules and 20 of the 20 in control logic,
-against bars of 26 and 14. The four survivors are the same changes as in the sign-off run
-of the frozen RTL, where the first was numbered 13. The numbers below are those of run
-12. None changes a port, for the reasons given below, and each
+RTL with its assertions removed. In the sign-off runs of the three-lane RTL (runs 12 and
+16) it caught 26 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic, against bars of 26 and 14. The four survivors are the same changes as in the
+sign-off run of the frozen RTL, where the first was numbered 13. The numbers below are
+those of runs 12 and 16. None changes a port, for the reasons given below, and each
 is covered as the following table gives.
 
 ====== ============================================= ============================================
@@ -1234,6 +1234,27 @@ Mutant 30 changes the last flag of the read feeder, which reaches only ``hash_la
 reloads ``head_last`` from the incoming flag in every cycle. The lane dealer and the pass
 completion read no last flag, because a pass ends on its pair count. The changed flag is
 therefore overwritten before any use, and no port differs.
+
+The four-lane configuration draws its own mutants, because their names differ. In run 16
+its check caught 27 of 30 and 19 of 20. The following table gives the four survivors.
+
+====== ============================================= ============================================
+Mutant Change                                        Covered by
+====== ============================================= ============================================
+17     Bank 2 write-gate enable held at 1            Clock-gating check, as mutant 14
+21     Lane 3's T0 full bit written with the         No test, as only the victim choice differs
+       constant inverted
+25     Lane 3's victim generator feedback            No test, as only the victim choice differs
+       (``lfsr[0] ^ lfsr[2]``) held at 1
+105    Read feeder output load without its           No test found a difference
+       ``beat_valid`` term
+====== ============================================= ============================================
+
+The full bits only guide the choice of a victim when a T1 candidate would qualify,
+which the lane never reaches (the uncovered lines 310 to 313 of ``cuckoo_lane.sv``), and
+the victim generator only picks among full slots, so mutants 21 and 25 change no count.
+Mutant 105 was not shown to change a port or to leave every port unchanged, and it stays
+listed as a survivor that no test reaches.
 
 
 12. First Routed Layout

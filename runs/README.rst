@@ -7,34 +7,41 @@ each run reached and its main figures. Slack is the worst at the corner named, f
 extracted parasitics after routing and from placement estimates before it. Area is
 standard-cell area without fill and taps.
 
-===  =======  =========  ========  ========  ========  ========  ====  ==========
-Run  Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
-===  =======  =========  ========  ========  ========  ========  ====  ==========
-01   57f1dd4  synthesis  n/a       n/a       n/a       n/a       n/a   14,754 um2
-02   c223f8b  synthesis  n/a       n/a       n/a       n/a       n/a   n/a
-03   a174a3e  placement  -55.1 ps  -228 ps   +16.4 ps  n/a       n/a   n/a
-04   3990530  route      +85 ps    0         +3.3 ps   0         0     n/a
-05   61438ea  sign-off   +92.4 ps  0         -44.8 ps  0         891   13,083 um2
-06   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
-07   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
-08   ca4674b  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
-09   2de36db  placement  -19.6 ps  -39.7 ps  +11.3 ps  n/a       n/a   13,900 um2
-10   1b095ab  placement  +94.5 ps  0         +12.6 ps  n/a       n/a   11,921 um2
-11   04c3dd4  sign-off   +101 ps   0         +9.9 ps   0         0     12,949 um2
-12   1b095ab  sign-off   +91.0 ps  0         +7.8 ps   0         0     12,762 um2
-13   c9e619d  release    +91.0 ps  0         +7.8 ps   0         0     12,762 um2
-===  =======  =========  ========  ========  ========  ========  ====  ==========
+===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
+Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC   Cell area
+===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
+01   nene_dau   57f1dd4  synthesis  n/a       n/a       n/a       n/a       n/a   14,754 um2
+02   nene_dau   c223f8b  synthesis  n/a       n/a       n/a       n/a       n/a   n/a
+03   nene_dau   a174a3e  placement  -55.1 ps  -228 ps   +16.4 ps  n/a       n/a   n/a
+04   nene_dau   3990530  route      +85 ps    0         +3.3 ps   0         0     n/a
+05   nene_dau   61438ea  sign-off   +92.4 ps  0         -44.8 ps  0         891   13,083 um2
+06   nene_dau   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+07   nene_dau   1dfa715  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+08   nene_dau   ca4674b  sign-off   +106 ps   0         +8.1 ps   0         0     12,960 um2
+09   4 lanes    2de36db  placement  -19.6 ps  -39.7 ps  +11.3 ps  n/a       n/a   13,900 um2
+10   nene_dau   1b095ab  placement  +94.5 ps  0         +12.6 ps  n/a       n/a   11,921 um2
+11   nene_dau   04c3dd4  sign-off   +101 ps   0         +9.9 ps   0         0     12,949 um2
+12   nene_dau   1b095ab  sign-off   +91.0 ps  0         +7.8 ps   0         0     12,762 um2
+13   nene_dau   c9e619d  release    +91.0 ps  0         +7.8 ps   0         0     12,762 um2
+14   nene_dau   5097888  route      +120 ps   0         +10.3 ps  0         0     12,914 um2
+15   nene_dau4  32a3c9a  route      +73.7 ps  0         +10.1 ps  0         0     14,909 um2
+16   nene_dau   71ea65d  sign-off   +120 ps   0         +9.3 ps   0         0     12,914 um2
+16   nene_dau4  71ea65d  sign-off   +113 ps   0         +6.6 ps   0         0     14,762 um2
+===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
 10: SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
-``13_release.rst`` in this folder, one for each run. Run 09 is the design with
-four lanes, taken only as far as placement. Run 10 removes the registers that serve no
-function from the RTL, also taken only as far as placement. Run 07 is the
-recorded sign-off run of the first signed-off layout, whose die was not yet 1.4:1, and
-run 08 ``make signoff`` from a clean checkout of it; both gave SIGNOFF PASS. Run 11
-signed off the 1.4:1 die on the frozen RTL.
+``16_both_configurations.rst`` in this folder, one for each run. Run 09 is the design
+with four lanes, taken only as far as placement. Run 10 removes the registers that serve
+no function from the RTL, also taken only as far as placement. Run 07 is the recorded
+sign-off run of the first signed-off layout, whose die was not yet 1.4:1, and run 08
+``make signoff`` from a clean checkout of it; both gave SIGNOFF PASS. Run 11 signed off
+the 1.4:1 die on the frozen RTL. Run 12 is the recorded sign-off run of the release 1.0
+layout, and run 13 ``make signoff`` with the release bars from a clean checkout of
+release 1.0 (commit c9e619d), which gave SIGNOFF PASS on the same layout.
 
-Run 12 is the recorded sign-off run of the release layout, and its main figures are in
-``runs/signoff.csv``. The README's figures come from it. Run 13 is ``make signoff`` with
-the release bars from a clean checkout of release 1.0 (commit c9e619d), which gave
-SIGNOFF PASS on the same layout.
+Run 14 traces the insertion delay of runs 07, 11 and 12 and builds the clock tree from
+its length. Run 15 is the four-lane floorplan with its clock spine, routed with the tree
+of release 1.0. Run 16 is the recorded sign-off run of both configurations of release
+1.1, with the tree trial of the four-lane floorplan, and its main figures are in
+``runs/signoff.csv``. The README's figures come from it.
