@@ -200,7 +200,7 @@ views-budgets: handoff scripts/check_budgets.py
 	exit $$status
 
 # The small models of tests/cases: one within its budgets, one over, one
-# with a port missing
+# with a port missing, and flat figures far better than the model
 budget_cases: scripts/check_budgets.py
 	mkdir -p $(VIEWS_DIR)/cases
 	$(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
@@ -211,6 +211,10 @@ budget_cases: scripts/check_budgets.py
 	    echo "budget_cases: the $$case case was not refused" >&2; exit 1; \
 	  fi; \
 	done
+	if $(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
+	     --figures tests/cases/budgets_figures_far.tsv --out $(VIEWS_DIR)/cases/budgets_far.tsv; then \
+	  echo "budget_cases: a model more pessimistic than the derate spread was not refused" >&2; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks seen to refuse bad views

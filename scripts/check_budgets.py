@@ -11,9 +11,10 @@ import re
 import sys
 
 # A model arc may read more pessimistic than the flat timing, because it
-# cannot remove the common clock path, but never more optimistic.
+# cannot remove the common clock path, but never more optimistic. The
+# pessimism is bounded by the derate spread on the clock path to the
+# reference register, its late less its early arrival.
 FLAT_OPTIMISM_PS = 1.0
-FLAT_PESSIMISM_PS = 20.0
 
 
 class BudgetError(Exception):
@@ -370,10 +371,14 @@ def main():
                 rows.append((pattern, name, direction, clock, delay, inside, left, hold_slack))
                 flat_setup = flat.get(name, (None, None))[0]
                 if flat_setup is not None:
+                    if clock not in references:
+                        raise BudgetError(f"{name}: no reference record for clock {clock}")
+                    spread = references[clock][1] - references[clock][2]
                     difference = (left - inside) - flat_setup
-                    if difference > FLAT_OPTIMISM_PS or difference < -FLAT_PESSIMISM_PS:
+                    if difference > FLAT_OPTIMISM_PS or difference < -spread:
                         faults.append(f"{name}: model slack {left - inside:.1f} ps, "
-                                      f"flat slack {flat_setup:.1f} ps")
+                                      f"flat slack {flat_setup:.1f} ps, "
+                                      f"derate spread {spread:.1f} ps")
     except (BudgetError, ValueError, IndexError, KeyError) as error:
         print(f"check_budgets: FAIL: {error}", file=sys.stderr)
         return 1
