@@ -445,3 +445,13 @@ design work on the derivative found.
    - The checks read names past the instance that holds the design, and the unit size
      table knows the buffers of the tree's own trunk.
    - ``make own-checks CONFIG=nene_dau4`` (run 16)
+ * - G5
+   - The view budget check held the timing model's arcs within 20 ps of the flat
+     timing. The four-lane read-address outputs read up to 29 ps pessimistic, because
+     the model cannot remove the common clock path, and the check refused a correct
+     model.
+   - Low
+   - The bound is the derate spread of the clock path to the reference register (its
+     late less its early arrival), 38.6 ps at SS on four lanes.
+   - ``make views-budgets`` on both cells, ``make budget_cases`` (a model more
+     pessimistic than the spread is refused)

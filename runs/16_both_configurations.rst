@@ -21,9 +21,24 @@ The layout tool's own commands then moved from the stage scripts into the layout
 (commits 46c790f and 3dabeb8). The flow of commit 3dabeb8 rebuilt both layouts from
 synthesis in a build folder of their own, and both final DEFs equal the signed-off ones
 byte for byte. The project's own checks (``make own-checks``) ran on those copies, and
-for three lanes once more in the project's build folder. The unit size table stopped
-on the tree's own root, lane feed and tap buffers, which it did not know, and was
-mended (commit 726c4bd). Then every own check passed on both::
+for three lanes once more in the project's build folder. Two own checks failed first
+and were mended:
+
+- The unit size table stopped on the tree's own root, lane feed and tap buffers, which
+  it did not know (commit 726c4bd).
+- The view budget check refused 42 of the four-lane output arcs at SS (35 at TT, 1 at
+  FF), all on ``m_axi_araddr``, whose model slack read up to 29 ps below the flat
+  slack, against a fixed bound of 20 ps::
+
+      check_budgets: m_axi_araddr[32]: model slack 305.2 ps, flat slack 334.1 ps
+
+  The model cannot remove the common clock path, so it may read pessimistic by the
+  derate spread of the clock path, which is the late less the early arrival of the
+  reference register, 38.6 ps at SS on four lanes (268.1 and 229.5 ps). The bound is
+  now that spread, and a case with flat figures 59 ps above the model, against a
+  spread of 40 ps, is refused. The three-lane arcs were inside both bounds.
+
+Then every own check passed on both::
 
     scan shift: PASS                                  (16 chains of 1,070; of 1,226 to 1,227)
     hold buffers: PASS: 5.21 % / 4.69 % of standard-cell area, limit under 10 %
