@@ -1337,7 +1337,7 @@ um2 and 12 x 280.9 um2). The following table gives the derivation.
 ======================================= ==========================
 Item                                    Value
 ======================================= ==========================
-Synthesized cells                       76,388
+Synthesized cells                       76,368
 Standard cells after scan               13,113.9 um2
 Macros, LEF footprints                  14,606.6 um2
 Taps                                    276.1 um2

@@ -27,11 +27,13 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 15   nene_dau4  32a3c9a  route      +73.7 ps  0         +10.1 ps  0         0     14,909 um2
 16   nene_dau   71ea65d  sign-off   +120 ps   0         +9.3 ps   0         0     12,914 um2
 16   nene_dau4  71ea65d  sign-off   +113 ps   0         +6.6 ps   0         0     14,762 um2
+17   nene_dau   d0fd8b2  release    +120 ps   0         +9.3 ps   0         0     12,914 um2
+17   nene_dau4  d0fd8b2  release    +113 ps   0         +6.6 ps   0         0     14,762 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
 10: SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
-``16_both_configurations.rst`` in this folder, one for each run. Run 09 is the design
+``17_release.rst`` in this folder, one for each run. Run 09 is the design
 with four lanes, taken only as far as placement. Run 10 removes the registers that serve
 no function from the RTL, also taken only as far as placement. Run 07 is the recorded
 sign-off run of the first signed-off layout, whose die was not yet 1.4:1, and run 08
@@ -44,4 +46,6 @@ Run 14 traces the insertion delay of runs 07, 11 and 12 and builds the clock tre
 its length. Run 15 is the four-lane floorplan with its clock spine, routed with the tree
 of release 1.0. Run 16 is the recorded sign-off run of both configurations of release
 1.1, with the tree trial of the four-lane floorplan, and its main figures are in
-``runs/signoff.csv``. The README's figures come from it.
+``runs/signoff.csv``. The README's figures come from it. Run 17 is ``make signoff``
+with the release bars from a clean checkout of release 1.1 (commit d0fd8b2), which gave
+SIGNOFF PASS for both cells on the same layouts.
