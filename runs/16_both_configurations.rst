@@ -46,7 +46,9 @@ Then every own check passed on both::
     clock report: PASS: every macro clock pin inside its window, hold closed at every macro and station step
     check_route_trial: 2096 signal pins of nene_dau, 2096 nets, 0 open, 0 violations in route_drc.rpt, 0 violations in check_drc.rpt
     check_route_trial: 2096 signal pins of nene_dau4, 2096 nets, 0 open, 0 violations in route_drc.rpt, 0 violations in check_drc.rpt
-    equivalence: eqcheck exit 0, equivalent          (nene_dau against the release 1.0 RTL)
+
+and the three-lane netlist was proved equivalent to the RTL of release 1.0
+(``make release-equivalence``).
 
 Clock-tree trial of the four-lane floorplan
 ===========================================

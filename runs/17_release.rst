@@ -41,7 +41,6 @@ The project's own checks printed, for ``nene_dau`` and then ``nene_dau4``::
     check_budgets: PASS: 1880 ports within their budgets, 64 inputs unread, 29 outputs tied
     check_gds: PASS: nene_dau of 254.016 x 181.44 um, 621390 instances of 97 masters as in the netlist, 6 fakeram_256x128, 11 fakeregfile_128x64 as empty cells
     check_route_trial: 2096 signal pins of nene_dau, 2096 nets, 0 open, 0 violations in route_drc.rpt, 0 violations in check_drc.rpt
-    equivalence: eqcheck exit 0, equivalent
 
     scan shift: PASS
     four-state simulation: PASS, see build/nene_dau4/checks/xcheck/inside.log
@@ -55,7 +54,8 @@ The project's own checks printed, for ``nene_dau`` and then ``nene_dau4``::
     check_gds: PASS: nene_dau4 of 281.232 x 200.88 um, 782109 instances of 99 masters as in the netlist, 8 fakeram_256x128, 12 fakeregfile_128x64 as empty cells
     check_route_trial: 2096 signal pins of nene_dau4, 2096 nets, 0 open, 0 violations in route_drc.rpt, 0 violations in check_drc.rpt
 
-The route-trial cases refused the closed abstract of each cell (16 and 82 violations on
+The three-lane netlist was proved equivalent to the RTL of release 1.0 (``make
+release-equivalence``). The route-trial cases refused the closed abstract of each cell (16 and 82 violations on
 ``nene_dau``, 6 and 58 on ``nene_dau4``), and every other case of the own checks was
 refused as intended.
 
