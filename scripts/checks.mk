@@ -119,33 +119,43 @@ clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 # ----------------------------------------------------------------------------
 UNIT_SIZE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 UNIT_SIZE_DEF     ?= $(BUILD)/final/$(DESIGN).def
+UNIT_SIZE_FINAL   ?= $(BUILD)/final/$(DESIGN).v
 UNIT_SIZE_DIR     := $(CHECKS_DIR)/unit_size
 UNIT_SIZE          = python3 scripts/unit_size.py --platform $(PLATFORM_DIR)
 
 .PHONY: unit-size unit-size-cases
 
-unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) scripts/unit_size.py
+unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) $(UNIT_SIZE_FINAL) scripts/unit_size.py
 	mkdir -p $(UNIT_SIZE_DIR)
-	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) $(if $(UNIT_SIZE_DEF),--def $(UNIT_SIZE_DEF)) > $(UNIT_SIZE_DIR)/units.rst
+	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) $(if $(UNIT_SIZE_DEF),--def $(UNIT_SIZE_DEF)) \
+	  $(if $(and $(UNIT_SIZE_DEF),$(UNIT_SIZE_FINAL)),--final $(UNIT_SIZE_FINAL)) > $(UNIT_SIZE_DIR)/units.rst
 	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by module > $(UNIT_SIZE_DIR)/modules.rst
 	$(UNIT_SIZE) --netlist $(UNIT_SIZE_NETLIST) --by instance > $(UNIT_SIZE_DIR)/instances.rst
 	cat $(UNIT_SIZE_DIR)/units.rst
 
-# The good case passes, and each bad case must fail with its own message,
-# so that a crash does not count as a refusal.
+# The good case passes with its port buffer, hold buffer and tie cell in the
+# write-back and its tree buffer shared, and each bad case must fail with its
+# own message, so that a crash does not count as a refusal.
 UNIT_SIZE_CASES := unknown_instance.v:'lies in no known unit' \
                    unparsed_line.v:'cannot parse' \
-                   unknown_cell.def:'comes from no known step'
+                   unknown_cell.def:'comes from no known step' \
+                   final_missing.v:'final netlist does not match the layout'
 
 unit-size-cases: scripts/unit_size.py
 	mkdir -p $(UNIT_SIZE_DIR)/cases
 	$(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def tests/cases/unit_size_good.def \
-	  > $(UNIT_SIZE_DIR)/cases/good.rst
+	  --final tests/cases/unit_size_good_final.v > $(UNIT_SIZE_DIR)/cases/good.rst
 	status=0; \
+	if ! grep -Eq '^writeback +3 +1 +0 +1 +0 +1 +0 +6$$' $(UNIT_SIZE_DIR)/cases/good.rst \
+	   || ! grep -Eq '^shared by units +0 +0 +1 +0 +0 +0 +0 +1$$' $(UNIT_SIZE_DIR)/cases/good.rst; then \
+	  echo "unit-size-cases: the good case put its port, hold, tie or tree cell in the wrong unit" >&2; status=1; \
+	fi; \
 	for entry in $(UNIT_SIZE_CASES); do \
 	  file=$${entry%%:*}; message=$${entry#*:}; \
 	  case $$file in \
 	    *.def) inputs="--netlist tests/cases/unit_size_good.v --def tests/cases/unit_size_$$file" ;; \
+	    final_*) inputs="--netlist tests/cases/unit_size_good.v --def tests/cases/unit_size_good.def \
+	                     --final tests/cases/unit_size_$$file" ;; \
 	    *)     inputs="--netlist tests/cases/unit_size_$$file" ;; \
 	  esac; \
 	  if $(UNIT_SIZE) $$inputs > $(UNIT_SIZE_DIR)/cases/$$file.out 2>&1; then \

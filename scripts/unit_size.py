@@ -665,8 +665,10 @@ def read_components(path):
 
 
 def layout_split(components, lef, synthesized):
-    """Kind of every component; fails on a name that no step of the flow gives."""
+    """Cells and area by kind, and the kind of every component; fails on a name
+    that no step of the flow gives."""
     split = {}
+    kinds = {}
     unplaced = []
     for name, master, status in components:
         if master not in lef:
@@ -695,9 +697,210 @@ def layout_split(components, lef, synthesized):
         width, height = lef[master]["size"]
         count, area = split.get(kind, (0, 0.0))
         split[kind] = (count + 1, area + width * height)
+        kinds[name] = kind
     if unplaced:
         raise SizeError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
-    return split
+    return split, kinds
+
+
+# ----------------------------------------------------------------------------
+# Placed cells by unit
+# ----------------------------------------------------------------------------
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)")
+BUS_BIT = re.compile(r"\\\S+|[^{},\s]+")
+PORT_DECLARATION = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?([A-Za-z_]\w*)\s*;", re.M)
+
+# Rows for cells that serve several units, and for the endpoints of hold buffers
+SHARED = "shared by units"
+ENDPOINTS = ["macro input", "scan input", "flop data input", "clock gate enable", "logic", "port"]
+PLACED_KINDS = [("logic", "Synthesized"), ("port", "Port"), ("tree", "Tree"), ("hold", "Hold"),
+                ("setup", "Setup"), ("tie", "Tie"), ("other", "Other")]
+
+
+def read_connections(path):
+    """Master and pin nets of every instance, and the ports, of the netlist
+    written with the layout."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise SizeError(f"cannot read {path}: {error}")
+    ports = set(PORT_DECLARATION.findall(text))
+    instances = {}
+    for master, name, body in INSTANCE.findall(text):
+        if master == "module":
+            continue
+        pins = {}
+        for pin, nets in CONNECTION.findall(body):
+            pins[pin] = BUS_BIT.findall(nets) if nets.startswith("{") else [nets] if nets else []
+        instances[plain(name)] = (master, pins)
+    if not instances:
+        raise SizeError(f"{path} holds no instances")
+    return instances, ports
+
+
+def placed_units(kinds, connections, ports, liberty, lef, units):
+    """Unit of every placed cell, and the endpoint kind of every hold buffer.
+
+    A cell that the layout added goes with the synthesized cells, macros or
+    ports at the end of the buffers it drives, and with the cell that drives
+    it when it drives ports alone."""
+    if set(connections) != set(kinds):
+        missing = sorted(set(kinds) - set(connections)) or sorted(set(connections) - set(kinds))
+        raise SizeError(f"the final netlist does not match the layout, for example at {missing[0]}")
+    drivers = {}
+    loads = {}
+    outputs = {}
+    inputs = {}
+    for name, (master, pins) in connections.items():
+        if kinds[name] in ("fill", "tap", "boundary"):
+            continue
+        if master not in liberty:
+            raise SizeError(f"cell {name}: no Liberty view of {master}")
+        direction = liberty[master]["pins"]
+        outputs[name] = []
+        inputs[name] = []
+        for pin, nets in pins.items():
+            if pin not in direction:
+                raise SizeError(f"cell {name}: {master} has no pin {pin}")
+            for net in nets:
+                if direction[pin] == "output":
+                    drivers[net] = name
+                    outputs[name].append(net)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+                    inputs[name].append(net)
+
+    def is_port(net):
+        return not net.startswith("\\") and net.split("[")[0] in ports
+
+    def endpoint(name, pin):
+        master = connections[name][0]
+        view = liberty[master]
+        if lef[master]["class"] == "BLOCK":
+            return "macro input"
+        if pin == "SI":
+            return "scan input"
+        if view["state"] and "D" in view["pins"] and pin == "D":
+            return "flop data input"
+        if view["state"]:
+            return "clock gate enable"
+        return "logic"
+
+    reach = {}
+
+    def forward(name):
+        """Units and endpoint kinds at the end of the buffers driven by a cell."""
+        if name in reach:
+            return reach[name]
+        found_units = set()
+        found_ends = set()
+        for net in outputs[name]:
+            if is_port(net):
+                found_ends.add("port")
+            for load, pin in loads.get(net, []):
+                if kinds[load] == "logic" or kinds[load] == "macro":
+                    found_units.add(units[load])
+                    found_ends.add(endpoint(load, pin))
+                else:
+                    more_units, more_ends = forward(load)
+                    found_units |= more_units
+                    found_ends |= more_ends
+        reach[name] = (found_units, found_ends)
+        return reach[name]
+
+    def backward(name, seen):
+        found = set()
+        for net in inputs[name]:
+            driver = drivers.get(net)
+            if driver is None or driver in seen:
+                continue
+            if kinds[driver] in ("logic", "macro"):
+                found.add(units[driver])
+            else:
+                seen.add(driver)
+                found |= backward(driver, seen)
+        return found
+
+    placed = {}
+    ends = {}
+    for name, kind in kinds.items():
+        if kind in ("fill", "tap", "boundary", "macro"):
+            continue
+        if kind == "logic":
+            placed[name] = units[name]
+            continue
+        found_units, found_ends = forward(name)
+        if not found_units:
+            found_units = backward(name, {name})
+        if not found_units:
+            raise SizeError(f"component {name} serves no synthesized cell, macro or port")
+        placed[name] = found_units
+        if kind == "hold":
+            ends[name] = found_ends
+    return placed, ends
+
+
+def placed_table(hierarchy, kinds, placed, connections, lef):
+    """Placed cells and their area by unit of the top and by kind."""
+    def outer(number):
+        while hierarchy.parents[number] and not hierarchy.paths[hierarchy.parents[number]].endswith("[*]"):
+            number = hierarchy.parents[number]
+        return number
+
+    common = {}
+
+    def row_of(found):
+        if isinstance(found, int):
+            return hierarchy.modules[outer(found)]
+        key = frozenset(found)
+        if key not in common:
+            mask = sum(1 << number for number in key)
+            lowest = hierarchy.common(mask)
+            common[key] = SHARED if lowest == 0 and key != {0} else hierarchy.modules[outer(lowest)]
+        return common[key]
+
+    columns = [kind for kind, _ in PLACED_KINDS]
+    cells = {}
+    area = {}
+    for name, found in placed.items():
+        kind = kinds[name]
+        column = kind if kind in columns else ("setup" if kind == "remap" else "other")
+        row = row_of(found)
+        width, height = lef[connections[name][0]]["size"]
+        cells.setdefault(row, dict.fromkeys(columns, 0))[column] += 1
+        area.setdefault(row, dict.fromkeys(columns, 0.0))[column] += width * height
+    order = [module for module in MODULE_ORDER if module in cells] + ([SHARED] if SHARED in cells else [])
+    return order, cells, area
+
+
+def placed_rows(order, table, columns, number_format):
+    rows = []
+    total = dict.fromkeys(columns, 0)
+    for row in order:
+        values = [table[row][column] for column in columns]
+        rows.append([row] + [number_format(value) for value in values] + [number_format(sum(values))])
+        for column in columns:
+            total[column] += table[row][column]
+    rows.append(["Total"] + [number_format(total[column]) for column in columns]
+                + [number_format(sum(total.values()))])
+    return rows
+
+
+def endpoint_rows(ends, connections, lef):
+    """Hold buffers by the kind of endpoint that their chain ends at."""
+    table = {}
+    for name, found in ends.items():
+        label = " and ".join(end for end in ENDPOINTS if end in found) or "none"
+        width, height = lef[connections[name][0]]["size"]
+        count, area = table.get(label, (0, 0.0))
+        table[label] = (count + 1, area + width * height)
+    rows = [[label, f"{count:,}", f"{area:,.1f}"]
+            for label, (count, area) in sorted(table.items(), key=lambda item: -item[1][0])]
+    rows.append(["Total", f"{sum(count for count, _ in table.values()):,}",
+                 f"{sum(area for _, area in table.values()):,.1f}"])
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -826,6 +1029,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cells, flops and area of every unit.")
     parser.add_argument("--netlist", required=True, help="flat synthesized netlist")
     parser.add_argument("--def", dest="layout", help="placed or final DEF built from that netlist")
+    parser.add_argument("--final", help="netlist written with that DEF, for the placed cells by unit")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--by", choices=("unit", "module", "instance"), default="unit",
@@ -848,11 +1052,32 @@ def main():
 
         if args.layout:
             components = read_components(args.layout)
-            split = layout_split(components, lef, set(netlist.cells))
+            split, kinds = layout_split(components, lef, set(netlist.cells))
             print()
             print(f"Layout {args.layout}: {len(components):,} components")
             print()
             print(rst_table(["Kind", "Cells", "Area (um2)", "Counted"], layout_table(split), "lrrl"))
+
+        if args.layout and args.final:
+            connections, ports = read_connections(args.final)
+            placed, ends = placed_units(kinds, connections, ports, liberty, lef, units)
+            order, cells, area = placed_table(hierarchy, kinds, placed, connections, lef)
+            columns = [kind for kind, _ in PLACED_KINDS]
+            header = ["Unit"] + [label for _, label in PLACED_KINDS] + ["Placed"]
+            print()
+            print(f"Placed cells by unit, connections from {args.final}")
+            print()
+            print(rst_table(header, placed_rows(order, cells, columns, lambda value: f"{value:,}"),
+                            "l" + "r" * (len(header) - 1)))
+            print()
+            print("Placed area by unit (um2)")
+            print()
+            print(rst_table(header, placed_rows(order, area, columns, lambda value: f"{value:,.1f}"),
+                            "l" + "r" * (len(header) - 1)))
+            print()
+            print("Hold buffers by endpoint")
+            print()
+            print(rst_table(["Endpoint", "Cells", "Area (um2)"], endpoint_rows(ends, connections, lef), "lrr"))
     except SizeError as error:
         print(f"unit size: FAIL: {error}", file=sys.stderr)
         return 1
