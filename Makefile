@@ -211,6 +211,7 @@ signoff-config: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) power-split || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -167,6 +167,48 @@ unit-size-cases: scripts/unit_size.py
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Workload power by group of cells, from the sign-off power run
+# ----------------------------------------------------------------------------
+POWER_RUN       ?= build/signoff/$(DESIGN)
+POWER_SPLIT_DIR := $(CHECKS_DIR)/power_split
+POWER_SPLIT      = python3 scripts/power_split.py --platform $(PLATFORM_DIR)
+
+.PHONY: power-split power-split-cases
+
+power-split: $(POWER_RUN)/power/instances.tsv $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) scripts/power_split.py
+	mkdir -p $(POWER_SPLIT_DIR)
+	$(POWER_SPLIT) --power $(POWER_RUN)/power/instances.tsv --def $(UNIT_SIZE_DEF) \
+	  --netlist $(UNIT_SIZE_NETLIST) --final $(UNIT_SIZE_FINAL) --limits signoff/$(DESIGN).limits.toml \
+	  --report $(POWER_RUN)/report.json --groups $(POWER_RUN)/power/clocks.log > $(POWER_SPLIT_DIR)/split.rst
+	cat $(POWER_SPLIT_DIR)/split.rst
+
+# The good case must add up to its report, and each bad case must fail with
+# its own message.
+POWER_SPLIT_INPUTS := --def tests/cases/unit_size_good.def --netlist tests/cases/unit_size_good.v
+POWER_SPLIT_CASES  := missing.tsv:'misses 1 of the instances of the layout' \
+                      unparsed.tsv:'cannot parse' \
+                      report_over.json:'does not add up to the sign-off figures power_mw'
+
+power-split-cases: scripts/power_split.py scripts/unit_size.py
+	mkdir -p $(POWER_SPLIT_DIR)/cases
+	$(POWER_SPLIT) $(POWER_SPLIT_INPUTS) --power tests/cases/power_split_good.tsv \
+	  --report tests/cases/power_split_report.json > $(POWER_SPLIT_DIR)/cases/good.rst
+	status=0; \
+	for entry in $(POWER_SPLIT_CASES); do \
+	  file=$${entry%%:*}; message=$${entry#*:}; \
+	  case $$file in \
+	    *.json) inputs="--power tests/cases/power_split_good.tsv --report tests/cases/power_split_$$file" ;; \
+	    *)      inputs="--power tests/cases/power_split_$$file" ;; \
+	  esac; \
+	  if $(POWER_SPLIT) $(POWER_SPLIT_INPUTS) $$inputs > $(POWER_SPLIT_DIR)/cases/$$file.out 2>&1; then \
+	    echo "power-split-cases: $$file was not refused" >&2; status=1; \
+	  elif ! grep -q "power split: FAIL: .*$$message" $(POWER_SPLIT_DIR)/cases/$$file.out; then \
+	    echo "power-split-cases: $$file failed without the message '$$message'" >&2; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Floorplan check on cut-down four-lane floorplans
 # ----------------------------------------------------------------------------
 # Each case holds the macros, the first two rows and the clock pin of a

@@ -38,7 +38,7 @@ common() {
   mkdir -p "$logs"
   step "$logs" model_tests python3 -m pytest -q tests
   step "$logs" model_cases python3 -m model.cases --check
-  step "$logs" check_cases make THREADS="$THREADS" unit-size-cases pin_order_cases budget_cases floorplan-cases \
+  step "$logs" check_cases make THREADS="$THREADS" unit-size-cases power-split-cases pin_order_cases budget_cases floorplan-cases \
     abstract_cases trial_check_cases
 }
 

@@ -842,8 +842,8 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
     return placed, ends
 
 
-def placed_table(hierarchy, kinds, placed, connections, lef):
-    """Placed cells and their area by unit of the top and by kind."""
+def placed_keys(hierarchy, kinds, placed):
+    """Row (unit of the top) and column (kind) of every placed cell."""
     def outer(number):
         while hierarchy.parents[number] and not hierarchy.paths[hierarchy.parents[number]].endswith("[*]"):
             number = hierarchy.parents[number]
@@ -862,17 +862,27 @@ def placed_table(hierarchy, kinds, placed, connections, lef):
         return common[key]
 
     columns = [kind for kind, _ in PLACED_KINDS]
-    cells = {}
-    area = {}
+    keys = {}
     for name, found in placed.items():
         kind = kinds[name]
-        column = kind if kind in columns else ("setup" if kind == "remap" else "other")
-        row = row_of(found)
+        keys[name] = (row_of(found), kind if kind in columns else ("setup" if kind == "remap" else "other"))
+    return keys
+
+
+def placed_order(rows):
+    return [module for module in MODULE_ORDER if module in rows] + ([SHARED] if SHARED in rows else [])
+
+
+def placed_table(hierarchy, kinds, placed, connections, lef):
+    """Placed cells and their area by unit of the top and by kind."""
+    columns = [kind for kind, _ in PLACED_KINDS]
+    cells = {}
+    area = {}
+    for name, (row, column) in placed_keys(hierarchy, kinds, placed).items():
         width, height = lef[connections[name][0]]["size"]
         cells.setdefault(row, dict.fromkeys(columns, 0))[column] += 1
         area.setdefault(row, dict.fromkeys(columns, 0.0))[column] += width * height
-    order = [module for module in MODULE_ORDER if module in cells] + ([SHARED] if SHARED in cells else [])
-    return order, cells, area
+    return placed_order(cells), cells, area
 
 
 def placed_rows(order, table, columns, number_format):
