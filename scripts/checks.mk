@@ -192,8 +192,13 @@ POWER_SPLIT_CASES  := missing.tsv:'misses 1 of the instances of the layout' \
 power-split-cases: scripts/power_split.py scripts/unit_size.py
 	mkdir -p $(POWER_SPLIT_DIR)/cases
 	$(POWER_SPLIT) $(POWER_SPLIT_INPUTS) --power tests/cases/power_split_good.tsv \
-	  --report tests/cases/power_split_report.json > $(POWER_SPLIT_DIR)/cases/good.rst
+	  --final tests/cases/unit_size_good_final.v --report tests/cases/power_split_report.json \
+	  > $(POWER_SPLIT_DIR)/cases/good.rst
 	status=0; \
+	if ! grep -Eq '^Total +8.450 +3.410 +0.019 +11.879$$' $(POWER_SPLIT_DIR)/cases/good.rst \
+	   || ! grep -Eq '^csr +0 +0.000 +1 +2.101$$' $(POWER_SPLIT_DIR)/cases/good.rst; then \
+	  echo "power-split-cases: the good case does not give its total or its ungated register" >&2; status=1; \
+	fi; \
 	for entry in $(POWER_SPLIT_CASES); do \
 	  file=$${entry%%:*}; message=$${entry#*:}; \
 	  case $$file in \

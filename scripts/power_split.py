@@ -271,6 +271,58 @@ def unit_rows(keys, rows, table):
     return result
 
 
+def clock_gated(connections, liberty):
+    """Whether the clock of every register passes a clock gate, followed back
+    from its clock pin through the tree's buffers and inverters."""
+    drivers = {}
+    for name, (master, pins) in connections.items():
+        view = liberty.get(master)
+        if view is None:
+            continue
+        for pin, nets in pins.items():
+            if view["pins"].get(pin) == "output":
+                for net in nets:
+                    drivers[net] = name
+    gated = {}
+    for name, (master, pins) in connections.items():
+        view = liberty.get(master)
+        if view is None or not view["state"] or "D" not in view["pins"]:
+            continue
+        net = (pins.get("CLK") or [None])[0]
+        found = False
+        while net in drivers:
+            driver = drivers[net]
+            driver_view = liberty[connections[driver][0]]
+            if driver_view["state"]:
+                found = "D" not in driver_view["pins"]
+                break
+            inputs = [net for pin, nets in connections[driver][1].items()
+                      if driver_view["pins"][pin] != "output" for net in nets]
+            if len(inputs) != 1:
+                break
+            net = inputs[0]
+        gated[name] = found
+    return gated
+
+
+def gating_rows(keys, gated, table):
+    """Registers behind a clock gate and on the ungated tree, by unit."""
+    figures = {}
+    for name, behind in gated.items():
+        values = figures.setdefault(keys[name][0], [0, 0.0, 0, 0.0])
+        column = 0 if behind else 2
+        values[column] += 1
+        values[column + 1] += sum(table[name][1:])
+    result = []
+    total = [0, 0.0, 0, 0.0]
+    for unit in unit_size.placed_order(figures):
+        values = figures[unit]
+        result.append([unit, f"{values[0]:,}", f"{values[1]:.3f}", f"{values[2]:,}", f"{values[3]:.3f}"])
+        total = [a + b for a, b in zip(total, values)]
+    result.append(["Total", f"{total[0]:,}", f"{total[1]:.3f}", f"{total[2]:,}", f"{total[3]:.3f}"])
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Workload power by group of cells.")
     parser.add_argument("--power", required=True, help="per-instance power table of the sign-off power run")
@@ -319,6 +371,9 @@ def main():
             print()
             print(rst_table(["Unit (mW)"] + [label for label, _ in UNIT_COLUMNS] + ["Total"],
                             unit_rows(keys, rows, table), "l" + "r" * (len(UNIT_COLUMNS) + 1)))
+            print()
+            print(rst_table(["Registers", "Gated", "Gated (mW)", "Ungated", "Ungated (mW)"],
+                            gating_rows(keys, clock_gated(connections, liberty), table), "lrrrr"))
         if failed:
             raise SizeError(f"the split does not add up to the sign-off figures {', '.join(failed)}")
     except SizeError as error:
