@@ -253,7 +253,7 @@ def cross_rows(rows, groups, table):
     return result
 
 
-def unit_rows(keys, rows, table):
+def unit_rows(keys, rows, table, names):
     """Standard-cell power of every unit of the top by column, in mW."""
     column_of = {row: label for label, members in UNIT_COLUMNS for row in members}
     labels = [label for label, _ in UNIT_COLUMNS]
@@ -263,7 +263,7 @@ def unit_rows(keys, rows, table):
     result = []
     total = dict.fromkeys(labels, 0.0)
     for unit in unit_size.placed_order(power):
-        result.append([unit] + [f"{power[unit][label]:.3f}" for label in labels]
+        result.append([names.get(unit, unit)] + [f"{power[unit][label]:.3f}" for label in labels]
                       + [f"{sum(power[unit].values()):.3f}"])
         for label in labels:
             total[label] += power[unit][label]
@@ -305,7 +305,7 @@ def clock_gated(connections, liberty):
     return gated
 
 
-def gating_rows(keys, gated, table):
+def gating_rows(keys, gated, table, names):
     """Registers behind a clock gate and on the ungated tree, by unit."""
     figures = {}
     for name, behind in gated.items():
@@ -317,7 +317,8 @@ def gating_rows(keys, gated, table):
     total = [0, 0.0, 0, 0.0]
     for unit in unit_size.placed_order(figures):
         values = figures[unit]
-        result.append([unit, f"{values[0]:,}", f"{values[1]:.3f}", f"{values[2]:,}", f"{values[3]:.3f}"])
+        result.append([names.get(unit, unit), f"{values[0]:,}", f"{values[1]:.3f}", f"{values[2]:,}",
+                       f"{values[3]:.3f}"])
         total = [a + b for a, b in zip(total, values)]
     result.append(["Total", f"{total[0]:,}", f"{total[1]:.3f}", f"{total[2]:,}", f"{total[3]:.3f}"])
     return result
@@ -368,12 +369,13 @@ def main():
             connections, ports = unit_size.read_connections(args.final)
             placed, _ = unit_size.placed_units(kinds, connections, ports, liberty, lef, units)
             keys = unit_size.placed_keys(hierarchy, kinds, placed)
+            names = unit_size.unit_labels(hierarchy)
             print()
             print(rst_table(["Unit (mW)"] + [label for label, _ in UNIT_COLUMNS] + ["Total"],
-                            unit_rows(keys, rows, table), "l" + "r" * (len(UNIT_COLUMNS) + 1)))
+                            unit_rows(keys, rows, table, names), "l" + "r" * (len(UNIT_COLUMNS) + 1)))
             print()
             print(rst_table(["Registers", "Gated", "Gated (mW)", "Ungated", "Ungated (mW)"],
-                            gating_rows(keys, clock_gated(connections, liberty), table), "lrrrr"))
+                            gating_rows(keys, clock_gated(connections, liberty), table, names), "lrrrr"))
         if failed:
             raise SizeError(f"the split does not add up to the sign-off figures {', '.join(failed)}")
     except SizeError as error:

@@ -873,6 +873,20 @@ def placed_order(rows):
     return [module for module in MODULE_ORDER if module in rows] + ([SHARED] if SHARED in rows else [])
 
 
+def unit_labels(hierarchy):
+    """Row label of every unit of the top, with its number of instances."""
+    count = {}
+    for number in range(1, len(hierarchy.paths)):
+        parent = hierarchy.parents[number]
+        if hierarchy.paths[number].endswith("[*]") or (parent and not hierarchy.paths[parent].endswith("[*]")):
+            continue
+        count[hierarchy.modules[number]] = count.get(hierarchy.modules[number], 0) + 1
+    labels = {module: f"{module} x{number}" if number > 1 else module for module, number in count.items()}
+    labels[TOP_MODULE] = TOP_MODULE
+    labels[SHARED] = SHARED
+    return labels
+
+
 def placed_table(hierarchy, kinds, placed, connections, lef):
     """Placed cells and their area by unit of the top and by kind."""
     columns = [kind for kind, _ in PLACED_KINDS]
@@ -885,12 +899,12 @@ def placed_table(hierarchy, kinds, placed, connections, lef):
     return placed_order(cells), cells, area
 
 
-def placed_rows(order, table, columns, number_format):
+def placed_rows(order, table, columns, number_format, labels):
     rows = []
     total = dict.fromkeys(columns, 0)
     for row in order:
         values = [table[row][column] for column in columns]
-        rows.append([row] + [number_format(value) for value in values] + [number_format(sum(values))])
+        rows.append([labels.get(row, row)] + [number_format(value) for value in values] + [number_format(sum(values))])
         for column in columns:
             total[column] += table[row][column]
     rows.append(["Total"] + [number_format(total[column]) for column in columns]
@@ -1077,12 +1091,12 @@ def main():
             print()
             print(f"Placed cells by unit, connections from {args.final}")
             print()
-            print(rst_table(header, placed_rows(order, cells, columns, lambda value: f"{value:,}"),
+            print(rst_table(header, placed_rows(order, cells, columns, lambda value: f"{value:,}", unit_labels(hierarchy)),
                             "l" + "r" * (len(header) - 1)))
             print()
             print("Placed area by unit (um2)")
             print()
-            print(rst_table(header, placed_rows(order, area, columns, lambda value: f"{value:,.1f}"),
+            print(rst_table(header, placed_rows(order, area, columns, lambda value: f"{value:,.1f}", unit_labels(hierarchy)),
                             "l" + "r" * (len(header) - 1)))
             print()
             print("Hold buffers by endpoint")
