@@ -321,6 +321,41 @@ Neither has an estimate. Within the lanes the full bits take 7,540 cells (1,536 
 the stash 4,252 (1,383 flops), the count tables 1,895 (459 flops) and the rest of the
 lanes 12,628 (1,860 flops), as ``--by module`` gives.
 
+The four-lane netlist of release 1.1 (run 16) holds 76,368 standard cells, of which
+19,629 are flops and 210 clock gates, and 20 macros. The three-lane netlist of that
+release gives the table above unchanged. The following table gives the four-lane units,
+made the same way, beside the estimates of section 2 for four lanes.
+
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+Unit             Flops   Clock  Flop       Hold           Cells  Area (um2)  Estimate  Ratio
+                         gates  inverters  multiplexers
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+stream_in           463      8        232             0     969       178.3     1,000   0.97
+hash_unit x4         88      0         85             0   1,983       288.8     1,500   1.32
+part_alloc          984      8        428           152   3,059       497.4     2,000   1.53
+part_xbar         2,072      0        851           920  10,893     1,618.5     7,000   1.56
+part_bank x8          0     16          0             0      26         5.3     1,000   0.03
+spill_engine      1,761     18        597           575   4,454       779.5     3,000   1.48
+axi_master        1,146     18      1,091           145   3,888       576.1     2,500   1.56
+read_feeder         522      8        279            49   1,352       225.7     1,000   1.35
+lane_dealer       2,652     72        160            20   6,872     1,308.0     3,500   1.96
+cuckoo_lane x4    6,984     40      4,920         3,835  34,893     4,916.8    28,000   1.25
+writeback           979     15        416            86   1,979       377.8     1,500   1.32
+reg_if              179      0        174           162     530        79.9       600   0.88
+sync_bit x2           4      0          4             0      23         4.7
+csr                 539      0        329           378   2,551       359.5     3,000   0.85
+pass_station x2   1,026      2      1,026             0   2,054       344.6     1,100   1.87
+top glue            230      5        230             0     842       121.8
+Total            19,629    210     10,822         6,322  76,368    11,682.9    56,700   1.35
+===============  ======  =====  =========  ============  ======  ==========  ========  =====
+
+The fourth lane adds 8,578 cells to the lanes, and the fourth queue of the lane dealer
+1,707. Every other unit stays within 250 cells of its three-lane size. The largest
+change is in ``csr``, which holds the pair and busy counters of the fourth lane (64
+flops). Within the four lanes the full bits take
+10,020 cells (2,048 flops), the stash 5,595 (1,844 flops), the count tables 2,530 (612
+flops) and the rest of the lanes 16,748 (2,480 flops).
+
 2.4.2 Units over the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -383,37 +418,40 @@ out of the path that decides whether a beat fits.
 2.4.3 Placed cells
 ~~~~~~~~~~~~~~~~~~
 
-The released layout (run 12) holds 84,398 placed cells. The figure counts every
-instance of the layout except the SRAM macros, the fill cells and the tap and row
-boundary cells, which are the masters of class BLOCK, CORE SPACER and CORE WELLTAP and the
-DECAP cells. The hold-buffer and SLVT-share figures count the same way. The following
-table splits the instances by the step that made them, from ``make unit-size`` on the
-netlist and the final DEF of that layout. The target reads ``build/flow/synth`` and
-``build/flow/final`` unless ``UNIT_SIZE_NETLIST`` and ``UNIT_SIZE_DEF`` name other files.
+The release 1.1 layouts (run 16) hold 85,385 placed cells with three lanes and 97,429
+with four. The figure counts every instance of the layout except the SRAM macros, the
+fill cells and the tap and row boundary cells, which are the masters of class BLOCK,
+CORE SPACER and CORE WELLTAP and the DECAP cells. The hold-buffer and SLVT-share figures
+count the same way. The following table splits the instances by the step that made them,
+from ``make unit-size`` on the netlist and the final DEF of each layout. The target reads
+``build/CONFIG/flow/synth`` and ``build/CONFIG/flow/final`` unless ``UNIT_SIZE_NETLIST``,
+``UNIT_SIZE_DEF`` and ``UNIT_SIZE_FINAL`` name other files.
 
-==================================  =======  ==========  =======
-Kind                                  Cells  Area (um2)  Counted
-==================================  =======  ==========  =======
-Synthesized cells                    65,512    11,329.4  yes
-Port buffers                          1,666       110.4  yes
-Clock tree buffers                      950       236.8  yes
-Hold buffers                          9,786       610.5  yes
-Setup repair buffers and inverters    5,512       423.6  yes
-Gates rebuilt by setup repair            82         8.3  yes
-Slew and load repair buffers            123         9.5  yes
-Tie cells added per load                766        33.5  yes
-Scan lockup latch                         1         0.2  yes
-Tap cells                             1,325        38.6  no
-Row boundary cells                    6,880       200.6  no
-Fill cells                          533,031    15,135.8  no
-SRAM macros                              17    11,516.7  no
-Placed cells                         84,398    12,762.3
-==================================  =======  ==========  =======
+==================================  ========  ==========  =========  ==========  =======
+Kind                                nene_dau              nene_dau4              Counted
+                                       Cells  Area (um2)      Cells  Area (um2)
+==================================  ========  ==========  =========  ==========  =======
+Synthesized cells                     65,483    11,327.6     75,711    13,070.7  yes
+Port buffers                           1,666       110.3      1,759       117.9  yes
+Clock tree buffers                       996       324.7        825       278.0  yes
+Hold buffers                          10,738       672.3     11,039       692.3  yes
+Setup repair buffers and inverters     5,480       422.0      6,861       523.7  yes
+Gates rebuilt by setup repair            131        13.9        330        36.5  yes
+Slew and load repair buffers             124         9.7         73         6.6  yes
+Tie cells added per load                 766        33.5        830        36.3  yes
+Scan lockup latch                          1         0.2          1         0.2  yes
+Tap cells                              1,325        38.6      1,523        44.4  no
+Row boundary cells                     6,880       200.6      8,580       250.2  no
+Fill cells                           527,783    14,983.8    674,557    19,202.4  no
+SRAM macros                               17    11,516.7         20    14,606.6  no
+Placed cells                          85,385    12,914.2     97,429    14,762.2
+==================================  ========  ==========  =========  ==========  =======
 
-Of the 65,854 synthesized cells 65,512 remain. The scan stitch removes the 16 tie cells of
-``scan_out``, and setup repair removes or rebuilds the rest. The scan flops and the sizing
-of the repair steps take the synthesized cells from 10,084.3 to 11,329.4 um2. The flow
-adds 18,886 cells, about half of them hold buffers.
+Of the 65,854 synthesized cells 65,483 remain with three lanes, and 75,711 of 76,368 with
+four. The scan stitch removes the 16 tie cells of ``scan_out``, and setup repair removes
+or rebuilds the rest. The scan flops and the sizing of the repair steps take the
+synthesized cells from 10,084.3 to 11,327.6 um2 and from 11,682.9 to 13,070.7 um2. The
+flow adds 19,902 and 21,718 cells, about half of them hold buffers.
 
 The script tells the kinds apart by the instance names that each step of the flow gives,
 which the following table lists as patterns. A placed cell whose name fits none of them
@@ -442,6 +480,69 @@ SRAM macros                         Synthesis                                   
 
 The tie cells, fill cells and macros are told by the class of their masters (tie, CORE
 SPACER and BLOCK), and the tap and boundary cells must be of class CORE WELLTAP.
+
+2.4.4 Placed cells by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell that the layout adds has no RTL name, so ``make unit-size`` charges it by the
+nets it serves, from the netlist written with the final DEF. Such a cell goes with the
+synthesized cells, macros and ports at the end of the buffers that it drives, and a cell
+that drives ports alone goes with the cell that drives it. Synthesized cells keep their
+unit from section 2.4.1. A cell whose loads lie in more than one unit of the top is
+listed as shared by units. The following table gives the four-lane layout of release
+1.1 (run 16). The setup column holds the buffers, inverters and rebuilt gates of setup
+repair, and the other column the slew and load repair buffers and the lockup latch.
+
+===============  ===========  =====  ====  ======  =====  ===  =====  ======
+Unit             Synthesized   Port  Tree    Hold  Setup  Tie  Other  Placed
+===============  ===========  =====  ====  ======  =====  ===  =====  ======
+stream_in                968    224    11     178    504    0      3   1,888
+hash_unit x4           1,924      0     1      36    135    0      0   2,096
+part_alloc             3,022      0    42     924    133    0      0   4,121
+part_xbar             10,844      0    32     368    711    0      0  11,955
+part_bank x8              26      0    16     331     10  575      0     958
+spill_engine           4,431      0    43     917     91    0      0   5,482
+axi_master             3,871    592    26   1,548    123    0      0   6,160
+read_feeder            1,349      0    14     216     32    0      0   1,611
+lane_dealer            6,858      0   100   2,138    423    0      0   9,519
+cuckoo_lane x4        34,532     10   305   2,542  2,249  255      8  39,901
+writeback              1,969      3    46     752     60    0      0   2,830
+reg_if                   525     36    20       4    204    0      2     791
+sync_bit x2               15      1     2       3      3    0      0      24
+csr                    2,501      0     9      31    127    0      3   2,671
+pass_station x2        2,054    889    46     912  1,287    0     50   5,238
+top glue                 822      4     4      80     14    0      0     924
+shared by units            0      0   108      59  1,085    0      8   1,260
+Total                 75,711  1,759   825  11,039  7,191  830     74  97,429
+===============  ===========  =====  ====  ======  =====  ===  =====  ======
+
+The same target gives the area of each cell in a second table. The added cells take
+1,691.5 um2, of which hold buffers 692.3 um2 and setup repair 560.2 um2. The cells
+shared by units cannot be split further by their nets. They are the trunk of the clock
+tree, the buffer tree that setup repair builds for ``scan_en``, and the fanout of the
+synchronized core reset and of the configuration registers in ``csr``. Every tie cell
+added per load drives one constant macro pin. They are the write masks and the reserved
+data bits of the eight banks (575) and the write masks of the four count tables (255). The setup repair cells of ``pass_station`` are inverters and buffers on the
+nets of the two stations.
+
+A chain of hold buffers is counted by the kind of pin that it ends at, as the following
+table gives for both layouts. Scan inputs take about 70% of the hold buffers, and macro
+inputs about 8%, which is under 0.5% of the standard-cell area against the 6% that
+section 4.2 reserves for them.
+
+=====================================  ========  ==========  =========  ==========
+Endpoint                               nene_dau              nene_dau4
+                                          Cells  Area (um2)      Cells  Area (um2)
+=====================================  ========  ==========  =========  ==========
+Scan input                                7,568       457.6      7,726       472.6
+Flop data input                           1,992       131.1      1,859       114.1
+Macro input                                 890        62.5        832        60.2
+Scan input and logic                        123         7.8         84         5.1
+Flop data input and logic                    94         8.9        423        32.5
+Logic                                        71         4.4        113         7.7
+Flop data input and clock gate enable         0         0.0          2         0.1
+Total                                    10,738       672.3     11,039       692.3
+=====================================  ========  ==========  =========  ==========
 
 
 3. Memories
@@ -925,6 +1026,105 @@ by an M8 strap every 10.8 um. The estimate leaves most of the budget to the via 
 and to the uneven load (the six lane tables alone draw 36% of the current, all of it in
 the south half of the block). The static analysis of the first routed layout, with its
 1.6 um M8 straps, gave a drop of 0.54% of the supply (3.8 mV).
+
+8.3 Power on the workload
+-------------------------
+
+The sign-off power check measures the final layout at TT with its extracted parasitics
+and the activity of the sustained workload run, and adds the full-load figures of
+section 8.2 to the macros. ``make power-split`` (``scripts/power_split.py``) splits its
+table of every instance by the kinds of section 2.4.3, and fails when the table cannot
+be read, misses an instance of the layout or does not add up to the sign-off figures.
+The following table gives the layouts of release 1.1 (run 16). Each row holds internal,
+switching and leakage power.
+
+=====================================  ========  =========
+Group (mW)                             nene_dau  nene_dau4
+=====================================  ========  =========
+Macros, full-load figures                51.500     62.000
+Macros, pin power of the timing views     8.857     10.165
+Clock tree buffers                        4.909      4.689
+Clock gates                               0.134      0.139
+Registers                                 8.618      8.913
+Synthesized logic                         0.631      0.654
+Flop inverters                            0.543      0.469
+Hold multiplexers                         0.011      0.012
+Hold buffers                              0.183      0.159
+Setup repair cells                        1.931      2.305
+Tie cells added per load                  0.000      0.000
+Port buffers                              0.914      1.001
+Slew and load repair buffers              0.113      0.101
+Standard cells                           17.987     18.443
+Total                                    78.344     90.608
+=====================================  ========  =========
+
+The sign-off figures are sums of these rows. ``clock_power_mw`` holds the clock tree
+buffers and clock gates, ``sequential_power_mw`` the registers with the scan lockup
+latch, ``combinational_power_mw`` every other standard cell, and ``macro_power_mw``
+both macro rows, and the four add up to ``power_mw``. ``leakage_power_mw`` (2.304 and
+2.705 mW) is a part of those groups, not a group of its own. The macros' timing views
+leak 2.191 and 2.578 mW of it, and the standard cells only 0.112 and 0.127 mW.
+
+The registers and the clock tree take three quarters of the standard-cell power. The
+registers draw mostly internal power (8.22 and 8.49 mW), which a flop takes on every
+clock edge that reaches it, so a flop behind a clock gate draws about 0.3 uW on the
+workload and one on the ungated tree about 1.05 uW.
+The following table gives the four-lane registers by their clock.
+
+===============  ======  ==========  =======  ============
+Registers         Gated  Gated (mW)  Ungated  Ungated (mW)
+===============  ======  ==========  =======  ============
+stream_in           458       0.257        5         0.005
+hash_unit x4         88       0.088        0         0.000
+part_alloc          500       0.033      484         0.531
+part_xbar             0       0.000    2,072         2.207
+spill_engine      1,016       0.034      745         0.797
+axi_master          976       0.517      170         0.180
+read_feeder         453       0.231       69         0.072
+lane_dealer       2,592       0.135       60         0.065
+cuckoo_lane x4    6,984       1.211        0         0.000
+writeback           867       0.044      112         0.120
+reg_if                1       0.001      179         0.100
+sync_bit x2           0       0.000        4         0.002
+csr                   0       0.000      539         0.570
+pass_station x2   1,024       1.474        2         0.004
+top glue            229       0.232        1         0.001
+Total            15,188       4.256    4,442         4.657
+===============  ======  ==========  =======  ============
+
+The flop inverters and hold multiplexers draw about 0.5 mW together and the hold
+buffers under 0.2 mW, because they switch only with their data. The following table
+gives the four-lane standard-cell power by unit, with the cells charged as in section
+2.4.4. The stations draw 5.4 mW, of which 2.0 mW in setup repair cells and 1.0 mW in
+port buffers on their nets.
+
+===============  =====  =========  =====  ============  =====  =====  =====  ======
+Unit (mW)        Clock  Registers  Logic  Inverters     Hold   Setup  Port   Total
+                                          and muxes
+===============  =====  =========  =====  ============  =====  =====  =====  ======
+stream_in        0.119      0.262  0.005         0.000  0.001  0.043  0.016   0.446
+hash_unit x4     0.014      0.088  0.087         0.007  0.001  0.006  0.000   0.203
+part_alloc       0.016      0.564  0.020         0.019  0.005  0.009  0.000   0.632
+part_xbar        0.614      2.207  0.072         0.004  0.001  0.029  0.000   2.927
+part_bank x8     0.015      0.000  0.000         0.000  0.007  0.000  0.000   0.023
+spill_engine     0.094      0.831  0.011         0.003  0.002  0.001  0.000   0.942
+axi_master       0.252      0.697  0.023         0.007  0.013  0.009  0.011   1.012
+read_feeder      0.127      0.303  0.005         0.001  0.004  0.005  0.000   0.446
+lane_dealer      0.214      0.200  0.099         0.006  0.014  0.052  0.000   0.586
+cuckoo_lane x4   0.696      1.211  0.306         0.035  0.034  0.113  0.000   2.396
+writeback        0.039      0.165  0.002         0.001  0.001  0.000  0.000   0.209
+reg_if           0.036      0.101  0.002         0.001  0.000  0.004  0.000   0.144
+sync_bit x2      0.002      0.002  0.000         0.000  0.000  0.000  0.000   0.004
+csr              0.100      0.570  0.005         0.001  0.000  0.001  0.000   0.678
+pass_station x2  0.491      1.478  0.097         0.347  0.064  1.974  0.974   5.425
+top glue         0.071      0.233  0.021         0.047  0.002  0.000  0.000   0.374
+shared by units  1.929      0.000  0.002         0.000  0.009  0.058  0.000   1.997
+Total            4.828      8.913  0.755         0.481  0.159  2.305  1.001  18.443
+===============  =====  =========  =====  ============  =====  =====  =====  ======
+
+The logic column holds the synthesized logic, the tie cells and the slew and load repair
+buffers, and the clock column the gates and the tree buffers charged to each unit. The
+trunk of the tree is shared by units.
 
 
 9. Timing Budgets
