@@ -179,19 +179,31 @@ def signoff_groups(path, rows):
             for name, row in rows.items()}
 
 
-def split_rows(figures, load):
-    def line(label, values):
-        return [label, f"{values[0]:,}"] + [f"{value:.3f}" for value in values[1:]] + [f"{sum(values[1:]):.3f}"]
+def split_rows(figures, load, area):
+    def line(label, values, rows):
+        return ([label, f"{values[0]:,}", f"{sum(area.get(row, 0.0) for row in rows):,.1f}"]
+                + [f"{value:.3f}" for value in values[1:]] + [f"{sum(values[1:]):.3f}"])
 
-    cells = total_of(figures, [row for row, _, _ in CELL_ROWS])
+    cell_rows = [row for row, _, _ in CELL_ROWS]
+    cells = total_of(figures, cell_rows)
     pins = total_of(figures, ["macro_pins"])
-    result = [["Macros, full-load figures", f"{load[0]:,}", "", "", "", f"{load[1]:.3f}"],
-              line("Macros, pin power of the timing views", pins)]
-    result += [line(label, total_of(figures, [row])) for row, label, _ in CELL_ROWS]
-    result.append(line("Standard cells", cells))
-    result.append(["Total", "", f"{cells[1] + pins[1]:.3f}", f"{cells[2] + pins[2]:.3f}",
+    result = [["Macros, full-load figures", f"{load[0]:,}", "", "", "", "", f"{load[1]:.3f}"],
+              line("Macros, pin power of the timing views", pins, ["macro_pins"])]
+    result += [line(label, total_of(figures, [row]), [row]) for row, label, _ in CELL_ROWS]
+    result.append(line("Standard cells", cells, cell_rows))
+    result.append(["Total", "", "", f"{cells[1] + pins[1]:.3f}", f"{cells[2] + pins[2]:.3f}",
                    f"{cells[3] + pins[3]:.3f}", f"{sum(cells[1:]) + sum(pins[1:]) + load[1]:.3f}"])
     return result
+
+
+def area_of(components, rows, lef):
+    """Cell area of every row in um2."""
+    area = {}
+    for name, master, _ in components:
+        if name in rows:
+            width, height = lef[master]["size"]
+            area[rows[name]] = area.get(rows[name], 0.0) + width * height
+    return area
 
 
 def section_rows(figures):
@@ -350,8 +362,8 @@ def main():
 
         print(f"Power table {args.power}: {len(table):,} instances, layout {args.layout}")
         print()
-        print(rst_table(["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"],
-                        split_rows(figures, load), "lrrrrr"))
+        print(rst_table(["Group", "Cells", "Area (um2)", "Internal (mW)", "Switching (mW)", "Leakage (mW)",
+                         "Total (mW)"], split_rows(figures, load, area_of(components, rows, lef)), "lrrrrrr"))
         print()
         print(rst_table(["Standard cells", "Cells", "Power (mW)"], section_rows(figures), "lrr"))
 
