@@ -453,6 +453,10 @@ or rebuilds the rest. The scan flops and the sizing of the repair steps take the
 synthesized cells from 10,084.3 to 11,327.6 um2 and from 11,682.9 to 13,070.7 um2. The
 flow adds 19,902 and 21,718 cells, about half of them hold buffers.
 
+By the groups of section 8.3, the registers take 48% of the standard-cell area in both
+layouts (6,240.7 and 7,155.2 um2). The flop inverters, hold multiplexers, hold buffers,
+setup repair cells and tie cells added per load take 17.5% (2,254.0 and 2,585.6 um2).
+
 The script tells the kinds apart by the instance names that each step of the flow gives,
 which the following table lists as patterns. A placed cell whose name fits none of them
 fails the script.
