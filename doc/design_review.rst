@@ -455,3 +455,86 @@ design work on the derivative found.
      late less its early arrival), 38.6 ps at SS on four lanes.
    - ``make views-budgets`` on both cells, ``make budget_cases`` (a model more
      pessimistic than the spread is refused)
+
+
+5. Review of the Area and Power Recovery
+========================================
+
+The plan for release 1.2, which removes the cells that add no function from both
+configurations with the same function, ports, clocks, modes, limits and names, was
+reviewed once, from the requirements, the whole plan with its recovery section, the
+help of the sign-off command and the as-built release 1.1. The review reported five
+faults (P1 to P5), all of medium severity as graded in section 1, with its figures taken
+from the Liberty files of the PDK and the run records. Every finding was accepted, and
+the plan was fixed as stated below. Run 18 gives the release 1.1 figures that the levers
+are measured against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - P1
+   - The cells that add no function are the smallest of the design. On ``nene_dau`` the
+     9,661 flop inverters take 423 um2, the 5,306 hold multiplexers 619 um2, the hold
+     buffers 673 um2 and the setup repair cells 432 um2, about 17% of the 12,914 um2 of
+     standard cells, while the scan flops take 48%. Gating the multiplexed groups at 16
+     bits adds about 700 clock gates with their leaf buffers, and the hold buffers of
+     the macro inputs stay, so all levers together give 7% to 10% of the area at best.
+     Only register polarity and clock gating act before the outline is derived, so the
+     die shrinks by about 2%.
+   - Medium
+   - The area target is at least 5% less standard-cell area, and the placed-cell
+     targets are 82,000 for ``nene_dau4`` and 72,000 for ``nene_dau``. The power split
+     counts about 18 mW of standard cells in both configurations, and register polarity
+     counts only where it reaches most of the flop inverters.
+   - Run 18 (``make unit-size`` and ``make power-split`` of release 1.1), run 19
+     (levers), run 20 (release 1.2)
+ * - P2
+   - Power is signed off at TT, where the standard cells leak about 0.1 mW of about
+     18 mW. RVT cells are about 1.22 times slower at SS, and repair to the uncertainty
+     would let the read-to-decision cones of the lane tables fall from about 200 ps of
+     slack to 35 ps, a margin that rests on the macros' typical-only timing views.
+   - Medium
+   - The threshold-voltage lever is dropped, and the LVT mix of release 1.1 stays.
+   - None needed. The SLVT share of the own checks and the leakage of the power split
+     are reported in run 19 (levers) and run 20 (release 1.2)
+ * - P3
+   - The own checks prove the three-lane netlist equal to the release 1.0 RTL. A
+     register added for setup, or a complement register that the equivalence checker
+     cannot pair with its original, passes the locked testbench but fails that proof,
+     so the own checks fail.
+   - Medium
+   - An RTL change is made only where the equivalence checker proves the new RTL and
+     each netlist equal to the release 1.1 RTL of the same configuration, with its
+     polarity option for complement registers. The release equivalence is retargeted
+     to release 1.1 and covers both configurations. RTL changes for setup stay out of
+     release 1.2.
+   - ``make release-equivalence`` on both cells, seen to fail on a changed copy, in
+     run 19 (levers) and run 20 (release 1.2)
+ * - P4
+   - The pin script spreads the 513 pass-through pin pairs over the core height. Two
+     rows less of core on ``nene_dau4`` (196.56 to 194.40 um) move every bit by up to
+     about 2 um and push about six pins past the release 1.1 core, so the new abstract
+     cannot replace the release 1.1 one.
+   - Medium
+   - The outline is derived again at the 52% starting utilization. The README and the
+     integration notes state the change of outline and pin positions, and the pin
+     table is issued again. The west and east pins of one cell still meet at matching
+     heights.
+   - The floorplan check and the pin-order check of the hand-off views on both cells,
+     run 19 (levers), run 20 (release 1.2)
+ * - P5
+   - The electrical sign-off requires a buffer at every switching port, and run 05
+     failed with 16 ports that met logic directly. The 1,666 port buffers of
+     ``nene_dau`` (110 um2) all sit on switching ports, so removing them saves nothing
+     that sign-off allows.
+   - Medium
+   - Port buffers are no lever. Of the cells added per load only the tie cells are
+     shared within a reach.
+   - The electrical check of the sign-off of both cells, run 19 (levers), run 20
+     (release 1.2)
