@@ -489,9 +489,10 @@ are measured against.
      die shrinks by about 2%.
    - Medium
    - The area target is at least 5% less standard-cell area, and the placed-cell
-     targets are 82,000 for ``nene_dau4`` and 72,000 for ``nene_dau``. The power split
-     counts about 18 mW of standard cells in both configurations, and register polarity
-     counts only where it reaches most of the flop inverters.
+     targets are 82,000 for ``nene_dau4`` and 72,000 for ``nene_dau``. The plan's split
+     of the workload power was corrected to about 18 mW of standard cells in both
+     configurations, and register polarity counts only where it reaches most of the flop
+     inverters.
    - Run 18 (``make unit-size`` and ``make power-split`` of release 1.1), run 19
      (levers), run 20 (release 1.2)
  * - P2
