@@ -29,11 +29,13 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 16   nene_dau4  71ea65d  sign-off   +113 ps   0         +6.6 ps   0         0     14,762 um2
 17   nene_dau   d0fd8b2  release    +120 ps   0         +9.3 ps   0         0     12,914 um2
 17   nene_dau4  d0fd8b2  release    +113 ps   0         +6.6 ps   0         0     14,762 um2
+18   nene_dau   bd84805  trace      n/a       n/a       n/a       n/a       n/a   12,914 um2
+18   nene_dau4  bd84805  trace      n/a       n/a       n/a       n/a       n/a   14,762 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
 10: SS with ideal clocks). The records are ``01_first_synthesis.rst`` to
-``17_release.rst`` in this folder, one for each run. Run 09 is the design
+``18_recovery_trace.rst`` in this folder, one for each run. Run 09 is the design
 with four lanes, taken only as far as placement. Run 10 removes the registers that serve
 no function from the RTL, also taken only as far as placement. Run 07 is the recorded
 sign-off run of the first signed-off layout, whose die was not yet 1.4:1, and run 08
@@ -49,3 +51,8 @@ of release 1.0. Run 16 is the recorded sign-off run of both configurations of re
 ``runs/signoff.csv``. The README's figures come from it. Run 17 is ``make signoff``
 with the release bars from a clean checkout of release 1.1 (commit d0fd8b2), which gave
 SIGNOFF PASS for both cells on the same layouts.
+
+Run 18 builds nothing. It splits the cells, area and workload power of the release 1.1
+layouts of run 16 by unit and by the step that made each cell, as the measure for the
+area and power recovery of release 1.2, and samples the paths of the setup repair
+cells.
