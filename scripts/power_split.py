@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 import tomllib
@@ -15,11 +16,7 @@ from unit_size import SizeError, rst_table  # noqa: E402
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-# Rows of the split, by section
-MACRO_ROWS = [
-    ("macro_load", "Macros, full-load figures"),
-    ("macro_pins", "Macros, pin power of the timing views"),
-]
+# Rows of the standard cells, with the section of each
 CELL_ROWS = [
     ("tree", "Clock tree buffers", "clock network"),
     ("gate", "Clock gates", "clock network"),
@@ -73,6 +70,8 @@ def read_table(path):
             try:
                 internal, switching, leakage, total = (float(value) * 1e3 for value in fields[2:])
             except ValueError:
+                raise SizeError(f"{path}:{number}: cannot parse {line.strip()[:60]!r}")
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
                 raise SizeError(f"{path}:{number}: cannot parse {line.strip()[:60]!r}")
             if abs(internal + switching + leakage - total) > 1e-6 + 1e-6 * abs(total):
                 raise SizeError(f"{path}:{number}: total of {fields[0]} is not the sum of its parts")

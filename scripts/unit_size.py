@@ -1091,12 +1091,13 @@ def main():
             print()
             print(f"Placed cells by unit, connections from {args.final}")
             print()
-            print(rst_table(header, placed_rows(order, cells, columns, lambda value: f"{value:,}", unit_labels(hierarchy)),
+            labels = unit_labels(hierarchy)
+            print(rst_table(header, placed_rows(order, cells, columns, lambda value: f"{value:,}", labels),
                             "l" + "r" * (len(header) - 1)))
             print()
             print("Placed area by unit (um2)")
             print()
-            print(rst_table(header, placed_rows(order, area, columns, lambda value: f"{value:,.1f}", unit_labels(hierarchy)),
+            print(rst_table(header, placed_rows(order, area, columns, lambda value: f"{value:,.1f}", labels),
                             "l" + "r" * (len(header) - 1)))
             print()
             print("Hold buffers by endpoint")
