@@ -7,8 +7,9 @@ are the files that the sign-off records of run 16 hash), with their synthesized 
 final netlists and the per-instance power table of the sign-off power check, and splits
 cells, area and power by the unit of the design and by the step that made each cell.
 The scripts are those of commit bd84805, which extends ``make unit-size`` to charge the
-cells that the layout adds to a unit and adds ``make power-split``. Both targets ran on
-each configuration with the inputs named on the command line::
+cells that the layout adds to a unit and adds ``make power-split``, and commit 27f12a4
+gave the same tables byte for byte. Both targets ran on each configuration with the
+inputs named on the command line::
 
     make CONFIG=nene_dau4 THREADS=1 unit-size power-split \
       POWER_RUN=.../signoff/record_nene_dau4 UNIT_SIZE_NETLIST=.../flow/synth/nene_dau4.v \
