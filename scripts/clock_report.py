@@ -20,8 +20,10 @@ STATION_PATHS = (
     ("port_out", "East station to ``pt_out``", "output"),
 )
 
-# Tied macro inputs have no launch flop
-UNTRACED_ALLOWED = ("tied",)
+# Tied macro inputs have no launch flop. A clock gate whose enable takes
+# read data captures it in its own latch, and its setup and hold stand in
+# the capture slack of section 3, which runs to every endpoint of the pin.
+UNTRACED_ALLOWED = ("tied", "clock_gate")
 
 
 def port_budgets(sdc_path):
@@ -297,7 +299,8 @@ def main():
     lines += ["3. Slack between macros and flops", "=================================", "",
               "The table below gives the worst setup and hold slack from each macro clock pin to",
               "its capture flops and from its launch flops into the inputs that it samples,",
-              "where the macro's own setup and hold time of 50 ps is part of the check.", ""]
+              "where the macro's own setup and hold time of 50 ps is part of the check. The",
+              "capture slack also covers the clock-gate enables that the read data reach.", ""]
     rows = []
     for macro, pin in sides["SS"]:
         source = f"{macro}/{pin}"
