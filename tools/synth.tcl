@@ -44,10 +44,11 @@ set_register_policy keep
 set_tie_cells -per_port
 set_keep_registers
 
-# Enables of 64 bits or more become clock gates. Smaller groups keep their
-# multiplexers, because each gate adds a branch that the 80 ps skew target
-# must absorb.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 64
+# Enables of 16 bits or more become clock gates, which takes the hold
+# multiplexers off the crossbar queue entries, stash entries and page
+# counters. The stash gates behind a lane gate take table read data on their
+# enables in the same cycle, so the clock report counts them as capture points.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 16
 
 set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
