@@ -87,6 +87,21 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold buffers by mode, corner, endpoint and repair stage
+# ----------------------------------------------------------------------------
+HOLD_SPLIT_STAGE ?= final
+HOLD_SPLIT_DIR   := $(CHECKS_DIR)/hold_split
+
+.PHONY: hold-split
+hold-split: $(BUILD)/$(HOLD_SPLIT_STAGE)/$(DESIGN).odb scripts/hold_split.tcl scripts/hold_split.py
+	mkdir -p $(HOLD_SPLIT_DIR)
+	INPUT_DB=$(abspath $<) OUT_FILE=$(abspath $(HOLD_SPLIT_DIR)/$(HOLD_SPLIT_STAGE).tsv) \
+	  $(CHECK_LAYOUT) -log $(HOLD_SPLIT_DIR)/$(HOLD_SPLIT_STAGE).log scripts/hold_split.tcl
+	python3 scripts/hold_split.py $(HOLD_SPLIT_DIR)/$(HOLD_SPLIT_STAGE).tsv \
+	  $(foreach stage,cts groute eco,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).def),--stage-def $(stage)=$(BUILD)/$(stage)/$(DESIGN).def)) \
+	  | tee $(HOLD_SPLIT_DIR)/$(HOLD_SPLIT_STAGE).txt; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
 # Insertion delay by stage of the tree
 # ----------------------------------------------------------------------------
 CLOCK_STAGES_STAGE ?= final
