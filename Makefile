@@ -100,7 +100,7 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/cts.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/scan_restitch.tcl flow/cts.tcl
 $(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
 

@@ -137,6 +137,11 @@ foreach cell [concat $trunk_cells $lane_gates] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints again, on the built tree
 # ----------------------------------------------------------------------------
 # Port delays now count from the mean register clock arrival.
