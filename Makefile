@@ -100,13 +100,13 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/scan_restitch.tcl flow/cts.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/scan_restitch.tcl flow/cts.tcl
 $(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
 
 groute: $(BUILD)/groute/$(DESIGN).odb
 $(STAMPS)/groute.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/groute.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/groute.tcl
 $(BUILD)/groute/$(DESIGN).odb: $(STAMPS)/groute.sha
 	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb)
 
@@ -118,7 +118,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 $(STAMPS)/eco.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/eco.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/eco.tcl
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(BUILD)/droute/$(DESIGN).odb)
 

@@ -206,6 +206,7 @@ report_clock_latency > $out_dir/latency_tree.rpt
 # (QN to SI) untimed. Repair frees it so that those steps get their hold
 # buffers too, since shift has the same hold checks at any period.
 source $::env(FLOW_DIR)/shift_holds.tcl
+source $::env(FLOW_DIR)/macro_holds.tcl
 
 set area_before_hold [rsz::design_area]
 repair_timing -setup -setup_margin $setup_margin
@@ -229,6 +230,7 @@ set hold_area  [expr {($area_after_hold - $area_after_setup) * 1e12}]
 puts [format "hold repair: %.1f um2 of %.1f um2 standard-cell area (%.1f%%)" \
   $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 
+release_macro_holds
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

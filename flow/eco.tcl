@@ -26,8 +26,10 @@ rc_rules $platform_dir/rcx_patterns.rules
 # routes the touched nets again and keeps the round only if it gained. As
 # before, scan_en is free so that the scan steps keep their hold.
 source $::env(FLOW_DIR)/shift_holds.tcl
+source $::env(FLOW_DIR)/macro_holds.tcl
 routed_repair $eco_setup_margin $eco_hold_margin [list -max_buffer_percent 25] \
   [list -droute_end_iter $route_iterations]
+release_macro_holds
 set_case_analysis 0 [get_ports scan_en]
 set markers [route_finish]
 puts "eco: $markers markers left"

@@ -31,8 +31,10 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 # As after the tree, scan_en is freed so that the scan steps keep their hold.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/shift_holds.tcl
+source $::env(FLOW_DIR)/macro_holds.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+release_macro_holds
 set_case_analysis 0 [get_ports scan_en]
 
 # The repair's cells are placed legally and their nets routed again.

@@ -24,7 +24,11 @@ set macro_clock_lead   10
 set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                          BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set setup_margin       10
-set hold_margin        10
+
+# Hold repair aims at the SDC's hold uncertainty and no further, except at
+# the macro inputs, which keep their own margin on top of it
+set hold_margin        0
+set macro_hold_margin  10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Share of standard-cell area that hold buffers may take
@@ -39,5 +43,5 @@ set route_iterations  64
 # Routed repair and filler
 # ----------------------------------------------------------------------------
 set eco_setup_margin  5
-set eco_hold_margin   5
+set eco_hold_margin   0
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
