@@ -239,7 +239,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Chain ends as placed
 # ----------------------------------------------------------------------------
 # The head is the net at the end of the scan_in port's buffers, the tail
-# the first buffer input behind a flop on the way back from scan_out.
+# the input of the scan_out port's own buffer. Placement repair can hang
+# that buffer behind a functional gate of the last flop, so the tail is
+# never looked for further back.
 proc head_net {port} {
   set net [$port getNet]
   while {1} {
@@ -263,24 +265,15 @@ proc head_net {port} {
 }
 
 proc tail_term {port} {
-  set net [$port getNet]
-  while {1} {
-    set driver [driver_term $net]
-    if {$driver eq ""} {
-      error "scan restitch: [$port getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set input [input_term $inst A]
-    if {$input eq "NULL"} {
-      error "scan restitch: [$port getName] is driven by [$inst getName], not a buffer"
-    }
-    set source [driver_term [$input getNet]]
-    set source_name [[[$source getInst] getMaster] getName]
-    if {[string match SDFH* $source_name] || [string match DLL* $source_name]} {
-      return $input
-    }
-    set net [$input getNet]
+  set driver [driver_term [$port getNet]]
+  if {$driver eq ""} {
+    error "scan restitch: [$port getName] has no driver"
   }
+  set input [input_term [$driver getInst] A]
+  if {$input eq "NULL"} {
+    error "scan restitch: [$port getName] is driven by [[$driver getInst] getName], not a buffer"
+  }
+  return $input
 }
 
 set heads {}
@@ -293,7 +286,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitch again
 # ----------------------------------------------------------------------------
-# a repeater left without loads goes
+# a repair buffer or inverter left without loads goes
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]]} return
   foreach term [$net getITerms] {
@@ -303,7 +296,7 @@ proc remove_unloaded {net} {
   if {$driver ne ""} {
     set inst [$driver getInst]
     $driver disconnect
-    if {[string match {load_slew*} [$inst getName]]} {
+    if {[string match load_slew* [$inst getName]] || [string match rebuffer* [$inst getName]]} {
       set input [input_term $inst A]
       set feed [$input getNet]
       $input disconnect
