@@ -94,7 +94,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(STAMPS)/place.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(BUILD)/grid/$(DESIGN).odb)
 

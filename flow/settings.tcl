@@ -78,6 +78,11 @@ set place_density     0.62
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 
+# Constant loads that share one tie cell: the reach from the first load, in
+# um, and the most loads on one tie
+set tie_reach         10.0
+set tie_fanout        16
+
 # Scan chains, balanced within one flop
 set scan_chains       16
 set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -82,6 +82,7 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 	INPUT_DB=$(FIGURES_DB) $(CHECK_LAYOUT) scripts/utilization.tcl || status=1; \
 	INPUT_DB=$(FIGURES_DB) LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffer_area.tcl || status=1; \
 	INPUT_DB=$(FIGURES_DB) LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_LAYOUT) scripts/slvt_share.tcl || status=1; \
+	INPUT_DB=$(FIGURES_DB) $(CHECK_LAYOUT) scripts/tie_cells.tcl || status=1; \
 	python3 scripts/clock_groups.py $(CLOCK_FIGURES) \
 	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) || status=1; \
 	exit $$status

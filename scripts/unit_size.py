@@ -83,7 +83,7 @@ LAYOUT_LABELS = {
     "setup":    "Setup repair buffers and inverters",
     "remap":    "Gates rebuilt by setup repair",
     "electric": "Slew and load repair buffers",
-    "tie":      "Tie cells added per load",
+    "tie":      "Tie cells",
     "lockup":   "Scan lockup latch",
     "tap":      "Tap cells",
     "boundary": "Row boundary cells",
