@@ -94,13 +94,13 @@ $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(STAMPS)/place.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(BUILD)/grid/$(DESIGN).odb)
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/cts.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/tie_share.tcl flow/cts.tcl
 $(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
 

@@ -131,6 +131,10 @@ tree_build $clock_buffers $clock_root_buffer $clock_tree_buffer $tree_max_skew
 # so that every round goes by skew.
 tree_even_out $tree_repair_skew 4
 
+# Ties are shared once the tree stands, because the builder splits them
+# again and its clusters follow every change of the placement.
+source $::env(FLOW_DIR)/tie_share.tcl
+
 # Held cells go back to the legalizer for the repair below.
 foreach cell [concat $trunk_cells $lane_gates] {
   [sta::sta_to_db_inst $cell] setPlacementStatus PLACED

@@ -49,7 +49,6 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
-source $::env(FLOW_DIR)/tie_share.tcl
 detailed_placement
 check_placement
 

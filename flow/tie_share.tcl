@@ -48,6 +48,7 @@ foreach inst [$tie_block getInsts] {
 # Groups within the reach, each on one kept tie
 # ----------------------------------------------------------------------------
 set ties_removed 0
+set shared_nets  {}
 dict for {kind loads} $tie_loads {
   set open [lsort -real -index 2 [lsort -real -index 3 $loads]]
   while {[llength $open]} {
@@ -87,6 +88,7 @@ dict for {kind loads} $tie_loads {
     }
     $kept setLocation [expr {round($centre_x * $tie_dbu)}] [expr {round($centre_y * $tie_dbu)}]
     set kept_net [[tie_output $kept] getNet]
+    lappend shared_nets $kept_net
 
     foreach load $group {
       lassign $load iterm inst
@@ -107,6 +109,12 @@ dict for {kind loads} $tie_loads {
       }
     }
   }
+}
+
+# Later repairs and the tree builder give each load its own tie again,
+# except on nets under dont_touch.
+foreach net [lsort -unique $shared_nets] {
+  $net setDoNotTouch 1
 }
 
 puts [format "tie cells: %d before, %d after, within %.1f um and %d loads" \
