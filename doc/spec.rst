@@ -428,11 +428,13 @@ Port buffers                        ``buffer_ports`` in ``flow/place.tcl``      
 Clock tree buffers                  ``clock_tree_synthesis`` in ``flow/cts.tcl``    ``clkbuf_*``
 Hold buffers                        Hold repair in ``flow/cts.tcl``,                ``hold*``
                                     ``flow/groute.tcl`` and ``flow/eco.tcl``
-Setup repair buffers and inverters  Setup repair in the same scripts                ``rebuffer*``
+Setup repair buffers and inverters  Timing-driven ``global_placement`` in           ``rebuffer*``
+                                    ``flow/place.tcl``, setup repair in the same
+                                    scripts
 Gates rebuilt by setup repair       Setup repair in the same scripts                ``remap*``
 Slew and load repair buffers        ``repair_design`` in ``flow/place.tcl``         ``load_slew*``
-Tie cells added per load            ``repair_design`` in ``flow/place.tcl``         The load's instance
-                                                                                    and a number
+Tie cells                           ``repair_design`` in ``flow/place.tcl``,        The load's instance
+                                    shared in ``flow/cts.tcl``                      and a number
 Scan lockup latch                   ``flow/scan_stitch.tcl``                        ``scan_lockup_*``
 Tap cells                           ``tapcell`` in ``flow/floorplan.tcl``           ``TAP_*``
 Row boundary cells                  End caps of ``tapcell``                         ``PHY_EDGE_ROW_*``
