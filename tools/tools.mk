@@ -29,23 +29,25 @@ EQUIVALENCE = python3 tools/equivalence.py
 FOURSTATE_SIM = bash tools/fourstate_sim.sh
 
 # ----------------------------------------------------------------------------
-# Three-lane netlist against the RTL of release 1.0
+# Netlist against the RTL of release 1.1
 # ----------------------------------------------------------------------------
 # The synthesized netlist of the working RTL is proved equal to the release
-# RTL, taken from git into the build folder. The release holds three lanes
-# only.
-RELEASE_COMMIT ?= c9e619d
+# RTL of the same configuration, taken from git into the build folder.
+# Registers stay free, so a register that the working RTL stores as its
+# complement is matched by its behaviour. The checker's polarity option would
+# need the registers paired one to one, and the reference does not keep the
+# RTL names that pairing needs.
+RELEASE_COMMIT ?= d0fd8b2
 RELEASE_TREE   := $(BUILD)/release_rtl
 
 .PHONY: release-equivalence
 release-equivalence: $(BUILD)/synth/$(DESIGN).v
-	test "$(CONFIG)" = nene_dau || { echo "release-equivalence: release 1.0 has no $(CONFIG)"; exit 1; }
 	rm -rf $(RELEASE_TREE)
 	mkdir -p $(RELEASE_TREE)
-	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT) rtl designs | tar -x -C $(RELEASE_TREE)
 	$(EQUIVALENCE) --netlist $< --synth-dir $(BUILD)/synth --work $(BUILD)/release_equivalence \
 	  --top $(DESIGN) --parameters "$(PARAMETERS)" --platform $(PLATFORM_DIR) --threads $(THREADS) \
-	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(RELEASE_TREE))
+	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/" + sys.argv[2]))["files"]))' $(RELEASE_TREE) $(DESIGN_JSON))
 
 # The Makefile's own first target stays the default goal.
 .DEFAULT_GOAL :=
