@@ -226,7 +226,7 @@ own-checks: gds
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
 	$(MAKE) route-trial route-trial-cases || status=1; \
-	if [ $(CONFIG) = nene_dau ]; then $(MAKE) release-equivalence || status=1; fi; \
+	$(MAKE) release-equivalence || status=1; \
 	exit $$status
 
 # Both configurations; with make -j2 they run side by side.
