@@ -131,6 +131,94 @@ tree_build $clock_buffers $clock_root_buffer $clock_tree_buffer $tree_max_skew
 # so that every round goes by skew.
 tree_even_out $tree_repair_skew 4
 
+# The builder starts every gated net with a root buffer of its own. Where
+# that buffer alone clocks a small group of flops, it is taken out, and the
+# gate takes the size whose latest flop arrival comes nearest to the one that
+# the buffer gave, so that the tree stays balanced.
+proc earliest_arrival {pins} {
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_late  0.0
+set tree_early 1e9
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} continue
+  if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+  set tree_late  [expr {max($tree_late, [get_property $pin arrival_max_rise])}]
+  set tree_early [expr {min($tree_early, [get_property $pin arrival_max_rise])}]
+}
+puts [format "leaf gates: flops arrive from %.1f to %.1f ps" $tree_early $tree_late]
+set leaf_gates 0
+set leaf_kept 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set gated_net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  set loads [get_pins -of_objects $gated_net -filter "direction==input"]
+  if {[llength $loads] != 1} continue
+  set buffer [get_property [lindex $loads 0] instance]
+  if {[lsearch -exact $clock_buffers [get_property $buffer ref_name]] < 0} continue
+  set leaf_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  set sinks [get_pins -of_objects $leaf_net -filter "direction==input"]
+  if {[llength $sinks] > $leaf_gate_loads} continue
+  set flops_only 1
+  foreach sink $sinks {
+    if {![string match {S*DF*} [get_property [get_property $sink instance] ref_name]]} {
+      set flops_only 0
+    }
+  }
+  if {!$flops_only} continue
+  set built [latest_arrival $sinks]
+  set buffer_cell_name [get_lib_cells -of_objects $buffer]
+  set gated_db [sta::sta_to_db_net $gated_net]
+  set leaf_db  [sta::sta_to_db_net $leaf_net]
+  set sink_names [lmap sink $sinks {get_full_name $sink}]
+  foreach sink $sinks {
+    set iterm [sta::sta_to_db_pin $sink]
+    $iterm disconnect
+    $iterm connect $gated_db
+  }
+  odb::dbInst_destroy [sta::sta_to_db_inst $buffer]
+  odb::dbNet_destroy $leaf_db
+  set sinks [get_pins $sink_names]
+  set best_cell ""
+  set best_miss 1e9
+  foreach cell $leaf_gate_cells {
+    replace_cell $gate $cell
+    if {[latest_arrival $sinks] > $tree_late - $leaf_gate_guard
+        || [earliest_arrival $sinks] < $tree_early + $leaf_gate_guard} continue
+    set miss [expr {abs([latest_arrival $sinks] - $built)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best_cell $cell
+    }
+  }
+  if {$best_cell eq ""} {
+    # no size keeps the group inside the tree's spread: the buffer goes back
+    replace_cell $gate [lindex $leaf_gate_cells 0]
+    set back [insert_buffer -buffer_cell [get_property $buffer_cell_name name] -load_pins $sinks]
+    incr leaf_kept
+    continue
+  }
+  replace_cell $gate $best_cell
+  incr leaf_gates
+}
+puts "leaf gates: $leaf_kept kept their buffer to stay inside the spread"
+puts "leaf gates: $leaf_gates clock gates drive their flops without a buffer"
+
 # Ties are shared once the tree stands, because the builder splits them
 # again and its clusters follow every change of the placement.
 source $::env(FLOW_DIR)/tie_share.tcl
