@@ -209,7 +209,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   if {$best_cell eq ""} {
     # no size keeps the group inside the tree's spread: the buffer goes back
     replace_cell $gate [lindex $leaf_gate_cells 0]
-    set back [insert_buffer -buffer_cell [get_property $buffer_cell_name name] -load_pins $sinks]
+    insert_buffer -buffer_cell [get_property $buffer_cell_name name] -load_pins $sinks \
+      -buffer_name clkbuf_gate -net_name clknet_gate
     incr leaf_kept
     continue
   }
