@@ -539,3 +539,40 @@ are measured against.
      shared within a reach.
    - The electrical check of the sign-off of both cells, run 19 (levers), run 20
      (release 1.2)
+ * - G6
+   - The first restitch of the scan chains after the tree followed each chain end back
+     from its ``scan_out`` port through any cell. Placement repair had hung one port
+     buffer behind a functional inverter between the two pass stations, and the
+     restitch moved that inverter's input to the chain's new last flop. The layout then
+     failed the workload bench of the sign-off power check on the pass-through.
+   - High
+   - The chain end is the input of the port's own buffer, never a cell further back.
+   - The workload bench of the sign-off power check, the gate-level runs and the
+     equivalence of the final netlist in the sign-off of both cells (run 20)
+ * - G7
+   - The equivalence checker's polarity option needs paired registers, which the
+     release reference cannot give, since its registers are named after synthesis. With
+     free registers the checker gave no answer for complement registers that feed other
+     registers, and the two complement registers that it did prove cost more setup
+     repair and tree buffers on the layout than their inverters saved.
+   - Low
+   - No complement register is made in release 1.2. The release equivalence runs with
+     free registers, which would match a complement register by its behaviour.
+   - Run 19 (register polarity), ``make release-equivalence`` on both cells
+ * - G8
+   - Taking out the builder's root buffer under a small clock gate made the gate's
+     group the latest of the tree, since an ``ICGx2`` that drives its flops is slower
+     than one that drives a ``BUFx16f``, and the routed skew rose to 85.9 and 80.7 ps
+     against the 80 ps limit.
+   - Medium
+   - The gate is sized to the arrival that the buffer gave, and the buffer stays unless
+     the group's arrivals stay 3 ps inside the tree's spread.
+   - The tree-stage trials of run 19, the clock report of both cells (run 20)
+ * - G9
+   - The restitch refuses a chain that would end on the first stage of a synchronizer
+     and stops the flow. One four-lane trial tree, with every small gate sized to
+     ``ICGx4``, stopped there.
+   - Low
+   - None. The restitch keeps the rule of release 1.1 and fails rather than build such
+     a chain, so a tree that leads to it is seen at once.
+   - The tree stage of every flow run

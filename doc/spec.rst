@@ -363,8 +363,9 @@ The estimate assumed about 11,000 flops, and the netlist holds 17,120. An ASAP7 
 (``DFFHQNx1``) has only an inverted output and neither enable nor reset. A register whose
 value is read in true polarity therefore costs an inverter (9,661 in all), and a register
 with a load enable that is not behind a clock gate costs a hold multiplexer (at least 5,306).
-Clock-gate inference covers only groups of 64 bits or more (section 4.3), so the 63-bit
-queue entries of ``part_xbar`` and the 56-bit stash entries keep their multiplexers. The
+Clock-gate inference covered only groups of 64 bits or more in release 1.1, so the 63-bit
+queue entries of ``part_xbar`` and the 56-bit stash entries kept their multiplexers.
+Release 1.2 gates groups of 16 bits or more (sections 4.3 and 15). The
 flops with these two kinds of cells make up 32,087 of the 65,854 cells (49%). Synthesis
 keeps every register under its own name (the tools note, section 3), so a constant or
 duplicate register bit stays in the netlist unless the RTL drops it. Scan adds no cells,
@@ -754,9 +755,11 @@ the four-lane table.
 ----------------
 
 Every lane and every bank has its own clock gate, and each station gates its data
-flops. Synthesis also turns the load enable of every register group of 64 bits or more
+flops. Synthesis also turns the load enable of every register group of 16 bits or more
 into a clock gate (``ICGx2``), because an ASAP7 flop has no enable and each enabled flop
-would otherwise cost a multiplexer. The following table lists the gates. Every gate is
+would otherwise cost a multiplexer and the clock power of every idle cycle. Release 1.1
+gated only groups of 64 bits or more (section 15). The following table lists the gates
+of three lanes; the four-lane netlist has 4 lane gates and 967 register-enable gates. Every gate is
 the PDK's integrated clock gate with its test enable on ``scan_en``.
 
 ================== ===== ======================================= ========================================
@@ -767,7 +770,7 @@ Lane               3     Lane flops, T0, T1, count table         Reset, clear, p
 Bank write         8     Write port of the bank                  Reset, a bank write in the cycle
 Bank read          8     Read port of the bank                   Reset, a spill read in the cycle
 Station            2     512 data flops of the station           Incoming valid
-Register enable    164   Register groups of 64 bits or more      The load condition of the group
+Register enable    849   Register groups of 16 bits or more      The load condition of the group
 ================== ===== ======================================= ========================================
 
 The synchronized core reset is part of every lane and bank gate enable, so a reset always
@@ -861,8 +864,12 @@ stage of a synchronizer. ``scan_en`` is distributed through a buffer tree.
 
 In mode ``shift`` both clocks run at 10 ns (100 MHz) from the tester and ``scan_en`` opens
 every clock gate through its test enable. The ASAP7 scan flops have no asynchronous reset,
-which the synchronous design does not need. The RTL ties ``scan_out`` to zero, and the
-chains are stitched in the flow after placement.
+which the synchronous design does not need. The RTL ties ``scan_out`` to zero. The
+chains are stitched in the flow after placement, and stitched again once the clock tree
+is built, so that the flops of one leaf net follow each other and a chain leaves a
+branch only when its flops there are done. A step between two flops of one leaf net
+needs no hold buffer, and in release 1.1, whose chains followed the placement alone,
+about 7,700 hold buffers of each cell served steps between leaf nets (section 15).
 
 
 7. Floorplan
@@ -1637,3 +1644,40 @@ Count table, ``add_row`` to the write   +128.6 ps     +115.1 ps
 Worst path of the design                +44.9 ps      +65.1 ps
 ======================================= ============= ============
 
+
+15. Area and Power Recovery
+===========================
+
+Release 1.2 removes cells that add no function, at their causes, with the RTL, ports,
+clocks, modes and names of release 1.1. Run 18 splits the release 1.1 layouts by unit,
+kind and workload power, and run 19 measures each change on its own. The following
+changes are built into both cells.
+
+- Synthesis gates the load enable of every register group of 16 bits or more, not 64.
+  The crossbar queue entries, the stash entries and the page counters lose their hold
+  multiplexers and the inverters in their feedback, and their flops no longer draw clock
+  power while idle. A stash gate takes table read data on its enable in the same cycle,
+  so the clock report counts such a gate as a capture point of the macro pin.
+- The scan chains are stitched again along the clock tree (section 6), and hold repair
+  aims at the 8 ps hold uncertainty of the constraints with no margin of its own. The
+  macro clock pins carry 10 ps more hold uncertainty while repair runs, which keeps the
+  margin of the macro inputs.
+- The tree builder starts each gated net with a buffer of its own. Where that buffer
+  alone clocks a group of up to 32 flops, it is taken out and the gate, sized from
+  ``ICGx2`` to ``ICGx5``, drives the flops, if a size keeps their arrival within the
+  tree's spread with 3 ps to spare. Otherwise the buffer stays.
+- The tie cells of the constant macro pins (write masks and spare data bits) are shared,
+  up to 16 loads within 10 um on one cell, once the tree is built.
+
+Register polarity was measured and not taken, because the inverters that it removes cost
+more setup repair and tree buffers on the layout than they save (run 19). The placement
+repair that makes the setup repair cells was left as it is, since none of eight trials
+lowered cells and area together. The port buffers and the threshold-voltage mix are those
+of release 1.1.
+
+The die is derived again from the recovered netlist at the 52% starting utilization
+(section 7.1). The three-lane outline rounds to the same grid step as release 1.1, and
+the four-lane outline shrinks by one step of height, so every pin of its edges moves
+(section 15.1).
+
+RECOVERY_TABLE
