@@ -11,9 +11,6 @@ set clock_tree_buffer  BUFx24_ASAP7_75t_L
 set clock_wire_layer   M5
 set tree_max_skew      30
 set tree_repair_skew   20
-set leaf_gate_loads    32
-set leaf_gate_guard    3
-set leaf_gate_cells    {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Own trunk: the root at the clk pin, a feed for the lane gates and a tap for
 # the rest, routed on the upper signal layers
