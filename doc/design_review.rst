@@ -565,9 +565,11 @@ are measured against.
      than one that drives a ``BUFx16f``, and the routed skew rose to 85.9 and 80.7 ps
      against the 80 ps limit.
    - Medium
-   - The gate is sized to the arrival that the buffer gave, and the buffer stays unless
-     the group's arrivals stay 3 ps inside the tree's spread.
-   - The tree-stage trials of run 19, the clock report of both cells (run 20)
+   - Not taken. Sizing the gate to the buffer's arrival held the tree-stage figures but
+     not the routed ones (79.7 ps of skew and a bank write clock +25.2 ps from its
+     launch flops on four lanes), so every gated net keeps its buffer.
+   - The tree-stage and routed trials of run 19, the clock report of both cells
+     (run 20)
  * - G9
    - The restitch refuses a chain that would end on the first stage of a synchronizer
      and stops the flow. One four-lane trial tree, with every small gate sized to

@@ -1662,14 +1662,14 @@ changes are built into both cells.
   aims at the 8 ps hold uncertainty of the constraints with no margin of its own. The
   macro clock pins carry 10 ps more hold uncertainty while repair runs, which keeps the
   margin of the macro inputs.
-- The tree builder starts each gated net with a buffer of its own. Where that buffer
-  alone clocks a group of up to 32 flops, it is taken out and the gate, sized from
-  ``ICGx2`` to ``ICGx5``, drives the flops, if a size keeps their arrival within the
-  tree's spread with 3 ps to spare. Otherwise the buffer stays.
 - The tie cells of the constant macro pins (write masks and spare data bits) are shared,
   up to 16 loads within 10 um on one cell, once the tree is built.
 
-Register polarity was measured and not taken, because the inverters that it removes cost
+The tree builder starts each gated net with a buffer of its own, which alone clocks
+the gate's flops (980 of the 1,510 tree buffers of four lanes). Taking it out, with the
+gate sized to the arrival that the buffer gave, was tried and not taken, because the
+routed skew and the bank clock window of the four-lane cell then missed their limits
+(run 19). Register polarity was measured and not taken, because the inverters that it removes cost
 more setup repair and tree buffers on the layout than they save (run 19). The placement
 repair that makes the setup repair cells was left as it is, since none of eight trials
 lowered cells and area together. The port buffers and the threshold-voltage mix are those

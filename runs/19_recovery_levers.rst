@@ -172,13 +172,19 @@ Gate sized to the arrival the buffer gave   961    961          330.1      78.1
 Sized, and only inside the tree's spread    961    828          326.2      72.6
 ==========================================  =====  ===========  =========  =====
 
-Routed on both cells, taking the buffers out before evening out at up to 32 flops took the skew of both cells over 80 ps (85.9 and 80.7 ps),
-because an ICGx2 that drives its flops directly is slower than one that drives a
-BUFx16f, and its group became the latest of the tree. In the last trial each gate whose
-buffer goes is sized from ICGx2 to ICGx5 to the latest flop arrival that the buffer
-gave, and the buffer stays wherever no size keeps the group's arrivals at least 3 ps
-inside the spread of the tree (commit bf96b01). The tree-stage insertion and skew then
-equal those with every buffer kept, and 828 buffers (about 265 um2) go.
+Routed on both cells, taking the buffers out before evening out at up to 32 flops took
+the skew over 80 ps (85.9 and 80.7 ps), because an ICGx2 that drives its flops directly
+is slower than one that drives a BUFx16f, and its group became the latest of the tree.
+The last trial sizes each gate whose buffer goes from ICGx2 to ICGx5 to the latest flop
+arrival that the buffer gave, and puts the buffer back wherever no size keeps the
+group's arrivals at least 3 ps inside the spread of the tree. At the tree stage its
+insertion and skew equal those with every buffer kept, but routed the four-lane cell
+read 79.7 ps of skew and its bank 1 write clock lay +25.2 ps from its launch flops
+against the limit of +25 ps, and a stricter rule that also kept every flop at or after
+its buffered arrival put 683 buffers back on three lanes and read 89.1 ps. The bank
+gates were also sized for the earliest macro clock, which changed nothing, since
+``ICGx2`` was the fastest. The buffers therefore stay, and the four-lane cell keeps
+about 980 tree buffers that a tree with balanced gate stages would not need.
 
 Not run
 =======
