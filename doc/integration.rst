@@ -10,11 +10,13 @@ accelerator places 16 of them in its tile rows.
 Cell        Lanes  Macros Die                       Die area
 =========== ====== ====== ========================= ============
 nene_dau    3      17     254.016 x 181.440 um      46,089 um2
-nene_dau4   4      20     281.232 x 200.880 um      56,494 um2
+nene_dau4   4      20     278.208 x 198.720 um      55,285 um2
 =========== ====== ====== ========================= ============
 
 Both dies are exactly 1.4:1. What these notes say holds for both cells unless a cell is
-named. Each block takes a pair stream from
+named. Release 1.2 changes the outline of ``nene_dau4`` and the position of every pin on
+its edges (section 5.1), so its abstract does not replace that of release 1.1. The
+outline and pins of ``nene_dau`` are those of release 1.1. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
@@ -143,11 +145,21 @@ the west and east and 2.160 um to the south and north, as the following table gi
 Cell        Die                       Core                      Core origin
 =========== ========================= ========================= ==================
 nene_dau    254.016 x 181.440 um      247.968 x 177.120 um      (3.024, 2.160) um
-nene_dau4   281.232 x 200.880 um      275.184 x 196.560 um      (3.024, 2.160) um
+nene_dau4   278.208 x 198.720 um      272.160 x 194.400 um      (3.024, 2.160) um
 =========== ========================= ========================= ==================
 
 The rows are 0.27 um tall and the placement sites 0.054 um wide, on which grid the die
 edges lie. The ``clk`` pin stands at the centre of the south edge in both cells.
+
+Each die is derived from its synthesized netlist at a starting utilization of 52%. In
+release 1.2 the four-lane netlist is smaller, so its core is one 2.16 um step lower
+(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1. The pins of
+every edge are spread over the new core, so each moves by up to about 2 um along its
+edge and the pass-through pins of release 1.1 near the north end of the core no longer
+have a match. A chip that placed release 1.1 of ``nene_dau4`` must take the new abstract
+and the new pin table (section 8), and the neighbours of a tile row must all be of one
+release. Within one release the west and east pass-through pins of a cell still meet at
+matching heights.
 
 5.2 Pins
 --------
