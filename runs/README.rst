@@ -31,6 +31,10 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 17   nene_dau4  d0fd8b2  release    +113 ps   0         +6.6 ps   0         0     14,762 um2
 18   nene_dau   bd84805  trace      n/a       n/a       n/a       n/a       n/a   12,914 um2
 18   nene_dau4  bd84805  trace      n/a       n/a       n/a       n/a       n/a   14,762 um2
+19   nene_dau   6ad27e5  sign-off   +90.1 ps  0         +5.1 ps   0         0     12,565 um2
+19   nene_dau4  6ad27e5  sign-off   +117 ps   0         +4.3 ps   0         0     14,490 um2
+20   nene_dau   af67e07  sign-off   +119 ps   0         +5.5 ps   0         0     12,129 um2
+20   nene_dau4  af67e07  sign-off   +73.0 ps  0         +6.9 ps   0         0     14,001 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -56,3 +60,8 @@ Run 18 builds nothing. It splits the cells, area and workload power of the relea
 layouts of run 16 by unit and by the step that made each cell, as the measure for the
 area and power recovery of release 1.2, and samples the paths of the setup repair
 cells.
+
+Run 19 builds each lever of the recovery on its own against release 1.1 (its rows give
+clock gating of 16-bit groups, the lever with the sign-off timing of both cells), and
+run 20 is the whole sign-off run with ``--record`` of the release 1.2 layouts, whose
+figures renew ``runs/signoff.csv``.
