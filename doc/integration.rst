@@ -14,9 +14,8 @@ nene_dau4   4      20     278.208 x 198.720 um      55,285 um2
 =========== ====== ====== ========================= ============
 
 Both dies are exactly 1.4:1. What these notes say holds for both cells unless a cell is
-named. Release 1.2 changes the outline of ``nene_dau4`` and the position of every pin on
-its edges (section 5.1), so its abstract does not replace that of release 1.1. The
-outline and pins of ``nene_dau`` are those of release 1.1. Each block takes a pair stream from
+named. Release 1.2 changes the outline of ``nene_dau4`` and the pin positions of both
+cells (section 5.1), so neither abstract replaces that of release 1.1. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
@@ -153,13 +152,16 @@ edges lie. The ``clk`` pin stands at the centre of the south edge in both cells.
 
 Each die is derived from its synthesized netlist at a starting utilization of 52%. In
 release 1.2 the four-lane netlist is smaller, so its core is one 2.16 um step lower
-(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1. The pins of
-every edge are spread over the new core, so each moves by up to about 2 um along its
-edge and the pass-through pins of release 1.1 near the north end of the core no longer
-have a match. A chip that placed release 1.1 of ``nene_dau4`` must take the new abstract
-and the new pin table (section 8), and the neighbours of a tile row must all be of one
-release. Within one release the west and east pass-through pins of a cell still meet at
-matching heights.
+(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1, and the
+pass-through pins, which are spread over the core height between the M8 straps, move
+with it. The three-lane outline is that of release 1.1. The other signal pins are
+assigned along their edges from the placement, and the netlist of release 1.2 places
+them in another order on both cells: every edge keeps its interface and layers, but
+1,000 of the 2,096 pins of ``nene_dau`` and 2,006 of ``nene_dau4`` stand elsewhere than in
+release 1.1. The pin order of release 1.1 is therefore not kept. A chip that placed
+release 1.1 must take the new abstract and the new pin table (section 8), and the
+neighbours of a tile row must all be of one release. Within one release the west and
+east pass-through pins of a cell still meet at matching heights.
 
 5.2 Pins
 --------

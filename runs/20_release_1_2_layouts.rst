@@ -84,7 +84,11 @@ IR drop                                1.20%     1.20%     1.06%      1.05%
 Mutants, all and control               26, 20    26, 20    27, 19     27, 19
 =====================================  ========  ========  =========  =========
 
-The four-lane die is 278.208 x 198.720 um, one 2.16 um step lower than release 1.1, and
+The pin table of ``make handoff`` was compared with that of release 1.1. The
+pass-through pins keep their order and heights, but the pins that placement assigns
+(the stream, AXI, register, status and scan pins) stand in another order, 1,000 of 2,096
+on ``nene_dau`` and 2,006 on ``nene_dau4``, so the pin order of release 1.1 is not kept
+and is listed in ``signoff/pending``. The four-lane die is 278.208 x 198.720 um, one 2.16 um step lower than release 1.1, and
 the three-lane netlist rounds to the outline of release 1.1. The hold buffers of the
 four-lane cell split into 1,326 on data inputs, 1,704 on macro pins, 1,146 behind input
 ports and 238 on scan inputs (``make hold-split`` on the layout of commit b98295d,
