@@ -1677,7 +1677,30 @@ of release 1.1.
 
 The die is derived again from the recovered netlist at the 52% starting utilization
 (section 7.1). The three-lane outline rounds to the same grid step as release 1.1, and
-the four-lane outline shrinks by one step of height, so every pin of its edges moves
-(section 15.1).
+the four-lane outline shrinks by one step of height. The pass-through pins follow the
+core height, and the other signal pins are assigned from the placement, so on both
+cells they stand in another order than in release 1.1 (the integration notes, section
+5.1).
 
-RECOVERY_TABLE
+The following table gives the placed cells by kind, the area and the workload power of
+both releases (runs 16 and 20).
+
+=====================================  ========  ========  =========  =========
+Figure                                 nene_dau  nene_dau  nene_dau4  nene_dau4
+                                       1.1       1.2       1.1        1.2
+=====================================  ========  ========  =========  =========
+Synthesized cells                      65,483    59,435    75,711     69,214
+Clock tree buffers                     996       1,227     825        1,477
+Hold buffers                           10,738    3,753     11,039     4,128
+Setup repair cells                     5,611     5,740     7,191      6,153
+Tie cells                              766       52        830        56
+Port buffers                           1,666     1,420     1,759      1,759
+Placed cells                           85,385    71,827    97,429     82,901
+Standard-cell area (um2)               12,914.2  12,129.2  14,762.2   14,001.0
+Standard-cell power (mW)               17.99     14.24     18.44      15.32
+Die (um2)                              46,089    46,089    56,494     55,285
+=====================================  ========  ========  =========  =========
+
+The setup repair row holds the repair buffers, inverters and rebuilt gates. The targets
+of the job were at most 72,000 and 82,000 placed cells, 5% less area and 10% less
+power. The four-lane cell misses its cell target by 901 cells.

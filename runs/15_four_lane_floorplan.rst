@@ -125,16 +125,16 @@ Stages
 
 The following table gives the figures of every stage with the spine.
 
-=========  ========  ========  ========  =======
-Stage      Setup     Hold      Overflow  Markers
-=========  ========  ========  ========  =======
-place      +44.9 ps  +12.4 ps  0 (trial) n/a
-cts        +64.9 ps  +9.8 ps   n/a       n/a
-groute     +68.7 ps  +10.0 ps  0         n/a
-droute     +73.7 ps  +4.3 ps   n/a       0
-eco        +73.7 ps  +10.1 ps  n/a       0
-final      +73.7 ps  +10.1 ps  n/a       0
-=========  ========  ========  ========  =======
+=========  ========  ========  =========  =======
+Stage      Setup     Hold      Overflow   Markers
+=========  ========  ========  =========  =======
+place      +44.9 ps  +12.4 ps  0 (trial)  n/a
+cts        +64.9 ps  +9.8 ps   n/a        n/a
+groute     +68.7 ps  +10.0 ps  0          n/a
+droute     +73.7 ps  +4.3 ps   n/a        0
+eco        +73.7 ps  +10.1 ps  n/a        0
+final      +73.7 ps  +10.1 ps  n/a        0
+=========  ========  ========  =========  =======
 
 The hold buffers take 5.86% of the standard-cell area, and no cell is SLVT. The placed
 netlist was proved equivalent to the RTL, with the 20 macros compared at their pins, and
