@@ -35,6 +35,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 19   nene_dau4  6ad27e5  sign-off   +117 ps   0         +4.3 ps   0         0     14,490 um2
 20   nene_dau   af67e07  sign-off   +119 ps   0         +5.5 ps   0         0     12,129 um2
 20   nene_dau4  af67e07  sign-off   +73.0 ps  0         +6.9 ps   0         0     14,001 um2
+21   nene_dau   ea083f3  release    +119 ps   0         +5.5 ps   0         0     12,129 um2
+21   nene_dau4  ea083f3  release    +73.0 ps  0         +6.9 ps   0         0     14,001 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -65,3 +67,5 @@ Run 19 builds each lever of the recovery on its own against release 1.1 (its row
 clock gating of 16-bit groups, the lever with the sign-off timing of both cells), and
 run 20 is the whole sign-off run with ``--record`` of the release 1.2 layouts, whose
 figures renew ``runs/signoff.csv``.
+Run 21 is ``make signoff`` with the release bars from a clean checkout of release 1.2
+(commit ea083f3), which gave SIGNOFF PASS for both cells on the same layouts.
