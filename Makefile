@@ -215,7 +215,9 @@ signoff-config: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on the layout of one configuration
+# The project's own checks on the layout of one configuration. The view
+# checks and their cases run in make calls of their own, so that a failing
+# check never keeps the cases from showing that they still refuse bad views.
 own-checks: gds
 	status=0; \
 	$(MAKE) scan-shift || status=1; \
@@ -224,7 +226,10 @@ own-checks: gds
 	$(MAKE) figures || status=1; \
 	$(MAKE) clock-report clock-stages || status=1; \
 	$(MAKE) unit-size || status=1; \
-	$(MAKE) handoff views-check views-budgets views-cases || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-budgets || status=1; \
+	$(MAKE) views-cases || status=1; \
 	$(MAKE) route-trial route-trial-cases || status=1; \
 	$(MAKE) release-equivalence || status=1; \
 	exit $$status

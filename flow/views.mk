@@ -189,7 +189,8 @@ PORT_BUDGETS := s_axis_*=470 m_axi_*=530 pt_in_*=590 pt_out_*=590
 BUDGET_CHECK := python3 scripts/check_budgets.py $(foreach budget,$(PORT_BUDGETS),--budget '$(budget)')
 
 # The budgets bind at SS. TT and FF are checked too, for hold against the
-# minimum delay of 0.
+# minimum delay of 0. At every corner the late arcs are held to flat setup
+# and the early arcs to flat hold.
 views-budgets: handoff scripts/check_budgets.py
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
@@ -200,12 +201,13 @@ views-budgets: handoff scripts/check_budgets.py
 	exit $$status
 
 # The small models of tests/cases: one within its budgets, one over, one
-# with a port missing, and flat figures far better than the model
+# with a port missing, one with an early arc later than flat timing, flat
+# figures far better than the model and a flat setup slack below it
 budget_cases: scripts/check_budgets.py
 	mkdir -p $(VIEWS_DIR)/cases
 	$(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
 	  --figures tests/cases/budgets_figures.tsv --out $(VIEWS_DIR)/cases/budgets_within.tsv
-	for case in over missing; do \
+	for case in over missing early; do \
 	  if $(BUDGET_CHECK) --liberty tests/cases/budgets_$$case.lib --sdc tests/cases/budgets.sdc \
 	       --figures tests/cases/budgets_figures.tsv --out $(VIEWS_DIR)/cases/budgets_$$case.tsv; then \
 	    echo "budget_cases: the $$case case was not refused" >&2; exit 1; \
@@ -214,6 +216,10 @@ budget_cases: scripts/check_budgets.py
 	if $(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
 	     --figures tests/cases/budgets_figures_far.tsv --out $(VIEWS_DIR)/cases/budgets_far.tsv; then \
 	  echo "budget_cases: a model more pessimistic than the derate spread was not refused" >&2; exit 1; \
+	fi
+	if $(BUDGET_CHECK) --liberty tests/cases/budgets_within.lib --sdc tests/cases/budgets.sdc \
+	     --figures tests/cases/budgets_figures_late.tsv --out $(VIEWS_DIR)/cases/budgets_late.tsv; then \
+	  echo "budget_cases: a late arc more optimistic than flat setup was not refused" >&2; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -325,3 +331,27 @@ route-trial-cases: route-trial trial_check_cases $(CLOSED_LEF) scripts/check_vie
 	    echo "route-trial-cases: the $$case case was not refused" >&2; status=1; fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Output arcs traced, flat and through the model
+# ----------------------------------------------------------------------------
+# Each corner's report of the flat layout and of the model in a small top
+# level that puts the constraints' load on the traced outputs.
+TRACE_PORTS ?= m_axi_wdata[15] m_axi_wstrb[3]
+TRACE_LOAD  ?= 5
+TRACE_DIR   := $(VIEWS_DIR)/trace
+
+.PHONY: model-trace
+model-trace: handoff flow/model_trace.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(TRACE_DIR)/$$corner; \
+	  TRACE_MODE=flat CORNER=$$corner STAGE_DIR=$(abspath $(TRACE_DIR))/$$corner TRACE_PORTS='$(TRACE_PORTS)' \
+	    INPUT_DB=$(abspath $(FINAL_DB)) SDC_VIEWS=$(abspath $(SESSION_SDC_DIR)/$(DESIGN).func.sdc) \
+	    VIEW_SPEF=$(abspath $(HANDOFF_DIR)/$(DESIGN).$$corner.spef) \
+	    $(LAYOUT) -log $(TRACE_DIR)/$$corner/flat.log flow/model_trace.tcl || exit 1; \
+	  TRACE_MODE=model CORNER=$$corner STAGE_DIR=$(abspath $(TRACE_DIR))/$$corner TRACE_PORTS='$(TRACE_PORTS)' \
+	    TRACE_LOAD=$(TRACE_LOAD) VIEW_LIB=$(abspath $(HANDOFF_DIR)/$(DESIGN).$$corner.lib) \
+	    $(LAYOUT) -log $(TRACE_DIR)/$$corner/model.log flow/model_trace.tcl || exit 1; \
+	  grep -h -e '^Endpoint' -e 'data arrival time' -e 'reconvergence' -e '(out)' -e 'u_tile/' \
+	    $(TRACE_DIR)/$$corner/flat.rpt $(TRACE_DIR)/$$corner/model.rpt > $(TRACE_DIR)/$$corner/summary.txt; \
+	done

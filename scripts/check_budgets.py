@@ -13,7 +13,8 @@ import sys
 # A model arc may read more pessimistic than the flat timing, because it
 # cannot remove the common clock path, but never more optimistic. The
 # pessimism is bounded by the derate spread on the clock path to the
-# reference register, its late less its early arrival.
+# reference register, its late less its early arrival. Late arcs are held to
+# the flat setup slack and early arcs to the flat hold slack.
 FLAT_OPTIMISM_PS = 1.0
 
 
@@ -297,7 +298,11 @@ def check_port(name, direction, pin, constraints, references, templates, budget)
         inside = late + setup
         hold_slack = early + minimum - hold - hold_margin
     else:
-        load = constraints["load"].get(name, 0.0)
+        # The timer adds the model pin's own capacitance, the block's port
+        # wire, to the load that the constraints set.
+        if "capacitance" not in pin.attributes:
+            return None, faults + [f"{name}: the model gives the output no capacitance"]
+        load = constraints["load"].get(name, 0.0) + float(pin.attributes["capacitance"])
         point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
                  "total_output_net_capacitance": load}
         timings = arcs(pin, clock_port, ["rising_edge"])
@@ -329,6 +334,7 @@ def main():
 
     faults = []
     rows = []
+    differences = []
     unread = []
     tied = []
     try:
@@ -369,15 +375,19 @@ def main():
                     continue
                 clock, delay, inside, left, hold_slack = figures
                 rows.append((pattern, name, direction, clock, delay, inside, left, hold_slack))
-                flat_setup = flat.get(name, (None, None))[0]
-                if flat_setup is not None:
-                    if clock not in references:
-                        raise BudgetError(f"{name}: no reference record for clock {clock}")
-                    spread = references[clock][1] - references[clock][2]
-                    difference = (left - inside) - flat_setup
+                flat_setup, flat_hold = flat.get(name, (None, None))[:2]
+                if clock not in references:
+                    raise BudgetError(f"{name}: no reference record for clock {clock}")
+                spread = references[clock][1] - references[clock][2]
+                for check, model_slack, flat_slack in (("setup", left - inside, flat_setup),
+                                                       ("hold", hold_slack, flat_hold)):
+                    if flat_slack is None:
+                        continue
+                    difference = model_slack - flat_slack
+                    differences.append((difference, check, name))
                     if difference > FLAT_OPTIMISM_PS or difference < -spread:
-                        faults.append(f"{name}: model slack {left - inside:.1f} ps, "
-                                      f"flat slack {flat_setup:.1f} ps, "
+                        faults.append(f"{name}: model {check} slack {model_slack:.1f} ps, "
+                                      f"flat {check} slack {flat_slack:.1f} ps, "
                                       f"derate spread {spread:.1f} ps")
     except (BudgetError, ValueError, IndexError, KeyError) as error:
         print(f"check_budgets: FAIL: {error}", file=sys.stderr)
@@ -397,6 +407,12 @@ def main():
             print(f"check_budgets: {pattern:10s} {direction:6s} {len(group):4d} ports, budget {worst[4]:g} ps, "
                   f"worst {worst[1]} {worst[5]:.1f} of {worst[6]:.1f} ps inside, "
                   f"least hold slack {min(row[7] for row in group):.1f} ps")
+    for check in ("setup", "hold"):
+        group = [entry for entry in differences if entry[1] == check]
+        if group:
+            worst = max(group)
+            print(f"check_budgets: model {check} slack against flat: {len(group)} ports, "
+                  f"most optimistic {worst[2]} {worst[0]:+.1f} ps, most pessimistic {min(group)[0]:+.1f} ps")
     for fault in faults[:30]:
         print(f"check_budgets: {fault}", file=sys.stderr)
     if faults:
