@@ -123,11 +123,16 @@ MACRO_CAPTURE_EARLY_PS ?= 160
 MACRO_LAUNCH_EARLY_PS  ?= 210
 MACRO_LAUNCH_LATE_PS   ?= 25
 
+# Flop window about the mean flop arrival at SS, and the own skew aimed at
+FLOP_WINDOW_PS         ?= 26
+SKEW_TARGET_PS         ?= 72
+
 clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 	python3 scripts/clock_report.py --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
 	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
 	  --capture-late-ps $(MACRO_CAPTURE_LATE_PS) --capture-early-ps $(MACRO_CAPTURE_EARLY_PS) \
 	  --launch-early-ps $(MACRO_LAUNCH_EARLY_PS) --launch-late-ps $(MACRO_LAUNCH_LATE_PS) \
+	  --flop-window-ps $(FLOP_WINDOW_PS) --skew-target-ps $(SKEW_TARGET_PS) \
 	  --database $(FIGURES_DB) --out $(CHECKS_DIR)/clock_report.rst
 
 # ----------------------------------------------------------------------------

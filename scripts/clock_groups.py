@@ -109,7 +109,7 @@ def summarize(figures):
             continue
         late = [sink[2] for sink in sinks]
         groups[group] = {"sinks": len(sinks), "early_min": min(sink[3] for sink in sinks),
-                         "late_mean": sum(late) / len(late), "late_max": max(late)}
+                         "late_min": min(late), "late_mean": sum(late) / len(late), "late_max": max(late)}
 
     # Skew over every core flop and macro clock pin, as the latest late
     # arrival less the earliest early one, with the derate on the trunk that

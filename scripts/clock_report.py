@@ -149,6 +149,10 @@ def main():
                         help="earliest macro clock on its latest launch flop at SS")
     parser.add_argument("--launch-late-ps", type=float, required=True,
                         help="latest macro clock on its earliest launch flop at FF")
+    parser.add_argument("--flop-window-ps", type=float, required=True,
+                        help="latest distance of a flop group's late arrivals from the flop mean at SS")
+    parser.add_argument("--skew-target-ps", type=float, required=True,
+                        help="own skew at SS that the tree aims at, reported and not enforced")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -207,6 +211,31 @@ def main():
         rows.append([name, totals["sinks"], f"{totals['insertion']:.1f}", f"{totals['spread']:.1f}",
                      f"{totals['trunk_credit']:.1f}", f"{totals['skew']:.1f}", f"{totals['flop_mean']:.1f}"])
     lines += table(["Corner", "Sinks", "Insertion", "Spread", "Trunk", "Skew", "Flop mean"], rows)
+    lines.append("")
+    skew = summaries["SS"][1]["skew"]
+    lines += textwrap.wrap(
+        f"The own skew at SS is {skew:.1f} ps against the aim of {arguments.skew_target_ps:g} ps, "
+        f"which it {'meets' if skew <= arguments.skew_target_ps else 'misses'}.", 84) + [""]
+
+    # Flop window at SS: each flop group's late arrivals about the flop mean
+    mean = summaries["SS"][1]["flop_mean"]
+    window = arguments.flop_window_ps
+    lines += textwrap.wrap(
+        f"The table below gives the late arrivals of each flop group at SS against the mean "
+        f"flop arrival of {mean:.1f} ps. Each group is held within {window:g} ps of that mean.", 84) + [""]
+    rows = []
+    for group in GROUPS:
+        if group in MACRO_GROUPS or group not in summaries["SS"][0]:
+            continue
+        entry = summaries["SS"][0][group]
+        low, high = entry["late_min"] - mean, entry["late_max"] - mean
+        inside = low >= -window and high <= window
+        if not inside:
+            failures.append(f"{GROUPS[group]} late arrivals {low:+.1f} to {high:+.1f} ps about the flop mean, "
+                            f"outside {window:g} ps")
+        rows.append([GROUPS[group], entry["sinks"], f"{entry['late_min']:.1f}", f"{entry['late_max']:.1f}",
+                     f"{low:+.1f}", f"{high:+.1f}", "yes" if inside else "no"])
+    lines += table(["Group", "Sinks", "Earliest", "Latest", "From mean", "To mean", "Inside"], rows)
     lines.append("")
 
     # ------------------------------------------------------------------------
@@ -365,7 +394,8 @@ def main():
     if failures:
         print("clock report: FAIL: " + "; ".join(failures))
         return 1
-    print("clock report: PASS: every macro clock pin inside its window, hold closed at every macro and station step")
+    print("clock report: PASS: every flop group inside its window, every macro clock pin inside its window, "
+          "hold closed at every macro and station step")
     return 0
 
 
