@@ -578,3 +578,108 @@ are measured against.
    - None. The restitch keeps the rule of release 1.1 and fails rather than build such
      a chain, so a tree that leads to it is seen at once.
    - The tree stage of every flow run
+
+
+6. Review of the Integration Hand-off
+=====================================
+
+The plan for release 1.3, which fixes the pins of both cells, makes the timing models
+exact and restores the margin of the clock tree, with the RTL, function, ports, clocks,
+modes, limits and names of release 1.2, was reviewed once. The review read the
+requirements, the whole plan with its hand-off section and the as-built release 1.2 (the
+README, the integration notes, the clock reports, runs 20 and 21 and the pin, view and
+budget scripts), and reported five faults (H1 to H5), graded as in section 1. Its figures
+come from those files and from a replay of the pass-through pin spreading. Every finding
+was accepted, and the plan was fixed as stated below. Row G10 is a case that the work on
+release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - H1
+   - Fixed pins alone do not let release 1.3 drop into a chip built for release 1.1,
+     because the chip balances its tree to the insertion of the tile. The mean flop
+     arrival of ``nene_dau`` was 265.8 ps at SS and 169.1 ps at FF in release 1.1 and is
+     283.1 and 178.6 ps in release 1.2 (``clk_reg`` 126.1 and 82.6 ps against 163.2 and
+     103.8 ps). In a chip balanced to release 1.1 the registers of the tile clock 17.3 ps
+     late at SS, the share of the ``m_axi`` outputs left to the network loses 17.3 ps,
+     and FF hold from ``pt_in`` to the west station falls from 12.5 to 3.0 ps.
+   - High
+   - The drop-in covers the abstract and the GDS only. The chip balances its tree to
+     the insertion table of release 1.3 and times the tile with its models. The mean
+     arrivals of the ``clk`` and ``clk_reg`` flops at SS and FF join the targets of
+     release 1.3, and the integration notes issue the table again (the plan, sections
+     12.1 and 12.4).
+   - The clock reports of both release 1.3 layouts and the insertion table of the
+     integration notes, section 1, beside those of release 1.1 (run 22)
+ * - H2
+   - The pin rule of ``nene_dau4`` mixed two releases. Its pass-through pins moved with
+     the core of release 1.2 (497 of 513 bits in a replay of the pin script) and stand
+     0.26 to 0.38 um apart, so a stream pin kept at its release 1.1 offset falls between
+     other pass-through pins than in release 1.1, often within two tracks of one. A move
+     of 3.024 um (47.25 M7 pitches) or 2.16 um (33.75 M6 pitches) leaves a pin off its
+     track, and the release 1.1 ``clk`` offset of 140.616 um lies 1.512 um east of the
+     release 1.2 centre. A chip that took release 1.2 would see its 2,006 moved pins move
+     again.
+   - Medium
+   - The pin table of ``nene_dau4`` is that of release 1.2 (commit ea083f3), with
+     ``clk`` at the centre of the south edge, and that of ``nene_dau`` is that of release
+     1.1 (commit d0fd8b2). Every position lies on a track of its layer at the layer's
+     minimum pin pitch, and placement assigns no pin (the plan, section 12.1).
+   - The pin-order check against the committed table on both cells, and its case with a
+     moved pin (run 22)
+ * - H3
+   - The view budget check compared model slack with flat setup alone. A stated
+     pessimism of 6.2 ps put on both timing groups of a W arc also moves the early arc
+     later, which is optimistic for the chip's hold at FF, and the check passes it. A
+     figure derived at SS is also held to nothing at FF, whose derate spread is about
+     24 ps against 38.8 ps at SS.
+   - Medium
+   - The check also compares every early arc with flat hold, within 1 ps at SS, TT and
+     FF, and a case with an optimistic early arc must fail. A stated pessimism, where one
+     is needed, is derived for each corner and direction, later on late arcs and earlier
+     on early arcs, within the derate spread of that corner (the plan, section 12.2).
+   - The view budget check at SS, TT and FF on both cells and its cases, run in every
+     release run whatever the check found (run 22)
+ * - H4
+   - Holding the release 1.2 figures within 1% was looser than the targets of release
+     1.2. ``nene_dau`` holds 71,827 placed cells against 72,000 (173 to spare), and
+     ``nene_dau4`` 14,001.0 um2 of standard cells against 14,024.1 um2 (23.1 um2 to
+     spare). At 0.321 um2 for a large buffer, 72 added leaf buffers break the area target
+     and 174 added cells the cell target, both inside 1%.
+   - Medium
+   - The targets of release 1.3 are the binding figures: at most 72,000 placed cells on
+     ``nene_dau``, at most 12,268.5 and 14,024.1 um2 of standard cells and at most 16.19
+     and 16.60 mW of standard-cell power on the workload. The skew and pin fixes count
+     against them, and gate placement and sizing come before added buffers (the plan,
+     sections 12.3 and 12.4).
+   - ``make unit-size`` and ``make power-split`` on both release 1.3 layouts (run 22)
+ * - H5
+   - The skew target of 72 ps is tighter than the flop window of 30 ps about the mean.
+     With the ``nene_dau`` mean of 283.1 ps late at SS, 5% OCV and 6.2 ps of trunk
+     credit, a tree that keeps every flop within the window can read
+     313.1 - (0.95 / 1.05) x 253.1 - 6.2 = 77.9 ps of own skew.
+   - Low
+   - The flop window narrows to about 26 ps about the mean, and the clock report holds
+     each group to it (the plan, section 12.3).
+   - The clock report of each release 1.3 layout (run 22)
+ * - G10
+   - The view budget check timed each output arc of a model at the external load of the
+     constraints alone (``set_load`` of 5 fF on ``m_axi_wdata``). The timer adds the
+     capacitance of the model pin, which stands for the port wire of the block (0.985 fF
+     on ``m_axi_wdata[15]`` of ``nene_dau``). The ``m_axi`` outputs are driven by
+     HB1xp67 delay cells as port buffers, about 7.7 ps/fF at SS, so the check read these
+     arcs 5 to 8 ps faster than flat timing and than the timer reading the same model in
+     a top level. The model itself agreed with flat timing within the common path
+     credit. For ``m_axi_wdata[15]`` the arc read 481.23 ps in a top-level session
+     against a flat arrival of 481.17 ps less 2.48 ps of credit, 2.5 ps pessimistic.
+   - Medium
+   - The check times each output arc at the ``set_load`` of the port plus the
+     capacitance of the model pin, and compares the early arcs with flat hold.
+   - The view budget check on both cells and its cases (run 22)
