@@ -3,8 +3,8 @@ Nene-DAU Integration Notes
 ==============================
 
 Nene-DAU is delivered as flat hard blocks in ASAP7, timed at 850 MHz at the SS corner,
-in two cells of the same ports and function, which the following table lists. The
-accelerator places 16 of them in its tile rows.
+in two cells of the same ports and function, which the following table lists for
+release 1.2 (run 20). The accelerator places 16 of them in its tile rows.
 
 =========== ====== ====== ========================= ============
 Cell        Lanes  Macros Die                       Die area
@@ -39,7 +39,7 @@ In mode ``shift`` both clocks come from the tester at 10 ns and in phase. The po
 of the block count from the mean clock arrival at its port registers, so the chip clock
 tree must deliver ``clk`` to the block and to its neighbours with the same mean arrival.
 The chip tree is balanced against the insertion delays in the following table, from the
-clock report of each released layout (``make clock-report``, run 16), with extracted
+clock report of each release 1.2 layout (``make clock-report``, run 20), with extracted
 parasitics.
 
 ==================================== ========== ========== ========== ==========
@@ -47,14 +47,18 @@ Sinks                                nene_dau              nene_dau4
 ------------------------------------ --------------------- ---------------------
 \                                    SS mean    FF mean    SS mean    FF mean
 ==================================== ========== ========== ========== ==========
-All ``clk`` flops                    265.8 ps   169.1 ps   286.8 ps   183.7 ps
-Register-port flops (``clk_reg``)    126.1 ps    82.6 ps   151.2 ps    97.1 ps
+All ``clk`` flops                    283.1 ps   178.6 ps   293.0 ps   187.7 ps
+Register-port flops (``clk_reg``)    163.2 ps   103.8 ps   186.5 ps   119.7 ps
 ==================================== ========== ========== ========== ==========
 
-The latest ``clk`` sink is 287.1 ps at SS in ``nene_dau`` and 303.6 ps in ``nene_dau4``,
-and the skew over every flop and macro clock pin is 68.6 and 65.7 ps. The clock report gives the arrival of each group (each macro type, the
-lane flops, the bank queues and the stations), hold between every macro and its flops,
-and the slack of each pass-through step against the neighbours' budgets.
+The latest ``clk`` sink is 304.2 ps at SS in ``nene_dau`` and 315.6 ps in ``nene_dau4``,
+and the skew over every flop and macro clock pin is 76.9 and 77.1 ps. In release 1.1
+(run 16) the same means were 265.8, 169.1, 286.8 and 183.7 ps for the ``clk`` flops and
+126.1, 82.6, 151.2 and 97.1 ps for the ``clk_reg`` flops, in the order of the table, so
+a chip tree balanced to release 1.1 must be balanced again. The
+clock report gives the arrival of each group (each macro type, the lane flops, the bank
+queues and the stations), hold between every macro and its flops, and the slack of each
+pass-through step against the neighbours' budgets.
 
 
 2. Resets
@@ -138,7 +142,8 @@ cycles of the last W beat.
 
 The die is the die area of the DEF and the size of the LEF abstract, exactly 1.4:1, with
 its origin at the south-west corner. The core stands in it with margins of 3.024 um to
-the west and east and 2.160 um to the south and north, as the following table gives.
+the west and east and 2.160 um to the south and north, as the following table gives for
+release 1.2 (run 20).
 
 =========== ========================= ========================= ==================
 Cell        Die                       Core                      Core origin
@@ -152,7 +157,7 @@ edges lie. The ``clk`` pin stands at the centre of the south edge in both cells.
 
 Each die is derived from its synthesized netlist at a starting utilization of 52%. In
 release 1.2 the four-lane netlist is smaller, so its core is one 2.16 um step lower
-(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1, and the
+(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1 (run 16), and the
 pass-through pins, which are spread over the core height between the M8 straps, move
 with it. The three-lane outline is that of release 1.1. The other signal pins are
 assigned along their edges from the placement, and the netlist of release 1.2 places
@@ -189,15 +194,18 @@ abstract.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, vertical, 1.6 um wide and
 21.6 um apart for each net, so the nets alternate every 10.8 um (22 shapes on
-``nene_dau`` and 25 on ``nene_dau4``). The chip grid joins them from above, at points along each strap. Below them the block's own grid runs through M8 straps (0.544 um, 10.8 um pitch),
-M5 straps (0.12 um, 2.16 um pitch) that also cross the macros, and the M1 and M2 rails.
+``nene_dau`` and 25 on ``nene_dau4`` in the abstracts of run 20). The chip grid joins
+them from above, at points along each strap. Below them the block's own grid runs
+through M8 straps (0.544 um, 10.8 um pitch), M5 straps (0.12 um, 2.16 um pitch) that
+also cross the macros, and the M1 and M2 rails.
 
 Static IR drop must stay within 3% of the supply from the chip's bumps to every cell.
 With ideal supplies at its M9 pins, the block's own drop on the sustained workload is
-1.20% of the supply in ``nene_dau`` and 1.06% in ``nene_dau4`` (estimates, run 16), so
+1.20% of the supply in ``nene_dau`` and 1.05% in ``nene_dau4`` (estimates, run 20), so
 the chip grid down to the M9 straps may take the rest, about 1.8% of the supply. The
-blocks draw 78.3 mW and 90.6 mW on that workload, estimates, since the macros' power is
-taken from their specified figures.
+blocks draw 74.6 mW and 87.5 mW on that workload (run 20), of which the standard cells
+draw 14.24 and 15.32 mW. The figures are estimates, since the macros' power is taken
+from their specified figures.
 
 5.4 Blockages
 -------------
@@ -247,7 +255,7 @@ their own hold margins allow. The stations are in the scan chains of the block.
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
 ``scan_en``, on the south edge. The 17,120 flops of ``nene_dau`` form chains of 1,070
-flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227.
+flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227 (run 20).
 ``scan_en`` high shifts the chains and opens every clock gate of the block, including the
 gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
@@ -382,10 +390,10 @@ Target                  Check
                         refusing a net cut short or unrouted
 ======================= ==========================================================
 
-On the released layouts (run 16) the closest port is ``pt_in_valid`` at SS, which uses
-421.6 ps in ``nene_dau`` and 412.2 ps in ``nene_dau4`` of the 551 ps that its budget
-leaves, and the read-back sessions gave the same port slacks as the sessions that wrote
-them.
+On the layouts of release 1.1 (run 16) the closest port was ``pt_in_valid`` at SS, which
+used 421.6 ps in ``nene_dau`` and 412.2 ps in ``nene_dau4`` of the 551 ps that its
+budget leaves, and the read-back sessions gave the same port slacks as the sessions that
+wrote them.
 
 8.5 Route Trial
 ---------------
@@ -396,8 +404,9 @@ layer and track, and one net joins the two. Global and detailed route run on M2 
 and the router then checks the finished route. The trial passes when both DRC reports
 are empty, the log holds no warning beyond the two that a top without timing views
 gives, and every net of the routed DEF joins its top pin to its block pin through its
-wires and vias. The following table gives the trial of both released abstracts and of
-the closed abstract, written as release 1.0 wrote it, on the same layouts (run 16).
+wires and vias. The following table gives the trial of both abstracts of release 1.1
+and of the closed abstract, written as release 1.0 wrote it, on the same layouts
+(run 16).
 
 ================================= ============== ============== ============== ==============
 Figure                            nene_dau                      nene_dau4
@@ -412,7 +421,9 @@ Violations in the final check     0              82             0              5
 
 The router joins every net of the closed abstract as well, because it counts
 obstruction metal that covers a pin as part of that pin. Its violations lie where the
-grown obstruction stands beside a pin or beyond its inner end.
+grown obstruction stands beside a pin or beyond its inner end. The abstracts of release
+1.2 routed as those of release 1.1 did, with all 2,096 nets joined and no violation in
+either report (runs 20 and 21).
 
 
 9. Software Sequence
