@@ -155,7 +155,8 @@ catches the beat that arrives in the cycle the output stalls. Its ``rready`` is 
 second entry, so it comes from a register. While the beat path is ready the feeder takes
 one beat a cycle, and 8 outstanding bursts of 8 beats keep the channel full for a read
 latency of up to about 50 cycles. The feeder reserves no buffer space for the bursts it
-requests, which keeps it to about 2,100 cells.
+requests. A read buffer sized never to stall the channel held 4,079 flops in the first
+synthesis (run 01), and section 2.4.1 gives the size of the feeder as built.
 
 2.2 Partition pipeline
 ----------------------
@@ -237,7 +238,7 @@ instead. Increments of one row one or two cycles apart are bypassed the same way
 
 ``LANES`` takes the value whose cell count is nearest the 50,000 placed cells that the
 requirement plans. Synthesis with clock-gate inference (section 4.3) gave the totals in
-the following table.
+the following table (run 02).
 
 ===== ====== ===================== =========== ======
 Lanes Macros Smallest gated group  Clock gates Cells
@@ -250,8 +251,9 @@ Lanes Macros Smallest gated group  Clock gates Cells
 The runs read the RTL of the time and compare settings. The design comes to about
 60,000 to 67,000 cells with three lanes and about 70,000 with four, so it is built with
 three lanes and 17 macros. With groups of 64 bits the first routed layout was synthesized
-to 66,806 cells (section 12), the frozen RTL to 66,594 and the released RTL to 65,854
-(section 2.4.1).
+to 66,806 cells (run 05, section 12), the frozen RTL to 66,594 (run 10) and the RTL of
+releases 1.0 and 1.1 to 65,854 (run 12, section 2.4.1). Release 1.2 gates groups of
+16 bits or more, and section 15 gives its netlists.
 
 Lanes 0 to 2 take the pairs of hash lanes 0 to 2, and a pair of hash lane 3 goes to lane
 (bucket0 XOR bucket1) mod 3, so every lane receives about a third of the keys.
@@ -262,11 +264,12 @@ describes it.
 2.4.1 Size by unit
 ~~~~~~~~~~~~~~~~~~
 
-At three lanes the synthesized netlist of the released RTL (commit 1b095ab onward)
-holds 65,854 standard cells, of which 17,120 are flops and 181 clock gates, and 17
-macros. The first estimates of section 2 add up to 49,700 cells for three lanes (56,700
-for four). The figures below were made by ``make unit-size`` (``scripts/unit_size.py``)
-from the netlist of the released layout (run 12).
+At three lanes the synthesized netlist of releases 1.0 and 1.1 (commit 1b095ab onward,
+with clock gates on groups of 64 bits or more) holds 65,854 standard cells, of which
+17,120 are flops and 181 clock gates, and 17 macros. The first estimates of section 2
+add up to 49,700 cells for three lanes (56,700 for four). The figures below were made by
+``make unit-size`` (``scripts/unit_size.py``) from the netlist of the release 1.0 layout
+(run 12), which release 1.1 kept unchanged (run 16).
 
 Registers, clock gates and macros keep the RTL path of their unit in their names. The
 script charges every other cell by its logic cone, with the following rules.
@@ -359,20 +362,21 @@ flops) and the rest of the lanes 16,748 (2,480 flops).
 2.4.2 Units over the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate assumed about 11,000 flops, and the netlist holds 17,120. An ASAP7 flop
-(``DFFHQNx1``) has only an inverted output and neither enable nor reset. A register whose
-value is read in true polarity therefore costs an inverter (9,661 in all), and a register
-with a load enable that is not behind a clock gate costs a hold multiplexer (at least 5,306).
-Clock-gate inference covered only groups of 64 bits or more in release 1.1, so the 63-bit
-queue entries of ``part_xbar`` and the 56-bit stash entries kept their multiplexers.
-Release 1.2 gates groups of 16 bits or more (sections 4.3 and 15). The
-flops with these two kinds of cells make up 32,087 of the 65,854 cells (49%). Synthesis
-keeps every register under its own name (the tools note, section 3), so a constant or
-duplicate register bit stays in the netlist unless the RTL drops it. Scan adds no cells,
-because the scan flops replace the plain ones after synthesis, but each is 0.073 um2
-larger (1,250 um2 in all).
+The estimate assumed about 11,000 flops, and the three-lane netlist of run 12 holds
+17,120. An ASAP7 flop (``DFFHQNx1``) has only an inverted output and neither enable nor
+reset. A register whose value is read in true polarity therefore costs an inverter
+(9,661 in all), and a register with a load enable that is not behind a clock gate costs
+a hold multiplexer (at least 5,306). Clock-gate inference covered only groups of 64 bits
+or more in release 1.1, so the 63-bit queue entries of ``part_xbar`` and the 56-bit
+stash entries kept their multiplexers. Release 1.2 gates groups of 16 bits or more
+(sections 4.3 and 15). The flops with these two kinds of cells make up 32,087 of the
+65,854 cells (49%). Synthesis keeps every register under its own name (the tools note,
+section 3), so a constant or duplicate register bit stays in the netlist unless the RTL
+drops it. Scan adds no cells, because the scan flops replace the plain ones after
+synthesis, but each is 0.073 um2 larger (1,250 um2 in all).
 
-The following table gives the reason for every unit more than a quarter over its estimate.
+The following table gives the reason for every unit more than a quarter over its estimate
+in the netlist of run 12.
 
 ================  =====  =======================================================================
 Unit              Ratio  Reason
@@ -533,9 +537,9 @@ data bits of the eight banks (575) and the write masks of the four count tables 
 nets of the two stations.
 
 A chain of hold buffers is counted by the kind of pin that it ends at, as the following
-table gives for both layouts. Scan inputs take about 70% of the hold buffers, and macro
-inputs about 8%, which is under 0.5% of the standard-cell area against the 6% that
-section 4.2 reserves for them.
+table gives for both layouts of release 1.1 (run 16). Scan inputs take about 70% of the
+hold buffers, and macro inputs about 8%, which is under 0.5% of the standard-cell area
+against the 6% that section 4.2 reserves for them.
 
 =====================================  ========  ==========  =========  ==========
 Endpoint                               nene_dau              nene_dau4
@@ -688,7 +692,7 @@ Latest macro clock on its earliest launch flop                26 ps
 The limits of the window are these bounds rounded toward zero. Of the 2,412 macro input
 pins, 768 are tied (the write masks of the register files and the reserved bits 63:56 of
 the bank data), and 1,644 are driven. Two HB4xp67 on each driven input would take
-336 um2, 2.9% of the standard-cell area after scan (section 7.1), inside the 6% of that
+336 um2, 3.0% of the standard-cell area after scan (section 7.1), inside the 6% of that
 area that is reserved for macro input hold buffers. The whole hold-buffer budget is 10%.
 
 The first budget scheduled the macro clock pins 0 to 20 ps ahead of the mean flop
@@ -759,8 +763,9 @@ flops. Synthesis also turns the load enable of every register group of 16 bits o
 into a clock gate (``ICGx2``), because an ASAP7 flop has no enable and each enabled flop
 would otherwise cost a multiplexer and the clock power of every idle cycle. Release 1.1
 gated only groups of 64 bits or more (section 15). The following table lists the gates
-of three lanes; the four-lane netlist has 4 lane gates and 967 register-enable gates. Every gate is
-the PDK's integrated clock gate with its test enable on ``scan_en``.
+of the three-lane netlist of release 1.2 (run 20). The four-lane netlist of that run has
+4 lane gates and 967 register-enable gates. Every gate is the PDK's integrated clock gate
+with its test enable on ``scan_en``.
 
 ================== ===== ======================================= ========================================
 Gate               Count Clocks                                  Enable
@@ -868,8 +873,9 @@ which the synchronous design does not need. The RTL ties ``scan_out`` to zero. T
 chains are stitched in the flow after placement, and stitched again once the clock tree
 is built, so that the flops of one leaf net follow each other and a chain leaves a
 branch only when its flops there are done. A step between two flops of one leaf net
-needs no hold buffer, and in release 1.1, whose chains followed the placement alone,
-about 7,700 hold buffers of each cell served steps between leaf nets (section 15).
+needs no hold buffer. In release 1.1, whose chains followed the placement alone, 7,568
+and 7,726 hold buffers sat on scan inputs (run 18), nearly all of them on steps between
+leaf nets (run 19, section 15).
 
 
 7. Floorplan
@@ -903,7 +909,8 @@ core height is a multiple of 2.16 um. The die adds a margin of 2.16 um to the so
 north of the core, and its width is exactly 1.4 times its height. A die height on the
 2.16 um grid puts that width on the 0.054 um placement grid. The core, itself 1.4:1,
 stands in the middle with margins of 3.024 um to the west and east. The following table
-gives the derivation.
+gives the derivation for the netlist of releases 1.0 and 1.1 (run 12). The smaller
+netlist of release 1.2 rounds to the same core and die (run 20).
 
 ======================================= ==========================
 Item                                    Value
@@ -920,8 +927,8 @@ West and east margins                   3.024 um
 ======================================= ==========================
 
 The floorplan check holds the die to exactly 1.4:1 in database units and on the
-placement grid. Utilization is about 52% at the floorplan and about 55% after the hold
-buffers and the tree of the routed layout.
+placement grid. Utilization is 51.64% at the floorplan and 54.38% after the hold
+buffers and the tree of the routed layout (run 20).
 
 7.2 Bands
 ---------
@@ -966,9 +973,9 @@ South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n,  123   M5, M7
 
 ``pt_in`` and ``pt_out`` bit ``i`` are placed at matching heights, spread over the full height,
 and only in the gaps between the M8 straps, 0.5 um clear of each strap edge, because
-each M8 strap sits above via stacks whose pads block M6 under it. With the built straps
-1,007 free M6 tracks remain for the 513 pins. Signals route on M1 to M7. M8 and M9 carry
-power only.
+each M8 strap sits above via stacks whose pads block M6 under it. On the three-lane floor
+of run 09 the built straps left 1,007 free M6 tracks for the 513 pins. Signals route on
+M1 to M7. M8 and M9 carry power only.
 
 
 8. Power Grid
@@ -1014,7 +1021,7 @@ Total                                 66.5 mW    95 mA
 
 The standard-cell figure is dominated by the clock of the flops and the pass-through.
 The power analysis of the sustained workload on the first routed layout gave 17.7 mW for
-the standard cells (section 12).
+the standard cells (run 05, section 12).
 
 The drop of each level is estimated below with the current spread evenly over the block,
 sheet resistances of about 0.46 ohm/sq on M5 and 0.4 ohm/sq on M8 and M9, and the M9
@@ -1038,7 +1045,7 @@ A cell row draws about 0.43 uA per um (15 mW over about 13,100 um2 of cells, row
 by an M8 strap every 10.8 um. The estimate leaves most of the budget to the via stacks
 and to the uneven load (the six lane tables alone draw 36% of the current, all of it in
 the south half of the block). The static analysis of the first routed layout, with its
-1.6 um M8 straps, gave a drop of 0.54% of the supply (3.8 mV).
+1.6 um M8 straps, gave a drop of 0.54% of the supply (3.8 mV, run 05).
 
 8.3 Power on the workload
 -------------------------
@@ -1082,7 +1089,7 @@ The registers and the clock tree take three quarters of the standard-cell power.
 registers draw mostly internal power (8.22 and 8.49 mW), which a flop takes on every
 clock edge that reaches it, so a flop behind a clock gate draws about 0.3 uW on the
 workload and one on the ungated tree about 1.05 uW.
-The following table gives the four-lane registers by their clock.
+The following table gives the four-lane registers of release 1.1 by their clock (run 18).
 
 ===============  ======  ==========  =======  ============
 Registers         Gated  Gated (mW)  Ungated  Ungated (mW)
@@ -1107,9 +1114,9 @@ Total            15,188       4.256    4,442         4.657
 
 The flop inverters and hold multiplexers draw about 0.5 mW together and the hold
 buffers under 0.2 mW, because they switch only with their data. The following table
-gives the four-lane standard-cell power by unit, with the cells charged as in section
-2.4.4. The stations draw 5.4 mW, of which 2.0 mW in setup repair cells and 1.0 mW in
-port buffers on their nets.
+gives the four-lane standard-cell power of release 1.1 by unit (run 18), with the cells
+charged as in section 2.4.4. The stations draw 5.4 mW, of which 2.0 mW in setup repair
+cells and 1.0 mW in port buffers on their nets.
 
 ===============  =====  =========  =====  ============  =====  =====  =====  ======
 Unit (mW)        Clock  Registers  Logic  Inverters     Hold   Setup  Port   Total
@@ -1190,9 +1197,9 @@ West station to east station   1,176 - 35 uncertainty - 30 OCV - 50 - 30      1,
 East station to pt_out         1,176 - 590 output - 35 uncertainty - 50       501 ps    Short
 ============================== ============================================== ========= ===============
 
-The repeated M6 wire between the stations spent about 230 ps on 243 um in release 1.0,
-so the 1,031 ps of the middle segment also hold the wider four-lane die, whose stations
-stand about 270 um apart.
+The repeated M6 wire between the stations spent about 230 ps on 243 um in the release
+1.0 layout (run 12), so the 1,031 ps of the middle segment also hold the wider four-lane
+die, whose stations stand about 270 um apart.
 
 9.3 Port budgets
 ----------------
@@ -1297,7 +1304,7 @@ The cycle model of one lane (``model/lane_cycle.py``, run with its defaults of 2
 20,000 repeat pairs and seed 1) has the table arbitration, walker priority, two-cycle
 steps, bypasses, guided victims, step limit and stash of the planned lane. It checks the
 exact distinct counts of every run. The following table gives its figures beside those
-that the testbench measures on the RTL with three and four lanes.
+that the testbench measures on the RTL with three and four lanes (run 20).
 
 =================================== ============ ============ ============ ==========
 Figure                              Cycle model  Three lanes  Four lanes   Target
@@ -1473,9 +1480,9 @@ listed as a survivor that no test reaches.
 12. First Routed Layout
 =======================
 
-The first full sign-off run on a routed layout gave the figures in the following table.
-Figures that rest on the macros' typical-only timing views are estimates. The figures of
-the final layout are given in the README.
+The first full sign-off run on a routed layout (run 05) gave the figures in the
+following table. Figures that rest on the macros' typical-only timing views are
+estimates. The figures of the final layout are given in the README.
 
 =================================== ========================== =====================
 Item                                Result                     Target
@@ -1545,7 +1552,8 @@ names of the four-lane netlist start with ``u_dau.``, and the sign-off configura
 
 The outline is derived as in section 7.1, from the synthesized four-lane netlist at the
 52% starting utilization, with the macros counted at their LEF footprints (8 x 1,404.5
-um2 and 12 x 280.9 um2). The following table gives the derivation.
+um2 and 12 x 280.9 um2). The following table gives the derivation for the netlist of
+release 1.1 (run 16).
 
 ======================================= ==========================
 Item                                    Value
@@ -1562,7 +1570,9 @@ West and east margins                   3.024 um
 ======================================= ==========================
 
 The die is exactly 1.4:1 and lies within the goal of 57,800 um2, which allows one more
-2.16 um step of height.
+2.16 um step of height. The smaller netlist of release 1.2 gives a core of 272.160 x
+194.400 um and a die of 278.208 x 198.720 um (55,285 um2), one 2.16 um step lower
+(run 20, section 15).
 
 14.3 Floorplan
 --------------
@@ -1572,7 +1582,8 @@ each a mirrored T0, a logic channel and an unmirrored T1. With an even lane coun
 centre of the south edge falls between lanes 1 and 2, where the halos of two tables
 would meet and leave no rows for the ``clk`` pin and the root of the tree. A clock spine
 of 8 um with rows therefore stands between lane 1's T1 and lane 2's T0, at the centre of
-the core, and is taken out of the lane pitch. The following table gives the widths.
+the core, and is taken out of the lane pitch. The following table gives the widths on
+the release 1.1 floor (run 15).
 
 ======================================= ==========================
 Item                                    Value
@@ -1630,9 +1641,10 @@ whole ripple chain of about 1,000 ps at SS, and run 09 missed setup at placement
 in carry-save form in the first cycle and adds their low 16 bits there, and adds the high
 16 bits with the carry from bit 15 in the second cycle. The latency, the W beats, their
 order and the count-table clear one cycle after its read are those of three lanes. The
-three-lane build keeps the adders of release 1.0, and its synthesized netlist is proved
-equal to the release 1.0 RTL (``make release-equivalence``). The following table gives
-setup at SS at placement with ideal clocks on the floorplan of section 14.3.
+three-lane build keeps the adders of release 1.0, and its synthesized netlist was proved
+equal to the release 1.0 RTL in release 1.1 (run 16). The following table gives setup at
+SS at placement with ideal clocks on the floorplan of section 14.3, for the two adder
+levels from run 15 and for the carry-save sum from a placement of commit 86356f4.
 
 ======================================= ============= ============
 Path                                    Two adder     Carry-save
@@ -1665,15 +1677,15 @@ changes are built into both cells.
 - The tie cells of the constant macro pins (write masks and spare data bits) are shared,
   up to 16 loads within 10 um on one cell, once the tree is built.
 
-The tree builder starts each gated net with a buffer of its own, which alone clocks
-the gate's flops (980 of the 1,510 tree buffers of four lanes). Taking it out, with the
-gate sized to the arrival that the buffer gave, was tried and not taken, because the
-routed skew and the bank clock window of the four-lane cell then missed their limits
-(run 19). Register polarity was measured and not taken, because the inverters that it removes cost
-more setup repair and tree buffers on the layout than they save (run 19). The placement
-repair that makes the setup repair cells was left as it is, since none of eight trials
-lowered cells and area together. The port buffers and the threshold-voltage mix are those
-of release 1.1.
+The tree builder starts each gated net with a buffer of its own, which alone clocks the
+gate's flops (980 of the 1,510 tree buffers of the four-lane lever layout of run 19).
+Taking it out, with the gate sized to the arrival that the buffer gave, was tried and
+not taken, because the routed skew and the bank clock window of the four-lane cell then
+missed their limits (run 19). Register polarity was measured and not taken, because the
+inverters that it removes cost more setup repair and tree buffers on the layout than
+they save (run 19). The placement repair that makes the setup repair cells was left as
+it is, since none of eight trials lowered cells and area together. The port buffers and
+the threshold-voltage mix are those of release 1.1.
 
 The die is derived again from the recovered netlist at the 52% starting utilization
 (section 7.1). The three-lane outline rounds to the same grid step as release 1.1, and
@@ -1689,7 +1701,7 @@ both releases (runs 16 and 20).
 Figure                                 nene_dau  nene_dau  nene_dau4  nene_dau4
                                        1.1       1.2       1.1        1.2
 =====================================  ========  ========  =========  =========
-Synthesized cells                      65,483    59,435    75,711     69,214
+Synthesized cells in the layout        65,483    59,435    75,711     69,214
 Clock tree buffers                     996       1,227     825        1,477
 Hold buffers                           10,738    3,753     11,039     4,128
 Setup repair cells                     5,611     5,740     7,191      6,153
@@ -1701,6 +1713,9 @@ Standard-cell power (mW)               17.99     14.24     18.44      15.32
 Die (um2)                              46,089    46,089    56,494     55,285
 =====================================  ========  ========  =========  =========
 
-The setup repair row holds the repair buffers, inverters and rebuilt gates. The targets
-of the job were at most 72,000 and 82,000 placed cells, 5% less area and 10% less
-power. The four-lane cell misses its cell target by 901 cells.
+The synthesized netlists of release 1.2 hold 59,961 and 69,575 cells (run 20), against
+65,854 and 76,368 in release 1.1 (run 16), and the first row counts those that remain in
+the layout after scan and repair. The setup repair row holds the repair buffers,
+inverters and rebuilt gates. The targets of the job were at most 72,000 and 82,000
+placed cells, 5% less area and 10% less power. The four-lane cell misses its cell target
+by 901 cells.
