@@ -638,7 +638,7 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
    - The view budget check compared model slack with flat setup alone. A stated
      pessimism of 6.2 ps put on both timing groups of a W arc also moves the early arc
      later, which is optimistic for the chip's hold at FF, and the check passes it. A
-     figure derived at SS is also held to nothing at FF, whose derate spread is about
+     figure derived at SS is also never compared with FF, whose derate spread is about
      24 ps against 38.8 ps at SS.
    - Medium
    - The check also compares every early arc with flat hold, within 1 ps at SS, TT and
