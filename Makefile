@@ -118,7 +118,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 $(STAMPS)/eco.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/eco.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/eco.tcl flow/tree_window.tcl
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(BUILD)/droute/$(DESIGN).odb)
 

@@ -44,4 +44,11 @@ set route_iterations  64
 # ----------------------------------------------------------------------------
 set eco_setup_margin  5
 set eco_hold_margin   0
+
+# The routed tree is evened out again, then the leaf drivers at both ends of
+# the arrival spread are sized: ends within the band of the earliest or
+# latest arrival in ps, and rounds at most
+set eco_tree_skew     10
+set window_band       2.0
+set window_rounds     8
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
