@@ -340,9 +340,12 @@ def pin_rows(units, die, pins):
         # Twice the centre, so that every offset stays a whole number of DEF units.
         if edge in ("west", "east"):
             doubled = box[1] + box[3] - 2 * die[1]
+            width, depth = box[3] - box[1], box[2] - box[0]
         else:
             doubled = box[0] + box[2] - 2 * die[0]
-        rows.append({"pin": name, "edge": edge, "layer": "/".join(layers), "doubled": doubled})
+            width, depth = box[2] - box[0], box[3] - box[1]
+        rows.append({"pin": name, "edge": edge, "layer": "/".join(layers), "doubled": doubled,
+                     "width": width, "depth": depth})
     rows.sort(key=lambda row: (EDGES.index(row["edge"]), row["doubled"], row["pin"]))
     for row in rows:
         row["offset_um"] = Decimal(row["doubled"]) / Decimal(2 * units)
@@ -373,6 +376,80 @@ def pass_through_faults(rows):
         elif entry["layer"] != leave["layer"]:
             faults.append(f"pt_in_{bit} on {entry['layer']} and pt_out_{bit} on {leave['layer']}")
     return faults, len(inputs)
+
+
+# ----------------------------------------------------------------------------
+# Committed pin table
+# ----------------------------------------------------------------------------
+TABLE_COLUMNS = ["name", "edge", "layer", "position_um", "width_um", "depth_um"]
+
+
+def read_table(path, units):
+    """Rows of a pin table by name, with position, width and depth in DEF units."""
+    try:
+        with open(path, newline="") as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}") from None
+    table = {}
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = next(csv.reader([line]))
+        if not header:
+            if fields != TABLE_COLUMNS:
+                raise DefError(f"{path}, line {number}: the header is not {','.join(TABLE_COLUMNS)}")
+            header = True
+            continue
+        if len(fields) != len(TABLE_COLUMNS):
+            raise DefError(f"{path}, line {number}: {len(fields)} fields, not {len(TABLE_COLUMNS)}")
+        name, edge, layer = fields[:3]
+        if edge not in EDGES:
+            raise DefError(f"{path}, line {number}: pin {name} has no known edge '{edge}'")
+        try:
+            position, width, depth = (lef_units(value, units, number) for value in fields[3:])
+        except DefError as error:
+            raise DefError(f"{path}, {error}") from None
+        if width <= 0 or depth <= 0:
+            raise DefError(f"{path}, line {number}: pin {name} has no area")
+        if name in table:
+            raise DefError(f"{path}, line {number}: pin {name} stands twice in the table")
+        table[name] = {"pin": name, "edge": edge, "layer": layer, "position": position,
+                       "width": width, "depth": depth, "line": number}
+    if not header:
+        raise DefError(f"{path} has no header line")
+    if not table:
+        raise DefError(f"{path} lists no pins")
+    return table
+
+
+def table_faults(rows, table, units):
+    """Every pin of the layout against its table row: edge, layer, centre within one unit, shape."""
+    faults = []
+    found = set()
+    for row in rows:
+        name = row["pin"]
+        entry = table.get(name)
+        if entry is None:
+            faults.append(f"{name} is in the layout but not in the pin table")
+            continue
+        found.add(name)
+        where = []
+        if row["edge"] != entry["edge"]:
+            where.append(f"on the {row['edge']} edge, the table has {entry['edge']}")
+        if row["layer"] != entry["layer"]:
+            where.append(f"on {row['layer']}, the table has {entry['layer']}")
+        if abs(row["doubled"] - 2 * entry["position"]) > 2:
+            where.append(f"at {row['offset_um']} um, the table has {Decimal(entry['position']) / units} um")
+        if (row["width"], row["depth"]) != (entry["width"], entry["depth"]):
+            where.append(f"{Decimal(row['width']) / units} x {Decimal(row['depth']) / units} um, the table has "
+                         f"{Decimal(entry['width']) / units} x {Decimal(entry['depth']) / units} um")
+        if where:
+            faults.append(f"{name} moved: " + ", ".join(where))
+    for name in sorted(set(table) - found, key=lambda name: table[name]["line"]):
+        faults.append(f"{name} of the pin table is missing from the layout")
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -412,6 +489,7 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--macro", help="MACRO of the LEF to read, when it holds several")
     parser.add_argument("--settings", help="floorplan settings with the pin list of each edge")
+    parser.add_argument("--table", help="committed pin table that every pin must match")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -422,6 +500,7 @@ def main():
             units, die, pins = read_def(arguments.def_file)
         rows, supplies = pin_rows(units, die, pins)
         patterns = read_edge_patterns(arguments.settings) if arguments.settings else None
+        table = read_table(arguments.table, units) if arguments.table else None
     except (DefError, ValueError, IndexError) as error:
         print(f"pin_order: FAIL: {error}", file=sys.stderr)
         return 1
@@ -438,13 +517,18 @@ def main():
     faults, bits = pass_through_faults(rows)
     if patterns:
         faults += edge_faults(rows, patterns)
+    if table:
+        faults += table_faults(rows, table, units)
     for fault in faults[:20]:
         print(f"pin_order: {fault}", file=sys.stderr)
+    if len(faults) > 20:
+        print(f"pin_order: and {len(faults) - 20} more", file=sys.stderr)
     if faults:
         print(f"pin_order: FAIL: {len(faults)} pins out of line", file=sys.stderr)
         return 1
     edges = ", every pin on its floorplan edge" if patterns else ""
-    print(f"pin_order: PASS: {bits} pass-through bits at matching heights and layers{edges}")
+    held = f", all {len(table)} pins of {arguments.table} in place" if table else ""
+    print(f"pin_order: PASS: {bits} pass-through bits at matching heights and layers{edges}{held}")
     return 0
 
 
