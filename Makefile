@@ -26,6 +26,7 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 PARAMETERS_nene_dau  := LANES=3
 PARAMETERS_nene_dau4 :=
 PARAMETERS ?= $(PARAMETERS_$(CONFIG))
+PIN_TABLE  := designs/$(CONFIG).pins.csv
 SDC_FUNC   := constraints/nene_dau.func.sdc
 SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
@@ -42,6 +43,7 @@ export DESIGN_TOP    := $(DESIGN)
 export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
+export PIN_TABLE_PATH := $(CURDIR)/$(PIN_TABLE)
 
 .PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
         check equivalence early clock_report ci clean_flow signoff FORCE
@@ -88,7 +90,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan.sha
 
 grid: $(BUILD)/grid/$(DESIGN).odb
 $(STAMPS)/grid.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/grid.tcl flow/pins.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/grid.tcl flow/pins.tcl $(PIN_TABLE)
 $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 	$(call run_stage,grid,$(BUILD)/floorplan/$(DESIGN).odb)
 

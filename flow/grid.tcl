@@ -1,5 +1,5 @@
 # ============================================================================
-# grid.tcl : power grid and pass-through pins
+# grid.tcl : power grid and signal pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -59,7 +59,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ----------------------------------------------------------------------------
-# Pass-through pins
+# Signal pins, before the first placement sees them
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/pins.tcl
 

@@ -1,87 +1,130 @@
 # ============================================================================
-# pins.tcl : pass-through pins between the M8 strap bands
+# pins.tcl : signal pins from the committed pin table
 # ============================================================================
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set core  [$block getCoreArea]
+set pin_table $::env(PIN_TABLE_PATH)
 
 # ----------------------------------------------------------------------------
-# Bands that the M8 straps and their via stacks block on M6
+# Table rows as shapes in database units
 # ----------------------------------------------------------------------------
-set clearance [expr {round($strap_clearance * $dbu)}]
-set bands {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-      lappend bands [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+set stream [open $pin_table]
+set lines  [split [read $stream] "\n"]
+close $stream
+
+set header {name edge layer position_um width_um depth_um}
+set pins {}
+set header_seen 0
+foreach line $lines {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line ","]
+  if {!$header_seen} {
+    if {$fields ne $header} {
+      error "$pin_table: header is not [join $header ,]"
+    }
+    set header_seen 1
+    continue
+  }
+  if {[llength $fields] != 6} {
+    error "$pin_table: line not understood: $line"
+  }
+  lassign $fields name edge layer position width depth
+  set position [expr {round($position * $dbu)}]
+  set width    [expr {round($width * $dbu)}]
+  set depth    [expr {round($depth * $dbu)}]
+  if {$width % 2} {
+    error "$pin_table: $name is an odd number of units wide, so its centre is not exact"
+  }
+
+  set half [expr {$width / 2}]
+  switch $edge {
+    west  { set box [list [$die xMin] [expr {[$die yMin] + $position - $half}] \
+                          [expr {[$die xMin] + $depth}] [expr {[$die yMin] + $position + $half}]] }
+    east  { set box [list [expr {[$die xMax] - $depth}] [expr {[$die yMin] + $position - $half}] \
+                          [$die xMax] [expr {[$die yMin] + $position + $half}]] }
+    south { set box [list [expr {[$die xMin] + $position - $half}] [$die yMin] \
+                          [expr {[$die xMin] + $position + $half}] [expr {[$die yMin] + $depth}]] }
+    north { set box [list [expr {[$die xMin] + $position - $half}] [expr {[$die yMax] - $depth}] \
+                          [expr {[$die xMin] + $position + $half}] [$die yMax]] }
+    default { error "$pin_table: $name has no known edge $edge" }
+  }
+  lappend pins [list $name $layer $box]
+}
+if {![llength $pins]} {
+  error "$pin_table lists no pins"
+}
+
+# ----------------------------------------------------------------------------
+# Place every pin, fixed
+# ----------------------------------------------------------------------------
+# place_pin rounds a centre that falls between two units, so a pin of odd
+# depth (0.069 um on M6 and M7) comes out one unit deeper. Only that shape is
+# drawn again at its table size; any other difference is left for the check.
+set redrawn 0
+foreach pin $pins {
+  lassign $pin name layer box
+  lassign $box x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+
+  set bpins [[$block findBTerm $name] getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} continue
+  set bpin  [lindex $bpins 0]
+  set shape [lindex [$bpin getBoxes] 0]
+  set landed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  set deeper {}
+  if {$x1 == [$die xMin] || $x2 == [$die xMax]} {
+    lappend deeper [list $x1 $y1 [expr {$x2 + 1}] $y2] [list [expr {$x1 - 1}] $y1 $x2 $y2]
+  } else {
+    lappend deeper [list $x1 $y1 $x2 [expr {$y2 + 1}]] [list $x1 [expr {$y1 - 1}] $x2 $y2]
+  }
+  if {$landed in $deeper} {
+    set tech_layer [$shape getTechLayer]
+    odb::dbBox_destroy $shape
+    odb::dbBox_create $bpin $tech_layer $x1 $y1 $x2 $y2
+    incr redrawn
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Every pin where the table puts it, and no other signal pin
+# ----------------------------------------------------------------------------
+set faults {}
+set listed {}
+foreach pin $pins {
+  lassign $pin name layer box
+  dict set listed $name 1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend faults "$name of the table is no port of $design_top"
+    continue
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                        [$bpin getPlacementStatus]]
     }
   }
-}
-if {![llength $bands]} {
-  error "no M8 straps found: build the grid before the pass-through pins"
-}
-
-# ----------------------------------------------------------------------------
-# Free M6 tracks inside the core rows
-# ----------------------------------------------------------------------------
-set layer  [$tech findLayer $pass_layer]
-set free {}
-foreach y [[$block findTrackGrid $layer] getGridY] {
-  if {$y < [$core yMin] || $y > [$core yMax]} continue
-  set blocked 0
-  foreach band $bands {
-    if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
-      set blocked 1
-      break
-    }
+  set expected [list [concat $layer $box FIRM]]
+  if {$shapes ne $expected} {
+    lappend faults "$name landed at {$shapes}, the table has {$expected}"
   }
-  if {!$blocked} {
-    lappend free $y
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $listed [$bterm getName]]} {
+    lappend faults "[$bterm getName] has no row in the table"
   }
 }
 
-# keep neighbouring pins a track apart
-set spaced {}
-set last -1000000
-set step [expr {$pass_pin_tracks * [$layer getPitch]}]
-foreach y $free {
-  if {$y - $last >= $step} {
-    lappend spaced $y
-    set last $y
-  }
+foreach fault [lrange $faults 0 19] {
+  puts "pins: $fault"
 }
-
-# ----------------------------------------------------------------------------
-# Bit i in and out at one height, spread over the free tracks
-# ----------------------------------------------------------------------------
-set in_pins {}
-set out_pins {}
-for {set bit 0} {$bit < 512} {incr bit} {
-  lappend in_pins  "pt_in_data\[$bit\]"
-  lappend out_pins "pt_out_data\[$bit\]"
+if {[llength $faults]} {
+  error "[llength $faults] pins not where $pin_table puts them"
 }
-lappend in_pins  pt_in_valid
-lappend out_pins pt_out_valid
-
-set count [llength $in_pins]
-if {[llength $spaced] < $count} {
-  error "only [llength $spaced] free $pass_layer tracks for $count pass-through pins"
-}
-
-set pin_length 0.4
-set pin_width  [expr {[$layer getWidth] / double($dbu)}]
-set west_x     [expr {[$die xMin] / double($dbu)}]
-set east_x     [expr {[$die xMax] / double($dbu)}]
-for {set index 0} {$index < $count} {incr index} {
-  set slot [expr {int(round($index * ([llength $spaced] - 1) / double($count - 1)))}]
-  set y    [expr {[lindex $spaced $slot] / double($dbu)}]
-  place_pin -pin_name [lindex $in_pins $index] -layer $pass_layer \
-    -location [list $west_x $y] -pin_size [list $pin_length $pin_width] -force_to_die_boundary
-  place_pin -pin_name [lindex $out_pins $index] -layer $pass_layer \
-    -location [list $east_x $y] -pin_size [list $pin_length $pin_width] -force_to_die_boundary
-}
-puts "pass-through pins: $count pairs on [llength $spaced] free $pass_layer tracks, [llength $bands] strap bands"
+puts "pins: [llength $pins] signal pins fixed at the positions of $pin_table, $redrawn redrawn to their depth"

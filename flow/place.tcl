@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : global placement, scan chains, pins and first repair
+# place.tcl : global placement, scan chains and first repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -18,28 +18,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
 set_opt_config -keep_port_buffers 1
 
 # ----------------------------------------------------------------------------
-# First placement, then chains and pins by the cells' places
+# First placement, then chains by the cells' places
 # ----------------------------------------------------------------------------
-global_placement -skip_io -density $place_density
+# The grid stage fixed every pin from the pin table, so the first placement
+# pulls the port logic toward its pins rather than letting them float.
+global_placement -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # the lockup latches came after the grid and need their supplies
 global_connect
-
-# The clock enters at the centre of the south edge, under the middle of the
-# tree. With four lanes the clock spine keeps rows there.
-set die      [[ord::get_db_block] getDieArea]
-set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
-set clock_layer [[ord::get_db_tech] findLayer [lindex $vertical_layers 0]]
-place_pin -pin_name $clock_pin -layer [$clock_layer getName] -force_to_die_boundary \
-  -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu)}]] \
-  -pin_size [list [expr {[$clock_layer getWidth] / double($dbu)}] 0.4]
-
-set_io_pin_constraint -pin_names [get_ports $west_pins]  -region left:*
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
-place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layers
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

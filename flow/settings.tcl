@@ -43,6 +43,8 @@ set bank_pattern        {bank[^\[]*\[(\d+)\]}
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# Every signal pin stands where designs/CONFIG.pins.csv puts it. The edges and
+# layers below are what the checks hold that table and the layout to.
 set west_pins         {s_axis_* pt_in_*}
 set north_pins        {m_axi_*}
 set east_pins         {pt_out_*}
@@ -50,8 +52,6 @@ set south_pins        {reg_* status_* clk clk_reg rst_n rst_reg_n scan_*}
 set clock_pin         clk
 set horizontal_layers {M4 M6}
 set vertical_layers   {M5 M7}
-set pass_layer        M6
-set pass_pin_tracks   2
 
 # ----------------------------------------------------------------------------
 # Power grid
