@@ -158,9 +158,10 @@ place_checks: $(BUILD)/place/$(DESIGN).def
 	$(LAYOUT) -log $(BUILD)/checks/place_checks.log flow/place_checks.tcl
 	python3 scripts/check_messages.py $(BUILD)/checks/place_checks.log
 
-check: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py
+check: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py scripts/pin_order.py $(PIN_TABLE)
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	$(PIN_ORDER) --def $(BUILD)/place/$(DESIGN).def --table $(PIN_TABLE) --out $(BUILD)/place/$(DESIGN).pins.csv
 
 # placed netlist against the RTL, scan held off
 EQUIVALENCE_NETLIST ?= $(BUILD)/place/$(DESIGN).v
@@ -224,6 +225,7 @@ own-checks: gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-gating || status=1; \
 	$(MAKE) figures || status=1; \
+	$(MAKE) pins-check || status=1; \
 	$(MAKE) clock-report clock-stages || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff views-check views-budgets views-cases || status=1; \

@@ -114,11 +114,23 @@ abstract_cases: scripts/check_views.py
 # ----------------------------------------------------------------------------
 PIN_ORDER := python3 scripts/pin_order.py --settings flow/settings.tcl
 
-$(VIEWS_DIR)/$(DESIGN).pins.csv: $(VIEWS_DIR)/$(DESIGN).lef scripts/pin_order.py flow/settings.tcl
-	$(PIN_ORDER) --lef $< --out $@
+# The abstract must hold every pin where the committed pin table puts it.
+$(VIEWS_DIR)/$(DESIGN).pins.csv: $(VIEWS_DIR)/$(DESIGN).lef scripts/pin_order.py flow/settings.tcl $(PIN_TABLE)
+	$(PIN_ORDER) --lef $< --table $(PIN_TABLE) --out $@
 
-# The pin check passes the aligned cases and refuses the others.
-pin_order_cases: scripts/pin_order.py
+# The pin check passes the aligned cases and refuses the others. Against a
+# pin table it must refuse a pin one track off, a pin that the table does not
+# list and a table pin that the layout lacks, each with its own message. The
+# table check must refuse a pin off its track, two pins on one track, shapes
+# that overlap and a layer of the wrong direction.
+PIN_TABLE_CHECK := python3 scripts/pin_table.py --def tests/cases/pin_table_tracks.def --tech $(TECH_LEF)
+PIN_ORDER_TABLE_CASES := moved:'pt_out_data\[1\] moved: at 2.3200 um, the table has 2.3840 um' \
+                         unlisted:'m_axi_wlast is in the layout but not in the pin table' \
+                         absent:'s_axis_tvalid of the pin table is missing from the layout'
+PIN_TABLE_CASES := off_track:'is off the M6 tracks' same_track:'under the pitch' \
+                   overlap:'shapes overlap' wrong_layer:'not a vertical layer'
+
+pin_order_cases: scripts/pin_order.py scripts/pin_table.py
 	mkdir -p $(VIEWS_DIR)/cases
 	$(PIN_ORDER) --def tests/cases/pin_order_aligned.def --out $(VIEWS_DIR)/cases/aligned_def.csv
 	$(PIN_ORDER) --lef tests/cases/pin_order_aligned.lef --out $(VIEWS_DIR)/cases/aligned_lef.csv
@@ -127,6 +139,30 @@ pin_order_cases: scripts/pin_order.py
 	    echo "pin_order_cases: the $$case case was not refused" >&2; exit 1; \
 	  fi; \
 	done
+	$(PIN_ORDER) --def tests/cases/pin_order_aligned.def --table tests/cases/pin_order_table.csv \
+	  --out $(VIEWS_DIR)/cases/table.csv
+	$(PIN_TABLE_CHECK) --table tests/cases/pin_order_table.csv
+	$(PIN_TABLE_CHECK) --lef tests/cases/pin_order_aligned.lef --release case --commit none --centre clk \
+	  --out $(VIEWS_DIR)/cases/pass_block.pins.csv
+	status=0; \
+	for entry in $(PIN_ORDER_TABLE_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  if $(PIN_ORDER) --def tests/cases/pin_order_aligned.def --table tests/cases/pin_order_table_$$name.csv \
+	       --out $(VIEWS_DIR)/cases/table_$$name.csv > $(VIEWS_DIR)/cases/table_$$name.out 2>&1; then \
+	    echo "pin_order_cases: the table case $$name was not refused" >&2; status=1; \
+	  elif ! grep -q "$$message" $(VIEWS_DIR)/cases/table_$$name.out; then \
+	    echo "pin_order_cases: the table case $$name failed without the message '$$message'" >&2; status=1; \
+	  else grep "pin_order: .*$$message" $(VIEWS_DIR)/cases/table_$$name.out; fi; \
+	done; \
+	for entry in $(PIN_TABLE_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  if $(PIN_TABLE_CHECK) --table tests/cases/pin_table_$$name.csv > $(VIEWS_DIR)/cases/pin_table_$$name.out 2>&1; then \
+	    echo "pin_order_cases: the pin table case $$name was not refused" >&2; status=1; \
+	  elif ! grep -q "$$message" $(VIEWS_DIR)/cases/pin_table_$$name.out; then \
+	    echo "pin_order_cases: the pin table case $$name failed without the message '$$message'" >&2; status=1; \
+	  else grep "pin_table: .*$$message" $(VIEWS_DIR)/cases/pin_table_$$name.out; fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Release copy
@@ -173,7 +209,7 @@ views-check: handoff scripts/check_views.py scripts/check_gds.py flow/views_chec
 	$(VIEW_CHECK) $(call check_args,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	python3 scripts/check_views.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
 	  --outline $(VIEWS_DIR)/$(DESIGN).ss.func.ports.tsv --tech $(TECH_LEF) || status=1; \
-	$(PIN_ORDER) --lef $(HANDOFF_DIR)/$(DESIGN).lef --out $(CHECK_DIR)/$(DESIGN).pins.csv || status=1; \
+	$(PIN_ORDER) --lef $(HANDOFF_DIR)/$(DESIGN).lef --table $(PIN_TABLE) --out $(CHECK_DIR)/$(DESIGN).pins.csv || status=1; \
 	cmp $(CHECK_DIR)/$(DESIGN).pins.csv $(HANDOFF_DIR)/$(DESIGN).pins.csv || status=1; \
 	$(STREAM) scripts/check_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds \
 	  -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd netlist_file=$(HANDOFF_DIR)/$(DESIGN).v || status=1; \

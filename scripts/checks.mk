@@ -38,6 +38,21 @@ scan-shift: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb scripts/scan_shift.py tb/scan_s
 	  --platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Pins of the final layout against the committed pin table
+# ----------------------------------------------------------------------------
+# The table itself must keep its pins on the layout's tracks a pitch apart,
+# and every pin of the layout must stand at its table row.
+PINS_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+.PHONY: pins-check
+pins-check: $(PINS_DEF) $(PIN_TABLE) scripts/pin_table.py scripts/pin_order.py
+	mkdir -p $(CHECKS_DIR)/pins
+	status=0; \
+	python3 scripts/pin_table.py --table $(PIN_TABLE) --def $(PINS_DEF) --tech $(TECH_LEF) || status=1; \
+	$(PIN_ORDER) --def $(PINS_DEF) --table $(PIN_TABLE) --out $(CHECKS_DIR)/pins/$(DESIGN).pins.csv || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Four-state simulation of the RTL from unknown state through both resets
 # ----------------------------------------------------------------------------
 XCHECK_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \

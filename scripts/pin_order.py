@@ -441,7 +441,7 @@ def table_faults(rows, table, units):
         if row["layer"] != entry["layer"]:
             where.append(f"on {row['layer']}, the table has {entry['layer']}")
         if abs(row["doubled"] - 2 * entry["position"]) > 2:
-            where.append(f"at {row['offset_um']} um, the table has {Decimal(entry['position']) / units} um")
+            where.append(f"at {row['offset_um']:.4f} um, the table has {Decimal(entry['position']) / units:.4f} um")
         if (row["width"], row["depth"]) != (entry["width"], entry["depth"]):
             where.append(f"{Decimal(row['width']) / units} x {Decimal(row['depth']) / units} um, the table has "
                          f"{Decimal(entry['width']) / units} x {Decimal(entry['depth']) / units} um")

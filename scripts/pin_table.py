@@ -119,6 +119,8 @@ def table_faults(table, units, die, tracks, directions):
         if not grids:
             faults.append(f"{name}: the layout has no {axis} tracks on {layer}")
             continue
+        if entry["width"] % 2:
+            faults.append(f"{name} is an odd number of units wide, so its centre is not exact")
         if not on_track(start + entry["position"], grids):
             faults.append(f"{name} at {Decimal(entry['position']) / units} um is off the {layer} tracks")
         if 2 * entry["position"] < entry["width"] or 2 * (length - entry["position"]) < entry["width"]:
@@ -208,7 +210,7 @@ def centre_pin(table, name, units, die, tracks):
     track = nearest_track(start + end, grids)
     before = entry["position"]
     entry["position"] = track - start
-    centre = Decimal(start + end) / 2 / units
+    centre = micron((start + end) // 2, units) if (start + end) % 2 == 0 else f"{Decimal(start + end) / 2 / units:.4f}"
     note = (f"{name} stands on the {entry['layer']} track nearest the centre of the {entry['edge']} edge "
             f"({centre} um), at {micron(entry['position'], units)} um.")
     print(f"pin_table: {note[:-1]} (the abstract has {micron(before, units)} um)")
