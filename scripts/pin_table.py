@@ -10,8 +10,7 @@ import os
 import sys
 from decimal import Decimal
 
-from pin_order import (EDGES, TABLE_COLUMNS, DefError, lef_units, pin_rows, read_lef,
-                       read_table, tokens_of)
+from pin_order import EDGES, TABLE_COLUMNS, DefError, pin_rows, read_lef, read_table, tokens_of
 
 EDGE_AXIS = {"west": "Y", "east": "Y", "north": "X", "south": "X"}
 EDGE_DIRECTION = {"west": "HORIZONTAL", "east": "HORIZONTAL", "north": "VERTICAL", "south": "VERTICAL"}
