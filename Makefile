@@ -26,6 +26,7 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 PARAMETERS_nene_dau  := LANES=3
 PARAMETERS_nene_dau4 :=
 PARAMETERS ?= $(PARAMETERS_$(CONFIG))
+PIN_TABLE  := designs/$(CONFIG).pins.csv
 SDC_FUNC   := constraints/nene_dau.func.sdc
 SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
@@ -42,6 +43,7 @@ export DESIGN_TOP    := $(DESIGN)
 export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
+export PIN_TABLE_PATH := $(CURDIR)/$(PIN_TABLE)
 
 .PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
         check equivalence early clock_report ci clean_flow signoff FORCE
@@ -88,7 +90,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan.sha
 
 grid: $(BUILD)/grid/$(DESIGN).odb
 $(STAMPS)/grid.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/grid.tcl flow/pins.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/grid.tcl flow/pins.tcl $(PIN_TABLE)
 $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 	$(call run_stage,grid,$(BUILD)/floorplan/$(DESIGN).odb)
 
@@ -156,9 +158,10 @@ place_checks: $(BUILD)/place/$(DESIGN).def
 	$(LAYOUT) -log $(BUILD)/checks/place_checks.log flow/place_checks.tcl
 	python3 scripts/check_messages.py $(BUILD)/checks/place_checks.log
 
-check: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py
+check: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py scripts/pin_order.py $(PIN_TABLE)
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	$(PIN_ORDER) --def $(BUILD)/place/$(DESIGN).def --table $(PIN_TABLE) --out $(BUILD)/place/$(DESIGN).pins.csv
 
 # placed netlist against the RTL, scan held off
 EQUIVALENCE_NETLIST ?= $(BUILD)/place/$(DESIGN).v
@@ -224,6 +227,7 @@ own-checks: gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-gating || status=1; \
 	$(MAKE) figures || status=1; \
+	$(MAKE) pins-check || status=1; \
 	$(MAKE) clock-report clock-stages || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff || status=1; \
