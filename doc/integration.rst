@@ -152,16 +152,11 @@ edges lie. The ``clk`` pin stands at the centre of the south edge in both cells.
 
 Each die is derived from its synthesized netlist at a starting utilization of 52%. In
 release 1.2 the four-lane netlist is smaller, so its core is one 2.16 um step lower
-(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1, and the
-pass-through pins, which are spread over the core height between the M8 straps, move
-with it. The three-lane outline is that of release 1.1. The other signal pins are
-assigned along their edges from the placement, and the netlist of release 1.2 places
-them in another order on both cells: every edge keeps its interface and layers, but
-1,000 of the 2,096 pins of ``nene_dau`` and 2,006 of ``nene_dau4`` stand elsewhere than in
-release 1.1. The pin order of release 1.1 is therefore not kept. A chip that placed
-release 1.1 must take the new abstract and the new pin table (section 8), and the
-neighbours of a tile row must all be of one release. Within one release the west and
-east pass-through pins of a cell still meet at matching heights.
+(194.40 um against 196.56 um) and 3.024 um narrower than in release 1.1, and its pins
+moved with the outline. A chip that placed the four-lane cell of release 1.1 must
+therefore take the abstract and pin table of release 1.2 or later (section 8). The
+three-lane outline is that of release 1.1. Section 5.2 gives the pin positions that
+both cells hold.
 
 5.2 Pins
 --------
@@ -177,6 +172,31 @@ East   pt_out_*                                         513   M4, M6
 South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n, 123   M5, M7
        scan_*
 ====== ================================================ ===== ==============
+
+Every signal pin stands at a fixed position that the committed pin table of its cell
+gives (``designs/nene_dau.pins.csv`` and ``designs/nene_dau4.pins.csv``), with its edge,
+layer, centre along the edge from the south-west corner of the die, and the width and
+depth of its shape. The layout flow places every pin from the table, and the build
+refuses a layout or abstract in which one pin is moved, missing or added. From now on a
+pin moves only when its table changes in a commit that says why. The following table
+gives the source of each table.
+
+=========== ============================================= =====================
+Cell        Pin positions                                 ``clk``, south, M5
+=========== ============================================= =====================
+nene_dau    Release 1.1 (commit d0fd8b2), every pin       127.020 um
+nene_dau4   Release 1.2 (commit ea083f3), every pin       139.116 um
+=========== ============================================= =====================
+
+``nene_dau`` is back at the pin positions of release 1.1 on the same outline, so its
+abstract and GDS drop into a chip floorplan built for release 1.1 with the routes to the
+tile unchanged. Release 1.2 had moved 1,000 of its 2,096 pins. ``nene_dau4`` keeps the
+positions of release 1.2, since its outline differs from release 1.1 in any case. In
+both cells ``clk`` stands on the M5 track nearest the centre of the south edge (127.008
+um and 139.104 um), where the releases had it. Every position lies on a routing track of
+its layer. Note that the pins are only the physical part of a drop-in: the chip balances
+its clock tree to the insertion delays of section 1 and times the tile with the models
+of the release that it takes.
 
 ``pt_in[i]`` and ``pt_out[i]`` stand at the same height and on the same layer, in the gaps
 between the block's M8 straps, so two abutted tiles and the filter tile connect
@@ -318,8 +338,10 @@ The pin table gives the centre of each signal pin as an offset in um along its e
 from the south-west corner of the die, sorted by edge (west, north, east, south) and by
 offset. It is written from the abstract and is the pin order that the neighbours
 follow. Every ``pt_in_data[i]`` stands at the same offset and on the same layer as
-``pt_out_data[i]``, and ``pt_in_valid`` as ``pt_out_valid``. The build checks this and
-checks each pin against the edge of its interface.
+``pt_out_data[i]``, and ``pt_in_valid`` as ``pt_out_valid``. The build checks this,
+checks each pin against the edge of its interface and refuses an abstract in which one
+pin differs from the committed pin table of section 5.2 in edge, layer, shape or centre
+(by more than 0.001 um).
 
 8.2 Timing Models
 -----------------
@@ -371,7 +393,8 @@ Target                  Check
                         those of the writing session, every port timed, the pins of
                         netlist, abstract and model equal, the core closed in the
                         abstract, a clear channel from the die edge to every signal
-                        pin, and the GDS complete
+                        pin, every pin at its row of the pin table, and the GDS
+                        complete
 ``views-budgets``       The pass-through, stream and AXI arcs of each model within the
                         share of the period that the budgets of section 6 leave
 ``views-cases``         Each check refusing a spoiled view, and the channel check

@@ -964,11 +964,24 @@ South  reg_*, status_*, clk, clk_reg, rst_n, rst_reg_n,  123   M5, M7
        scan_*
 ====== ================================================ ===== =======
 
-``pt_in`` and ``pt_out`` bit ``i`` are placed at matching heights, spread over the full height,
+Every signal pin stands where the committed pin table of its cell puts it
+(``designs/nene_dau.pins.csv`` and ``designs/nene_dau4.pins.csv``). Each row gives the
+edge, the layer, the centre along the edge from the south-west corner of the die and the
+width and depth of the shape. The tables were written once by ``scripts/pin_table.py``
+from released abstracts. ``nene_dau`` is back at the pin positions of release 1.1, on the
+same outline, and ``nene_dau4`` keeps those of release 1.2. In both cells ``clk`` stands on
+the M5 track nearest the centre of the south edge, at 127.020 um (centre 127.008 um) in
+``nene_dau`` and 139.116 um (centre 139.104 um) in ``nene_dau4``. Every position lies on a
+routing track of its layer, and two pins of one edge and layer stand at least one track
+pitch apart with shapes that do not touch. The grid stage fixes every pin from the table
+before the first placement and stops if one lands elsewhere, and placement assigns no
+pin. A pin moves only when its table changes in a commit that says why.
+
+``pt_in`` and ``pt_out`` bit ``i`` stand at matching heights, spread over the full height,
 and only in the gaps between the M8 straps, 0.5 um clear of each strap edge, because
-each M8 strap sits above via stacks whose pads block M6 under it. With the built straps
-1,007 free M6 tracks remain for the 513 pins. Signals route on M1 to M7. M8 and M9 carry
-power only.
+each M8 strap sits above via stacks whose pads block M6 under it. The floorplan check
+holds the pass-through rows of the tables to this. Signals route on M1 to M7. M8 and M9
+carry power only.
 
 
 8. Power Grid
