@@ -37,6 +37,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 20   nene_dau4  af67e07  sign-off   +73.0 ps  0         +6.9 ps   0         0     14,001 um2
 21   nene_dau   ea083f3  release    +119 ps   0         +5.5 ps   0         0     12,129 um2
 21   nene_dau4  ea083f3  release    +73.0 ps  0         +6.9 ps   0         0     14,001 um2
+22   nene_dau   d631e25  route      +80.7 ps  0         +5.7 ps   n/a       0     12,051 um2
+22   nene_dau4  d631e25  route      +100 ps   0         +1.2 ps   n/a       0     14,057 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -69,3 +71,7 @@ run 20 is the whole sign-off run with ``--record`` of the release 1.2 layouts, w
 figures renew ``runs/signoff.csv``.
 Run 21 is ``make signoff`` with the release bars from a clean checkout of release 1.2
 (commit ea083f3), which gave SIGNOFF PASS for both cells on the same layouts.
+
+Run 22 builds both cells with every signal pin fixed from its committed pin table, to
+GDS, with the pin checks and the view read-back, and the sign-off command's slack and
+electrical checks alone. Its slacks come from those checks.
