@@ -102,7 +102,7 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(STAMPS)/cts.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/scan_restitch.tcl flow/tie_share.tcl flow/cts.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/scan_restitch.tcl flow/tie_share.tcl flow/cts.tcl flow/tree_balance.tcl
 $(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(BUILD)/place/$(DESIGN).odb)
 

@@ -131,6 +131,9 @@ tree_build $clock_buffers $clock_root_buffer $clock_tree_buffer $tree_max_skew
 # so that every round goes by skew.
 tree_even_out $tree_repair_skew 4
 
+# The free branches are then taken down to the level of the gated ones.
+source $::env(FLOW_DIR)/tree_balance.tcl
+
 # Ties are shared once the tree stands, because the builder splits them
 # again and its clusters follow every change of the placement.
 source $::env(FLOW_DIR)/tie_share.tcl

@@ -12,6 +12,13 @@ set clock_wire_layer   M5
 set tree_max_skew      30
 set tree_repair_skew   20
 
+# Leaf buffers of free branches sized down: leaves whose registers arrive
+# more than the band before the mean, rounds at most, and the register clock
+# slew that a smaller leaf may not pass, in ps
+set balance_band       4
+set balance_rounds     3
+set balance_slew       60
+
 # Own trunk: the root at the clk pin, a feed for the lane gates and a tap for
 # the rest, routed on the upper signal layers
 set trunk_buffer       BUFx24_ASAP7_75t_L
@@ -49,6 +56,6 @@ set eco_hold_margin   0
 # the arrival spread are sized: ends within the band of the earliest or
 # latest arrival in ps, and rounds at most
 set eco_tree_skew     10
-set window_band       2.0
-set window_rounds     8
+set window_band       4.0
+set window_rounds     12
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

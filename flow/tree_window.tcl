@@ -4,9 +4,9 @@
 
 # Sourced by eco.tcl on the routed and extracted layout. The own skew runs
 # from the earliest early arrival to the latest late one, so only the two
-# ends of the arrival spread count. The leaf drivers at the late end are
-# sized up (with the clock gate above a gate's own buffer), those at the
-# early end sized down, and every change is kept only if the spread falls.
+# ends of the arrival spread count. The leaf drivers at both ends take the
+# size (with the clock gate above a gate's own buffer) that moves their
+# registers inward most, and a round is kept only if the spread falls.
 # No cell is added or removed.
 
 set window_early_ratio [expr {0.95 / 1.05}]
@@ -81,6 +81,13 @@ proc window_spread {leaves} {
 # one a cell; the best by SCORE (lower is better) stays
 proc try_sizes {cells pins choices score_proc slew_limit} {
   global round_changes
+  set held {}
+  foreach cell $cells {
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      unset_dont_touch $cell
+      lappend held $cell
+    }
+  }
   set original [lmap cell $cells {get_property $cell ref_name}]
   set best_choice $original
   set best_score [$score_proc $pins]
@@ -101,10 +108,24 @@ proc try_sizes {cells pins choices score_proc slew_limit} {
       lappend round_changes [list [get_full_name $cell] $original_master]
     }
   }
+  foreach cell $held {
+    set_dont_touch $cell
+  }
   return [expr {$best_choice ne $original}]
 }
 
 # A change may not carry a leaf past the other end of the spread.
+proc resize_held {cell master} {
+  set touch [[sta::sta_to_db_inst $cell] isDoNotTouch]
+  if {$touch} {
+    unset_dont_touch $cell
+  }
+  replace_cell $cell $master
+  if {$touch} {
+    set_dont_touch $cell
+  }
+}
+
 proc late_score {pins} {
   global low
   lassign [late_range $pins] leaf_low leaf_high
@@ -133,68 +154,106 @@ lassign [window_spread $leaves] spread low high
 puts [format "tree window: %d sinks on %d leaf drivers, late %.1f to %.1f ps, spread %.1f ps" \
   [llength $sinks] [dict size $leaves] $low $high $spread]
 
-set buffer_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set gate_sizes   {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set changed_cells [dict create]
 
 for {set round 1} {$round <= $window_rounds} {incr round} {
   set changes 0
   set round_changes {}
-  set spread_before $spread
   dict for {leaf pins} $leaves {
-    if {[lsearch -glob [lmap pin $pins {get_property [get_property $pin instance] ref_name}] fake*] >= 0} continue
     lassign [late_range $pins] leaf_low leaf_high
     set cell [get_cells $leaf]
     set master [get_property $cell ref_name]
-    set index [lsearch $buffer_sizes $master]
-    if {$leaf_high > $high - $window_band} {
-      # late end: larger leaf buffer, or a larger gate above its own buffer
-      set choices {}
-      set cells [list $cell]
-      set parent ""
-      set input [get_pins -quiet $leaf/A]
-      if {[llength $input]} {
-        set parent [driver_of $input]
-      }
-      if {$parent ne "" && [string match ICG* [get_property $parent ref_name]]
-          && [llength [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==input"]] == 1} {
-        lappend cells $parent
-        foreach gate $gate_sizes {
-          foreach buffer [lrange $buffer_sizes [expr {max($index, 0)}] end] {
-            lappend choices [list $buffer $gate]
-          }
-        }
-      } elseif {[string match ICG* $master]} {
-        set choices [lmap gate $gate_sizes {list $gate}]
-      } elseif {$index >= 0} {
-        set choices [lmap buffer [lrange $buffer_sizes $index end] {list $buffer}]
-      }
-      if {[llength $choices] && [try_sizes $cells $pins $choices late_score $slew_limit]} {
-        incr changes
-      }
-    } elseif {$leaf_low < $low + $window_band && $index > 0} {
-      # early end: smaller leaf buffer
-      set choices [lmap buffer [lrange $buffer_sizes 0 $index] {list $buffer}]
-      if {[try_sizes [list $cell] $pins $choices early_score $slew_limit]} {
-        incr changes
-      }
+
+    # A macro clock pin has a buffer of its own, which the tree stage sized
+    # and holds; it may take any buffer size here.
+    set macro_leaf [expr {[lsearch -glob [lmap pin $pins {get_property [get_property $pin instance] ref_name}] fake*] >= 0}]
+    set sizes [expr {$macro_leaf ? $macro_clock_buffers : $buffer_sizes}]
+    set index [lsearch $sizes $master]
+    if {$macro_leaf && $index < 0} continue
+    set late_end  [expr {$leaf_high > $high - $window_band}]
+    set early_end [expr {$leaf_low < $low + $window_band}]
+    if {!$late_end && !$early_end} continue
+
+    # the leaf buffer, with the gate above it where the gate drives it alone
+    set cells [list $cell]
+    set choices {}
+    set parent ""
+    set input [get_pins -quiet $leaf/A]
+    if {[llength $input]} {
+      set parent [driver_of $input]
     }
+    if {$index >= 0 && $parent ne "" && [string match ICG* [get_property $parent ref_name]]
+        && [llength [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==input"]] == 1} {
+      lappend cells $parent
+      foreach gate $gate_sizes {
+        foreach buffer $sizes {
+          lappend choices [list $buffer $gate]
+        }
+      }
+    } elseif {[string match ICG* $master]} {
+      set choices [lmap gate $gate_sizes {list $gate}]
+    } elseif {$index >= 0} {
+      set choices [lmap buffer $sizes {list $buffer}]
+    }
+    if {![llength $choices]} continue
+    set before [llength $round_changes]
+    if {![try_sizes $cells $pins $choices [expr {$late_end ? "late_score" : "early_score"}] $slew_limit]} continue
+
+    # A change that widens the spread through the load it puts on the net
+    # above is taken back.
+    lassign [window_spread $leaves] new_spread new_low new_high
+    if {$new_spread > $spread + 0.02} {
+      foreach change [lreverse [lrange $round_changes $before end]] {
+        lassign $change name master
+        resize_held [get_cells $name] $master
+      }
+      set round_changes [lrange $round_changes 0 [expr {$before - 1}]]
+      continue
+    }
+    lassign [list $new_spread $new_low $new_high] spread low high
+    incr changes
   }
+  # Early leaves that share a parent slow down together, since a smaller one
+  # alone speeds up its siblings.
+  set families [dict create]
+  dict for {leaf pins} $leaves {
+    lassign [late_range $pins] leaf_low leaf_high
+    if {$leaf_low >= $low + $window_band} continue
+    if {[lsearch $buffer_sizes [get_property [get_cells $leaf] ref_name]] < 0} continue
+    set input [get_pins -quiet $leaf/A]
+    if {![llength $input]} continue
+    set parent [driver_of $input]
+    if {$parent eq ""} continue
+    dict lappend families [get_full_name $parent] $leaf
+  }
+  dict for {parent members} $families {
+    if {[llength $members] < 2} continue
+    set cells [lmap member $members {get_cells $member}]
+    set pins [concat {*}[lmap member $members {dict get $leaves $member}]]
+    set choices [lmap buffer $buffer_sizes {lrepeat [llength $members] $buffer}]
+    set before [llength $round_changes]
+    if {![try_sizes $cells $pins $choices early_score $slew_limit]} continue
+    lassign [window_spread $leaves] new_spread new_low new_high
+    if {$new_spread > $spread + 0.02} {
+      foreach change [lreverse [lrange $round_changes $before end]] {
+        lassign $change name master
+        resize_held [get_cells $name] $master
+      }
+      set round_changes [lrange $round_changes 0 [expr {$before - 1}]]
+      continue
+    }
+    lassign [list $new_spread $new_low $new_high] spread low high
+    incr changes
+  }
+
   lassign [window_spread $leaves] spread low high
   puts [format "tree window: round %d, %d changes, late %.1f to %.1f ps, spread %.1f ps" \
     $round $changes $low $high $spread]
 
-  # A round that widens the spread through the loads it shifts upstream is
-  # taken back whole.
-  if {$spread > $spread_before - 0.05} {
-    foreach change [lreverse $round_changes] {
-      lassign $change name master
-      replace_cell [get_cells $name] $master
-    }
-    lassign [window_spread $leaves] spread low high
-    puts [format "tree window: round %d taken back, spread %.1f ps" $round $spread]
-    break
-  }
+  if {!$changes} break
   foreach change $round_changes {
     dict set changed_cells [lindex $change 0] 1
   }
