@@ -591,7 +591,8 @@ README, the integration notes, the clock reports, runs 20 and 21 and the pin, vi
 budget scripts), and reported five faults (H1 to H5), graded as in section 1. Its figures
 come from those files and from a replay of the pass-through pin spreading. Every finding
 was accepted, and the plan was fixed as stated below. Row G10 is a case that the work on
-release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layouts.
+release 1.3 found, and rows G11 and G12 cases of its layouts. Run 22 builds the layouts with
+the pins of the tables, and run 23 is the recorded sign-off run of the release 1.3 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +618,7 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
      release 1.3, and the integration notes issue the table again (the plan, sections
      12.1 and 12.4).
    - The clock reports of both release 1.3 layouts and the insertion table of the
-     integration notes, section 1, beside those of release 1.1 (run 22)
+     integration notes, section 1, beside those of release 1.1 (run 23)
  * - H2
    - The pin rule of ``nene_dau4`` mixed two releases. Its pass-through pins moved with
      the core of release 1.2 (497 of 513 bits in a replay of the pin script) and stand
@@ -646,7 +647,7 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
      is needed, is derived for each corner and direction, later on late arcs and earlier
      on early arcs, within the derate spread of that corner (the plan, section 12.2).
    - The view budget check at SS, TT and FF on both cells and its cases, run in every
-     release run whatever the check found (run 22)
+     release run whatever the check found (run 23)
  * - H4
    - Holding the release 1.2 figures within 1% was looser than the targets of release
      1.2. ``nene_dau`` holds 71,827 placed cells against 72,000 (173 to spare), and
@@ -659,7 +660,7 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
      and 16.60 mW of standard-cell power on the workload. The skew and pin fixes count
      against them, and gate placement and sizing come before added buffers (the plan,
      sections 12.3 and 12.4).
-   - ``make unit-size`` and ``make power-split`` on both release 1.3 layouts (run 22)
+   - ``make unit-size`` and ``make power-split`` on both release 1.3 layouts (run 23)
  * - H5
    - The skew target of 72 ps is tighter than the flop window of 30 ps about the mean.
      With the ``nene_dau`` mean of 283.1 ps late at SS, 5% OCV and 6.2 ps of trunk
@@ -668,7 +669,7 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
    - Low
    - The flop window narrows to about 26 ps about the mean, and the clock report holds
      each group to it (the plan, section 12.3).
-   - The clock report of each release 1.3 layout (run 22)
+   - The clock report of each release 1.3 layout (run 23)
  * - G10
    - The view budget check timed each output arc of a model at the external load of the
      constraints alone (``set_load`` of 5 fF on ``m_axi_wdata``). The timer adds the
@@ -682,4 +683,31 @@ release 1.3 found. Run 22 is the recorded sign-off run of the release 1.3 layout
    - Medium
    - The check times each output arc at the ``set_load`` of the port plus the
      capacitance of the model pin, and compares the early arcs with flat hold.
-   - The view budget check on both cells and its cases (run 22)
+   - The view budget check on both cells and its cases (run 23)
+ * - G11
+   - The tree builder balanced the registers behind the synthesis clock gates against
+     the free ones by an estimate of the gate that misses the slow edge from a leaf
+     buffer with 17 to 25 gate loads. On the fixed-pin layouts the gated registers of
+     each unit came 11 to 14 ps after the free ones, and the own skew read 76.1 ps
+     (``nene_dau``) and 74.6 ps (``nene_dau4``) against the aim of 72 ps. Sizing only the
+     leaves at the two ends after routing took 4.5 ps off one cell and nothing off the
+     other, and giving the gates to the builder as leaves made the skew worse.
+   - Medium
+   - Once the tree stands, the leaf buffers of free branches whose registers arrive more
+     than 4 ps before the mean are taken down in size, no cell added. The ECO stage then
+     sizes the leaf drivers at both ends of the routed spread, siblings together, and
+     keeps each change only if the spread does not widen.
+   - The clock report of each release 1.3 layout (run 23)
+ * - G12
+   - With every pin fixed before the first placement, the placer draws the registers of
+     the ``s_axis`` and ``m_axi`` R inputs close to their pins. Their short paths then
+     need hold delay against the derate spread of the clock, and ``nene_dau4`` took
+     1,650 hold cells on port inputs against 531 in release 1.2, 83,778 placed cells and
+     14,057 um2, above the area target of release 1.3. A first placement without the
+     pins gave more cells on both cells and lost the four-lane tree.
+   - Medium
+   - The free branches brought level with the gated ones (G11) move the mean arrival,
+     and so the reference register of the port budgets, toward the gated input
+     registers, which takes about 400 port-input hold cells out. The placed-cell target
+     of ``nene_dau4`` stays open with its figure.
+   - ``make hold-split`` and ``make unit-size`` on the release 1.3 layouts (run 23)

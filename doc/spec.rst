@@ -729,7 +729,10 @@ Branches            BUFx16f and BUFx24           Grown by the builder from the t
 =================== ============================ ==========================================
 
 The root and lane-feed nets are kept out of the builder and routed on M6 and M7, and a
-few rounds of skew repair follow the builder. Every place comes from the die, the pin and
+few rounds of skew repair follow the builder. The builder leaves the registers behind
+the synthesis gates about 12 ps after the free ones, so the leaf buffers of the free
+branches are then taken down in size to the mean, and the ECO stage sizes the leaf
+drivers at both ends of the routed spread (section 16.3). Every place comes from the die, the pin and
 the sinks, so the same script serves both configurations. The budget of the tree is
 330 ps late at SS, which keeps 20 ps of the 350 ps limit in hand, and the skew budget
 is 80 ps.
@@ -1733,3 +1736,56 @@ the layout after scan and repair. The setup repair row holds the repair buffers,
 inverters and rebuilt gates. The targets of the job were at most 72,000 and 82,000
 placed cells, 5% less area and 10% less power. The four-lane cell misses its cell target
 by 901 cells.
+
+
+16. Integration Hand-off
+========================
+
+Release 1.3 keeps the RTL, function, ports, clocks, modes and names of release 1.2 and
+changes only the layout and its checks, so that a chip can take the hand-off views as
+they stand.
+
+16.1 Pins
+---------
+
+Every signal pin is placed from the committed pin table of its cell, as section 7.3
+gives, and placement assigns none. ``nene_dau`` stands at the pin positions of release
+1.1 and ``nene_dau4`` at those of release 1.2 (run 22).
+
+16.2 Timing models
+------------------
+
+The view budget check of release 1.2 read each output arc at the load of ``set_load``
+alone, while the timer adds the model pin's own capacitance, which stands for the port
+wire. The ``m_axi`` outputs are driven by HB1xp67 delay cells (about 7.7 ps/fF at SS),
+so the check read the W arcs up to 6.2 ps optimistic where the model was exact within the
+common path credit. Traced at every corner for ``m_axi_wdata[15]`` of ``nene_dau``, the
+flat arrival and the model timed in a top level agree within 0.3 ps late and early (run
+23, on the views of release 1.2). The check now reads the arcs as the timer does and holds the late arcs to flat setup
+and the early arcs to flat hold, at SS, TT and FF, within 1 ps.
+
+16.3 Clock margin
+-----------------
+
+The own skew of release 1.2 was 76.9 and 77.1 ps against the 80 ps limit. The latest
+sinks were registers behind synthesis gates whose clock pins see a slow edge from a leaf
+buffer with 17 to 25 gate loads, and the earliest were free registers, on average 11 to
+14 ps before the gated ones of the same unit. The release 1.3 tree takes the leaf
+buffers of the free branches down in size once the tree stands, with no cell added, and
+the ECO stage sizes the leaf drivers at both ends of the routed spread. The aim is 72 ps
+of own skew at SS on both cells, which narrows the flop window of section 4 to about
+26 ps about the mean, and the clock report holds each flop group to that window. The
+results and the attempts that were not taken are in run 23.
+
+16.4 Four-lane setup
+--------------------
+
+The worst setup path of ``nene_dau4`` in release 1.2 (+73.0 ps) runs from the control
+bit ``u_csr.pass_busy_q``, which every hash unit reads, through its fan-out and the
+bucket adders of ``g_hash[2]``. Against the same path in release 1.1 (+179.9 ps) the
+clocks are equal within 0.5 ps, and the data path is 111.6 ps longer: the register and
+its fan-out buffers are smaller (an SDFHx1 and two BUFx3 stages at 18 and 26 loads, 71 ps
+more), and the hash logic synthesized again for release 1.2 takes 41 ps more. The cause
+is the sizing for area of the recovery, which keeps the path inside its margin, not the
+floorplan, placement or tree, so it was left as it is (run 23).
+
