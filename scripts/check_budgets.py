@@ -13,8 +13,10 @@ import sys
 # A model arc may read more pessimistic than the flat timing, because it
 # cannot remove the common clock path, but never more optimistic. The
 # pessimism is bounded by the derate spread on the clock path to the
-# reference register, its late less its early arrival. Late arcs are held to
-# the flat setup slack and early arcs to the flat hold slack.
+# reference register, its late less its early arrival, which is the whole
+# credit when a port's register is the reference register itself. Either
+# side of that range takes the same 1 ps for the model's table lookup. Late
+# arcs are held to the flat setup slack and early arcs to the flat hold slack.
 FLAT_OPTIMISM_PS = 1.0
 
 
@@ -385,7 +387,7 @@ def main():
                         continue
                     difference = model_slack - flat_slack
                     differences.append((difference, check, name))
-                    if difference > FLAT_OPTIMISM_PS or difference < -spread:
+                    if difference > FLAT_OPTIMISM_PS or difference < -spread - FLAT_OPTIMISM_PS:
                         faults.append(f"{name}: model {check} slack {model_slack:.1f} ps, "
                                       f"flat {check} slack {flat_slack:.1f} ps, "
                                       f"derate spread {spread:.1f} ps")

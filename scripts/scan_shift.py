@@ -14,7 +14,8 @@ CHAINS = 16
 PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 MACRO_MODELS = ("tb/macros/fakeram_256x128.sv", "tb/macros/fakeregfile_128x64.sv")
-CELL_MODELS = ("tb/cells/ICGx2_ASAP7_75t_L.sv",)
+# every clock gate size that synthesis or the tree stages may place
+CELL_MODELS = tuple(f"tb/cells/ICGx{size}_ASAP7_75t_L.sv" for size in (1, 2, 3, 4, 5))
 BENCH = "tb/scan_shift_tb.sv"
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
