@@ -4,7 +4,7 @@ Nene-DAU Integration Notes
 
 Nene-DAU is delivered as flat hard blocks in ASAP7, timed at 850 MHz at the SS corner,
 in two cells of the same ports and function, which the following table lists for
-release 1.2 (run 20). The accelerator places 16 of them in its tile rows.
+release 1.3 (run 23). The accelerator places 16 of them in its tile rows.
 
 =========== ====== ====== ========================= ============
 Cell        Lanes  Macros Die                       Die area
@@ -14,8 +14,10 @@ nene_dau4   4      20     278.208 x 198.720 um      55,285 um2
 =========== ====== ====== ========================= ============
 
 Both dies are exactly 1.4:1. What these notes say holds for both cells unless a cell is
-named. Release 1.2 changes the outline of ``nene_dau4`` and the pin positions of both
-cells (section 5.1), so neither abstract replaces that of release 1.1. Each block takes a pair stream from
+named. Release 1.2 changed the outline of ``nene_dau4``. Release 1.3 puts ``nene_dau`` back
+at the pin positions of release 1.1 and holds ``nene_dau4`` at those of release 1.2
+(section 5.2), so each abstract takes the place of the earlier one with the same outline,
+while the chip tree is balanced again to section 1. Each block takes a pair stream from
 its decoder on the west edge, works over one AXI4 master port to the network on the north
 edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
@@ -39,24 +41,38 @@ In mode ``shift`` both clocks come from the tester at 10 ns and in phase. The po
 of the block count from the mean clock arrival at its port registers, so the chip clock
 tree must deliver ``clk`` to the block and to its neighbours with the same mean arrival.
 The chip tree is balanced against the insertion delays in the following table, from the
-clock report of each release 1.2 layout (``make clock-report``, run 20), with extracted
-parasitics.
+clock report of each release 1.3 layout (``make clock-report``, run 23), with extracted
+parasitics, and the chip times the tile with its timing models (section 8.2).
 
 ==================================== ========== ========== ========== ==========
 Sinks                                nene_dau              nene_dau4
 ------------------------------------ --------------------- ---------------------
 \                                    SS mean    FF mean    SS mean    FF mean
 ==================================== ========== ========== ========== ==========
-All ``clk`` flops                    283.1 ps   178.6 ps   293.0 ps   187.7 ps
-Register-port flops (``clk_reg``)    163.2 ps   103.8 ps   186.5 ps   119.7 ps
+All ``clk`` flops                    278.0 ps   176.0 ps   288.1 ps   183.9 ps
+Macro clock pins                     279.5 ps   177.0 ps   289.6 ps   185.0 ps
+Register-port flops (``clk_reg``)    134.1 ps   82.6 ps    171.3 ps   106.4 ps
 ==================================== ========== ========== ========== ==========
 
-The latest ``clk`` sink is 304.2 ps at SS in ``nene_dau`` and 315.6 ps in ``nene_dau4``,
-and the skew over every flop and macro clock pin is 76.9 and 77.1 ps. In release 1.1
-(run 16) the same means were 265.8, 169.1, 286.8 and 183.7 ps for the ``clk`` flops and
-126.1, 82.6, 151.2 and 97.1 ps for the ``clk_reg`` flops, in the order of the table, so
-a chip tree balanced to release 1.1 must be balanced again. The
-clock report gives the arrival of each group (each macro type, the lane flops, the bank
+The latest ``clk`` sink is 295.1 ps at SS in ``nene_dau`` and 309.2 ps in ``nene_dau4``,
+and the skew over every flop and macro clock pin is 69.0 and 71.4 ps. The insertion has
+moved in every release, as the following table of the mean ``clk`` and ``clk_reg`` flop
+arrivals gives (release 1.1 from run 16, release 1.2 from run 20). The pin positions of
+release 1.3 let the abstract and the GDS drop into a chip floorplan built for release 1.1
+(``nene_dau``) or release 1.2 (``nene_dau4``), but they are only the physical half of a
+drop-in: a chip tree balanced to an earlier release must be balanced again to the table
+above.
+
+================================ ======== ======== ======== ======== ======== ========
+Mean arrival (ps)                1.1 SS   1.1 FF   1.2 SS   1.2 FF   1.3 SS   1.3 FF
+================================ ======== ======== ======== ======== ======== ========
+``nene_dau``, ``clk`` flops      265.8    169.1    283.1    178.6    278.0    176.0
+``nene_dau``, ``clk_reg`` flops  126.1    82.6     163.2    103.8    134.1    82.6
+``nene_dau4``, ``clk`` flops     286.8    183.7    293.0    187.7    288.1    183.9
+``nene_dau4``, ``clk_reg`` flops 151.2    97.1     186.5    119.7    171.3    106.4
+================================ ======== ======== ======== ======== ======== ========
+
+The clock report gives the arrival of each group (each macro type, the lane flops, the bank
 queues and the stations), hold between every macro and its flops, and the slack of each
 pass-through step against the neighbours' budgets.
 
@@ -143,7 +159,7 @@ cycles of the last W beat.
 The die is the die area of the DEF and the size of the LEF abstract, exactly 1.4:1, with
 its origin at the south-west corner. The core stands in it with margins of 3.024 um to
 the west and east and 2.160 um to the south and north, as the following table gives for
-release 1.2 (run 20).
+release 1.3 (run 23).
 
 =========== ========================= ========================= ==================
 Cell        Die                       Core                      Core origin
@@ -214,17 +230,17 @@ abstract.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, vertical, 1.6 um wide and
 21.6 um apart for each net, so the nets alternate every 10.8 um (22 shapes on
-``nene_dau`` and 25 on ``nene_dau4`` in the abstracts of run 20). The chip grid joins
+``nene_dau`` and 25 on ``nene_dau4`` in the abstracts of run 23). The chip grid joins
 them from above, at points along each strap. Below them the block's own grid runs
 through M8 straps (0.544 um, 10.8 um pitch), M5 straps (0.12 um, 2.16 um pitch) that
 also cross the macros, and the M1 and M2 rails.
 
 Static IR drop must stay within 3% of the supply from the chip's bumps to every cell.
 With ideal supplies at its M9 pins, the block's own drop on the sustained workload is
-1.20% of the supply in ``nene_dau`` and 1.05% in ``nene_dau4`` (estimates, run 20), so
+1.20% of the supply in ``nene_dau`` and 1.05% in ``nene_dau4`` (estimates, run 23), so
 the chip grid down to the M9 straps may take the rest, about 1.8% of the supply. The
-blocks draw 74.6 mW and 87.5 mW on that workload (run 20), of which the standard cells
-draw 14.24 and 15.32 mW. The figures are estimates, since the macros' power is taken
+blocks draw 74.2 mW and 86.8 mW on that workload (run 23), of which the standard cells
+draw 13.85 and 14.59 mW. The figures are estimates, since the macros' power is taken
 from their specified figures.
 
 5.4 Blockages
@@ -275,7 +291,7 @@ their own hold margins allow. The stations are in the scan chains of the block.
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
 ``scan_en``, on the south edge. The 17,120 flops of ``nene_dau`` form chains of 1,070
-flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227 (run 20).
+flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227 (run 23).
 ``scan_en`` high shifts the chains and opens every clock gate of the block, including the
 gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
@@ -363,6 +379,19 @@ The setup and hold arcs of the models already hold the block's derates. The
 clock-to-output and clock-tree arcs are written without derate, so the chip must apply
 its own late and early cell derate to them, as to any cell.
 
+An output arc is tabled against the whole capacitance of the net that the block's port
+buffer drives, so its first index is the capacitance of the model pin, which stands for
+the block's own port wire. A chip's timer adds that pin capacitance to the load outside,
+and so does the view budget check. Read that way, every late arc lies within 1 ps of flat
+setup timing and every early arc within 1 ps of flat hold timing, at SS, TT and FF on both
+cells (run 23), so the models take no stated pessimism. A model may read up to the
+derate spread of its corner more pessimistic than flat timing, and 1 ps more for its
+table lookup, because it cannot give back the clock path that a port register shares
+with the reference register. In run 23 the reference register of ``nene_dau`` is the
+register of ``m_axi_wdata[64]``, so the W outputs of its gate read up to 41.0 ps more
+pessimistic at SS (spread 40.6 ps), while no arc of ``nene_dau4`` reads more than 3.0 ps
+more pessimistic.
+
 The SRAM macros have a typical view only, which serves at every corner under a 10%
 derate, so every arc or figure whose path runs through a macro is an estimate. No port
 path runs through or ends at a macro, because each port has its own register, and the
@@ -404,7 +433,11 @@ Target                  Check
                         pin, every pin at its row of the pin table, and the GDS
                         complete
 ``views-budgets``       The pass-through, stream and AXI arcs of each model within the
-                        share of the period that the budgets of section 6 leave
+                        share of the period that the budgets of section 6 leave, and
+                        every late arc within 1 ps of flat setup and every early arc
+                        within 1 ps of flat hold at SS, TT and FF
+``model-trace``         Chosen output arcs timed flat and through the model in a small
+                        top level, at every corner, for a trace of their parts
 ``views-cases``         Each check refusing a spoiled view, and the channel check
                         refusing closed abstracts
 ``route-trial``         A chip-level route from outside the die edge to every signal
@@ -413,10 +446,11 @@ Target                  Check
                         refusing a net cut short or unrouted
 ======================= ==========================================================
 
-On the layouts of release 1.1 (run 16) the closest port was ``pt_in_valid`` at SS, which
-used 421.6 ps in ``nene_dau`` and 412.2 ps in ``nene_dau4`` of the 551 ps that its
-budget leaves, and the read-back sessions gave the same port slacks as the sessions that
-wrote them.
+On the layouts of release 1.3 (run 23) the closest port at SS is ``m_axi_arvalid`` in
+``nene_dau``, which uses 476.7 ps of the 611 ps that its budget leaves, and
+``pt_in_valid`` in ``nene_dau4``, which uses 437.6 ps of 551 ps. On the layouts of
+release 1.1 (run 16) it was ``pt_in_valid``, with 421.6 and 412.2 ps of 551 ps. The
+read-back sessions gave the same port slacks as the sessions that wrote them.
 
 8.5 Route Trial
 ---------------
