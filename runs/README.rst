@@ -41,6 +41,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 22   nene_dau4  d631e25  route      +100 ps   0         +1.2 ps   n/a       0     14,057 um2
 23   nene_dau   d660d43  sign-off   +103 ps   0         +7.1 ps   0         0     12,005 um2
 23   nene_dau4  d660d43  sign-off   +95.8 ps  0         +2.4 ps   0         0     13,927 um2
+24   nene_dau   be9dddf  release    +103 ps   0         +7.1 ps   0         0     12,005 um2
+24   nene_dau4  be9dddf  release    +95.8 ps  0         +2.4 ps   0         0     13,927 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -80,3 +82,5 @@ electrical checks alone. Its slacks come from those checks.
 Run 23 is the whole sign-off run with ``--record`` of the release 1.3 layouts, with the
 trace of the view budget misses of release 1.2, the clock-margin attempts and the
 four-lane setup path, and its figures renew ``runs/signoff.csv``.
+Run 24 is ``make signoff`` with the release bars from a clean checkout of release 1.3
+(commit be9dddf), which gave SIGNOFF PASS for both cells on the same layouts.
