@@ -237,7 +237,12 @@ Bits   Field            Access Reset Description
 3      STASH_FULL       RW1C   0     A stash overflowed in a pass
 4      COMMAND_BUSY     RW1C   0     A command was given while BUSY and was ignored
 5      STREAM_KEEP      RW1C   0     A stream pair had mixed byte enables and was dropped
+6      WRITE_BUSY       RW1C   0     A register write was ignored because the running
+                                     phase reads that register (section 11)
 ====== ================ ====== ===== ===================================================
+
+``WRITE_BUSY`` is new in release 1.4.1. In releases 1.0 to 1.4 bit 6 reads 0 and the
+writes that set it take effect at once.
 
 3.6 Address and size registers
 ------------------------------
@@ -273,8 +278,8 @@ that produced its partition.
 ====== ========== ====== ===== ===========================================================
 Bits   Field      Access Reset Description
 ====== ========== ====== ===== ===========================================================
-31:0   SEED       RW     0     Seed of the hash (section 2.2). Written only while BUSY is
-                               low
+31:0   SEED       RW     0     Seed of the hash (section 2.2). A write in the partition
+                               phase or a pass is ignored (section 11)
 ====== ========== ====== ===== ===========================================================
 
 3.8 REGION_FLAGS (0x0040) and STASH_FLAGS (0x0044)
@@ -591,18 +596,26 @@ free, as the following table gives.
  * - Command while BUSY
    - Ignored. ``ERROR.COMMAND_BUSY`` is set, and the running phase and ``STATUS.DONE``
      are unchanged.
- * - Write to ``HASH_SEED`` while BUSY
-   - Takes effect at once. Pairs hashed after it use the new seed, so the result of the
-     running phase is undefined. Software must not do this.
- * - Write to ``SPILL_BASE`` or ``SPILL_STRIDE`` in the partition phase
-   - Takes effect at once for the pages spilled after it, so the layout of the running
-     phase is undefined. Software must not do this.
+ * - Write to ``HASH_SEED`` while ``PARTITION_BUSY`` or ``PASS_BUSY`` is high
+   - Ignored. ``ERROR.WRITE_BUSY`` is set and the running phase keeps its seed. In the
+     write-back and in the table clear after a core reset the write takes effect at once.
+ * - Write to ``SPILL_BASE_LO``, ``SPILL_BASE_HI`` or ``SPILL_STRIDE`` while
+     ``PARTITION_BUSY`` is high
+   - Ignored. ``ERROR.WRITE_BUSY`` is set and the running phase keeps its layout. In a
+     pass, the write-back or a table clear the write takes effect at once.
  * - Write to ``AGG_BASE`` or ``AGG_COUNT`` in a pass
    - The pass takes both when its reads start, which is after the table clear at an epoch
      wrap. A write after that applies to the next pass.
- * - Write to ``AGG_PARTITION`` in a pass
-   - Takes effect at once. A stash overflow sets the bit of the partition number held at
-     that time.
+ * - Write to ``AGG_PARTITION`` while ``PASS_BUSY`` is high, its table clear included
+   - Ignored. ``ERROR.WRITE_BUSY`` is set and a stash overflow sets the bit of the
+     partition that the pass started with. In the partition phase, the write-back or the
+     table clear after a core reset the write takes effect at once.
+ * - The refused writes above in releases 1.0 to 1.4
+   - Take effect at once, so the result of the running phase is undefined. Software
+     written for those releases must not make them.
+ * - A refused write and a write of 1 to ``ERROR.WRITE_BUSY`` in one cycle
+   - Cannot meet, because the register port makes one access at a time. A write of 1
+     clears the bit in the cycle after the refused write that set it.
  * - Write to ``RESULT_BASE`` in the write-back
    - The write-back keeps the base that it took at its start. The write applies to the
      next write-back.
