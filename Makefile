@@ -27,6 +27,7 @@ PARAMETERS_nene_dau  := LANES=3
 PARAMETERS_nene_dau4 :=
 PARAMETERS ?= $(PARAMETERS_$(CONFIG))
 PIN_TABLE  := designs/$(CONFIG).pins.csv
+SPARE_TABLE := designs/$(CONFIG).spares.csv
 SDC_FUNC   := constraints/nene_dau.func.sdc
 SDC_SHIFT  := constraints/nene_dau.shift.sdc
 
@@ -44,8 +45,9 @@ export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR      := $(CURDIR)/flow
 export SDC_FUNC_PATH := $(CURDIR)/$(SDC_FUNC)
 export PIN_TABLE_PATH := $(CURDIR)/$(PIN_TABLE)
+export SPARE_TABLE_PATH := $(CURDIR)/$(SPARE_TABLE)
 
-.PHONY: all synth floorplan grid place place_checks cts groute droute eco final gds image \
+.PHONY: all synth floorplan grid place place_checks cts groute droute window eco final gds image \
         check equivalence early clock_report ci clean_flow signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -96,7 +98,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(STAMPS)/place.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/spares.tcl $(SPARE_TABLE) flow/scan_stitch.tcl
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(BUILD)/grid/$(DESIGN).odb)
 
@@ -118,11 +120,17 @@ $(STAMPS)/droute.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
 $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
 	$(call run_stage,droute,$(BUILD)/groute/$(DESIGN).odb)
 
+window: $(BUILD)/window/$(DESIGN).odb
+$(STAMPS)/window.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) flow/window.tcl flow/tree_window.tcl
+$(BUILD)/window/$(DESIGN).odb: $(STAMPS)/window.sha
+	$(call run_stage,window,$(BUILD)/droute/$(DESIGN).odb)
+
 eco: $(BUILD)/eco/$(DESIGN).odb
-$(STAMPS)/eco.sha: $(BUILD)/droute/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/eco.tcl flow/tree_window.tcl
+$(STAMPS)/eco.sha: $(BUILD)/window/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) $(CLOSURE) $(CORNERS) flow/shift_holds.tcl flow/macro_holds.tcl flow/eco.tcl
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
-	$(call run_stage,eco,$(BUILD)/droute/$(DESIGN).odb)
+	$(call run_stage,eco,$(BUILD)/window/$(DESIGN).odb)
 
 final: $(BUILD)/final/$(DESIGN).odb
 $(STAMPS)/final.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
@@ -185,7 +193,7 @@ ci:
 
 clean_flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
-	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(STAMPS)
+	  $(BUILD)/droute $(BUILD)/window $(BUILD)/eco $(BUILD)/final $(STAMPS)
 
 # clock insertion and skew by sink group, at SS and FF
 clock_report: $(BUILD)/final/$(DESIGN).def
@@ -229,6 +237,7 @@ own-checks: gds
 	$(MAKE) figures || status=1; \
 	$(MAKE) pins-check || status=1; \
 	$(MAKE) clock-report clock-stages || status=1; \
+	$(MAKE) hold-margin || status=1; \
 	$(MAKE) unit-size || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) views-check || status=1; \

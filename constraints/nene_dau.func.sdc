@@ -38,6 +38,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Port budgets, counted from the mean register clock arrival
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
+# A repair session of the flow may set ::port_hold_credit (ps), which adds
+# to every minimum port delay below. Register paths then keep the flow's hold
+# reserve and port paths are repaired to their budgets alone. Sign-off and
+# the hand-off views never set it.
+set port_hold_credit [expr {[info exists ::port_hold_credit] ? $::port_hold_credit : 0}]
+
 set core_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival clk_reg]
 
@@ -45,9 +51,9 @@ set register_clock [at_mean_arrival clk_reg]
 set stream_inputs  [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
 set stream_outputs [get_ports s_axis_tready]
 set_input_delay  {*}$core_clock -max 470 $stream_inputs
-set_input_delay  {*}$core_clock -min 0   $stream_inputs
+set_input_delay  {*}$core_clock -min $port_hold_credit $stream_inputs
 set_output_delay {*}$core_clock -max 470 $stream_outputs
-set_output_delay {*}$core_clock -min 0   $stream_outputs
+set_output_delay {*}$core_clock -min $port_hold_credit $stream_outputs
 
 # AXI4 master, north
 set memory_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid
@@ -56,23 +62,23 @@ set memory_outputs [get_ports {m_axi_awaddr* m_axi_awlen* m_axi_awvalid
                                m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_wvalid m_axi_bready
                                m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready}]
 set_input_delay  {*}$core_clock -max 530 $memory_inputs
-set_input_delay  {*}$core_clock -min 0   $memory_inputs
+set_input_delay  {*}$core_clock -min $port_hold_credit $memory_inputs
 set_output_delay {*}$core_clock -max 530 $memory_outputs
-set_output_delay {*}$core_clock -min 0   $memory_outputs
+set_output_delay {*}$core_clock -min $port_hold_credit $memory_outputs
 
 # pass-through, west to east
 set_input_delay  {*}$core_clock -max 590 [get_ports pt_in_*]
-set_input_delay  {*}$core_clock -min 0   [get_ports pt_in_*]
+set_input_delay  {*}$core_clock -min $port_hold_credit [get_ports pt_in_*]
 set_output_delay {*}$core_clock -max 590 [get_ports pt_out_*]
-set_output_delay {*}$core_clock -min 0   [get_ports pt_out_*]
+set_output_delay {*}$core_clock -min $port_hold_credit [get_ports pt_out_*]
 
 # register port and status, south
 set register_inputs  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata* status_*}]
 set_input_delay  {*}$register_clock -max 4000 $register_inputs
-set_input_delay  {*}$register_clock -min 0    $register_inputs
+set_input_delay  {*}$register_clock -min $port_hold_credit $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
-set_output_delay {*}$register_clock -min 0    $register_outputs
+set_output_delay {*}$register_clock -min $port_hold_credit $register_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -8,6 +8,10 @@ source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 
+# Port paths are credited with the hold reserve, which register paths alone
+# keep (the constraints add the credit to every minimum port delay).
+set ::port_hold_credit $eco_hold_margin
+
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
@@ -19,25 +23,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}
 unset_dont_use $hold_cells
 rc_rules $platform_dir/rcx_patterns.rules
 
-# ----------------------------------------------------------------------------
-# Clock arrivals pulled into a window
-# ----------------------------------------------------------------------------
-# The tree is evened out once more on its routes, then the two ends of the
-# arrival spread are sized.
-tree_even_out $eco_tree_skew 4
 extract_for_timing
-global_route -start_incremental
-source $::env(FLOW_DIR)/tree_window.tcl
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter $route_iterations
-puts "tree window: [route_finish] markers left after the route"
-extract_for_timing
-report_worst_slack -max
-report_worst_slack -min
 
 # ----------------------------------------------------------------------------
 # Rounds of repair, route and extraction

@@ -83,6 +83,22 @@ set clock_layers      M4-M7
 set tie_reach         10.0
 set tie_fanout        16
 
+# Spare islands at the sites of designs/CONFIG.spares.csv: the cells of one
+# island, by name within it and cell
+set spare_island {
+  flop0  SDFHx1_ASAP7_75t_L   flop1  SDFHx1_ASAP7_75t_L
+  inv0   INVx1_ASAP7_75t_L    inv1   INVx1_ASAP7_75t_L    inv2   INVx1_ASAP7_75t_L
+  nand0  NAND2x1_ASAP7_75t_L  nand1  NAND2x1_ASAP7_75t_L  nand2  NAND2x1_ASAP7_75t_L
+  nor0   NOR2x1_ASAP7_75t_L   nor1   NOR2x1_ASAP7_75t_L   nor2   NOR2x1_ASAP7_75t_L
+  aoi0   AOI22x1_ASAP7_75t_L  aoi1   AOI22x1_ASAP7_75t_L
+  oai0   OAI22x1_ASAP7_75t_L  oai1   OAI22x1_ASAP7_75t_L
+  xor0   XOR2x1_ASAP7_75t_L
+  buf0   BUFx2_ASAP7_75t_L    buf1   BUFx4_ASAP7_75t_L
+  hold0  HB1xp67_ASAP7_75t_L  hold1  HB1xp67_ASAP7_75t_L
+  tiehi0 TIEHIx1_ASAP7_75t_L  tielo0 TIELOx1_ASAP7_75t_L
+}
+set spare_island [lmap {name cell} $spare_island { list $name $cell }]
+
 # Scan chains, balanced within one flop
 set scan_chains       16
 set scan_flop_map     {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -32,9 +32,12 @@ set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
                          BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set setup_margin       10
 
-# Hold repair aims at the SDC's hold uncertainty and no further, except at
-# the macro inputs, which keep their own margin on top of it
-set hold_margin        0
+# Hold repair keeps a reserve above the SDC's hold uncertainty on register
+# paths, so that a metal-only reroute (up to 7 ps) leaves at least 5 ps at
+# sign-off, whose extraction reads clock nets about 3 ps slower than the
+# flow's. Port paths are credited with the reserve and repaired to their
+# budgets alone. The macro inputs keep their own margin on top of it.
+set hold_margin        9
 set macro_hold_margin  10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -50,7 +53,7 @@ set route_iterations  64
 # Routed repair and filler
 # ----------------------------------------------------------------------------
 set eco_setup_margin  5
-set eco_hold_margin   0
+set eco_hold_margin   9
 
 # The routed tree is evened out again, then the leaf drivers at both ends of
 # the arrival spread are sized: ends within the band of the earliest or

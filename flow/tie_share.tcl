@@ -5,7 +5,7 @@
 # each write-mask and spare data pin of the register-file macros. Here the
 # loads of each tie kind are gathered again, up to tie_fanout loads within
 # tie_reach um of the first, and one tie cell at their centre drives them.
-# Ties of ports keep a cell of their own.
+# Ties of ports and of spare islands keep a cell of their own.
 
 set tie_block [ord::get_db_block]
 set tie_dbu   [$tie_block getDbUnitsPerMicron]
@@ -33,6 +33,7 @@ set tie_loads  [dict create]
 set ties_before 0
 foreach inst [$tie_block getInsts] {
   if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[string match spare_* [$inst getName]]} continue
   incr ties_before
   set net [[tie_output $inst] getNet]
   if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]]} continue

@@ -4,12 +4,13 @@
 
 # Sourced by eco.tcl on the routed and extracted layout. The own skew runs
 # from the earliest early arrival to the latest late one, so only the two
-# ends of the arrival spread count. The leaf drivers at both ends take the
+# ends of the arrival spread count. Early arrivals are read as such: behind
+# a gate they lie up to 20 ps further below the late ones than the derate
+# alone gives. The leaf drivers at both ends take the
 # size (with the clock gate above a gate's own buffer) that moves their
-# registers inward most, and a round is kept only if the spread falls.
+# registers inward most, and so do the tree buffers above the latest
+# leaves. A change is kept only if the spread falls.
 # No cell is added or removed.
-
-set window_early_ratio [expr {0.95 / 1.05}]
 
 proc window_sinks {} {
   set sinks {}
@@ -46,13 +47,13 @@ proc window_leaves {sinks} {
   return $leaves
 }
 
+# earliest early and latest late arrival of a set of sinks
 proc late_range {pins} {
   set low 1e9
   set high -1e9
   foreach pin $pins {
-    set late [get_property $pin arrival_max_rise]
-    set low  [expr {min($low, $late)}]
-    set high [expr {max($high, $late)}]
+    set low  [expr {min($low, [get_property $pin arrival_min_rise])}]
+    set high [expr {max($high, [get_property $pin arrival_max_rise])}]
   }
   return [list $low $high]
 }
@@ -66,7 +67,6 @@ proc worst_slew {pins} {
 }
 
 proc window_spread {leaves} {
-  global window_early_ratio
   set low 1e9
   set high -1e9
   dict for {leaf pins} $leaves {
@@ -74,7 +74,7 @@ proc window_spread {leaves} {
     set low  [expr {min($low, $leaf_low)}]
     set high [expr {max($high, $leaf_high)}]
   }
-  return [list [expr {$high - $window_early_ratio * $low}] $low $high]
+  return [list [expr {$high - $low}] $low $high]
 }
 
 # try_sizes CELLS PINS CHOICES SCORE: each choice is a list of cell masters,
@@ -135,6 +135,11 @@ proc late_score {pins} {
   return $leaf_high
 }
 
+proc spread_score {pins} {
+  global leaves
+  return [lindex [window_spread $leaves] 0]
+}
+
 proc early_score {pins} {
   global high
   lassign [late_range $pins] leaf_low leaf_high
@@ -149,12 +154,14 @@ proc early_score {pins} {
 # ----------------------------------------------------------------------------
 set sinks  [window_sinks]
 set leaves [window_leaves $sinks]
-set slew_limit [worst_slew $sinks]
+# A smaller leaf may take the register clock slew up to the limit that the
+# tree stage keeps, rather than only up to the worst slew found.
+set slew_limit [expr {max([worst_slew $sinks], $balance_slew)}]
 lassign [window_spread $leaves] spread low high
-puts [format "tree window: %d sinks on %d leaf drivers, late %.1f to %.1f ps, spread %.1f ps" \
+puts [format "tree window: %d sinks on %d leaf drivers, early %.1f to late %.1f ps, spread %.1f ps" \
   [llength $sinks] [dict size $leaves] $low $high $spread]
 
-set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set changed_cells [dict create]
@@ -249,8 +256,39 @@ for {set round 1} {$round <= $window_rounds} {incr round} {
     incr changes
   }
 
+  # A late branch: a tree buffer up to four levels above the late leaves,
+  # clock gates passed through, is sized for the spread of all sinks, so
+  # that its whole branch moves in together.
+  set branches [dict create]
+  dict for {leaf pins} $leaves {
+    lassign [late_range $pins] leaf_low leaf_high
+    if {$leaf_high <= $high - $window_band} continue
+    set cell $leaf
+    set level 0
+    while {$level < 4} {
+      set input [get_pins -quiet $cell/A]
+      if {![llength $input]} {
+        set input [get_pins -quiet $cell/CLK]
+      }
+      if {![llength $input]} break
+      set parent [driver_of $input]
+      if {$parent eq ""} break
+      set cell [get_full_name $parent]
+      if {[string match ICG* [get_property $parent ref_name]]} continue
+      if {[lsearch $buffer_sizes [get_property $parent ref_name]] < 0} break
+      dict set branches $cell 1
+      incr level
+    }
+  }
+  foreach branch [dict keys $branches] {
+    set before [llength $round_changes]
+    if {![try_sizes [list [get_cells $branch]] $sinks [lmap buffer $buffer_sizes {list $buffer}] spread_score $slew_limit]} continue
+    lassign [window_spread $leaves] spread low high
+    incr changes
+  }
+
   lassign [window_spread $leaves] spread low high
-  puts [format "tree window: round %d, %d changes, late %.1f to %.1f ps, spread %.1f ps" \
+  puts [format "tree window: round %d, %d changes, early %.1f to late %.1f ps, spread %.1f ps" \
     $round $changes $low $high $spread]
 
   if {!$changes} break

@@ -139,6 +139,24 @@ MACRO_LAUNCH_EARLY_PS  ?= 210
 MACRO_LAUNCH_LATE_PS   ?= 25
 
 # Flop window about the mean flop arrival at SS, and the own skew aimed at
+# ----------------------------------------------------------------------------
+# Register-to-register hold at FF against the reserve of a metal-only change
+# ----------------------------------------------------------------------------
+HOLD_RESERVE_PS         ?= 5
+EXTRACTION_ALLOWANCE_PS ?= 3
+
+.PHONY: hold-margin
+hold-margin: $(CLOCK_FIGURES) scripts/hold_margin.tcl
+	status=0; \
+	for mode in func shift; do \
+	  CORNER=ff INPUT_DB=$(abspath $(FIGURES_DB)) SDC_FILE=$(CURDIR)/constraints/nene_dau.$$mode.sdc \
+	  SPEF_FILE=$(abspath $(CHECKS_DIR))/clock/$(FIGURES_STAGE)_ff.spef \
+	  HOLD_RESERVE_PS=$(HOLD_RESERVE_PS) EXTRACTION_ALLOWANCE_PS=$(EXTRACTION_ALLOWANCE_PS) \
+	  OUT_FILE=$(abspath $(CHECKS_DIR))/clock/hold_margin_$$mode.tsv \
+	  $(CHECK_LAYOUT) -log $(CHECKS_DIR)/clock/hold_margin_$$mode.log scripts/hold_margin.tcl || status=1; \
+	done; \
+	exit $$status
+
 FLOP_WINDOW_PS         ?= 26
 SKEW_TARGET_PS         ?= 72
 

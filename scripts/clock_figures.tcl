@@ -94,6 +94,9 @@ proc sink_group {name master} {
     }
     return unknown_macros
   }
+  if {[string match spare_* $name]} {
+    return spare_flops
+  }
   if {[regexp {^g_lane\[\d+\]\.} $name]} {
     return lane_flops
   }

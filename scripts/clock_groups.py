@@ -15,6 +15,7 @@ GROUPS = {
     "bank_queues":  "Bank queue flops (part_xbar)",
     "west_station": "West station flops",
     "east_station": "East station flops",
+    "spare_flops":  "Spare flops (spare islands)",
     "other_flops":  "Other core flops",
 }
 REGISTER_PORT = "register_port_flops"
