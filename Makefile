@@ -200,6 +200,7 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 # Own checks, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
+include scripts/eco_checks.mk
 include flow/views.mk
 
 # The flow to GDS, then the sign-off command and the project's own checks,
