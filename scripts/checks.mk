@@ -171,7 +171,11 @@ unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) $(UNIT_SIZE_FINAL) scripts/unit
 
 # The good case passes with its port buffer, hold buffer and tie cell in the
 # write-back and its tree buffer shared, and each bad case must fail with its
-# own message, so that a crash does not count as a refusal.
+# own message, so that a crash does not count as a refusal. The spare case
+# adds one island and a tree buffer for its flop to the good layout: the
+# units keep their figures, the spares stand on their own row and the
+# buffer serves the spares. A cell named like a spare of no known kind must
+# be refused.
 UNIT_SIZE_CASES := unknown_instance.v:'lies in no known unit' \
                    unparsed_line.v:'cannot parse' \
                    unknown_cell.def:'comes from no known step' \
@@ -200,6 +204,24 @@ unit-size-cases: scripts/unit_size.py
 	    echo "unit-size-cases: $$file failed without the message '$$message'" >&2; status=1; \
 	  fi; \
 	done; \
+	spares=$(UNIT_SIZE_DIR)/cases/spares.rst; \
+	$(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def tests/cases/spares/unit_size_spares.def \
+	  --final tests/cases/spares/unit_size_spares_final.v > $$spares || status=1; \
+	for line in '^writeback +3 +1 +0 +1 +0 +1 +0 +0 +6$$' '^serving spares +0 +0 +1 +0 +0 +0 +0 +0 +1$$' \
+	            '^Total +7 +1 +2 +1 +0 +1 +0 +0 +12$$' '^spare cells +0 +0 +0 +0 +0 +0 +0 +4 +4$$' \
+	            '^Spare cells +4 +0.5 +no$$' '^Placed cells with spares +16 +2.8$$'; do \
+	  if ! grep -Eq "$$line" $$spares; then \
+	    echo "unit-size-cases: the spare case has no line $$line" >&2; status=1; \
+	  fi; \
+	done; \
+	sed 's/spare_01_inv0 /spare_01_inverter0 /' tests/cases/spares/unit_size_spares.def \
+	  > $(UNIT_SIZE_DIR)/cases/spare_misnamed.def; \
+	if $(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def $(UNIT_SIZE_DIR)/cases/spare_misnamed.def \
+	     > $(UNIT_SIZE_DIR)/cases/spare_misnamed.out 2>&1; then \
+	  echo "unit-size-cases: a misnamed spare cell was not refused" >&2; status=1; \
+	elif ! grep -q "unit size: FAIL: .*is named as a spare cell but is none" $(UNIT_SIZE_DIR)/cases/spare_misnamed.out; then \
+	  echo "unit-size-cases: a misnamed spare cell failed without its message" >&2; status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -219,7 +241,8 @@ power-split: $(POWER_RUN)/power/instances.tsv $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_D
 	cat $(POWER_SPLIT_DIR)/split.rst
 
 # The good case must add up to its report, and each bad case must fail with
-# its own message.
+# its own message. The spare case must add up with its spares and give the
+# totals without them.
 POWER_SPLIT_INPUTS := --def tests/cases/unit_size_good.def --netlist tests/cases/unit_size_good.v
 POWER_SPLIT_CASES  := missing.tsv:'misses 1 of the instances of the layout' \
                       unparsed.tsv:'cannot parse' \
@@ -245,6 +268,16 @@ power-split-cases: scripts/power_split.py scripts/unit_size.py
 	    echo "power-split-cases: $$file was not refused" >&2; status=1; \
 	  elif ! grep -q "power split: FAIL: .*$$message" $(POWER_SPLIT_DIR)/cases/$$file.out; then \
 	    echo "power-split-cases: $$file failed without the message '$$message'" >&2; status=1; \
+	  fi; \
+	done; \
+	spares=$(POWER_SPLIT_DIR)/cases/spares.rst; \
+	$(POWER_SPLIT) --def tests/cases/spares/unit_size_spares.def --netlist tests/cases/unit_size_good.v \
+	  --power tests/cases/spares/power_split_spares.tsv --final tests/cases/spares/unit_size_spares_final.v \
+	  --report tests/cases/spares/power_split_spares_report.json > $$spares || status=1; \
+	for line in '^Spare cells +4 +0.5 +0.100 +0.000 +0.002 +0.102$$' '^Total +8.950 +3.710 +0.020 +12.680$$' \
+	            '^Total with spares +9.050 +3.710 +0.022 +12.782$$' '^spare cells +0 +0.000 +1 +0.101$$'; do \
+	  if ! grep -Eq "$$line" $$spares; then \
+	    echo "power-split-cases: the spare case has no line $$line" >&2; status=1; \
 	  fi; \
 	done; \
 	exit $$status

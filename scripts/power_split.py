@@ -32,6 +32,9 @@ CELL_ROWS = [
 ]
 SECTIONS = ["clock network", "registers", "combinational"]
 
+# Spare cells stand on rows of their own, outside the standard-cell total
+SPARE_ROW = ("spare", "Spare cells")
+
 # Columns of the split by unit
 UNIT_COLUMNS = [
     ("Clock", ("tree", "gate")),
@@ -119,6 +122,8 @@ def classify(components, kinds, liberty, inverters, holds):
                 rows[name] = "logic"
         elif kind == "remap":
             rows[name] = "setup"
+        elif kind == "spare":
+            rows[name] = SPARE_ROW[0]
         else:
             rows[name] = kind
     return rows
@@ -183,6 +188,10 @@ def split_rows(figures, load, area):
         return ([label, f"{values[0]:,}", f"{sum(area.get(row, 0.0) for row in rows):,.1f}"]
                 + [f"{value:.3f}" for value in values[1:]] + [f"{sum(values[1:]):.3f}"])
 
+    def total(label, values):
+        return [label, "", "", f"{values[1] + pins[1]:.3f}", f"{values[2] + pins[2]:.3f}",
+                f"{values[3] + pins[3]:.3f}", f"{sum(values[1:]) + sum(pins[1:]) + load[1]:.3f}"]
+
     cell_rows = [row for row, _, _ in CELL_ROWS]
     cells = total_of(figures, cell_rows)
     pins = total_of(figures, ["macro_pins"])
@@ -190,8 +199,14 @@ def split_rows(figures, load, area):
               line("Macros, pin power of the timing views", pins, ["macro_pins"])]
     result += [line(label, total_of(figures, [row]), [row]) for row, label, _ in CELL_ROWS]
     result.append(line("Standard cells", cells, cell_rows))
-    result.append(["Total", "", "", f"{cells[1] + pins[1]:.3f}", f"{cells[2] + pins[2]:.3f}",
-                   f"{cells[3] + pins[3]:.3f}", f"{sum(cells[1:]) + sum(pins[1:]) + load[1]:.3f}"])
+    if SPARE_ROW[0] not in figures:
+        result.append(total("Total", cells))
+        return result
+    spare_rows = cell_rows + [SPARE_ROW[0]]
+    result.append(line(SPARE_ROW[1], total_of(figures, [SPARE_ROW[0]]), [SPARE_ROW[0]]))
+    result.append(line("Standard cells with spares", total_of(figures, spare_rows), spare_rows))
+    result.append(total("Total", cells))
+    result.append(total("Total with spares", total_of(figures, spare_rows)))
     return result
 
 
@@ -213,6 +228,10 @@ def section_rows(figures):
         result.append([section.capitalize() + ", dynamic", f"{values[0]:,}", f"{values[1] + values[2]:.3f}"])
     values = total_of(figures, [row for row, _, _ in CELL_ROWS])
     result.append(["Leakage", f"{values[0]:,}", f"{values[3]:.3f}"])
+    if SPARE_ROW[0] in figures:
+        values = total_of(figures, [SPARE_ROW[0]])
+        result.append([SPARE_ROW[1] + ", dynamic", f"{values[0]:,}", f"{values[1] + values[2]:.3f}"])
+        result.append([SPARE_ROW[1] + ", leakage", f"{values[0]:,}", f"{values[3]:.3f}"])
     return result
 
 
@@ -258,27 +277,43 @@ def cross_rows(rows, groups, table):
     for name, row in rows.items():
         cross.setdefault(row, dict.fromkeys(SIGNOFF_GROUPS, 0.0))[groups[name]] += sum(table[name][1:])
     result = []
-    for row, label in [(row, label) for row, label, _ in CELL_ROWS] + [("macro_pins", "Macros, pin power")]:
+    labels = [(row, label) for row, label, _ in CELL_ROWS] + [SPARE_ROW, ("macro_pins", "Macros, pin power")]
+    for row, label in labels:
         if row in cross:
             result.append([label] + [f"{cross[row][group]:.3f}" for group in SIGNOFF_GROUPS])
     return result
 
 
+def unit_columns(rows):
+    """Columns of the split by unit, with one for spares if there are any."""
+    spares = SPARE_ROW[0] in rows.values()
+    return UNIT_COLUMNS + ([("Spare", (SPARE_ROW[0],))] if spares else [])
+
+
+def with_spare_rows(order, figures):
+    """Units in order and their total, then the spare cells and the total
+    with them where there are spares."""
+    return order + ["Total"] + ([unit_size.SPARES, "Total with spares"] if unit_size.SPARES in figures else [])
+
+
 def unit_rows(keys, rows, table, names):
     """Standard-cell power of every unit of the top by column, in mW."""
-    column_of = {row: label for label, members in UNIT_COLUMNS for row in members}
-    labels = [label for label, _ in UNIT_COLUMNS]
+    columns = unit_columns(rows)
+    column_of = {row: label for label, members in columns for row in members}
+    labels = [label for label, _ in columns]
     power = {}
     for name, (unit, _) in keys.items():
         power.setdefault(unit, dict.fromkeys(labels, 0.0))[column_of[rows[name]]] += sum(table[name][1:])
     result = []
     total = dict.fromkeys(labels, 0.0)
-    for unit in unit_size.placed_order(power):
+    for unit in with_spare_rows(unit_size.placed_order(power), power):
+        if unit.startswith("Total"):
+            result.append([unit] + [f"{total[label]:.3f}" for label in labels] + [f"{sum(total.values()):.3f}"])
+            continue
         result.append([names.get(unit, unit)] + [f"{power[unit][label]:.3f}" for label in labels]
                       + [f"{sum(power[unit].values()):.3f}"])
         for label in labels:
             total[label] += power[unit][label]
-    result.append(["Total"] + [f"{total[label]:.3f}" for label in labels] + [f"{sum(total.values()):.3f}"])
     return result
 
 
@@ -326,12 +361,12 @@ def gating_rows(keys, gated, table, names):
         values[column + 1] += sum(table[name][1:])
     result = []
     total = [0, 0.0, 0, 0.0]
-    for unit in unit_size.placed_order(figures):
-        values = figures[unit]
+    for unit in with_spare_rows(unit_size.placed_order(figures), figures):
+        values = total if unit.startswith("Total") else figures[unit]
         result.append([names.get(unit, unit), f"{values[0]:,}", f"{values[1]:.3f}", f"{values[2]:,}",
                        f"{values[3]:.3f}"])
-        total = [a + b for a, b in zip(total, values)]
-    result.append(["Total", f"{total[0]:,}", f"{total[1]:.3f}", f"{total[2]:,}", f"{total[3]:.3f}"])
+        if not unit.startswith("Total"):
+            total = [a + b for a, b in zip(total, values)]
     return result
 
 
@@ -382,8 +417,9 @@ def main():
             keys = unit_size.placed_keys(hierarchy, kinds, placed)
             names = unit_size.unit_labels(hierarchy)
             print()
-            print(rst_table(["Unit (mW)"] + [label for label, _ in UNIT_COLUMNS] + ["Total"],
-                            unit_rows(keys, rows, table, names), "l" + "r" * (len(UNIT_COLUMNS) + 1)))
+            columns = unit_columns(rows)
+            print(rst_table(["Unit (mW)"] + [label for label, _ in columns] + ["Total"],
+                            unit_rows(keys, rows, table, names), "l" + "r" * (len(columns) + 1)))
             print()
             print(rst_table(["Registers", "Gated", "Gated (mW)", "Ungated", "Ungated (mW)"],
                             gating_rows(keys, clock_gated(connections, liberty), table, names), "lrrrr"))

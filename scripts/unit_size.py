@@ -75,6 +75,11 @@ LAYOUT_KINDS = [
     ("electric", re.compile(r"^load_slew\d+$"),        True),
     ("lockup",   re.compile(r"^scan_lockup_\d+$"),     True),
 ]
+
+# Spare cells, by island, kind and index. They are reported apart from the
+# placed cells, which keep their figures without them.
+SPARE = re.compile(r"^spare_(\d{2,3})_(flop|inv|nand|nor|aoi|oai|xor|buf|hold|tiehi|tielo)(\d+)$")
+
 LAYOUT_LABELS = {
     "logic":    "Synthesized cells",
     "port":     "Port buffers",
@@ -89,9 +94,10 @@ LAYOUT_LABELS = {
     "boundary": "Row boundary cells",
     "fill":     "Fill cells",
     "macro":    "SRAM macros",
+    "spare":    "Spare cells",
 }
 LAYOUT_ORDER = ["logic", "port", "tree", "hold", "setup", "remap", "electric", "tie", "lockup",
-                "tap", "boundary", "fill", "macro"]
+                "tap", "boundary", "fill", "macro", "spare"]
 
 
 class SizeError(Exception):
@@ -680,6 +686,10 @@ def layout_split(components, lef, synthesized):
             kind = "macro"
         elif cell_class.startswith("CORE SPACER"):
             kind = "fill"
+        elif name.startswith("spare_"):
+            if not SPARE.match(name) or name in synthesized:
+                raise SizeError(f"component {name} ({master}) is named as a spare cell but is none")
+            kind = "spare"
         elif name in synthesized:
             kind = "logic"
         elif cell_class in ("CORE TIEHIGH", "CORE TIELOW"):
@@ -711,11 +721,16 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)")
 BUS_BIT = re.compile(r"\\\S+|[^{},\s]+")
 PORT_DECLARATION = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?([A-Za-z_]\w*)\s*;", re.M)
 
-# Rows for cells that serve several units, and for the endpoints of hold buffers
+# Rows for cells that serve several units, for the cells that serve spare
+# cells alone and for the spare cells, and the endpoints of hold buffers
 SHARED = "shared by units"
-ENDPOINTS = ["macro input", "scan input", "flop data input", "clock gate enable", "logic", "port"]
+SERVING = "serving spares"
+SPARES = "spare cells"
+ENDPOINTS = ["macro input", "scan input", "flop data input", "clock gate enable", "logic", "port",
+             "spare cell"]
 PLACED_KINDS = [("logic", "Synthesized"), ("port", "Port"), ("tree", "Tree"), ("hold", "Hold"),
                 ("setup", "Setup"), ("tie", "Tie"), ("other", "Other")]
+SPARE_KIND = ("spare", "Spare")
 
 
 def read_connections(path):
@@ -745,7 +760,8 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
 
     A cell that the layout added goes with the synthesized cells, macros or
     ports at the end of the buffers it drives, and with the cell that drives
-    it when it drives ports alone."""
+    it when it drives ports alone. Spare cells end the search, so a cell
+    that reaches them alone serves the spares."""
     if set(connections) != set(kinds):
         missing = sorted(set(kinds) - set(connections)) or sorted(set(connections) - set(kinds))
         raise SizeError(f"the final netlist does not match the layout, for example at {missing[0]}")
@@ -800,7 +816,9 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
             if is_port(net):
                 found_ends.add("port")
             for load, pin in loads.get(net, []):
-                if kinds[load] == "logic" or kinds[load] == "macro":
+                if kinds[load] == "spare":
+                    found_ends.add("spare cell")
+                elif kinds[load] == "logic" or kinds[load] == "macro":
                     found_units.add(units[load])
                     found_ends.add(endpoint(load, pin))
                 else:
@@ -814,7 +832,7 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
         found = set()
         for net in inputs[name]:
             driver = drivers.get(net)
-            if driver is None or driver in seen:
+            if driver is None or driver in seen or kinds[driver] == "spare":
                 continue
             if kinds[driver] in ("logic", "macro"):
                 found.add(units[driver])
@@ -831,10 +849,15 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
         if kind == "logic":
             placed[name] = units[name]
             continue
+        if kind == "spare":
+            placed[name] = SPARES
+            continue
         found_units, found_ends = forward(name)
         if not found_units:
             found_units = backward(name, {name})
-        if not found_units:
+        if not found_units and found_ends == {"spare cell"}:
+            found_units = SERVING
+        elif not found_units:
             raise SizeError(f"component {name} serves no synthesized cell, macro or port")
         placed[name] = found_units
         if kind == "hold":
@@ -852,6 +875,8 @@ def placed_keys(hierarchy, kinds, placed):
     common = {}
 
     def row_of(found):
+        if isinstance(found, str):
+            return found
         if isinstance(found, int):
             return hierarchy.modules[outer(found)]
         key = frozenset(found)
@@ -861,7 +886,7 @@ def placed_keys(hierarchy, kinds, placed):
             common[key] = SHARED if lowest == 0 and key != {0} else hierarchy.modules[outer(lowest)]
         return common[key]
 
-    columns = [kind for kind, _ in PLACED_KINDS]
+    columns = [kind for kind, _ in PLACED_KINDS + [SPARE_KIND]]
     keys = {}
     for name, found in placed.items():
         kind = kinds[name]
@@ -870,7 +895,16 @@ def placed_keys(hierarchy, kinds, placed):
 
 
 def placed_order(rows):
-    return [module for module in MODULE_ORDER if module in rows] + ([SHARED] if SHARED in rows else [])
+    """Rows of the units in data-flow order, then the shared rows; spare
+    cells come after the total, in their own row."""
+    return ([module for module in MODULE_ORDER if module in rows]
+            + [row for row in (SHARED, SERVING) if row in rows])
+
+
+def placed_columns(keys):
+    """Kinds of the table by unit, with a column for spares if there are any."""
+    spares = any(column == SPARE_KIND[0] for _, column in keys.values())
+    return PLACED_KINDS + ([SPARE_KIND] if spares else [])
 
 
 def unit_labels(hierarchy):
@@ -882,33 +916,39 @@ def unit_labels(hierarchy):
             continue
         count[hierarchy.modules[number]] = count.get(hierarchy.modules[number], 0) + 1
     labels = {module: f"{module} x{number}" if number > 1 else module for module, number in count.items()}
-    labels[TOP_MODULE] = TOP_MODULE
-    labels[SHARED] = SHARED
+    for row in (TOP_MODULE, SHARED, SERVING, SPARES):
+        labels[row] = row
     return labels
 
 
 def placed_table(hierarchy, kinds, placed, connections, lef):
     """Placed cells and their area by unit of the top and by kind."""
-    columns = [kind for kind, _ in PLACED_KINDS]
+    keys = placed_keys(hierarchy, kinds, placed)
+    kinds_shown = placed_columns(keys)
+    columns = [kind for kind, _ in kinds_shown]
     cells = {}
     area = {}
-    for name, (row, column) in placed_keys(hierarchy, kinds, placed).items():
+    for name, (row, column) in keys.items():
         width, height = lef[connections[name][0]]["size"]
         cells.setdefault(row, dict.fromkeys(columns, 0))[column] += 1
         area.setdefault(row, dict.fromkeys(columns, 0.0))[column] += width * height
-    return placed_order(cells), cells, area
+    return placed_order(cells), cells, area, kinds_shown
 
 
 def placed_rows(order, table, columns, number_format, labels):
+    """Rows by unit and their total, then the spare cells and the total with
+    them where the layout holds spares."""
     rows = []
     total = dict.fromkeys(columns, 0)
-    for row in order:
+    for row in order + ["Total"] + ([SPARES, "Total with spares"] if SPARES in table else []):
+        if row == "Total" or row == "Total with spares":
+            values = [total[column] for column in columns]
+            rows.append([row] + [number_format(value) for value in values] + [number_format(sum(values))])
+            continue
         values = [table[row][column] for column in columns]
         rows.append([labels.get(row, row)] + [number_format(value) for value in values] + [number_format(sum(values))])
         for column in columns:
             total[column] += table[row][column]
-    rows.append(["Total"] + [number_format(total[column]) for column in columns]
-                + [number_format(sum(total.values()))])
     return rows
 
 
@@ -1030,6 +1070,9 @@ def layout_table(split):
             counted_area += area
         rows.append([LAYOUT_LABELS[kind], f"{number:,}", f"{area:,.1f}", "yes" if inside else "no"])
     rows.append(["Placed cells", f"{counted:,}", f"{counted_area:,.1f}", ""])
+    if "spare" in split:
+        number, area = split["spare"]
+        rows.append(["Placed cells with spares", f"{counted + number:,}", f"{counted_area + area:,.1f}", ""])
     return rows
 
 
@@ -1085,9 +1128,9 @@ def main():
         if args.layout and args.final:
             connections, ports = read_connections(args.final)
             placed, ends = placed_units(kinds, connections, ports, liberty, lef, units)
-            order, cells, area = placed_table(hierarchy, kinds, placed, connections, lef)
-            columns = [kind for kind, _ in PLACED_KINDS]
-            header = ["Unit"] + [label for _, label in PLACED_KINDS] + ["Placed"]
+            order, cells, area, kinds_shown = placed_table(hierarchy, kinds, placed, connections, lef)
+            columns = [kind for kind, _ in kinds_shown]
+            header = ["Unit"] + [label for _, label in kinds_shown] + ["Placed"]
             print()
             print(f"Placed cells by unit, connections from {args.final}")
             print()
