@@ -51,7 +51,7 @@ puts "spare image: [dict size $islands] islands"
 # before the picture is taken.
 set die [$block getDieArea]
 gui::fit
-save_image -width 1000 \
+save_image -resolution 0.25 \
   -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
               [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -display_option {Nets/Signal false} \

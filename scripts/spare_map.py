@@ -7,6 +7,7 @@ import argparse
 import math
 import os
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import unit_size  # noqa: E402
@@ -33,6 +34,9 @@ KINDS = [kind for kind, _, _ in ISLAND]
 REACHED = {"logic", "port", "tree", "hold", "setup", "remap", "electric", "tie", "lockup"}
 
 ROTATED = {"E", "W", "FE", "FW"}
+
+# Text width of the report
+WIDTH = 100
 
 
 # ----------------------------------------------------------------------------
@@ -274,17 +278,18 @@ def write_report(path, args, design, islands, order, rows, figures):
         title,
         "=" * len(title),
         "",
-        f"The layout holds {len(islands)} spare islands of {sum(count for _, count, _ in ISLAND)} cells each. "
-        "A cell is within reach of an island when its centre lies within "
-        f"{args.reach_um:g} um of the island's outline, and a spare counts for a cell when the "
-        "spare's centre lies within that distance of the cell's centre. Fill, tap and boundary cells, "
-        "the macros and the spares themselves are not counted.",
+        textwrap.fill(
+            f"The layout holds {len(islands)} spare islands of {sum(count for _, count, _ in ISLAND)} cells "
+            f"each. A cell is within reach of an island when its centre lies within {args.reach_um:g} um of "
+            "the island's outline, and a spare counts for a cell when the spare's centre lies within that "
+            "distance of the cell's centre. Fill, tap and boundary cells, the macros and the spares "
+            "themselves are not counted.", WIDTH),
         "",
         "1. Islands",
         "==========",
         "",
-        "The following table gives the centre and size of every island, in um, and the number of "
-        "placed cells for which it is the nearest island.",
+        textwrap.fill("The following table gives the centre and size of every island, in um, and the number "
+                      "of placed cells for which it is the nearest island.", WIDTH),
         "",
         rst_table(["Island", "x", "y", "Size", "Cells", "Nearest for"], island_table(islands, figures),
                   "lrrrrr"),
@@ -292,9 +297,10 @@ def write_report(path, args, design, islands, order, rows, figures):
         "2. Reach by unit",
         "================",
         "",
-        "The following table gives, for each unit at the top, its placed cells, the share of them "
-        f"within reach, the largest distance from one of them to its nearest island, and for each "
-        "kind of spare the fewest spares of that kind within reach of any one of its cells.",
+        textwrap.fill("The following table gives, for each unit at the top, its placed cells, the share of "
+                      "them within reach, the largest distance from one of them to its nearest island, and "
+                      "for each kind of spare the fewest spares of that kind within reach of any one of its "
+                      "cells.", WIDTH),
         "",
         rst_table(reach_header, reach_table(order, rows, figures, args.reach_um),
                   "lrrr" + "r" * len(KINDS)),
