@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 MASKS_FIRST  ?=
 MASKS_SECOND ?=
 MASKS_TABLE  ?= $(CHECKS_DIR)/gds_masks/masks.rst
-GDS_MASKS     = $(PYTHON_EXE) scripts/gds_masks.py --platform $(PLATFORM_DIR)
+GDS_MASKS     = $(PYTHON_EXE) scripts/gds_masks.py --platform $(PLATFORM_DIR) --threads $(THREADS)
 
 gds-masks: scripts/gds_masks.py
 	@if [ -z "$(MASKS_FIRST)" ] || [ -z "$(MASKS_SECOND)" ]; then \

@@ -21,6 +21,10 @@ BASE_TOP_LAYER = "M1"
 # Differences listed one by one before the rest are only counted
 SHOWN = 10
 
+# Shapes that differ, beyond which a layer is compared whole, in tiles
+WINDOW_LIMIT = 20000
+TILE_UM = 40
+
 
 class MaskError(Exception):
     pass
@@ -265,36 +269,69 @@ def compare_cells(sides, failures):
                 break
 
 
-def compare_layer(sides, number, windows, vias):
+def whole_difference(sides, number, threads):
+    """Flat difference of one layer over the whole die, cells included, in
+    tiles that run side by side."""
+    processor = db.TilingProcessor()
+    for name, side in zip(("first", "second"), sides):
+        index = side.numbers.get(number)
+        if index is None:
+            processor.input(name, db.Region())
+        else:
+            processor.input(name, side.top.begin_shapes_rec(index))
+    mask = db.Region()
+    processor.output("mask", mask)
+    processor.dbu = sides[0].layout.dbu
+    processor.tile_size(TILE_UM, TILE_UM)
+    processor.threads = threads
+    processor.queue("_output(mask, first ^ second)")
+    processor.execute("gds masks: whole-layer difference")
+    return mask
+
+
+def compare_layer(sides, number, windows, vias, threads):
     """Where one layer differs between the files, or None.
 
     Only the top's own shapes and the via instances are compared shape by
-    shape. Where they differ, and around every placed cell that moved, the
+    shape. Where they differ, and around the placed cells that moved, the
     layer is compared flat with the cells included, so that a difference in
     the shapes that leaves the mask as it was (such as a new via whose M1 pad
     lies inside the M1 pin that it lands on) counts as no change."""
     first, second = sides
-    local = windows.dup()
-    for owner, (kind, geometry) in difference(first.top_shapes(number), second.top_shapes(number)):
+    boxes = []
+    labels = []
+    for _, (kind, geometry) in difference(first.top_shapes(number), second.top_shapes(number)):
         if kind == "text":
-            _, x, y = geometry
-            local.insert(db.Box(x - 1, y - 1, x + 1, y + 1))
+            labels.append(db.Point(geometry[1], geometry[2]))
+            boxes.append(db.Box(geometry[1] - 1, geometry[2] - 1, geometry[1] + 1, geometry[2] + 1))
         else:
-            local.insert(geometry.bbox().enlarged(1, 1))
+            boxes.append(geometry.bbox().enlarged(1, 1))
     for owner, (content, code, x, y) in vias:
         box = sides[owner].box(content, code, x, y, number)
         if box is not None:
-            local.insert(box.enlarged(1, 1))
-    if local.is_empty():
+            boxes.append(box.enlarged(1, 1))
+    if not boxes and windows.is_empty():
         return None
+
+    # Past some thousands of windows the search regions cost more than the
+    # whole layer, as when two different layouts are compared.
+    if len(boxes) > WINDOW_LIMIT:
+        mask = whole_difference(sides, number, threads)
+        if not mask.is_empty():
+            return next(mask.each()).bbox().center()
+        return labels[0] if labels else None
+
+    local = windows.dup()
+    for box in boxes:
+        local.insert(box)
     local.merge()
     flat = [side.flat(number, local) for side in sides]
     mask = flat[0][0] ^ flat[1][0]
     if not mask.is_empty():
-        return mask.bbox().center()
-    labels = difference(flat[0][1], flat[1][1])
-    if labels:
-        _, (_, x, y) = labels[0]
+        return next(mask.each()).bbox().center()
+    moved = difference(flat[0][1], flat[1][1])
+    if moved:
+        _, (_, x, y) = moved[0]
         return db.Point(x, y)
     return None
 
@@ -315,6 +352,7 @@ def main():
     parser.add_argument("first", help="GDS of the earlier release")
     parser.add_argument("second", help="GDS of the later release")
     parser.add_argument("--out", help="file for the table")
+    parser.add_argument("--threads", type=int, default=1, help="threads of the whole-layer comparison")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -339,9 +377,17 @@ def main():
                             f"is only in the {('first', 'second')[owner]} file")
         if len(moved) > SHOWN:
             failures.append(f"{len(moved) - SHOWN} more placed instances are only in one file")
+        # Beyond the window limit the layers that the moved cells draw count
+        # as changed, and only the first moved cells are searched for a place.
         windows = db.Region()
-        for owner, (name, code, x, y) in moved:
+        for owner, (name, code, x, y) in moved if len(moved) <= WINDOW_LIMIT else moved[:SHOWN]:
             windows.insert(sides[owner].box(name, code, x, y).enlarged(1, 1))
+        drawn = set()
+        if len(moved) > WINDOW_LIMIT:
+            for owner, name in {(owner, key[0]) for owner, key in moved}:
+                cell = sides[owner].layout.cell(name)
+                drawn.update(number for number, index in sides[owner].numbers.items()
+                             if not cell.bbox_per_layer(index).empty())
 
         # Layer by layer
         vias = difference(first.vias, second.vias)
@@ -349,15 +395,16 @@ def main():
         respin = []
         for number in sorted(set(first.numbers) | set(second.numbers)):
             base = number[0] not in routing
-            where = compare_layer(sides, number, windows, vias)
+            where = compare_layer(sides, number, windows, vias, args.threads)
             name = names.get(number, "unnamed")
+            changed = where is not None or number in drawn
             rows.append([name, f"{number[0]}/{number[1]}", "base" if base else "routing",
                          f"{first.shape_count(number):,}", f"{second.shape_count(number):,}",
-                         "unchanged" if where is None else "changed"])
+                         "changed" if changed else "unchanged"])
             if where is not None and base:
                 failures.append(f"base layer {name} ({number[0]}/{number[1]}) differs at "
                                 f"{micron(first.layout, where.x, where.y)}")
-            if where is not None and not base and routing[number[0]] not in respin:
+            if changed and not base and routing[number[0]] not in respin:
                 respin.append(routing[number[0]])
     except MaskError as error:
         print(f"gds masks: FAIL: {error}", file=sys.stderr)
