@@ -210,6 +210,7 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 include scripts/checks.mk
 include scripts/eco_checks.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # The flow to GDS, then the sign-off command and the project's own checks,
 # for one configuration. Each runs even when an earlier one fails, and any
@@ -240,6 +241,7 @@ own-checks: gds
 	$(MAKE) clock-report clock-stages || status=1; \
 	$(MAKE) hold-margin || status=1; \
 	$(MAKE) unit-size || status=1; \
+	$(MAKE) spare-map || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-budgets || status=1; \

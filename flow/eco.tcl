@@ -8,9 +8,9 @@ source $::env(FLOW_DIR)/settings_closure.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 
-# Port paths are credited with the hold reserve, which register paths alone
-# keep (the constraints add the credit to every minimum port delay).
-set ::port_hold_credit $eco_hold_margin
+# Port paths are credited with the hold reserve less their own margin, and
+# the constraints add the credit to every minimum port delay.
+set ::port_hold_credit [expr {$eco_hold_margin - $port_hold_margin}]
 
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl

@@ -35,9 +35,11 @@ set setup_margin       10
 # Hold repair keeps a reserve above the SDC's hold uncertainty on register
 # paths, so that a metal-only reroute (up to 7 ps) leaves at least 5 ps at
 # sign-off, whose extraction reads clock nets about 3 ps slower than the
-# flow's. Port paths are credited with the reserve and repaired to their
-# budgets alone. The macro inputs keep their own margin on top of it.
+# flow's. Port paths are credited with the reserve less a margin of their
+# own, since the views and sign-off read their hold up to 1.4 ps below the
+# flow. The macro inputs keep their own margin on top of it.
 set hold_margin        9
+set port_hold_margin   3
 set macro_hold_margin  10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

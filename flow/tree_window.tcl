@@ -8,8 +8,8 @@
 # a gate they lie up to 20 ps further below the late ones than the derate
 # alone gives. The leaf drivers at both ends take the
 # size (with the clock gate above a gate's own buffer) that moves their
-# registers inward most, and so do the tree buffers above the latest
-# leaves. A change is kept only if the spread falls.
+# registers inward most, and so do the tree buffers above the leaves at
+# either end. A change is kept only if the spread falls.
 # No cell is added or removed.
 
 proc window_sinks {} {
@@ -256,13 +256,13 @@ for {set round 1} {$round <= $window_rounds} {incr round} {
     incr changes
   }
 
-  # A late branch: a tree buffer up to four levels above the late leaves,
-  # clock gates passed through, is sized for the spread of all sinks, so
-  # that its whole branch moves in together.
+  # A branch at either end: a tree buffer up to four levels above the late
+  # or early leaves, clock gates passed through, is sized for the spread of
+  # all sinks, so that its whole branch moves in together.
   set branches [dict create]
   dict for {leaf pins} $leaves {
     lassign [late_range $pins] leaf_low leaf_high
-    if {$leaf_high <= $high - $window_band} continue
+    if {$leaf_high <= $high - $window_band && $leaf_low >= $low + $window_band} continue
     set cell $leaf
     set level 0
     while {$level < 4} {

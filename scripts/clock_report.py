@@ -31,7 +31,8 @@ def port_budgets(sdc_path):
     budgets = {}
     with open(sdc_path) as handle:
         for direction, bound, value, _ in PORT_DELAY.findall(handle.read()):
-            budgets[(direction, bound)] = float(value)
+            # the flow's repair credit, which sign-off reads as 0
+            budgets[(direction, bound)] = 0.0 if value == "$port_hold_credit" else float(value)
     if len(budgets) != 4:
         raise FigureError(f"{sdc_path}: expected min and max delays on pt_in_* and pt_out_*, found {len(budgets)}")
     return budgets

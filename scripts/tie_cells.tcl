@@ -14,6 +14,7 @@ set reach_allowance [expr {$macro_halo + 1.0}]
 set failures {}
 set tie_count  0
 set port_ties  0
+set spare_ties 0
 set load_count 0
 set widest     0
 set farthest   0.0
@@ -50,6 +51,18 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # Island ties feed the inputs of their own island's spares alone, so the
+  # fanout of shared ties does not bind them.
+  if {[regexp {^(spare_\d+)_tie} [$inst getName] -> island]} {
+    incr spare_ties
+    foreach iterm $loads {
+      if {![string match ${island}_* [[$iterm getInst] getName]]} {
+        lappend failures "[$inst getName] drives [[$iterm getInst] getName], outside its island"
+      }
+    }
+    continue
+  }
+
   # shared ties
   if {![llength $loads]} {
     lappend failures "[$inst getName] drives nothing"
@@ -74,8 +87,9 @@ foreach inst [$block getInsts] {
 
 puts [format "tie cells      %6d" $tie_count]
 puts [format "  of ports     %6d" $port_ties]
+puts [format "  of islands   %6d" $spare_ties]
 puts [format "  shared       %6d for %d loads, at most %d on one, farthest %.1f um" \
-  [expr {$tie_count - $port_ties}] $load_count $widest $farthest]
+  [expr {$tie_count - $port_ties - $spare_ties}] $load_count $widest $farthest]
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "  $failure"
