@@ -201,6 +201,7 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # The flow to GDS, then the sign-off command and the project's own checks,
 # for one configuration. Each runs even when an earlier one fails, and any
