@@ -1,8 +1,9 @@
 # Nene-DAU release 1.4.1 ECO sign-off configuration
 include = "signoff/nene_dau.limits.toml"
-design = "build/eco/write_busy/nene_dau.json"
+design = "$copy/nene_dau.json"
 
 [vars]
+copy = "build/eco/write_busy"
 base = "build/nene_dau/flow"
 eco  = "build/nene_dau/eco1"
 
@@ -45,11 +46,11 @@ sdc  = ["constraints/nene_dau.shift.sdc"]
 # Macros
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/eco/write_busy/tb/macros/fakeram_256x128.sv"]
+model = ["$copy/tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["build/eco/write_busy/tb/macros/fakeregfile_128x64.sv"]
+model = ["$copy/tb/macros/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]
