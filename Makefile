@@ -176,12 +176,13 @@ early: $(BUILD)/place/$(DESIGN).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The sign-off checks that CI runs on the sources; coverage runs from the RTL
-# freeze on.
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The sign-off checks that CI runs on the sources, with coverage from the RTL
+# freeze on, and those that it runs on the patched sources of the ECO.
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
+ECO_CHECKS ?= lock,design,bench,mutants
 
 ci:
-	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
+	CI_CHECKS="$(CI_CHECKS)" ECO_CHECKS="$(ECO_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
 
 clean_flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \

@@ -56,9 +56,11 @@ $(ECO_COPY)/%.json: designs/%.json scripts/eco_design.py $(ECO_COPY)/copied
 # there while the locked runs pass, so the new cases are seen to test the
 # change. The sign-off configuration is pointed at that copy.
 ECO_FROZEN_COPY := build/eco/$(ECO)_frozen_rtl
-ECO_FROZEN_OUT  := build/signoff/$(CONFIG)_eco1_frozen_rtl
+ECO_FROZEN_OUT  ?= build/signoff/$(CONFIG)_eco1_frozen_rtl
 
-.PHONY: eco-frozen-rtl-case
+.PHONY: eco-frozen-rtl-copy eco-frozen-rtl-case
+eco-frozen-rtl-copy: $(ECO_FROZEN_COPY)/copied
+
 $(ECO_FROZEN_COPY)/copied: $(ECO_STAMP)
 	$(call copy_sources,$(ECO_FROZEN_COPY),$(filter-out %/rtl.patch,$(ECO_PATCHES)))
 

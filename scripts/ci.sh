@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 CONFIGS=${CONFIGS:-nene_dau nene_dau4}
 THREADS=${THREADS:-8}
 CI_CHECKS=${CI_CHECKS:-lock,design,bench}
+ECO_CHECKS=${ECO_CHECKS:-lock,design,bench,mutants}
 CI_ROOT=build/ci
 
 mkdir -p "$CI_ROOT"
@@ -40,6 +41,10 @@ common() {
   step "$logs" model_cases python3 -m model.cases --check
   step "$logs" check_cases make THREADS="$THREADS" unit-size-cases power-split-cases pin_order_cases budget_cases floorplan-cases \
     abstract_cases trial_check_cases
+
+  # The ECO's patched copies, made once for both configurations
+  step "$logs" eco_source make THREADS="$THREADS" eco-source eco-frozen-rtl-copy
+  step "$logs" eco_model_tests make THREADS="$THREADS" eco-model-tests
 }
 
 # ----------------------------------------------------------------------------
@@ -54,6 +59,10 @@ configuration() {
 
   step "$logs" function signoff run "signoff/$config.toml" -j "$threads" --only "$CI_CHECKS" \
     --out "build/signoff/ci_${config}_function"
+  step "$logs" eco_function signoff run "signoff/${config}_eco1.toml" -j "$threads" --only "$ECO_CHECKS" \
+    --out "build/signoff/ci_${config}_eco1_function"
+  step "$logs" eco_frozen_rtl make CONFIG="$config" THREADS="$threads" ECO_FROZEN_OUT="build/signoff/ci_${config}_eco1_frozen_rtl" \
+    eco-frozen-rtl-case
   step "$logs" clock_gating make CONFIG="$config" THREADS="$threads" CHECKS_DIR="$CI_ROOT/$config/checks" \
     clock-gating
   step "$logs" flow make CONFIG="$config" BUILD="$build" THREADS="$threads" place place_checks
