@@ -46,8 +46,8 @@ def main():
         print(f"eco runs: FAIL: {failure}")
     if failures:
         return 1
-    print(f"eco runs: {len(locked)} locked runs pass and {len(ECO_RUNS[arguments.eco])} of the ECO fail "
-          f"on the frozen RTL")
+    names = ", ".join(run_name(plusargs) for plusargs in ECO_RUNS[arguments.eco])
+    print(f"eco runs: the {len(locked)} locked runs pass and every ECO run fails on the frozen RTL ({names})")
     return 0
 
 

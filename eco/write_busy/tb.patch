@@ -10,7 +10,7 @@
    // Sizes
 --- a/tb/nene_dau_tb.sv
 +++ b/tb/nene_dau_tb.sv
-@@ -2339,6 +2339,356 @@
+@@ -2339,6 +2339,359 @@
  
  
    // ==========================================================================
@@ -27,7 +27,6 @@
 +  } busy_phase_t;
 +
 +  localparam int GUARDED = 5;
-+  localparam int GUARD_HASH_SEED     = 4;
 +  localparam int GUARD_AGG_PARTITION = 3;
 +
 +  localparam logic [15:0] GUARDED_ADDRESS [GUARDED] = '{
@@ -49,10 +48,6 @@
 +      3:       return "AGG_PARTITION";
 +      default: return "HASH_SEED";
 +    endcase
-+  endfunction
-+
-+  function automatic string guarded_span(input int first, input int last);
-+    return first == last ? guarded_name(first) : {guarded_name(first), " to ", guarded_name(last)};
 +  endfunction
 +
 +  function automatic string phase_name(input busy_phase_t phase);
@@ -103,30 +98,28 @@
 +    end
 +  endtask
 +
-+  // Writes back to back, with random bits outside each field
-+  task automatic guarded_writes(input int first, input int last, input busy_phase_t phase);
-+    guarded_refused = 0;
-+    /*verilator unroll_disable*/
-+    for (int register = first; register <= last; register++) begin
-+      logic [31:0] mask;
-+      logic [31:0] field;
-+      mask  = GUARDED_MASK[register];
-+      field = (guarded_before[register] ^ $urandom ^ (mask & -mask)) & mask;
-+      if (field == guarded_before[register]) begin
-+        field ^= mask & -mask;
-+      end
-+      reg_write(GUARDED_ADDRESS[register], field | ($urandom & ~mask));
-+      guarded_expected[register] = write_refused(register, phase) ? guarded_before[register] : field;
-+      if (write_refused(register, phase)) begin
-+        expected_error |= ERROR_WRITE_BUSY;
-+        guarded_refused++;
-+      end
++  // One write with random bits outside the field, then ERROR at once
++  task automatic guarded_write(input int register, input busy_phase_t phase);
++    logic [31:0] mask;
++    logic [31:0] field;
++    bit          refused;
++    mask    = GUARDED_MASK[register];
++    field   = (guarded_before[register] ^ $urandom ^ (mask & -mask)) & mask;
++    refused = write_refused(register, phase);
++    if (field == guarded_before[register]) begin
++      field ^= mask & -mask;
 +    end
++    reg_write(GUARDED_ADDRESS[register], field | ($urandom & ~mask));
++    guarded_expected[register] = refused ? guarded_before[register] : field;
++    if (refused) begin
++      expected_error |= ERROR_WRITE_BUSY;
++      guarded_refused++;
++    end
++    reg_expect(REG_ERROR, expected_error,
++               $sformatf("ERROR after a write to %s in the %s", guarded_name(register), phase_name(phase)));
 +  endtask
 +
-+  task automatic guarded_check(input string what, input int first, input int last);
-+    $display("write_busy: %s, %0d of %0d refused", what, guarded_refused, last - first + 1);
-+    reg_expect(REG_ERROR, expected_error, {what, ": ERROR"});
++  task automatic guarded_read_back(input string what, input int first, input int last);
 +    /*verilator unroll_disable*/
 +    for (int register = first; register <= last; register++) begin
 +      reg_expect(GUARDED_ADDRESS[register], guarded_expected[register],
@@ -150,18 +143,24 @@
 +    reg_expect(REG_ERROR, expected_error, {what, ": ERROR after the clear"});
 +  endtask
 +
-+  // All five registers in a phase that the caller holds
++  // All five registers in a phase that the caller holds, the flag cleared
++  // after each refused write
 +  task automatic held_phase_writes(input busy_phase_t phase);
 +    string what;
 +    what = $sformatf("writes in the %s", phase_name(phase));
 +    expect_phase({what, ", before"}, phase);
 +    guarded_snapshot(0, GUARDED - 1);
-+    guarded_writes(0, GUARDED - 1, phase);
-+    expect_phase({what, ", after"}, phase);
-+    guarded_check(what, 0, GUARDED - 1);
-+    if (expected_error & ERROR_WRITE_BUSY) begin
-+      clear_write_busy(what);
++    guarded_refused = 0;
++    /*verilator unroll_disable*/
++    for (int register = 0; register < GUARDED; register++) begin
++      guarded_write(register, phase);
++      if (expected_error & ERROR_WRITE_BUSY) begin
++        clear_write_busy($sformatf("%s, %s", what, guarded_name(register)));
++      end
 +    end
++    expect_phase({what, ", after"}, phase);
++    guarded_read_back(what, 0, GUARDED - 1);
++    $display("write_busy: %s, %0d of %0d refused", what, guarded_refused, GUARDED);
 +  endtask
 +
 +  // Zero-length passes, one per access, up to the pass before the wrap.
@@ -178,41 +177,43 @@
 +    reg_expect(REG_ERROR, expected_error, "ERROR before the wrap");
 +  endtask
 +
-+  // Two writes fit in the clear at the wrap with the STATUS read behind them
-+  task automatic wrap_clear_writes(input int first, input int last);
++  // One write fits in the clear at the wrap, with the ERROR and STATUS reads
++  // behind it
++  task automatic wrap_clear_write(input int register);
 +    string what;
-+    what = {"writes in the epoch wrap clear, ", guarded_span(first, last)};
++    what = {"write to ", guarded_name(register), " in the epoch wrap clear"};
 +    passes_to_wrap();
-+    guarded_snapshot(first, last);
++    guarded_snapshot(register, register);
++    guarded_refused = 0;
 +    reg_write(REG_CTRL, START_PASS);
 +    expected_epoch = 1;
-+    guarded_writes(first, last, PHASE_PASS_CLEAR);
++    guarded_write(register, PHASE_PASS_CLEAR);
 +    expect_phase(what, PHASE_PASS_CLEAR);
 +    wait_done(what);
-+    guarded_check(what, first, last);
++    guarded_read_back(what, register, register);
 +    if (expected_error & ERROR_WRITE_BUSY) begin
 +      clear_write_busy(what);
 +    end
-+    guarded_restore(first, last);
++    guarded_restore(register, register);
++    $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
 +  endtask
 +
-+  // Reset clear: the writes land in the clear that follows the reset
-+  task automatic reset_clear_writes(input int first, input int last, input bit power_up);
++  // The write lands in the clear that follows the reset
++  task automatic reset_clear_write(input int register, input bit power_up);
 +    string what;
-+    what = {"writes in the reset clear, ", guarded_span(first, last)};
++    what = {"write to ", guarded_name(register), " in the reset clear"};
 +    if (power_up) begin
 +      start_up(16, 4);
 +    end else begin
 +      core_reset(16);
 +    end
-+    /*verilator unroll_disable*/
-+    for (int register = first; register <= last; register++) begin
-+      guarded_before[register] = '0;
-+    end
-+    guarded_writes(first, last, PHASE_RESET_CLEAR);
++    guarded_before[register] = '0;
++    guarded_refused          = 0;
++    guarded_write(register, PHASE_RESET_CLEAR);
 +    expect_phase(what, PHASE_RESET_CLEAR);
 +    wait_clear();
-+    guarded_check(what, first, last);
++    guarded_read_back(what, register, register);
++    $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
 +  endtask
 +
 +  task automatic run_write_busy();
@@ -223,9 +224,10 @@
 +    watchdog_cycles = 400000;
 +
 +    // Reset clear after power-up and after core resets
-+    reset_clear_writes(0, 1, 1'b1);
-+    reset_clear_writes(2, 3, 1'b0);
-+    reset_clear_writes(4, 4, 1'b0);
++    /*verilator unroll_disable*/
++    for (int register = 0; register < GUARDED; register++) begin
++      reset_clear_write(register, register == 0);
++    end
 +
 +    // Idle
 +    random_configuration(32'h1000);
@@ -298,10 +300,11 @@
 +    end
 +    guarded_restore(0, GUARDED - 1);
 +
-+    // Clear at three epoch wraps
-+    wrap_clear_writes(GUARD_AGG_PARTITION, GUARD_HASH_SEED);
-+    wrap_clear_writes(0, 1);
-+    wrap_clear_writes(2, 2);
++    // Clear at five epoch wraps
++    /*verilator unroll_disable*/
++    for (int register = 0; register < GUARDED; register++) begin
++      wrap_clear_write(register);
++    end
 +
 +    // HASH_SEED refused in the middle of the stream; spill and counts as
 +    // the model gives them
@@ -367,7 +370,7 @@
    // Run selection
    // ==========================================================================
  
-@@ -2373,6 +2723,7 @@
+@@ -2373,6 +2726,7 @@
        "reset_reg":  run_reset_reg();
        "reset_min":  run_reset_min();
        "review":     run_review();
