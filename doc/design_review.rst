@@ -711,3 +711,108 @@ the pins of the tables, and run 23 is the recorded sign-off run of the release 1
      registers, which takes about 400 port-input hold cells out. The placed-cell target
      of ``nene_dau4`` stays open with its figure.
    - ``make hold-split`` and ``make unit-size`` on the release 1.3 layouts (run 23)
+
+7. Review of the Spare Cells and the First Metal-Only ECO
+=========================================================
+
+The plan for release 1.4, which puts spare-cell islands into the base layers of both
+cells, and for release 1.4.1, which makes the first functional change as a metal-only ECO
+on the release 1.4 databases, was reviewed once. The review read the requirements, the
+whole plan with its section on spare cells and the ECO, and the as-built release 1.3 (the
+register and concurrent-request sections of the interface specification, the scan and
+clock sections of the specification, the integration notes, the register file RTL, the
+ECO, scan and tree scripts, the sign-off configuration, run 23 and the reset part of the
+testbench). It reported four faults (E1 to E4), graded as in section 1, and the plan was
+fixed as stated below. Rows G13 to G16 are cases that the work on release 1.4 found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - E1
+   - Refusing writes whenever BUSY is high breaks the locked testbench. BUSY includes
+     the table clear of about 260 cycles after every core reset, in which software may
+     configure the block, and the core reset sweep (run ``reset_min``) writes and reads
+     ``HASH_SEED`` without waiting for the clear. The same rule would also refuse
+     ``SPILL_*`` writes in a pass and ``AGG_PARTITION`` writes in a partition phase,
+     which the interface specification already defines.
+   - High
+   - Each write is refused only in the phase that reads its register (``HASH_SEED``
+     while ``PARTITION_BUSY`` or ``PASS_BUSY`` is high, ``SPILL_*`` while
+     ``PARTITION_BUSY`` is high, ``AGG_PARTITION`` while ``PASS_BUSY`` is high), and
+     the locked testbench runs unchanged on the patched RTL before any spare is wired.
+   - The locked runs on the patched RTL (11 of 11 on both cells) and the new run
+     ``write_busy``, which fails on the unpatched RTL
+ * - E2
+   - A clock gate per island puts the spare flops outside the clock window. The
+     builder balances the gate's clock pin to its leaf and the flops take the gate's
+     own delay on top (26.9 ps at SS in run 23), so on ``nene_dau4`` a spare flop lands
+     near 315 ps against a mean of 288.1 ps and own skew rises to about 77 ps.
+   - High
+   - Spare flops are clocked from ungated leaves like any free flop, with the data
+     input tied and no island gate, and the clock report holds them to the window as a
+     group of their own.
+   - The clock reports of both release 1.4 layouts (group "Spare flops")
+ * - E3
+   - An ICG whose enable is held at 1 passes no rising edge in the flow's timer, so the
+     ECO stage, its hold repair and the clock report would miss a ``WRITE_BUSY`` flop
+     behind it, and a trial on the placed database cannot show routed setup and hold.
+   - High
+   - No enable is tied high, since E2 removes the island gates, and the ECO is tried
+     on the routed and extracted release 1.4 database at SS and FF with the [frozen]
+     checks before release 1.4 is tagged.
+   - The ECO trial on both cells before the release 1.4 tag
+ * - E4
+   - No hold margin is left for a metal-only reroute. The flow repaired hold with no
+     margin and release 1.3 keeps +2.4 ps at FF on ``nene_dau4``, while an incremental
+     detailed route that stops on a pin without access is cured by rerouting untouched
+     nets, which moved slack by up to 7 ps.
+   - Medium
+   - Register-to-register paths keep a 9 ps hold reserve in the flow, and
+     ``make hold-margin`` holds them to 5 ps at FF plus 3 ps for the slower clock
+     extraction of sign-off. The ECO records the setup and hold slack of every path
+     through a rerouted net before and after.
+   - The hold-margin check of both release 1.4 layouts, which fails on the release 1.3
+     layout of ``nene_dau4`` (worst 3.2 ps), and the slack table of the ECO
+ * - G13
+   - A hold reserve on every path took the hold cells of ``nene_dau`` from 3,021 to
+     5,367 and its placed cells, spares left out, to 73,112 against 72,000, because
+     the port-input registers stand at their pins and every input bit took more delay.
+   - Medium
+   - The reserve is kept on register paths only. The flow's repair sessions credit the
+     minimum port delays with the reserve less a port margin of 3 ps (the constraints
+     read the credit as 0 outside those sessions).
+   - The placed-cell figures of the release 1.4 layouts
+ * - G14
+   - The spare islands change the placement under the tree, and the builder then took
+     one branch of each cell a level deeper (``nene_dau4``: seven levels to the north-west
+     banks against six, latest sink 328.1 ps, own skew 83.7 ps against the 80 ps limit).
+     Taking the spare flops off the builder and hanging them on free leaves afterwards
+     gave 86.4 ps, since islands far from any free leaf got wires of up to 180 um.
+   - High
+   - The tree window sizes the tree buffers up to four levels above the leaves at both
+     ends of the spread, judged by the spread of all sinks, and runs in a stage of its
+     own with only SS loaded.
+   - The clock reports of both release 1.4 layouts
+ * - G15
+   - The tree window judged the early end by the late arrival times the derate ratio.
+     Behind a clock gate the early arrival at SS lies up to 20 ps further below the late
+     one (lane flops of ``nene_dau4``: 238.0 ps early against 284.5 ps late), so the
+     window saw a spread 13 ps under the own skew and left the early end alone.
+   - Medium
+   - The window reads early and late arrivals at SS, in a session with the slow corner
+     alone, since with two corners loaded an early arrival is the fast one.
+   - The tree window logs of the release 1.4 layouts, which match the own skew within
+     0.4 ps
+ * - G16
+   - The island tie cells drive 25 inputs each, over the 16 loads that shared ties may
+     take, so the tie check failed on every island.
+   - Low
+   - Island ties are held to feeding their own island only; the plan gives each island
+     one tie of each kind.
+   - The tie check of both release 1.4 layouts

@@ -9,12 +9,12 @@ eco  = "build/nene_dau4/eco1"
 
 [files]
 synth = "$eco/synth/nene_dau4.v"
-def   = "$eco/final/nene_dau4.def"
-gds   = "$eco/final/nene_dau4.gds"
+def   = "$eco/flow/final/nene_dau4.def"
+gds   = "$eco/flow/final/nene_dau4.gds"
 
 # Metal-only change on the release 1.4 layout
 [frozen]
-start  = "$base/final/nene_dau4.odb"
+start  = "$base/final/nene_dau4.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.4.1 rewires spare cells and existing nets of the release 1.4 layout in metal only, so its base layers, placement, ports, pins, outline and clock tree stay those of release 1.4"
 

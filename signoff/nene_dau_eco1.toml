@@ -9,12 +9,12 @@ eco  = "build/nene_dau/eco1"
 
 [files]
 synth = "$eco/synth/nene_dau.v"
-def   = "$eco/final/nene_dau.def"
-gds   = "$eco/final/nene_dau.gds"
+def   = "$eco/flow/final/nene_dau.def"
+gds   = "$eco/flow/final/nene_dau.gds"
 
 # Metal-only change on the release 1.4 layout
 [frozen]
-start  = "$base/final/nene_dau.odb"
+start  = "$base/final/nene_dau.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.4.1 rewires spare cells and existing nets of the release 1.4 layout in metal only, so its base layers, placement, ports, pins, outline and clock tree stay those of release 1.4"
 
