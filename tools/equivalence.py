@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--parameters", default="")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--register", action="append", default=[], metavar="INSTANCE=NAME",
+                        help="a register of the netlist that stands for an RTL register of another name")
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
@@ -91,6 +93,18 @@ def main():
         return 2
 
     removed = strip_netlist(arguments.netlist, os.path.join(inputs, "net.v"), arguments.top)
+
+    # A spare flop that an ECO brought into use takes the name of its RTL
+    # register in the copy, so that eqcheck pairs the two by name.
+    if arguments.register:
+        text = open(os.path.join(inputs, "net.v")).read()
+        for entry in arguments.register:
+            instance, name = entry.split("=", 1)
+            text, count = re.subn(rf"(\s){re.escape(instance)}(\s*\()", lambda match: f"{match.group(1)}\\{name} {match.group(2)}", text)
+            if count != 1:
+                raise SystemExit(f"equivalence: register {instance} found {count} times in the netlist")
+            print(f"equivalence: {instance} stands for {name}")
+        open(os.path.join(inputs, "net.v"), "w").write(text)
     print(f"equivalence: {removed} physical-only cells left out of the netlist copy")
 
     # keys that the hints ask for, from their head lines
