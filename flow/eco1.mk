@@ -14,6 +14,15 @@ ECO1_STAGES   := synth floorplan grid place cts groute droute window eco
 
 .PHONY: eco1-base eco1-plan eco1-layout eco1-gds eco1-masks eco1-own-checks
 
+# The make calls on the change's own folder (BUILD set to it) leave these
+# rules out, since its final database is the change's and not a stage, and
+# take every stage output there as done (make -o), since the stamps of the
+# base name the base's paths.
+ECO1_DONE := $(foreach stage,$(ECO1_STAGES) final,$(foreach kind,odb def v, \
+               -o $(ECO1_BUILD)/$(stage)/$(DESIGN).$(kind))) -o $(ECO1_BUILD)/synth/$(DESIGN).v
+
+ifndef ECO1_INNER
+
 # base DEF against the recorded hash
 eco1-base: $(BUILD)/final/$(DESIGN).def
 	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
@@ -33,26 +42,62 @@ $(ECO1_PLAN): $(BUILD)/final/$(DESIGN).def eco/write_busy/plan.py | eco1-base
 ECO1_PREFIX_nene_dau  :=
 ECO1_PREFIX_nene_dau4 := u_dau.
 
-# The stages before the change are those of the base, linked, with their
-# stamps, so that make in the change's folder finds them done.
+# The stages before the change are those of the base, linked.
 eco1-layout: $(ECO1_FINAL)
 $(ECO1_FINAL): $(ECO1_PLAN) $(BUILD)/final/$(DESIGN).odb flow/eco_spares.tcl $(SETTINGS) $(CLOSURE) $(CORNERS)
 	mkdir -p $(ECO1_BUILD)
 	for stage in $(ECO1_STAGES); do ln -sfn $(abspath $(BUILD))/$$stage $(ECO1_BUILD)/$$stage; done
-	rm -rf $(ECO1_BUILD)/stamps && cp -rp $(BUILD)/stamps $(ECO1_BUILD)/stamps
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $(BUILD)/final/$(DESIGN).odb) PLAN_FILE=$(abspath $(ECO1_PLAN)) \
 	SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	$(LAYOUT) -log $(@D)/eco_spares.log flow/eco_spares.tcl
 
 eco1-gds: $(ECO1_FINAL)
-	$(MAKE) BUILD=$(ECO1_BUILD) gds
+	$(MAKE) BUILD=$(ECO1_BUILD) ECO1_INNER=1 $(ECO1_DONE) gds
+
+# The change's netlist against the patched RTL. The spare flop that holds
+# ERROR.WRITE_BUSY takes the name of its RTL register in the proof's copy of
+# the netlist, and the proof reads the hints of the patched synthesis.
+ECO1_REGISTER_nene_dau  := u_csr.error_q[6]
+ECO1_REGISTER_nene_dau4 := u_dau.u_csr.error_q[6]
+ECO1_SYNTH_NAME = $$(python3 -c 'import re, sys; print(re.search(re.escape(sys.argv[2]) + r"\$$\S*", open(sys.argv[1]).read()).group(0))' \
+                    $(ECO_BUILD)/synth/$(DESIGN).v '$(ECO1_REGISTER_$(CONFIG))')
+ECO1_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/$(CONFIG).json)
+
+# run_eco1_equivalence NETLIST WORK
+define run_eco1_equivalence
+	$(EQUIVALENCE) --netlist $(1) --synth-dir $(ECO_BUILD)/synth --work $(2) \
+	  --top $(DESIGN) --parameters "$(PARAMETERS)" --platform $(PLATFORM_DIR) --threads $(THREADS) \
+	  --register "$$(awk -F'\t' '$$1=="flop"{print $$2}' $(ECO1_PLAN))=$(ECO1_SYNTH_NAME)" $(ECO1_RTL)
+endef
+
+.PHONY: eco1-equivalence eco1-equivalence-case
+eco1-equivalence: $(ECO1_FINAL) $(ECO_COPY)/$(CONFIG).json
+	$(call run_eco1_equivalence,$(ECO1_BUILD)/final/$(DESIGN).v,$(ECO1_DIR)/equivalence)
+
+# The same proof must refuse the netlist with the clear of WRITE_BUSY on bit 5
+eco1-equivalence-case: $(ECO1_FINAL) $(ECO_COPY)/$(CONFIG).json tests/cases/eco/wrong_connection.py
+	mkdir -p $(ECO1_DIR)/cases
+	python3 tests/cases/eco/wrong_connection.py --netlist $(ECO1_BUILD)/final/$(DESIGN).v --plan $(ECO1_PLAN) \
+	  --prefix "$(ECO1_PREFIX_$(CONFIG))" --out $(ECO1_DIR)/cases/wrong_connection.v
+	if $(call run_eco1_equivalence,$(ECO1_DIR)/cases/wrong_connection.v,$(ECO1_DIR)/cases/equivalence) \
+	     > $(ECO1_DIR)/cases/equivalence.log 2>&1; then \
+	  echo "eco1-equivalence-case: FAIL: the netlist with a wrong connection was proved equal"; exit 1; \
+	elif ! grep -q 'eqcheck exit 1, NOT equivalent' $(ECO1_DIR)/cases/equivalence.log; then \
+	  echo "eco1-equivalence-case: FAIL: the proof ended without finding the difference"; tail -n 5 $(ECO1_DIR)/cases/equivalence.log; exit 1; \
+	fi; \
+	echo "eco1-equivalence-case: PASS: the netlist with the clear on bit 5 is refused"
 
 # Layer by layer against the base: base layers equal, changed masks listed
 eco1-masks: eco1-gds
 	$(MAKE) gds-masks MASKS_FIRST=$(BUILD)/final/$(DESIGN).gds MASKS_SECOND=$(ECO1_BUILD)/final/$(DESIGN).gds \
 	  MASKS_TABLE=$(ECO1_DIR)/masks.rst
 
-eco1-own-checks: eco1-gds
-	$(MAKE) BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
-	  HANDOFF_DIR=$(ECO1_DIR)/handoff own-checks
+# The own checks of the change's layout, with the patched RTL where they
+# simulate it
+eco1-own-checks: eco1-gds $(ECO_COPY)/$(CONFIG).json
+	$(MAKE) BUILD=$(ECO1_BUILD) ECO1_INNER=1 $(ECO1_DONE) CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
+	  HANDOFF_DIR=$(ECO1_DIR)/handoff \
+	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/$(CONFIG).json)" \
+	  own-checks
+endif
