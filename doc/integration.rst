@@ -520,3 +520,37 @@ the pass starts with a table clear of about 256 cycles.
 
 A phase that sets ``ERROR.WRITE_RESP``, ``ERROR.READ_RESP``, ``ERROR.REGION_FULL`` or
 ``ERROR.STREAM_KEEP`` has lost pairs, and the job is run again after the cause is removed.
+From release 1.4.1 on, a write to ``HASH_SEED``, ``SPILL_BASE_LO``, ``SPILL_BASE_HI``,
+``SPILL_STRIDE`` or ``AGG_PARTITION`` in the phase that reads it is ignored and sets
+``ERROR.WRITE_BUSY`` (bit 6). Such a write is a fault of the driver; the running phase
+keeps its configuration, so its result stays valid, and the bit is cleared by a write of
+1. Earlier releases take these writes at once, with an undefined result, and read bit 6
+as 0.
+
+10. Releases 1.4 and 1.4.1
+==========================
+
+Release 1.4 adds spare-cell islands to the base layers of both cells (56 on ``nene_dau``
+and 68 on ``nene_dau4``, 1.2% of the standard-cell area) and keeps 5 ps of hold slack at
+FF on every register-to-register path, so that later fixes can be made in metal alone.
+Its ports, pins, abstract outline, function and registers are those of release 1.3; the
+chip takes release 1.4 with its new GDS, abstract, timing models and the clock insertion
+of its clock reports, as for any new base.
+
+Release 1.4.1 is a metal-only change on release 1.4 (the ``WRITE_BUSY`` fix of section 9
+and of the interface specification, sections 3.5 and 11). It connects 31 spares on
+``nene_dau`` and 32 on ``nene_dau4``, moves no cell and keeps every base layer, the
+placement, the pins, the pin order, the outline and the clock tree of release 1.4. A
+chip built with release 1.4 takes release 1.4.1 by the following metal and via masks and
+the reissued timing models; its abstract and pin tables are unchanged.
+
+==========  =====================================================================
+Cell        Masks that change against release 1.4
+==========  =====================================================================
+nene_dau    V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+nene_dau4   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+==========  =====================================================================
+
+M1, V0 and every layer below them, M8, V7, V8 and M9 are unchanged (run 26, ``make
+eco1-masks``). For software, release 1.4.1 adds ``ERROR.WRITE_BUSY``; a driver that never
+writes these registers while the reading phase runs sees no difference.

@@ -1789,3 +1789,95 @@ more), and the hash logic synthesized again for release 1.2 takes 41 ps more. Th
 is the sizing for area of the recovery, which keeps the path inside its margin, not the
 floorplan, placement or tree, so it was left as it is (run 23).
 
+
+17. Spare Cells and Metal-Only Changes
+======================================
+
+Release 1.4 puts spare cells into the base layers of both cells, so that a later fix can
+be made in metal alone. Release 1.4.1 is the first such fix (section 17.4).
+
+17.1 Islands
+------------
+
+Spares stand in islands at the sites of a committed table (``designs/CONFIG.spares.csv``,
+written by ``scripts/spare_table.py`` from the placed layout of release 1.3). One island
+is placed for each 30 x 30 um tile of the core in which standard-cell rows cover at
+least a quarter of the tile, at the row point nearest the tile's centre; a 30 um pitch
+leaves every point of a tile within 21.2 um of its island. The central half of the cells
+of the CSR (register file and phase control), the spill engine and the read feeder gets
+a second lattice shifted by half a pitch, which doubles the density there, and an island
+is added wherever a placed cell still lies more than 25 um from every island. The
+following table gives the counts of the two cells.
+
+=====================================  ==========  ==========
+Islands                                nene_dau    nene_dau4
+=====================================  ==========  ==========
+On the 30 um grid                      44          52
+In the denser units                    8           10
+For the 25 um reach                    4           6
+Total                                  56          68
+Spare flops (two each)                 112         136
+Spare cells (22 each)                  1,232       1,496
+Spare area                             141.3 um2   171.5 um2
+=====================================  ==========  ==========
+
+The count of ``nene_dau`` is a multiple of eight, so that 17,120 flops and 112 spare flops
+fill 16 chains of exactly 1,077. Each island holds two SDFHx1 flops, three each of
+INVx1, NAND2x1 and NOR2x1, two each of AOI22x1 and OAI22x1, one XOR2x1, a BUFx2 and a
+BUFx4, two HB1xp67 hold buffers and one tie high and one tie low, all LVT like the rest
+of the logic. Inputs are tied in the island (NAND and OAI inputs high, all others low)
+and outputs are open. The island's cells are placed fixed before the first placement,
+within about 1.4 um of their site. Spare area is 1.2% of the standard-cell area of both
+cells.
+
+17.2 Clock and scan
+-------------------
+
+Spare flops take the free core clock and the scan enable like every other flop, and the
+tree builder clusters them with the free flops around them, so that they arrive within
+the flop window of section 16.3 (the clock report gives them a group of their own). No
+island has a clock gate: a gate adds its own delay after a balanced leaf, and a gate
+whose enable is tied high passes no edge in the flow's timer. The scan stitch takes the
+spare flops into the 16 chains, so a flop that a fix brings into use is already scanned.
+Every spare but the flops is kept out of repair and sizing (do-not-touch), because the
+tree builder and the scan stitch must connect the flops. The tie sharing of the tree
+stage leaves the island ties alone.
+
+17.3 Hold reserve
+-----------------
+
+A metal-only fix can repair hold only with the spare hold buffers of nearby islands, and
+rerouting a net can move its neighbours' slack by several picoseconds. The flow therefore
+repairs register-to-register hold to 9 ps above the hold uncertainty, and
+``make hold-margin`` holds every such path to 5 ps at FF plus 3 ps for sign-off's
+extraction, which reads the clock nets about 3 ps slower than the flow's. Port paths keep
+their budgets with a margin of 3 ps: the repair sessions credit each minimum port delay
+with the reserve less that margin, and the constraints read the credit as 0 elsewhere.
+
+17.4 The WRITE_BUSY change (release 1.4.1)
+------------------------------------------
+
+Release 1.4.1 refuses the writes that the interface specification, section 11, now
+defines as refused, and flags them in ``ERROR.WRITE_BUSY`` (bit 6, RW1C). The RTL,
+model and testbench changes are the patch ``eco/write_busy/``, which make applies to a
+copy of the sources, and the layout change is the ECO stage ``flow/eco_spares.tcl`` on
+the final database of release 1.4. ``eco/write_busy/plan.py`` finds, by simulating the
+cell functions of the routed netlist, the net that carries each configuration register's
+write enable to that register alone, or the pair of nets that together do, and gates it
+with two spares against the phase that reads the register:
+
+=====================  ==================================================
+Register               Lock
+=====================  ==================================================
+``HASH_SEED``          ``partition_busy_q`` or ``pass_busy_q``, not in reset
+``SPILL_BASE_LO/HI``   ``partition_busy_q``, not in reset
+``SPILL_STRIDE``       ``partition_busy_q``, not in reset
+``AGG_PARTITION``      ``pass_busy_q``, not in reset
+=====================  ==================================================
+
+A spare flop holds ``WRITE_BUSY``: its next state is the refused write or the held bit
+less its clear, and low in reset. The data inputs of ``core_error`` and of bit 6 of the
+read-data register take the bit in through two spares each. The lock gates stand at the
+phase flops, since ``pass_busy_q`` starts the longest paths of the hash units, and take
+the reset from the copy of its buffer tree nearest to them. No cell is added, removed,
+moved or resized.
