@@ -329,6 +329,34 @@ def exclusive_enable(design, flops, sources, write_enable, in_reset, label, vali
     raise PlanError(f"{label}: no net or pair of nets carries the write enable to this register alone")
 
 
+def nearest_copy(design, places, net, target):
+    """The net of a buffer tree, same polarity as its root, whose driver stands
+    nearest the driver of the target net."""
+    target_cell = design.driver[target][0]
+    tx, ty = places[target_cell][1:]
+    copies = []
+    frontier = [(net, False)]
+    seen = set()
+    while frontier:
+        current, inverted = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if not inverted:
+            driver = design.driver[current][0]
+            if driver in places:
+                copies.append((math.hypot(places[driver][1] - tx, places[driver][2] - ty), current))
+        for cell, pin in design.loads.get(current, []):
+            master, pins = design.cells[cell]
+            if master.startswith(("BUF", "HB")) and "Y" in pins:
+                frontier.append((pins["Y"], inverted))
+            elif master.startswith("INV") and "Y" in pins:
+                frontier.append((pins["Y"], not inverted))
+    if not copies:
+        raise PlanError(f"no copy of {net} found")
+    return min(copies)[1]
+
+
 # ----------------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------------
@@ -354,12 +382,13 @@ class Plan:
                 points.append(gate["place"])
         return points
 
-    def gate(self, kind, inputs, label):
-        """A spare of the kind, its pins on the given nets, near them."""
+    def gate(self, kind, inputs, label, near=None):
+        """A spare of the kind, its pins on the given nets, near them, or near
+        the driver of one net where a long wire there would slow a path."""
         self.count += 1
         output = f"eco_write_busy_{label}"
         points = []
-        for net in inputs.values():
+        for net in ([near] if near else inputs.values()):
             if net not in ("LOW", "HIGH"):
                 points += self.place_of_net(net)
         if not points:
@@ -396,8 +425,15 @@ def build(design, places, prefix):
     address_n = {bit: design.pin_net(design.register(f"{reg_if}.acc_address[{bit}]"), "QN") for bit in range(2, 16)}
 
     # Locks by phase, each low in reset
-    locked_spill = plan.gate("nor", {"A": partition_busy_n, "B": reset}, "lock_spill")
-    locked_partition = plan.gate("nor", {"A": pass_busy_n, "B": reset}, "lock_partition")
+    # The phase flops start long paths (pass_busy_q to the hash units), so the
+    # lock gates stand at the flops, and take the reset from the net of its
+    # buffer tree nearest to them.
+    locked_spill = plan.gate("nor", {"A": partition_busy_n,
+                                     "B": nearest_copy(design, places, reset, partition_busy_n)},
+                             "lock_spill", near=partition_busy_n)
+    locked_partition = plan.gate("nor", {"A": pass_busy_n,
+                                         "B": nearest_copy(design, places, reset, pass_busy_n)},
+                                 "lock_partition", near=pass_busy_n)
     free_seed = plan.gate("nor", {"A": locked_spill, "B": locked_partition}, "free_seed")
     locked_seed = plan.gate("inv", {"A": free_seed}, "lock_seed")
 
@@ -492,14 +528,15 @@ def build(design, places, prefix):
     refused_ab = plan.gate("nand", {"A": refused_seed, "B": refused_base}, "refused_ab")
     kept = plan.gate("oai", {"A1": busy_n, "A2": clear, "B1": refused_stride, "B2": "LOW"}, "kept")
     idle = plan.gate("nor", {"A": refused_ab, "B": kept}, "idle")
-    next_state = plan.gate("nor", {"A": reset, "B": idle}, "next")
+    next_state = plan.gate("nor", {"A": nearest_copy(design, places, reset, busy_n), "B": idle}, "next")
     plan.rewire(flop, "D", next_state)
 
     # status_error and the ERROR read-back
     status_flop = design.register(f"{csr}.core_error")
     status_next = design.pin_net(status_flop, "D")
     status_next_n = plan.gate("inv", {"A": status_next}, "status_n")
-    status_new = plan.gate("oai", {"A1": reset, "A2": busy_n, "B1": status_next_n, "B2": "LOW"}, "status")
+    status_new = plan.gate("oai", {"A1": nearest_copy(design, places, reset, status_next), "A2": busy_n,
+                                   "B1": status_next_n, "B2": "LOW"}, "status")
     plan.rewire(status_flop, "D", status_new)
 
     read_flop = design.register(f"{csr}.acc_read_data[6]")
