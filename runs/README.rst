@@ -43,6 +43,10 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 23   nene_dau4  d660d43  sign-off   +95.8 ps  0         +2.4 ps   0         0     13,927 um2
 24   nene_dau   be9dddf  release    +103 ps   0         +7.1 ps   0         0     12,005 um2
 24   nene_dau4  be9dddf  release    +95.8 ps  0         +2.4 ps   0         0     13,927 um2
+25   nene_dau   bc48924  sign-off   +116 ps   0         +3.2 ps   0         0     12,259 um2
+25   nene_dau4  bc48924  sign-off   +102 ps   0         +6.8 ps   0         0     14,150 um2
+26   nene_dau   bc48924  ECO trial  +106 ps   0         +3.2 ps   0         n/a   12,259 um2
+26   nene_dau4  bc48924  ECO trial  +80.9 ps  0         +6.7 ps   0         n/a   14,150 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -84,3 +88,8 @@ trace of the view budget misses of release 1.2, the clock-margin attempts and th
 four-lane setup path, and its figures renew ``runs/signoff.csv``.
 Run 24 is ``make signoff`` with the release bars from a clean checkout of release 1.3
 (commit be9dddf), which gave SIGNOFF PASS for both cells on the same layouts.
+
+Run 25 is the whole sign-off run with ``--record`` of the release 1.4 layouts, with the
+spare islands and the hold reserve, and the clock-margin attempts that led to them; its
+figures renew ``runs/signoff.csv``. Run 26 tries the WRITE_BUSY change of release 1.4.1
+on those layouts before release 1.4 is tagged.

@@ -73,8 +73,8 @@ SPARE_FINAL        ?= $(BUILD)/$(SPARE_STAGE)/$(DESIGN).v
 SPARE_NETLIST      ?= $(BUILD)/synth/$(DESIGN).v
 SPARE_REACH_UM     ?= 25
 SPARE_TOLERANCE_UM ?= 0
-SPARE_REPORT       ?= doc/spare_reach_$(DESIGN).rst
-SPARE_IMAGE        ?= doc/spares_$(DESIGN).png
+SPARE_REPORT       ?= $(CHECKS_DIR)/spare_reach_$(DESIGN).rst
+SPARE_IMAGE        ?= $(CHECKS_DIR)/spares_$(DESIGN).png
 SPARE_MAP           = python3 scripts/spare_map.py --platform $(PLATFORM_DIR)
 
 # The labels and highlights of the picture need the tool's window, which
