@@ -230,30 +230,59 @@ signoff-config: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# make flags of every own check, such as the stage outputs that a layout of
+# the ECO takes as done (make -o, which make passes to no sub-make itself)
+OWN_CHECK_FLAGS ?=
+
 # The project's own checks on the layout of one configuration. The view
 # checks and their cases run in make calls of their own, so that a failing
 # check never keeps the cases from showing that they still refuse bad views.
 own-checks: gds
 	status=0; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) clock-gating || status=1; \
-	$(MAKE) figures || status=1; \
-	$(MAKE) pins-check || status=1; \
-	$(MAKE) clock-report clock-stages || status=1; \
-	$(MAKE) hold-margin || status=1; \
-	$(MAKE) unit-size || status=1; \
-	$(MAKE) spare-map || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) views-budgets || status=1; \
-	$(MAKE) views-cases || status=1; \
-	$(MAKE) route-trial route-trial-cases || status=1; \
-	$(MAKE) release-equivalence || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) scan-shift || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) xcheck || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) clock-gating || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) figures || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) pins-check || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) clock-report clock-stages || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) hold-margin || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) unit-size || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) spare-map || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) handoff || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) views-check || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) views-budgets || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) views-cases || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) route-trial route-trial-cases || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) release-equivalence || status=1; \
 	exit $$status
 
 # Both configurations; with make -j2 they run side by side.
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	$(MAKE) CONFIG=$* signoff-config
 
-signoff: $(addprefix signoff-,$(CONFIGS))
+# Release 1.4.1: the ECO configurations on the change's layouts, with their own
+# checks, the mask comparison and the proof against the patched RTL. In make
+# signoff each runs after the sign-off of its base, so that no more than two
+# sign-off runs stand side by side with make -j2; make signoff-eco1 signs off
+# the ECO configurations alone, on the base layouts that it rebuilds.
+.PHONY: signoff-eco1-config $(addprefix signoff-eco1-,$(CONFIGS))
+signoff-eco1-config: eco-synth eco1-gds
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DESIGN)_eco1 || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) eco1-masks || status=1; \
+	$(MAKE) eco1-equivalence || status=1; \
+	$(MAKE) eco1-equivalence-case || status=1; \
+	exit $$status
+
+$(addprefix signoff-eco1-,$(CONFIGS)): signoff-eco1-%: eco-source
+	$(MAKE) CONFIG=$* signoff-eco1-config
+
+.PHONY: signoff-eco1 $(addprefix signoff-after-,$(CONFIGS))
+signoff-eco1: $(addprefix signoff-eco1-,$(CONFIGS))
+
+$(addprefix signoff-after-,$(CONFIGS)): signoff-after-%: signoff-% eco-source
+	$(MAKE) CONFIG=$* signoff-eco1-config
+
+signoff: $(addprefix signoff-,$(CONFIGS)) $(addprefix signoff-after-,$(CONFIGS))

@@ -42,11 +42,16 @@ $(ECO1_PLAN): $(BUILD)/final/$(DESIGN).def eco/write_busy/plan.py | eco1-base
 ECO1_PREFIX_nene_dau  :=
 ECO1_PREFIX_nene_dau4 := u_dau.
 
-# The stages before the change are those of the base, linked.
+# The stages before the change are copies of the base's outputs, so that no
+# make call in the change's folder can write into the base.
 eco1-layout: $(ECO1_FINAL)
 $(ECO1_FINAL): $(ECO1_PLAN) $(BUILD)/final/$(DESIGN).odb flow/eco_spares.tcl $(SETTINGS) $(CLOSURE) $(CORNERS)
 	mkdir -p $(ECO1_BUILD)
-	for stage in $(ECO1_STAGES); do ln -sfn $(abspath $(BUILD))/$$stage $(ECO1_BUILD)/$$stage; done
+	for stage in $(ECO1_STAGES); do \
+	  rm -rf $(ECO1_BUILD)/$$stage && mkdir -p $(ECO1_BUILD)/$$stage && \
+	  cp -p $(BUILD)/$$stage/$(DESIGN).* $(ECO1_BUILD)/$$stage/ || exit 1; \
+	done
+	cp -rp $(BUILD)/synth/hints $(ECO1_BUILD)/synth/
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $(BUILD)/final/$(DESIGN).odb) PLAN_FILE=$(abspath $(ECO1_PLAN)) \
 	SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
@@ -98,8 +103,8 @@ eco1-masks: eco1-gds
 # The own checks of the change's layout, with the patched RTL where they
 # simulate it
 eco1-own-checks: eco1-gds $(ECO_COPY)/$(CONFIG).json
-	$(MAKE) BUILD=$(ECO1_BUILD) ECO1_INNER=1 $(ECO1_DONE) CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
-	  HANDOFF_DIR=$(ECO1_DIR)/handoff \
+	$(MAKE) BUILD=$(ECO1_BUILD) ECO1_INNER=1 $(ECO1_DONE) OWN_CHECK_FLAGS="$(ECO1_DONE)" CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
+	  HANDOFF_DIR=$(ECO1_DIR)/handoff HOLD_RESERVE_PS=0 \
 	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/$(CONFIG).json)" \
 	  own-checks
 endif
