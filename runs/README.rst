@@ -47,6 +47,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 25   nene_dau4  bc48924  sign-off   +102 ps   0         +6.8 ps   0         0     14,150 um2
 26   nene_dau   bc48924  ECO trial  +106 ps   0         +3.2 ps   0         n/a   12,259 um2
 26   nene_dau4  bc48924  ECO trial  +80.9 ps  0         +6.7 ps   0         n/a   14,150 um2
+27   nene_dau   8e7a146  release    +116 ps   0         +3.2 ps   0         0     12,259 um2
+27   nene_dau4  8e7a146  release    +102 ps   0         +6.8 ps   0         0     14,150 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -93,3 +95,5 @@ Run 25 is the whole sign-off run with ``--record`` of the release 1.4 layouts, w
 spare islands and the hold reserve, and the clock-margin attempts that led to them; its
 figures renew ``runs/signoff.csv``. Run 26 tries the WRITE_BUSY change of release 1.4.1
 on those layouts before release 1.4 is tagged.
+Run 27 is ``make signoff`` with the release bars from a clean checkout of release 1.4
+(commit 8e7a146), which gave SIGNOFF PASS for both cells on the same layouts.
