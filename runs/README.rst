@@ -49,6 +49,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 26   nene_dau4  bc48924  ECO trial  +80.9 ps  0         +6.7 ps   0         n/a   14,150 um2
 27   nene_dau   8e7a146  release    +116 ps   0         +3.2 ps   0         0     12,259 um2
 27   nene_dau4  8e7a146  release    +102 ps   0         +6.8 ps   0         0     14,150 um2
+28   nene_dau   e2642c5  ECO        +106 ps   0         +3.2 ps   0         0     12,259 um2
+28   nene_dau4  e2642c5  ECO        +80.9 ps  0         +6.7 ps   0         0     14,150 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -97,3 +99,6 @@ figures renew ``runs/signoff.csv``. Run 26 tries the WRITE_BUSY change of releas
 on those layouts before release 1.4 is tagged.
 Run 27 is ``make signoff`` with the release bars from a clean checkout of release 1.4
 (commit 8e7a146), which gave SIGNOFF PASS for both cells on the same layouts.
+Run 28 is the metal-only change of release 1.4.1 on the release 1.4 layouts, signed off
+with ``--record`` in its ECO configurations; its figures renew the ECO rows of
+``runs/signoff.csv``.

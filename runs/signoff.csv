@@ -33,3 +33,37 @@ nene_dau4,setup_slack_ns,0.101821
 nene_dau4,synth_cells,69575
 nene_dau4,timed_endpoints,86622
 nene_dau4,wire_length_um,952099
+nene_dau4_eco1,bench_cycles,44233
+nene_dau4_eco1,bench_lane_mixed_pairs_per_cycle,0.56
+nene_dau4_eco1,bench_lane_repeat_pairs_per_cycle,1
+nene_dau4_eco1,bench_partition_pairs_per_cycle,3.85
+nene_dau4_eco1,cell_area_um2,14149.8
+nene_dau4_eco1,core_area_um2,52907.9
+nene_dau4_eco1,die_area_um2,55285.5
+nene_dau4_eco1,excepted_endpoints,257
+nene_dau4_eco1,exceptions,11
+nene_dau4_eco1,hold_slack_ns,0.006723
+nene_dau4_eco1,max_delays_ns,1.176
+nene_dau4_eco1,period_ns,1.176
+nene_dau4_eco1,power_mw,87.1364
+nene_dau4_eco1,setup_slack_ns,0.080894
+nene_dau4_eco1,synth_cells,69613
+nene_dau4_eco1,timed_endpoints,86624
+nene_dau4_eco1,wire_length_um,953178
+nene_dau_eco1,bench_cycles,45390
+nene_dau_eco1,bench_lane_mixed_pairs_per_cycle,0.53
+nene_dau_eco1,bench_lane_repeat_pairs_per_cycle,1
+nene_dau_eco1,bench_partition_pairs_per_cycle,3.85
+nene_dau_eco1,cell_area_um2,12259.2
+nene_dau_eco1,core_area_um2,43920.1
+nene_dau_eco1,die_area_um2,46088.7
+nene_dau_eco1,excepted_endpoints,257
+nene_dau_eco1,exceptions,11
+nene_dau_eco1,hold_slack_ns,0.003226
+nene_dau_eco1,max_delays_ns,1.176
+nene_dau_eco1,period_ns,1.176
+nene_dau_eco1,power_mw,74.6414
+nene_dau_eco1,setup_slack_ns,0.106084
+nene_dau_eco1,synth_cells,59955
+nene_dau_eco1,timed_endpoints,75590
+nene_dau_eco1,wire_length_um,785219
