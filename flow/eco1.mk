@@ -24,17 +24,17 @@ ECO1_DONE := $(foreach stage,$(ECO1_STAGES) final,$(foreach kind,odb def v, \
 ifndef ECO1_INNER
 
 # base DEF against the recorded hash
-eco1-base: $(BUILD)/final/$(DESIGN).def
-	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
+eco1-base: $(BUILD)/final/$(DESIGN).odb
+	@sum=$$(sha256sum < $(BUILD)/final/$(DESIGN).def | cut -d' ' -f1); \
 	recorded=$$(grep -v '^#' $(ECO1_BASE_SUM) | cut -d' ' -f1); \
 	if [ -z "$$recorded" ]; then echo "eco1-base: no hash in $(ECO1_BASE_SUM)"; exit 1; fi; \
 	if [ "$$sum" != "$$recorded" ]; then \
-	  echo "eco1-base: FAIL: $< is not the release 1.4 base ($$sum, recorded $$recorded)"; exit 1; \
+	  echo "eco1-base: FAIL: $(BUILD)/final/$(DESIGN).def is not the release 1.4 base ($$sum, recorded $$recorded)"; exit 1; \
 	fi; \
-	echo "eco1-base: PASS: $< equals the recorded release 1.4 final DEF"
+	echo "eco1-base: PASS: $(BUILD)/final/$(DESIGN).def equals the recorded release 1.4 final DEF"
 
 eco1-plan: $(ECO1_PLAN)
-$(ECO1_PLAN): $(BUILD)/final/$(DESIGN).def eco/write_busy/plan.py | eco1-base
+$(ECO1_PLAN): $(BUILD)/final/$(DESIGN).odb eco/write_busy/plan.py | eco1-base
 	mkdir -p $(@D)
 	python3 eco/write_busy/plan.py --netlist $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def \
 	  --top $(DESIGN) --prefix "$(ECO1_PREFIX_$(CONFIG))" --platform $(PLATFORM_DIR) --out $@
@@ -96,7 +96,7 @@ eco1-equivalence-case: $(ECO1_FINAL) $(ECO_COPY)/$(CONFIG).json tests/cases/eco/
 	echo "eco1-equivalence-case: PASS: the netlist with the clear on bit 5 is refused ($$(grep -o 'eqcheck exit [0-9], .*' $(ECO1_DIR)/cases/equivalence.log))"
 
 # Layer by layer against the base: base layers equal, changed masks listed
-eco1-masks: eco1-gds
+eco1-masks: eco1-gds gds
 	$(MAKE) gds-masks MASKS_FIRST=$(BUILD)/final/$(DESIGN).gds MASKS_SECOND=$(ECO1_BUILD)/final/$(DESIGN).gds \
 	  MASKS_TABLE=$(ECO1_DIR)/masks.rst
 
