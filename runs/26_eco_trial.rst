@@ -30,7 +30,7 @@ Spares used                        31 (11 INV, 10 NOR, 4 NAND,    32 (12 INV, 9 
                                    3 OAI22, 2 AOI22, 1 flop)      3 OAI22, 2 AOI22, 1 flop)
 WRITE_BUSY flop                    ``spare_30_flop1``             ``spare_33_flop1``
 Pins of existing cells moved       19                             23
-Nets routed again (stage)          56, no marker left             58, no marker left
+Nets routed again (stage)          57, no marker left             62, no marker left
 Nets rerouted (sign-off figure)    63                             64
 =================================  =============================  =============================
 
@@ -42,7 +42,8 @@ register's own multiplexers moved.
 The first plan put the phase locks between the phase flops and the reset synchronizer,
 and the extra wire on ``pass_busy_q`` cut the setup slack of its path to the hash units
 of ``nene_dau4`` from +92.2 to +15.4 ps. The locks now stand at the phase flops and take
-the reset from the copy of its buffer tree nearest to them, which gave +71.1 ps.
+the reset from the copy of its buffer tree nearest to them, which gave +71.1 ps (the
+first plan had routed 56 and 58 nets again, the final one 57 and 62).
 
 Slack of the touched paths
 ==========================
