@@ -51,6 +51,8 @@ Run  Cell       Commit   Stage      Setup     TNS       Hold      Overflow  DRC 
 27   nene_dau4  8e7a146  release    +102 ps   0         +6.8 ps   0         0     14,150 um2
 28   nene_dau   e2642c5  ECO        +106 ps   0         +3.2 ps   0         0     12,259 um2
 28   nene_dau4  e2642c5  ECO        +80.9 ps  0         +6.7 ps   0         0     14,150 um2
+29   nene_dau   0d3ba2f  release    +106 ps   0         +3.2 ps   0         0     12,259 um2
+29   nene_dau4  0d3ba2f  release    +80.9 ps  0         +6.7 ps   0         0     14,150 um2
 ===  =========  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -102,3 +104,5 @@ Run 27 is ``make signoff`` with the release bars from a clean checkout of releas
 Run 28 is the metal-only change of release 1.4.1 on the release 1.4 layouts, signed off
 with ``--record`` in its ECO configurations; its figures renew the ECO rows of
 ``runs/signoff.csv``.
+Run 29 is ``make signoff-eco1`` with the release bars from a clean checkout of release
+1.4.1 (commit 0d3ba2f), which gave SIGNOFF PASS for both ECO configurations.
