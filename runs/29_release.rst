@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Run 29: release 1.4.1, the ECO configurations with the release bars
-==================================================================
+===================================================================
 
 ``make -j2 signoff-eco1 THREADS=7 SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
 0d3ba2f (tag ``v1.4.1``), with ``build/`` an empty folder and an empty HOME. For each
