@@ -42,12 +42,16 @@ rest::
     Routing masks that change: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
     equivalence: eqcheck exit 0, equivalent
 
-The wrong-connection case of ``nene_dau`` and the ECO's own checks, mask comparison and
-proofs of ``nene_dau4`` were still running when this record was written; their lines in
-the run's log are not judged here.
+On ``nene_dau4`` the same checks passed (own skew 66.6 ps, insertion 320.8 ps, register
+hold +11.9 ps, every base layer unchanged, eqcheck exit 0), and on both cells the
+wrong-connection case printed::
+
+    eco1-equivalence-case: PASS: the netlist with the clear on bit 5 is refused (eqcheck exit 2, no answer)
+
+The make call took 77 minutes and ended without error, and the clone had no changed
+tracked file afterwards.
 
 Not run
 =======
 
-The run does not sign off the two bases again (run 27 did, on the same base layouts). Its
-end, and whether the make call ended without error, are not recorded here.
+The run does not sign off the two bases again (run 27 did, on the same base layouts).
