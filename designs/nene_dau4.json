@@ -44,7 +44,7 @@
     "seconds": 8,
     "plusargs": ["+test=workload", "+test=axi_stalls +seed=1", "+test=axi_stalls +seed=2", "+test=errors",
                  "+test=stash", "+test=epoch_wrap", "+test=registers", "+test=reset_core", "+test=reset_reg",
-                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=review"]
+                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=review", "+test=write_busy"]
   },
   "spec": "doc/spec.rst",
   "model": "model/nene_model.py",

@@ -33,6 +33,7 @@ ERROR_REGION_FULL = 1 << 2
 ERROR_STASH_FULL = 1 << 3
 ERROR_COMMAND_BUSY = 1 << 4
 ERROR_STREAM_KEEP = 1 << 5
+ERROR_WRITE_BUSY = 1 << 6
 
 
 # ----------------------------------------------------------------------------
@@ -500,3 +501,77 @@ def register_map():
         registers.append((0x00C0 + 8 * lane, "LANE_PAIRS%d" % lane, ACCESS_RO, 0, 0))
         registers.append((0x00C4 + 8 * lane, "LANE_BUSY%d" % lane, ACCESS_RO, 0, 0))
     return registers
+
+
+# ----------------------------------------------------------------------------
+# Writes refused while busy (release 1.4.1)
+# ----------------------------------------------------------------------------
+
+# What STATUS shows: a pass includes its clear at an epoch wrap, and the
+# table clear after a core reset is a phase of its own
+PHASE_IDLE = "idle"
+PHASE_PARTITION = "partition"
+PHASE_PASS = "pass"
+PHASE_WRITEBACK = "writeback"
+PHASE_RESET_CLEAR = "reset_clear"
+PHASES = (PHASE_IDLE, PHASE_PARTITION, PHASE_PASS, PHASE_WRITEBACK, PHASE_RESET_CLEAR)
+
+# Each register is refused only in the phases that read it
+REFUSED_PHASES = {
+    "SPILL_BASE_LO": (PHASE_PARTITION,),
+    "SPILL_BASE_HI": (PHASE_PARTITION,),
+    "SPILL_STRIDE": (PHASE_PARTITION,),
+    "AGG_PARTITION": (PHASE_PASS,),
+    "HASH_SEED": (PHASE_PARTITION, PHASE_PASS),
+}
+
+
+def write_refused(name, phase):
+    """Return True when a write to register `name` in `phase` is ignored."""
+    if phase not in PHASES:
+        raise ValueError("unknown phase %s" % phase)
+    return phase in REFUSED_PHASES.get(name, ())
+
+
+class RegisterFile:
+    """Read-write registers and ERROR as software sees them."""
+
+    def __init__(self):
+        self.registers = {address: (name, access, reset, mask)
+                          for address, name, access, reset, mask in register_map()}
+        self.values = {address: reset for address, (_, _, reset, _) in self.registers.items()}
+        self.error = 0
+
+    def name(self, address):
+        return self.registers[address & 0xFFFC][0]
+
+    def write(self, address, data, phase, events=0):
+        """One register write in `phase`, with the error events of the same
+        cycle. Return True when the write was refused."""
+        address &= 0xFFFC
+        set_bits = events
+        clear_bits = 0
+        refused = False
+        if address in self.registers:
+            name, access, _, mask = self.registers[address]
+            if write_refused(name, phase):
+                refused = True
+                set_bits |= ERROR_WRITE_BUSY
+            elif access == ACCESS_RW:
+                self.values[address] = data & mask
+            elif name == "ERROR":
+                clear_bits = data
+        # An event in the cycle of a clear wins
+        self.error = ((self.error & ~clear_bits) | set_bits) & 0x7F
+        return refused
+
+    def read(self, address):
+        address &= 0xFFFC
+        if address not in self.registers:
+            return 0
+        if self.registers[address][0] == "ERROR":
+            return self.error
+        return self.values[address]
+
+    def status_error(self):
+        return self.error != 0

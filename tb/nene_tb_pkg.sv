@@ -50,6 +50,7 @@ package nene_tb_pkg;
   localparam logic [31:0] ERROR_STASH_FULL   = 32'h08;
   localparam logic [31:0] ERROR_COMMAND_BUSY = 32'h10;
   localparam logic [31:0] ERROR_STREAM_KEEP  = 32'h20;
+  localparam logic [31:0] ERROR_WRITE_BUSY   = 32'h40;
 
   // ==========================================================================
   // Sizes

@@ -14,7 +14,8 @@ import pytest
 # mask with its low bit flipped, next_epoch giving 0 after 255, the page row
 # taken as entry mod 8, hash lane 3 folded by (bucket0 + bucket1) mod 3,
 # hash lane 3 folded with four lanes too, the stash case made for three
-# lanes in both folders, and one edited line of a case file.
+# lanes in both folders, one edited line of a case file, HASH_SEED refused
+# in the write-back, WRITE_BUSY at bit 5 and an ERROR clear of bits 5:0 only.
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
@@ -22,9 +23,10 @@ sys.path.insert(0, ROOT)
 from model.cases import LANE_COUNTS, check as cases_up_to_date, CASE_FOLDER, lane_folder
 from model.keysearch import distinct_random_keys
 from model.nene_model import (
-    ERROR_REGION_FULL, ERROR_STREAM_KEEP, LANES, Tile, entry_location, fold_lane,
-    hash_fields, hash_key, key_lane, make_pair, next_epoch, pack_beat, partition_phase,
-    register_map, result_beats, seed_addend,
+    ERROR_COMMAND_BUSY, ERROR_REGION_FULL, ERROR_STREAM_KEEP, ERROR_WRITE_BUSY, LANES, PHASES,
+    RegisterFile, Tile, entry_location, fold_lane, hash_fields, hash_key, key_lane, make_pair,
+    next_epoch, pack_beat, partition_phase, register_map, result_beats, seed_addend,
+    write_refused,
 )
 
 
@@ -312,6 +314,54 @@ def test_register_reset_values():
     assert registers[0x0000] == ("ID", 0x4E454E45)
     assert registers[0x00C4][0] == "LANE_BUSY0"
     assert all(reset == 0 for address, (_, reset) in registers.items() if address)
+
+
+# ----------------------------------------------------------------------------
+# Writes refused while busy
+# ----------------------------------------------------------------------------
+
+# The interface specification, section 11, row by row
+REFUSALS = {
+    "SPILL_BASE_LO": {"partition"},
+    "SPILL_BASE_HI": {"partition"},
+    "SPILL_STRIDE": {"partition"},
+    "AGG_PARTITION": {"pass"},
+    "HASH_SEED": {"partition", "pass"},
+}
+
+
+def test_write_busy_refusal_table():
+    assert ERROR_WRITE_BUSY == 0x40
+    assert set(PHASES) == {"idle", "partition", "pass", "writeback", "reset_clear"}
+    for _, name, _, _, _ in register_map():
+        for phase in PHASES:
+            assert write_refused(name, phase) == (phase in REFUSALS.get(name, set())), (name, phase)
+    with pytest.raises(ValueError):
+        write_refused("HASH_SEED", "busy")
+
+
+def test_write_busy_keeps_the_value_and_clears_by_one():
+    registers = RegisterFile()
+    assert not registers.write(0x0038, 0x1234, "idle")
+    assert registers.write(0x0038, 0x5678, "pass")
+    assert registers.read(0x0038) == 0x1234
+    assert registers.read(0x000C) == ERROR_WRITE_BUSY and registers.status_error()
+
+    # Other bits and a clear of bit 6 in the next access
+    registers.write(0x000C, ~ERROR_WRITE_BUSY & 0xFFFFFFFF, "pass")
+    assert registers.read(0x000C) == ERROR_WRITE_BUSY
+    registers.write(0x000C, ERROR_WRITE_BUSY, "pass")
+    assert registers.read(0x000C) == 0 and not registers.status_error()
+
+    # Served in the write-back and the reset clear, and at offset 2
+    assert not registers.write(0x003A, 0x9ABC, "writeback")
+    assert not registers.write(0x0010, 0xFFFF_FFFF, "reset_clear")
+    assert registers.read(0x0038) == 0x9ABC and registers.read(0x0010) == 0xFFFF_FF00
+    assert registers.read(0x000C) == 0
+
+    # An event in the cycle of its clear stays set
+    registers.write(0x000C, ERROR_COMMAND_BUSY, "idle", events=ERROR_COMMAND_BUSY)
+    assert registers.read(0x000C) == ERROR_COMMAND_BUSY
 
 
 def test_case_files_are_up_to_date():
