@@ -9,9 +9,12 @@ FLOW_HOME  ?= /opt/orfs/flow
 # ----------------------------------------------------------------------------
 # Configuration
 # ----------------------------------------------------------------------------
-# nene_dau has three lanes and 17 macros, nene_dau4 four lanes and 20. Both
-# have the same ports and constraints, and each builds in its own folder.
-CONFIGS    := nene_dau nene_dau4
+# nene_dau has three lanes and 17 macros, nene_dau4 four lanes and 20, both
+# at 850 MHz. nene_dau4_1g is the 1 GHz speed grade of nene_dau4: the same
+# core, outline, pins, macros and spare islands under its own cell name, with
+# constraints of its own. All have the same ports, and each builds in its own
+# folder.
+CONFIGS    := nene_dau nene_dau4 nene_dau4_1g
 CONFIG     ?= nene_dau
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG must be one of $(CONFIGS), not $(CONFIG))
@@ -25,11 +28,19 @@ BUILD      ?= $(CONFIG_DIR)/flow
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PARAMETERS_nene_dau  := LANES=3
 PARAMETERS_nene_dau4 :=
+PARAMETERS_nene_dau4_1g :=
 PARAMETERS ?= $(PARAMETERS_$(CONFIG))
-PIN_TABLE  := designs/$(CONFIG).pins.csv
-SPARE_TABLE := designs/$(CONFIG).spares.csv
-SDC_FUNC   := constraints/nene_dau.func.sdc
-SDC_SHIFT  := constraints/nene_dau.shift.sdc
+# the cell whose pin and spare tables a configuration takes
+TABLES_nene_dau4_1g := nene_dau4
+TABLES     := $(or $(TABLES_$(CONFIG)),$(CONFIG))
+PIN_TABLE  := designs/$(TABLES).pins.csv
+SPARE_TABLE := designs/$(TABLES).spares.csv
+# the constraints of a configuration: the 850 MHz cells share one set, and
+# the speed grade's are written from them by make grade-sdc
+SDC_NAME_nene_dau4_1g := nene_dau4_1g
+SDC_NAME   := $(or $(SDC_NAME_$(CONFIG)),nene_dau)
+SDC_FUNC   := constraints/$(SDC_NAME).func.sdc
+SDC_SHIFT  := constraints/$(SDC_NAME).shift.sdc
 
 SETTINGS    = flow/settings.tcl flow/libraries.tcl $(wildcard flow/$(CONFIG).tcl) $(LAYOUT_HOOKS)
 CORNERS    := flow/corners.tcl
@@ -191,6 +202,20 @@ ECO_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	CI_CHECKS="$(CI_CHECKS)" ECO_CHECKS="$(ECO_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
+
+# Constraints of the speed grade, from those of the 850 MHz cells
+GRADE_SDC := $(foreach mode,func shift,constraints/nene_dau4_1g.$(mode).sdc)
+.PHONY: grade-sdc grade-sdc-check
+grade-sdc:
+	for mode in func shift; do \
+	  python3 scripts/grade_sdc.py --source constraints/nene_dau.$$mode.sdc \
+	    --out constraints/nene_dau4_1g.$$mode.sdc --period 1000 --macro-derate 40 || exit 1; \
+	done
+grade-sdc-check:
+	for mode in func shift; do \
+	  python3 scripts/grade_sdc.py --source constraints/nene_dau.$$mode.sdc \
+	    --out constraints/nene_dau4_1g.$$mode.sdc --period 1000 --macro-derate 40 --check || exit 1; \
+	done
 
 clean_flow:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \

@@ -10,7 +10,9 @@ file mkdir $out_dir
 # Design
 # ----------------------------------------------------------------------------
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 source $::env(FLOW_DIR)/libraries.tcl
@@ -45,6 +47,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
   set rows        [expr {round($core_height / $row_height)}]
   set tap_area    [expr {$rows * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
+}
+
+# A speed grade that takes the tile slot of another cell keeps that cell's
+# core, and so its die, whatever its own netlist holds.
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
+  puts [format "outline: core fixed at %.3f x %.3f um by the configuration" $core_width $core_height]
 }
 
 # The die is the outline that the tile row pitch fixes: exactly

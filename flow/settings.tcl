@@ -108,6 +108,18 @@ set lockup_latch      DLLx1_ASAP7_75t_L
 set synchronizer_first_stage {first_stage}
 
 # ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+# LVT carries every cell. A configuration may add SLVT (SL), which the layout
+# repairs then take where a path needs it; flops, clock gates, latches, ties,
+# taps and fillers stay LVT, and the clock tree names its LVT buffers.
+set vt_flavours       {L}
+set vt_library        {L LVT SL SLVT}
+set slvt_dont_use     {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+                       DHL*_ASAP7_75t_SL TIE*_ASAP7_75t_SL TAPCELL*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL
+                       DECAP*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Values of one configuration
 # ----------------------------------------------------------------------------
 set configuration_settings [file join [file dirname [info script]] $design_top.tcl]

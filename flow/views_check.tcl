@@ -14,6 +14,7 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------------
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $::env(VIEW_LEF)

@@ -18,9 +18,10 @@ out_file = os.path.abspath(out_file)  # noqa: F821
 
 technology_file = os.path.join(platform, "KLayout", "asap7.lyt")
 lef_files = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
-cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_L_*.gds")))
+cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_L_*.gds")) +
+                      glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_SL_*.gds")))
 for path in [def_file, technology_file] + lef_files + cell_layouts:
     if not os.path.isfile(path):
         print(f"def2gds: input {path} missing")
