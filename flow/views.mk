@@ -33,7 +33,7 @@ views: $(VIEW_FILES)
 # drivers then count once.
 SESSION_SDC_DIR := $(VIEWS_DIR)/session
 
-$(SESSION_SDC_DIR)/$(DESIGN).%.sdc: constraints/nene_dau.%.sdc
+$(SESSION_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(SDC_NAME).%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@

@@ -149,7 +149,7 @@ EXTRACTION_ALLOWANCE_PS ?= 3
 hold-margin: $(CLOCK_FIGURES) scripts/hold_margin.tcl
 	status=0; \
 	for mode in func shift; do \
-	  CORNER=ff INPUT_DB=$(abspath $(FIGURES_DB)) SDC_FILE=$(CURDIR)/constraints/nene_dau.$$mode.sdc \
+	  CORNER=ff INPUT_DB=$(abspath $(FIGURES_DB)) SDC_FILE=$(CURDIR)/constraints/$(SDC_NAME).$$mode.sdc \
 	  SPEF_FILE=$(abspath $(CHECKS_DIR))/clock/$(FIGURES_STAGE)_ff.spef \
 	  HOLD_RESERVE_PS=$(HOLD_RESERVE_PS) EXTRACTION_ALLOWANCE_PS=$(EXTRACTION_ALLOWANCE_PS) \
 	  OUT_FILE=$(abspath $(CHECKS_DIR))/clock/hold_margin_$$mode.tsv \
