@@ -169,6 +169,30 @@ clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
 	  --database $(FIGURES_DB) --out $(CHECKS_DIR)/clock_report.rst
 
 # ----------------------------------------------------------------------------
+# Clock and slack on own against sign-off parasitics, at FF and SS
+# ----------------------------------------------------------------------------
+# The layout is timed on the parasitics that the sign-off run extracted from
+# it and on those of the own checks, one corner a session, and this timer is
+# held to the sign-off timing of the same run.
+GAP_SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+GAP_DIR         := $(CHECKS_DIR)/extraction_gap
+
+.PHONY: extraction-gap
+extraction-gap: $(FIGURES_DB) scripts/extraction_gap.tcl scripts/extraction_gap.py $(SDC_FUNC) $(SETTINGS) $(CLOSURE)
+	mkdir -p $(GAP_DIR)
+	status=0; \
+	for corner in FF SS; do \
+	  rm -f $(GAP_DIR)/$$corner.*; \
+	  CORNER=$$corner INPUT_DB=$(abspath $(FIGURES_DB)) SIGNOFF_SPEF=$(abspath $(GAP_SIGNOFF_RUN))/parasitics/$$corner.spef \
+	  OUT_FILE=$(abspath $(GAP_DIR))/$$corner.tsv \
+	  $(CHECK_LAYOUT) -log $(GAP_DIR)/$$corner.log scripts/extraction_gap.tcl || { status=1; continue; }; \
+	  python3 scripts/extraction_gap.py --figures $(GAP_DIR)/$$corner.tsv \
+	    --signoff-timing $(GAP_SIGNOFF_RUN)/timing/func/$$corner/sta.tsv > $(GAP_DIR)/$$corner.txt || status=1; \
+	  cat $(GAP_DIR)/$$corner.txt; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Size of every unit, from the synthesized netlist and the placed layout
 # ----------------------------------------------------------------------------
 UNIT_SIZE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
