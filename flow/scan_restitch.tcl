@@ -225,8 +225,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   if {$chain == $register_chain} {
+    # nor the register part, whose tree order can end on one too
+    set tail $register_order
+    for {set index [expr {[llength $tail] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match *${synchronizer_first_stage}* [[lindex $tail $index] getName]]} break
+    }
+    set tail [concat [lreplace $tail $index $index] [list [lindex $tail $index]]]
     lappend order lockup
-    set order [concat $order $register_order]
+    set order [concat $order $tail]
     set last [lindex $order end]
     if {[string match *${synchronizer_first_stage}* [$last getName]]} {
       error "scan restitch: chain $chain would end on [$last getName]"
