@@ -19,7 +19,11 @@ rc_rules $platform_dir/rcx_patterns.rules
 # Filler
 # ----------------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break the
-# spacing to wires that pass over them.
+# spacing to wires that pass over them. Rows that hold SLVT cells also take
+# SLVT fillers, which carry the same implant.
+if {"SL" in $vt_flavours} {
+  lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 filler_placement $filler_cells
 global_connect
 check_placement
