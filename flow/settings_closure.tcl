@@ -33,12 +33,17 @@ set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
 set setup_margin       10
 
 # Hold repair keeps a reserve above the SDC's hold uncertainty on register
-# paths, so that a metal-only reroute (up to 7 ps) leaves at least 5 ps at
-# sign-off, whose extraction reads clock nets about 3 ps slower than the
-# flow's. Port paths are credited with the reserve less a margin of their
-# own, since the views and sign-off read their hold up to 1.4 ps below the
-# flow. The macro inputs keep their own margin on top of it.
-set hold_margin        9
+# paths: the 5 ps that sign-off must see on them, plus the most that
+# sign-off's extraction took from a register path near that bound, measured
+# by make extraction-gap on the release 1.4 layouts (2.1 ps on nene_dau,
+# 3.8 ps on nene_dau4, whose value the 1 GHz grade keeps until its own
+# layout is measured). A metal-only change reroutes only the nets it
+# touches and lists their paths, so it takes no reserve of its own. Port
+# paths are credited with the reserve less a margin of their own, since the
+# views and sign-off read their hold up to 1.4 ps below the flow. The macro
+# inputs keep their own margin on top of it.
+set hold_reserve       {nene_dau 8 nene_dau4 9 nene_dau4_1g 9}
+set hold_margin        [dict get $hold_reserve $design_top]
 set port_hold_margin   3
 set macro_hold_margin  10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -55,7 +60,7 @@ set route_iterations  64
 # Routed repair and filler
 # ----------------------------------------------------------------------------
 set eco_setup_margin  5
-set eco_hold_margin   9
+set eco_hold_margin   $hold_margin
 
 # The routed tree is evened out again, then the leaf drivers at both ends of
 # the arrival spread are sized: ends within the band of the earliest or

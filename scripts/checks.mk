@@ -132,18 +132,27 @@ clock-stages: $(BUILD)/$(CLOCK_STAGES_STAGE)/$(DESIGN).odb scripts/clock_stages.
 # ----------------------------------------------------------------------------
 # Clock report of the requirements
 # ----------------------------------------------------------------------------
-# Macro clock window, offsets of the macro clock pin on its flops in ps
-MACRO_CAPTURE_LATE_PS  ?= 60
-MACRO_CAPTURE_EARLY_PS ?= 160
-MACRO_LAUNCH_EARLY_PS  ?= 210
-MACRO_LAUNCH_LATE_PS   ?= 25
+# Macro clock window, offsets of the macro clock pin on its flops in ps, at
+# 1,176 ps and, for the 1 GHz grade, at 1,000 ps with the 40% macro derate
+# (specification, sections 4 and 18.5)
+MACRO_WINDOW_nene_dau4_1g := 30 95 245 25
+MACRO_WINDOW           := $(or $(MACRO_WINDOW_$(CONFIG)),60 160 210 25)
+MACRO_CAPTURE_LATE_PS  ?= $(word 1,$(MACRO_WINDOW))
+MACRO_CAPTURE_EARLY_PS ?= $(word 2,$(MACRO_WINDOW))
+MACRO_LAUNCH_EARLY_PS  ?= $(word 3,$(MACRO_WINDOW))
+MACRO_LAUNCH_LATE_PS   ?= $(word 4,$(MACRO_WINDOW))
 
 # Flop window about the mean flop arrival at SS, and the own skew aimed at
 # ----------------------------------------------------------------------------
 # Register-to-register hold at FF against the reserve of a metal-only change
 # ----------------------------------------------------------------------------
 HOLD_RESERVE_PS         ?= 5
-EXTRACTION_ALLOWANCE_PS ?= 3
+# sign-off's extraction against the own one on register paths near the bound,
+# measured by make extraction-gap (release 1.4 layouts: 2.1 and 3.8 ps)
+EXTRACTION_ALLOWANCE_PS_nene_dau     := 3
+EXTRACTION_ALLOWANCE_PS_nene_dau4    := 4
+EXTRACTION_ALLOWANCE_PS_nene_dau4_1g := 4
+EXTRACTION_ALLOWANCE_PS ?= $(EXTRACTION_ALLOWANCE_PS_$(CONFIG))
 
 .PHONY: hold-margin
 hold-margin: $(CLOCK_FIGURES) scripts/hold_margin.tcl
