@@ -59,7 +59,7 @@ export PIN_TABLE_PATH := $(CURDIR)/$(PIN_TABLE)
 export SPARE_TABLE_PATH := $(CURDIR)/$(SPARE_TABLE)
 
 .PHONY: all synth floorplan grid place place_checks cts groute droute window eco final gds image \
-        check equivalence early clock_report ci clean_flow signoff FORCE
+        check equivalence early path-table clock_report ci clean_flow signoff FORCE
 .DELETE_ON_ERROR:
 
 all: image check
@@ -109,7 +109,7 @@ $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid.sha
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(STAMPS)/place.sha: $(BUILD)/grid/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/spares.tcl $(SPARE_TABLE) flow/scan_stitch.tcl
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SETTINGS) flow/place.tcl flow/spares.tcl flow/stations.tcl $(SPARE_TABLE) flow/scan_stitch.tcl
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(BUILD)/grid/$(DESIGN).odb)
 
@@ -188,6 +188,15 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	$(EQUIVALENCE) --netlist $(EQUIVALENCE_NETLIST) --synth-dir $(BUILD)/synth \
 	  --work $(BUILD)/equivalence --top $(DESIGN) --parameters "$(PARAMETERS)" \
 	  --platform $(PLATFORM_DIR) --threads $(THREADS) $(RTL_FILES)
+
+# worst setup path of each timing class at SS, with its parts, at one stage
+PATH_STAGE ?= place
+path-table: $(BUILD)/$(PATH_STAGE)/$(DESIGN).odb scripts/path_table.tcl
+	mkdir -p $(BUILD)/paths
+	INPUT_DB=$(abspath $<) SDC_FILE=$(CURDIR)/$(SDC_FUNC) STAGE=$(PATH_STAGE) \
+	OUT_FILE=$(abspath $(BUILD)/paths/$(PATH_STAGE).tsv) \
+	$(LAYOUT) -log $(BUILD)/paths/$(PATH_STAGE).log scripts/path_table.tcl
+	column -t -s "$$(printf '\t')" $(BUILD)/paths/$(PATH_STAGE).tsv | cut -c1-200
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN)_early

@@ -100,8 +100,29 @@ set feed [insert_buffer -buffer_cell $trunk_buffer -load_pins $lane_clocks \
   -buffer_name clk_lane_feed -net_name clk_lane_feed]
 place_held $feed [list $lane_x [expr {($lane_y + $pin_y) / 2.0}]]
 
+# Stations held at their edges stand farther from the pin than any other
+# branch, so their gates are fed from the root too, each through a buffer
+# halfway to it, and stand at the centre of their flops.
+set station_gates {}
+set station_feeds {}
+if {[info exists station_fence] && $station_fence > 0} {
+  set station_gates [get_cells -quiet -hierarchical $station_gate_pattern]
+  if {[llength $station_gates] != 2} {
+    error "trunk: [llength $station_gates] station clock gates match $station_gate_pattern, not 2"
+  }
+  foreach gate $station_gates {
+    lassign [load_centre [net_loads [get_pins [get_full_name $gate]/GCLK]]] gate_x gate_y
+    place_held $gate [list $gate_x $gate_y]
+    set station_feed [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins [get_full_name $gate]/CLK] \
+      -buffer_name clk_station_feed -net_name clk_station_feed]
+    place_held $station_feed [list [expr {($gate_x + $pin_x) / 2.0}] [expr {($gate_y + $pin_y) / 2.0}]]
+    lappend station_feeds $station_feed
+  }
+}
+
+set fed [lmap cell [concat [list $feed] $station_feeds] { get_full_name $cell }]
 set tap_loads [lmap pin [net_loads [get_pins [get_full_name $root]/Y]] {
-  if {[get_full_name [get_property $pin instance]] eq [get_full_name $feed]} continue
+  if {[get_full_name [get_property $pin instance]] in $fed} continue
   set pin
 }]
 set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads \
@@ -111,8 +132,11 @@ set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads \
 set die [$block getDieArea]
 place_held $tap [list $pin_x [expr {([$die yMin] + [$die yMax]) / 2000.0}]]
 
-set trunk_cells [list $root $feed $tap]
+set trunk_cells [concat [list $root $feed $tap] $station_feeds]
 set trunk_nets  [list [get_nets clk] $root_net [get_nets -of_objects [get_pins [get_full_name $feed]/Y]]]
+foreach station_feed $station_feeds {
+  lappend trunk_nets [get_nets -of_objects [get_pins [get_full_name $station_feed]/Y]]
+}
 set_dont_touch $trunk_cells
 set_cts_config -skip_nets $trunk_nets
 net_layers $trunk_layers [lrange $trunk_nets 1 end]
@@ -143,7 +167,7 @@ source $::env(FLOW_DIR)/tree_balance.tcl
 source $::env(FLOW_DIR)/tie_share.tcl
 
 # Held cells go back to the legalizer for the repair below.
-foreach cell [concat $trunk_cells $lane_gates] {
+foreach cell [concat $trunk_cells $lane_gates $station_gates] {
   [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
 }
 

@@ -10,3 +10,8 @@ set fixed_core {272.160 194.400}
 
 # SLVT is open to the layout repairs, where a path at 1 GHz needs it.
 set vt_flavours {L SL}
+
+# The pass-through stations are held in the station columns at their edges,
+# as wide as the column that the macros leave, in um.
+set station_fence $station_column
+set station_gate_pattern *u_pass_*.u_data_gate.u_icg

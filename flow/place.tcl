@@ -23,6 +23,7 @@ set_opt_config -keep_port_buffers 1
 # Spare islands stand fixed before the first placement, which then places
 # the logic around them.
 source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/stations.tcl
 
 # The grid stage fixed every pin from the pin table, so the first placement
 # pulls the port logic toward its pins rather than letting them float.
