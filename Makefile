@@ -281,16 +281,16 @@ own-checks: gds
 	$(MAKE) $(OWN_CHECK_FLAGS) release-equivalence || status=1; \
 	exit $$status
 
-# Both configurations; with make -j2 they run side by side.
+# Every configuration; with make -j2 two run side by side.
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	$(MAKE) CONFIG=$* signoff-config
 
-# Release 1.4.1: the ECO configurations on the change's layouts, with their own
-# checks, the mask comparison and the proof against the patched RTL. In make
-# signoff each runs after the sign-off of its base, so that no more than two
-# sign-off runs stand side by side with make -j2; make signoff-eco1 signs off
-# the ECO configurations alone, on the base layouts that it rebuilds.
-.PHONY: signoff-eco1-config $(addprefix signoff-eco1-,$(CONFIGS))
+# Release 1.4.1: the ECO configurations of the two release 1.4 cells, on the
+# change's layouts, with their own checks, the mask comparison and the proofs
+# against the patched RTL. make signoff-eco1 rebuilds both release 1.4 bases
+# in the release tree and signs off the ECO configurations alone, side by
+# side with make -j2; make signoff leaves them out.
+.PHONY: signoff-eco1 signoff-eco1-config $(addprefix signoff-eco1-,$(ECO_CONFIGS))
 signoff-eco1-config: eco-synth eco1-gds
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -301,13 +301,9 @@ signoff-eco1-config: eco-synth eco1-gds
 	$(MAKE) eco1-equivalence-case || status=1; \
 	exit $$status
 
-$(addprefix signoff-eco1-,$(CONFIGS)): signoff-eco1-%: eco-source
+$(addprefix signoff-eco1-,$(ECO_CONFIGS)): signoff-eco1-%: eco-source
 	$(MAKE) CONFIG=$* signoff-eco1-config
 
-.PHONY: signoff-eco1 $(addprefix signoff-after-,$(CONFIGS))
-signoff-eco1: $(addprefix signoff-eco1-,$(CONFIGS))
+signoff-eco1: $(addprefix signoff-eco1-,$(ECO_CONFIGS))
 
-$(addprefix signoff-after-,$(CONFIGS)): signoff-after-%: signoff-% eco-source
-	$(MAKE) CONFIG=$* signoff-eco1-config
-
-signoff: $(addprefix signoff-,$(CONFIGS)) $(addprefix signoff-after-,$(CONFIGS))
+signoff: $(addprefix signoff-,$(CONFIGS))

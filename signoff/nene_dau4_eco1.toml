@@ -2,10 +2,12 @@
 include = "signoff/nene_dau4.limits.toml"
 design = "$copy/nene_dau4.json"
 
+# The release 1.4 tree, its base layout and the change's folder
 [vars]
-copy = "build/eco/write_busy"
-base = "build/nene_dau4/flow"
-eco  = "build/nene_dau4/eco1"
+copy    = "build/eco/write_busy"
+release = "build/release14"
+base    = "build/release14/build/nene_dau4/flow"
+eco     = "build/nene_dau4/eco1"
 
 [files]
 synth = "$eco/synth/nene_dau4.v"
@@ -37,11 +39,11 @@ max    = 0
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/nene_dau.func.sdc"]
+sdc  = ["$release/constraints/nene_dau.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/nene_dau.shift.sdc"]
+sdc  = ["$release/constraints/nene_dau.shift.sdc"]
 
 # Macros
 [[macro]]
