@@ -196,12 +196,16 @@ early: $(BUILD)/place/$(DESIGN).def
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off checks that CI runs on the sources, with coverage from the RTL
-# freeze on, and those that it runs on the patched sources of the ECO.
-CI_CHECKS  ?= lock,design,bench,coverage,mutants
-ECO_CHECKS ?= lock,design,bench,mutants
+# freeze on. Only the cells of BENCH_CONFIGS run the bench, coverage and
+# mutants: nene_dau4_1g has the nene_dau4 core under its own top, and the
+# ECO configurations have main's RTL and bench of their cell (CI compares
+# them byte for byte), so each of these takes lock and design alone.
+CI_CHECKS     ?= lock,design,bench,coverage,mutants
+BENCH_CONFIGS := nene_dau nene_dau4
 
 ci:
-	CI_CHECKS="$(CI_CHECKS)" ECO_CHECKS="$(ECO_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
+	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" BENCH_CONFIGS="$(BENCH_CONFIGS)" \
+	  ECO_CONFIGS="$(ECO_CONFIGS)" bash scripts/ci.sh
 
 # Constraints of the speed grade, from those of the 850 MHz cells
 GRADE_SDC := $(foreach mode,func shift,constraints/nene_dau4_1g.$(mode).sdc)

@@ -5,10 +5,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-CONFIGS=${CONFIGS:-nene_dau nene_dau4}
+CONFIGS=${CONFIGS:-nene_dau nene_dau4 nene_dau4_1g}
+BENCH_CONFIGS=${BENCH_CONFIGS:-nene_dau nene_dau4}
+ECO_CONFIGS=${ECO_CONFIGS:-nene_dau nene_dau4}
 THREADS=${THREADS:-8}
-CI_CHECKS=${CI_CHECKS:-lock,design,bench}
-ECO_CHECKS=${ECO_CHECKS:-lock,design,bench,mutants}
+CI_CHECKS=${CI_CHECKS:-lock,design,bench,coverage,mutants}
 CI_ROOT=build/ci
 
 mkdir -p "$CI_ROOT"
@@ -30,8 +31,22 @@ step() {
   fi
 }
 
+has_bench() {
+  case " $BENCH_CONFIGS " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
+
+is_eco_cell() {
+  case " $ECO_CONFIGS " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
+
 # ----------------------------------------------------------------------------
-# Model and checks common to both configurations
+# Model, cases of the own checks and the ECO's sources
 # ----------------------------------------------------------------------------
 common() {
   local logs=$CI_ROOT/common/logs
@@ -42,14 +57,22 @@ common() {
   step "$logs" check_cases make THREADS="$THREADS" unit-size-cases power-split-cases pin_order_cases budget_cases floorplan-cases \
     abstract_cases trial_check_cases
 
-  # The ECO's patched copies, made once for both configurations
+  # The release 1.4 sources and their patched copies, made once for every
+  # ECO configuration. The ECO configurations run no bench and mutants of
+  # their own, because their RTL and bench must equal main's of the same
+  # cell, and main's run below.
   step "$logs" eco_source make THREADS="$THREADS" eco-source eco-frozen-rtl-copy
   step "$logs" eco_model_tests make THREADS="$THREADS" eco-model-tests
+  step "$logs" eco_rtl make THREADS="$THREADS" eco-rtl-compare eco-rtl-compare-case
 }
 
 # ----------------------------------------------------------------------------
 # One configuration: sources, then the flow through global placement
 # ----------------------------------------------------------------------------
+# A configuration outside BENCH_CONFIGS has the RTL of another (the 1 GHz
+# grade has the nene_dau4 core under its own top), so its bench, coverage,
+# mutants and clock-gating bench are those of that cell, and its function
+# step takes lock and design alone.
 configuration() {
   local config=$1 threads=$2
   local build=$CI_ROOT/$config/flow
@@ -57,14 +80,22 @@ configuration() {
   rm -rf "$CI_ROOT/$config"
   mkdir -p "$logs"
 
-  step "$logs" function signoff run "signoff/$config.toml" -j "$threads" --only "$CI_CHECKS" \
+  local checks=lock,design
+  if has_bench "$config"; then
+    checks=$CI_CHECKS
+  fi
+  step "$logs" function signoff run "signoff/$config.toml" -j "$threads" --only "$checks" \
     --out "build/signoff/ci_${config}_function"
-  step "$logs" eco_function signoff run "signoff/${config}_eco1.toml" -j "$threads" --only "$ECO_CHECKS" \
-    --out "build/signoff/ci_${config}_eco1_function"
-  step "$logs" eco_frozen_rtl make CONFIG="$config" THREADS="$threads" ECO_FROZEN_OUT="build/signoff/ci_${config}_eco1_frozen_rtl" \
-    eco-frozen-rtl-case
-  step "$logs" clock_gating make CONFIG="$config" THREADS="$threads" CHECKS_DIR="$CI_ROOT/$config/checks" \
-    clock-gating
+  if is_eco_cell "$config"; then
+    step "$logs" eco_function signoff run "signoff/${config}_eco1.toml" -j "$threads" --only lock,design \
+      --out "build/signoff/ci_${config}_eco1_function"
+    step "$logs" eco_frozen_rtl make CONFIG="$config" THREADS="$threads" \
+      ECO_FROZEN_OUT="build/signoff/ci_${config}_eco1_frozen_rtl" eco-frozen-rtl-case
+  fi
+  if has_bench "$config"; then
+    step "$logs" clock_gating make CONFIG="$config" THREADS="$threads" CHECKS_DIR="$CI_ROOT/$config/checks" \
+      clock-gating
+  fi
   step "$logs" flow make CONFIG="$config" BUILD="$build" THREADS="$threads" place place_checks
 
   # The later steps read the placed design. Without it they fail here, and
@@ -83,17 +114,23 @@ configuration() {
     --out "build/signoff/ci_${config}_early"
 }
 
-# The configurations run side by side, each on its share of the threads.
-set -- $CONFIGS
-share=$(( THREADS / $# ))
-if [ "$share" -lt 1 ]; then
-  share=1
-fi
+# The configurations run side by side. One with a bench of its own takes
+# three shares of the threads, and one that shares another's bench two.
+shares=0
+for config in $CONFIGS; do
+  if has_bench "$config"; then shares=$((shares + 3)); else shares=$((shares + 2)); fi
+done
 
 common
 pids=()
 for config in $CONFIGS; do
-  configuration "$config" "$share" > "$CI_ROOT/$config.out" 2>&1 &
+  weight=2
+  if has_bench "$config"; then weight=3; fi
+  threads=$(( THREADS * weight / shares ))
+  if [ "$threads" -lt 1 ]; then
+    threads=1
+  fi
+  configuration "$config" "$threads" > "$CI_ROOT/$config.out" 2>&1 &
   pids+=($!)
 done
 for pid in "${pids[@]}"; do
