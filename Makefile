@@ -205,12 +205,16 @@ early: $(BUILD)/place/$(DESIGN).def
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off checks that CI runs on the sources, with coverage from the RTL
-# freeze on, and those that it runs on the patched sources of the ECO.
-CI_CHECKS  ?= lock,design,bench,coverage,mutants
-ECO_CHECKS ?= lock,design,bench,mutants
+# freeze on. Only the cells of BENCH_CONFIGS run the bench, coverage and
+# mutants: nene_dau4_1g has the nene_dau4 core under its own top, and the
+# ECO configurations have main's RTL and bench of their cell (CI compares
+# them byte for byte), so each of these takes lock and design alone.
+CI_CHECKS     ?= lock,design,bench,coverage,mutants
+BENCH_CONFIGS := nene_dau nene_dau4
 
 ci:
-	CI_CHECKS="$(CI_CHECKS)" ECO_CHECKS="$(ECO_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" bash scripts/ci.sh
+	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" BENCH_CONFIGS="$(BENCH_CONFIGS)" \
+	  ECO_CONFIGS="$(ECO_CONFIGS)" bash scripts/ci.sh
 
 # Constraints of the speed grade, from those of the 850 MHz cells
 GRADE_SDC := $(foreach mode,func shift,constraints/nene_dau4_1g.$(mode).sdc)
@@ -290,16 +294,16 @@ own-checks: gds
 	$(MAKE) $(OWN_CHECK_FLAGS) release-equivalence || status=1; \
 	exit $$status
 
-# Both configurations; with make -j2 they run side by side.
+# Every configuration; with make -j2 two run side by side.
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	$(MAKE) CONFIG=$* signoff-config
 
-# Release 1.4.1: the ECO configurations on the change's layouts, with their own
-# checks, the mask comparison and the proof against the patched RTL. In make
-# signoff each runs after the sign-off of its base, so that no more than two
-# sign-off runs stand side by side with make -j2; make signoff-eco1 signs off
-# the ECO configurations alone, on the base layouts that it rebuilds.
-.PHONY: signoff-eco1-config $(addprefix signoff-eco1-,$(CONFIGS))
+# Release 1.4.1: the ECO configurations of the two release 1.4 cells, on the
+# change's layouts, with their own checks, the mask comparison and the proofs
+# against the patched RTL. make signoff-eco1 rebuilds both release 1.4 bases
+# in the release tree and signs off the ECO configurations alone, side by
+# side with make -j2; make signoff leaves them out.
+.PHONY: signoff-eco1 signoff-eco1-config $(addprefix signoff-eco1-,$(ECO_CONFIGS))
 signoff-eco1-config: eco-synth eco1-gds
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -310,13 +314,9 @@ signoff-eco1-config: eco-synth eco1-gds
 	$(MAKE) eco1-equivalence-case || status=1; \
 	exit $$status
 
-$(addprefix signoff-eco1-,$(CONFIGS)): signoff-eco1-%: eco-source
+$(addprefix signoff-eco1-,$(ECO_CONFIGS)): signoff-eco1-%: eco-source
 	$(MAKE) CONFIG=$* signoff-eco1-config
 
-.PHONY: signoff-eco1 $(addprefix signoff-after-,$(CONFIGS))
-signoff-eco1: $(addprefix signoff-eco1-,$(CONFIGS))
+signoff-eco1: $(addprefix signoff-eco1-,$(ECO_CONFIGS))
 
-$(addprefix signoff-after-,$(CONFIGS)): signoff-after-%: signoff-% eco-source
-	$(MAKE) CONFIG=$* signoff-eco1-config
-
-signoff: $(addprefix signoff-,$(CONFIGS)) $(addprefix signoff-after-,$(CONFIGS))
+signoff: $(addprefix signoff-,$(CONFIGS))
