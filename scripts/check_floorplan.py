@@ -56,12 +56,25 @@ def read_settings(path):
 
 
 # A configuration's own values stand beside the settings in a file named
-# after its top module, which the settings source last.
+# after its top module, which the settings source last. Such a file may
+# source the values of another configuration first, as a speed grade takes
+# those of its base cell.
+BASE_SOURCE = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\] (\w+\.tcl)\]\s*$", re.M)
+
+
+def read_own_settings(path):
+    settings = {}
+    for base in BASE_SOURCE.findall(open(path).read()):
+        settings.update(read_own_settings(os.path.join(os.path.dirname(path), base)))
+    settings.update(read_settings(path))
+    return settings
+
+
 def read_all_settings(path, design):
     settings = read_settings(path)
     own = os.path.join(os.path.dirname(path), f"{design}.tcl")
     if os.path.exists(own):
-        settings.update(read_settings(own))
+        settings.update(read_own_settings(own))
     return settings
 
 

@@ -15,6 +15,21 @@ FIGURES_STAGE ?= final
 BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
 SIM_DEFINES   := $(foreach name,$(BENCH_DEFINES),--define $(name))
 
+# The four-state benches instantiate the four-lane tile as nene_dau4 and
+# probe its core below u_dau. A speed grade, whose top has the same body
+# under its own name, is simulated from a copy of that top renamed for them.
+BENCH_TOP_nene_dau4_1g := nene_dau4
+BENCH_TOP      := $(BENCH_TOP_$(CONFIG))
+BENCH_TOP_COPY := $(CHECKS_DIR)/bench_top/$(BENCH_TOP).sv
+BENCH_RTL      := $(if $(BENCH_TOP),$(filter-out %/$(DESIGN).sv $(DESIGN).sv,$(RTL_FILES)) $(BENCH_TOP_COPY),$(RTL_FILES))
+
+ifneq ($(BENCH_TOP),)
+$(BENCH_TOP_COPY): $(filter %/$(DESIGN).sv $(DESIGN).sv,$(RTL_FILES))
+	mkdir -p $(@D)
+	sed 's/^module $(DESIGN) (/module $(BENCH_TOP) (/' $< > $@
+	grep -q '^module $(BENCH_TOP) ($$' $@
+endif
+
 # ----------------------------------------------------------------------------
 # Limits from the requirements
 # ----------------------------------------------------------------------------
@@ -55,7 +70,7 @@ pins-check: $(PINS_DEF) $(PIN_TABLE) scripts/pin_table.py scripts/pin_order.py
 # ----------------------------------------------------------------------------
 # Four-state simulation of the RTL from unknown state through both resets
 # ----------------------------------------------------------------------------
-XCHECK_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
+XCHECK_FILES := $(BENCH_RTL) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
                 tb/cells/ICGx2_ASAP7_75t_L.sv tb/xcheck_tb.sv
 
 xcheck: $(XCHECK_FILES)
@@ -70,7 +85,7 @@ xcheck: $(XCHECK_FILES)
 # ----------------------------------------------------------------------------
 .PHONY: clock-gating
 
-CLOCK_GATING_FILES := $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
+CLOCK_GATING_FILES := $(BENCH_RTL) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
                       tb/cells/ICGx2_ASAP7_75t_L.sv tb/nene_tb_pkg.sv tb/axi_memory_slave.sv \
                       tb/stream_source.sv tb/register_master.sv tb/clock_gating_tb.sv
 

@@ -13,6 +13,8 @@ import sys
 CHAINS = 16
 PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_([A-Z]+)$")
 MACRO_MODELS = ("tb/macros/fakeram_256x128.sv", "tb/macros/fakeregfile_128x64.sv")
 # every clock gate size that synthesis or the tree stages may place
 CELL_MODELS = tuple(f"tb/cells/ICGx{size}_ASAP7_75t_L.sv" for size in (1, 2, 3, 4, 5))
@@ -172,13 +174,25 @@ def main():
     if max(lengths) - min(lengths) > 1:
         raise ScanError(f"chains are not balanced: lengths {min(lengths)} to {max(lengths)}")
 
-    # cell models from the kit's Liberty, read in place
+    # cell models from the kit's Liberty of each flavour that the netlist
+    # uses, read in place
+    flavours = set()
+    for cell, _ in instances.values():
+        if cell.startswith(PHYSICAL_ONLY):
+            continue
+        match = FLAVOUR_SUFFIX.search(cell)
+        if match:
+            if match.group(1) not in FLAVOURS:
+                raise ScanError(f"cell {cell} is of the flavour {match.group(1)}, which has no cell models here")
+            flavours.add(FLAVOURS[match.group(1)])
     liberty = []
-    for group in LIBERTY_GROUPS:
-        files = glob.glob(os.path.join(arguments.platform, "lib/NLDM", f"asap7sc7p5t_{group}_LVT_SS_nldm_2*.lib*"))
-        if len(files) != 1:
-            raise ScanError(f"expected one {group} LVT SS Liberty file, found {len(files)}")
-        liberty.append(files[0])
+    for flavour in sorted(flavours):
+        for group in LIBERTY_GROUPS:
+            files = glob.glob(os.path.join(arguments.platform, "lib/NLDM",
+                                           f"asap7sc7p5t_{group}_{flavour}_SS_nldm_2*.lib*"))
+            if len(files) != 1:
+                raise ScanError(f"expected one {group} {flavour} SS Liberty file, found {len(files)}")
+            liberty.append(files[0])
     cells = os.path.join(arguments.work, "cells.v")
     script = "; ".join([f"read_liberty -ignore_miss_func {path}" for path in liberty] +
                        [f"write_verilog -noattr {cells}"])

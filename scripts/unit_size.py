@@ -1076,17 +1076,38 @@ def layout_table(split):
     return rows
 
 
+# ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+# ASAP7 names the flavour in the cell suffix. The layout places LVT and, where
+# a configuration opens it to repair, SLVT; both have Liberty views here, so
+# a cell of any other flavour fails for want of one.
+FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_([A-Z]+)$")
+
+
+def flavour_of(master):
+    """Flavour of a standard cell, such as LVT, from its name."""
+    match = FLAVOUR_SUFFIX.search(master)
+    if not match:
+        raise SizeError(f"cell {master} has no flavour suffix")
+    if match.group(1) not in FLAVOURS:
+        raise SizeError(f"cell {master} is of the flavour {match.group(1)}, which the flow does not place")
+    return FLAVOURS[match.group(1)]
+
+
 def platform_views(platform):
     lef_files = [os.path.join(platform, "lef", name) for name in
                  ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                   "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
     liberty_files = []
-    for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
-        found = sorted(glob.glob(os.path.join(platform, "lib", "NLDM",
-                                              f"asap7sc7p5t_{group}_LVT_SS_nldm_2*.lib*")))
-        if not found:
-            raise SizeError(f"no SS LVT Liberty of the {group} cells in {platform}")
-        liberty_files.append(found[0])
+    for flavour in FLAVOURS.values():
+        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+            found = sorted(glob.glob(os.path.join(platform, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{group}_{flavour}_SS_nldm_2*.lib*")))
+            if not found:
+                raise SizeError(f"no SS {flavour} Liberty of the {group} cells in {platform}")
+            liberty_files.append(found[0])
     liberty_files += [os.path.join(platform, "lib", "NLDM", name)
                       for name in ("fakeram_256x128.lib", "fakeregfile_128x64.lib")]
     return read_lef(lef_files), read_liberty(liberty_files)
