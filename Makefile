@@ -268,10 +268,14 @@ own-checks: gds
 	$(MAKE) $(OWN_CHECK_FLAGS) xcheck || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) clock-gating || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) figures || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) hold-cells || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) pins-check || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) clock-report clock-stages || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) insertion-table || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) hold-margin || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) unit-size || status=1; \
+	$(MAKE) $(OWN_CHECK_FLAGS) slvt-share || status=1; \
+	$(MAKE) -k $(OWN_CHECK_FLAGS) hold-cells-cases slvt-share-cases insertion-table-cases || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) spare-map || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) handoff || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) views-check || status=1; \

@@ -110,11 +110,39 @@ figures: $(BUILD)/floorplan/$(DESIGN).odb $(FIGURES_DB) $(CLOCK_FIGURES)
 	INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb TARGET_PCT=$(START_UTILIZATION_PCT) \
 	  TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE) $(CHECK_LAYOUT) scripts/utilization.tcl || status=1; \
 	INPUT_DB=$(FIGURES_DB) $(CHECK_LAYOUT) scripts/utilization.tcl || status=1; \
-	INPUT_DB=$(FIGURES_DB) LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffer_area.tcl || status=1; \
-	INPUT_DB=$(FIGURES_DB) LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_LAYOUT) scripts/slvt_share.tcl || status=1; \
 	INPUT_DB=$(FIGURES_DB) $(CHECK_LAYOUT) scripts/tie_cells.tcl || status=1; \
 	python3 scripts/clock_groups.py $(CLOCK_FIGURES) \
 	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold buffers against the standard-cell area
+# ----------------------------------------------------------------------------
+HOLD_CELLS_DIR := $(CHECKS_DIR)/hold_cells
+
+.PHONY: hold-cells hold-cells-cases
+hold-cells: $(FIGURES_DB) scripts/hold_buffer_area.tcl
+	mkdir -p $(HOLD_CELLS_DIR)
+	INPUT_DB=$(abspath $(FIGURES_DB)) LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffer_area.tcl \
+	  | tee $(HOLD_CELLS_DIR)/hold_cells.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The good case holds one hold buffer in 2.68% of its cell area and must
+# pass. The bad case holds four, two of them SLVT, in 16.18% and must fail.
+HOLD_CELLS_CASE = PLATFORM_DIR=$(PLATFORM_DIR) LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffer_area.tcl
+
+hold-cells-cases: scripts/hold_buffer_area.tcl tests/cases/unit_size_good.def tests/cases/hold_cells_over.def
+	mkdir -p $(HOLD_CELLS_DIR)/cases
+	status=0; \
+	if ! INPUT_DEF=$(abspath tests/cases/unit_size_good.def) $(HOLD_CELLS_CASE) > $(HOLD_CELLS_DIR)/cases/good.out 2>&1 \
+	   || ! grep -q '^hold buffers: PASS: 2.68 % of standard-cell area (1 buffer of 0.1 um2 in 2.2 um2)' \
+	          $(HOLD_CELLS_DIR)/cases/good.out; then \
+	  echo "hold-cells-cases: the good case did not pass with its figure" >&2; status=1; \
+	fi; \
+	if INPUT_DEF=$(abspath tests/cases/hold_cells_over.def) $(HOLD_CELLS_CASE) > $(HOLD_CELLS_DIR)/cases/over.out 2>&1; then \
+	  echo "hold-cells-cases: the case over the limit was not refused" >&2; status=1; \
+	elif ! grep -q '^hold buffers: FAIL: 16.18 % of standard-cell area (4 buffers' $(HOLD_CELLS_DIR)/cases/over.out; then \
+	  echo "hold-cells-cases: the case over the limit failed without its figure" >&2; status=1; \
+	else grep '^hold buffers: FAIL' $(HOLD_CELLS_DIR)/cases/over.out; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -154,6 +182,78 @@ MACRO_LAUNCH_EARLY_PS  ?= 210
 MACRO_LAUNCH_LATE_PS   ?= 25
 
 # Flop window about the mean flop arrival at SS, and the own skew aimed at
+FLOP_WINDOW_PS         ?= 26
+SKEW_TARGET_PS         ?= 72
+
+clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
+	python3 scripts/clock_report.py --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
+	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
+	  --capture-late-ps $(MACRO_CAPTURE_LATE_PS) --capture-early-ps $(MACRO_CAPTURE_EARLY_PS) \
+	  --launch-early-ps $(MACRO_LAUNCH_EARLY_PS) --launch-late-ps $(MACRO_LAUNCH_LATE_PS) \
+	  --flop-window-ps $(FLOP_WINDOW_PS) --skew-target-ps $(SKEW_TARGET_PS) \
+	  --database $(FIGURES_DB) --out $(CHECKS_DIR)/clock_report.rst
+
+# ----------------------------------------------------------------------------
+# Clock insertion table for the chip
+# ----------------------------------------------------------------------------
+# Mean arrival of the clk and clk_reg flops and the macro clock pins at SS
+# and FF, from the figures of the clock report. The table of the
+# integration notes is written from those of several cells.
+INSERTION_TABLE := $(CHECKS_DIR)/clock/insertion.tsv
+INSERTION       := python3 scripts/insertion_table.py
+
+.PHONY: insertion-table insertion-doc insertion-table-cases
+insertion-table: $(CLOCK_FIGURES) scripts/insertion_table.py scripts/clock_groups.py scripts/clock_report.py
+	$(INSERTION) --cell $(DESIGN) --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
+	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --database $(FIGURES_DB) --out $(INSERTION_TABLE)
+
+# make insertion-doc INSERTION_RUN='run 30' names the run in the table.
+INSERTION_CELLS  ?= $(CONFIGS)
+INSERTION_TABLES ?= $(foreach cell,$(INSERTION_CELLS),build/$(cell)/checks/clock/insertion.tsv)
+INSERTION_DOC    ?= doc/insertion.rst
+INSERTION_RUN    ?=
+
+insertion-doc: scripts/insertion_table.py
+	$(INSERTION) --rst $(INSERTION_DOC) $(if $(INSERTION_RUN),--run '$(INSERTION_RUN)') $(INSERTION_TABLES)
+
+# The good case has a sink in every group at SS and FF. The bad cases must
+# each fail with their own message: SS figures given as FF, figures cut
+# short and figures without clk_reg flops.
+INSERTION_CASES_DIR := $(CHECKS_DIR)/insertion_cases
+INSERTION_CASE_SS   := tests/cases/insertion/figures_ss.tsv
+INSERTION_CASE_FF   := tests/cases/insertion/figures_ff.tsv
+
+insertion-table-cases: scripts/insertion_table.py scripts/clock_groups.py $(INSERTION_CASE_SS) $(INSERTION_CASE_FF)
+	mkdir -p $(INSERTION_CASES_DIR)
+	status=0; \
+	case=$(INSERTION_CASES_DIR); \
+	$(INSERTION) --cell good --slow $(INSERTION_CASE_SS) --fast $(INSERTION_CASE_FF) --database case.odb \
+	  --out $$case/good.tsv > $$case/good.out 2>&1 || status=1; \
+	for line in '^good\s+SS\s+clk_flops\s+6\s+302.0\s+250.0\s+310.0\s+extracted$$' \
+	            '^good\s+FF\s+clk_reg_flops\s+2\s+103.0\s+90.0\s+104.0\s+extracted$$'; do \
+	  if ! grep -Eq "$$line" $$case/good.tsv; then echo "insertion-table-cases: the good case has no line $$line" >&2; status=1; fi; \
+	done; \
+	sed 's/^good\t/other\t/' $$case/good.tsv > $$case/other.tsv; \
+	if ! $(INSERTION) --rst $$case/good.rst --run 'the case run' $$case/good.tsv $$case/other.tsv > $$case/rst.out 2>&1 \
+	   || ! grep -Eq '^All ``clk`` flops +302.0 ps +192.0 ps +302.0 ps +192.0 ps$$' $$case/good.rst \
+	   || ! grep -q '^.. Generated by scripts/insertion_table.py' $$case/good.rst; then \
+	  echo "insertion-table-cases: the table of two cells lacks its rows or its generator" >&2; status=1; \
+	fi; \
+	head -n -1 $(INSERTION_CASE_FF) > $$case/short_ff.tsv; \
+	grep -v ' register_port_flops ' $(INSERTION_CASE_FF) > $$case/no_reg_ff.tsv; \
+	for entry in "$(INSERTION_CASE_SS):the FF figures were measured at SS" \
+	             "$$case/short_ff.tsv:the measurement did not finish" \
+	             "$$case/no_reg_ff.tsv:FF: no sinks among the Register-port flops"; do \
+	  fast=$${entry%%:*}; message=$${entry#*:}; \
+	  if $(INSERTION) --cell bad --slow $(INSERTION_CASE_SS) --fast $$fast --database case.odb \
+	       --out $$case/bad.tsv > $$case/bad.out 2>&1; then \
+	    echo "insertion-table-cases: $$fast was not refused" >&2; status=1; \
+	  elif ! grep -q "insertion table: FAIL: .*$$message" $$case/bad.out; then \
+	    echo "insertion-table-cases: $$fast failed without the message '$$message'" >&2; status=1; \
+	  else grep 'insertion table: FAIL' $$case/bad.out; fi; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Register-to-register hold at FF against the reserve of a metal-only change
 # ----------------------------------------------------------------------------
@@ -171,17 +271,6 @@ hold-margin: $(CLOCK_FIGURES) scripts/hold_margin.tcl
 	  $(CHECK_LAYOUT) -log $(CHECKS_DIR)/clock/hold_margin_$$mode.log scripts/hold_margin.tcl || status=1; \
 	done; \
 	exit $$status
-
-FLOP_WINDOW_PS         ?= 26
-SKEW_TARGET_PS         ?= 72
-
-clock-report: $(CLOCK_FIGURES) scripts/clock_report.py scripts/clock_groups.py
-	python3 scripts/clock_report.py --slow $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ss.tsv \
-	  --fast $(CHECKS_DIR)/clock/$(FIGURES_STAGE)_ff.tsv --sdc $(SDC_FUNC) \
-	  --capture-late-ps $(MACRO_CAPTURE_LATE_PS) --capture-early-ps $(MACRO_CAPTURE_EARLY_PS) \
-	  --launch-early-ps $(MACRO_LAUNCH_EARLY_PS) --launch-late-ps $(MACRO_LAUNCH_LATE_PS) \
-	  --flop-window-ps $(FLOP_WINDOW_PS) --skew-target-ps $(SKEW_TARGET_PS) \
-	  --database $(FIGURES_DB) --out $(CHECKS_DIR)/clock_report.rst
 
 # ----------------------------------------------------------------------------
 # Size of every unit, from the synthesized netlist and the placed layout
@@ -258,6 +347,44 @@ unit-size-cases: scripts/unit_size.py
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# SLVT share of the placed cells, whole and by unit
+# ----------------------------------------------------------------------------
+VT_SHARE_DIR := $(CHECKS_DIR)/vt_share
+VT_SHARE      = python3 scripts/vt_share.py --platform $(PLATFORM_DIR)
+
+.PHONY: slvt-share slvt-share-cases
+
+slvt-share: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) $(UNIT_SIZE_FINAL) scripts/vt_share.py scripts/unit_size.py
+	mkdir -p $(VT_SHARE_DIR)
+	$(VT_SHARE) --netlist $(UNIT_SIZE_NETLIST) --def $(UNIT_SIZE_DEF) --final $(UNIT_SIZE_FINAL) \
+	  --limit-pct $(SLVT_LIMIT_PCT) | tee $(VT_SHARE_DIR)/units.rst; test $${PIPESTATUS[0]} -eq 0
+
+# The good layout has three SLVT cells among its eleven placed cells (27.27%)
+# and must pass. The bad one turns one more inverter to SLVT (36.36%) and
+# must fail.
+VT_CASE_DIR := tests/cases/flavours
+
+slvt-share-cases: scripts/vt_share.py scripts/unit_size.py $(VT_CASE_DIR)/vt_share.def $(VT_CASE_DIR)/vt_share_final.v
+	mkdir -p $(VT_SHARE_DIR)/cases
+	status=0; \
+	case=$(VT_SHARE_DIR)/cases; \
+	if ! $(VT_SHARE) --netlist tests/cases/unit_size_good.v --def $(VT_CASE_DIR)/vt_share.def \
+	       --final $(VT_CASE_DIR)/vt_share_final.v --limit-pct $(SLVT_LIMIT_PCT) > $$case/good.rst 2>&1 \
+	   || ! grep -q '^slvt share: PASS: 27.27 % of 11 placed cells' $$case/good.rst \
+	   || ! grep -Eq '^writeback +3 +3 +6 +50.00$$' $$case/good.rst \
+	   || ! grep -Eq '^Hold buffers +0 +1 +1 +100.00$$' $$case/good.rst; then \
+	  echo "slvt-share-cases: the good case did not pass with its figures" >&2; status=1; \
+	fi; \
+	sed 's/ _000003_ INVx1_ASAP7_75t_L / _000003_ INVx1_ASAP7_75t_SL /' $(VT_CASE_DIR)/vt_share.def > $$case/over.def; \
+	if $(VT_SHARE) --netlist tests/cases/unit_size_good.v --def $$case/over.def \
+	     --final $(VT_CASE_DIR)/vt_share_final.v --limit-pct $(SLVT_LIMIT_PCT) > $$case/over.rst 2>&1; then \
+	  echo "slvt-share-cases: the layout over the limit was not refused" >&2; status=1; \
+	elif ! grep -q '^slvt share: FAIL: 36.36 % of 11 placed cells' $$case/over.rst; then \
+	  echo "slvt-share-cases: the layout over the limit failed without its figure" >&2; status=1; \
+	else grep '^slvt share: FAIL' $$case/over.rst; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Workload power by group of cells, from the sign-off power run
 # ----------------------------------------------------------------------------
 POWER_RUN       ?= build/signoff/$(DESIGN)
@@ -275,7 +402,8 @@ power-split: $(POWER_RUN)/power/instances.tsv $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_D
 
 # The good case must add up to its report, and each bad case must fail with
 # its own message. The spare case must add up with its spares and give the
-# totals without them.
+# totals without them, and the flavour case must split its three SLVT cells
+# from the LVT ones.
 POWER_SPLIT_INPUTS := --def tests/cases/unit_size_good.def --netlist tests/cases/unit_size_good.v
 POWER_SPLIT_CASES  := missing.tsv:'misses 1 of the instances of the layout' \
                       unparsed.tsv:'cannot parse' \
@@ -311,6 +439,16 @@ power-split-cases: scripts/power_split.py scripts/unit_size.py
 	            '^Total with spares +9.050 +3.710 +0.022 +12.782$$' '^spare cells +0 +0.000 +1 +0.101$$'; do \
 	  if ! grep -Eq "$$line" $$spares; then \
 	    echo "power-split-cases: the spare case has no line $$line" >&2; status=1; \
+	  fi; \
+	done; \
+	flavours=$(POWER_SPLIT_DIR)/cases/flavours.rst; \
+	$(POWER_SPLIT) --def tests/cases/flavours/vt_share.def --netlist tests/cases/unit_size_good.v \
+	  --power tests/cases/flavours/power_split_flavours.tsv --final tests/cases/flavours/vt_share_final.v \
+	  > $$flavours || status=1; \
+	for line in '^LVT +8 +11.220 +0.016 +11.236 +0.14 +51.77$$' '^SLVT +3 +0.640 +0.015 +0.655 +2.29 +48.23$$' \
+	            '^Standard cells +11 +11.860 +0.031 +11.891 +0.26 +100.00$$'; do \
+	  if ! grep -Eq "$$line" $$flavours; then \
+	    echo "power-split-cases: the flavour case has no line $$line" >&2; status=1; \
 	  fi; \
 	done; \
 	exit $$status

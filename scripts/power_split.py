@@ -235,6 +235,42 @@ def section_rows(figures):
     return result
 
 
+def flavour_rows(rows, table):
+    """Standard-cell power by threshold flavour, dynamic apart from leakage."""
+    cell_rows = {row for row, _, _ in CELL_ROWS}
+    figures = {}
+    for name, row in rows.items():
+        if row in cell_rows:
+            flavour = unit_size.flavour_of(table[name][0])
+        elif row == SPARE_ROW[0]:
+            flavour = SPARE_ROW[1]
+        else:
+            continue
+        values = figures.setdefault(flavour, [0, 0.0, 0.0])
+        values[0] += 1
+        values[1] += table[name][1] + table[name][2]
+        values[2] += table[name][3]
+    flavours = list(unit_size.FLAVOURS.values())
+    standard = [sum(figures.get(flavour, [0, 0.0, 0.0])[column] for flavour in flavours) for column in range(3)]
+
+    # shares of the leakage of every standard cell, spares included
+    leakage = sum(values[2] for values in figures.values())
+
+    def line(label, values):
+        total = values[1] + values[2]
+        return [label, f"{values[0]:,}", f"{values[1]:.3f}", f"{values[2]:.3f}", f"{total:.3f}",
+                f"{100.0 * values[2] / total if total else 0.0:.2f}",
+                f"{100.0 * values[2] / leakage if leakage else 0.0:.2f}"]
+
+    result = [line(flavour, figures.get(flavour, [0, 0.0, 0.0])) for flavour in flavours]
+    result.append(line("Standard cells", standard))
+    if SPARE_ROW[1] in figures:
+        spares = figures[SPARE_ROW[1]]
+        result.append(line(SPARE_ROW[1], spares))
+        result.append(line("Standard cells with spares", [a + b for a, b in zip(standard, spares)]))
+    return result
+
+
 def compare(report_path, figures, load, table, groups):
     """Sign-off figures beside the same sums of this split."""
     try:
@@ -400,6 +436,9 @@ def main():
                          "Total (mW)"], split_rows(figures, load, area_of(components, rows, lef)), "lrrrrrr"))
         print()
         print(rst_table(["Standard cells", "Cells", "Power (mW)"], section_rows(figures), "lrr"))
+        print()
+        print(rst_table(["Flavour", "Cells", "Dynamic (mW)", "Leakage (mW)", "Total (mW)", "Leakage of row (%)",
+                         "Share of leakage (%)"], flavour_rows(rows, table), "lrrrrrr"))
 
         groups = signoff_groups(args.groups, rows) if args.groups else None
         failed = []
