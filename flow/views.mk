@@ -110,6 +110,59 @@ abstract_cases: scripts/check_views.py
 	done
 
 # ----------------------------------------------------------------------------
+# Abstract of the speed grade against its base cell
+# ----------------------------------------------------------------------------
+# A chip takes the speed grade in the tile slot of its base cell, so both
+# abstracts must have the same size, pins and obstruction layers under cell
+# names of their own. The grade's SLVT cells add their implant layers over
+# the core, where no chip route or pin meets them, so those two may differ.
+GRADE_CELL      ?= nene_dau4_1g
+GRADE_BASE_CELL ?= nene_dau4
+GRADE_LEF       ?= build/$(GRADE_CELL)/handoff/$(GRADE_CELL).lef
+GRADE_BASE_LEF  ?= build/$(GRADE_BASE_CELL)/handoff/$(GRADE_BASE_CELL).lef
+GRADE_IMPLANTS  := SLVTN SLVTP
+ABSTRACT_GRADE   = python3 scripts/compare_abstracts.py --allow-layer $(GRADE_IMPLANTS)
+
+.PHONY: abstract-grade abstract-grade-cases signoff-abstract-grade
+
+abstract-grade: scripts/compare_abstracts.py
+	$(ABSTRACT_GRADE) --lef $(GRADE_LEF) --base $(GRADE_BASE_LEF) --cell $(GRADE_CELL) --base-cell $(GRADE_BASE_CELL)
+
+# The grade case differs from its base in its cell name, the shapes of an
+# obstruction and the SLVT implants, and must pass. Each bad case changes
+# the grade case once and must fail with its own message.
+GRADE_CASE_DIR := tests/cases/abstract_grade
+GRADE_CASES    := moved:'pin m_axi_awvalid moved: M5 (12.792, 19.788)' \
+                  pin_layer:'pin pt_out_data\[0\]: on M4 against M6' \
+                  obstruction_layer:'obstruction layer M9 only in nene_dau4$$' \
+                  same_name:'both abstracts name their cell nene_dau4,'
+
+abstract-grade-cases: scripts/compare_abstracts.py
+	mkdir -p $(VIEWS_DIR)/cases
+	$(ABSTRACT_GRADE) --lef $(GRADE_CASE_DIR)/grade.lef --base $(GRADE_CASE_DIR)/base.lef \
+	  --cell nene_dau4_1g --base-cell nene_dau4
+	status=0; \
+	for entry in $(GRADE_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  if $(ABSTRACT_GRADE) --lef $(GRADE_CASE_DIR)/$$name.lef --base $(GRADE_CASE_DIR)/base.lef \
+	       > $(VIEWS_DIR)/cases/abstract_grade_$$name.out 2>&1; then \
+	    echo "abstract-grade-cases: the $$name case was not refused" >&2; status=1; \
+	  elif ! grep -q "^abstract grade: $$message" $(VIEWS_DIR)/cases/abstract_grade_$$name.out; then \
+	    echo "abstract-grade-cases: the $$name case failed without the message '$$message'" >&2; status=1; \
+	  else grep "^abstract grade: FAIL" $(VIEWS_DIR)/cases/abstract_grade_$$name.out; fi; \
+	done; \
+	exit $$status
+
+# Both cells are signed off before their abstracts are compared, so that
+# make -j2 signoff never reads an abstract that is being written.
+signoff: signoff-abstract-grade
+signoff-abstract-grade: signoff-$(GRADE_CELL) signoff-$(GRADE_BASE_CELL)
+	status=0; \
+	$(MAKE) abstract-grade || status=1; \
+	$(MAKE) abstract-grade-cases || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Pin order for the neighbours, from the released abstract
 # ----------------------------------------------------------------------------
 PIN_ORDER := python3 scripts/pin_order.py --settings flow/settings.tcl
