@@ -254,8 +254,8 @@ views-check: handoff scripts/check_views.py scripts/check_gds.py flow/views_chec
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  sdc=$(HANDOFF_DIR)/$(DESIGN).func.sdc; spef=$(HANDOFF_DIR)/$(DESIGN).$$corner.spef; \
-	  $(call check_session,$$corner,func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
-	  $(VIEW_CHECK) $(call check_args,$$corner,func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	  $(call check_session,$${corner},func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
+	  $(VIEW_CHECK) $(call check_args,$${corner},func,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
 	done; \
 	sdc=$(HANDOFF_DIR)/$(DESIGN).shift.sdc; spef=$(HANDOFF_DIR)/$(DESIGN).ss.spef; \
 	$(call check_session,ss,shift,$(CHECK_DIR),$$sdc,$$spef) || status=1; \
