@@ -109,17 +109,17 @@ def write_document(path, paths, run):
     if estimated:
         names = " and ".join(f"``{cell}``" for cell in estimated)
         lines += textwrap.wrap(f"**Estimate.** The layout of {names} was not yet routed, so its figures rest on "
-                               "parasitics estimated from the placement.", 88) + [""]
+                               "parasitics estimated from the placement.", 88, break_on_hyphens=False) + [""]
     lines += textwrap.wrap(
         "The chip clock tree is balanced to the mean clock arrival in the following table. Each "
         "figure is the mean late arrival in ps from the clock port, at SS and at FF with the derates "
         "of the functional constraints of its cell, and the last row gives the latest late arrival "
-        "of any ``clk`` sink.", 88) + [""]
+        "of any ``clk`` sink.", 88, break_on_hyphens=False) + [""]
     lines += table(header, rows + [latest])
     lines.append("")
     made = "; ".join(f"``{cell}`` from {source}" for cell, source, _ in tables)
     lines += textwrap.wrap(f"The figures were measured{' in ' + run if run else ''} by make insertion-table: "
-                           f"{made}.", 88)
+                           f"{made}.", 88, break_on_hyphens=False)
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
