@@ -56,6 +56,21 @@ proc centre {inst} {
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
+# A flop behind a clock gate takes the domain of the gate's own clock.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set gate ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        set gate [$term getInst]
+      }
+    }
+    if {$gate eq ""} break
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
+}
+
 set register_clock_net [[$block findBTerm clk_reg] getNet]
 set core_flops {}
 set register_flops {}
@@ -63,7 +78,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [centre $inst] x y
   set entry [list $inst $x $y]
-  if {[[$inst findITerm CLK] getNet] eq $register_clock_net} {
+  if {[clock_source [[$inst findITerm CLK] getNet]] eq $register_clock_net} {
     lappend register_flops $entry
   } else {
     lappend core_flops $entry
