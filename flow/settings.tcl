@@ -111,13 +111,13 @@ set synchronizer_first_stage {first_stage}
 # Threshold flavours
 # ----------------------------------------------------------------------------
 # LVT carries every cell. A configuration may add SLVT (SL), which the layout
-# repairs then take where a path needs it; flops, clock gates, latches, ties,
-# taps and fillers stay LVT, and the clock tree names its LVT buffers.
+# repairs then take where a path needs it; flops, clock gates, latches and
+# ties stay LVT, taps are named LVT, fillers follow their rows, and the clock
+# tree names its LVT buffers.
 set vt_flavours       {L}
 set vt_library        {L LVT SL SLVT}
 set slvt_dont_use     {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
-                       DHL*_ASAP7_75t_SL TIE*_ASAP7_75t_SL TAPCELL*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL
-                       DECAP*_ASAP7_75t_SL}
+                       DHL*_ASAP7_75t_SL TIE*_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Values of one configuration

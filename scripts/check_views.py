@@ -9,11 +9,8 @@ import re
 import sys
 
 # Warnings that the read-back session gives on good views: the platform's
-# filler and tap cells have a LEF view only, and so have their SLVT
-# namesakes and the decaps, which the don't-use list of a configuration with
-# SLVT names all the same.
-KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (FILLER\w*|TAPCELL\w*) has no liberty cell"),
-                  re.compile(r"\[WARNING STA-0101\] there is no library cell '(FILLER|TAPCELL|DECAP)\*_ASAP7_75t_SL'\.$")]
+# filler and tap cells have a LEF view only.
+KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (FILLER\w*|TAPCELL\w*) has no liberty cell")]
 
 CLOSED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 
