@@ -101,10 +101,13 @@ set feed [insert_buffer -buffer_cell $trunk_buffer -load_pins $lane_clocks \
 place_held $feed [list $lane_x [expr {($lane_y + $pin_y) / 2.0}]]
 
 # Stations held at their edges stand farther from the pin than any other
-# branch, so their gates are fed from the root too, each through a buffer
-# halfway to it, and stand at the centre of their flops.
+# branch, so their gates are fed from the pin too, each through a buffer
+# halfway to it, and stand at the centre of their flops. Both feeds hang on
+# a root of their own at the pin, since their wires on the main root's net
+# made the lane feed and the tap 15 to 21 ps later.
 set station_gates {}
 set station_feeds {}
+set station_roots {}
 if {[info exists station_fence] && $station_fence > 0} {
   set station_gates [get_cells -quiet -hierarchical $station_gate_pattern]
   if {[llength $station_gates] != 2} {
@@ -118,9 +121,17 @@ if {[info exists station_fence] && $station_fence > 0} {
     place_held $station_feed [list [expr {($gate_x + $pin_x) / 2.0}] [expr {($gate_y + $pin_y) / 2.0}]]
     lappend station_feeds $station_feed
   }
+  set station_root [insert_buffer -buffer_cell $trunk_buffer \
+    -load_pins [lmap feed $station_feeds { get_pins [get_full_name $feed]/A }] \
+    -buffer_name clk_station_root -net_name clk_station_root]
+  set input [[sta::sta_to_db_inst $station_root] findITerm A]
+  $input disconnect
+  $input connect [[$block findBTerm clk] getNet]
+  place_held $station_root [list [expr {$pin_x + $station_root_offset}] $pin_y]
+  set station_roots [list $station_root]
 }
 
-set fed [lmap cell [concat [list $feed] $station_feeds] { get_full_name $cell }]
+set fed [list [get_full_name $feed]]
 set tap_loads [lmap pin [net_loads [get_pins [get_full_name $root]/Y]] {
   if {[get_full_name [get_property $pin instance]] in $fed} continue
   set pin
@@ -132,9 +143,9 @@ set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads \
 set die [$block getDieArea]
 place_held $tap [list $pin_x [expr {([$die yMin] + [$die yMax]) / 2000.0}]]
 
-set trunk_cells [concat [list $root $feed $tap] $station_feeds]
+set trunk_cells [concat [list $root $feed $tap] $station_roots $station_feeds]
 set trunk_nets  [list [get_nets clk] $root_net [get_nets -of_objects [get_pins [get_full_name $feed]/Y]]]
-foreach station_feed $station_feeds {
+foreach station_feed [concat $station_roots $station_feeds] {
   lappend trunk_nets [get_nets -of_objects [get_pins [get_full_name $station_feed]/Y]]
 }
 set_dont_touch $trunk_cells

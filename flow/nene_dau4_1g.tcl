@@ -14,4 +14,7 @@ set vt_flavours {L SL}
 # The pass-through stations are held in the station columns at their edges,
 # as wide as the column that the macros leave, in um.
 set station_fence $station_column
+# Station clock gates, and the station root beside the main root at the clk
+# pin, in um to the east of it
 set station_gate_pattern *u_pass_*.u_data_gate.u_icg
+set station_root_offset  6.0
