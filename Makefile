@@ -189,11 +189,14 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	  --work $(BUILD)/equivalence --top $(DESIGN) --parameters "$(PARAMETERS)" \
 	  --platform $(PLATFORM_DIR) --threads $(THREADS) $(RTL_FILES)
 
-# worst setup path of each timing class at SS, with its parts, at one stage
+# worst setup path of each timing class at SS, with its parts, at one stage;
+# the final layout is read with the extraction of the clock report
 PATH_STAGE ?= place
+PATH_SPEF  := $(if $(filter final,$(PATH_STAGE)),$(abspath $(CONFIG_DIR)/checks/clock/final_ss.spef))
 path-table: $(BUILD)/$(PATH_STAGE)/$(DESIGN).odb scripts/path_table.tcl
 	mkdir -p $(BUILD)/paths
-	INPUT_DB=$(abspath $<) SDC_FILE=$(CURDIR)/$(SDC_FUNC) STAGE=$(PATH_STAGE) \
+	$(if $(PATH_SPEF),test -f $(PATH_SPEF) || { echo "path table: no extraction $(PATH_SPEF) from make clock-report"; exit 1; })
+	INPUT_DB=$(abspath $<) SDC_FILE=$(CURDIR)/$(SDC_FUNC) STAGE=$(PATH_STAGE) SPEF_FILE=$(PATH_SPEF) \
 	OUT_FILE=$(abspath $(BUILD)/paths/$(PATH_STAGE).tsv) \
 	$(LAYOUT) -log $(BUILD)/paths/$(PATH_STAGE).log scripts/path_table.tcl
 	column -t -s "$$(printf '\t')" $(BUILD)/paths/$(PATH_STAGE).tsv | cut -c1-200

@@ -122,7 +122,7 @@ if {[info exists station_fence] && $station_fence > 0} {
     lappend station_feeds $station_feed
   }
   set station_root [insert_buffer -buffer_cell $trunk_buffer \
-    -load_pins [lmap feed $station_feeds { get_pins [get_full_name $feed]/A }] \
+    -load_pins [lmap station_feed $station_feeds { get_pins [get_full_name $station_feed]/A }] \
     -buffer_name clk_station_root -net_name clk_station_root]
   set input [[sta::sta_to_db_inst $station_root] findITerm A]
   $input disconnect

@@ -14,7 +14,9 @@ read_sdc $::env(SDC_FILE)
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
-if {$stage in {place cts}} {
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} elseif {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
