@@ -68,7 +68,7 @@ LAYOUT_KINDS = [
     ("tap",      re.compile(r"^TAP_"),                 False),
     ("boundary", re.compile(r"^PHY_EDGE_ROW_"),        False),
     ("port",     re.compile(r"^(input|output)\d+$"),   True),
-    ("tree",     re.compile(r"^clkbuf_|^clk_(root|lane_feed|tap)\d+$"), True),
+    ("tree",     re.compile(r"^clkbuf_|^clk_(root|lane_feed|tap|station_root|station_feed)\d+$"), True),
     ("hold",     re.compile(r"^hold\d+$"),             True),
     ("setup",    re.compile(r"^rebuffer\d+$"),         True),
     ("remap",    re.compile(r"^remap\d+$"),            True),
