@@ -250,7 +250,6 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 # Own checks, hand-off views and sign-off
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
-include scripts/grade_bench.mk
 include scripts/eco_checks.mk
 include flow/views.mk
 include eco/eco.mk

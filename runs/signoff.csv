@@ -3,36 +3,36 @@ nene_dau,bench_cycles,45390
 nene_dau,bench_lane_mixed_pairs_per_cycle,0.53
 nene_dau,bench_lane_repeat_pairs_per_cycle,1
 nene_dau,bench_partition_pairs_per_cycle,3.85
-nene_dau,cell_area_um2,12259.2
+nene_dau,cell_area_um2,12185.9
 nene_dau,core_area_um2,43920.1
 nene_dau,die_area_um2,46088.7
 nene_dau,excepted_endpoints,257
 nene_dau,exceptions,11
-nene_dau,hold_slack_ns,0.003153
+nene_dau,hold_slack_ns,0.006925
 nene_dau,max_delays_ns,1.176
 nene_dau,period_ns,1.176
-nene_dau,power_mw,74.6405
-nene_dau,setup_slack_ns,0.116485
-nene_dau,synth_cells,59961
-nene_dau,timed_endpoints,75588
-nene_dau,wire_length_um,784220
+nene_dau,power_mw,74.4463
+nene_dau,setup_slack_ns,0.095044
+nene_dau,synth_cells,59955
+nene_dau,timed_endpoints,75592
+nene_dau,wire_length_um,788342
 nene_dau4,bench_cycles,44233
 nene_dau4,bench_lane_mixed_pairs_per_cycle,0.56
 nene_dau4,bench_lane_repeat_pairs_per_cycle,1
 nene_dau4,bench_partition_pairs_per_cycle,3.85
-nene_dau4,cell_area_um2,14149.8
+nene_dau4,cell_area_um2,14146
 nene_dau4,core_area_um2,52907.9
 nene_dau4,die_area_um2,55285.5
 nene_dau4,excepted_endpoints,257
 nene_dau4,exceptions,11
-nene_dau4,hold_slack_ns,0.006791
+nene_dau4,hold_slack_ns,0.007293
 nene_dau4,max_delays_ns,1.176
 nene_dau4,period_ns,1.176
-nene_dau4,power_mw,87.1353
-nene_dau4,setup_slack_ns,0.101821
-nene_dau4,synth_cells,69575
-nene_dau4,timed_endpoints,86622
-nene_dau4,wire_length_um,952099
+nene_dau4,power_mw,87.0804
+nene_dau4,setup_slack_ns,0.097524
+nene_dau4,synth_cells,69613
+nene_dau4,timed_endpoints,86626
+nene_dau4,wire_length_um,904385
 nene_dau4_eco1,bench_cycles,44233
 nene_dau4_eco1,bench_lane_mixed_pairs_per_cycle,0.56
 nene_dau4_eco1,bench_lane_repeat_pairs_per_cycle,1

@@ -55,7 +55,7 @@ common() {
   step "$logs" model_tests python3 -m pytest -q tests
   step "$logs" model_cases python3 -m model.cases --check
   step "$logs" check_cases make THREADS="$THREADS" unit-size-cases power-split-cases pin_order_cases budget_cases floorplan-cases \
-    abstract_cases trial_check_cases
+    abstract_cases trial_check_cases slvt-share-cases hold-cells-cases insertion-table-cases abstract-grade-cases
 
   # The release 1.4 sources and their patched copies, made once for every
   # ECO configuration. The ECO configurations run no bench and mutants of
