@@ -297,7 +297,16 @@ def check(arguments):
     utilization = used / core_area
     target = setting(settings, "target_utilization", float)
     notes.append(f"core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}%")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    # A speed grade that takes another cell's tile slot keeps that cell's core,
+    # which it must then match, and its utilization follows from its netlist.
+    fixed_core = settings.get("fixed_core")
+    if fixed_core is not None:
+        fixed_width, fixed_height = (float(value) for value in fixed_core.strip("{}").split())
+        if abs(core_width - fixed_width) > 1e-3 or abs(core_height - fixed_height) > 1e-3:
+            failures.append(f"core {core_width:.3f} x {core_height:.3f} um, fixed at "
+                            f"{fixed_width:.3f} x {fixed_height:.3f} um")
+        notes.append(f"core fixed by the configuration, so the utilization is not held to {100 * target:.0f}%")
+    elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.1f}%, target {100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
     # macros: keep-outs, orientation, bands
