@@ -33,6 +33,23 @@ nene_dau4,setup_slack_ns,0.097524
 nene_dau4,synth_cells,69613
 nene_dau4,timed_endpoints,86626
 nene_dau4,wire_length_um,904385
+nene_dau4_1g,bench_cycles,50148
+nene_dau4_1g,bench_lane_mixed_pairs_per_cycle,0.56
+nene_dau4_1g,bench_lane_repeat_pairs_per_cycle,1
+nene_dau4_1g,bench_partition_pairs_per_cycle,3.85
+nene_dau4_1g,cell_area_um2,14517.8
+nene_dau4_1g,core_area_um2,52907.9
+nene_dau4_1g,die_area_um2,55285.5
+nene_dau4_1g,excepted_endpoints,257
+nene_dau4_1g,exceptions,11
+nene_dau4_1g,hold_slack_ns,0.008645
+nene_dau4_1g,max_delays_ns,1
+nene_dau4_1g,period_ns,1
+nene_dau4_1g,power_mw,102.107
+nene_dau4_1g,setup_slack_ns,0.08888
+nene_dau4_1g,synth_cells,71068
+nene_dau4_1g,timed_endpoints,86626
+nene_dau4_1g,wire_length_um,950350
 nene_dau4_eco1,bench_cycles,44233
 nene_dau4_eco1,bench_lane_mixed_pairs_per_cycle,0.56
 nene_dau4_eco1,bench_lane_repeat_pairs_per_cycle,1
