@@ -816,3 +816,191 @@ fixed as stated below. Rows G13 to G16 are cases that the work on release 1.4 fo
    - Island ties are held to feeding their own island only; the plan gives each island
      one tie of each kind.
    - The tie check of both release 1.4 layouts
+
+
+8. Review of the 1 GHz Speed Grade
+==================================
+
+The plan for release 2.0, which adds ``nene_dau4_1g``, the four-lane tile closed at
+1.000 ns, and folds the change of release 1.4.1 into the RTL of all three cells, was
+reviewed once. The review read the requirements, the whole plan with its section on the
+speed grade, the locked limits of ``nene_dau4_1g`` and ``nene_dau4``, and the as-built
+release 1.4 (the README, the specification, the four-lane clock report, runs 22, 23 and
+25 and the sign-off configurations). It reported five faults (S1 to S5), graded as in
+section 1, with its figures taken from those files and the ratio of SS to typical delay
+read from the PDK's LVT and SLVT libraries. The plan and the limits were fixed as stated
+below. Rows G17 to G20 are cases that the work on release 2.0 found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - S1
+   - The macros have one typical view (218 ps clock-to-output), timed at SS with the
+     sign-off's least derate of 10% (240 ps), while the PDK's LVT cells are 1.36 to 1.50
+     times slower at SS than at typical. A macro that slows as the logic does reads
+     about 305 ps, 65 ps later. The read slacks of run 25 (+180.8 ps on the count
+     tables, +207 to +260 ps on the lane tables) become +5 to +84 ps at 1 GHz with 10%,
+     and about -60 to +19 ps on such a macro, so the paths would close inside the error
+     of the view.
+   - High
+   - The locked limits of ``nene_dau4_1g`` set a derate of 40% on typical-only views,
+     the grade's constraints time the macros at 1.40 late and 0.60 early, and the
+     read-to-decision budget and the macro clock window are derived again with it (the
+     specification, sections 18.2, 18.4 and 18.5).
+   - The sign-off's constraint and timing checks of ``nene_dau4_1g`` (``make
+     signoff-config CONFIG=nene_dau4_1g``, run 31), the read-to-decision rows of
+     the specification, section 18.4
+ * - S2
+   - The own skew is 66.6 ps against the aim of 72 ps. A west station clocked 42 ps late
+     would reach about 355 ps of insertion, past the 350 ps limit, and an east station
+     clocked 23 ps early about 85 ps of skew. Separately, ``pt_in_valid`` reaches the
+     enable of the west station's clock gate, whose clock pin arrives about 165 ps before
+     the station flops while the 590 ps budget counts from their mean. That path kept
+     +95.8 ps in run 23, about -80 ps at 1 GHz, and flops placed at their pins do not
+     cure it.
+   - High
+   - The station clocks stay inside the 26 ps flop window, and the port shortfall comes
+     from placement and the pin buffers (run 22 found west station flops 138 to 247 um
+     from their pins). The gate enable has a row of its own in the path table and its
+     own fix, the gate placed at the pins with a later clock or a hold multiplexer on the
+     station flops in place of the gate (the specification, section 18.2).
+   - The pass-through rows of the clock report of ``nene_dau4_1g`` (``make clock-report
+     CONFIG=nene_dau4_1g``), the path table of the specification, section 18.2, and the
+     sign-off timing at SS and FF (run 31)
+ * - S3
+   - With the top module ``nene_dau4`` and an abstract equal to that of ``nene_dau4``, a
+     chip library cannot hold both grades, and a 1 GHz chip that streams in the 850 MHz
+     GDS with the 1 GHz models passes LVS, DRC and the pin checks and then fails at
+     speed. The 1 GHz tree also moves the mean clock arrival (307.5 ps at SS in run 25)
+     to which the chip balances its own tree.
+   - High
+   - ``nene_dau4_1g`` is its own top module, a wrapper of the shared core as
+     ``nene_dau4`` is, with the size, pins and layers of ``nene_dau4`` under its own cell
+     name. The integration notes issue its insertion table beside that of
+     ``nene_dau4`` (sections 11.1 and 11.3).
+   - The abstract comparison of the own checks against ``nene_dau4`` (size, pins and
+     layers equal, cell names different), the insertion table of the integration notes,
+     section 11.3 (run 31)
+ * - S4
+   - The outstanding-burst limits cover a fixed number of cycles of memory latency, 53
+     cycles of reads by the count of the specification, section 10.4, which is 62.3 ns
+     at 850 MHz and 53.0 ns at 1 GHz. A read latency of 55 ns keeps the channel full at
+     850 MHz (47 cycles) and stalls a pass at 1 GHz (55 cycles). The locked testbench
+     sets its latencies in cycles, so it cannot show this.
+   - Medium
+   - The specification derives the latency in ns that each grade covers, for reads and
+     for writes (section 18.8). The integration notes make the bandwidth of the grade
+     conditional on it and say that the testbench does not measure it (section 11.5).
+   - The derivation of the specification, sections 10.4 and 18.8, and the statement of
+     the integration notes. No testbench run, as both say
+ * - S5
+   - At the tag ``v1.4.1``, ``tb/`` is the release 1.1 testbench, so a sign-off from the
+     tag fails the renewed lock, and main, whose RTL now holds the change, no longer
+     rebuilds the release 1.4 database. No further metal-only fix for chips built with
+     release 1.4 could then be signed off, which defeats the spare islands of release
+     1.4.
+   - High
+   - The ECO configurations stay on main and build the release 1.4 base from the
+     sources of the release 1.4 commit (8e7a146), archived into the build folder, with
+     the patch applied to a copy of those sources. The renewed lock holds the patched
+     testbench, so they still pass (the specification, section 17.4).
+   - ``make signoff-eco1`` from main in release 2.0, with the base DEFs equal to their
+     recorded hashes (run 32)
+ * - G17
+   - The locked testbench instantiates the four-lane tile by the module name
+     ``nene_dau4``, and the sign-off's bench requires the top of the configuration to
+     stand exactly once, as the instance ``dut``. An adapter named ``nene_dau4`` that
+     holds the grade's top (``tests/bench/nene_dau4_grade.sv``) builds, and every run but
+     ``write_busy`` (G18) passes through it at RTL and on both netlists, but the
+     sign-off's bench refuses it ("nene_dau4_1g must stand once, as dut"). The grade's
+     coverage and mutant draws then stop on the failing run (G18), so they give no
+     figure for it.
+   - Medium
+   - None within the lock. The grade holds the four-lane core unchanged, so the runs and
+     mutants of ``nene_dau4`` are the test of its RTL, and the equivalence checks hold
+     the grade's netlist to that RTL. The item stays open (the specification, section
+     11).
+   - The bench, coverage and mutants of ``nene_dau4``, the sign-off's bench and
+     gate-level runs and the equivalence of ``nene_dau4_1g`` (run 31), and its rows in
+     the pending list
+ * - G18
+   - The ``write_busy`` run writes a configuration register in the table clear at the
+     epoch wrap, behind the START_PASS write, and reads ``STATUS`` to see the clear. At
+     1.000 ns that clear of 256 ``clk`` cycles lasts 256 ns against 301 ns at 1.176 ns,
+     which is shorter than the register write and the ``STATUS`` read on the 10 ns
+     register port, so the run fails its check of the phase. The testbench assumes the
+     850 MHz ratio of ``clk`` to ``clk_reg``.
+   - Medium
+   - None in the design, which gives a defined outcome in whichever phase the write
+     lands (the interface specification, section 11). The locked testbench cannot be
+     changed, so the case stays open for the grade.
+   - ``+test=write_busy`` with ``+period_ns=1.000`` (fails, run 31), and at
+     1.176 ns on both 850 MHz cells
+ * - G19
+   - The specification, section 10.2, and the integration notes, section 4, gave the
+     eight outstanding writes as covering a write-response latency of up to 77 cycles at
+     3.0 pairs a cycle, counting only the 8 W beats and the latency of each burst. A
+     spill burst holds its slot for 20 cycles more than the latency (the address sum,
+     the AW, W and B registers and the choice of the next page), so a network that
+     answers in 77 cycles gives 2.6 pairs a cycle. The read bound of about 50 cycles
+     was 53.
+   - Medium
+   - The specification, section 10.4, derives the span for which each read and write
+     burst holds its slot from the pipeline stages of the RTL. Section 10.2 and the
+     integration notes, section 4, give 65 cycles for 3.0 pairs a cycle, 44 cycles for
+     one W beat a cycle and 53 cycles for one R beat a cycle.
+   - The derivation of the specification, section 10.4. No testbench run reaches the
+     bounds, since the workload run takes 11 and 21 cycles
+ * - G20
+   - The clock report holds the macro clock pins of every cell to the window of
+     1,176 ps (+60, -160, -210 and +25 ps). At 1,000 ps with the 40% derate the
+     read-to-decision logic keeps its 540 ps only with a macro clock at most 30 ps late
+     on its earliest capture flop, and read data reaches its capture flops 65 ps sooner
+     at FF, so a layout of the grade inside the old window can still fail.
+   - Medium
+   - The specification, section 18.5, derives the window again for 1,000 ps (+30, -95,
+     -245 and +25 ps), and the clock report of ``nene_dau4_1g`` holds its macro clock
+     pins to it.
+   - ``make clock-report CONFIG=nene_dau4_1g`` (run 31)
+ * - G21
+   - Release 1.4 lands register hold at +11.8 and +11.9 ps against the 5 ps target,
+     because the flow keeps 9 ps and the own check adds 3 ps for a gap between the
+     flow's extraction of clock nets and the sign-off's that was assumed, not measured.
+     The reserve took the hold cells from 3,021 and 4,345 to 5,356 and 6,132.
+   - Medium
+   - ``make extraction-gap`` times each release 1.4 layout on the sign-off's parasitics
+     and on the flow's own extraction. Near the bound the sign-off takes at most 2.1 ps
+     (``nene_dau``) and 3.8 ps (``nene_dau4``) from a register path, and the clock nets
+     cancel between launch and capture. The reserve is now 5 ps plus that gap, 8 ps on
+     ``nene_dau`` and 9 ps on the four-lane cells, and the own check's allowance 3 and
+     4 ps. A metal-only change reroutes only the nets it touches and lists their paths,
+     so it takes no reserve of its own.
+   - ``make extraction-gap``; the hold cells and register hold of run 31 (4,635 on
+     ``nene_dau``, register hold +11.9, +12.4 and +12.2 ps at FF)
+ * - G22
+   - Left free, the placer spread the grade's west station over the die, from 48.8 to
+     243.7 um from its pins, between them and the east station. The port wires then
+     took 60 ps of the ``pt_in`` budget, and the station's single clock gate drove a
+     tree across the die, so its clock pin arrived 158 ps before the station flops and
+     the gate-enable path from ``pt_in_valid`` missed by 159 ps before repair.
+   - High
+   - Each station is held in the 5 um station column at its edge, and each station gate
+     is fed from the ``clk`` pin through a root and a feed buffer of its own, so that
+     the stations neither set the depth of the tree nor load the main root.
+   - ``make path-table`` at placement, after the tree and on the final layout (run 30);
+     the grade's clock report and sign-off timing (run 31)
+ * - G23
+   - The first scan stitch took a flop's domain from the net on its clock pin, so the
+     ``clk_reg`` flops behind a clock gate of the register port went to the core
+     chains. On the grade's placement one of them ended chain 13, whose shift budget is
+     on ``clk``, and the early sign-off refused ``scan_out[13]``.
+   - Medium
+   - The first stitch follows a flop's clock through clock gates to its port, as the
+     restitch after the tree already did, so every ``clk_reg`` flop ends the last chain.
+   - The early sign-off of every cell in CI; the scan shift check of run 31

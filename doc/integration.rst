@@ -2,24 +2,28 @@
 Nene-DAU Integration Notes
 ==============================
 
-Nene-DAU is delivered as flat hard blocks in ASAP7, timed at 850 MHz at the SS corner,
-in two cells of the same ports and function, which the following table lists for
-release 1.3 (run 23). The accelerator places 16 of them in its tile rows.
+Nene-DAU is delivered as flat hard blocks in ASAP7, timed at the SS corner, in three
+cells of the same ports and function, which the following table lists. The two 850 MHz
+cells are given for release 1.3 (run 23). ``nene_dau4_1g``, the 1 GHz grade of release
+2.0, has the die of ``nene_dau4`` by construction (section 11). The accelerator places 16
+of them in its tile rows.
 
-=========== ====== ====== ========================= ============
-Cell        Lanes  Macros Die                       Die area
-=========== ====== ====== ========================= ============
-nene_dau    3      17     254.016 x 181.440 um      46,089 um2
-nene_dau4   4      20     278.208 x 198.720 um      55,285 um2
-=========== ====== ====== ========================= ============
+============= ====== ====== ========= ========================= ============
+Cell          Lanes  Macros ``clk``   Die                       Die area
+============= ====== ====== ========= ========================= ============
+nene_dau      3      17     1.176 ns  254.016 x 181.440 um      46,089 um2
+nene_dau4     4      20     1.176 ns  278.208 x 198.720 um      55,285 um2
+nene_dau4_1g  4      20     1.000 ns  278.208 x 198.720 um      55,285 um2
+============= ====== ====== ========= ========================= ============
 
-Both dies are exactly 1.4:1. What these notes say holds for both cells unless a cell is
-named. Release 1.2 changed the outline of ``nene_dau4``. Release 1.3 puts ``nene_dau`` back
-at the pin positions of release 1.1 and holds ``nene_dau4`` at those of release 1.2
-(section 5.2), so each abstract takes the place of the earlier one with the same outline,
-while the chip tree is balanced again to section 1. Each block takes a pair stream from
-its decoder on the west edge, works over one AXI4 master port to the network on the north
-edge, and carries the filter tile's 512-bit pass-through bus from west to east. These
+Every die is exactly 1.4:1. What these notes say holds for every cell unless a cell is
+named, and section 11 gives where ``nene_dau4_1g`` differs. Release 1.2 changed the
+outline of ``nene_dau4``. Release 1.3 puts ``nene_dau`` back at the pin positions of
+release 1.1 and holds ``nene_dau4`` at those of release 1.2 (section 5.2), so each
+abstract takes the place of the earlier one with the same outline, while the chip tree
+is balanced again to section 1. Each block takes a pair stream from its decoder on the
+west edge, works over one AXI4 master port to the network on the north edge, and carries
+the filter tile's 512-bit pass-through bus from west to east. These
 notes give what the chip must provide around the block. The ports and registers are
 specified in the interface specification, and the design in the specification.
 
@@ -33,7 +37,8 @@ The block takes two clocks, listed in the following table.
 Clock    Mode func    Mode shift   Pin edge Notes
 ======== ============ ============ ======== ==============================================
 clk      1.176 ns     10 ns        South    Centre of the south edge. Internal insertion
-                                            delay at most 330 ps
+                                            delay at most 330 ps. 1.000 ns in
+                                            ``nene_dau4_1g``
 clk_reg  10 ns        10 ns        South    Asynchronous to ``clk`` in mode ``func``
 ======== ============ ============ ======== ==============================================
 
@@ -61,7 +66,7 @@ arrivals gives (release 1.1 from run 16, release 1.2 from run 20). The pin posit
 release 1.3 let the abstract and the GDS drop into a chip floorplan built for release 1.1
 (``nene_dau``) or release 1.2 (``nene_dau4``), but they are only the physical half of a
 drop-in: a chip tree balanced to an earlier release must be balanced again to the table
-above.
+above. The cells of release 2.0 have a table of their own (section 11.3).
 
 ================================ ======== ======== ======== ======== ======== ========
 Mean arrival (ps)                1.1 SS   1.1 FF   1.2 SS   1.2 FF   1.3 SS   1.3 FF
@@ -146,8 +151,11 @@ AWQOS, ARQOS     0          No priority
 Every burst is 256-byte aligned and at most 8 beats long, so no burst crosses a 4 KB
 boundary. Up to 8 writes and 8 reads are outstanding. The block takes B responses at
 every cycle outside reset. For the partition phase to reach 3.0 pairs a cycle, the
-network must take one W beat a cycle and return a write response within about 77
-cycles of the last W beat.
+network must take one W beat a cycle and return a write response within 65 cycles of
+the last W beat. The outstanding writes keep up with one W beat a cycle for write
+responses within 44 cycles, and the outstanding reads with one R beat a cycle for a first
+R beat within 53 cycles of its AR transfer. The cycles are counted from edge to edge as
+the specification, section 10.4, gives, and section 11.5 gives them in ns for each cell.
 
 
 5. Outline, Pins and Power
@@ -280,6 +288,9 @@ The minimum input and output delays are 0, so every input must hold for the bloc
 hold time after the clock edge and every output may change at the block's minimum
 clock-to-output. The Liberty model gives both.
 
+In ``nene_dau4_1g`` the neighbours keep the same delays in ps, and the block's share
+is 176 ps less (section 11.2).
+
 The pass-through takes exactly two ``clk`` cycles from ``pt_in`` to ``pt_out``. Its two
 stations are clocked from the block's own tree, so the filter tile and the network
 interface must see ``clk`` at the same mean arrival as the block, within the skew that
@@ -304,8 +315,8 @@ The chain order is given with the netlist.
 
 The views are written from the final layout database by ``make handoff CONFIG=CELL``,
 which copies them into ``build/CELL/handoff`` with ``MANIFEST.sha256``, the SHA-256 sum
-of every file. The following table lists them for ``nene_dau``, and ``nene_dau4`` has the
-same files under its own name.
+of every file. The following table lists them for ``nene_dau``, and ``nene_dau4`` and
+``nene_dau4_1g`` have the same files under their own names.
 
 ==================== ===========================================================
 File                 Content
@@ -392,11 +403,11 @@ register of ``m_axi_wdata[64]``, so the W outputs of its gate read up to 41.0 ps
 pessimistic at SS (spread 40.6 ps), while no arc of ``nene_dau4`` reads more than 3.0 ps
 more pessimistic.
 
-The SRAM macros have a typical view only, which serves at every corner under a 10%
-derate, so every arc or figure whose path runs through a macro is an estimate. No port
-path runs through or ends at a macro, because each port has its own register, and the
-build checks this. The port arcs therefore do not rest on the macros' view, but the
-model's minimum period can.
+The SRAM macros have a typical view only, which serves at every corner under a 10% derate
+(40% in ``nene_dau4_1g``), so every arc or figure whose path runs through a macro is an
+estimate. No port path runs through or ends at a macro, because each port has its own
+register, and the build checks this. The port arcs therefore do not rest on the macros'
+view, but the model's minimum period can.
 
 The platform's extraction rules hold one model, so the three corners share one wire
 model. The SPEF files give the same wire values, and the corners differ only in their
@@ -525,7 +536,8 @@ From release 1.4.1 on, a write to ``HASH_SEED``, ``SPILL_BASE_LO``, ``SPILL_BASE
 ``ERROR.WRITE_BUSY`` (bit 6). Such a write is a fault of the driver; the running phase
 keeps its configuration, so its result stays valid, and the bit is cleared by a write of
 1. Earlier releases take these writes at once, with an undefined result, and read bit 6
-as 0.
+as 0. Every cell of release 2.0 has this behaviour in its base layers (section 11.6).
+
 
 10. Releases 1.4 and 1.4.1
 ==========================
@@ -554,3 +566,123 @@ nene_dau4   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
 M1, V0 and every layer below them, M8, V7, V8 and M9 are unchanged (run 26, ``make
 eco1-masks``). For software, release 1.4.1 adds ``ERROR.WRITE_BUSY``; a driver that never
 writes these registers while the reading phase runs sees no difference.
+
+
+11. Release 2.0 and the 1 GHz Grade
+===================================
+
+Release 2.0 builds new base layers for ``nene_dau`` and ``nene_dau4`` and adds
+``nene_dau4_1g``, the four-lane tile closed at 1.000 ns at SS. The three cells come from
+one RTL and have the ports, registers, pins and function of release 1.4.1. A chip that
+takes a release 2.0 cell takes its new GDS, abstract, timing models and insertion table,
+as for any new base.
+
+11.1 Cells
+----------
+
+``nene_dau4_1g`` and ``nene_dau4`` are different cells in a chip library. The grade takes
+the tile slot of ``nene_dau4``, and its abstract has the size, pins and layers of
+``nene_dau4`` (pin table ``designs/nene_dau4.pins.csv``) under its own cell name. It has
+its own GDS, LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC, written by ``make
+handoff CONFIG=nene_dau4_1g`` into ``build/nene_dau4_1g/handoff`` with the names of section
+8 (``nene_dau4_1g.gds``, ``nene_dau4_1g.lef`` and so on). The views of the two grades must
+not be mixed. The 850 MHz GDS placed with the 1 GHz models passes LVS, DRC and the pin
+checks and then fails at speed, because the two layouts differ in their cells, their
+placement and their clock tree. The own checks compare the two abstracts and fail unless
+their size, pins and layers are equal and their cell names differ.
+
+The sign-off testbench cannot run on the grade. That stays open, for the reasons that
+the specification gives in section 11, and the grade's RTL is tested through
+``nene_dau4``, whose core it holds unchanged.
+
+11.2 Clocks and Budgets
+-----------------------
+
+``clk`` is 1.000 ns in mode ``func``, and ``clk_reg`` and both clocks in mode ``shift``
+are as in section 1. The crossings between ``clk_reg`` and ``clk`` are bounded by
+1.000 ns. The port delays are those of section 6 in ps, because they stand for the
+neighbours' clock-to-output, logic and wire, so the block's share of each cycle is
+176 ps less, as the following table gives.
+
+========================= ============= ========== ========== ==================
+Interface                 Direction     Neighbour  Block      Neighbour unit
+========================= ============= ========== ========== ==================
+s_axis_*                  Into block    470 ps     495 ps     Decoder
+s_axis_tready             Out of block  470 ps     495 ps     Decoder
+m_axi_*                   Both          530 ps     435 ps     NoC router
+pt_in_*                   Into block    590 ps     375 ps     Filter tile
+pt_out_*                  Out of block  590 ps     375 ps     Network interface
+reg_*, status_*           Both          4 ns       5,965 ps   Controller
+========================= ============= ========== ========== ==================
+
+The neighbours run on the same clock, so the decoder, the NoC router, the filter tile
+and the network interface must be closed at 1 GHz within their shares above.
+
+11.3 Clock Insertion
+--------------------
+
+A chip balances its tree to the grade that it places. The following table gives the
+mean clock arrival at the ``clk`` and ``clk_reg`` flops of each release 2.0 cell, from the
+clock report of its layout with extracted parasitics (run 31), beside
+``nene_dau4`` in release 1.4 (run 25).
+
+========================================  ========================  ========================
+Mean arrival                              SS                        FF
+========================================  ========================  ========================
+``nene_dau4`` 1.4, ``clk`` flops          307.5 ps                  186.4 ps
+``nene_dau4`` 1.4, ``clk_reg`` flops      171.1 ps                  107.9 ps
+``nene_dau`` 2.0, ``clk`` flops           275.2 ps                  167.3 ps
+``nene_dau`` 2.0, ``clk_reg`` flops       118.1 ps                  69.4 ps
+``nene_dau4`` 2.0, ``clk`` flops          304.2 ps                  186.8 ps
+``nene_dau4`` 2.0, ``clk_reg`` flops      175.6 ps                  109.3 ps
+``nene_dau4_1g`` 2.0, ``clk`` flops       295.0 ps                  180.4 ps
+``nene_dau4_1g`` 2.0, ``clk_reg`` flops   212.4 ps                  132.8 ps
+========================================  ========================  ========================
+
+The grade keeps the tree aims of the other cells, at most 330 ps of insertion and 72 ps
+of own skew at SS, since both are set by the die and not by the period.
+
+11.4 Timing Models
+------------------
+
+The grade has models at SS, TT and FF as the other cells have, each written in a
+session of its own that loads only the libraries of its corner, LVT and SLVT, with the
+constraints of the grade. Section 8.2 holds for them. The grade's sign-off times the
+SRAM macros with a derate of 40% on their typical-only views (218 ps of clock-to-output
+reads 305 ps late and 131 ps early), against 10% in the 850 MHz cells, because the
+PDK's cells are 1.36 to 1.50 times slower at SS than at typical and a macro may slow as
+they do. No port path runs through a macro, so the port arcs do not rest on that
+derate, but the model's minimum period and every figure of a macro path are estimates.
+
+11.5 Bandwidth and Memory Latency
+---------------------------------
+
+In pairs per cycle the grade has the throughput of ``nene_dau4``, since every port sees
+the same cycles. Its bandwidth is 1000/850 times that of ``nene_dau4`` only while the
+memory answers within the latency that the outstanding bursts cover, which is a number
+of cycles and so fewer ns at 1 GHz. The following table gives the bounds of section 4 in
+ns (the specification, section 18.8).
+
+=============================================  ================  ================
+Rate held                                      ``nene_dau4``     ``nene_dau4_1g``
+=============================================  ================  ================
+R, one beat a cycle, first beat after AR       62.3 ns           53.0 ns
+W, one beat a cycle, B after the last W beat   51.7 ns           44.0 ns
+3.0 pairs a cycle in the partition phase, B    76.4 ns           65.0 ns
+=============================================  ================  ================
+
+A memory between the two bounds keeps ``nene_dau4`` at its full rate and stalls the
+grade. At 55 ns of read latency the grade carries about 1.14 times the pairs per ns of
+``nene_dau4`` on repeated keys, and beyond 62.3 ns about 1.03 times. The locked testbench
+sets its memory latencies in cycles (11 for reads and 21 for write responses in its
+workload run), so it runs at any clock with the same pairs per cycle and does not
+measure this, and no run of the project does.
+
+11.6 WRITE_BUSY in Release 2.0
+------------------------------
+
+Every release 2.0 cell has ``ERROR.WRITE_BUSY`` and the refused writes of section 9 in
+its RTL and base layers, with the behaviour of the interface specification, sections
+3.5 and 11. A chip built with release 1.4 takes the same change as release 1.4.1, by the
+metal and via masks of section 10, and the ECO line of release 1.4.1 is kept for such
+chips. Software sees the same registers in release 1.4.1 and in every release 2.0 cell.

@@ -13,13 +13,14 @@ the registers. The specification covers the architecture behind them.
 1. Ports
 ========
 
-The following table lists every port of the top module ``nene_dau``. The clock column
-gives the clock that times the port.
+The following table lists every port of the top module ``nene_dau``. The cells
+``nene_dau4`` and ``nene_dau4_1g`` have the same ports. The clock column gives the clock
+that times the port.
 
 ================== === ===== ======== ==================================================
 Port               Dir Width Clock    Description
 ================== === ===== ======== ==================================================
-clk                in  1              Core clock, 1.176 ns
+clk                in  1              Core clock, 1.176 ns (1.000 ns in nene_dau4_1g)
 clk_reg            in  1              Register-port clock, 10 ns, asynchronous to clk
 rst_n              in  1     clk      Core reset, active low
 rst_reg_n          in  1     clk_reg  Register-port reset, active low
@@ -67,9 +68,10 @@ scan_in            in  16             Scan chain inputs
 scan_out           out 16             Scan chain outputs
 ================== === ===== ======== ==================================================
 
-Input and output delays are given in the specification, section 9.3. The scan ports
-carry no function. The RTL ties ``scan_out`` to zero, and the chains are stitched in the
-layout. ``scan_en`` must be low in functional operation.
+Input and output delays are given in the specification, section 9.3, and are the same
+in ps in every cell. The scan ports carry no function. The RTL ties ``scan_out`` to zero,
+and the chains are stitched in the layout. ``scan_en`` must be low in functional
+operation.
 
 
 2. Pairs and Hash
@@ -241,8 +243,10 @@ Bits   Field            Access Reset Description
                                      phase reads that register (section 11)
 ====== ================ ====== ===== ===================================================
 
-``WRITE_BUSY`` is new in release 1.4.1. In releases 1.0 to 1.4 bit 6 reads 0 and the
-writes that set it take effect at once.
+``WRITE_BUSY`` is new in release 1.4.1, which added it to the release 1.4 layouts by a
+change in metal alone. Every release 2.0 cell (``nene_dau``, ``nene_dau4`` and
+``nene_dau4_1g``) has it in its RTL and base layers. In releases 1.0 to 1.4 bit 6 reads 0
+and the writes that set it take effect at once.
 
 3.6 Address and size registers
 ------------------------------

@@ -13,8 +13,9 @@ from west to east through two pipeline stations.
 
 The block is one flat level in ASAP7, timed at 850 MHz at the SS corner (0.63 V, 100 C).
 The requirement plans about 50,000 placed cells and 20 SRAM macros with four lanes. The
-block is delivered in two configurations of the same RTL, ``nene_dau`` with three lanes
-and 17 macros (section 2.4) and ``nene_dau4`` with four lanes and 20 macros (section 14).
+block is delivered as three cells of the same RTL: ``nene_dau`` with three lanes and 17
+macros (section 2.4), ``nene_dau4`` with four lanes and 20 macros (section 14), and
+``nene_dau4_1g``, the four-lane tile closed at 1 GHz (section 18).
 What is seen at the ports and
 registers is specified in the interface specification. The integration notes cover what
 a chip integrator must provide.
@@ -154,9 +155,9 @@ The read feeder passes read beats through a two-entry skid buffer, whose second 
 catches the beat that arrives in the cycle the output stalls. Its ``rready`` is the empty
 second entry, so it comes from a register. While the beat path is ready the feeder takes
 one beat a cycle, and 8 outstanding bursts of 8 beats keep the channel full for a read
-latency of up to about 50 cycles. The feeder reserves no buffer space for the bursts it
-requests. A read buffer sized never to stall the channel held 4,079 flops in the first
-synthesis (run 01), and section 2.4.1 gives the size of the feeder as built.
+latency of up to 53 cycles (section 10.4). The feeder reserves no buffer space for the
+bursts it requests. A read buffer sized never to stall the channel held 4,079 flops in
+the first synthesis (run 01), and section 2.4.1 gives the size of the feeder as built.
 
 2.2 Partition pipeline
 ----------------------
@@ -560,8 +561,9 @@ Total                                    10,738       672.3     11,039       692
 ===========
 
 The 17 macros are the abstract SRAMs of the ASAP7 PDK. Their Liberty views are typical
-only, so timing through them carries a 10% derate, and every figure that depends on them
-is an estimate. The following table lists them.
+only, so timing through them carries a 10% derate (40% in ``nene_dau4_1g``, section
+18.2), and every figure that depends on them is an estimate. The following table lists
+them.
 
 ================================ ==================== ===== ============== ==============
 Use                              Macro                Count Size (um)      Ports
@@ -596,8 +598,9 @@ clk      1.176 ns     10 ns          Every core flop, the 17 macros, the station
 clk_reg  10 ns        10 ns          The register-port front end and the status outputs
 ======== ============ ============== =================================================
 
-In mode ``func`` the clocks are asynchronous. In mode ``shift`` both come from the tester at
-10 ns and in phase. Setup uncertainty is 35 ps and hold uncertainty is 8 ps in both modes.
+In mode ``func`` the clocks are asynchronous, and ``clk`` is 1.000 ns in ``nene_dau4_1g``
+(section 18). In mode ``shift`` both come from the tester at 10 ns and in phase. Setup
+uncertainty is 35 ps and hold uncertainty is 8 ps in both modes.
 
 4.2 Clock tree
 --------------
@@ -689,11 +692,12 @@ OCV, 5% of about 190 ps on each clock path                    -19 ps
 Latest macro clock on its earliest launch flop                26 ps
 ============================================================= ==========
 
-The limits of the window are these bounds rounded toward zero. Of the 2,412 macro input
-pins, 768 are tied (the write masks of the register files and the reserved bits 63:56 of
-the bank data), and 1,644 are driven. Two HB4xp67 on each driven input would take
-336 um2, 3.0% of the standard-cell area after scan (section 7.1), inside the 6% of that
-area that is reserved for macro input hold buffers. The whole hold-buffer budget is 10%.
+The limits of the window are these bounds rounded toward zero, and section 18.5 derives
+the window of ``nene_dau4_1g``. Of the 2,412 macro input pins, 768 are tied (the write
+masks of the register files and the reserved bits 63:56 of the bank data), and 1,644 are
+driven. Two HB4xp67 on each driven input would take 336 um2, 3.0% of the standard-cell
+area after scan (section 7.1), inside the 6% of that area that is reserved for macro
+input hold buffers. The whole hold-buffer budget is 10%.
 
 The first budget scheduled the macro clock pins 0 to 20 ps ahead of the mean flop
 arrival at SS. Neither the read-to-decision path nor the macro input hold needs that
@@ -793,8 +797,8 @@ request from ``clk_reg`` crosses into the core through a two-flop synchronizer, 
 address, write flag and write data held stable by the handshake. The acknowledge returns
 the same way, and the read data is held by the core until the request falls. The status
 outputs are driven by ``clk_reg`` flops fed through synchronizers. Every path between the
-two clocks is bounded to one core period (1.176 ns), and the reason is given in section
-9.4.
+two clocks is bounded to one core period (1.176 ns, and 1.000 ns in ``nene_dau4_1g``),
+and the reason is given in section 9.4.
 
 
 5. Resets
@@ -1024,8 +1028,9 @@ first routed layout had 1.6 um straps, and its 891 M6 pads broke that rule.
 ------------------
 
 Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at the
-nominal 0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro and
-2.5 mW for each 128x64 macro. The following table gives the load.
+nominal 0.7 V. The macros are taken at full load, 4.0 mW for each 256x128 macro and 2.5
+mW for each 128x64 macro (4.71 and 2.95 mW in ``nene_dau4_1g``, section 18.7). The
+following table gives the load.
 
 ===================================== ========== ============
 Load                                  Power      Current
@@ -1168,7 +1173,7 @@ trunk of the tree is shared by units.
 =================
 
 All figures are at SS with 5% OCV and the 35 ps setup uncertainty, for the 1,176 ps
-period of ``clk``.
+period of ``clk``. Section 18 derives them again for the 1,000 ps of ``nene_dau4_1g``.
 
 9.1 Read to decision
 --------------------
@@ -1265,7 +1270,8 @@ Figure                           Workload and measure                           
 ================================ ============================================================ ==========
 partition_pairs_per_cycle        Uniform random keys, accepted pairs over the cycles from the  >= 3.0
                                  first to the last accepted beat. The AXI slave takes one W
-                                 beat a cycle and answers 20 cycles after the last W beat
+                                 beat a cycle and returns the B response 21 cycles after the
+                                 last W beat (section 10.4)
 lane_repeat_pairs_per_cycle      Keys already resident. Pairs retired by lane 0 over the      >= 1.0
                                  cycles in which lane 0 holds a pair
 lane_mixed_pairs_per_cycle       Half the pairs repeats, measured while the load of lane 0     >= 0.4
@@ -1294,9 +1300,10 @@ Idle W cycles (g)     Pairs per cycle
 
 The target of 3.0 therefore allows at most two idle W cycles per burst, and the bank read
 is pipelined ahead of the W beat. At 3.0 pairs a cycle a burst starts every 10.7 cycles
-and is outstanding for its 8 W beats plus the write-response latency ``L``, so
-3 (8 + L) / 32 bursts must be outstanding. For the testbench's ``L`` of 20 cycles that is
-2.6 bursts. The limit of 8 outstanding writes covers a latency of up to 77 cycles.
+and holds one of the eight burst slots of the spill engine for 20 + ``L`` cycles, where
+``L`` is the write-response latency (section 10.4). So 3 (20 + L) / 32 slots are busy,
+3.8 for the testbench's ``L`` of 21 cycles, and the eight slots hold the target for a
+latency of up to 65 cycles.
 
 10.3 Aggregate phase
 --------------------
@@ -1333,6 +1340,50 @@ lane_mixed_pairs_per_cycle          0.50         0.53         0.56         >= 0.
 The mixed run of the model made 0.78 eviction steps per insert and sent no key to the
 stash.
 
+10.4 Memory latency
+-------------------
+
+The read feeder and the spill engine each keep at most 8 bursts of 8 beats in flight,
+and the AXI master has limits of 8 reads and 8 writes of its own. The master counts a
+burst over a shorter span than its client, so the client's limit is the one that binds.
+The latency ``L`` of the memory is counted in ``clk`` cycles from the edge that takes the
+AR transfer to the edge that takes the first R beat of that burst, and from the edge
+that takes the last W beat of a burst to the edge that takes its B response. The
+testbench's memory slave set to a latency of 10 cycles (its ``r_latency``) therefore
+gives ``L`` = 11 by this count, and its write-response setting of 20 gives ``L`` = 21.
+
+A burst holds its slot from the edge at which the client takes the slot until the slot
+is taken again by the next burst, as the following table gives.
+
+===============================  =====================  ================================
+Step                             Read burst (cycles)    Write burst (cycles)
+===============================  =====================  ================================
+Slot taken to the port           2, to the AR transfer  9, to the first W beat (address
+                                                        sum of five cycles, AW and W
+                                                        registers)
+Data                             ``L`` + 7, R beats     7, the other W beats
+Response                                                ``L``, to the B response
+Register back to the client      1                      1
+Next burst into the freed slot   1                      3 (page choice and job queue)
+Slot held                        11 + ``L``             20 + ``L``
+===============================  =====================  ================================
+
+Eight slots carry 64 beats in each of these spans, so a channel runs at one beat a cycle
+while the span is at most 64 cycles, and at 64 / (11 + L) or 64 / (20 + L) beats a cycle
+beyond it. The following table gives the latency that each rate allows.
+
+=============================================  ==========================
+Rate                                           Memory latency ``L``
+=============================================  ==========================
+R, one beat a cycle                            at most 53 cycles
+W, one beat a cycle                            at most 44 cycles
+W, 0.75 beats a cycle (3.0 pairs a cycle)      at most 65 cycles
+=============================================  ==========================
+
+The testbench sets these latencies in cycles. Its workload run, which measures the
+throughput figures, takes 11 and 21 cycles, well inside the table, so no figure of the
+testbench shows these bounds. Section 18.8 gives them in ns for the clock of each cell.
+
 
 11. Verification
 ================
@@ -1368,10 +1419,32 @@ reset_min    Both resets at minimum length, alone and together, from a random st
              and a core reset in each cycle of a write-back command
 review       Directed cases of the design review, and increments of one count row two
              cycles apart
+write_busy   Writes to ``HASH_SEED``, ``SPILL_*`` and ``AGG_PARTITION`` in every phase, in the
+             clear after a reset and in the clear at the epoch wrap, refused or taken as the
+             interface specification, section 11, gives, with ``ERROR.WRITE_BUSY`` and
+             ``status_error``
 ============ ==============================================================================
 
-Every run checks the pass-through beat by beat. The project's own checks measure what
-the sign-off command does not. They are run by make, as the following table gives.
+Every run checks the pass-through beat by beat.
+
+The testbench is locked and serves the two 850 MHz cells. It cannot serve as the sign-off
+bench of the speed grade ``nene_dau4_1g`` (section 18), for two reasons that stay open.
+It instantiates the four-lane tile by the module name ``nene_dau4``, and the sign-off
+requires the top of the configuration under test to stand exactly once, as the instance
+``dut``. An adapter named ``nene_dau4`` that holds the grade's top
+(``tests/bench/nene_dau4_grade.sv``) lets the bench build, and every run but
+``write_busy`` passes through it at RTL and on both netlists, but the sign-off's bench
+refuses it ("nene_dau4_1g must stand once, as dut"). Its register accesses and memory latencies are
+also set in cycles for the 850 MHz ratio of ``clk`` to ``clk_reg``, and at 1.000 ns the run
+``write_busy`` fails in its case of a write in the clear at the epoch wrap (run
+31), because that clear of 256 ``clk`` cycles is shorter in ns than the
+register write and the ``STATUS`` read that the case makes within it. Coverage and the
+mutant draw need every run to pass, so they give no figure for the grade. The grade holds
+the four-lane core unchanged, so the runs and mutants of ``nene_dau4`` are the test of its
+RTL, and the equivalence checks hold the grade's own netlist to that RTL.
+
+The project's own checks measure what the sign-off command does not. They are run by
+make, as the following table gives.
 
 =============== =========================================================================
 Target          Check
@@ -1881,3 +1954,318 @@ read-data register take the bit in through two spares each. The lock gates stand
 phase flops, since ``pass_busy_q`` starts the longest paths of the hash units, and take
 the reset from the copy of its buffer tree nearest to them. No cell is added, removed,
 moved or resized.
+
+Release 2.0 builds new base layers for all three cells, so the change is part of their
+RTL (``csr.sv``), the model and the testbench, whose ``write_busy`` run every bench now
+makes. The ECO stage and its configurations stay for chips built with release 1.4, and
+build their base from the release 1.4 sources.
+
+
+18. Speed Grade nene_dau4_1g
+============================
+
+``nene_dau4_1g`` is the four-lane tile of section 14 closed at 1.000 ns at SS. It holds
+the core, the 20 macros, the outline, the pins and the spare islands of ``nene_dau4``, so
+a chip takes the faster grade in the same tile slot, with the same software, for up to
+1000/850 times the bandwidth of a tile. Release 2.0 delivers it beside new base layers of
+``nene_dau`` and ``nene_dau4``, and one RTL builds all three cells.
+
+18.1 Names
+----------
+
+The grade is a cell of its own, which a chip library holds beside ``nene_dau4``. The
+following table gives its names and what it shares with ``nene_dau4``.
+
+============================  =============================================================
+Item                          ``nene_dau4_1g``
+============================  =============================================================
+Top module and cell           ``nene_dau4_1g``, a module with the ports of ``nene_dau`` that
+                              holds ``nene_dau`` with ``LANES = 4`` as instance ``u_dau``,
+                              as ``nene_dau4`` does
+Design and sign-off           ``designs/nene_dau4_1g.json``, ``signoff/nene_dau4_1g.toml``
+configuration                 with the locked ``signoff/nene_dau4_1g.limits.toml``
+Constraints                   ``constraints/nene_dau4_1g.func.sdc`` and ``.shift.sdc``,
+                              written from those of ``nene_dau`` by ``scripts/grade_sdc.py``
+                              (``make grade-sdc``)
+Core clock                    ``clk``, 1.000 ns at SS (0.63 V, 100 C), uncertainty 35 ps
+                              setup and 8 ps hold, 5% OCV
+Other clocks and modes        ``clk_reg`` 10 ns and asynchronous, modes ``func`` and
+                              ``shift`` (both clocks 10 ns), crossings bounded by 1.000 ns
+Ports, budgets, pins          Those of ``nene_dau4``, with the same input and output delays
+                              in ps and every pin at its row of
+                              ``designs/nene_dau4.pins.csv``
+Outline and floorplan         The ``nene_dau4`` die of 278.208 x 198.720 um, its core of
+                              272.160 x 194.400 um fixed by ``flow/nene_dau4_1g.tcl``, and
+                              the bands, clock spine and spare islands of that cell
+Macros                        8 x ``fakeram_256x128`` and 12 x ``fakeregfile_128x64``,
+                              timed with a 40% derate and charged 4.71 and 2.95 mW
+Build folder                  ``build/nene_dau4_1g``, with ``CONFIG=nene_dau4_1g`` on every
+                              make target
+============================  =============================================================
+
+The three architectural rules hold as in the other cells: table read data reaches the
+decision in the same cycle, an eviction step takes at most four cycles, and the
+pass-through takes exactly two cycles. Every port sees the cycles of ``nene_dau4``, so
+the throughput figures of section 10 in pairs per cycle apply to the grade unchanged.
+An RTL change for timing at 1 GHz keeps every port cycle and these rules, names the path
+report that calls for it and is proved cycle-equivalent to the RTL of release 1.4.1, and
+the 850 MHz cells are built again with it.
+
+18.2 Timing at 1 GHz
+--------------------
+
+The period falls by 176 ps. The port budgets stay in ps and are not scaled with the
+period, because they stand for the neighbours' clock-to-output, logic and wire, which a
+faster clock does not shorten. The block's own share of each port cycle therefore falls
+by the full 176 ps, as the following table gives.
+
+========================= ============ ================== ==================
+Interface                 Delay        Left inside        Left inside
+                                       at 1,176 ps        at 1,000 ps
+========================= ============ ================== ==================
+s_axis_*                  470 ps       671 ps             495 ps
+m_axi_*                   530 ps       611 ps             435 ps
+pt_in_*, pt_out_*         590 ps       551 ps             375 ps
+reg_*, status_*           4 ns         5,965 ps           5,965 ps
+========================= ============ ================== ==================
+
+The macros have a typical view only, which the 850 MHz cells time with the sign-off's
+least derate of 10% (240 ps of clock-to-output late). The PDK's LVT cells are 1.36 to
+1.50 times slower at SS than at typical, and a macro that slows as the logic does reads
+about 305 ps. At 1,176 ps the slack of the macro paths covered that difference, and at
+1,000 ps it does not. The locked limits of the grade therefore set a derate of 40% on the
+typical-only views, and its constraints time the macros at 1.40 late and 0.60 early, so a
+clock-to-output of 218 ps reads 305 ps late and 131 ps early. Every figure through a
+macro is still an estimate.
+
+The following table gives the paths of the release 1.4 layout of ``nene_dau4`` (run 25)
+that the cut and the derate take below or near zero, with their slack on the final layout
+of the grade.
+
+==================================  ==========  ==========  =============================
+Path                                1,176 ps    1,000 ps,   Final layout of the grade
+                                    (run 25)    same paths  (run 31)
+==================================  ==========  ==========  =============================
+Lane table read to decision         +207.0 to   -34 to      +99.5 ps
+                                    +259.8 ps   +19 ps
+Count table read to the add stage   +180.8 to   -60 to      +102.1 ps
+                                    +213.0 ps   -28 ps
+``pt_in`` to the west station       +134.1 ps   -42 ps      +102.4 ps
+East station to ``pt_out``          +153.5 ps   -23 ps      +95.1 ps
+``pt_in_valid`` to the west         +95.8 ps    -80 ps      +107.3 ps
+station's clock-gate enable         (run 23)
+``u_csr.pass_busy_q`` to the        +101.8 ps   -74 ps      +99.5 ps
+bucket adders of a hash unit
+==================================  ==========  ==========  =============================
+
+The macro paths lose the 176 ps of the cut and the 65 ps of the larger derate, and their
+logic gets faster cells where it needs them (sections 18.3 and 18.4). The pass-through
+shortfall cannot come from the clock. The own skew of run 25 is 66.6 ps against the aim
+of 72 ps, and a west station clocked 42 ps late would pass the 350 ps insertion limit.
+The station clocks therefore stay inside the flop window of section 16.3, and the time
+comes from placement and the pin buffers, since run 22 found west station flops 138 to
+247 um from their pins. The clock pin of the west station's gate arrives about 165 ps
+before the station flops, while ``pt_in_valid`` counts from the flops' mean arrival, so
+that enable is a path of its own, which flop placement does not cure. It is fixed by the
+gate's place at the pins with a later clock, or by a hold multiplexer on the station
+flops in place of the gate (a change inside the cycle). The control bit ``pass_busy_q``
+reaches every hash unit, and its fan-out is cured by a buffer tree placed with its
+loads or by register copies in the RTL. The stream input, the AXI outputs and the
+write-back adders are read from the path report of the first placement at 1,000 ps (run
+30).
+
+18.3 Threshold voltage
+----------------------
+
+LVT stays the base flavour, and SLVT is allowed on at most 28% of the placed cells.
+Synthesis maps LVT alone. The layout repairs take SLVT only where a path's slack needs
+it, after the clock tree and again at global routing; at placement, with ideal clocks,
+every class met and none was needed (run 30). Flops, clock gates, latches and ties stay
+LVT (``slvt_dont_use`` in ``flow/settings.tcl``), taps are LVT, fillers follow the
+flavour of their row, and the tree is built from its named LVT buffers. The own check reports the SLVT share of the layout and
+of each unit and fails above 28%. Leakage at SS grows with every SLVT cell, so the power
+split reports power by flavour (section 18.7). The final layout holds
+0.82% of its placed cells, SLVT cells (run 31).
+
+18.4 Read to decision at 1 GHz
+------------------------------
+
+The budget of section 9.1 is derived again for 1,000 ps and the 40% derate, as the
+following table gives. The measured columns are the worst lane-table capture and the
+worst count-table capture of the final layout (run 31), from ``make path-table
+PATH_STAGE=final`` with the extraction of the clock report, and their clock row gives
+back the 26.1 ps of common clock path.
+
+======================================  ========  ============================  ============================
+Item                                    Budget    Lane table, measured          Count table, measured
+======================================  ========  ============================  ============================
+Clock period                            1,000 ps  1,000 ps                      1,000 ps
+Setup uncertainty                       -35 ps    -35 ps                        -35 ps
+Macro pin offset and OCV of the clocks  -60 ps    -26.9 ps                      -29.8 ps
+Macro clock-to-output, 218 ps x 1.40    -305 ps   -305.2 ps                     -305.2 ps
+Wire from the macro pins to the logic   -30 ps    -6.3 ps                       -4.1 ps
+Logic                                   -540 ps   -496.3 ps                     -505.2 ps
+Levels of logic                         about 25  15                            17
+Setup of the capture flop               -30 ps    -30.9 ps                      -18.8 ps
+Slack                                   0 ps      +99.5 ps                      +102.1 ps
+======================================  ========  ============================  ============================
+
+The fixed items leave 570 ps, against 811 ps at 1,176 ps, and the first budget's logic
+of about 750 ps (25 levels at about 30 ps) no longer fits. The macro pin offset is the
+late bound of the macro clock window (section 18.5), and the logic takes what the offset
+leaves. The built paths are shorter than the first budget. On the release 1.4 layout the
+lane-table captures kept +207.0 to +259.8 ps and the count-table captures +180.8 to
++213.0 ps (run 25). At 1,000 ps with the 40% derate they lose 241 ps, so the worst
+lane-table path needs about 34 ps more speed and the worst count-table path about 60 ps.
+The decision logic and the count-table add take SLVT cells where the path needs them
+(section 18.3), which brings a level there to about 22 ps at SS on average.
+
+18.5 Clock tree
+---------------
+
+Insertion stays at most 350 ps and skew at most 80 ps at SS, with own aims of 330 and
+72 ps, because both are set by the tree and the die and not by the period. Every flop
+group, the spare flops and the stations among them, stays within the 26 ps flop window
+about the mean flop arrival (section 16.3).
+
+The macro clock window of section 4.2 is derived again for 1,000 ps and the 40% derate.
+Its late bound comes from the read-to-decision path. The tree of release 1.4 puts macro
+clock pins up to 23.2 ps late on their earliest capture flops (bank 2 read clock, and
+lane 0 tables at +20.5 and +21.6 ps, run 25), so the bound is set at +30 ps, and the logic
+of the path takes the 540 ps that remain (section 18.4). The early derate of 0.60 brings
+the read data of a macro 65 ps sooner at FF, as the following table gives.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Macro clock-to-output, early derate (218 ps x 0.60)           131 ps
+Wire and logic to the capture flop                            0 ps
+Hold of the capture flop at FF                                -6 ps
+Hold uncertainty                                              -8 ps
+OCV, 5% of about 190 ps on each clock path                    -19 ps
+Earliest macro clock on its latest capture flop               -98 ps
+============================================================= ==========
+
+The logic into the macro inputs is budgeted, as at 1,176 ps, no longer than the
+read-to-decision logic and its wire, which gives the setup bound of the following table.
+
+============================================================= ==========
+Item                                                          Time
+============================================================= ==========
+Clock period                                                  1,000 ps
+Setup uncertainty                                             -35 ps
+OCV, 5% of about 300 ps on each clock path                    -30 ps
+Launch flop clock-to-output at SS, late derate (64 x 1.05)    -67 ps
+Input logic and wire (540 ps and 30 ps, section 18.4)         -570 ps
+Macro setup                                                   -50 ps
+Earliest macro clock on its latest launch flop                -248 ps
+============================================================= ==========
+
+The hold bound of the macro inputs rests on the launch flop, the hold buffers and the
+macro's own hold of 50 ps, none of which depends on the period or on the macro's
+clock-to-output, so it stays at +26 ps. Rounded toward zero, the window of the grade is
+that of the following table, and the clock report holds every macro clock pin of
+``nene_dau4_1g`` to it.
+
+========================== ====== ===================== ============== ===============
+Bound                      Corner Offset on             At 1,176 ps    At 1,000 ps
+========================== ====== ===================== ============== ===============
+Read to decision, setup    SS     Earliest capture flop At most +60 ps At most +30 ps
+Read data, hold            FF     Latest capture flop   At least       At least
+                                                        -160 ps        -95 ps
+Macro inputs, setup        SS     Latest launch flop    At least       At least
+                                                        -210 ps        -245 ps
+Macro inputs, hold         FF     Earliest launch flop  At most +25 ps At most +25 ps
+========================== ====== ===================== ============== ===============
+
+The final layout of the grade has an insertion delay of 308.3 ps late
+and an own skew of 71.2 ps at SS (run 31). The mean
+arrivals that a chip balances its tree to are issued in the integration notes, section
+11.3.
+
+18.6 Hold
+---------
+
+Hold is checked as in the other cells, in both modes at SS and FF with 8 ps of hold
+uncertainty, and every register-to-register path keeps the 5 ps reserve at FF of section
+17.3. Hold does not depend on the period, but the SLVT cells on the decision and port
+paths shorten their early paths, and the macros' read data arrives 65 ps sooner at FF
+under the early derate. The hold cells of the grade are therefore reported against those
+of ``nene_dau4`` on the same base, as the following table gives (run
+31).
+
+=========================================  =========================  ==========================
+Figure                                     ``nene_dau4``              ``nene_dau4_1g``
+=========================================  =========================  ==========================
+Hold cells                                 5,476                      5,533
+Share of standard-cell area (under 10%)    2.63%                      2.89%
+Hold at FF, register paths (at least +5)   +12.4 ps                   +12.2 ps
+Hold at FF, any path (at least 0)          +7.3 ps                    +8.6 ps
+=========================================  =========================  ==========================
+
+18.7 Power
+----------
+
+The macros are charged 4.71 mW for each 256x128 macro and 2.95 mW for each 128x64 macro
+at full load, the figures of section 8.2 scaled by 1000/850, in the sign-off power and
+the IR-drop check, and static IR drop stays at most 3% per rail. The following table
+gives the load of the grade.
+
+===================================== ========== ============
+Load                                  Power      Current
+===================================== ========== ============
+8 x fakeram_256x128 at 4.71 mW        37.7 mW    53.8 mA
+12 x fakeregfile_128x64 at 2.95 mW    35.4 mW    50.6 mA
+Standard cells (est.)                 17.6 mW    25.1 mA
+Total                                 90.7 mW    129.5 mA
+===================================== ========== ============
+
+The standard-cell figure is the workload power of ``nene_dau4`` in release 1.4
+(14.96 mW, run 25) scaled by 1000/850, before the leakage of the SLVT cells. The drop of
+``nene_dau4`` in release 1.4 (1.05%, run 25), scaled by the larger current with the pin
+power of the macros, gives about 1.2%. The final layout draws 18.57 mW in
+its standard cells, of which 0.007 mW is SLVT leakage, and its static
+drop is 1.74% (run 31). These figures are estimates,
+since the macros' power is taken from the figures above.
+
+18.8 Throughput per ns
+----------------------
+
+In pairs per cycle the grade has the figures of ``nene_dau4`` (3.85, 1.00 and 0.56 in run
+25), since its ports see the same cycles. In pairs per ns they rise by 1000/850 only
+while the memory answers within the latency that the outstanding-burst limits cover. That
+latency is a number of cycles (section 10.4), so it is fewer ns at 1 GHz, as the
+following table gives.
+
+===========================================  ======  ================  ================
+Rate held                                    Cycles  ``nene_dau4``     ``nene_dau4_1g``
+                                                     (1.176 ns)        (1.000 ns)
+===========================================  ======  ================  ================
+R, one beat a cycle                          53      62.3 ns           53.0 ns
+W, one beat a cycle                          44      51.7 ns           44.0 ns
+W, 0.75 beats a cycle (3.0 pairs a cycle)    65      76.4 ns           65.0 ns
+===========================================  ======  ================  ================
+
+Beyond its bound a channel carries 64 beats in each span of 11 + ``L`` cycles (reads) or
+20 + ``L`` cycles (writes), so at long latencies both grades carry about 64 beats per
+latency and the gain of the faster clock falls to a few percent. The following table
+gives the pairs per ns that the read channel carries in a pass at four pairs a beat, the
+rate that the lanes take on repeated keys.
+
+==================  ================  ================  ==========
+Read latency        ``nene_dau4``     ``nene_dau4_1g``  Ratio
+==================  ================  ================  ==========
+40 ns               3.40              4.00              1.18
+53 ns               3.40              4.00              1.18
+55 ns               3.40              3.88              1.14
+62 ns               3.40              3.51              1.03
+80 ns               2.72              2.81              1.03
+100 ns              2.24              2.31              1.03
+==================  ================  ================  ==========
+
+A memory that answers reads within 53 ns and write responses within 44 ns therefore
+gives the grade 1000/850 times the pairs per ns of ``nene_dau4``. At 55 ns, for example,
+``nene_dau4`` waits 47 cycles and keeps its channel full, while the grade waits 55 cycles
+and stalls a pass on repeated keys. The testbench sets its latencies in cycles, so at any
+clock it shows the same pairs per cycle and never this bound, and no run of the project
+measures it. The integration notes make the bandwidth of the grade conditional on it.
