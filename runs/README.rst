@@ -57,6 +57,9 @@ Run  Cell          Commit   Stage      Setup     TNS       Hold      Overflow  D
 31   nene_dau      4cdb9b1  sign-off   +95.0 ps  0         +6.9 ps   0         0     12,186 um2
 31   nene_dau4     4cdb9b1  sign-off   +97.5 ps  0         +7.3 ps   0         0     14,146 um2
 31   nene_dau4_1g  4cdb9b1  sign-off   +88.9 ps  0         +8.6 ps   0         0     14,518 um2
+33   nene_dau      964cbb5  release    +95.0 ps  0         +6.9 ps   0         0     12,186 um2
+33   nene_dau4     964cbb5  release    +97.5 ps  0         +7.3 ps   0         0     14,146 um2
+33   nene_dau4_1g  964cbb5  release    +88.9 ps  0         +8.6 ps   0         0     14,518 um2
 ===  ============  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -115,3 +118,6 @@ placement, finds their causes and builds the fixes (stations held at their edges
 gates fed from the clock pin). Run 31 is the whole sign-off run with ``--record`` of the
 release 2.0 layouts of all three cells, with the project's own checks; its figures renew
 ``runs/signoff.csv``.
+Run 33 is ``make signoff`` with the release bars from a clean checkout of release 2.0
+(commit 964cbb5), which rebuilt the run 31 layouts byte for byte and gave SIGNOFF PASS
+for ``nene_dau`` and ``nene_dau4``; ``nene_dau4_1g`` stays open on its listed rows.
