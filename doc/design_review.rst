@@ -911,7 +911,9 @@ below. Rows G17 to G20 are cases that the work on release 2.0 found.
      the patch applied to a copy of those sources. The renewed lock holds the patched
      testbench, so they still pass (the specification, section 17.4).
    - ``make signoff-eco1`` from main in release 2.0, with the base DEFs equal to their
-     recorded hashes (run 32)
+     recorded hashes (run 32: ``nene_dau_eco1`` SIGNOFF PASS; ``nene_dau4_eco1`` not
+     signed off, its run killed for memory; the ECO own view check failed on a path,
+     since fixed, and not run again)
  * - G17
    - The locked testbench instantiates the four-lane tile by the module name
      ``nene_dau4``, and the sign-off's bench requires the top of the configuration to

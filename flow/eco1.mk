@@ -135,7 +135,8 @@ ECO1_OWN_CHECKS := scan-shift xcheck clock-gating figures pins-check clock-repor
                    unit-size spare-map handoff views-check views-budgets views-cases \
                    route-trial,route-trial-cases release-equivalence
 ECO1_CHECK_MAKE  = $(ECO1_MAKE) CHECKS_DIR=$(abspath $(ECO1_DIR))/checks VIEWS_DIR=$(abspath $(ECO1_DIR))/views \
-                   HANDOFF_DIR=$(abspath $(ECO1_DIR))/handoff HOLD_RESERVE_PS=0 RTL_FILES="$(ECO_RTL)"
+                   HANDOFF_DIR=$(shell realpath -m --relative-to=$(ECO_BASE_TREE) $(ECO1_DIR)/handoff) \
+                   HOLD_RESERVE_PS=0 RTL_FILES="$(ECO_RTL)"
 
 eco1-own-checks: eco1-gds $(ECO_COPY)/$(CONFIG).json
 	status=0; \

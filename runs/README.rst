@@ -121,3 +121,6 @@ release 2.0 layouts of all three cells, with the project's own checks; its figur
 Run 33 is ``make signoff`` with the release bars from a clean checkout of release 2.0
 (commit 964cbb5), which rebuilt the run 31 layouts byte for byte and gave SIGNOFF PASS
 for ``nene_dau`` and ``nene_dau4``; ``nene_dau4_1g`` stays open on its listed rows.
+Run 32 is ``make signoff-eco1`` from main in release 2.0: SIGNOFF PASS for
+``nene_dau_eco1``, while the sign-off of ``nene_dau4_eco1`` was killed for memory and the
+ECO own view check failed on a path, which is fixed but not run again.
