@@ -26,7 +26,9 @@ and the ECO line gave it an absolute folder::
 
     [ERROR STA-0340] /var/cache/nene_dau/h_eco/release14//work/h_eco/build/nene_dau4/eco1/handoff/nene_dau4.func.sdc can't be opened.
 
-``flow/eco1.mk`` now passes that folder relative to the release tree. The call was not
-repeated after that change, so ``make signoff-eco1`` has not passed whole in release
+``flow/eco1.mk`` now passes that folder relative to the release tree, and with it ``make
+CONFIG=nene_dau eco1-own-checks ECO1_OWN_CHECKS=views-check`` passed on the
+``nene_dau`` ECO layout (every view read back at SS, TT and FF in both modes). The whole
+call was not repeated after that change, so ``make signoff-eco1`` has not passed whole in release
 2.0: ``nene_dau4_eco1`` has no sign-off verdict from this run, and the own checks of
 both ECO layouts stand failed on the view check.
