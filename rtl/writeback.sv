@@ -39,7 +39,11 @@ module writeback #(
 );
 
   localparam int BURSTS       = 4;
-  localparam int ROW_CREDITS  = 8;
+  // Rows between their read and the W channel: the assembly, the held beat
+  // and the W register hold twelve. A row's credit returns about ten cycles
+  // after its read, when the beat that holds it is taken, so twelve credits
+  // keep the reads at one row a cycle and the W beats one every four cycles.
+  localparam int ROW_CREDITS  = 12;
 
   logic                     launch;
   logic                     reading;
@@ -56,8 +60,9 @@ module writeback #(
   // Row reads and zero writes
   // ==========================================================================
 
-  // A row is read only when the assembly and W registers can hold it, because
-  // the table row is zeroed right after the read and the data cannot be read again.
+  // A row is read only when the assembly, held beat and W registers can hold
+  // it, because the table row is zeroed right after the read and the data
+  // cannot be read again.
   assign issue = reading & (rows_held != 4'(ROW_CREDITS));
 
   always_ff @(posedge clk) begin
@@ -136,6 +141,11 @@ module writeback #(
   logic [3:0][63:0]       assembly;
   logic                   assembly_full;
   logic                   assembly_move;
+  logic [3:0][63:0]       held;
+  logic                   held_valid;
+  logic                   held_load;
+  logic                   w_load;
+  logic                   w_enter;
 
   // Read data is registered first, because the count tables sit at the far
   // ends of the lane channels.
@@ -238,8 +248,13 @@ module writeback #(
   // Beat assembly
   // ==========================================================================
 
-  // Rows shift in from the top, so row 4b+j of beat b ends in bits 64j+63:64j
-  assign assembly_move = assembly_full & (~w_valid | w_ready);
+  // Rows shift in from the top, so row 4b+j of beat b ends in bits 64j+63:64j.
+  // A full assembly moves to the W register, or to the held beat while the W
+  // register is taken; the held beat goes to the W register first.
+  assign w_load        = ~w_valid | w_ready;
+  assign w_enter       = w_load & (held_valid | assembly_full);
+  assign assembly_move = assembly_full & (w_load | ~held_valid);
+  assign held_load     = assembly_full & (w_load == held_valid);
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
@@ -261,6 +276,22 @@ module writeback #(
       end else if (assembly_move) begin
         assembly_full <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (w_load) begin
+      held_valid <= held_valid & assembly_full;
+    end else begin
+      held_valid <= held_valid | assembly_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_load) begin
+      held <= assembly;
     end
   end
 
@@ -307,22 +338,22 @@ module writeback #(
   always_ff @(posedge clk) begin
     if (rst) begin
       w_valid <= 1'b0;
-    end else if (!w_valid || w_ready) begin
-      w_valid <= assembly_full;
+    end else if (w_load) begin
+      w_valid <= held_valid | assembly_full;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || launch) begin
       beat_number <= '0;
-    end else if (assembly_move) begin
+    end else if (w_enter) begin
       beat_number <= beat_number + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (assembly_move) begin
-      w_data <= assembly;
+    if (w_enter) begin
+      w_data <= held_valid ? held : assembly;
       w_last <= beat_number[2:0] == 3'd7;
     end
   end
