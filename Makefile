@@ -208,16 +208,16 @@ early: $(BUILD)/place/$(DESIGN).def
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off checks that CI runs on the sources, with coverage from the RTL
-# freeze on. Only the cells of BENCH_CONFIGS run the bench, coverage and
-# mutants: nene_dau4_1g has the nene_dau4 core under its own top, and the
-# ECO configurations have main's RTL and bench of their cell (CI compares
-# them byte for byte), so each of these takes lock and design alone.
-CI_CHECKS     ?= lock,design,bench,coverage,mutants
-BENCH_CONFIGS := nene_dau nene_dau4
+# freeze on. Only the cells of BENCH_CONFIGS run coverage and mutants:
+# nene_dau4_1g has the nene_dau4 core under its own top, so it runs lock,
+# design and its own bench alone.
+CI_CHECKS       ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS ?= lock,design,bench
+BENCH_CONFIGS   := nene_dau nene_dau4
 
 ci:
-	CI_CHECKS="$(CI_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" BENCH_CONFIGS="$(BENCH_CONFIGS)" \
-	  ECO_CONFIGS="$(ECO_CONFIGS)" bash scripts/ci.sh
+	CI_CHECKS="$(CI_CHECKS)" CI_GRADE_CHECKS="$(CI_GRADE_CHECKS)" THREADS=$(THREADS) CONFIGS="$(CONFIGS)" \
+	  BENCH_CONFIGS="$(BENCH_CONFIGS)" bash scripts/ci.sh
 
 # Constraints of the speed grade, from those of the 850 MHz cells
 GRADE_SDC := $(foreach mode,func shift,constraints/nene_dau4_1g.$(mode).sdc)
@@ -252,8 +252,6 @@ clock_report: $(BUILD)/final/$(DESIGN).def
 include scripts/checks.mk
 include scripts/eco_checks.mk
 include flow/views.mk
-include eco/eco.mk
-include flow/eco1.mk
 
 # The flow to GDS, then the sign-off command and the project's own checks,
 # for one configuration. Each runs even when an earlier one fails, and any
@@ -271,8 +269,8 @@ signoff-config: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# make flags of every own check, such as the stage outputs that a layout of
-# the ECO takes as done (make -o, which make passes to no sub-make itself)
+# make flags of every own check, such as stage outputs to take as done
+# (make -o, which make passes to no sub-make itself)
 OWN_CHECK_FLAGS ?=
 
 # The project's own checks on the layout of one configuration. The view
@@ -298,32 +296,10 @@ own-checks: gds
 	$(MAKE) $(OWN_CHECK_FLAGS) views-budgets || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) views-cases || status=1; \
 	$(MAKE) $(OWN_CHECK_FLAGS) route-trial route-trial-cases || status=1; \
-	$(MAKE) $(OWN_CHECK_FLAGS) release-equivalence || status=1; \
 	exit $$status
 
 # Every configuration; with make -j2 two run side by side.
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	$(MAKE) CONFIG=$* signoff-config
-
-# Release 1.4.1: the ECO configurations of the two release 1.4 cells, on the
-# change's layouts, with their own checks, the mask comparison and the proofs
-# against the patched RTL. make signoff-eco1 rebuilds both release 1.4 bases
-# in the release tree and signs off the ECO configurations alone, side by
-# side with make -j2; make signoff leaves them out.
-.PHONY: signoff-eco1 signoff-eco1-config $(addprefix signoff-eco1-,$(ECO_CONFIGS))
-signoff-eco1-config: eco-synth eco1-gds
-	status=0; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/$(DESIGN)_eco1 || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) eco1-masks || status=1; \
-	$(MAKE) eco1-equivalence || status=1; \
-	$(MAKE) eco1-equivalence-case || status=1; \
-	exit $$status
-
-$(addprefix signoff-eco1-,$(ECO_CONFIGS)): signoff-eco1-%: eco-source
-	$(MAKE) CONFIG=$* signoff-eco1-config
-
-signoff-eco1: $(addprefix signoff-eco1-,$(ECO_CONFIGS))
 
 signoff: $(addprefix signoff-,$(CONFIGS))

@@ -7,9 +7,9 @@ cd "$(dirname "$0")/.."
 
 CONFIGS=${CONFIGS:-nene_dau nene_dau4 nene_dau4_1g}
 BENCH_CONFIGS=${BENCH_CONFIGS:-nene_dau nene_dau4}
-ECO_CONFIGS=${ECO_CONFIGS:-nene_dau nene_dau4}
 THREADS=${THREADS:-8}
 CI_CHECKS=${CI_CHECKS:-lock,design,bench,coverage,mutants}
+CI_GRADE_CHECKS=${CI_GRADE_CHECKS:-lock,design,bench}
 CI_ROOT=build/ci
 
 mkdir -p "$CI_ROOT"
@@ -38,15 +38,8 @@ has_bench() {
   return 1
 }
 
-is_eco_cell() {
-  case " $ECO_CONFIGS " in
-    *" $1 "*) return 0 ;;
-  esac
-  return 1
-}
-
 # ----------------------------------------------------------------------------
-# Model, cases of the own checks and the ECO's sources
+# Model and cases of the own checks
 # ----------------------------------------------------------------------------
 common() {
   local logs=$CI_ROOT/common/logs
@@ -56,23 +49,15 @@ common() {
   step "$logs" model_cases python3 -m model.cases --check
   step "$logs" check_cases make THREADS="$THREADS" unit-size-cases power-split-cases pin_order_cases budget_cases floorplan-cases \
     abstract_cases trial_check_cases slvt-share-cases hold-cells-cases insertion-table-cases abstract-grade-cases
-
-  # The release 1.4 sources and their patched copies, made once for every
-  # ECO configuration. The ECO configurations run no bench and mutants of
-  # their own, because their RTL and bench must equal main's of the same
-  # cell, and main's run below.
-  step "$logs" eco_source make THREADS="$THREADS" eco-source eco-frozen-rtl-copy
-  step "$logs" eco_model_tests make THREADS="$THREADS" eco-model-tests
-  step "$logs" eco_rtl make THREADS="$THREADS" eco-rtl-compare eco-rtl-compare-case
 }
 
 # ----------------------------------------------------------------------------
 # One configuration: sources, then the flow through global placement
 # ----------------------------------------------------------------------------
 # A configuration outside BENCH_CONFIGS has the RTL of another (the 1 GHz
-# grade has the nene_dau4 core under its own top), so its bench, coverage,
-# mutants and clock-gating bench are those of that cell, and its function
-# step takes lock and design alone.
+# grade has the nene_dau4 core under its own top), so its coverage, mutants
+# and clock-gating bench are those of that cell, and its function step takes
+# lock, design and its own bench.
 configuration() {
   local config=$1 threads=$2
   local build=$CI_ROOT/$config/flow
@@ -80,18 +65,12 @@ configuration() {
   rm -rf "$CI_ROOT/$config"
   mkdir -p "$logs"
 
-  local checks=lock,design
+  local checks=$CI_GRADE_CHECKS
   if has_bench "$config"; then
     checks=$CI_CHECKS
   fi
   step "$logs" function signoff run "signoff/$config.toml" -j "$threads" --only "$checks" \
     --out "build/signoff/ci_${config}_function"
-  if is_eco_cell "$config"; then
-    step "$logs" eco_function signoff run "signoff/${config}_eco1.toml" -j "$threads" --only lock,design \
-      --out "build/signoff/ci_${config}_eco1_function"
-    step "$logs" eco_frozen_rtl make CONFIG="$config" THREADS="$threads" \
-      ECO_FROZEN_OUT="build/signoff/ci_${config}_eco1_frozen_rtl" eco-frozen-rtl-case
-  fi
   if has_bench "$config"; then
     step "$logs" clock_gating make CONFIG="$config" THREADS="$threads" CHECKS_DIR="$CI_ROOT/$config/checks" \
       clock-gating
