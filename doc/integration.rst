@@ -301,10 +301,10 @@ their own hold margins allow. The stations are in the scan chains of the block.
 =======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
-``scan_en``, on the south edge. The 17,120 flops of ``nene_dau`` form chains of 1,070
-flops each, and the 19,629 flops of ``nene_dau4`` chains of 1,226 or 1,227 (run 23).
-``scan_en`` high shifts the chains and opens every clock gate of the block, including the
-gates that synthesis infers for wide register enables. In functional operation
+``scan_en``, on the south edge. The chains are balanced within one flop and hold 1,077 to
+1,078 flops in ``nene_dau`` and 1,235 to 1,236 in ``nene_dau4`` and ``nene_dau4_1g`` (run
+31). ``scan_en`` high shifts the chains and opens every clock gate of the block, including
+the gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
 flops end chain 15 behind a lockup latch, so ``scan_out[15]`` is launched by ``clk_reg``.
 The chain order is given with the netlist.

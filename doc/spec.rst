@@ -867,12 +867,13 @@ while the ``rst_reg_n`` pin is low, and at power-up ``rst_reg_n`` must be low be
 6. Scan
 =======
 
-The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
-one ``scan_en``. The 17,120 flops form chains of exactly 1,070 flops, so the chains are
-balanced within one flop. The pass-through stations are in the chains. The ``clk_reg``
-flops form the end of chain 15 behind a lockup latch, because they are clocked from a
-separate tree, and ``scan_out[15]`` is timed on ``clk_reg``. No chain ends on the first
-stage of a synchronizer. ``scan_en`` is distributed through a buffer tree.
+The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with one
+``scan_en``. The chains are balanced within one flop and hold 1,077 to 1,078 flops in
+``nene_dau`` and 1,235 to 1,236 in ``nene_dau4`` and ``nene_dau4_1g``. The pass-through
+stations are in the chains. The ``clk_reg`` flops form the end of chain 15 behind a lockup
+latch, because they are clocked from a separate tree, and ``scan_out[15]`` is timed on
+``clk_reg``. No chain ends on the first stage of a synchronizer. ``scan_en`` is
+distributed through a buffer tree.
 
 In mode ``shift`` both clocks run at 10 ns (100 MHz) from the tester and ``scan_en`` opens
 every clock gate through its test enable. The ASAP7 scan flops have no asynchronous reset,
