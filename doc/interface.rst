@@ -276,8 +276,7 @@ is a multiple of 256 bytes.
 3.7 HASH_SEED (0x0038)
 ----------------------
 
-The hash seed applies to both phases. A pass must use the seed of the partition phase
-that produced its partition.
+The hash seed applies to both phases. A pass may use any seed.
 
 ====== ========== ====== ===== ===========================================================
 Bits   Field      Access Reset Description
@@ -392,12 +391,12 @@ outside the core reset.
 
 Reads are issued only in a pass. A pass of ``AGG_COUNT`` pairs reads
 ``ceil(AGG_COUNT / 4)`` beats from ``AGG_BASE`` in INCR bursts of 8 beats, at
-``AGG_BASE + 256 m`` for burst ``m``. The last burst is shorter when the beat count is not a
-multiple of 8 (``m_axi_arlen`` = beats - 1). A pass with ``AGG_COUNT`` = 0 reads nothing. At
-most 8 read bursts are outstanding, and the block reserves no buffer space for them.
-``m_axi_rready`` is low only while the beat path of the block is stalled, and the memory
-must then hold the beat, as AXI4 requires. While the beat path is ready, every read beat
-is taken in the cycle it is offered.
+``AGG_BASE + 256 m`` for burst ``m``. The bursts are issued in increasing ``m``. The last
+burst is shorter when the beat count is not a multiple of 8 (``m_axi_arlen`` = beats - 1).
+A pass with ``AGG_COUNT`` = 0 reads nothing. At most 8 read bursts are outstanding, and
+the block reserves no buffer space for them. ``m_axi_rready`` is low only while the beat
+path of the block is stalled, and the memory must then hold the beat, as AXI4 requires.
+While the beat path is ready, every read beat is taken in the cycle it is offered.
 
 5.4 Responses
 -------------
@@ -609,7 +608,8 @@ free, as the following table gives.
      pass, the write-back or a table clear the write takes effect at once.
  * - Write to ``AGG_BASE`` or ``AGG_COUNT`` in a pass
    - The pass takes both when its reads start, which is after the table clear at an epoch
-     wrap. A write after that applies to the next pass.
+     wrap. A write that the core executes in the cycle in which the reads start, or later,
+     applies to the next pass.
  * - Write to ``AGG_PARTITION`` while ``PASS_BUSY`` is high, its table clear included
    - Ignored. ``ERROR.WRITE_BUSY`` is set and a stash overflow sets the bit of the
      partition that the pass started with. In the partition phase, the write-back or the

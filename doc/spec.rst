@@ -1279,6 +1279,9 @@ lane_mixed_pairs_per_cycle       Half the pairs repeats, measured while the load
                                  rises from 72% to 78% of its 1,024 slots, counted as above
 ================================ ============================================================ ==========
 
+Both lane figures are measured on a pass whose keys all belong to lane 0, so that lane 0
+is offered a pair every cycle.
+
 10.2 Partition phase
 --------------------
 
