@@ -113,20 +113,26 @@ At power-up ``rst_reg_n`` must be low before ``rst_n`` rises. The register-port 
 starts in an unknown state, and the core ignores it only while the ``rst_reg_n`` pin is
 low. Later resets of either domain need no order. A core reset never executes an
 acknowledged register write a second time. After a core reset the block clears its
-tables for about 260 ``clk`` cycles, shown as busy, and software waits for
-``STATUS.BUSY`` to fall before its first command.
+tables, with ``STATUS.BUSY`` high for 256 ``clk`` cycles after the synchronized core reset
+ends, and software waits for ``STATUS.BUSY`` to fall before its first command.
 
 
 3. Status Outputs
 =================
 
 ``status_busy``, ``status_done`` and ``status_error`` are copies of ``STATUS.BUSY``,
-``STATUS.DONE`` and of any ``ERROR`` bit, driven from ``clk_reg`` flops behind
-synchronizers. They follow the core three to four ``clk_reg`` cycles late, and a pulse
-shorter than two ``clk_reg`` cycles may not be seen. A register-port reset drives them
-low until they are refreshed from the core. They are known after either reset, as the
-four-state check of the block shows, and may go straight to the chip's interrupt or
-status logic on ``clk_reg``.
+``STATUS.DONE`` and of any ``ERROR`` bit. Each is registered once on ``clk`` and passes a
+two-flop synchronizer and an output flop on ``clk_reg``, so it changes one ``clk`` cycle
+plus more than two and at most three ``clk_reg`` cycles after ``STATUS`` or ``ERROR``
+changes, and one ``clk_reg`` cycle later when the first synchronizer stage resolves late.
+A pulse shorter than two ``clk_reg`` cycles may not be seen. The outputs are synchronized
+separately and can disagree for one ``clk_reg`` cycle after changing in one core cycle
+(``status_done`` can rise one cycle before ``status_error`` on a failed write-back). Logic
+that combines them must sample ``status_error`` and ``status_busy`` at least one
+``clk_reg`` cycle after ``status_done`` rises. A register-port reset drives them low until
+they are refreshed from the core. They are known after either reset, as the four-state
+check of the block shows, and may go straight to the chip's interrupt or status logic on
+``clk_reg``.
 
 
 4. AXI4 Attributes
@@ -149,13 +155,14 @@ AWQOS, ARQOS     0          No priority
 ================ ========== ===============================================
 
 Every burst is 256-byte aligned and at most 8 beats long, so no burst crosses a 4 KB
-boundary. Up to 8 writes and 8 reads are outstanding. The block takes B responses at
-every cycle outside reset. For the partition phase to reach 3.0 pairs a cycle, the
-network must take one W beat a cycle and return a write response within 65 cycles of
-the last W beat. The outstanding writes keep up with one W beat a cycle for write
-responses within 44 cycles, and the outstanding reads with one R beat a cycle for a first
-R beat within 53 cycles of its AR transfer. The cycles are counted from edge to edge as
-the specification, section 10.4, gives, and section 11.5 gives them in ns for each cell.
+boundary. Up to 8 writes and 8 reads are outstanding. The block takes B responses in every
+cycle from the cycle after the core reset ends. For the partition phase to reach 3.0 pairs
+a cycle, the network must take one W beat a cycle and return a write response within 65
+cycles of the last W beat. The outstanding writes keep up with one W beat a cycle for
+write responses within 44 cycles, and the outstanding reads with one R beat a cycle for a
+first R beat within 53 cycles of its AR transfer. The cycles are counted from edge to edge
+as the specification, section 10.4, gives, and section 11.5 gives them in ns for each
+cell.
 
 
 5. Outline, Pins and Power
@@ -307,7 +314,9 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with on
 the gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
 flops end chain 15 behind a lockup latch, so ``scan_out[15]`` is launched by ``clk_reg``.
-The chain order is given with the netlist.
+The chain order is given with the netlist. After mode ``shift`` the block needs both
+resets, as at power-up, before functional operation, because shift loads every flop, the
+register-port front end included.
 
 
 8. Hand-off Views

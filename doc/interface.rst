@@ -209,7 +209,8 @@ only the command of the lowest bit. A write with no start bit set does nothing.
 -------------------
 
 STATUS shows what is running. Its value after a core reset shows the table clear of the
-lanes (``BUSY`` and ``CLEAR_BUSY`` high for about 260 clk cycles).
+lanes (``BUSY`` and ``CLEAR_BUSY`` high for 256 clk cycles after the synchronized core
+reset ends).
 
 ====== ================ ====== ===== ===================================================
 Bits   Field            Access Reset Description
@@ -383,8 +384,8 @@ transfer of its burst is complete, as AXI4 permits. The W beats of a spill burst
 offered back to back while ``m_axi_wready`` is high. The write-back issues the four AW
 transfers of the result at its start and offers one W beat every four cycles, because a
 beat holds four count-table rows and one row is read a cycle. At most 8 write bursts are
-outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high at all times
-outside the core reset.
+outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high from the cycle
+after the core reset ends (it rises at the third ``clk`` edge after ``rst_n`` rises).
 
 5.3 Reads
 ---------
@@ -506,8 +507,19 @@ a write. A request raised at once after ``reg_ack`` has fallen is held until the
 dropped the acknowledge of the previous access, which the four-phase sequence above
 normally covers.
 
-While the core is in reset the request is held unacknowledged, so ``reg_ack`` rises only
-after the core has left reset. The host may use a time-out of its own.
+After a register-port reset the table holds from the third ``clk_reg`` edge after
+``rst_reg_n`` rises. The front end leaves its reset at the second edge, so ``reg_req`` is
+first sampled at the third, and edge 0 comes no earlier. A request that is already high
+at the first or second edge after the pin rises is therefore acknowledged at the seventh
+edge, which is edge 6 or 5 counted from the first edge at which it was high.
+
+After a core reset the table holds for a request first sampled after the synchronized
+core reset has ended. While the core is in reset the request is held unacknowledged, so
+``reg_ack`` rises only after the core has left reset. The host may use a time-out of its
+own. The core starts a held access in the first ``clk`` cycle after its synchronized reset
+ends and raises its acknowledge at the third ``clk`` edge after the end. ``reg_ack`` then
+rises at the third ``clk_reg`` edge after the core reset ends, or at the fourth when the
+first of these edges comes within three ``clk`` cycles of the end.
 
 8.3 Acknowledged accesses
 -------------------------
@@ -522,10 +534,11 @@ again.
 9. Status Outputs
 =================
 
-The status outputs are driven from ``clk_reg`` flops fed through synchronizers from
-registers in the core, so they follow the core with a delay of three to four ``clk_reg``
-cycles. The
-following table lists them.
+Each status output is its core bit registered once on ``clk``, then passed through a
+two-flop synchronizer and an output flop on ``clk_reg``. An output therefore changes one
+``clk`` cycle plus more than two and at most three ``clk_reg`` cycles after ``STATUS`` or
+``ERROR`` changes, and one ``clk_reg`` cycle later when the first synchronizer stage
+resolves late. The following table lists the outputs.
 
 ============== ==================================================================
 Output         Meaning
@@ -534,6 +547,12 @@ status_busy    ``STATUS.BUSY``
 status_done    ``STATUS.DONE``
 status_error   Any bit of ``ERROR`` is set
 ============== ==================================================================
+
+The three outputs are synchronized separately, so after a change of more than one of
+them in one core cycle they can disagree for one ``clk_reg`` cycle. On a failed
+write-back, for example, ``status_done`` can rise one cycle before ``status_error``. Logic
+that combines the outputs must sample ``status_error`` and ``status_busy`` at least one
+``clk_reg`` cycle after ``status_done`` rises.
 
 A register-port reset sets the three outputs to 0 until they are refreshed from the
 core. A pulse of a core status bit shorter than two ``clk_reg`` cycles may not be seen.
@@ -574,10 +593,10 @@ status_*        Follow the core, busy during the     Low until refreshed from th
 Registers       All at reset values                 Unchanged
 =============== =================================== ========================================
 
-After a core reset the lanes clear their tables and count tables, which takes about 260
-``clk`` cycles with ``STATUS.BUSY`` and ``STATUS.CLEAR_BUSY`` high. Register accesses are
-served during the clear. A command given during the clear is ignored and flagged like
-any command while busy.
+After a core reset the lanes clear their tables and count tables, with ``STATUS.BUSY``
+and ``STATUS.CLEAR_BUSY`` high for 256 ``clk`` cycles after the synchronized core reset
+ends. Register accesses are served during the clear. A command given during the clear is
+ignored and flagged like any command while busy.
 
 
 11. Concurrent Requests

@@ -817,10 +817,10 @@ falls, when the synchronized reset becomes active, and stay low until it ends. T
 register port holds any request unacknowledged while the core is in reset. The core keeps
 its acknowledge of an access whose request is still high through the reset, so an
 acknowledged write is never executed twice. Its effect is cleared by the reset like every
-register. After the reset the lanes
-clear both tables and the count table by themselves, which takes about 260 cycles and is
-shown as busy. The pass-through stations have no reset, so ``pt_out_valid`` follows
-``pt_in_valid`` two cycles later through any reset.
+register. After the reset the lanes clear both tables and the count table by themselves,
+with ``BUSY`` and ``CLEAR_BUSY`` high for 256 ``clk`` cycles after the synchronized reset
+ends. The pass-through stations have no reset, so ``pt_out_valid`` follows ``pt_in_valid``
+two cycles later through any reset.
 
 A register-port reset (``rst_reg_n``) alone clears only the front end and its handshake
 state, including ``reg_ack`` and the status output flops. The core keeps running its phase
@@ -884,6 +884,9 @@ branch only when its flops there are done. A step between two flops of one leaf 
 needs no hold buffer. In release 1.1, whose chains followed the placement alone, 7,568
 and 7,726 hold buffers sat on scan inputs (run 18), nearly all of them on steps between
 leaf nets (run 19, section 15).
+
+After mode ``shift`` the block needs both resets, as at power-up, before functional
+operation, because shift loads every flop, the register-port front end included.
 
 
 7. Floorplan
