@@ -209,7 +209,8 @@ only the command of the lowest bit. A write with no start bit set does nothing.
 -------------------
 
 STATUS shows what is running. Its value after a core reset shows the table clear of the
-lanes (``BUSY`` and ``CLEAR_BUSY`` high for about 260 clk cycles).
+lanes (``BUSY`` and ``CLEAR_BUSY`` high for 256 clk cycles after the synchronized core
+reset ends).
 
 ====== ================ ====== ===== ===================================================
 Bits   Field            Access Reset Description
@@ -276,8 +277,7 @@ is a multiple of 256 bytes.
 3.7 HASH_SEED (0x0038)
 ----------------------
 
-The hash seed applies to both phases. A pass must use the seed of the partition phase
-that produced its partition.
+The hash seed applies to both phases. A pass may use any seed.
 
 ====== ========== ====== ===== ===========================================================
 Bits   Field      Access Reset Description
@@ -384,20 +384,20 @@ transfer of its burst is complete, as AXI4 permits. The W beats of a spill burst
 offered back to back while ``m_axi_wready`` is high. The write-back issues the four AW
 transfers of the result at its start and offers one W beat every four cycles, because a
 beat holds four count-table rows and one row is read a cycle. At most 8 write bursts are
-outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high at all times
-outside the core reset.
+outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high from the cycle
+after the core reset ends (it rises at the third ``clk`` edge after ``rst_n`` rises).
 
 5.3 Reads
 ---------
 
 Reads are issued only in a pass. A pass of ``AGG_COUNT`` pairs reads
 ``ceil(AGG_COUNT / 4)`` beats from ``AGG_BASE`` in INCR bursts of 8 beats, at
-``AGG_BASE + 256 m`` for burst ``m``. The last burst is shorter when the beat count is not a
-multiple of 8 (``m_axi_arlen`` = beats - 1). A pass with ``AGG_COUNT`` = 0 reads nothing. At
-most 8 read bursts are outstanding, and the block reserves no buffer space for them.
-``m_axi_rready`` is low only while the beat path of the block is stalled, and the memory
-must then hold the beat, as AXI4 requires. While the beat path is ready, every read beat
-is taken in the cycle it is offered.
+``AGG_BASE + 256 m`` for burst ``m``. The bursts are issued in increasing ``m``. The last
+burst is shorter when the beat count is not a multiple of 8 (``m_axi_arlen`` = beats - 1).
+A pass with ``AGG_COUNT`` = 0 reads nothing. At most 8 read bursts are outstanding, and
+the block reserves no buffer space for them. ``m_axi_rready`` is low only while the beat
+path of the block is stalled, and the memory must then hold the beat, as AXI4 requires.
+While the beat path is ready, every read beat is taken in the cycle it is offered.
 
 5.4 Responses
 -------------
@@ -507,8 +507,19 @@ a write. A request raised at once after ``reg_ack`` has fallen is held until the
 dropped the acknowledge of the previous access, which the four-phase sequence above
 normally covers.
 
-While the core is in reset the request is held unacknowledged, so ``reg_ack`` rises only
-after the core has left reset. The host may use a time-out of its own.
+After a register-port reset the table holds from the third ``clk_reg`` edge after
+``rst_reg_n`` rises. The front end leaves its reset at the second edge, so ``reg_req`` is
+first sampled at the third, and edge 0 comes no earlier. A request that is already high
+at the first or second edge after the pin rises is therefore acknowledged at the seventh
+edge, which is edge 6 or 5 counted from the first edge at which it was high.
+
+After a core reset the table holds for a request first sampled after the synchronized
+core reset has ended. While the core is in reset the request is held unacknowledged, so
+``reg_ack`` rises only after the core has left reset. The host may use a time-out of its
+own. The core starts a held access in the first ``clk`` cycle after its synchronized reset
+ends and raises its acknowledge at the third ``clk`` edge after the end. ``reg_ack`` then
+rises at the third ``clk_reg`` edge after the core reset ends, or at the fourth when the
+first of these edges comes within three ``clk`` cycles of the end.
 
 8.3 Acknowledged accesses
 -------------------------
@@ -523,10 +534,11 @@ again.
 9. Status Outputs
 =================
 
-The status outputs are driven from ``clk_reg`` flops fed through synchronizers from
-registers in the core, so they follow the core with a delay of three to four ``clk_reg``
-cycles. The
-following table lists them.
+Each status output is its core bit registered once on ``clk``, then passed through a
+two-flop synchronizer and an output flop on ``clk_reg``. An output therefore changes one
+``clk`` cycle plus more than two and at most three ``clk_reg`` cycles after ``STATUS`` or
+``ERROR`` changes, and one ``clk_reg`` cycle later when the first synchronizer stage
+resolves late. The following table lists the outputs.
 
 ============== ==================================================================
 Output         Meaning
@@ -535,6 +547,12 @@ status_busy    ``STATUS.BUSY``
 status_done    ``STATUS.DONE``
 status_error   Any bit of ``ERROR`` is set
 ============== ==================================================================
+
+The three outputs are synchronized separately, so after a change of more than one of
+them in one core cycle they can disagree for one ``clk_reg`` cycle. On a failed
+write-back, for example, ``status_done`` can rise one cycle before ``status_error``. Logic
+that combines the outputs must sample ``status_error`` and ``status_busy`` at least one
+``clk_reg`` cycle after ``status_done`` rises.
 
 A register-port reset sets the three outputs to 0 until they are refreshed from the
 core. A pulse of a core status bit shorter than two ``clk_reg`` cycles may not be seen.
@@ -575,10 +593,10 @@ status_*        Follow the core, busy during the     Low until refreshed from th
 Registers       All at reset values                 Unchanged
 =============== =================================== ========================================
 
-After a core reset the lanes clear their tables and count tables, which takes about 260
-``clk`` cycles with ``STATUS.BUSY`` and ``STATUS.CLEAR_BUSY`` high. Register accesses are
-served during the clear. A command given during the clear is ignored and flagged like
-any command while busy.
+After a core reset the lanes clear their tables and count tables, with ``STATUS.BUSY``
+and ``STATUS.CLEAR_BUSY`` high for 256 ``clk`` cycles after the synchronized core reset
+ends. Register accesses are served during the clear. A command given during the clear is
+ignored and flagged like any command while busy.
 
 
 11. Concurrent Requests
@@ -609,7 +627,8 @@ free, as the following table gives.
      pass, the write-back or a table clear the write takes effect at once.
  * - Write to ``AGG_BASE`` or ``AGG_COUNT`` in a pass
    - The pass takes both when its reads start, which is after the table clear at an epoch
-     wrap. A write after that applies to the next pass.
+     wrap. A write that the core executes in the cycle in which the reads start, or later,
+     applies to the next pass.
  * - Write to ``AGG_PARTITION`` while ``PASS_BUSY`` is high, its table clear included
    - Ignored. ``ERROR.WRITE_BUSY`` is set and a stash overflow sets the bit of the
      partition that the pass started with. In the partition phase, the write-back or the

@@ -817,10 +817,10 @@ falls, when the synchronized reset becomes active, and stay low until it ends. T
 register port holds any request unacknowledged while the core is in reset. The core keeps
 its acknowledge of an access whose request is still high through the reset, so an
 acknowledged write is never executed twice. Its effect is cleared by the reset like every
-register. After the reset the lanes
-clear both tables and the count table by themselves, which takes about 260 cycles and is
-shown as busy. The pass-through stations have no reset, so ``pt_out_valid`` follows
-``pt_in_valid`` two cycles later through any reset.
+register. After the reset the lanes clear both tables and the count table by themselves,
+with ``BUSY`` and ``CLEAR_BUSY`` high for 256 ``clk`` cycles after the synchronized reset
+ends. The pass-through stations have no reset, so ``pt_out_valid`` follows ``pt_in_valid``
+two cycles later through any reset.
 
 A register-port reset (``rst_reg_n``) alone clears only the front end and its handshake
 state, including ``reg_ack`` and the status output flops. The core keeps running its phase
@@ -867,12 +867,13 @@ while the ``rst_reg_n`` pin is low, and at power-up ``rst_reg_n`` must be low be
 6. Scan
 =======
 
-The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
-one ``scan_en``. The 17,120 flops form chains of exactly 1,070 flops, so the chains are
-balanced within one flop. The pass-through stations are in the chains. The ``clk_reg``
-flops form the end of chain 15 behind a lockup latch, because they are clocked from a
-separate tree, and ``scan_out[15]`` is timed on ``clk_reg``. No chain ends on the first
-stage of a synchronizer. ``scan_en`` is distributed through a buffer tree.
+The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with one
+``scan_en``. The chains are balanced within one flop and hold 1,077 to 1,078 flops in
+``nene_dau`` and 1,235 to 1,236 in ``nene_dau4`` and ``nene_dau4_1g``. The pass-through
+stations are in the chains. The ``clk_reg`` flops form the end of chain 15 behind a lockup
+latch, because they are clocked from a separate tree, and ``scan_out[15]`` is timed on
+``clk_reg``. No chain ends on the first stage of a synchronizer. ``scan_en`` is
+distributed through a buffer tree.
 
 In mode ``shift`` both clocks run at 10 ns (100 MHz) from the tester and ``scan_en`` opens
 every clock gate through its test enable. The ASAP7 scan flops have no asynchronous reset,
@@ -883,6 +884,9 @@ branch only when its flops there are done. A step between two flops of one leaf 
 needs no hold buffer. In release 1.1, whose chains followed the placement alone, 7,568
 and 7,726 hold buffers sat on scan inputs (run 18), nearly all of them on steps between
 leaf nets (run 19, section 15).
+
+After mode ``shift`` the block needs both resets, as at power-up, before functional
+operation, because shift loads every flop, the register-port front end included.
 
 
 7. Floorplan
@@ -1277,6 +1281,9 @@ lane_repeat_pairs_per_cycle      Keys already resident. Pairs retired by lane 0 
 lane_mixed_pairs_per_cycle       Half the pairs repeats, measured while the load of lane 0     >= 0.4
                                  rises from 72% to 78% of its 1,024 slots, counted as above
 ================================ ============================================================ ==========
+
+Both lane figures are measured on a pass whose keys all belong to lane 0, so that lane 0
+is offered a pair every cycle.
 
 10.2 Partition phase
 --------------------
