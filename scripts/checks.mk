@@ -329,7 +329,8 @@ unit-size: $(UNIT_SIZE_NETLIST) $(UNIT_SIZE_DEF) $(UNIT_SIZE_FINAL) scripts/unit
 # own message, so that a crash does not count as a refusal. The spare case
 # adds one island and a tree buffer for its flop to the good layout: the
 # units keep their figures, the spares stand on their own row and the
-# buffer serves the spares. A cell named like a spare of no known kind must
+# buffer serves the spares. So does a port buffer after the spare flop that
+# ends a scan chain. A cell named like a spare of no known kind must
 # be refused.
 UNIT_SIZE_CASES := unknown_instance.v:'lies in no known unit' \
                    unparsed_line.v:'cannot parse' \
@@ -369,6 +370,11 @@ unit-size-cases: scripts/unit_size.py
 	    echo "unit-size-cases: the spare case has no line $$line" >&2; status=1; \
 	  fi; \
 	done; \
+	$(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def tests/cases/spares/unit_size_spares_out.def \
+	  --final tests/cases/spares/unit_size_spares_out_final.v > $(UNIT_SIZE_DIR)/cases/spares_out.rst || status=1; \
+	if ! grep -Eq '^serving spares +0 +1 +1 +0 +0 +0 +0 +0 +2$$' $(UNIT_SIZE_DIR)/cases/spares_out.rst; then \
+	  echo "unit-size-cases: the port buffer behind the spare flop does not serve the spares" >&2; status=1; \
+	fi; \
 	sed 's/spare_01_inv0 /spare_01_inverter0 /' tests/cases/spares/unit_size_spares.def \
 	  > $(UNIT_SIZE_DIR)/cases/spare_misnamed.def; \
 	if $(UNIT_SIZE) --netlist tests/cases/unit_size_good.v --def $(UNIT_SIZE_DIR)/cases/spare_misnamed.def \

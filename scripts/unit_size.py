@@ -761,7 +761,8 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
     A cell that the layout added goes with the synthesized cells, macros or
     ports at the end of the buffers it drives, and with the cell that drives
     it when it drives ports alone. Spare cells end the search, so a cell
-    that reaches them alone serves the spares."""
+    that reaches them alone, or drives ports from a spare flop at the end of
+    a scan chain, serves the spares."""
     if set(connections) != set(kinds):
         missing = sorted(set(kinds) - set(connections)) or sorted(set(connections) - set(kinds))
         raise SizeError(f"the final netlist does not match the layout, for example at {missing[0]}")
@@ -828,17 +829,19 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
         reach[name] = (found_units, found_ends)
         return reach[name]
 
-    def backward(name, seen):
+    def backward(name, seen, spares):
         found = set()
         for net in inputs[name]:
             driver = drivers.get(net)
-            if driver is None or driver in seen or kinds[driver] == "spare":
+            if driver is None or driver in seen:
                 continue
-            if kinds[driver] in ("logic", "macro"):
+            if kinds[driver] == "spare":
+                spares.add(driver)
+            elif kinds[driver] in ("logic", "macro"):
                 found.add(units[driver])
             else:
                 seen.add(driver)
-                found |= backward(driver, seen)
+                found |= backward(driver, seen, spares)
         return found
 
     placed = {}
@@ -853,9 +856,10 @@ def placed_units(kinds, connections, ports, liberty, lef, units):
             placed[name] = SPARES
             continue
         found_units, found_ends = forward(name)
+        spares_behind = set()
         if not found_units:
-            found_units = backward(name, {name})
-        if not found_units and found_ends == {"spare cell"}:
+            found_units = backward(name, {name}, spares_behind)
+        if not found_units and (found_ends == {"spare cell"} or (found_ends == {"port"} and spares_behind)):
             found_units = SERVING
         elif not found_units:
             raise SizeError(f"component {name} serves no synthesized cell, macro or port")
