@@ -536,7 +536,7 @@ A pass holds at most 1,024 keys in the tables of each lane, 3,072 in ``nene_dau`
 should hold at most about 2,400 distinct keys in ``nene_dau`` and 3,200 in ``nene_dau4``.
 Within that load a stash overflows only rarely, and a flagged partition is run again with
 another ``HASH_SEED`` as above. The epoch steps with every pass. When it steps from 255
-back to 1, once in 255 passes, the pass starts with a table clear of about 256 cycles.
+back to 1, once in 255 passes, the pass starts with a table clear of 256 cycles.
 
 A phase that sets ``ERROR.WRITE_RESP``, ``ERROR.READ_RESP``, ``ERROR.REGION_FULL`` or
 ``ERROR.STREAM_KEEP`` has lost pairs, and the job is run again after the cause is removed.

@@ -382,9 +382,11 @@ Result           Write-back                 Section 6.3     All ones
 W beats follow the order of the AW transfers. A W beat can be offered before the AW
 transfer of its burst is complete, as AXI4 permits. The W beats of a spill burst are
 offered back to back while ``m_axi_wready`` is high. The write-back issues the four AW
-transfers of the result at its start and offers one W beat every four cycles, because a
-beat holds four count-table rows and one row is read a cycle. At most 8 write bursts are
-outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high from the cycle
+transfers of the result at its start and, while ``m_axi_wready`` is high, offers one W
+beat every four cycles, because a beat holds four count-table rows and one row is read a
+cycle. After ``m_axi_wready`` has been low, the beats that the block holds (up to five)
+are offered in consecutive cycles before the rate of one beat every four cycles returns.
+At most 8 write bursts are outstanding (AW accepted, B not yet received). ``m_axi_bready`` is high from the cycle
 after the core reset ends (it rises at the third ``clk`` edge after ``rst_n`` rises).
 
 5.3 Reads

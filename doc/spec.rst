@@ -97,10 +97,13 @@ table in one cycle, adds the lanes' counts of each of the two groups, and writes
 row ``r`` one cycle later, so the next job starts from zero. The 256 sums form 32 beats,
 which are written as four 256-byte bursts to ``RESULT_BASE``. One row is read a cycle and
 a beat holds four rows, so W runs at one beat per four cycles and the write-back takes
-about 140 cycles. A row is read only when the assembly and W registers can hold it,
-because the row is zeroed right after its read and cannot be read again. Software may run
-a write-back after each pass, so that each 1 KB result belongs to one partition and a
-flagged partition can be discarded and run again, or once after all passes.
+about 140 cycles. A row is read only when it can be held until its beat is taken, because
+the row is zeroed right after its read and cannot be read again. About ten rows are
+between a read and the W transfer of their beat, and the assembly register, a held beat
+and the W register hold twelve, so the reads keep one row a cycle while W takes a beat
+every four cycles, and wait only while W is stalled. Software may run a write-back after
+each pass, so that each 1 KB result belongs to one partition and a flagged partition can
+be discarded and run again, or once after all passes.
 
 1.5 Control
 -----------
