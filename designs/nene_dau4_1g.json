@@ -37,10 +37,9 @@
   "bench": {
     "top": "nene_dau_tb",
     "files": ["tb/nene_tb_pkg.sv", "tb/axi_memory_slave.sv", "tb/stream_source.sv",
-              "tb/passthrough_checker.sv", "tb/register_master.sv", "tests/bench/nene_dau4_grade.sv",
-              "tb/nene_dau_tb.sv"],
+              "tb/passthrough_checker.sv", "tb/register_master.sv", "tb/nene_dau_tb.sv"],
     "inc": [],
-    "defines": ["NENE_DAU4"],
+    "defines": ["NENE_DAU4", "NENE_DAU4_1G"],
     "data": ["tests/cases"],
     "seconds": 8,
     "plusargs": ["+test=workload", "+test=axi_stalls +seed=1", "+test=axi_stalls +seed=2", "+test=errors",

@@ -97,7 +97,9 @@ module nene_dau_tb;
     cycle <= cycle + 1;
   end
 
-`ifdef NENE_DAU4
+`ifdef NENE_DAU4_1G
+  nene_dau4_1g dut (
+`elsif NENE_DAU4
   nene_dau4 dut (
 `else
   nene_dau dut (
@@ -2711,6 +2713,7 @@ module nene_dau_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    $display("dut %s, %0d lanes, clk period %0.3f ns", DESIGN_TOP, DESIGN_LANES, period_ns);
     if ($value$plusargs("seed=%d", run_seed)) begin
       void'($urandom(run_seed));
     end

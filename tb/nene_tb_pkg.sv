@@ -61,11 +61,16 @@ package nene_tb_pkg;
   localparam int GROUPS         = 256;
   localparam int PAGE_PAIRS     = 32;
 
-  // Lane count of the top under test
-`ifdef NENE_DAU4
-  localparam int DESIGN_LANES = 4;
+  // Top under test and its lane count
+`ifdef NENE_DAU4_1G
+  localparam string DESIGN_TOP   = "nene_dau4_1g";
+  localparam int    DESIGN_LANES = 4;
+`elsif NENE_DAU4
+  localparam string DESIGN_TOP   = "nene_dau4";
+  localparam int    DESIGN_LANES = 4;
 `else
-  localparam int DESIGN_LANES = 3;
+  localparam string DESIGN_TOP   = "nene_dau";
+  localparam int    DESIGN_LANES = 3;
 `endif
 
   // ==========================================================================
