@@ -78,11 +78,13 @@ module nene_dau_tb;
   end
 
   // The register clock starts off the core clock's edges
+  localparam real REG_PERIOD_NS = 10.0;
+
   initial begin
     clk_reg = 1'b0;
     #3.3;
     forever begin
-      #5.0;
+      #(REG_PERIOD_NS / 2.0);
       clk_reg = ~clk_reg;
     end
   end
@@ -324,6 +326,13 @@ module nene_dau_tb;
   // Register access
   // ==========================================================================
 
+  // Core cycle of the last acknowledge
+  int ack_cycle;
+
+  always @(posedge reg_ack) begin
+    ack_cycle = cycle;
+  end
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
     u_register.request_write   = write;
@@ -409,11 +418,14 @@ module nene_dau_tb;
   // Resets
   // ==========================================================================
 
+  int reset_release_cycle;
+
   task automatic core_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    reset_release_cycle = cycle;
     model_reset();
   endtask
 
@@ -431,6 +443,7 @@ module nene_dau_tb;
       begin
         repeat (core_cycles) @(negedge clk);
         rst_n = 1'b1;
+        reset_release_cycle = cycle;
       end
       begin
         repeat (port_cycles) @(negedge clk_reg);
@@ -2425,18 +2438,109 @@ module nene_dau_tb;
     end
   endtask
 
-  // One write with random bits outside the field, then ERROR at once
+  // ==========================================================================
+  // Writes in a table clear
+  // ==========================================================================
+
+  // A table clear lasts a fixed number of core cycles and nothing holds it
+  // open, so a write in it is judged by when the core executed it. The core
+  // executes an access between register clock edges 1 and 4 of its
+  // handshake, at most REG_EXECUTE_NS after edge 1, and the acknowledge
+  // rises at edge 4. A write that may lie within CLEAR_GUARD cycles of the
+  // clear's end fails the run, and a STATUS read there may show either phase.
+  localparam int  CLEAR_CYCLES   = 256;
+  localparam int  CLEAR_GUARD    = 16;
+  localparam real REG_EXECUTE_NS = 6.0;
+
+  typedef enum int {
+    IN_CLEAR,
+    AFTER_CLEAR,
+    AT_CLEAR_END
+  } clear_time_t;
+
+  int clear_begin_early;
+  int clear_begin_late;
+
+  function automatic int executed_early(input int acknowledge);
+    return acknowledge - int'($ceil(3.0 * REG_PERIOD_NS / period_ns)) - 1;
+  endfunction
+
+  function automatic int executed_late(input int acknowledge);
+    return acknowledge - int'($floor((3.0 * REG_PERIOD_NS - REG_EXECUTE_NS) / period_ns)) + 1;
+  endfunction
+
+  // The command that starts the clear, by its acknowledge
+  function automatic void clear_after_command(input int acknowledge);
+    clear_begin_early = executed_early(acknowledge);
+    clear_begin_late  = executed_late(acknowledge);
+  endfunction
+
+  // The synchronized core reset ends two or three cycles after rst_n rises
+  function automatic void clear_after_reset(input int release_cycle);
+    clear_begin_early = release_cycle + 2;
+    clear_begin_late  = release_cycle + 3;
+  endfunction
+
+  function automatic clear_time_t clear_time(input int acknowledge);
+    int earliest;
+    int latest;
+    earliest = executed_early(acknowledge) - clear_begin_late;
+    latest   = executed_late(acknowledge) - clear_begin_early;
+    if (earliest >= 0 && latest <= CLEAR_CYCLES - CLEAR_GUARD) begin
+      return IN_CLEAR;
+    end
+    if (earliest >= CLEAR_CYCLES + CLEAR_GUARD) begin
+      return AFTER_CLEAR;
+    end
+    return AT_CLEAR_END;
+  endfunction
+
+  // Place of the write just acknowledged, then STATUS against the place of
+  // its own access. A STATUS read at the end of the clear may show either.
+  task automatic clear_write_phase(input int register, input busy_phase_t clear, output busy_phase_t phase);
+    string       what;
+    int          write_ack;
+    clear_time_t write_time;
+    clear_time_t status_time;
+    logic [31:0] status;
+    bit          status_in_clear;
+    bit          status_after;
+
+    what       = {"write to ", guarded_name(register), " in the ", phase_name(clear)};
+    write_ack  = ack_cycle;
+    write_time = clear_time(write_ack);
+    check(write_time != AT_CLEAR_END,
+          $sformatf("%s: acknowledged %0d cycles after the clear's start, too near its end to judge", what,
+                    write_ack - clear_begin_early));
+    phase = write_time == IN_CLEAR ? clear : PHASE_IDLE;
+
+    reg_read(REG_STATUS, status);
+    status_time     = clear_time(ack_cycle);
+    status_in_clear = status[4:0] == phase_status(clear);
+    status_after    = status[4:0] == phase_status(PHASE_IDLE);
+    check((status_in_clear && status_time != AFTER_CLEAR) || (status_after && status_time != IN_CLEAR),
+          $sformatf("%s: STATUS %h, expected the %s", what, status,
+                    status_time == AFTER_CLEAR ? phase_name(PHASE_IDLE) : phase_name(clear)));
+    $display("write_busy: %s acknowledged %0d cycles and STATUS %0d cycles after the clear's start (%s)", what,
+             write_ack - clear_begin_early, ack_cycle - clear_begin_early, phase_name(phase));
+  endtask
+
+  // One write with random bits outside the field, then ERROR at once. In a
+  // table clear STATUS is read between the two.
   task automatic guarded_write(input int register, input busy_phase_t phase);
     logic [31:0] mask;
     logic [31:0] field;
     bit          refused;
     mask    = GUARDED_MASK[register];
     field   = (guarded_before[register] ^ $urandom ^ (mask & -mask)) & mask;
-    refused = write_refused(register, phase);
     if (field == guarded_before[register]) begin
       field ^= mask & -mask;
     end
     reg_write(GUARDED_ADDRESS[register], field | ($urandom & ~mask));
+    if (phase == PHASE_PASS_CLEAR || phase == PHASE_RESET_CLEAR) begin
+      clear_write_phase(register, phase, phase);
+    end
+    refused = write_refused(register, phase);
     guarded_expected[register] = refused ? guarded_before[register] : field;
     if (refused) begin
       expected_error |= ERROR_WRITE_BUSY;
@@ -2504,8 +2608,9 @@ module nene_dau_tb;
     reg_expect(REG_ERROR, expected_error, "ERROR before the wrap");
   endtask
 
-  // One write fits in the clear at the wrap, with the ERROR and STATUS reads
-  // behind it
+  // The write is the first access after the command, about nine register
+  // clock periods later, so it lands in the clear at the wrap at any core
+  // clock period above 0.4 ns
   task automatic wrap_clear_write(input int register);
     string what;
     what = {"write to ", guarded_name(register), " in the epoch wrap clear"};
@@ -2513,9 +2618,9 @@ module nene_dau_tb;
     guarded_snapshot(register, register);
     guarded_refused = 0;
     reg_write(REG_CTRL, START_PASS);
+    clear_after_command(ack_cycle);
     expected_epoch = 1;
     guarded_write(register, PHASE_PASS_CLEAR);
-    expect_phase(what, PHASE_PASS_CLEAR);
     wait_done(what);
     guarded_read_back(what, register, register);
     if (expected_error & ERROR_WRITE_BUSY) begin
@@ -2525,7 +2630,8 @@ module nene_dau_tb;
     $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
   endtask
 
-  // The write lands in the clear that follows the reset
+  // The write is the first access after the reset, so it lands in the clear
+  // that follows
   task automatic reset_clear_write(input int register, input bit power_up);
     string what;
     what = {"write to ", guarded_name(register), " in the reset clear"};
@@ -2534,10 +2640,10 @@ module nene_dau_tb;
     end else begin
       core_reset(16);
     end
+    clear_after_reset(reset_release_cycle);
     guarded_before[register] = '0;
     guarded_refused          = 0;
     guarded_write(register, PHASE_RESET_CLEAR);
-    expect_phase(what, PHASE_RESET_CLEAR);
     wait_clear();
     guarded_read_back(what, register, register);
     $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
