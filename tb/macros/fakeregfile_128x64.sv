@@ -15,9 +15,9 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
-  time         read_time;
+  realtime     read_time;
   logic [6:0]  read_row;
-  time         write_time;
+  realtime     write_time;
   logic [6:0]  write_row;
   logic        read_seen;
   logic        write_seen;
@@ -25,10 +25,10 @@ module fakeregfile_128x64 (
   // Read port
   always @(posedge rclk) begin
     if (ren_in) begin
-      read_time = $time;
+      read_time = $realtime;
       read_row  = raddr_in;
       read_seen = 1'b1;
-      if (write_seen && write_time == $time && write_row == raddr_in) begin
+      if (write_seen && write_time == $realtime && write_row == raddr_in) begin
         rdata_out <= 'x;
       end else begin
         rdata_out <= mem[raddr_in];
@@ -41,11 +41,11 @@ module fakeregfile_128x64 (
   // Write port; a read of the same row at the same edge returns X
   always @(posedge wclk) begin
     if (wen_in) begin
-      write_time = $time;
+      write_time = $realtime;
       write_row  = waddr_in;
       write_seen = 1'b1;
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      if (read_seen && read_time == $time && read_row == waddr_in) begin
+      if (read_seen && read_time == $realtime && read_row == waddr_in) begin
         rdata_out <= 'x;
       end
     end
