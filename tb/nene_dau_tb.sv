@@ -719,11 +719,77 @@ module nene_dau_tb;
   // Write-back
   // ==========================================================================
 
+  // The write-back reads one count-table row a cycle and a beat holds four,
+  // so with awready and wready high its W beats come exactly four cycles
+  // apart. It takes about 140 cycles, so its last beat may come at most 144
+  // cycles (one beat more) after its first AW transfer. That transfer must
+  // come before the command's acknowledge, which rises at least 24 ns after
+  // the core has executed the command.
+  localparam int WRITEBACK_BEATS       = 32;
+  localparam int WRITEBACK_BEAT_CYCLES = 4;
+  localparam int WRITEBACK_LAST_BEAT   = 144;
+
+  bit writeback_watch;
+  bit writeback_ready_held;
+  int writeback_aw_cycles [$];
+  int writeback_w_cycles [$];
+  int writeback_rate_checks;
+
+  always @(posedge clk) begin
+    if (writeback_watch) begin
+      writeback_ready_held &= m_axi_awready && m_axi_wready;
+      if (m_axi_awvalid && m_axi_awready) begin
+        writeback_aw_cycles.push_back(cycle);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        writeback_w_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  task automatic do_check_writeback_rate(input string what, input int command_ack);
+    int first_aw;
+    int last_beat;
+    if (writeback_aw_cycles.size() == 0 || writeback_w_cycles.size() != WRITEBACK_BEATS) begin
+      fail($sformatf("%s: %0d AW transfers and %0d W beats seen at the ports", what, writeback_aw_cycles.size(),
+                     writeback_w_cycles.size()));
+      return;
+    end
+    first_aw  = writeback_aw_cycles[0];
+    last_beat = writeback_w_cycles[WRITEBACK_BEATS - 1] - first_aw;
+    /*verilator unroll_disable*/
+    for (int beat = 1; beat < WRITEBACK_BEATS; beat++) begin
+      check(writeback_w_cycles[beat] - writeback_w_cycles[beat - 1] == WRITEBACK_BEAT_CYCLES,
+            $sformatf("%s: W beat %0d came %0d cycles after the one before, expected %0d", what, beat,
+                      writeback_w_cycles[beat] - writeback_w_cycles[beat - 1], WRITEBACK_BEAT_CYCLES));
+    end
+    check(first_aw < command_ack, $sformatf("%s: first AW transfer %0d cycles after the command's acknowledge", what,
+                                            first_aw - command_ack));
+    check(last_beat <= WRITEBACK_LAST_BEAT,
+          $sformatf("%s: last W beat %0d cycles after the first AW transfer, allowed %0d", what, last_beat,
+                    WRITEBACK_LAST_BEAT));
+    if (writeback_rate_checks == 0) begin
+      $display("%s: first AW transfer %0d cycles before the command's acknowledge, W beats from %0d to %0d cycles after it",
+               what, command_ack - first_aw, writeback_w_cycles[0] - first_aw, last_beat);
+    end
+    writeback_rate_checks++;
+  endtask
+
   task automatic do_writeback(input string what);
     logic [39:0] base;
+    int          command_ack;
     u_memory.clear_records();
+    writeback_aw_cycles.delete();
+    writeback_w_cycles.delete();
+    writeback_ready_held = 1'b1;
+    writeback_watch      = 1'b1;
     reg_write(REG_CTRL, START_WRITEBACK);
+    command_ack = ack_cycle;
     do_wait_done(what);
+    writeback_watch = 1'b0;
+    if (writeback_ready_held) begin
+      do_check_writeback_rate(what, command_ack);
+    end
 
     base = {result_base[39:8], 8'h00};
     check(u_memory.aw_log_addr.size() == 4, $sformatf("%s: %0d bursts, expected 4", what, u_memory.aw_log_addr.size()));
@@ -2350,6 +2416,81 @@ module nene_dau_tb;
     count = store_pairs(base, sequence_keys);
     aggregate_pass("one count row", base, count, 8, 0);
     writeback("one count row");
+
+    // A write-back under W back-pressure, then one at full rate that must
+    // find every count cleared
+    counts_pass("counts of every group", 40'h60_0000_0000, 9);
+    stalled_writeback("stalled write-back");
+    writeback("write-back after the stalled one");
+    check(writeback_rate_checks > 0, "no write-back ran with awready and wready high");
+  endtask
+
+  // Group g gets (7 g + 3) mod 11 distinct keys, each sent one or more times
+  task automatic counts_pass(input string what, input logic [39:0] base, input int partition);
+    logic [55:0] keys [$];
+    logic [55:0] sequence_keys [$];
+    int          count;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      /*verilator unroll_disable*/
+      for (int key = 0; key < (7 * group + 3) % 11; key++) begin
+        logic [63:0] pair;
+        pair = random_pair(group);
+        keys.push_back(pair[55:0]);
+      end
+    end
+    /*verilator unroll_disable*/
+    while (keys.size() > 0) begin
+      int          index;
+      logic [55:0] key;
+      index = $urandom_range(keys.size() - 1);
+      key   = keys[index];
+      keys.delete(index);
+      sequence_keys.push_back(key);
+      if ($urandom_range(3) == 0) begin
+        keys.push_back(key);
+      end
+    end
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass(what, base, count, partition, 0);
+  endtask
+
+  // W held for 200 to 400 cycles from before the command, after beat 11 and
+  // after beat 22, and between those in stalls of 1 to 12 cycles with 1 to 3
+  // cycles of wready between
+  task automatic stalled_writeback(input string what);
+    int long_after [3] = '{0, 11, 22};
+    int long_stalls;
+    int stalls;
+    int held_cycles;
+    int longest;
+    long_stalls = 0;
+    stalls      = 0;
+    held_cycles = 0;
+    longest     = 0;
+    writeback_w_cycles.delete();
+    fork
+      writeback(what);
+      begin
+        while (writeback_w_cycles.size() < WRITEBACK_BEATS) begin
+          int length;
+          if (long_stalls < 3 && writeback_w_cycles.size() >= long_after[long_stalls]) begin
+            length = 200 + $urandom_range(200);
+            long_stalls++;
+          end else begin
+            length = 1 + $urandom_range(11);
+          end
+          u_memory.w_hold = 1'b1;
+          repeat (length) @(posedge clk);
+          u_memory.w_hold = 1'b0;
+          repeat (1 + $urandom_range(2)) @(posedge clk);
+          stalls++;
+          held_cycles += length;
+          longest = length > longest ? length : longest;
+        end
+      end
+    join
+    $display("review: %s with W held %0d cycles in %0d stalls, the longest %0d", what, held_cycles, stalls, longest);
   endtask
 
 
@@ -2811,7 +2952,9 @@ module nene_dau_tb;
     inject_write_error = -1;
     inject_read_error  = -1;
     model_reset();
-    lane_checked_passes = 0;
+    lane_checked_passes   = 0;
+    writeback_watch       = 1'b0;
+    writeback_rate_checks = 0;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
       run_lane_pairs[lane] = 0;
@@ -2841,6 +2984,7 @@ module nene_dau_tb;
 
     check_lanes_reached();
     check(u_passthrough.checked_beats > 0, "no pass-through beat checked");
+    $display("write-backs held to the W rate: %0d", writeback_rate_checks);
     $display("pass-through beats checked: %0d, cycles: %0d", u_passthrough.checked_beats, cycle);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
