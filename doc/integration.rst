@@ -591,9 +591,8 @@ checks and then fails at speed, because the two layouts differ in their cells, t
 placement and their clock tree. The own checks compare the two abstracts and fail unless
 their size, pins and layers are equal and their cell names differ.
 
-The sign-off testbench cannot run on the grade. That stays open, for the reasons that
-the specification gives in section 11, and the grade's RTL is tested through
-``nene_dau4``, whose core it holds unchanged.
+The sign-off testbench runs on the grade's own top at 1.000 ns, selected by the define
+``NENE_DAU4_1G`` (specification, section 11).
 
 11.2 Clocks and Budgets
 -----------------------

@@ -1397,8 +1397,9 @@ insertion only estimates when the stash fills, because the hardware overlaps its
 eviction steps.
 
 The self-checking top-level testbench is written from this specification and the
-interface specification, and uses only the ports. It takes the lane count from its
-configuration (the define ``NENE_DAU4`` selects ``nene_dau4``), reads the expected files
+interface specification, and uses only the ports. It takes the top and its lane count
+from its configuration (the define ``NENE_DAU4`` selects ``nene_dau4``, and
+``NENE_DAU4_1G`` selects ``nene_dau4_1g``), reads the expected files
 that the model writes for that lane count, checks every lane's pair count exactly and an
 absent lane's counters at 0, and fails any run that checks lanes in which a lane of the
 design retires no pair. The following table lists its runs.
@@ -1417,31 +1418,30 @@ reset_core   Core reset alone in each phase and in the table clear
 reset_reg    Register-port reset alone, an access on the edge that ends it
 reset_min    Both resets at minimum length, alone and together, from a random start state,
              and a core reset in each cycle of a write-back command
-review       Directed cases of the design review, and increments of one count row two
-             cycles apart
+review       Directed cases of the design review, increments of one count row two cycles
+             apart, a write-back with W held for hundreds of cycles and in short stalls,
+             and a write-back right after it that reads every count as 0
 write_busy   Writes to ``HASH_SEED``, ``SPILL_*`` and ``AGG_PARTITION`` in every phase, in the
              clear after a reset and in the clear at the epoch wrap, refused or taken as the
              interface specification, section 11, gives, with ``ERROR.WRITE_BUSY`` and
              ``status_error``
 ============ ==============================================================================
 
-Every run checks the pass-through beat by beat.
+Every run checks the pass-through beat by beat. Every write-back that runs with
+``m_axi_awready`` and ``m_axi_wready`` high is held to the rate of section 1.4 at the
+ports. Each W beat must come exactly 4 cycles after the one before, and the last at most
+144 cycles (about 140 and one beat more) after the first AW transfer, which must come
+before the command's ``reg_ack``.
 
-The testbench is locked and serves the two 850 MHz cells. It cannot serve as the sign-off
-bench of the speed grade ``nene_dau4_1g`` (section 18), for two reasons that stay open.
-It instantiates the four-lane tile by the module name ``nene_dau4``, and the sign-off
-requires the top of the configuration under test to stand exactly once, as the instance
-``dut``. An adapter named ``nene_dau4`` that holds the grade's top
-(``tests/bench/nene_dau4_grade.sv``) lets the bench build, and every run but
-``write_busy`` passes through it at RTL and on both netlists, but the sign-off's bench
-refuses it ("nene_dau4_1g must stand once, as dut"). Its register accesses and memory latencies are
-also set in cycles for the 850 MHz ratio of ``clk`` to ``clk_reg``, and at 1.000 ns the run
-``write_busy`` fails in its case of a write in the clear at the epoch wrap (run
-31), because that clear of 256 ``clk`` cycles is shorter in ns than the
-register write and the ``STATUS`` read that the case makes within it. Coverage and the
-mutant draw need every run to pass, so they give no figure for the grade. The grade holds
-the four-lane core unchanged, so the runs and mutants of ``nene_dau4`` are the test of its
-RTL, and the equivalence checks hold the grade's own netlist to that RTL.
+The testbench serves the three cells, each at the core clock period of its sign-off. The
+table clears at the epoch wrap and after a core reset last a fixed 256 ``clk`` cycles and
+carry no traffic that the testbench could hold, so in ``write_busy`` the guarded write is
+the first register access after the event. The testbench counts core cycles from the
+event (the acknowledge of START_PASS, or the rise of ``rst_n``) to the write's
+acknowledge, derives from them when the core executed the write (interface
+specification, section 8.2), and judges the write in the clear or after it. A write that
+may lie within 16 cycles of the clear's end is not judged and fails the run, which keeps
+the run valid for core clock periods above 0.4 ns.
 
 The project's own checks measure what the sign-off command does not. They are run by
 make, as the following table gives.
