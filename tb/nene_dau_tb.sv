@@ -78,11 +78,13 @@ module nene_dau_tb;
   end
 
   // The register clock starts off the core clock's edges
+  localparam real REG_PERIOD_NS = 10.0;
+
   initial begin
     clk_reg = 1'b0;
     #3.3;
     forever begin
-      #5.0;
+      #(REG_PERIOD_NS / 2.0);
       clk_reg = ~clk_reg;
     end
   end
@@ -97,7 +99,9 @@ module nene_dau_tb;
     cycle <= cycle + 1;
   end
 
-`ifdef NENE_DAU4
+`ifdef NENE_DAU4_1G
+  nene_dau4_1g dut (
+`elsif NENE_DAU4
   nene_dau4 dut (
 `else
   nene_dau dut (
@@ -322,6 +326,13 @@ module nene_dau_tb;
   // Register access
   // ==========================================================================
 
+  // Core cycle of the last acknowledge
+  int ack_cycle;
+
+  always @(posedge reg_ack) begin
+    ack_cycle = cycle;
+  end
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
     u_register.request_write   = write;
@@ -407,11 +418,14 @@ module nene_dau_tb;
   // Resets
   // ==========================================================================
 
+  int reset_release_cycle;
+
   task automatic core_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    reset_release_cycle = cycle;
     model_reset();
   endtask
 
@@ -429,6 +443,7 @@ module nene_dau_tb;
       begin
         repeat (core_cycles) @(negedge clk);
         rst_n = 1'b1;
+        reset_release_cycle = cycle;
       end
       begin
         repeat (port_cycles) @(negedge clk_reg);
@@ -704,11 +719,77 @@ module nene_dau_tb;
   // Write-back
   // ==========================================================================
 
+  // The write-back reads one count-table row a cycle and a beat holds four,
+  // so with awready and wready high its W beats come exactly four cycles
+  // apart. It takes about 140 cycles, so its last beat may come at most 144
+  // cycles (one beat more) after its first AW transfer. That transfer must
+  // come before the command's acknowledge, which rises at least 24 ns after
+  // the core has executed the command.
+  localparam int WRITEBACK_BEATS       = 32;
+  localparam int WRITEBACK_BEAT_CYCLES = 4;
+  localparam int WRITEBACK_LAST_BEAT   = 144;
+
+  bit writeback_watch;
+  bit writeback_ready_held;
+  int writeback_aw_cycles [$];
+  int writeback_w_cycles [$];
+  int writeback_rate_checks;
+
+  always @(posedge clk) begin
+    if (writeback_watch) begin
+      writeback_ready_held &= m_axi_awready && m_axi_wready;
+      if (m_axi_awvalid && m_axi_awready) begin
+        writeback_aw_cycles.push_back(cycle);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        writeback_w_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  task automatic do_check_writeback_rate(input string what, input int command_ack);
+    int first_aw;
+    int last_beat;
+    if (writeback_aw_cycles.size() == 0 || writeback_w_cycles.size() != WRITEBACK_BEATS) begin
+      fail($sformatf("%s: %0d AW transfers and %0d W beats seen at the ports", what, writeback_aw_cycles.size(),
+                     writeback_w_cycles.size()));
+      return;
+    end
+    first_aw  = writeback_aw_cycles[0];
+    last_beat = writeback_w_cycles[WRITEBACK_BEATS - 1] - first_aw;
+    /*verilator unroll_disable*/
+    for (int beat = 1; beat < WRITEBACK_BEATS; beat++) begin
+      check(writeback_w_cycles[beat] - writeback_w_cycles[beat - 1] == WRITEBACK_BEAT_CYCLES,
+            $sformatf("%s: W beat %0d came %0d cycles after the one before, expected %0d", what, beat,
+                      writeback_w_cycles[beat] - writeback_w_cycles[beat - 1], WRITEBACK_BEAT_CYCLES));
+    end
+    check(first_aw < command_ack, $sformatf("%s: first AW transfer %0d cycles after the command's acknowledge", what,
+                                            first_aw - command_ack));
+    check(last_beat <= WRITEBACK_LAST_BEAT,
+          $sformatf("%s: last W beat %0d cycles after the first AW transfer, allowed %0d", what, last_beat,
+                    WRITEBACK_LAST_BEAT));
+    if (writeback_rate_checks == 0) begin
+      $display("%s: first AW transfer %0d cycles before the command's acknowledge, W beats from %0d to %0d cycles after it",
+               what, command_ack - first_aw, writeback_w_cycles[0] - first_aw, last_beat);
+    end
+    writeback_rate_checks++;
+  endtask
+
   task automatic do_writeback(input string what);
     logic [39:0] base;
+    int          command_ack;
     u_memory.clear_records();
+    writeback_aw_cycles.delete();
+    writeback_w_cycles.delete();
+    writeback_ready_held = 1'b1;
+    writeback_watch      = 1'b1;
     reg_write(REG_CTRL, START_WRITEBACK);
+    command_ack = ack_cycle;
     do_wait_done(what);
+    writeback_watch = 1'b0;
+    if (writeback_ready_held) begin
+      do_check_writeback_rate(what, command_ack);
+    end
 
     base = {result_base[39:8], 8'h00};
     check(u_memory.aw_log_addr.size() == 4, $sformatf("%s: %0d bursts, expected 4", what, u_memory.aw_log_addr.size()));
@@ -2335,6 +2416,81 @@ module nene_dau_tb;
     count = store_pairs(base, sequence_keys);
     aggregate_pass("one count row", base, count, 8, 0);
     writeback("one count row");
+
+    // A write-back under W back-pressure, then one at full rate that must
+    // find every count cleared
+    counts_pass("counts of every group", 40'h60_0000_0000, 9);
+    stalled_writeback("stalled write-back");
+    writeback("write-back after the stalled one");
+    check(writeback_rate_checks > 0, "no write-back ran with awready and wready high");
+  endtask
+
+  // Group g gets (7 g + 3) mod 11 distinct keys, each sent one or more times
+  task automatic counts_pass(input string what, input logic [39:0] base, input int partition);
+    logic [55:0] keys [$];
+    logic [55:0] sequence_keys [$];
+    int          count;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < GROUPS; group++) begin
+      /*verilator unroll_disable*/
+      for (int key = 0; key < (7 * group + 3) % 11; key++) begin
+        logic [63:0] pair;
+        pair = random_pair(group);
+        keys.push_back(pair[55:0]);
+      end
+    end
+    /*verilator unroll_disable*/
+    while (keys.size() > 0) begin
+      int          index;
+      logic [55:0] key;
+      index = $urandom_range(keys.size() - 1);
+      key   = keys[index];
+      keys.delete(index);
+      sequence_keys.push_back(key);
+      if ($urandom_range(3) == 0) begin
+        keys.push_back(key);
+      end
+    end
+    count = store_pairs(base, sequence_keys);
+    aggregate_pass(what, base, count, partition, 0);
+  endtask
+
+  // W held for 200 to 400 cycles from before the command, after beat 11 and
+  // after beat 22, and between those in stalls of 1 to 12 cycles with 1 to 3
+  // cycles of wready between
+  task automatic stalled_writeback(input string what);
+    int long_after [3] = '{0, 11, 22};
+    int long_stalls;
+    int stalls;
+    int held_cycles;
+    int longest;
+    long_stalls = 0;
+    stalls      = 0;
+    held_cycles = 0;
+    longest     = 0;
+    writeback_w_cycles.delete();
+    fork
+      writeback(what);
+      begin
+        while (writeback_w_cycles.size() < WRITEBACK_BEATS) begin
+          int length;
+          if (long_stalls < 3 && writeback_w_cycles.size() >= long_after[long_stalls]) begin
+            length = 200 + $urandom_range(200);
+            long_stalls++;
+          end else begin
+            length = 1 + $urandom_range(11);
+          end
+          u_memory.w_hold = 1'b1;
+          repeat (length) @(posedge clk);
+          u_memory.w_hold = 1'b0;
+          repeat (1 + $urandom_range(2)) @(posedge clk);
+          stalls++;
+          held_cycles += length;
+          longest = length > longest ? length : longest;
+        end
+      end
+    join
+    $display("review: %s with W held %0d cycles in %0d stalls, the longest %0d", what, held_cycles, stalls, longest);
   endtask
 
 
@@ -2423,18 +2579,109 @@ module nene_dau_tb;
     end
   endtask
 
-  // One write with random bits outside the field, then ERROR at once
+  // ==========================================================================
+  // Writes in a table clear
+  // ==========================================================================
+
+  // A table clear lasts a fixed number of core cycles and nothing holds it
+  // open, so a write in it is judged by when the core executed it. The core
+  // executes an access between register clock edges 1 and 4 of its
+  // handshake, at most REG_EXECUTE_NS after edge 1, and the acknowledge
+  // rises at edge 4. A write that may lie within CLEAR_GUARD cycles of the
+  // clear's end fails the run, and a STATUS read there may show either phase.
+  localparam int  CLEAR_CYCLES   = 256;
+  localparam int  CLEAR_GUARD    = 16;
+  localparam real REG_EXECUTE_NS = 6.0;
+
+  typedef enum int {
+    IN_CLEAR,
+    AFTER_CLEAR,
+    AT_CLEAR_END
+  } clear_time_t;
+
+  int clear_begin_early;
+  int clear_begin_late;
+
+  function automatic int executed_early(input int acknowledge);
+    return acknowledge - int'($ceil(3.0 * REG_PERIOD_NS / period_ns)) - 1;
+  endfunction
+
+  function automatic int executed_late(input int acknowledge);
+    return acknowledge - int'($floor((3.0 * REG_PERIOD_NS - REG_EXECUTE_NS) / period_ns)) + 1;
+  endfunction
+
+  // The command that starts the clear, by its acknowledge
+  function automatic void clear_after_command(input int acknowledge);
+    clear_begin_early = executed_early(acknowledge);
+    clear_begin_late  = executed_late(acknowledge);
+  endfunction
+
+  // The synchronized core reset ends two or three cycles after rst_n rises
+  function automatic void clear_after_reset(input int release_cycle);
+    clear_begin_early = release_cycle + 2;
+    clear_begin_late  = release_cycle + 3;
+  endfunction
+
+  function automatic clear_time_t clear_time(input int acknowledge);
+    int earliest;
+    int latest;
+    earliest = executed_early(acknowledge) - clear_begin_late;
+    latest   = executed_late(acknowledge) - clear_begin_early;
+    if (earliest >= 0 && latest <= CLEAR_CYCLES - CLEAR_GUARD) begin
+      return IN_CLEAR;
+    end
+    if (earliest >= CLEAR_CYCLES + CLEAR_GUARD) begin
+      return AFTER_CLEAR;
+    end
+    return AT_CLEAR_END;
+  endfunction
+
+  // Place of the write just acknowledged, then STATUS against the place of
+  // its own access. A STATUS read at the end of the clear may show either.
+  task automatic clear_write_phase(input int register, input busy_phase_t clear, output busy_phase_t phase);
+    string       what;
+    int          write_ack;
+    clear_time_t write_time;
+    clear_time_t status_time;
+    logic [31:0] status;
+    bit          status_in_clear;
+    bit          status_after;
+
+    what       = {"write to ", guarded_name(register), " in the ", phase_name(clear)};
+    write_ack  = ack_cycle;
+    write_time = clear_time(write_ack);
+    check(write_time != AT_CLEAR_END,
+          $sformatf("%s: acknowledged %0d cycles after the clear's start, too near its end to judge", what,
+                    write_ack - clear_begin_early));
+    phase = write_time == IN_CLEAR ? clear : PHASE_IDLE;
+
+    reg_read(REG_STATUS, status);
+    status_time     = clear_time(ack_cycle);
+    status_in_clear = status[4:0] == phase_status(clear);
+    status_after    = status[4:0] == phase_status(PHASE_IDLE);
+    check((status_in_clear && status_time != AFTER_CLEAR) || (status_after && status_time != IN_CLEAR),
+          $sformatf("%s: STATUS %h, expected the %s", what, status,
+                    status_time == AFTER_CLEAR ? phase_name(PHASE_IDLE) : phase_name(clear)));
+    $display("write_busy: %s acknowledged %0d cycles and STATUS %0d cycles after the clear's start (%s)", what,
+             write_ack - clear_begin_early, ack_cycle - clear_begin_early, phase_name(phase));
+  endtask
+
+  // One write with random bits outside the field, then ERROR at once. In a
+  // table clear STATUS is read between the two.
   task automatic guarded_write(input int register, input busy_phase_t phase);
     logic [31:0] mask;
     logic [31:0] field;
     bit          refused;
     mask    = GUARDED_MASK[register];
     field   = (guarded_before[register] ^ $urandom ^ (mask & -mask)) & mask;
-    refused = write_refused(register, phase);
     if (field == guarded_before[register]) begin
       field ^= mask & -mask;
     end
     reg_write(GUARDED_ADDRESS[register], field | ($urandom & ~mask));
+    if (phase == PHASE_PASS_CLEAR || phase == PHASE_RESET_CLEAR) begin
+      clear_write_phase(register, phase, phase);
+    end
+    refused = write_refused(register, phase);
     guarded_expected[register] = refused ? guarded_before[register] : field;
     if (refused) begin
       expected_error |= ERROR_WRITE_BUSY;
@@ -2502,8 +2749,9 @@ module nene_dau_tb;
     reg_expect(REG_ERROR, expected_error, "ERROR before the wrap");
   endtask
 
-  // One write fits in the clear at the wrap, with the ERROR and STATUS reads
-  // behind it
+  // The write is the first access after the command, about nine register
+  // clock periods later, so it lands in the clear at the wrap at any core
+  // clock period above 0.4 ns
   task automatic wrap_clear_write(input int register);
     string what;
     what = {"write to ", guarded_name(register), " in the epoch wrap clear"};
@@ -2511,9 +2759,9 @@ module nene_dau_tb;
     guarded_snapshot(register, register);
     guarded_refused = 0;
     reg_write(REG_CTRL, START_PASS);
+    clear_after_command(ack_cycle);
     expected_epoch = 1;
     guarded_write(register, PHASE_PASS_CLEAR);
-    expect_phase(what, PHASE_PASS_CLEAR);
     wait_done(what);
     guarded_read_back(what, register, register);
     if (expected_error & ERROR_WRITE_BUSY) begin
@@ -2523,7 +2771,8 @@ module nene_dau_tb;
     $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
   endtask
 
-  // The write lands in the clear that follows the reset
+  // The write is the first access after the reset, so it lands in the clear
+  // that follows
   task automatic reset_clear_write(input int register, input bit power_up);
     string what;
     what = {"write to ", guarded_name(register), " in the reset clear"};
@@ -2532,10 +2781,10 @@ module nene_dau_tb;
     end else begin
       core_reset(16);
     end
+    clear_after_reset(reset_release_cycle);
     guarded_before[register] = '0;
     guarded_refused          = 0;
     guarded_write(register, PHASE_RESET_CLEAR);
-    expect_phase(what, PHASE_RESET_CLEAR);
     wait_clear();
     guarded_read_back(what, register, register);
     $display("write_busy: %s, %0d of 1 refused", what, guarded_refused);
@@ -2703,7 +2952,9 @@ module nene_dau_tb;
     inject_write_error = -1;
     inject_read_error  = -1;
     model_reset();
-    lane_checked_passes = 0;
+    lane_checked_passes   = 0;
+    writeback_watch       = 1'b0;
+    writeback_rate_checks = 0;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANE_REGISTERS; lane++) begin
       run_lane_pairs[lane] = 0;
@@ -2711,6 +2962,7 @@ module nene_dau_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    $display("dut %s, %0d lanes, clk period %0.3f ns", DESIGN_TOP, DESIGN_LANES, period_ns);
     if ($value$plusargs("seed=%d", run_seed)) begin
       void'($urandom(run_seed));
     end
@@ -2732,6 +2984,7 @@ module nene_dau_tb;
 
     check_lanes_reached();
     check(u_passthrough.checked_beats > 0, "no pass-through beat checked");
+    $display("write-backs held to the W rate: %0d", writeback_rate_checks);
     $display("pass-through beats checked: %0d, cycles: %0d", u_passthrough.checked_beats, cycle);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
