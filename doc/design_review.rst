@@ -214,10 +214,11 @@ run that covers it. Runs named ``+test=...`` are runs of the top-level testbench
    - The write-back zeroes each count row right after its read, so a row that the W
      channel cannot take in time is lost. A beat holds four rows.
    - Low
-   - W runs at one beat per four cycles, rows are read only while the assembly and W
-     registers can hold them, and the four AW transfers are issued at the start.
+   - Rows are read only while the assembly, the held beat and the W registers can hold
+     them, and the four AW transfers are issued at the start. W runs at one beat per
+     four cycles from release 2.1 on (section 9, W1).
    - ``+test=axi_stalls`` (write-backs under W back-pressure), ``+test=workload``
-     (result image)
+     (result image), ``+test=review`` (long and short W stalls)
 
 
 3. Findings on the Implementation
@@ -1006,3 +1007,69 @@ below. Rows G17 to G20 are cases that the work on release 2.0 found.
    - The first stitch follows a flop's clock through clock gates to its port, as the
      restitch after the tree already did, so every ``clk_reg`` flop ends the last chain.
    - The early sign-off of every cell in CI; the scan shift check of run 31
+
+
+9. Review of the Write-back Rate
+================================
+
+Release 2.1 mends the write-back, whose W beats came 4 and 6 cycles apart in turn while
+the interface specification, section 5.2, gives one every four cycles. The change (a held
+beat register and twelve row credits) was reviewed once, from the requirements, the plan
+and the changed RTL. The review worked W back-pressure of every start and length from 1
+to 24 cycles, periodic and random ``m_axi_wready`` patterns, random AW and B timing, a
+core reset in each of the first 220 cycles of a write-back and write-backs back to back
+through a harness of its own at three and four lanes, and found no lost, repeated or
+misordered row. It also read every other credit or buffer loop of the RTL against its
+round trip. Its findings are W2 to W4, and W1 is the fault that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+ * - Item
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - W1
+   - A row is read only while fewer than eight rows are between their read and a taken
+     W beat, and a row's credit comes back about ten cycles after its read. With
+     ``m_axi_wready`` high the reads stop for two cycles every other beat, the W beats
+     come 4 and 6 cycles apart, and the last comes about 170 cycles after the command.
+     No test held the rate, so every release up to 2.0 passed with it.
+   - Low
+   - A held beat register takes a full assembly while the W register is taken, so the
+     assembly, the held beat and the W register hold twelve rows, and twelve credits
+     cover the round trip. A row still is read only when it can be held.
+   - Every write-back with ``m_axi_awready`` and ``m_axi_wready`` high in every bench
+     run (beats exactly 4 cycles apart); ``+test=review`` (W stalls); fails on the
+     release 2.0 RTL
+ * - W2
+   - After ``m_axi_wready`` has been low, the beats held in the block (the W register,
+     the held beat, the assembly and the two entries of the W channel slice) are offered
+     in consecutive cycles, so a checker written from "one W beat every four cycles"
+     flags a correct write-back.
+   - Low
+   - The interface specification, section 5.2, gives the rate while ``m_axi_wready`` is
+     high and the burst of up to five held beats after a stall.
+   - ``+test=review``
+ * - W3
+   - The held beat adds 256 flops, their inverters and a 256-bit select, and the flow's
+     hold reserve pads the short paths from the assembly through the held beat to the W
+     register. The placed-cell counts of ``nene_dau`` and ``nene_dau4``, already over
+     their figures of release 1.2, rise further. A six-row assembly with ten credits
+     would take 128 flops fewer but shifts by four rows or selects four of six in every
+     row position.
+   - Medium
+   - None. The held beat is kept as the plainest storage that covers the round trip,
+     and the placed-cell rows stay open with the new figures.
+   - ``signoff/pending``; the unit size table of each layout
+ * - W4
+   - The ECO line of release 1.4.1 holds its RTL equal to main's and proves main's
+     netlists against the release 1.4.1 RTL. With the mended write-back neither holds.
+   - Low
+   - The ECO scripts and patches stay in the tree, outside the build and CI, and run at
+     the last commit of release 2.0 (README). Release 2.1 proves its netlists against
+     its own RTL.
+   - ``make equivalence`` of each cell
+

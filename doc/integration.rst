@@ -576,6 +576,10 @@ M1, V0 and every layer below them, M8, V7, V8 and M9 are unchanged (run 26, ``ma
 eco1-masks``). For software, release 1.4.1 adds ``ERROR.WRITE_BUSY``; a driver that never
 writes these registers while the reading phase runs sees no difference.
 
+Releases 1.4, 1.4.1 and 2.0 offer the write-back's W beats 4 and 6 cycles apart in turn
+with ``m_axi_wready`` high, 5 cycles on average, and the last beat about 170 cycles after
+the command. Release 2.1 offers one beat every four cycles (section 12).
+
 
 11. Release 2.0 and the 1 GHz Grade
 ===================================
@@ -692,5 +696,20 @@ measure this, and no run of the project does.
 Every release 2.0 cell has ``ERROR.WRITE_BUSY`` and the refused writes of section 9 in
 its RTL and base layers, with the behaviour of the interface specification, sections
 3.5 and 11. A chip built with release 1.4 takes the same change as release 1.4.1, by the
-metal and via masks of section 10, and the ECO line of release 1.4.1 is kept for such
-chips. Software sees the same registers in release 1.4.1 and in every release 2.0 cell.
+metal and via masks of section 10, and the ECO line that makes them is kept for such
+chips (README, Status). Software sees the same registers in release 1.4.1 and in every
+release 2.0 cell.
+
+
+12. Release 2.1
+===============
+
+Release 2.1 builds new base layers of ``nene_dau``, ``nene_dau4`` and ``nene_dau4_1g``
+with the write-back of the interface specification, section 5.2: while ``m_axi_wready``
+is high it offers one W beat every four cycles, and the last beat about 140 cycles after
+the command. Ports, pins, outline, registers and every other function are those of
+release 2.0. The write-back holds one more beat (256 flops) between its assembly and the
+W register, so no metal-only change takes a release 2.0 or earlier layout to it. A chip
+takes release 2.1 with the new GDS, abstract, timing models and insertion table of each
+cell, as for any new base. Software and the network see only the shorter write-back.
+
