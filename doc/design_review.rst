@@ -925,13 +925,11 @@ below. Rows G17 to G20 are cases that the work on release 2.0 found.
      coverage and mutant draws then stop on the failing run (G18), so they give no
      figure for it.
    - Medium
-   - None within the lock. The grade holds the four-lane core unchanged, so the runs and
-     mutants of ``nene_dau4`` are the test of its RTL, and the equivalence checks hold
-     the grade's netlist to that RTL. The item stays open (the specification, section
-     11).
-   - The bench, coverage and mutants of ``nene_dau4``, the sign-off's bench and
-     gate-level runs and the equivalence of ``nene_dau4_1g`` (run 31), and its rows in
-     the pending list
+   - From release 2.1 the testbench is the project's own and instantiates
+     ``nene_dau4_1g`` as ``dut`` under the define ``NENE_DAU4_1G``, and the adapter is
+     gone.
+   - The sign-off's bench, gate-level runs, coverage and mutants of ``nene_dau4_1g``
+     (run 34)
  * - G18
    - The ``write_busy`` run writes a configuration register in the table clear at the
      epoch wrap, behind the START_PASS write, and reads ``STATUS`` to see the clear. At
@@ -941,10 +939,11 @@ below. Rows G17 to G20 are cases that the work on release 2.0 found.
      850 MHz ratio of ``clk`` to ``clk_reg``.
    - Medium
    - None in the design, which gives a defined outcome in whichever phase the write
-     lands (the interface specification, section 11). The locked testbench cannot be
-     changed, so the case stays open for the grade.
-   - ``+test=write_busy`` with ``+period_ns=1.000`` (fails, run 31), and at
-     1.176 ns on both 850 MHz cells
+     lands (the interface specification, section 11). From release 2.1 the run counts
+     core cycles from the event to each acknowledge and judges the write in the clear
+     or after it, so it holds at any core clock above 0.4 ns.
+   - ``+test=write_busy`` at 1.000 ns and 1.176 ns, at RTL and on both netlists
+     (run 34)
  * - G19
    - The specification, section 10.2, and the integration notes, section 4, gave the
      eight outstanding writes as covering a write-response latency of up to 77 cycles at

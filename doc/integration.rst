@@ -308,9 +308,9 @@ their own hold margins allow. The stations are in the scan chains of the block.
 =======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with one
-``scan_en``, on the south edge. The chains are balanced within one flop and hold 1,077 to
-1,078 flops in ``nene_dau`` and 1,235 to 1,236 in ``nene_dau4`` and ``nene_dau4_1g`` (run
-31). ``scan_en`` high shifts the chains and opens every clock gate of the block, including
+``scan_en``, on the south edge. The chains are balanced within one flop and hold 1,093 to
+1,094 flops in ``nene_dau`` and 1,251 to 1,252 in ``nene_dau4`` and ``nene_dau4_1g`` (run
+34). ``scan_en`` high shifts the chains and opens every clock gate of the block, including
 the gates that synthesis infers for wide register enables. In functional operation
 ``scan_en`` must be low. Shift runs at 10 ns on both clocks, in phase. The ``clk_reg``
 flops end chain 15 behind a lockup latch, so ``scan_out[15]`` is launched by ``clk_reg``.
@@ -634,8 +634,8 @@ and the network interface must be closed at 1 GHz within their shares above.
 --------------------
 
 A chip balances its tree to the grade that it places. The following table gives the
-mean clock arrival at the ``clk`` and ``clk_reg`` flops of each release 2.0 cell, from the
-clock report of its layout with extracted parasitics (run 31), beside
+mean clock arrival at the ``clk`` and ``clk_reg`` flops of each release 2.1 cell, from the
+clock report of its layout with extracted parasitics (run 34), beside
 ``nene_dau4`` in release 1.4 (run 25).
 
 ========================================  ========================  ========================
@@ -643,12 +643,12 @@ Mean arrival                              SS                        FF
 ========================================  ========================  ========================
 ``nene_dau4`` 1.4, ``clk`` flops          307.5 ps                  186.4 ps
 ``nene_dau4`` 1.4, ``clk_reg`` flops      171.1 ps                  107.9 ps
-``nene_dau`` 2.0, ``clk`` flops           275.2 ps                  167.3 ps
-``nene_dau`` 2.0, ``clk_reg`` flops       118.1 ps                  69.4 ps
-``nene_dau4`` 2.0, ``clk`` flops          304.2 ps                  186.8 ps
-``nene_dau4`` 2.0, ``clk_reg`` flops      175.6 ps                  109.3 ps
-``nene_dau4_1g`` 2.0, ``clk`` flops       295.0 ps                  180.4 ps
-``nene_dau4_1g`` 2.0, ``clk_reg`` flops   212.4 ps                  132.8 ps
+``nene_dau`` 2.1, ``clk`` flops           297.0 ps                  184.1 ps
+``nene_dau`` 2.1, ``clk_reg`` flops       124.6 ps                  72.4 ps
+``nene_dau4`` 2.1, ``clk`` flops          301.7 ps                  188.0 ps
+``nene_dau4`` 2.1, ``clk_reg`` flops      170.0 ps                  105.8 ps
+``nene_dau4_1g`` 2.1, ``clk`` flops       296.8 ps                  186.4 ps
+``nene_dau4_1g`` 2.1, ``clk_reg`` flops   190.0 ps                  118.4 ps
 ========================================  ========================  ========================
 
 The grade keeps the tree aims of the other cells, at most 330 ps of insertion and 72 ps

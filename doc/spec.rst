@@ -405,7 +405,9 @@ lane_dealer       1.48   The three queues of eight 72-bit entries hold 1,728 flo
                          selection from four pairs for each entry and a read multiplexer over
                          eight entries. The estimate was made for four lanes.
 writeback         1.33   The capture, partial-sum, assembly and W registers hold 832 of its 945
-                         flops, and 447 inverters restore their polarity.
+                         flops, and 447 inverters restore their polarity. Release 2.1 adds the
+                         held beat (256 flops), and its ``nene_dau`` netlist gives the unit
+                         1,202 flops and 2,744 cells (run 34).
 cuckoo_lane x3    1.25   The 56-bit stash entries (1,383 flops) keep a hold multiplexer each,
                          and the 1,536 full bits an inverter and a multiplexer each. The full
                          bits take 7,540 cells with their read multiplexers.
@@ -871,8 +873,8 @@ while the ``rst_reg_n`` pin is low, and at power-up ``rst_reg_n`` must be low be
 =======
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with one
-``scan_en``. The chains are balanced within one flop and hold 1,077 to 1,078 flops in
-``nene_dau`` and 1,235 to 1,236 in ``nene_dau4`` and ``nene_dau4_1g``. The pass-through
+``scan_en``. The chains are balanced within one flop and hold 1,093 to 1,094 flops in
+``nene_dau`` and 1,251 to 1,252 in ``nene_dau4`` and ``nene_dau4_1g``. The pass-through
 stations are in the chains. The ``clk_reg`` flops form the end of chain 15 behind a lockup
 latch, because they are clocked from a separate tree, and ``scan_out[15]`` is timed on
 ``clk_reg``. No chain ends on the first stage of a synchronizer. ``scan_en`` is
@@ -1904,8 +1906,9 @@ Spare cells (22 each)                  1,232       1,496
 Spare area                             141.3 um2   171.5 um2
 =====================================  ==========  ==========
 
-The count of ``nene_dau`` is a multiple of eight, so that 17,120 flops and 112 spare flops
-fill 16 chains of exactly 1,077. Each island holds two SDFHx1 flops, three each of
+The count of ``nene_dau`` is a multiple of eight, so that the 17,120 flops of release 1.4
+and its 112 spare flops filled 16 chains of exactly 1,077 (section 6 gives the chains of
+release 2.1). Each island holds two SDFHx1 flops, three each of
 INVx1, NAND2x1 and NOR2x1, two each of AOI22x1 and OAI22x1, one XOR2x1, a BUFx2 and a
 BUFx4, two HB1xp67 hold buffers and one tie high and one tie low, all LVT like the rest
 of the logic. Inputs are tied in the island (NAND and OAI inputs high, all others low)
@@ -2054,17 +2057,17 @@ of the grade.
 
 ==================================  ==========  ==========  =============================
 Path                                1,176 ps    1,000 ps,   Final layout of the grade
-                                    (run 25)    same paths  (run 31)
+                                    (run 25)    same paths  (run 34)
 ==================================  ==========  ==========  =============================
-Lane table read to decision         +207.0 to   -34 to      +99.5 ps
+Lane table read to decision         +207.0 to   -34 to      +69.3 ps
                                     +259.8 ps   +19 ps
-Count table read to the add stage   +180.8 to   -60 to      +102.1 ps
+Count table read to the add stage   +180.8 to   -60 to      +96.4 ps
                                     +213.0 ps   -28 ps
-``pt_in`` to the west station       +134.1 ps   -42 ps      +102.4 ps
-East station to ``pt_out``          +153.5 ps   -23 ps      +95.1 ps
-``pt_in_valid`` to the west         +95.8 ps    -80 ps      +107.3 ps
+``pt_in`` to the west station       +134.1 ps   -42 ps      +64.7 ps
+East station to ``pt_out``          +153.5 ps   -23 ps      +70.8 ps
+``pt_in_valid`` to the west         +95.8 ps    -80 ps      +93.6 ps
 station's clock-gate enable         (run 23)
-``u_csr.pass_busy_q`` to the        +101.8 ps   -74 ps      +99.5 ps
+``u_csr.pass_busy_q`` to the        +101.8 ps   -74 ps      +40.8 ps
 bucket adders of a hash unit
 ==================================  ==========  ==========  =============================
 
@@ -2095,35 +2098,36 @@ LVT (``slvt_dont_use`` in ``flow/settings.tcl``), taps are LVT, fillers follow t
 flavour of their row, and the tree is built from its named LVT buffers. The own check reports the SLVT share of the layout and
 of each unit and fails above 28%. Leakage at SS grows with every SLVT cell, so the power
 split reports power by flavour (section 18.7). The final layout holds
-0.82% of its placed cells, SLVT cells (run 31).
+1.22% of its placed cells, SLVT cells (run 34).
 
 18.4 Read to decision at 1 GHz
 ------------------------------
 
 The budget of section 9.1 is derived again for 1,000 ps and the 40% derate, as the
 following table gives. The measured columns are the worst lane-table capture and the
-worst count-table capture of the final layout (run 31), from ``make path-table
+worst count-table capture of the final layout (run 34), from ``make path-table
 PATH_STAGE=final`` with the extraction of the clock report, and their clock row gives
-back the 26.1 ps of common clock path.
+back the common clock path (25.7 and 27.6 ps).
 
 ======================================  ========  ============================  ============================
 Item                                    Budget    Lane table, measured          Count table, measured
 ======================================  ========  ============================  ============================
 Clock period                            1,000 ps  1,000 ps                      1,000 ps
 Setup uncertainty                       -35 ps    -35 ps                        -35 ps
-Macro pin offset and OCV of the clocks  -60 ps    -26.9 ps                      -29.8 ps
+Macro pin offset and OCV of the clocks  -60 ps    -22.3 ps                      -18.2 ps
 Macro clock-to-output, 218 ps x 1.40    -305 ps   -305.2 ps                     -305.2 ps
-Wire from the macro pins to the logic   -30 ps    -6.3 ps                       -4.1 ps
-Logic                                   -540 ps   -496.3 ps                     -505.2 ps
-Levels of logic                         about 25  15                            17
-Setup of the capture flop               -30 ps    -30.9 ps                      -18.8 ps
-Slack                                   0 ps      +99.5 ps                      +102.1 ps
+Wire from the macro pins to the logic   -30 ps    -9.7 ps                       -7.2 ps
+Logic                                   -540 ps   -541.3 ps                     -520.0 ps
+Levels of logic                         about 25  18                            19
+Setup of the capture flop               -30 ps    -17.2 ps                      -18.0 ps
+Slack                                   0 ps      +69.3 ps                      +96.4 ps
 ======================================  ========  ============================  ============================
 
 The fixed items leave 570 ps, against 811 ps at 1,176 ps, and the first budget's logic
 of about 750 ps (25 levels at about 30 ps) no longer fits. The macro pin offset is the
 late bound of the macro clock window (section 18.5), and the logic takes what the offset
-leaves. The built paths are shorter than the first budget. On the release 1.4 layout the
+leaves. The built paths keep slack within the budget, the offset taking less than its
+line. On the release 1.4 layout the
 lane-table captures kept +207.0 to +259.8 ps and the count-table captures +180.8 to
 +213.0 ps (run 25). At 1,000 ps with the 40% derate they lose 241 ps, so the worst
 lane-table path needs about 34 ps more speed and the worst count-table path about 60 ps.
@@ -2188,8 +2192,8 @@ Macro inputs, setup        SS     Latest launch flop    At least       At least
 Macro inputs, hold         FF     Earliest launch flop  At most +25 ps At most +25 ps
 ========================== ====== ===================== ============== ===============
 
-The final layout of the grade has an insertion delay of 308.3 ps late
-and an own skew of 71.2 ps at SS (run 31). The mean
+The final layout of the grade has an insertion delay of 307.4 ps late
+and an own skew of 66.8 ps at SS (run 34). The mean
 arrivals that a chip balances its tree to are issued in the integration notes, section
 11.3.
 
@@ -2233,9 +2237,9 @@ Total                                 90.7 mW    129.5 mA
 The standard-cell figure is the workload power of ``nene_dau4`` in release 1.4
 (14.96 mW, run 25) scaled by 1000/850, before the leakage of the SLVT cells. The drop of
 ``nene_dau4`` in release 1.4 (1.05%, run 25), scaled by the larger current with the pin
-power of the macros, gives about 1.2%. The final layout draws 18.57 mW in
-its standard cells, of which 0.007 mW is SLVT leakage, and its static
-drop is 1.74% (run 31). These figures are estimates,
+power of the macros, gives about 1.2%. The final layout draws 17.84 mW in
+its standard cells, of which 0.010 mW is SLVT leakage, and its static
+drop is 1.64% (run 34). These figures are estimates,
 since the macros' power is taken from the figures above.
 
 18.8 Throughput per ns
