@@ -60,6 +60,12 @@ Run  Cell          Commit   Stage      Setup     TNS       Hold      Overflow  D
 33   nene_dau      964cbb5  release    +95.0 ps  0         +6.9 ps   0         0     12,186 um2
 33   nene_dau4     964cbb5  release    +97.5 ps  0         +7.3 ps   0         0     14,146 um2
 33   nene_dau4_1g  964cbb5  release    +88.9 ps  0         +8.6 ps   0         0     14,518 um2
+34   nene_dau      dc8bc8b  sign-off   +105 ps   0         +5.7 ps   0         0     12,408 um2
+34   nene_dau4     dc8bc8b  sign-off   +84.7 ps  0         +6.0 ps   0         0     14,291 um2
+34   nene_dau4_1g  dc8bc8b  sign-off   +42.5 ps  0         +8.8 ps   0         0     14,525 um2
+35   nene_dau      f9cec7d  layout     +105 ps   0         +5.7 ps   0         0     12,408 um2
+35   nene_dau4     f9cec7d  layout     +84.7 ps  0         +6.0 ps   0         0     14,291 um2
+35   nene_dau4_1g  f9cec7d  layout     +42.5 ps  0         +8.8 ps   0         0     14,525 um2
 ===  ============  =======  =========  ========  ========  ========  ========  ====  ==========
 
 Setup is the worst at SS and hold the worst at any corner and mode (runs 03, 09 and
@@ -124,3 +130,8 @@ for ``nene_dau`` and ``nene_dau4``; ``nene_dau4_1g`` stays open on its listed ro
 Run 32 is ``make signoff-eco1`` from main in release 2.0: SIGNOFF PASS for
 ``nene_dau_eco1``, while the sign-off of ``nene_dau4_eco1`` was killed for memory and the
 ECO own view check failed on a path, which is fixed but not run again.
+Run 34 is the whole sign-off run with ``--record`` of the release 2.1 layouts of all
+three cells, with the mended write-back and the project's own testbench, and gave SIGNOFF
+PASS for all three; its figures renew ``runs/signoff.csv``. Run 35 builds the three
+layouts again to GDS from a clean checkout and compares their final DEFs with those of
+run 34.
