@@ -99,9 +99,9 @@ larger netlist, which moves placement and repair throughout the die.
 What was not run: a clean release run (``make -j2 signoff THREADS=7
 SIGNOFF_FLAGS=--release`` from a fresh clone), which would take about four hours on this
 machine, and the release 1.4.1 ECO line, which is no longer part of the build. CI
-(``.ci/run`` in a clean clone of f9cec7d with an empty ``HOME``) passed 20 of 20 steps in
-25 min 21 s beside the grade's sign-off, which held seven of the 15 cores; it was not timed
-alone.
+(``.ci/run`` in a clean clone with an empty ``HOME``) passed 20 of 20 steps in 25 min 21 s
+at f9cec7d beside the grade's sign-off, which held seven of the 15 cores, and in 25 min 2 s
+at d2ebb2e alone on the machine.
 
 Sign-off report excerpts
 ========================
