@@ -101,7 +101,8 @@ SIGNOFF_FLAGS=--release`` from a fresh clone), which would take about four hours
 machine, and the release 1.4.1 ECO line, which is no longer part of the build. CI
 (``.ci/run`` in a clean clone with an empty ``HOME``) passed 20 of 20 steps in 25 min 21 s
 at f9cec7d beside the grade's sign-off, which held seven of the 15 cores, and in 25 min 2 s
-at d2ebb2e alone on the machine.
+at d2ebb2e alone on the machine; with one thread a core (commit b5ed89c) it passed alone in
+17 min 49 s.
 
 Sign-off report excerpts
 ========================
